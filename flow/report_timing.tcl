@@ -53,13 +53,18 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(REPORT_ODB)
 set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(REPORT_SPEF)
+}
+
+# Read the constraints after the parasitics, because the port budgets take
+# their reference pin from the routed tree's mean clock arrival. Read before
+# the SPEF, the report chose a pin 12.8 ps early and read input hold 12.7 ps
+# worse than sign-off.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 read_sdc $::env(MODES_SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(REPORT_SPEF)
-}
 
 # slack at each corner
 set figures [dict create]
