@@ -271,6 +271,13 @@ The order of the ``START``, ``FLOATING`` and ``ORDERED`` statements and the
 element order inside each are the current order of the piece. A reader takes
 the statements in file order.
 
+DEF has no field for the kind of a fixed segment, so the writer puts it in a
+comment on the line of the segment's ``ORDERED`` statement, for example
+``+ ORDERED # segment dont_touch``. The kind is ``synchronizer``,
+``dont_touch`` or ``macro``. Other DEF readers skip the comment. The reader
+refuses a ``segment`` comment that names any other kind, and ``reorder``
+writes the kinds of its input SCANDEF into its own.
+
 Fixed segments
 --------------
 
@@ -289,11 +296,13 @@ the ordering, and a reversal never reverses its inner order.
        flop that its output alone drives through buffers and inverters, in the
        same tree and edge, as long as there is exactly one such next stage;
        at least two stages
-     - members must match, else refused
+     - kept when the new drop has the same synchronizer, else refused (see
+       Replay)
    * - dont-touch
      - a dont-touch element with the neighbouring nodes of its piece at stitch
        time, overlapping segments merged
-     - members must match, else refused
+     - kept when the members and a dont-touch element are left and the
+       segment would take no further member, else refused (see Replay)
    * - macro-adjacent
      - two or more consecutive free elements, in stitch order, that are
        adjacent to the same macro
@@ -570,6 +579,41 @@ until every chain is within one element of its target. Macro-adjacent
 segments are rebuilt from the new placement. Reorder runs afresh after the new
 routing, because hold cells and placement are new.
 
+Every fixed segment of the old SCANDEF is checked against the new drop before
+any element is placed. Its kind is the one that the SCANDEF records. Without a
+record, the kind is taken from the new drop: dont-touch when a member is still
+dont-touch, synchronizer when a member is a synchronizer stage, and otherwise
+macro-adjacent. A segment is refused when the new drop changes its members in
+one of the following ways. The message names the segment by its members and
+gives the first member lost or gained.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - segment
+     - refused when
+   * - synchronizer
+     - a member is removed or has moved to another partition, a member is no
+       synchronizer stage of the new drop (its data input is no longer driven
+       by the stage before it alone), or the new drop's synchronizer has a
+       stage that the segment lacks
+   * - dont-touch
+     - a member is removed or has moved to another partition, no member is
+       dont-touch any more, a dont-touch member at either end of the segment
+       has a neighbour in its piece, or an element next to the segment is
+       dont-touch in the new drop
+   * - no recorded kind, no member dont-touch or a synchronizer stage
+     - a member is removed and the members left are not all beside one macro,
+       because a dont-touch segment whose dont-touch element was removed looks
+       the same
+
+The last two dont-touch cases are gains: at a fresh stitch the segment would
+take that neighbour as well. Replay itself places no added or balancing
+element next to a kept segment where it would join the segment, or at the
+dont-touch end of a kept dont-touch segment. A macro-adjacent segment is
+rebuilt whatever it has lost or gained.
+
 Refusals
 --------
 
@@ -600,7 +644,9 @@ Refusals
        that the edits use has no fill cell
    * - ``replay``
      - the chain spec or a port has changed; a synchronizer or dont-touch
-       segment has lost or gained members; no legal balance exists
+       segment has lost or gained a member, as listed under Replay; a segment
+       without a recorded kind has lost a member and may be a dont-touch
+       segment; no legal balance exists
 
 The message names the first failing case. In every case no database is
 written.

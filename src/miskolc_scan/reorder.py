@@ -1174,7 +1174,7 @@ def final_scandef(scandef, chains, outcome):
                     continue
                 groups.append(Group(kind, [member]))
             pieces.append(Piece(piece.name, piece.partition, state.count + slack, piece.start, piece.stop, groups))
-    return ScanDef(scandef.design, pieces), lengths
+    return ScanDef(scandef.design, pieces, dict(scandef.kinds)), lengths
 
 
 # unfixed hops

@@ -97,16 +97,47 @@ def _first_open(carried, partition):
     return 0
 
 
-def _cheapest_slot(chains, partition, node):
+class Slots:
+    """Insertion points that leave every kept segment as it was.
+
+    A dont-touch element placed beside a kept segment would be joined to it
+    at assembly, and any element placed at the dont-touch end of a kept
+    dont-touch segment would take a hop that the segment holds fixed.
+    """
+
+    def __init__(self, elements, kept):
+        self.elements = elements
+        self.kept = kept
+
+    def is_kept(self, node):
+        return node is not None and node.fixed and self.kept.get(node.members[0]) is node
+
+    def allowed(self, nodes, index, node):
+        before = nodes[index - 1] if index > 0 else None
+        after = nodes[index] if index < len(nodes) else None
+        dont_touch = any(self.elements[name].dont_touch for name in node.members)
+        for neighbour, end in ((before, -1), (after, 0)):
+            if not self.is_kept(neighbour):
+                continue
+            if dont_touch or self.elements[neighbour.members[end]].dont_touch:
+                return False
+        return True
+
+
+def _cheapest_slot(chains, partition, node, slots=None):
     best = None
     for carried in chains:
         nodes = carried.piece_of(partition)
         if nodes is None:
             continue
         for index in range(_first_open(carried, partition), len(nodes) + 1):
+            if slots is not None and not slots.allowed(nodes, index, node):
+                continue
             cost = _insertion_cost(nodes, index, node)
             if best is None or cost < best[0]:
                 best = (cost, carried, index)
+    if best is None and slots is not None:
+        return _cheapest_slot(chains, partition, node)
     return best
 
 
@@ -120,7 +151,7 @@ def _movable(carried, partition):
             if first <= index < len(nodes) and not nodes[index].fixed]
 
 
-def balance(chains, log):
+def balance(chains, log, slots=None):
     """Move elements at piece ends between pieces of one partition until every
     chain is within one element of its target."""
     for _ in range(100000):
@@ -171,17 +202,125 @@ def balance(chains, log):
             sink_nodes = sink.piece_of(partition)
             options = _movable(source, partition)
             best = None
-            for carried, index in options:
-                node = carried.piece_of(partition)[index]
-                for slot in range(_first_open(sink, partition), len(sink_nodes) + 1):
-                    cost = _insertion_cost(sink_nodes, slot, node)
-                    if best is None or cost < best[0]:
-                        best = (cost, index, slot)
+            for strict in (True, False):
+                for carried, index in options:
+                    node = carried.piece_of(partition)[index]
+                    for slot in range(_first_open(sink, partition), len(sink_nodes) + 1):
+                        if strict and slots is not None and not slots.allowed(sink_nodes, slot, node):
+                            continue
+                        cost = _insertion_cost(sink_nodes, slot, node)
+                        if best is None or cost < best[0]:
+                            best = (cost, index, slot)
+                if best is not None:
+                    break
             _, index, slot = best
             node = source.piece_of(partition).pop(index)
             sink_nodes.insert(slot, node)
             log.moved.append((node.members[0], source.target.name, sink.target.name))
     raise ScanError("no legal balance exists: balancing did not settle")
+
+
+def _listed(members):
+    """Members of a segment for a message, such as 'a, b and c'."""
+    if len(members) > 4:
+        return "%s to %s (%d members)" % (members[0], members[-1], len(members))
+    if len(members) == 1:
+        return members[0]
+    return "%s and %s" % (", ".join(members[:-1]), members[-1])
+
+
+def segment_kind(members, recorded, elements, sync_of, starts):
+    """Kind of an old fixed segment: the SCANDEF's record, else what the new drop shows."""
+    if recorded is not None:
+        return recorded
+    surviving = [name for name in members if name in elements]
+    if any(elements[name].dont_touch for name in surviving):
+        return "dont_touch"
+    if any(name in sync_of or name in starts for name in surviving):
+        return "synchronizer"
+    if len(surviving) == len(members):
+        return "macro"
+
+    # Without a record, a segment that lost a member is taken as macro-adjacent
+    # only when the new placement puts every survivor beside one macro, since
+    # a dont-touch segment whose dont-touch element was removed looks the same.
+    beside = {elements[name].macro_adjacent for name in surviving}
+    if len(beside) == 1 and None not in beside:
+        return "macro"
+    lost = [name for name in members if name not in elements][0]
+    raise ScanError("fixed segment of %s has lost member %s, and the SCANDEF records no kind for it, so it "
+                    "may be a dont-touch segment" % (_listed(members), lost))
+
+
+def _neighbour(order, members, elements, step):
+    """Nearest surviving element of the old piece beyond one end of a segment."""
+    partition = elements[members[0]].partition
+    index = order.index(members[0] if step < 0 else members[-1]) + step
+    while 0 <= index < len(order):
+        name = order[index]
+        if name in elements and elements[name].partition == partition:
+            return name
+        index += step
+    return None
+
+
+def check_segment(kind, members, piece, elements, sync_of):
+    """Refuse a synchronizer or dont-touch segment whose members the new drop changes."""
+    label = "dont-touch" if kind == "dont_touch" else "synchronizer"
+    lost = [name for name in members if name not in elements]
+    if lost:
+        left = [name for name in members if name in elements]
+        if kind == "dont_touch" and not any(elements[name].dont_touch for name in left):
+            raise ScanError("dont-touch segment of %s has lost member %s, and no member left is dont-touch"
+                            % (_listed(members), lost[0]))
+        raise ScanError("%s segment of %s has lost member %s" % (label, _listed(members), lost[0]))
+    if any(elements[name].partition.name != piece.partition for name in members):
+        raise ScanError("%s segment of %s no longer lies in one partition" % (label, _listed(members)))
+
+    # the new drop's synchronizers through the segment
+    for name in members:
+        segment = sync_of.get(name)
+        if segment is None:
+            if kind == "synchronizer":
+                raise ScanError("synchronizer segment of %s has lost member %s, which is no synchronizer stage "
+                                "in the new drop" % (_listed(members), name))
+            continue
+        extra = [other for other in segment.members if other not in members]
+        if extra:
+            raise ScanError("synchronizer segment of %s has gained member %s" % (_listed(members), extra[0]))
+    if kind == "synchronizer":
+        found = [sync_of[name].members for name in members]
+        if any(stages != found[0] for stages in found) or list(found[0]) != list(members):
+            raise ScanError("synchronizer segment of %s is the synchronizer of %s in the new drop"
+                            % (_listed(members), _listed(found[0])))
+        return
+
+    # A stitch joins the neighbours of a dont-touch element to its segment,
+    # so a dont-touch element at an end with a neighbour in the piece means
+    # that the segment would now take that neighbour too.
+    if not any(elements[name].dont_touch for name in members):
+        raise ScanError("dont-touch segment of %s holds no dont-touch element in the new drop" % _listed(members))
+    order = piece.order
+    for end, step in ((members[0], -1), (members[-1], 1)):
+        neighbour = _neighbour(order, members, elements, step)
+        if elements[end].dont_touch and neighbour is not None:
+            raise ScanError("dont-touch segment of %s has gained member %s beside dont-touch element %s"
+                            % (_listed(members), neighbour, end))
+
+
+def check_kept(kept_segments, segments):
+    """Every kept segment must come out of assembly with exactly its old members."""
+    final = {name: segment for segment in segments for name in segment.members}
+    for kind, members in kept_segments:
+        label = "dont-touch" if kind == "dont_touch" else "synchronizer"
+        segment = final.get(members[0])
+        extra = [name for name in segment.members if name not in members] if segment else []
+        if extra:
+            raise ScanError("%s segment of %s has gained member%s %s" % (
+                label, _listed(members), "s" if len(extra) > 1 else "", ", ".join(extra)))
+        if segment is None or segment.members != list(members):
+            raise ScanError("internal: %s segment of %s came out of assembly as %s"
+                            % (label, _listed(members), segment.members if segment else "no segment"))
 
 
 def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_cells=None, progress=print):
@@ -214,22 +353,11 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
     for chain in old_chains:
         for piece in chain.pieces:
             for members in piece.segments():
-                surviving = [name for name in members if name in elements]
-                dont_touch = any(elements[name].dont_touch for name in surviving)
-                synchronized = [sync_of[name] for name in surviving if name in sync_of]
-                if not dont_touch and not synchronized and not any(name in starts for name in surviving):
+                kind = segment_kind(members, old_scandef.kinds.get(members[0]), elements, sync_of, starts)
+                if kind == "macro":
                     log.rebuilt_segments += 1
                     continue
-                kind = "dont_touch" if dont_touch else "synchronizer"
-                if len(surviving) != len(members):
-                    lost = [name for name in members if name not in elements][0]
-                    raise ScanError("%s segment of %s has lost member %s" % (kind, members[0], lost))
-                if any(elements[name].partition.name != piece.partition for name in members):
-                    raise ScanError("%s segment of %s no longer lies in one partition" % (kind, members[0]))
-                for segment in synchronized:
-                    extra = [name for name in segment.members if name not in members]
-                    if extra:
-                        raise ScanError("synchronizer segment of %s has gained member %s" % (members[0], extra[0]))
+                check_segment(kind, members, piece, elements, sync_of)
                 node = segment_node(members, elements)
                 for name in members:
                     kept[name] = node
@@ -297,9 +425,10 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
             added.append(element_node(elements[name]))
 
     new_partitions = {}
+    slots = Slots(elements, kept)
     for node in added:
         partition = elements[node.members[0]].partition
-        best = _cheapest_slot(carried_chains, partition, node)
+        best = _cheapest_slot(carried_chains, partition, node, slots)
         if best is None:
             new_partitions.setdefault(partition, []).append(node)
             continue
@@ -342,7 +471,7 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
     if not low <= total <= high:
         raise ScanError("no legal balance exists: %d scan elements for chain targets that hold %d to %d"
                         % (total, low, high))
-    balance(carried_chains, log)
+    balance(carried_chains, log, slots)
 
     chains, segments = [], []
     for carried in carried_chains:
@@ -350,6 +479,7 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
                                                lone_first_stages, settled)
         chains.append(chain)
         segments.extend(chain_segments)
+    check_kept(log.kept_segments, segments)
     order_index = {target.name: i for i, target in enumerate(chain_spec.chains)}
     chains.sort(key=lambda chain: order_index[chain.name])
     for chain in chains:

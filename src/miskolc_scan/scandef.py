@@ -2,11 +2,11 @@
 
 import re
 from dataclasses import dataclass, field
-from typing import List
+from typing import Dict, List
 
 from . import kit
 from .errors import ScanError
-from .model import Boundary, Chain, Endpoint, Group, Piece
+from .model import SEGMENT_KINDS, Boundary, Chain, Endpoint, Group, Piece
 
 # The database already holds '/', '[' and ']' inside a name with a backslash
 # in front, so only the other DEF specials get one added and removed here.
@@ -14,6 +14,10 @@ _ADDED = "();#"
 _KEPT = "/[]"
 
 _PIECE_NAME = re.compile(r"^(?P<chain>.+)_p(?P<index>\d+)$")
+
+# DEF has no field for the kind of an ORDERED segment, so it goes in a
+# comment on the statement's own line, which other DEF readers skip.
+_KIND_COMMENT = "segment"
 
 
 def escape(name):
@@ -60,6 +64,7 @@ def split_piece_name(name):
 class ScanDef:
     design: str
     pieces: List[Piece] = field(default_factory=list)
+    kinds: Dict[str, str] = field(default_factory=dict)
 
     def piece(self, name):
         for piece in self.pieces:
@@ -76,7 +81,7 @@ class ScanDef:
 
 # reading
 
-def _tokens(text, source):
+def _tokens(text, source, comments=None):
     tokens = []
     line_number = 1
     index = 0
@@ -91,8 +96,11 @@ def _tokens(text, source):
             index += 1
             continue
         if char == "#":
+            start = index
             while index < length and text[index] != "\n":
                 index += 1
+            if comments is not None:
+                comments[line_number] = text[start + 1:index].strip()
             continue
         if char == '"':
             end = text.find('"', index + 1)
@@ -112,10 +120,12 @@ def _tokens(text, source):
 
 
 class _Reader:
-    def __init__(self, tokens, source):
+    def __init__(self, tokens, source, comments=None):
         self.tokens = tokens
         self.position = 0
         self.source = source
+        self.comments = comments or {}
+        self.kinds = {}
 
     def peek(self):
         if self.position < len(self.tokens):
@@ -178,6 +188,17 @@ def _group_members(reader, common):
     return members
 
 
+def _segment_kind(reader):
+    """Kind of the ORDERED statement just taken, from a comment on its line."""
+    line = reader.tokens[reader.position - 1][1]
+    words = reader.comments.get(line, "").split()
+    if not words or words[0] != _KIND_COMMENT:
+        return None
+    if len(words) != 2 or words[1] not in SEGMENT_KINDS:
+        reader.fail("segment comment '%s' must name one of %s" % (" ".join(words), ", ".join(SEGMENT_KINDS)))
+    return words[1]
+
+
 def _piece(reader):
     name = reader.take()
     partition, maxbits, start, stop = None, None, None, None
@@ -196,7 +217,10 @@ def _piece(reader):
         elif keyword == "STOP":
             stop = _endpoint(reader)
         elif keyword in ("FLOATING", "ORDERED"):
+            kind = _segment_kind(reader) if keyword == "ORDERED" else None
             groups.append(Group(keyword.lower(), _group_members(reader, common)))
+            if kind is not None and groups[-1].members:
+                reader.kinds[groups[-1].members[0]] = kind
         elif keyword == "COMMONSCANPINS":
             while reader.peek() == "(":
                 reader.take("(")
@@ -214,7 +238,8 @@ def _piece(reader):
 
 
 def parse_scandef(text, source="SCANDEF"):
-    reader = _Reader(_tokens(text, source), source)
+    comments = {}
+    reader = _Reader(_tokens(text, source, comments), source, comments)
     design = None
     pieces = None
     while reader.peek() is not None:
@@ -253,7 +278,7 @@ def parse_scandef(text, source="SCANDEF"):
         if piece.name in names:
             raise ScanError("%s: chain %s appears twice" % (source, piece.name))
         names.add(piece.name)
-    return ScanDef(design, pieces)
+    return ScanDef(design, pieces, reader.kinds)
 
 
 def read_scandef(path):
@@ -290,7 +315,8 @@ def format_scandef(scandef):
         lines.append(partition)
         lines.append("  + START %s" % _endpoint_text(piece.start))
         for group in piece.groups:
-            lines.append("  + %s" % group.kind.upper())
+            kind = scandef.kinds.get(group.members[0]) if group.kind == "ordered" and group.members else None
+            lines.append("  + %s" % group.kind.upper() + (" # %s %s" % (_KIND_COMMENT, kind) if kind else ""))
             for member in group.members:
                 lines.append("      %s ( IN %s ) ( OUT %s )" % (escape(member), kit.SCAN_IN_PIN, kit.SCAN_OUT_PIN))
         lines.append("  + STOP %s ;" % _endpoint_text(piece.stop))
@@ -356,5 +382,5 @@ def group_chains(scandef, chain_spec=None, latch_masters=None):
     return chains
 
 
-def scandef_of_chains(design, chains):
-    return ScanDef(design, [piece for chain in chains for piece in chain.pieces])
+def scandef_of_chains(design, chains, kinds=None):
+    return ScanDef(design, [piece for chain in chains for piece in chain.pieces], dict(kinds or {}))

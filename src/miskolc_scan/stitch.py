@@ -27,7 +27,8 @@ class StitchResult:
     notes: List[str] = field(default_factory=list)
 
     def scandef(self):
-        return ScanDef(self.design, [piece for chain in self.chains for piece in chain.pieces])
+        kinds = {segment.members[0]: segment.kind for segment in self.segments}
+        return ScanDef(self.design, [piece for chain in self.chains for piece in chain.pieces], kinds)
 
 
 # checks and element extraction

@@ -243,6 +243,7 @@ STITCHES = {
     "one_chain": ("two_trees", "one_chain_chains.yaml"),
     "fall_rise": ("fall_rise", "fall_rise_chains.yaml"),
     "sync": ("sync", "sync_chains.yaml"),
+    "dont_touch": ("dont_touch", "dont_touch_chains.yaml"),
     "refuse_count": ("two_trees", "too_long_chains.yaml"),
     "refuse_port": ("two_trees", "missing_port_chains.yaml"),
     "refuse_non_scan": ("non_scan", "small_chains.yaml"),
@@ -363,19 +364,21 @@ def eco(jobs, name):
     return jobs.run(name, command, out, watched=[routed["odb"], edits])
 
 
+# new netlist, chain spec, and the stitch that gives the old SCANDEF
 REPLAYS = {
-    "same": ("sync", "sync_chains.yaml"),
-    "changed_spec": ("sync", "sync_changed_chains.yaml"),
-    "lost_member": ("sync_drop", "sync_chains.yaml"),
+    "same": ("sync", "sync_chains.yaml", "sync"),
+    "changed_spec": ("sync", "sync_changed_chains.yaml", "sync"),
+    "lost_member": ("sync_drop", "sync_chains.yaml", "sync"),
+    "dont_touch_removed": ("dont_touch_drop", "dont_touch_chains.yaml", "dont_touch"),
 }
 
 
 @JOBS.recipe("replay:*")
 def replay(jobs, name):
     label = name.split(":", 1)[1]
-    netlist, chains = REPLAYS[label]
+    netlist, chains, earlier = REPLAYS[label]
     db = jobs.get("place:" + netlist)
-    old = jobs.get("stitch:sync")
+    old = jobs.get("stitch:" + earlier)
     if old.code != 0:
         raise RuntimeError(old.describe())
     scandef = old.path("scan.def")

@@ -43,6 +43,7 @@ ECO_REFUSALS = {
 REPLAY_REFUSALS = {
     "changed_spec": ["chain0"],
     "lost_member": ["sync_1"],
+    "dont_touch_removed": ["dont-touch segment", "lost member keep_reg"],
 }
 
 pytestmark = pytest.mark.runs(
@@ -102,6 +103,24 @@ def test_eco_accepts_a_list_whose_preconditions_hold(jobs, report):
 def test_replay_refuses_changed_spec_or_segment(label, jobs, report):
     report("replay %s must be refused naming %s" % (label, REPLAY_REFUSALS[label]))
     check_refused(jobs.get("replay:" + label), REPLAY_REFUSALS[label], report)
+
+
+@pytest.mark.runs("stitch:dont_touch")
+def test_stitch_scandef_records_the_dont_touch_segment(jobs, report):
+    run = jobs.get("stitch:dont_touch")
+    assert run.code == 0, run.describe()
+    with open(run.path("scan.def")) as handle:
+        lines = handle.read().splitlines()
+    marked = [index for index, line in enumerate(lines) if line.strip() == "+ ORDERED # segment dont_touch"]
+    report("ORDERED statements marked dont_touch at lines %s" % marked)
+    assert len(marked) == 1, "\n".join(lines)
+    members = []
+    for line in lines[marked[0] + 1:]:
+        if line.strip().startswith("+"):
+            break
+        members.append(line.split()[0])
+    report("dont-touch segment %s" % " ".join(members))
+    assert "keep_reg" in members and len(members) >= 2
 
 
 def test_replay_of_an_unchanged_drop_succeeds(jobs, report):

@@ -58,5 +58,12 @@ for name, port in setup.get("near_port", {}).items():
 # legalize
 design.evalTclString("detailed_placement")
 design.evalTclString("check_placement")
+
+# mark the dont-touch cells
+for name in setup.get("dont_touch", []):
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit("place %s: no instance %s" % (case, name))
+    inst.setDoNotTouch(True)
 design.writeDb(out)
 print("place %s: wrote %s" % (case, out), flush=True)
