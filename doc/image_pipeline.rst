@@ -568,58 +568,95 @@ then reads the tool's result in the same way as a branch. A stage is run again
 only when the content of its inputs or settings has changed.
 
 The noise allowance of each bar figure comes from runs of the baseline that
-make no edit. ``make noise BLOCK=BLOCK`` builds them, each in a work home of
-its own beside the baseline, which is only read. The runs refuse to start
-while the baseline's stages from detailed routing on are out of date, because
-they would then measure other settings.
+make no edit, each in a work home of its own beside the baseline, which is
+only read. A run refuses to start while the baseline's stages from detailed
+routing on are out of date, because it would then measure other settings.
 
 .. list-table::
    :header-rows: 1
 
    * - Work home
+     - Target
      - Run
-   * - ``base-seed1``, ``base-seed2``
-     - the baseline's results up to global routing, then detailed routing with
-       ``OR_SEED`` 1 or 2 (``NOISE_SEEDS``), fill, final report, GDS and timing
-       report
    * - ``base-eco0``
+     - ``make noise``, part of ``make full``
      - the baseline's ``6_final.odb`` through ``miskolc-scan eco`` with an
-       empty edit list and the nets that the tool's ECO rounds rerouted, then
-       finished as ``tool-final`` is
+       empty edit list and the nets that the ECOs of the tool's close
+       rerouted, then finished as ``tool-final`` is
+   * - ``base-seed1``, ``base-seed2``
+     - ``make noise-seeds``, by hand
+     - the baseline's results up to global routing, then detailed routing
+       with ``OR_SEED`` 1 or 2 (``NOISE_SEEDS``), fill, final report, GDS and
+       timing report, and the sign-off of each
 
-``OR_SEED`` is read only by detailed routing, so it is kept out of the stamps
-of every earlier stage. The baseline itself routes without the setting. Note
-that the installed router gives the same result whatever the seed: on the
-reduced block both reruns wrote a ``5_2_route.odb`` identical to the
-baseline's, so their spread is zero and the allowance rests on the empty-edit
-ECO. The run then prints a warning, and ``base-seedN/noise.json`` records it.
+The empty-edit ECO reroutes one baseline net for every net that an ECO of the
+tool's close rerouted. These are the ECOs of the reorder rounds (``eco1``,
+``eco2``) and the local repair ECOs (``repair1`` and on), and the nets are the
+union over all of them, without the nets that the edits removed. The ECOs are
+found by walking back from the one whose ``eco.odb`` is copied to
+``final.odb``, through the database that each ECO read, so that a folder left
+by an earlier close in the same place is never read. The run names any such
+folder that it leaves out. A net is taken by name when the baseline's net of
+that name has the same driver pin. A net without such a twin, such as the
+new output net of a repair's hold cell, is replaced by the baseline's net into
+the SI pin of the same scan element, and any shortfall is made up with other
+SI nets in name order. ``base-eco0/eco/reroute_nets.txt`` starts with the
+ECOs that it read and the count of each rule. The last full-size close ran no
+repair ECO, so its selection, 2,152 nets from ``eco1`` and ``eco2``, is the
+same under this rule.
 
-The empty-edit ECO reroutes one baseline net for every net that the tool's
-ECO rounds rerouted (the union over the rounds, without the nets that the
-edits removed). A net is taken by name when the baseline's net of that name
-has the same driver pin. A net without such a twin is replaced by the
-baseline's net into the SI pin of the same scan element, and any shortfall is
-made up with other SI nets in name order. ``base-eco0/eco/reroute_nets.txt``
-starts with the count of each rule.
+``OR_SEED`` is read only by detailed routing, so the seed reruns keep it out
+of the stamps of every earlier stage. The baseline itself routes without the
+setting. The installed router has given the same database whatever the seed,
+as the table shows, so the reruns add nothing to the allowance and ``make
+full`` leaves them out, which saves about 72 minutes of detailed routing at
+full size. Each rerun writes the SHA-256 of its ``5_2_route.odb`` to
+``base-seedN/noise.json`` and prints a warning when it equals the baseline's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Baseline
+     - Runs
+     - ``5_2_route.odb`` SHA-256 of the runs and of the baseline
+   * - ``image_pipeline`` (F4)
+     - ``base-seed1``, ``base-seed2``
+     - ``658ce47a134566fec73b551e06106338301b5c63d34e2abd8a5aaa5806cb37f5``
+   * - ``image_pipeline_lite``
+     - ``base-seed1``, ``base-seed2``
+     - ``8d71353b012cc3ec3cb41e88b410d7c9b4baa6104ac68f5b28c83d2d876d2121``
+
+For F4 the reruns' ``6_final.odb`` equals the baseline's as well (SHA-256
+``c05da80f865c430440096f167d930d3a7edddd56787d503735b00df0472d7dcc``), and
+all 77 figures of their sign-off reports equal the baseline's. Each
+full-size rerun took 36 minutes on 6 cores. These hashes are of F4 as it was
+before the baseline was frozen again with the global-route design repair, and
+the reruns have not been repeated on the new baseline. Run ``make
+noise-seeds`` after a change of the router or of the detailed-route settings.
+If a hash then differs, the seed reruns do add noise, and you give them to
+the comparison with ``NOISE_RUNS="base-eco0 base-seed1 base-seed2"``.
 
 ``make tool-signoff`` and ``make noise-signoff`` run sign-off on these results,
-each in its own folder under ``build/BLOCK/signoff/``. The tool's configuration
-(``signoff/BLOCK_tool.toml``) is the baseline's with the lockup latches added
-to the allowed latches. You choose the result with ``-D branch=NAME``.
+each in its own folder under ``build/BLOCK/signoff/``. ``make noise-signoff``
+signs off the runs in ``NOISE_RUNS`` (``base-eco0`` unless you set it). The
+tool's configuration (``signoff/BLOCK_tool.toml``) is the baseline's with the
+lockup latches added to the allowed latches. You choose the result with
+``-D branch=NAME``.
 
 ``make compare`` (``flow/compare.py``) then judges the bars of the
 specification's Bars section. It reads ``report.json`` of the sign-off runs
-``base``, ``base-seed1``, ``base-seed2``, ``base-eco0`` and ``tool-final``
-under ``build/BLOCK/signoff/``, the baseline's ``count.json`` under
-``build/BLOCK/base/checks/``, and the tool's ``count.json``, ``trace.json``
-and ``flush.json`` under ``build/BLOCK/tool/checks/``. The shift hold bar
-takes sign-off's worst shift-mode hold slack of the whole block at SS and
-FF, which is stricter than scan paths alone, and it makes no exception for
-hops listed as unfixable. The noise allowance of a figure is its largest
-value less its smallest over the four baseline runs. Slacks are compared in
-ps, and a slack bar is met when the tool's figure is at least the baseline's
-less the allowance. DRC violations and wirelength are met when the tool's
-figure is at most the baseline's plus the allowance. The table goes to
+``base``, ``tool-final`` and the noise runs in ``NOISE_RUNS`` (its option
+``--noise-runs``) under ``build/BLOCK/signoff/``, the baseline's
+``count.json`` under ``build/BLOCK/base/checks/``, and the tool's
+``count.json``, ``trace.json`` and ``flush.json`` under
+``build/BLOCK/tool/checks/``. The shift hold bar takes sign-off's worst
+shift-mode hold slack of the whole block at SS and FF, which is stricter than
+scan paths alone, and it makes no exception for hops listed as unfixable. The
+noise allowance of a figure is its largest value less its smallest over
+``base`` and the noise runs. Slacks are compared in ps, and a slack bar is met
+when the tool's figure is at least the baseline's less the allowance. DRC
+violations and wirelength are met when the tool's figure is at most the
+baseline's plus the allowance. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
 
 .. list-table::
@@ -636,6 +673,7 @@ figure is at most the baseline's plus the allowance. The table goes to
        no bar is judged
 
 ``make full BLOCK=image_pipeline`` runs the baseline, its sign-off and scan
-checks, the tool's branch with its close, finish and sign-off, the noise runs
-and their sign-off, and then the comparison. A failing sign-off verdict does
-not stop it, because the baseline misses setup by design.
+checks, the tool's branch with its close, finish and sign-off, the empty-edit
+ECO and its sign-off, and then the comparison. It runs no seed rerun. A
+failing sign-off verdict does not stop it, because the baseline misses setup
+by design.

@@ -709,9 +709,11 @@ in size: for a 400 ps period, between −40 ps and −20 ps.
 The noise allowance of a figure is the largest spread among runs that make no
 edit: the baseline, the baseline put through the ECO step with an empty edit
 list that destroys and reroutes the same nets as the tool's round, and the
-baseline's detailed routing rerun with two other values of ``OR_SEED``. The
-tool's result differs from the baseline from the stitch on, and that
-difference is judged, never allowed for.
+baseline's detailed routing rerun with two other values of ``OR_SEED``. A
+rerun whose routed database is bit for bit the baseline's adds nothing to the
+spread, so the full-size run leaves such reruns out (see *Image pipeline test
+block*, Finished result and noise runs). The tool's result differs from the
+baseline from the stitch on, and that difference is judged, never allowed for.
 
 Test blocks
 -----------

@@ -4,11 +4,12 @@
 import argparse
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
-NOISE_RUNS = ["base", "base-seed1", "base-seed2", "base-eco0"]
+NOISE_RUNS = ["base-eco0"]
 
 # figure, sign-off key, unit scale, direction (+1 when larger is better)
 NOISE_FIGURES = [
@@ -53,12 +54,14 @@ def field(record, key, source):
     return record[key]
 
 
-def compare(work, signoff):
+def compare(work, signoff, noise_runs=NOISE_RUNS):
     rows = []
+    runs = ["base"] + [run for run in noise_runs if run != "base"]
+    say(f"noise from {', '.join(runs)}")
 
     # read every report first, so that a missing one stops the comparison
     reports = {}
-    for run in NOISE_RUNS + ["tool-final"]:
+    for run in runs + ["tool-final"]:
         reports[run] = load(signoff / run / "report.json")
         say(f"read {run}: verdict {reports[run].get('verdict')}")
     counts = {branch: load(work / branch / "checks" / "count.json") for branch in ["base", "tool"]}
@@ -83,7 +86,7 @@ def compare(work, signoff):
 
     # figures within the noise of runs without edits
     for name, key, scale, direction in NOISE_FIGURES:
-        values = {run: figure(reports[run], key, run) * scale for run in NOISE_RUNS}
+        values = {run: figure(reports[run], key, run) * scale for run in runs}
         allowance = max(values.values()) - min(values.values())
         base_value = values["base"]
         tool_value = figure(tool, key, "tool-final") * scale
@@ -130,12 +133,17 @@ def main():
     parser.add_argument("--block", required=True)
     parser.add_argument("--work", help="work folder, default build/BLOCK")
     parser.add_argument("--out", help="folder for bars.md and bars.json, default build/BLOCK/compare")
+    parser.add_argument("--noise-runs", default=" ".join(NOISE_RUNS),
+                        help="sign-off runs beside base that give the noise, default %(default)s")
     args = parser.parse_args()
+    noise_runs = [run for run in re.split(r"[,\s]+", args.noise_runs.strip()) if run]
+    if not noise_runs:
+        parser.error("--noise-runs names no run")
 
     work = Path(args.work) if args.work else PROJECT / "build" / args.block
     out = Path(args.out) if args.out else work / "compare"
     try:
-        rows = compare(work, work / "signoff")
+        rows = compare(work, work / "signoff", noise_runs)
     except Missing as error:
         say(f"error: {error}")
         say("FAIL: the bars cannot be judged")

@@ -43,10 +43,10 @@ def scan_loads(net):
             if iterm.getMTerm().getName() == SCAN_IN_PIN]
 
 
-def round_nets(odb, job):
-    """Nets that one ECO round destroyed and rerouted, with their driver and scan loads.
+def eco_nets(odb, job):
+    """Nets that one ECO destroyed and rerouted, with their driver and scan loads.
 
-    This follows the round's own rule: every net on either side of a
+    This follows the ECO's own rule: every net on either side of a
     connection edit, every net of a swapped cell, and every net of the
     reroute list, less the nets that the edits remove.
     """
@@ -88,23 +88,64 @@ def round_nets(odb, job):
     return nets
 
 
+def file_sha256(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def close_ecos(close):
+    """ECO folders of a close, first to last: the reorder rounds' and the local repairs'.
+
+    The list is walked back from the ECO whose eco.odb final.odb copies,
+    through the database that each ECO read, so that a folder which an
+    earlier close left in the same place is never taken.
+    """
+    close = Path(close)
+    folders = {}
+    for folder in sorted(close.iterdir()):
+        if re.fullmatch(r"(eco|repair)\d+", folder.name) and (folder / "work" / "job_eco.json").is_file():
+            folders[(folder / "eco.odb").resolve()] = folder
+    if not folders:
+        fail(f"{close} holds no ECO (ecoN/work/job_eco.json or repairN/work/job_eco.json)")
+
+    # the last ECO wrote what final.odb holds
+    final = close / "final.odb"
+    size, digest = final.stat().st_size, file_sha256(final)
+    last = [folder for result, folder in folders.items()
+            if result.is_file() and result.stat().st_size == size and file_sha256(result) == digest]
+    if len(last) != 1:
+        fail(f"{len(last)} ECO folders of {close} hold an eco.odb equal to final.odb, so the last ECO is unknown")
+
+    chain = []
+    folder = last[0]
+    while folder is not None:
+        if folder in chain:
+            fail(f"the ECOs of {close} read each other's results in a loop at {folder.name}")
+        chain.append(folder)
+        job = json.loads((folder / "work" / "job_eco.json").read_text())
+        folder = folders.get(Path(job["db"]).resolve())
+    chain.reverse()
+    left = sorted(folder.name for folder in folders.values() if folder not in chain)
+    if left:
+        say(f"left out {', '.join(left)}: no ECO of the close that led to final.odb read their results")
+    return chain
+
+
 def select_nets(close, baseline, out):
     import odb
 
-    rounds = sorted((folder for folder in Path(close).glob("eco[0-9]*") if (folder / "work" / "job_eco.json").is_file()),
-                    key=lambda folder: int(folder.name[3:]))
-    if not rounds:
-        fail(f"{close} holds no ECO round (eco1/work/job_eco.json)")
-
-    # nets of the tool's rounds
+    # nets of every ECO of the close
     tool, per_round = {}, {}
-    for folder in rounds:
+    for folder in close_ecos(close):
         job = json.loads((folder / "work" / "job_eco.json").read_text())
-        found = round_nets(odb, job)
+        found = eco_nets(odb, job)
         per_round[folder.name] = len(found)
         for name, entry in found.items():
             tool.setdefault(name, entry)
-    say(f"tool rounds: {per_round}, {len(tool)} nets in their union")
+    say(f"ECOs of the close: {per_round}, {len(tool)} nets in their union")
 
     database = odb.dbDatabase.create()
     odb.read_db(database, str(baseline))
@@ -147,13 +188,14 @@ def select_nets(close, baseline, out):
             rules[other] = "fill"
 
     counts = {rule: sum(1 for value in rules.values() if value == rule) for rule in ("name", "load", "fill")}
-    summary = {"close": str(close), "baseline": str(baseline), "rounds": per_round,
+    summary = {"close": str(close), "baseline": str(baseline), "ecos": per_round,
                "tool_nets": len(tool), "chosen": len(chosen), "rules": counts,
                "baseline_scan_nets": len(scan_nets), "nets": {name: rules[name] for name in chosen}}
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "reroute_nets.json").write_text(json.dumps(summary, indent=1) + "\n")
-    lines = [f"# {len(chosen)} baseline nets for {len(tool)} nets rerouted by the ECO rounds of {close}",
+    lines = [f"# {len(chosen)} baseline nets for {len(tool)} nets rerouted by the ECOs "
+             f"{', '.join(per_round)} of {close}",
              f"# same name and driver {counts['name']}, net into the same scan element {counts['load']}, "
              f"other scan hop nets {counts['fill']}"]
     (out / "reroute_nets.txt").write_text("\n".join(lines + chosen) + "\n")
@@ -303,8 +345,8 @@ def main():
     select.add_argument("--out", required=True)
     parser.add_argument("--block", help="configuration name, such as image_pipeline_lite")
     parser.add_argument("--seeds", default="1,2", help="OR_SEED values of the detailed-route reruns")
-    parser.add_argument("--tool", default="tool", help="branch whose ECO rounds give the nets")
-    parser.add_argument("--runs", default="seeds,eco", help="seeds, eco or both")
+    parser.add_argument("--tool", default="tool", help="branch whose close gives the nets")
+    parser.add_argument("--runs", default="eco", help="eco, seeds or both (seeds,eco)")
     parser.add_argument("--cores", type=int, default=4)
     args = parser.parse_args()
 

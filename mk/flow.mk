@@ -7,11 +7,12 @@ SIGNOFF_ONLY ?= timing,layout,crossings,structure,drc
 SIGNOFF_CORES ?= 4
 FINISH_CORES ?= 4
 NOISE_SEEDS ?= 1 2
-NOISE_RUNS = $(foreach seed,$(NOISE_SEEDS),base-seed$(seed)) base-eco0
+SEED_RUNS = $(foreach seed,$(NOISE_SEEDS),base-seed$(seed))
+NOISE_RUNS ?= base-eco0
 FLOW_DRIVER = $(PYTHON) flow/driver.py --block $(BLOCK) $(FLOW_ARGS)
 
 .PHONY: baseline flow-common tool-flow flow-status baseline-signoff
-.PHONY: tool-finish noise tool-signoff noise-signoff base-checks tool-close-full compare full
+.PHONY: tool-finish noise noise-seeds tool-signoff noise-signoff base-checks tool-close-full compare full
 
 # stock flow with the stock stitch, to the final report and GDS
 baseline:
@@ -37,9 +38,16 @@ baseline-signoff:
 tool-finish:
 	$(PYTHON) flow/finish.py --block $(BLOCK) --branch tool --variant final --cores $(FINISH_CORES)
 
-# baseline reruns without edits: detailed route with other seeds, and the empty-edit ECO
+# the baseline through the ECO step with an empty edit list, on the nets of the tool's close
 noise:
-	$(PYTHON) flow/noise.py --block $(BLOCK) --seeds "$(NOISE_SEEDS)" --cores $(FINISH_CORES)
+	$(PYTHON) flow/noise.py --block $(BLOCK) --runs eco --cores $(FINISH_CORES)
+
+# By hand only: detailed-route reruns with other OR_SEED values, and their
+# sign-off. The installed router has routed the baseline bit for bit alike
+# with every seed tried, so make full leaves them out.
+noise-seeds:
+	$(PYTHON) flow/noise.py --block $(BLOCK) --runs seeds --seeds "$(NOISE_SEEDS)" --cores $(FINISH_CORES)
+	-$(MAKE) noise-signoff NOISE_RUNS="$(SEED_RUNS)"
 
 # sign-off of the finished tool branch, in its own folder
 tool-signoff:
@@ -63,11 +71,12 @@ tool-close-full:
 
 # bars of the finished tool result against the baseline and the noise runs
 compare:
-	$(PYTHON) flow/compare.py --block $(BLOCK)
+	$(PYTHON) flow/compare.py --block $(BLOCK) --noise-runs "$(NOISE_RUNS)"
 
 # everything at full size, in order. Sign-off verdicts and the baseline's
 # trace do not stop the run, because the baseline misses setup by design and
 # its stock chains leave the synchronizers out; compare judges the figures.
+# The noise is that of the empty-edit ECO alone (see noise-seeds).
 full:
 	$(MAKE) baseline
 	-$(MAKE) baseline-signoff

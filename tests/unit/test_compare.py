@@ -11,6 +11,9 @@ import pytest
 REPO = Path(__file__).resolve().parents[2]
 BASE_RUNS = ["base", "base-seed1", "base-seed2", "base-eco0"]
 
+# The seed reruns are read only when they are named, so most tests name them.
+ALL_NOISE = "base-seed1,base-seed2,base-eco0"
+
 # Slacks in ns. Every baseline run sits within 5 ps, with the least in base-seed1
 # and the most in base-eco0, so the spread needs all four runs.
 SLACKS = {
@@ -62,12 +65,14 @@ def tool_figures(files):
     return files["signoff/tool-final/report.json"]["figures"]
 
 
-def run_compare(tmp_path, files):
+def run_compare(tmp_path, files, noise_runs=ALL_NOISE):
     work, out = tmp_path / "work", tmp_path / "out"
     for name, content in files.items():
         (work / name).parent.mkdir(parents=True, exist_ok=True)
         (work / name).write_text(json.dumps(content))
     command = [sys.executable, "flow/compare.py", "--block", "X", "--work", str(work), "--out", str(out)]
+    if noise_runs is not None:
+        command += ["--noise-runs", noise_runs]
     result = subprocess.run(command, cwd=REPO, capture_output=True, text=True, timeout=60)
     print(f"exit {result.returncode}\n{result.stdout}{result.stderr}")
     return result, out
@@ -81,15 +86,15 @@ def missed(result, out):
     return names
 
 
-def expect(tmp_path, files, met=True):
-    result, out = run_compare(tmp_path, files)
+def expect(tmp_path, files, met=True, noise_runs=ALL_NOISE):
+    result, out = run_compare(tmp_path, files, noise_runs)
     assert result.returncode == (0 if met else 1), result.stdout + result.stderr
     assert (out / "bars.md").is_file()
     assert len(missed(result, out)) == (0 if met else 1)
 
 
-def expect_unjudged(tmp_path, files):
-    result, out = run_compare(tmp_path, files)
+def expect_unjudged(tmp_path, files, noise_runs=ALL_NOISE):
+    result, out = run_compare(tmp_path, files, noise_runs)
     assert result.returncode == 2, result.stdout + result.stderr
     assert not (out / "bars.md").exists()
     assert not (out / "bars.json").exists()
@@ -121,6 +126,26 @@ def test_slack_allowance_is_spread_of_four_runs(tmp_path, key, offset_ps, met):
     files = inputs()
     tool_figures(files)[key] = round(SLACKS[key] - 0.005 + offset_ps / 1000.0, 7)
     expect(tmp_path, files, met)
+
+
+# By default only the empty-edit ECO gives the noise, so base and base-eco0
+# allow 3 ps and no seed rerun is read.
+@pytest.mark.parametrize("offset_ps, met", [(-3.0, True), (-3.1, False)])
+def test_default_noise_is_the_empty_edit_eco_alone(tmp_path, offset_ps, met):
+    files = inputs()
+    for run in ["base-seed1", "base-seed2"]:
+        del files[f"signoff/{run}/report.json"]
+    tool_figures(files)["setup_slack_func_SS_ns"] = round(SLACKS["setup_slack_func_SS_ns"] + offset_ps / 1000.0, 7)
+    result, out = run_compare(tmp_path, files, noise_runs=None)
+    assert "noise from base, base-eco0" in result.stdout
+    assert result.returncode == (0 if met else 1), result.stdout + result.stderr
+    assert missed(result, out) == ([] if met else ["functional setup, SS (ps)"])
+
+
+def test_named_noise_run_without_report_is_unjudged(tmp_path):
+    files = inputs()
+    del files["signoff/base-seed2/report.json"]
+    expect_unjudged(tmp_path, files, noise_runs="base-eco0 base-seed2")
 
 
 @pytest.mark.parametrize("value, met", [(10, True), (14, True), (15, False)])

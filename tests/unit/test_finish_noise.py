@@ -232,3 +232,110 @@ def test_noise_empty_edit_list(project, tmp_path):
     finally:
         sys.path.remove(str(REPO / "src"))
     assert edit_list.design == BLOCK and edit_list.edits == []
+
+
+# net selection of the empty-edit ECO
+
+CASE_BLOCK = textwrap.dedent("""\
+    import odb, sys
+    path, extra = sys.argv[1], sys.argv[2]
+    db = odb.dbDatabase.create()
+    tech = odb.dbTech.create(db, "case_tech")
+    lib = odb.dbLib.create(db, "case_lib", tech, "/")
+    masters = {}
+    for name, pins in (("SDF", [("SI", "INPUT"), ("QN", "OUTPUT")]), ("HB", [("A", "INPUT"), ("Y", "OUTPUT")])):
+        master = odb.dbMaster.create(lib, name)
+        master.setWidth(1000)
+        master.setHeight(1000)
+        master.setType("CORE")
+        for pin, direction in pins:
+            odb.dbMTerm.create(master, pin, direction, "SIGNAL")
+        master.setFrozen()
+        masters[name] = master
+    chip = odb.dbChip.create(db, tech)
+    block = odb.dbBlock.create(chip, "case")
+
+    # a chain f0 to f6, net n_fK from fK/QN to fK+1/SI
+    flops = [odb.dbInst_create(block, masters["SDF"], "f%d" % index) for index in range(7)]
+    for index in range(6):
+        net = odb.dbNet_create(block, "n_f%d" % index)
+        flops[index].findITerm("QN").connect(net)
+        flops[index + 1].findITerm("SI").connect(net)
+
+    # one cell more makes each database differ from the others
+    odb.dbInst_create(block, masters["HB"], extra)
+    odb.write_db(db, path)
+    """)
+
+
+def edit_list(*edits):
+    return {"format": "miskolc-scan-edits", "version": 1, "design": "case", "step": "reorder", "scandef": None,
+            "edits": [dict(edit, reason="case") for edit in edits]}
+
+
+def write_eco(close, name, source, edits, tag):
+    """One ECO folder as the close leaves it: its job, its edit list and its result."""
+    folder = close / name
+    (folder / "work").mkdir(parents=True)
+    (folder / "edits.json").write_text(json.dumps(edits) + "\n")
+    job = {"db": str(source), "edits": str(folder / "edits.json"), "reroute_nets": [],
+           "out": str(folder / "eco.odb")}
+    (folder / "work" / "job_eco.json").write_text(json.dumps(job, indent=1) + "\n")
+    return make_block(folder / "eco.odb", tag)
+
+
+def make_block(path, tag):
+    script = path.parent / f"make_{tag}.py"
+    script.write_text(CASE_BLOCK)
+    result = subprocess.run(["openroad", "-python", "-no_splash", "-exit", str(script), str(path), tag],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 0 and path.is_file(), result.stdout + result.stderr
+    script.unlink()
+    return path
+
+
+def test_noise_takes_the_nets_of_every_eco_of_the_close(project, tmp_path):
+    close = tmp_path / "close"
+    close.mkdir()
+    routed = make_block(tmp_path / "routed.odb", "routed")
+    baseline = make_block(tmp_path / "baseline.odb", "baseline")
+
+    # two reorder ECOs and one repair ECO, each on the result of the one before
+    first = write_eco(close, "eco1", routed, edit_list(
+        {"op": "connect", "inst": "f2", "pin": "SI", "from_net": "n_f1", "to_net": "n_f0"}), "eco1")
+    second = write_eco(close, "eco2", first, edit_list(
+        {"op": "swap_master", "inst": "f3", "from_master": "SDF", "to_master": "SDF"}), "eco2")
+    repair = write_eco(close, "repair1", second, edit_list(
+        {"op": "create_net", "net": "hold_1_y"},
+        {"op": "add_cell", "inst": "hold_1", "master": "HB", "x_um": 1.0, "y_um": 1.0},
+        {"op": "connect", "inst": "hold_1", "pin": "A", "from_net": None, "to_net": "n_f5"},
+        {"op": "connect", "inst": "hold_1", "pin": "Y", "from_net": None, "to_net": "hold_1_y"},
+        {"op": "connect", "inst": "f6", "pin": "SI", "from_net": "n_f5", "to_net": "hold_1_y"}), "repair1")
+    shutil.copyfile(repair, close / "final.odb")
+
+    # a repair folder that an earlier close left, which led nowhere
+    write_eco(close, "repair2", routed, edit_list(
+        {"op": "connect", "inst": "f5", "pin": "SI", "from_net": "n_f4", "to_net": "n_f3"}), "stale")
+
+    out = tmp_path / "selection"
+    command = ["openroad", "-python", "-no_splash", "-exit", str(project / "flow" / "noise.py"), "select",
+               "--close", str(close), "--baseline", str(baseline), "--out", str(out)]
+    print("running " + " ".join(command), flush=True)
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    print(f"exit {result.returncode}\n{result.stdout}{result.stderr}", flush=True)
+    assert result.returncode == 0
+    summary = json.loads((out / "reroute_nets.json").read_text())
+
+    # n_f5 comes from the repair alone, and the repair's new net, which the
+    # baseline lacks, is made up by another scan hop net
+    assert summary["tool_nets"] == 6
+    assert summary["nets"] == {"n_f0": "name", "n_f1": "name", "n_f2": "name", "n_f3": "name", "n_f5": "name",
+                               "n_f4": "fill"}
+
+    # every ECO that led to final.odb, in order, and not the stale folder
+    assert list(summary["ecos"]) == ["eco1", "eco2", "repair1"]
+    assert "left out repair2" in result.stdout
+    assert summary["ecos"] == {"eco1": 2, "eco2": 2, "repair1": 2}
+    listed = (out / "reroute_nets.txt").read_text().splitlines()
+    assert "eco1, eco2, repair1" in listed[0]
+    assert sorted(line for line in listed if not line.startswith("#")) == sorted(summary["nets"])
