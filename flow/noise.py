@@ -138,14 +138,14 @@ def select_nets(close, baseline, out):
     import odb
 
     # nets of every ECO of the close
-    tool, per_round = {}, {}
+    tool, per_eco = {}, {}
     for folder in close_ecos(close):
         job = json.loads((folder / "work" / "job_eco.json").read_text())
         found = eco_nets(odb, job)
-        per_round[folder.name] = len(found)
+        per_eco[folder.name] = len(found)
         for name, entry in found.items():
             tool.setdefault(name, entry)
-    say(f"ECOs of the close: {per_round}, {len(tool)} nets in their union")
+    say(f"ECOs of the close: {per_eco}, {len(tool)} nets in their union")
 
     database = odb.dbDatabase.create()
     odb.read_db(database, str(baseline))
@@ -188,14 +188,14 @@ def select_nets(close, baseline, out):
             rules[other] = "fill"
 
     counts = {rule: sum(1 for value in rules.values() if value == rule) for rule in ("name", "load", "fill")}
-    summary = {"close": str(close), "baseline": str(baseline), "ecos": per_round,
+    summary = {"close": str(close), "baseline": str(baseline), "ecos": per_eco,
                "tool_nets": len(tool), "chosen": len(chosen), "rules": counts,
                "baseline_scan_nets": len(scan_nets), "nets": {name: rules[name] for name in chosen}}
     out = Path(out)
     out.mkdir(parents=True, exist_ok=True)
     (out / "reroute_nets.json").write_text(json.dumps(summary, indent=1) + "\n")
     lines = [f"# {len(chosen)} baseline nets for {len(tool)} nets rerouted by the ECOs "
-             f"{', '.join(per_round)} of {close}",
+             f"{', '.join(per_eco)} of {close}",
              f"# same name and driver {counts['name']}, net into the same scan element {counts['load']}, "
              f"other scan hop nets {counts['fill']}"]
     (out / "reroute_nets.txt").write_text("\n".join(lines + chosen) + "\n")
