@@ -585,7 +585,7 @@ record, the kind is taken from the new drop: dont-touch when a member is still
 dont-touch, synchronizer when a member is a synchronizer stage, and otherwise
 macro-adjacent. A segment is refused when the new drop changes its members in
 one of the following ways. The message names the segment by its members and
-gives the first member lost or gained.
+the member lost or gained.
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +595,8 @@ gives the first member lost or gained.
      - refused when
    * - synchronizer
      - a member is removed or has moved to another partition, a member is no
-       synchronizer stage of the new drop (its data input is no longer driven
-       by the stage before it alone), or the new drop's synchronizer has a
-       stage that the segment lacks
+       stage of a synchronizer of the new drop, or the new drop's synchronizer
+       has a stage that the segment lacks
    * - dont-touch
      - a member is removed or has moved to another partition, no member is
        dont-touch any more, a dont-touch member at either end of the segment
