@@ -611,8 +611,12 @@ to the allowed latches. You choose the result with ``-D branch=NAME``.
 specification's Bars section. It reads ``report.json`` of the sign-off runs
 ``base``, ``base-seed1``, ``base-seed2``, ``base-eco0`` and ``tool-final``
 under ``build/BLOCK/signoff/``, the baseline's ``count.json`` under
-``build/BLOCK/base/checks/``, and the tool's ``count.json``, ``trace.json``
-and ``flush.json`` under ``build/BLOCK/tool/checks/``. The shift hold bar
+``build/BLOCK/base/checks/``, the tool's ``count.json``, ``trace.json``
+and ``flush.json`` under ``build/BLOCK/tool/checks/``, and the edit lists of
+the close (``round*/reorder_edits.json`` and ``repair*/repair_edits.json``
+under ``build/BLOCK/tool/close/``). The hold-cell bar is judged twice, once
+on each count of ``count.json``, and each count must be at most 70% of the
+baseline's own figure for that count, rounded down. The shift hold bar
 takes sign-off's worst shift-mode hold slack of the whole block at SS and
 FF, which is stricter than scan paths alone, and it makes no exception for
 hops listed as unfixable. The noise allowance of a figure is its largest
@@ -621,6 +625,13 @@ ps, and a slack bar is met when the tool's figure is at least the baseline's
 less the allowance. DRC violations and wirelength are met when the tool's
 figure is at most the baseline's plus the allowance. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
+
+Below the bars, ``bars.md`` gives the Vt swaps of the close, which no bar
+judges: for each edit list, the ``swap_master`` edits between two flavors of
+one footprint (``HB1xp67_ASAP7_75t_SL`` to ``HB1xp67_ASAP7_75t_R``), the
+other master swaps and the hops that they are on. ``vt_swaps.json`` holds the
+same figures. An edit list gives every swap the reason that it saves a hold
+cell on its hop, but records no count of the cells saved.
 
 .. list-table::
    :header-rows: 1
@@ -632,10 +643,60 @@ figure is at most the baseline's plus the allowance. The table goes to
    * - 1
      - at least one bar is missed, and each is named
    * - 2
-     - a report, a figure or the tool's equivalence check is missing, so
-       no bar is judged
+     - a report, a figure, either hold-cell count, the close's edit lists
+       or the tool's equivalence check is missing, so no bar is judged
 
 ``make full BLOCK=image_pipeline`` runs the baseline, its sign-off and scan
 checks, the tool's branch with its close, finish and sign-off, the noise runs
 and their sign-off, and then the comparison. A failing sign-off verdict does
 not stop it, because the baseline misses setup by design.
+
+ECO disturbance
+~~~~~~~~~~~~~~~
+
+The router can move nets that no edit named, so the close of the tool's
+branch is followed by ``flow/disturbance.py``, which ``flow/post_route.py``
+runs between the close and the scan checks. For every ECO of the close
+(``eco1``, ``eco2``, then ``repair1`` and on), it reads the wires of every
+signal net in the ECO's input and output databases under ``openroad
+-python`` and compares each net's wire encoding. A changed net is sorted
+into one of three groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Nets
+   * - named
+     - named by an edit of the ECO (``net``, ``from_net``, ``to_net``), or on
+       a pin of a cell that the ECO adds or swaps
+   * - rerouted by the step
+     - not named, but on the ECO's reroute list or rerouted after a
+       DRT-1231 or DRC retry (``work/eco_summary.json``)
+   * - disturbed
+     - every other net whose wire changed
+
+Nets that exist in only one of the two databases are counted apart. For
+each disturbed net the report also says whether its segments and vias
+changed (``new shapes``) or only their stored order, and sums the change of
+its wire length.
+
+The close's own snapshots time scan hops and scan drivers only, so the step
+times every disturbed net itself. Each state of the close (the routed input
+and the result of each ECO) is timed in functional and shift mode at the
+slow and fast corners with the state's own SPEF, the block's SDCs and
+propagated clocks, with the functional sessions set false into SI pins,
+latch D pins and scan-out ports. The worst setup and hold slack at the
+driver pin of each disturbed net is read before and after its ECO, and the
+report gives the worst change (after less before) for each mode, corner and
+check, with its net and the number of nets that lost more than 1 ps.
+
+You can run the step on its own:
+
+.. code-block:: text
+
+   python3 flow/post_route.py --block image_pipeline --steps disturbance
+
+It writes ``build/BLOCK/tool/disturbance/disturbance.json`` and
+``disturbance.txt``. A missing database, SPEF, edit list or ECO summary, or
+a timing session that fails, ends the step with exit code 2 and no report.

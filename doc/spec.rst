@@ -625,6 +625,24 @@ and use no part of the tool.
 * The hold-cell count counts, in the final netlist, every buffer, inverter
   pair or delay cell that was added after scan stitching and is scan-only,
   plus every lockup latch whose driver and load sit on one tree.
+* The second hold-cell count is made by the same script on the same two
+  databases. It takes the cells of the first count whose instance name is
+  ``hold`` followed by decimal digits only (the names that the stock hold
+  repair gives), every lockup latch of the first count, and every cell that
+  is not in the stitched database and whose instance name begins with
+  ``miskolc_``, whether it is scan-only or not. Cells with supply pins only
+  are left out. An inverter pair counts once when either inverter has such a
+  name. The stock setup repair's isolating buffers (``rebufferN``), long-wire
+  buffers (``wireN``), slew buffers (``load_slewN``) and the port buffers
+  (``port_buffer_N``) are therefore outside the second count, while every
+  cell of the tool is inside it. Both counts are judged, because a result
+  could meet the first by removing the setup repair's buffers alone.
+
+Every cell that ``reorder``, the repair ECOs or any later step of ``close``
+adds (hold cells, electrical and slew buffers, isolating buffers) has an
+instance name that begins with ``miskolc_``, for example
+``miskolc_r1_hold_0`` or ``miskolc_repair1_hold_0``. No other cell may have
+such a name, because the second count finds the tool's cells by it.
 
 Bars
 ----
@@ -641,8 +659,10 @@ process. The tool's own predictions never count as results.
    * - shift hold on scan paths
      - no violation at either corner, apart from listed hops shown to be
        unfixable
-   * - hold cells on scan paths
-     - count at most ``floor(0.7 × baseline count)``
+   * - hold cells on scan paths, every added scan-only cell
+     - first count at most ``floor(0.7 × baseline's first count)``
+   * - hold cells on scan paths, hold repair and tool cells
+     - second count at most ``floor(0.7 × baseline's second count)``
    * - functional setup and hold at both corners, shift setup, DRC, total
        wirelength
      - no worse than the baseline by more than the figure's noise allowance

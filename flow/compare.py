@@ -23,6 +23,14 @@ NOISE_FIGURES = [
 ]
 
 
+# bar name, count.json reading
+HOLD_COUNTS = [
+    ("hold cells on scan paths, every added scan-only cell", "total"),
+    ("hold cells on scan paths, hold repair and tool cells", "second_count"),
+]
+VT_FLAVORS = ("R", "L", "SL")
+
+
 class Missing(Exception):
     pass
 
@@ -53,6 +61,41 @@ def field(record, key, source):
     return record[key]
 
 
+def count_total(record, reading, source):
+    if reading == "total":
+        value = field(record, "total", source)
+    else:
+        value = field(field(record, reading, source), "total", f"{reading} of {source}")
+    if isinstance(value, bool) or not isinstance(value, int):
+        raise Missing(f"{source} gives no whole number for {reading}")
+    return value
+
+
+def split_master(master):
+    base, _, flavor = master.rpartition("_ASAP7_75t_")
+    return (base, flavor) if base and flavor in VT_FLAVORS else (None, None)
+
+
+def vt_swaps(close):
+    """Vt swaps in the edit lists of a close, per edit list, in the order of the close."""
+    lists = sorted(close.glob("round*/reorder_edits.json")) + sorted(close.glob("repair*/repair_edits.json"))
+    if not lists:
+        raise Missing(f"{close} holds no edit list of a close")
+    result = []
+    for path in lists:
+        edits = field(load(path), "edits", str(path))
+        swaps = [edit for edit in edits if edit.get("op") == "swap_master"]
+        same_footprint = 0
+        for edit in swaps:
+            old, new = split_master(edit.get("from_master", "")), split_master(edit.get("to_master", ""))
+            if old[0] is not None and old[0] == new[0] and old[1] != new[1]:
+                same_footprint += 1
+        result.append({"edit_list": str(path.relative_to(close)), "swaps": len(swaps),
+                       "vt_swaps": same_footprint, "other_swaps": len(swaps) - same_footprint,
+                       "hops": len({json.dumps(edit.get("hop"), sort_keys=True) for edit in swaps})})
+    return result
+
+
 def compare(work, signoff):
     rows = []
 
@@ -72,14 +115,14 @@ def compare(work, signoff):
         slack = figure(tool, f"hold_slack_shift_{corner}_ns", "tool-final") * 1000.0
         rows.append((f"shift hold, {corner} (ps)", f"{slack:.1f}", "at least 0", slack >= 0.0))
 
-    # hold cells on scan paths
-    base_count = field(counts["base"], "total", "the baseline's count.json")
-    tool_count = field(counts["tool"], "total", "the tool's count.json")
+    # hold cells on scan paths, on both counts
+    for name, reading in HOLD_COUNTS:
+        base_count = count_total(counts["base"], reading, "the baseline's count.json")
+        tool_count = count_total(counts["tool"], reading, "the tool's count.json")
 
-    # integer arithmetic, since 0.7 * 90 is 62.999... in floating point
-    limit = 7 * base_count // 10
-    rows.append(("hold cells on scan paths", f"{tool_count} against {base_count}",
-                 f"at most {limit}", tool_count <= limit))
+        # integer arithmetic, since 0.7 * 90 is 62.999... in floating point
+        limit = 7 * base_count // 10
+        rows.append((name, f"{tool_count} against {base_count}", f"at most {limit}", tool_count <= limit))
 
     # figures within the noise of runs without edits
     for name, key, scale, direction in NOISE_FIGURES:
@@ -136,6 +179,7 @@ def main():
     out = Path(args.out) if args.out else work / "compare"
     try:
         rows = compare(work, work / "signoff")
+        swaps = vt_swaps(work / "tool" / "close")
     except Missing as error:
         say(f"error: {error}")
         say("FAIL: the bars cannot be judged")
@@ -145,10 +189,18 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     lines = ["| bar | tool result | pass when | met |", "|---|---|---|---|"]
     lines += [f"| {name} | {value} | {rule} | {'yes' if met else 'no'} |" for name, value, rule, met in rows]
-    (out / "bars.md").write_text("\n".join(lines) + "\n")
+    # Vt swaps of the close, which no bar judges
+    figures = ["", "| close edit list | Vt swaps | other master swaps | hops |", "|---|---|---|---|"]
+    figures += [f"| {entry['edit_list']} | {entry['vt_swaps']} | {entry['other_swaps']} | {entry['hops']} |"
+                for entry in swaps]
+    total = sum(entry["vt_swaps"] for entry in swaps)
+    figures += ["", f"The close made {total} Vt swaps. Its edit lists give each swap's hop and the reason "
+                "that it saves a hold cell, and record no count of the cells saved."]
+    (out / "bars.md").write_text("\n".join(lines + figures) + "\n")
     (out / "bars.json").write_text(json.dumps(
         [{"bar": name, "value": value, "rule": rule, "met": met} for name, value, rule, met in rows], indent=1) + "\n")
-    for line in lines:
+    (out / "vt_swaps.json").write_text(json.dumps({"vt_swaps": total, "edit_lists": swaps}, indent=1) + "\n")
+    for line in lines + figures:
         print(line)
     missed = [name for name, _, _, met in rows if not met]
     if missed:

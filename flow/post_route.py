@@ -38,7 +38,8 @@ def main():
     parser.add_argument("--block", required=True)
     parser.add_argument("--branch", default="tool", choices=["base", "tool"])
     parser.add_argument("--cores", type=int, default=4)
-    parser.add_argument("--steps", default="close,checks", help="close, checks or both")
+    parser.add_argument("--steps", default="close,disturbance,checks",
+                        help="close, disturbance and checks, separated by commas")
     args = parser.parse_args()
 
     flow = driver.Flow(argparse.Namespace(
@@ -56,6 +57,7 @@ def main():
     env["PYTHONPATH"] = f"{PROJECT / 'src'}:{PROJECT}"
     env["TMPDIR"] = "/tmp"
     steps = args.steps.split(",")
+    failed = []
 
     routed = results / "6_final.odb"
     scandef = out / "stitch" / "scan.def"
@@ -91,6 +93,22 @@ def main():
         final = out / "close" / "final.odb"
         final_scandef = out / "close" / "scan.def"
 
+    # nets that the close's ECOs moved without an edit
+    if "disturbance" in steps and args.branch == "tool":
+        command = [sys.executable, PROJECT / "flow" / "disturbance.py", "--close", out / "close",
+                   "--routed", routed, "--routed-spef", f"slow={out / 'slow.spef'}",
+                   "--routed-spef", f"fast={out / 'fast.spef'}",
+                   "--func-sdc", block_flow / "func.sdc", "--shift-sdc", block_flow / "shift.sdc",
+                   "--chain-spec", chains, "--cores", args.cores, "--out", out / "disturbance"]
+        for lib in values["SLOW_LIB_FILES"].split():
+            command += ["--lib", f"slow={lib}"]
+        for lib in values["FAST_LIB_FILES"].split():
+            command += ["--lib", f"fast={lib}"]
+        # A disturbance that cannot be measured fails the step, but the
+        # scan checks still run, since they judge the result on their own.
+        if run(command, out / "disturbance.log", env) != 0:
+            failed.append("disturbance")
+
     # judge with the scan checks
     if "checks" in steps:
         if "close" not in steps and args.branch == "tool" and (out / "close" / "final.odb").exists():
@@ -103,6 +121,9 @@ def main():
             command += ["--scandef", final_scandef]
         if run(command, out / "checks.log", env) != 0:
             return 1
+    if failed:
+        say(f"error: {', '.join(failed)} failed")
+        return 1
     return 0
 
 

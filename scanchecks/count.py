@@ -2,6 +2,7 @@
 
 import json
 import os
+import re
 
 from . import chainspec, database, kit
 from .common import ERROR, PASS, CannotRun, make_out, normalize, progress, verdict
@@ -10,6 +11,15 @@ COMMAND = "count"
 CATEGORIES = ["buffers", "delay_cells", "inverter_pairs", "odd_inverters", "same_tree_latches"]
 ODD_RULE = ("Inverters are paired along each hop, nearest the SI pin first. An inverter left over "
             "on a hop counts as one cell of its own (odd_inverters).")
+
+# Second count: cells recognized by the names that the stock hold repair and
+# miskolc-scan give them
+STOCK_HOLD_NAME = re.compile(r"^hold\d+$")
+TOOL_NAME = re.compile(r"^miskolc_")
+SECOND_RULES = ["stock_hold_repair", "tool_cells", "same_tree_latches"]
+SECOND_RULE = ("Second count: the cells of the first count named holdN (the stock hold repair), every cell "
+               "added after stitching whose name begins with miskolc_ (the tool), scan-only or not, and "
+               "every same-tree latch. An inverter pair counts when either inverter has such a name.")
 
 
 def scan_ends(netlist, net, scan_outs):
@@ -77,6 +87,38 @@ def count_cells(final, stitched, scan_outs):
     return counted, skipped
 
 
+def second_count(final, stitched, counted):
+    before = {normalize(name) for name in stitched.instances}
+    chosen = []
+    listed = set()
+
+    # cells of the first count by their names
+    for item in counted:
+        names = [normalize(name) for name in item["inst"].split()]
+        listed.update(names)
+        if item["category"] == "same_tree_latches":
+            rule = "same_tree_latches"
+        elif any(STOCK_HOLD_NAME.match(name) for name in names):
+            rule = "stock_hold_repair"
+        elif any(TOOL_NAME.match(name) for name in names):
+            rule = "tool_cells"
+        else:
+            continue
+        chosen.append(dict(item, rule=rule, scan_only=True))
+
+    # tool cells that the first count leaves out
+    for inst in sorted(final.instances):
+        name = normalize(inst)
+        if name in listed or name in before or not TOOL_NAME.match(name):
+            continue
+        if final.kinds[inst] == kit.PHYSICAL:
+            continue
+        chosen.append({"inst": inst, "master": final.instances[inst], "category": final.kinds[inst],
+                       "cells": 1, "ends": [], "rule": "tool_cells", "scan_only": False})
+    rules = {rule: sum(item["cells"] for item in chosen if item["rule"] == rule) for rule in SECOND_RULES}
+    return {"total": sum(rules.values()), "rules": rules, "rule": SECOND_RULE, "instances": chosen}
+
+
 def write_reports(out, result):
     with open(os.path.join(out, "count.json"), "w") as handle:
         json.dump(result, handle, indent=1)
@@ -89,6 +131,16 @@ def write_reports(out, result):
               f"{'instance':<50} {'master':<40} category"]
     for item in result["instances"]:
         lines.append(f"{item['inst']:<50} {item['master']:<40} {item['category']}")
+    second = result["second_count"]
+    lines += ["", "Second count (stock hold repair, tool cells, same-tree latches)", "",
+              f"{'rule':<20} {'cells':>6}"]
+    for rule in SECOND_RULES:
+        lines.append(f"{rule:<20} {second['rules'][rule]:>6}")
+    lines += [f"{'total':<20} {second['total']:>6}", "", SECOND_RULE, "",
+              f"{'instance':<50} {'master':<40} rule"]
+    for item in second["instances"]:
+        only = "" if item["scan_only"] else " (not scan-only)"
+        lines.append(f"{item['inst']:<50} {item['master']:<40} {item['rule']}{only}")
     if result["not_counted"]:
         lines += ["", "Not counted:"]
         lines += [f"  {item['inst']} ({item['master']}): {item['reason']}" for item in result["not_counted"]]
@@ -118,11 +170,17 @@ def run(arguments):
     categories = {category: sum(item["cells"] for item in counted if item["category"] == category)
                   for category in CATEGORIES}
     total = sum(categories.values())
+    second = second_count(final, stitched, counted)
     result = {"design": final.design, "database": os.path.abspath(arguments.db),
               "stitched": os.path.abspath(arguments.stitched), "total": total, "categories": categories,
-              "odd_inverter_rule": ODD_RULE, "instances": counted, "not_counted": skipped}
+              "odd_inverter_rule": ODD_RULE, "instances": counted, "not_counted": skipped,
+              "second_count": second}
     write_reports(out, result)
     for category in CATEGORIES:
         progress(COMMAND, f"{category}: {categories[category]}")
+    for rule in SECOND_RULES:
+        progress(COMMAND, f"second count, {rule}: {second['rules'][rule]}")
     detail = ", ".join(f"{categories[category]} {category.replace('_', ' ')}" for category in CATEGORIES)
-    return verdict(COMMAND, PASS, f"{total} hold cells on scan paths ({detail})")
+    rules = ", ".join(f"{second['rules'][rule]} {rule.replace('_', ' ')}" for rule in SECOND_RULES)
+    return verdict(COMMAND, PASS, f"{total} hold cells on scan paths ({detail}); "
+                                  f"second count {second['total']} ({rules})")

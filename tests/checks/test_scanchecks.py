@@ -1,5 +1,6 @@
 # Scan check tests
 
+import json
 import os
 import shutil
 import subprocess
@@ -14,7 +15,7 @@ MAKE_ODB = os.path.join(ROOT, "tests", "checks", "make_odb.tcl")
 NETLISTS = {"good": "scan_case", "good_stitched": "scan_case", "open": "scan_case", "no_latch": "scan_case",
             "rise_fall": "scan_case", "two_latch": "scan_case", "inverters": "scan_case",
             "same_tree_latch": "scan_case", "x_enable": "scan_case", "inverted_clock": "scan_case",
-            "other": "scan_other"}
+            "tool_cells": "scan_case", "other": "scan_other"}
 
 
 def case(name):
@@ -221,6 +222,31 @@ def test_count_includes_a_same_tree_latch(databases):
     code, text = trace(databases, "same_tree_latch")
     assert code == 0
     assert "same-tree latch u_lockup_same" in text
+
+
+def test_second_count_takes_stock_hold_and_tool_cells_by_name(databases):
+    code, text = count(databases, "tool_cells")
+    assert code == 0
+    assert "5 hold cells on scan paths (3 buffers, 2 delay cells" in text
+    assert "second count 3 (1 stock hold repair, 2 tool cells, 0 same tree latches)" in text
+    with open(os.path.join(out("count_tool_cells"), "count.json")) as handle:
+        result = json.load(handle)
+    first = sorted(item["inst"] for item in result["instances"])
+    assert first == ["hold12", "miskolc_r1_hold_0", "rebuffer7", "u_hold0", "wire5"]
+    second = {item["inst"]: item for item in result["second_count"]["instances"]}
+    assert sorted(second) == ["hold12", "miskolc_r1_hold_0", "miskolc_repair1_slew_0"]
+    assert second["hold12"]["rule"] == "stock_hold_repair"
+    assert second["miskolc_repair1_slew_0"]["rule"] == "tool_cells"
+    assert second["miskolc_repair1_slew_0"]["scan_only"] is False
+    with open(os.path.join(out("count_tool_cells"), "count.txt")) as handle:
+        report = handle.read()
+    assert "Second count (stock hold repair, tool cells, same-tree latches)" in report
+
+
+def test_second_count_keeps_same_tree_latches(databases):
+    code, text = count(databases, "same_tree_latch")
+    assert code == 0
+    assert "second count 1 (0 stock hold repair, 0 tool cells, 1 same tree latches)" in text
 
 
 def test_count_refuses_a_stitched_database_of_another_design(databases):

@@ -45,14 +45,28 @@ def chain(index, target, length):
             "problems": 0}
 
 
+def swap(inst, old, new, driver, load):
+    return {"op": "swap_master", "inst": inst, "from_master": old, "to_master": new,
+            "reason": "slower Vt saves a hold cell",
+            "hop": {"chain": "chain0", "piece": "chain0_p0", "driver": driver, "load": load}}
+
+
+def edit_list(edits):
+    return {"format": "miskolc-scan-edits", "version": 1, "design": "X", "step": "reorder",
+            "scandef": "scan.def", "edits": edits}
+
+
 def inputs():
     chains = [chain(0, 149, 148), chain(1, 149, 149), chain(2, 148, 149)]
     flush = [{"chain": entry["name"], "elements": entry["length"], "depth": entry["length"],
               "parity": 1, "problem": None} for entry in chains]
     files = {f"signoff/{run}/report.json": report(run) for run in BASE_RUNS}
     files["signoff/tool-final/report.json"] = tool_report()
-    files["base/checks/count.json"] = {"total": 15}
-    files["tool/checks/count.json"] = {"total": 9}
+    files["base/checks/count.json"] = {"total": 15, "second_count": {"total": 10}}
+    files["tool/checks/count.json"] = {"total": 9, "second_count": {"total": 7}}
+    files["tool/close/round1/reorder_edits.json"] = edit_list([swap("h0", "HB1xp67_ASAP7_75t_SL",
+                                                                    "HB1xp67_ASAP7_75t_L", "a", "b")])
+    files["tool/close/round2/reorder_edits.json"] = edit_list([])
     files["tool/checks/trace.json"] = {"chains": chains, "problems": []}
     files["tool/checks/flush.json"] = {"chains": flush}
     return files
@@ -111,6 +125,67 @@ def test_hold_cell_count(tmp_path, base_count, tool_count, met):
     files["base/checks/count.json"]["total"] = base_count
     files["tool/checks/count.json"]["total"] = tool_count
     expect(tmp_path, files, met)
+
+
+# A tool that keeps every stock hold cell and removes only isolators meets the
+# first count and must miss the second
+@pytest.mark.parametrize("base_count, tool_count, met", [
+    (10, 7, True), (10, 8, False), (190, 133, True), (190, 134, False), (0, 0, True), (0, 1, False),
+])
+def test_second_hold_cell_count(tmp_path, base_count, tool_count, met):
+    files = inputs()
+    files["base/checks/count.json"]["second_count"]["total"] = base_count
+    files["tool/checks/count.json"]["second_count"]["total"] = tool_count
+    result, out = run_compare(tmp_path, files)
+    assert result.returncode == (0 if met else 1)
+    names = missed(result, out)
+    assert names == ([] if met else ["hold cells on scan paths, hold repair and tool cells"])
+
+
+def test_both_counts_are_bars(tmp_path):
+    result, out = run_compare(tmp_path, inputs())
+    rows = {row["bar"]: row for row in json.loads((out / "bars.json").read_text())}
+    assert rows["hold cells on scan paths, every added scan-only cell"]["value"] == "9 against 15"
+    assert rows["hold cells on scan paths, hold repair and tool cells"]["value"] == "7 against 10"
+    assert rows["hold cells on scan paths, hold repair and tool cells"]["rule"] == "at most 7"
+
+
+@pytest.mark.parametrize("branch", ["base", "tool"])
+@pytest.mark.parametrize("change", [None, {}, {"total": "7"}, {"total": 7.0}])
+def test_count_without_second_count_is_unjudged(tmp_path, branch, change):
+    files = inputs()
+    if change is None:
+        del files[f"{branch}/checks/count.json"]["second_count"]
+    else:
+        files[f"{branch}/checks/count.json"]["second_count"] = change
+    expect_unjudged(tmp_path, files)
+
+
+# Vt swaps of the close
+
+def test_vt_swaps_are_counted_per_edit_list(tmp_path):
+    files = inputs()
+    files["tool/close/repair1/repair_edits.json"] = edit_list([
+        swap("h1", "HB1xp67_ASAP7_75t_SL", "HB1xp67_ASAP7_75t_R", "c", "d"),
+        swap("h2", "BUFx2_ASAP7_75t_L", "BUFx2_ASAP7_75t_R", "c", "d"),
+        swap("h3", "BUFx2_ASAP7_75t_R", "BUFx4_ASAP7_75t_R", "e", "f")])
+    result, out = run_compare(tmp_path, files)
+    assert result.returncode == 0
+    swaps = json.loads((out / "vt_swaps.json").read_text())
+    assert swaps["vt_swaps"] == 3
+    by_list = {entry["edit_list"]: entry for entry in swaps["edit_lists"]}
+    assert by_list["round1/reorder_edits.json"]["vt_swaps"] == 1
+    assert by_list["round2/reorder_edits.json"]["vt_swaps"] == 0
+    assert by_list["repair1/repair_edits.json"] == {"edit_list": "repair1/repair_edits.json", "swaps": 3,
+                                                    "vt_swaps": 2, "other_swaps": 1, "hops": 2}
+    assert "The close made 3 Vt swaps" in (out / "bars.md").read_text()
+
+
+def test_close_without_edit_lists_is_unjudged(tmp_path):
+    files = inputs()
+    del files["tool/close/round1/reorder_edits.json"]
+    del files["tool/close/round2/reorder_edits.json"]
+    expect_unjudged(tmp_path, files)
 
 
 # Slacks within the noise of the four baseline runs

@@ -1,0 +1,209 @@
+# ECO disturbance of a close
+
+import json
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+REPO = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPO / "flow"))
+
+import disturbance  # noqa: E402
+
+CASES = REPO / "tests" / "cases" / "checks"
+
+
+def net(encoding, shapes=None, length=1000, clock=False, driver="u/Y"):
+    return {"encoding": encoding, "shapes": shapes or encoding, "length": length, "clock": clock,
+            "driver": driver}
+
+
+# nets that an ECO names
+
+def test_named_nets_take_edit_nets_and_pins_of_added_and_swapped_cells():
+    edits = [
+        {"op": "create_net", "net": "h_y"},
+        {"op": "connect", "inst": "f1", "pin": "SI", "from_net": "a", "to_net": "h_y"},
+        {"op": "connect", "inst": "h", "pin": "A", "from_net": None, "to_net": "b"},
+        {"op": "swap_master", "inst": "s", "from_master": "HB1xp67_ASAP7_75t_SL",
+         "to_master": "HB1xp67_ASAP7_75t_R"},
+        {"op": "remove_net", "net": "gone"},
+    ]
+    named = disturbance.named_nets(edits, {"s": ["c", "d"], "other": ["e"]})
+    assert named == {"h_y", "a", "b", "c", "d", "gone"}
+
+
+# sorting the changed nets
+
+def test_classify_sorts_changed_nets_by_cause():
+    before = {"same": net("1"), "edited": net("2"), "listed": net("3"), "moved": net("4", "x", 1000),
+              "reordered": net("5", "y"), "clock": net("6", clock=True), "removed": net("7")}
+    after = {"same": net("1"), "edited": net("2b"), "listed": net("3b"), "moved": net("4b", "x2", 1500),
+             "reordered": net("5b", "y"), "clock": net("6b", clock=True), "added": net("8")}
+    result = disturbance.classify(before, after, named={"edited", "removed", "added"}, rerouted={"listed"})
+    assert result["compared"] == 6
+    assert result["changed"] == 5
+    assert result["named"] == ["edited"]
+    assert result["rerouted"] == ["listed"]
+    assert result["disturbed"] == ["clock", "moved", "reordered"]
+    assert result["new_or_gone"] == 2
+    assert result["shapes_changed"] == 2
+    assert result["clock_nets"] == 1
+    assert result["wire_change_um"] == pytest.approx(0.5)
+
+
+def test_classify_counts_a_net_that_loses_its_wire():
+    before = {"n": net("1")}
+    after = {"n": {"driver": "u/Y", "clock": False}}
+    result = disturbance.classify(before, after, set(), set())
+    assert result["disturbed"] == ["n"]
+
+
+# slack change
+
+def test_worst_change_per_mode_corner_and_check():
+    keys = [(mode, corner) for mode in disturbance.MODES for corner in disturbance.CORNERS]
+    before = {key: {"a": {"setup": 100.0, "hold": 10.0}, "clk": {"setup": 50.0, "hold": 5.0},
+                    "untimed": None} for key in keys}
+    after = {key: {"a": {"setup": 97.5, "hold": 10.5}, "clk": {"setup": 49.5, "hold": -2.0},
+                   "untimed": {"setup": 1.0, "hold": 1.0}} for key in keys}
+    rows = disturbance.worst_changes(["a", "clk", "untimed"], before, after, clocks={"clk"})
+    assert len(rows) == 8
+    for row in rows:
+        assert row["timed"] == 2
+        if row["check"] == "setup":
+            assert row["worst"]["net"] == "a" and row["worst"]["change_ps"] == -2.5
+            assert row["worse_by_1_ps"] == 1
+        else:
+            assert row["worst"] == {"change_ps": -7.0, "net": "clk", "before_ps": 5.0, "after_ps": -2.0,
+                                    "clock": True}
+            assert row["worst_signal"]["net"] == "a" and row["worst_signal"]["change_ps"] == 0.5
+            assert row["worse_by_1_ps"] == 1
+
+
+def test_worst_change_without_timed_nets_is_none():
+    keys = [(mode, corner) for mode in disturbance.MODES for corner in disturbance.CORNERS]
+    rows = disturbance.worst_changes(["a"], {key: {} for key in keys}, {key: {} for key in keys})
+    assert all(row["worst"] is None and row["timed"] == 0 for row in rows)
+
+
+# the ECOs of a close
+
+def make_close(root, folders, original="/elsewhere/close"):
+    close = root / "close"
+    for index, name in enumerate(folders):
+        work = close / name / "work"
+        work.mkdir(parents=True)
+        (close / name / "eco.odb").write_text("db")
+        (close / name / "edits.json").write_text("{}")
+        before = f"{original}/{folders[index - 1]}/eco.odb" if index else "/routed/6_final.odb"
+        (work / "job_eco.json").write_text(json.dumps({"db": before, "edits": f"{original}/{name}/edits.json",
+                                                       "reroute_nets": ["r"], "out": f"{original}/{name}/eco.odb"}))
+        (work / "eco_summary.json").write_text(json.dumps({"nets_retried": ["t"], "nets_retried_drc": ["u"]}))
+    return close
+
+
+def test_ecos_are_found_in_close_order_under_a_moved_close(tmp_path):
+    close = make_close(tmp_path, ["eco1", "eco2", "repair1"])
+    (tmp_path / "routed.odb").write_text("db")
+    ecos = disturbance.find_ecos(close, routed=tmp_path / "routed.odb")
+    assert [eco["name"] for eco in ecos] == ["eco1", "eco2", "repair1"]
+    assert ecos[0]["before"] == tmp_path / "routed.odb"
+    assert ecos[2]["before"] == close / "eco2" / "eco.odb"
+    assert ecos[1]["edits"] == close / "eco2" / "edits.json"
+    assert ecos[0]["retried"] == ["t", "u"] and ecos[0]["reroute_nets"] == ["r"]
+
+
+def test_missing_input_database_cannot_run(tmp_path):
+    close = make_close(tmp_path, ["eco1"])
+    with pytest.raises(disturbance.CannotRun, match="6_final.odb does not exist"):
+        disturbance.find_ecos(close)
+
+
+def run_disturbance(tmp_path, close, *extra):
+    libs = []
+    for corner in disturbance.CORNERS:
+        library = tmp_path / f"{corner}.lib"
+        library.write_text("library")
+        libs += ["--lib", f"{corner}={library}"]
+    spef = tmp_path / "routed.spef"
+    spef.write_text("spef")
+    command = [sys.executable, str(REPO / "flow" / "disturbance.py"), "--close", str(close),
+               "--routed-spef", f"slow={spef}", "--routed-spef", f"fast={spef}",
+               "--func-sdc", str(spef), "--shift-sdc", str(spef),
+               "--chain-spec", str(CASES / "chains.yaml"), "--out", str(tmp_path / "out")] + libs + list(extra)
+    result = subprocess.run(command, capture_output=True, text=True, timeout=120)
+    print(result.stdout + result.stderr)
+    return result
+
+
+def test_close_without_ecos_fails(tmp_path):
+    (tmp_path / "close").mkdir()
+    result = run_disturbance(tmp_path, tmp_path / "close")
+    assert result.returncode == 2
+    assert "holds no ECO folder" in result.stdout
+    assert "FAIL" in result.stdout
+    assert not (tmp_path / "out" / "disturbance.json").exists()
+
+
+def test_missing_spef_of_an_eco_fails(tmp_path):
+    close = make_close(tmp_path, ["eco1"])
+    (tmp_path / "routed.odb").write_text("db")
+    result = run_disturbance(tmp_path, close, "--routed", str(tmp_path / "routed.odb"))
+    assert result.returncode == 2
+    assert "slow.spef does not exist" in result.stdout
+
+
+# wires read from a database
+
+WIRES = """
+import sys
+import odb
+
+database = odb.dbDatabase.create()
+odb.read_db(database, sys.argv[1])
+block = database.getChip().getBlock()
+layer = database.getTech().findLayer("M2")
+shifts = {"f0_qn": 0, "f1_qn": int(sys.argv[3]), "f2_qn": 0}
+for name, shift in shifts.items():
+    wire = odb.dbWire.create(block.findNet(name))
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(layer, "ROUTED")
+    encoder.addPoint(1000, 2000 + shift)
+    encoder.addPoint(5000, 2000 + shift)
+    encoder.end()
+odb.write_db(database, sys.argv[2])
+"""
+
+
+@pytest.mark.skipif(shutil.which("openroad") is None, reason="openroad is not on PATH")
+def test_wires_of_two_databases_show_the_moved_net(tmp_path):
+    base = tmp_path / "case.odb"
+    environment = dict(os.environ, CASE_VERILOG=str(CASES / "good.v"), CASE_TOP="scan_case", CASE_ODB=str(base))
+    made = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", str(REPO / "tests" / "checks" / "make_odb.tcl")],
+                          cwd=tmp_path, env=environment, capture_output=True, text=True, timeout=300)
+    assert made.returncode == 0, made.stdout + made.stderr
+    script = tmp_path / "wires.py"
+    script.write_text(WIRES)
+    dumps = {}
+    for name, shift in (("before", 0), ("after", 144)):
+        routed = tmp_path / f"{name}.odb"
+        result = subprocess.run(["openroad", "-python", "-exit", "-no_splash", str(script), str(base), str(routed),
+                                 str(shift)], capture_output=True, text=True, timeout=300)
+        assert result.returncode == 0, result.stdout + result.stderr
+        job = {"db": str(routed), "instances": ["u_hold0"], "out": str(tmp_path / f"wires_{name}.json")}
+        dumps[name] = disturbance.run_script("disturbance_wires.py", job, tmp_path, f"wires_{name}")
+    before, after = dumps["before"], dumps["after"]
+    assert before["nets"]["f0_qn"]["driver"].endswith("/QN")
+    assert before["nets"]["scan_in[0]"]["driver"] == "scan_in[0]"
+    assert before["instances"]["u_hold0"] == ["g1_qn", "hold_y"]
+    assert "u_cfg_c/SI" in before["scan_pins"] and "u_lockup0/D" in before["scan_pins"]
+    result = disturbance.classify(before["nets"], after["nets"], named={"f2_qn"}, rerouted=set())
+    assert result["changed"] == 1
+    assert result["disturbed"] == ["f1_qn"]
+    assert result["shapes_changed"] == 1

@@ -20,7 +20,7 @@ Every command prints its progress and ends with one verdict line.
 | 1 | FAIL | the check ran and found at least one failure |
 | 2 | ERROR | the check could not run (missing file, tool crash, unreadable input, time-out) |
 
-An ERROR is never a pass. The count has no bar of its own, so it passes whenever it runs.
+An ERROR is never a pass. The count has no bar of its own, so it passes whenever it runs, and its verdict line gives both counts.
 
 ## Chain trace
 
@@ -59,6 +59,16 @@ The count reads the final and the stitched databases. A hold cell on a scan path
 * a lockup latch whose driver element and load element are on one tree, whenever it was added.
 
 Inverters are paired along each hop, nearest the SI pin first, and a pair counts as one cell. An inverter left over on a hop also counts as one cell, under `odd_inverters`. The count gives the total, the count per category (buffers, delay cells, inverter pairs, odd inverters, same-tree latches) and every instance in `count.json` and `count.txt`. Cells added after stitching on a scan path that are not scan-only are listed as not counted.
+
+The same run makes a second count, `second_count` in `count.json` and its own section of `count.txt`. It recognizes cells by the instance names that the stock flow and miskolc-scan give them:
+
+| rule | cells |
+|---|---|
+| `stock_hold_repair` | cells of the first count named `hold` and digits (`hold13466`) |
+| `tool_cells` | cells that are not in the stitched database and whose name begins with `miskolc_`, scan-only or not |
+| `same_tree_latches` | the same-tree latches of the first count |
+
+The stock setup repair's isolating buffers (`rebuffer*`), long-wire buffers (`wire*`), slew buffers (`load_slew*`) and the port buffers (`port_buffer_*`) stay out of the second count. Each entry says whether the cell is scan-only. Neither count has a bar in the scan checks. `flow/compare.py` judges each against the baseline's.
 
 ## Tests
 
