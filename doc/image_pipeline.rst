@@ -656,8 +656,9 @@ ECO disturbance
 
 The router can move nets that no edit named, so the close of the tool's
 branch is followed by ``flow/disturbance.py``, which ``flow/post_route.py``
-runs between the close and the scan checks. For every ECO of the close
-(``eco1``, ``eco2``, then ``repair1`` and on), it reads the wires of every
+runs between the close and the scan checks. For every ECO that the Steps
+table of ``close_report.txt`` lists (``eco1``, ``eco2``, then ``repair1`` and
+on), it reads the wires of every
 signal net in the ECO's input and output databases under ``openroad
 -python`` and compares each net's wire encoding. A changed net is sorted
 into one of three groups.
@@ -698,5 +699,8 @@ You can run the step on its own:
    python3 flow/post_route.py --block image_pipeline --steps disturbance
 
 It writes ``build/BLOCK/tool/disturbance/disturbance.json`` and
-``disturbance.txt``. A missing database, SPEF, edit list or ECO summary, or
-a timing session that fails, ends the step with exit code 2 and no report.
+``disturbance.txt``. A close that ran no ECO gives a report that says so. A
+missing close report, database, SPEF, edit list or ECO summary, an ECO that
+does not start from the result of the one before it, or a timing session
+that fails, ends the step with exit code 2 and no report, and
+``post_route.py`` then fails after the scan checks have run.

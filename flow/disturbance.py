@@ -54,11 +54,25 @@ def local_path(path, job, close):
         return Path(path)
 
 
+def reported_ecos(close):
+    """ECO folders in the Steps table of the close report, in the order they ran."""
+    report = close / "close_report.txt"
+    if not report.is_file():
+        raise CannotRun(f"{report} does not exist, so the close did not finish")
+    names = []
+    for line in report.read_text().splitlines():
+        fields = line.split()
+        if len(fields) > 1 and fields[0] == "ECO" and eco_order(fields[1]) is not None:
+            names.append(fields[1])
+    return names
+
+
 def find_ecos(close, routed=None):
+    """The ECOs that the close report lists. Folders of an earlier close that
+    the report does not list are left alone."""
     ecos = []
-    for folder in sorted(close.iterdir(), key=lambda item: eco_order(item.name) or (9, 0)):
-        if eco_order(folder.name) is None or not folder.is_dir():
-            continue
+    for name in reported_ecos(close):
+        folder = close / name
         job_path = folder / "work" / "job_eco.json"
         job = load(job_path, "ECO job")
         summary = load(folder / "work" / "eco_summary.json", "ECO summary")
@@ -68,8 +82,6 @@ def find_ecos(close, routed=None):
         ecos.append({"name": folder.name, "folder": folder, "before": before, "after": folder / "eco.odb",
                      "edits": local_path(job["edits"], job, close), "reroute_nets": job.get("reroute_nets", []),
                      "retried": summary.get("nets_retried", []) + summary.get("nets_retried_drc", [])})
-    if not ecos:
-        raise CannotRun(f"{close} holds no ECO folder with work/job_eco.json")
     for eco in ecos:
         for key in ("before", "after", "edits"):
             if not eco[key].is_file():
@@ -227,6 +239,9 @@ def measure(args):
         if not Path(path).is_file():
             raise CannotRun(f"{path} does not exist")
     ecos = find_ecos(close, args.routed)
+    if not ecos:
+        say(f"the close report of {close} lists no ECO")
+        return {"close": str(close), "states": [], "ecos": []}
     say(f"{len(ecos)} ECOs in {close}: {', '.join(eco['name'] for eco in ecos)}")
 
     # states and their parasitics
@@ -323,7 +338,11 @@ def write(out, result):
                         "disturbed_new_shapes": nets["shapes_changed"],
                         "disturbed_wire_change_um": round(nets["wire_change_um"], 3),
                         "nets_new_or_gone": nets["new_or_gone"], "slack": eco["slack"]})
+    if not result["ecos"]:
+        lines.append("The close ran no ECO, so it rerouted no net.")
     for key, title in (("worst", "a disturbed net"), ("worst_signal", "a disturbed signal net")):
+        if not result["ecos"]:
+            break
         lines += ["", f"Worst slack change of {title}, at its driver pin (ps, after less before)", "",
                   f"{'ECO':<9} {'mode':<11} {'corner':<7} {'check':<6} {'timed':>6} {'worse':>6} {'change':>8} "
                   f"{'before':>8} {'after':>8}  net"]

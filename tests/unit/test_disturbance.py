@@ -93,8 +93,12 @@ def test_worst_change_without_timed_nets_is_none():
 
 # the ECOs of a close
 
-def make_close(root, folders, original="/elsewhere/close"):
+def make_close(root, folders, original="/elsewhere/close", listed=None):
     close = root / "close"
+    close.mkdir()
+    steps = "\n".join(f"ECO            {name}        5     2     2     0     0     1.0" for name in
+                      (folders if listed is None else listed))
+    (close / "close_report.txt").write_text(f"Close report for X\n\nSteps\n\n{steps}\n\nReorder round 1 ...\n")
     for index, name in enumerate(folders):
         work = close / name / "work"
         work.mkdir(parents=True)
@@ -116,6 +120,13 @@ def test_ecos_are_found_in_close_order_under_a_moved_close(tmp_path):
     assert ecos[2]["before"] == close / "eco2" / "eco.odb"
     assert ecos[1]["edits"] == close / "eco2" / "edits.json"
     assert ecos[0]["retried"] == ["t", "u"] and ecos[0]["reroute_nets"] == ["r"]
+
+
+def test_folders_that_the_close_report_does_not_list_are_left_alone(tmp_path):
+    close = make_close(tmp_path, ["eco1", "eco2", "repair1"], listed=["eco1", "eco2"])
+    (tmp_path / "routed.odb").write_text("db")
+    ecos = disturbance.find_ecos(close, routed=tmp_path / "routed.odb")
+    assert [eco["name"] for eco in ecos] == ["eco1", "eco2"]
 
 
 def test_missing_input_database_cannot_run(tmp_path):
@@ -141,13 +152,21 @@ def run_disturbance(tmp_path, close, *extra):
     return result
 
 
-def test_close_without_ecos_fails(tmp_path):
-    (tmp_path / "close").mkdir()
+def test_unfinished_close_fails(tmp_path):
+    (tmp_path / "close" / "eco1").mkdir(parents=True)
     result = run_disturbance(tmp_path, tmp_path / "close")
     assert result.returncode == 2
-    assert "holds no ECO folder" in result.stdout
+    assert "close_report.txt does not exist" in result.stdout
     assert "FAIL" in result.stdout
     assert not (tmp_path / "out" / "disturbance.json").exists()
+
+
+def test_close_without_ecos_reports_none(tmp_path):
+    make_close(tmp_path, [])
+    result = run_disturbance(tmp_path, tmp_path / "close")
+    assert result.returncode == 0
+    assert json.loads((tmp_path / "out" / "disturbance.json").read_text())["ecos"] == []
+    assert "The close ran no ECO" in (tmp_path / "out" / "disturbance.txt").read_text()
 
 
 def test_missing_spef_of_an_eco_fails(tmp_path):

@@ -148,6 +148,65 @@ limit on a new branch. F4 fails it at 236 scan-enable pins.
 `runs/image_pipeline/f4_tool_placement.png` is the tool's final placement,
 drawn by `flow/placement_picture.py`, with the 113 counted cells in red.
 
+## Second hold-cell count, Vt swaps and ECO disturbance
+
+After the third close the scan checks' count got a second reading, which
+keeps only the stock hold repair's cells (`hold*`), the tool's cells
+(`miskolc_*`) and same-tree latches, because 383 of F4's 578 cells are the
+setup repair's isolating, long-wire, slew and port buffers. `python3 -m
+scanchecks count` was run again on F4's final database and on the third
+close's finished database (`6_1_fill.odb` of `tool-final`), each against its
+own stitched database, and `flow/compare.py` judged both bars with the
+sign-off reports above:
+
+| bar | F4 | third close | pass when | met |
+|---|---|---|---|---|
+| hold cells, every added scan-only cell | 578 | 113 | at most 404 | yes |
+| hold cells, hold repair and tool cells | 190 | 43 | at most 133 | yes |
+
+The 43 are 24 stock hold cells (`HB4xp67_ASAP7_75t_R`) and 19 cells that
+reorder added (`HB1xp67_ASAP7_75t_R`), the figure found by hand from the
+close's record. As a bad input, F4's count with its 264 `rebuffer*` cells
+struck out, as if a tool had removed the isolators alone, gave 314 against
+at most 404 on the first bar and 190 against at most 133 on the second, which
+compare named as missed.
+
+The close made no Vt swap: both edit lists hold no `swap_master` edit. The
+43 hold cells that it kept are RVT, the slowest flavor, and the lockup latch
+keeps its Vt by rule. The 22 setup-repair buffers that stayed (18
+`rebuffer*`, 4 `wire*`) are LVT and could have been slowed, but on a hop that
+closes reorder takes a swap only where it saves a cell, and on none of their
+hops did it. The 48 port buffers are never edited. The edit list records the reason
+of a swap (it saves a hold cell on its hop) but no count of cells saved.
+
+`flow/disturbance.py` compared the wire of every signal net before and after
+each ECO of the third close, on copies of its databases, and timed the
+drivers of the disturbed nets in both states (12 sessions, 3.3 minutes on 3
+cores):
+
+| ECO | edits | nets changed | named by edits | disturbed | of them clock nets | wire of disturbed nets (um) |
+|---|---|---|---|---|---|---|
+| eco1 | 4,378 | 2,046 | 2,024 | 22 | 10 | +0.9 |
+| eco2 | 534 | 429 | 411 | 18 | 9 | -2.3 |
+
+Neither ECO rerouted a net on purpose beyond its edits (no reroute list, no
+DRT-1231 or DRC retry). The disturbed clock nets are `test_clk`, both mux
+outputs, the tree roots and the four level-2 nets of the pixel tree, which
+the router moved in both ECOs. The worst slack change among the disturbed
+signal nets, after less before:
+
+| ECO | functional setup SS | functional hold SS | functional setup FF | functional hold FF | shift setup SS | shift hold FF |
+|---|---|---|---|---|---|---|
+| eco1 | -6.3 (`net9957`, +36.6 to +30.3) | -5.5 | -3.1 | -1.0 | -6.3 | -1.0 |
+| eco2 | -4.4 | -9.2 (`net11872`, +304.0 to +294.8) | -2.9 | -4.1 | -4.4 | -0.3 |
+
+At the clock nets the worst shift hold at FF through `clknet_2_3_0_pix_gclk`
+went from +4.5 ps to -2.5 ps in eco1. That is the -2.46 ps hop of round 2's
+own snapshot, which eco2 closed again (+1.5 ps). A clock net's driver slack
+is that of the worst path clocked through it, so it also carries the edits'
+effect on those paths, and the step does not separate the two. Nets driven
+by a port (`test_clk`) are not timed.
+
 ## Earlier closes
 
 ### First close, stopped
