@@ -658,10 +658,9 @@ The router can move nets that no edit named, so the close of the tool's
 branch is followed by ``flow/disturbance.py``, which ``flow/post_route.py``
 runs between the close and the scan checks. For every ECO that the Steps
 table of ``close_report.txt`` lists (``eco1``, ``eco2``, then ``repair1`` and
-on), it reads the wires of every
-signal net in the ECO's input and output databases under ``openroad
--python`` and compares each net's wire encoding. A changed net is sorted
-into one of three groups.
+on), it reads the wires of every signal net in the ECO's input and output
+databases under ``openroad -python`` and compares each net's wire encoding.
+A changed net is sorted into one of three groups.
 
 .. list-table::
    :header-rows: 1
@@ -690,7 +689,10 @@ propagated clocks, with the functional sessions set false into SI pins,
 latch D pins and scan-out ports. The worst setup and hold slack at the
 driver pin of each disturbed net is read before and after its ECO, and the
 report gives the worst change (after less before) for each mode, corner and
-check, with its net and the number of nets that lost more than 1 ps.
+check, with its net and the number of nets that lost more than 1 ps. It
+gives the same over signal nets alone, because at a clock net the driver's
+slack is that of the worst path clocked through it, which the edits on those
+paths move too. A net driven by a port has no driver pin and is not timed.
 
 You can run the step on its own:
 
