@@ -663,7 +663,15 @@ allowance. DRC violations and wirelength are met when the tool's figure is at
 most the baseline's plus the allowance. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
 
-Below the bars, ``bars.md`` gives the Vt swaps of the close, which no bar
+Below the bars, ``bars.md`` gives the worst slack, the total negative slack
+and the number of violating endpoints of the baseline and of the tool's
+result, for each mode, check and corner, from the slack records of each
+sign-off session (``timing/MODE/CORNER/sta.tsv``), with each endpoint taken
+once at its worst slack. ``timing.json`` holds the same figures. A missing
+session file, one without slack records or an unparsed slack record stops the
+comparison with exit 2.
+
+``bars.md`` also gives the Vt swaps of the close, which no bar
 judges: for each edit list, the ``swap_master`` edits between two flavors of
 one footprint (``HB1xp67_ASAP7_75t_SL`` to ``HB1xp67_ASAP7_75t_R``), the
 other master swaps and the hops that they are on. ``vt_swaps.json`` holds the

@@ -97,6 +97,42 @@ def vt_swaps(close):
     return result
 
 
+def endpoint_slacks(path, kind):
+    """Worst slack of each endpoint in a sign-off timing session's facts, in ps."""
+    if not path.is_file():
+        raise Missing(f"{path} is missing")
+    worst = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != kind:
+            continue
+        try:
+            slack = float(fields[4]) * 1000.0
+            endpoint = fields[5]
+        except (IndexError, ValueError):
+            raise Missing(f"{path} line {number} is not a slack record: {line[:80]}")
+        worst[endpoint] = min(slack, worst.get(endpoint, slack))
+    if not worst:
+        raise Missing(f"{path} holds no {kind} slack")
+    return worst
+
+
+def timing_summary(signoff, runs):
+    """WNS, TNS and violating endpoints of each run, mode, corner and check."""
+    rows = []
+    for mode in ["func", "shift"]:
+        for check, kind in [("setup", "max"), ("hold", "min")]:
+            for corner in ["SS", "FF"]:
+                row = {"mode": mode, "check": check, "corner": corner}
+                for run in runs:
+                    slacks = endpoint_slacks(signoff / run / "timing" / mode / corner / "sta.tsv", kind)
+                    negative = [value for value in slacks.values() if value < 0.0]
+                    row[run] = {"wns_ps": round(min(slacks.values()), 1), "tns_ps": round(sum(negative), 1),
+                                "violating": len(negative), "endpoints": len(slacks)}
+                rows.append(row)
+    return rows
+
+
 def compare(work, signoff, noise_runs=NOISE_RUNS):
     rows = []
     runs = ["base"] + [run for run in noise_runs if run != "base"]
@@ -188,6 +224,7 @@ def main():
     try:
         rows = compare(work, work / "signoff", noise_runs)
         swaps = vt_swaps(work / "tool" / "close")
+        timing = timing_summary(work / "signoff", ["base", "tool-final"])
     except Missing as error:
         say(f"error: {error}")
         say("FAIL: the bars cannot be judged")
@@ -204,6 +241,14 @@ def main():
     total = sum(entry["vt_swaps"] for entry in swaps)
     figures += ["", f"The close made {total} Vt swaps. Its edit lists give each swap's hop and the reason "
                 "that it saves a hold cell, and record no count of the cells saved."]
+    # worst, total and count of violations beside the timing bars
+    figures += ["", "| mode | check | corner | base WNS / TNS (ps), violating | tool WNS / TNS (ps), violating |",
+                "|---|---|---|---|---|"]
+    for row in timing:
+        cells = [f"{row[run]['wns_ps']:.1f} / {row[run]['tns_ps']:.1f}, {row[run]['violating']}"
+                 for run in ["base", "tool-final"]]
+        figures.append(f"| {row['mode']} | {row['check']} | {row['corner']} | {cells[0]} | {cells[1]} |")
+    (out / "timing.json").write_text(json.dumps(timing, indent=1) + "\n")
     (out / "bars.md").write_text("\n".join(lines + figures) + "\n")
     (out / "bars.json").write_text(json.dumps(
         [{"bar": name, "value": value, "rule": rule, "met": met} for name, value, rule, met in rows], indent=1) + "\n")

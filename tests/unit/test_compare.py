@@ -72,7 +72,22 @@ def inputs():
     files["tool/close/round2/reorder_edits.json"] = edit_list([])
     files["tool/checks/trace.json"] = {"chains": chains, "problems": []}
     files["tool/checks/flush.json"] = {"chains": flush}
+    for run in ["base", "tool-final"]:
+        for mode in ["func", "shift"]:
+            for corner in ["SS", "FF"]:
+                files[f"signoff/{run}/timing/{mode}/{corner}/sta.tsv"] = sta_facts(run, mode, corner)
     return files
+
+
+def sta_facts(run, mode, corner):
+    """Slack records of a sign-off session: two endpoints, one failing setup at SS on the baseline."""
+    late = -0.0125 if (run, mode, corner) == ("base", "func", "SS") else 0.040
+    lines = ["sdc\tcreate_clock\t-name\tpix_clk\t-period\t0.780000\tports:pix_clk",
+             f"slack\tmax\tsetup\t0\t{late}\tr1/D\tr0/QN",
+             f"slack\tmax\tsetup\t0\t{late + 0.001}\tr1/D\tr2/QN",
+             "slack\tmax\tsetup\t0\t-0.0030\tr3/D\tr0/QN" if late < 0 else "slack\tmax\tsetup\t0\t0.1\tr3/D\tr0/QN",
+             "slack\tmin\thold\t0\t0.0051\tr1/D\tr0/QN"]
+    return "\n".join(lines) + "\n"
 
 
 def tool_figures(files):
@@ -83,7 +98,7 @@ def run_compare(tmp_path, files, noise_runs=ALL_NOISE):
     work, out = tmp_path / "work", tmp_path / "out"
     for name, content in files.items():
         (work / name).parent.mkdir(parents=True, exist_ok=True)
-        (work / name).write_text(json.dumps(content))
+        (work / name).write_text(content if isinstance(content, str) else json.dumps(content))
     command = [sys.executable, "flow/compare.py", "--block", "X", "--work", str(work), "--out", str(out)]
     if noise_runs is not None:
         command += ["--noise-runs", noise_runs]
@@ -346,4 +361,28 @@ def test_missing_equiv_outranks_missed_bars(tmp_path):
     tool_figures(files)["drc_violations"] = 99
     tool_figures(files)["hold_slack_shift_SS_ns"] = -0.010
     del files["signoff/tool-final/report.json"]["checks"]["equiv"]
+    expect_unjudged(tmp_path, files)
+
+
+def test_timing_summary_beside_the_bars(tmp_path):
+    result, out = run_compare(tmp_path, inputs())
+    assert result.returncode == 0, result.stdout
+    rows = json.loads((out / "timing.json").read_text())
+    assert len(rows) == 8
+    setup = next(row for row in rows if (row["mode"], row["check"], row["corner"]) == ("func", "setup", "SS"))
+    assert setup["base"] == {"wns_ps": -12.5, "tns_ps": -15.5, "violating": 2, "endpoints": 2}
+    assert setup["tool-final"]["violating"] == 0
+    assert "| func | setup | SS | -12.5 / -15.5, 2 |" in (out / "bars.md").read_text()
+
+
+@pytest.mark.parametrize("bad", ["missing", "unparsed", "no_records"])
+def test_timing_summary_without_facts_is_unjudged(tmp_path, bad):
+    files = inputs()
+    name = "signoff/tool-final/timing/shift/FF/sta.tsv"
+    if bad == "missing":
+        del files[name]
+    elif bad == "unparsed":
+        files[name] += "slack\tmin\thold\t0\tnot-a-number\tr9/D\n"
+    else:
+        files[name] = "sdc\tcreate_clock\n"
     expect_unjudged(tmp_path, files)
