@@ -1,0 +1,1551 @@
+miskolc-scan user guide
+=======================
+
+miskolc-scan stitches the scan chains of an ASAP7 block of up to 55,000
+standard cells and closes their shift-mode hold after routing. You run it
+twice in your flow. At global placement, ``stitch`` cuts the scan flops into
+chains of the lengths in your chain spec, crosses clock trees only through
+lockup latches, and writes the stitched database with a SCANDEF. After
+routing and extraction, ``close`` reorders the chains within the SCANDEF's
+freedoms, removes hold cells that the routed timing no longer needs, applies
+the edits by ECO routing and repairs the hold misses that remain. Everything
+between the two steps is your stock flow with its own repair steps.
+
+The tool uses OpenROAD's database, timer, legalizer and router, and makes its
+own decisions. It knows no block by name, so the image pipeline test block
+serves only as the example in this guide. The rules behind each decision are
+in the *miskolc-scan specification*.
+
+Your flow with miskolc-scan
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - point in the flow
+     - stock flow
+     - with miskolc-scan
+   * - after global placement
+     - stock scan stitch
+     - ``miskolc-scan stitch``, whose ``stitched.odb`` replaces the placed
+       database
+   * - clock tree, repair, routing, fill
+     - stock steps at both corners
+     - the same steps and settings
+   * - after routing and extraction
+     - hold cells patched by hand
+     - ``miskolc-scan close``
+   * - hand-off
+     - final database
+     - ``final.odb`` and ``scan.def`` of the close
+
+Every command writes into the folder given by ``--out`` and never writes its
+input database. Bad or unsupported input stops a command with a message that
+begins with ``miskolc-scan: error:`` and exit code 1, and no output database
+is written. The refusals are listed under Refusals.
+
+You need OpenROAD with ``openroad -python`` on ``PATH``, Python 3.11 with
+PyYAML and numpy, and OpenROAD-flow-scripts with the asap7 platform in
+``$FLOW_HOME`` (default ``/opt/orfs/flow``). The ECO step reads the
+platform's extraction rules from
+``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``, and the scan checks also
+need Icarus Verilog.
+
+Example block
+~~~~~~~~~~~~~
+
+The examples run from the repository root of a clean checkout on the reduced
+image pipeline, ``image_pipeline_lite`` (744 scan flops in five chains). Set
+up your shell once:
+
+.. code-block:: sh
+
+   export PATH=$PWD/bin:$PATH PYTHONPATH=$PWD/src:$PWD
+   BLOCK=image_pipeline_lite
+   FLOWDIR=blocks/image_pipeline/flow
+   CONFIG="DESIGN_CONFIG=$PWD/$FLOWDIR/config.mk DESIGN_NAME=$BLOCK"
+   SLOW_LIBS=$(make -s --no-print-directory -C $FLOW_HOME $CONFIG print-SLOW_LIB_FILES | cut -d' ' -f2-)
+   FAST_LIBS=$(make -s --no-print-directory -C $FLOW_HOME $CONFIG print-FAST_LIB_FILES | cut -d' ' -f2-)
+   RESULTS=build/$BLOCK/tool/results/asap7/$BLOCK/base
+
+``SLOW_LIBS`` and ``FAST_LIBS`` are the flow's own Liberty lists: the AO,
+INVBUF, OA, SEQ and SIMPLE libraries of LVT, RVT and SLVT at SS and FF, and
+the SRAM macro. The make targets need none of this setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - command
+     - runs
+   * - ``make flow-common BLOCK=image_pipeline_lite FLOW_ARGS="--cores 2"``
+     - synthesis, floorplan and global placement, shared by both branches
+   * - ``make e2e-flow CORES=2``
+     - the tool branch through the stock flow, with ``stitch`` as its stitch
+       stage, to the final report
+   * - ``make e2e-close CORES=2``
+     - ``close`` on the routed tool branch, the scan checks, and sign-off's
+       constraint checks
+   * - ``make e2e CORES=2``
+     - ``e2e-flow`` and then ``e2e-close``
+   * - ``make tool-finish BLOCK=image_pipeline_lite FINISH_CORES=2``
+     - the final report, GDS and timing report of the closed database, as the
+       variant ``tool-final``
+
+With two cores, ``make e2e-flow`` takes about 20 minutes from a clean
+checkout and the close about 16. ``make test`` is the CI run, which adds the
+unit tests and the planted faults and runs with 8 cores.
+
+What you provide
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - input
+     - read by
+     - requirement
+   * - placed database
+     - ``stitch``, ``replay``
+     - globally placed, every flop already swapped to its scan twin (SDFH for
+       a rising-edge flop, SDFL for a falling-edge one), every SI pin tied or
+       unconnected
+   * - routed database
+     - ``close``, ``reorder``, ``eco``
+     - routed and filled, written before extraction (the flow's
+       ``6_final.odb`` or ``6_1_fill.odb``)
+   * - Liberty
+     - ``stitch``, ``replay``, ``close``, ``reorder``
+     - all three Vt flavors (LVT, RVT, SLVT) of every library the block
+       uses, with the macros, at the slow corner (SS) and the fast corner (FF)
+   * - functional SDC
+     - ``close``, ``reorder``
+     - functional mode, ``scan_en`` and ``test_mode`` held at 0 by case
+       analysis
+   * - shift-mode SDC
+     - ``stitch``, ``replay``, ``close``, ``reorder``
+     - shift mode, ``scan_en`` and ``test_mode`` held at 1 by case analysis,
+       and a ``create_clock`` on the test clock port
+   * - SPEF
+     - ``close``, ``reorder``
+     - one file of its own per corner
+   * - chain spec
+     - every command but ``eco``
+     - see Chain spec
+   * - settings
+     - every command, optional
+     - see Settings
+
+Databases
+~~~~~~~~~
+
+Every sequential cell of the placed database must be a scan element of the
+kit, an SDFH or SDFL in any drive strength and Vt, with the pins CLK, D, SE,
+SI and QN. Its clock must trace back through buffers, inverters and clock
+gates to a root cell or a port. The kit has no mux cell, so build your clock
+mux from explicit kit cells (an AO22 and an inverter) in the RTL. Its output
+then roots the tree. An element that carries the database's dont-touch flag
+is stitched into a fixed segment with its neighbours, and no later step
+moves it or touches its hops.
+
+The routed database must be the one written before extraction, because
+``extract_parasitics`` rewrites wires that a later ``detailed_route`` finds
+broken. The ECO refuses a database with parasitics in it. The database's
+libraries must hold the fill and decap cells of every Vt flavor that the
+block uses after the edits.
+
+Liberty and corners
+~~~~~~~~~~~~~~~~~~~
+
+The corners are named ``slow`` and ``fast``, exactly. You give ``close`` and
+``reorder`` each Liberty file as ``--lib slow=FILE`` or ``--lib fast=FILE``,
+once per file. ``stitch`` and ``replay`` take plain ``--lib FILE`` entries,
+and the image pipeline's flow gives them the files of both corners. Every
+scan element's master and both lockup latch masters must be defined in a
+Liberty file. Lockup latches keep their Vt, and a hold cell can only be
+swapped to a Vt whose Liberty is read.
+
+Constraints
+~~~~~~~~~~~
+
+The shift-mode SDC must define a clock on the chain spec's ``test_clock``
+port, or every command that reads it refuses the run. In shift mode every
+scan element and lockup latch needs an arrival from the test clock at both
+corners, and every scan hop needs a hold and a setup check. A missing ``create_clock`` would
+leave every hop unchecked, so every hold cell would look needless. The
+functional SDC needs no exception for the scan paths, because the tool sets
+false paths into SI pins, latch D pins and scan-out ports in its own
+functional timing. Give the scan ports the input and output delays that your
+tester needs in the shift-mode SDC, since they set the timing of the first
+and last hop of each chain.
+
+The image pipeline keeps one SDC for the flow and selects the mode from the
+environment variable ``SIGNOFF_MODE``. Its ``func.sdc`` and ``shift.sdc`` set
+that variable and read the block's constraints, so each file serves one mode.
+
+Parasitics
+~~~~~~~~~~
+
+Each corner must have a SPEF of its own, given as ``--spef slow=FILE`` and
+``--spef fast=FILE``, and every net with loads must be annotated in both.
+A tie cell's net is exempt. The ASAP7 extraction rules hold one RC model, so
+the two files can have the same content under two names. The image
+pipeline's flow copies its ``6_final.spef`` to ``slow.spef`` and
+``fast.spef``.
+
+Chain spec
+~~~~~~~~~~
+
+The chain spec is a YAML file that your tester program depends on, so it is
+fixed before the block is stitched. Every command but ``eco`` reads it, and
+``replay`` refuses a spec that differs from the one the earlier result was
+made with.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - key
+     - content
+   * - ``scan_enable``
+     - scan-enable port
+   * - ``test_mode``
+     - test-mode port, the select of the clock muxes
+   * - ``test_clock``
+     - test clock port, on which the shift-mode SDC defines a clock
+   * - ``chains``
+     - non-empty list of chains, each a mapping of the four keys below
+   * - ``chains[].name``
+     - chain name, a plain identifier (letters, digits and ``_``, not
+       starting with a digit), unique in the file
+   * - ``chains[].scan_in``
+     - scan-in port, a bus bit written as ``scan_in[0]``
+   * - ``chains[].scan_out``
+     - scan-out port
+   * - ``chains[].length``
+     - target number of scan elements, a whole number of at least 1
+
+No other key is accepted. A port name consists of letters, digits, ``_``,
+``$`` and ``.`` with an optional bit index, and no port may appear twice in
+the file. Every chain ends within one element of its ``length``, so the scan
+element count of the block must lie between the sum of the lengths less the
+chain count and the sum plus the chain count. Lockup latches do not count,
+because they add no shift cycle. The reduced image pipeline's spec is:
+
+.. code-block:: yaml
+
+   scan_enable: scan_en
+   test_mode: test_mode
+   test_clock: test_clk
+   chains:
+     - {name: chain0, scan_in: "scan_in[0]", scan_out: "scan_out[0]", length: 149}
+     - {name: chain1, scan_in: "scan_in[1]", scan_out: "scan_out[1]", length: 149}
+     - {name: chain2, scan_in: "scan_in[2]", scan_out: "scan_out[2]", length: 149}
+     - {name: chain3, scan_in: "scan_in[3]", scan_out: "scan_out[3]", length: 149}
+     - {name: chain4, scan_in: "scan_in[4]", scan_out: "scan_out[4]", length: 148}
+
+The image pipeline's stock stitch, which builds the baseline, further needs
+chain ``k`` on ``scan_in[k]`` and ``scan_out[k]``.
+
+Settings
+~~~~~~~~
+
+The settings file is YAML and optional. Every command accepts the same keys,
+each takes its default when it is missing, and an unknown key is refused.
+The table holds every key that the tool accepts, by the stage that reads it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 8 9 17 15 32
+
+   * - key
+     - stage
+     - unit
+     - default
+     - accepted values
+     - meaning
+   * - ``macro_distance_um``
+     - stitch
+     - um
+     - 3.0
+     - number, at least 0
+     - An element whose centre lies closer than this to a macro's outline
+       is macro-adjacent. Runs of such elements become fixed segments at
+       stitch and replay, and reorder marks them in its snapshot.
+   * - ``lockup_rise``
+     - stitch
+     - cell
+     - ``DLLx1_ASAP7_75t_R``
+     - cell name
+     - Lockup latch after a rising-edge driver. It must exist in the
+       database and in a Liberty file.
+   * - ``lockup_fall``
+     - stitch
+     - cell
+     - ``DHLx1_ASAP7_75t_R``
+     - cell name
+     - Lockup latch after a falling-edge driver, with the same conditions.
+   * - ``hold_cells``
+     - reorder, close
+     - cells
+     - ``[HB1xp67_ASAP7_75t_R, BUFx2_ASAP7_75t_R]``
+     - non-empty list of cell names
+     - Cells that the tool may add on a hop, in order of preference.
+       Reorder adds the first one that it can characterize at both corners.
+       The local repair tries every buffer and HB delay cell of the list.
+   * - ``hold_margin_ps``
+     - reorder, close
+     - ps
+     - 5.0
+     - number, at least 0
+     - Least predicted hold slack of a hop. The margin used is the larger of
+       this and the 99th percentile of the prediction error, and the local
+       repair takes a cell that reaches this value where one exists.
+   * - ``setup_margin_ps``
+     - reorder, close
+     - ps
+     - 20.0
+     - number, at least 0
+     - Least shift-mode setup slack that a new hop or a reorder hold cell
+       may leave at the slow corner, and that a repair cell may leave at
+       both corners.
+   * - ``guard_margin_ps``
+     - reorder, close
+     - ps
+     - 5.0
+     - number, at least 0
+     - Floor of the functional guard. An edit may not bring a functional
+       slack through its driver below the smaller of its first-snapshot
+       value and this margin, unless the slack gets no worse.
+   * - ``guard_slope_factor``
+     - reorder, close
+     - factor
+     - 1.0
+     - number, at least 0
+     - Multiplier on a driver's slope when a load change costs functional
+       slack.
+   * - ``trial_pairs``
+     - reorder
+     - pairs
+     - 200
+     - whole number, at least 1
+     - New pairs of elements timed on trial connections to measure the
+       prediction error.
+   * - ``max_rounds``
+     - close
+     - rounds
+     - 2
+     - whole number, at least 1
+     - Reorder rounds of a close, the first included. Reorder refuses a
+       ``--round`` above it.
+   * - ``max_repair_loops``
+     - close
+     - ECOs
+     - 3
+     - whole number, at least 0
+     - Local hold repair ECOs after the last reorder round.
+
+The image pipeline's file, ``blocks/image_pipeline/settings.yaml``, adds
+``HB4xp67_ASAP7_75t_R`` as the last hold cell and sets ``guard_slope_factor``
+to 4.0. Its other values are the defaults. Close takes
+``max_repair_loops`` out of the file and gives reorder a copy without it
+(``work/reorder_settings.yaml``).
+
+Stitching at placement
+----------------------
+
+``stitch`` reads the placed database, assigns the scan elements to chains by
+recursive bisection of the core, orders each chain from its scan-in side to
+its scan-out side, and connects it. A chain is cut into pieces at every
+change of clock tree or edge. Falling-edge elements come first, so the edge
+changes at most once, and a rising-to-falling hop is never made. A change of
+tree on one edge gets a lockup latch at the midpoint of its hop, clocked from
+the driver's clock net. A falling-to-rising change needs no latch, and its
+first rising element is the junction between the two pieces.
+
+Synchronizer stages, dont-touch elements with their neighbours, and runs of
+elements beside one macro become fixed segments, which keep their order
+through every later step. A chain never ends on a synchronizer's first
+stage. Each dont-touch element gets a ``BUFx2`` of its own for SE and, unless
+its driver is a dont-touch element or a latch, another for SI, because the
+stock resizer stops on a held net that also carries the scan-enable tree or
+functional loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - option
+     - value
+   * - ``--db``
+     - placed database
+   * - ``--chain-spec``
+     - chain spec
+   * - ``--sdc``
+     - shift-mode SDC
+   * - ``--lib``
+     - Liberty file, repeated for every file
+   * - ``--settings``
+     - settings file (optional)
+   * - ``--out``
+     - output folder, created when missing
+   * - ``--threads``
+     - threads of each OpenROAD session (default 4)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output
+     - content
+   * - ``stitched.odb``
+     - the placed database with the chains connected and the lockup latches
+       and isolation buffers placed
+   * - ``scan.def``
+     - SCANDEF of the chains, which ``close`` and ``replay`` read
+   * - ``stitch_edits.json``
+     - the edit list that made ``stitched.odb`` from the placed database
+   * - ``stitch_report.txt``
+     - elements per tree and edge, each chain's target, length, pieces,
+       latches and junctions, every lockup latch with its clock net and
+       location, every fixed segment, the edit counts, and the refusal if
+       there was one
+   * - ``work/``
+     - the netlist dump and the OpenROAD logs and job files
+
+Run ``stitch`` on the image pipeline's placed database after
+``make flow-common BLOCK=image_pipeline_lite``:
+
+.. code-block:: sh
+
+   miskolc-scan stitch --db build/$BLOCK/common/results/asap7/$BLOCK/base/3_3_place_gp.odb \
+       --chain-spec blocks/image_pipeline/chains_lite.yaml --sdc $FLOWDIR/shift.sdc \
+       $(printf -- '--lib %s ' $SLOW_LIBS $FAST_LIBS) \
+       --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/stitch
+
+Give the stock flow ``stitched.odb`` in place of the placed database and
+keep ``scan.def`` for the close. Note that the stitch adds the latches and
+buffers before the stock repair runs, so the stock hold repair also sees the
+new scan hops.
+
+Stitch in the image pipeline's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow driver (``flow/driver.py``) runs the stock flow in stages and splits
+it after the ``place_gp`` stage. Its ``stitch`` stage reads the shared
+``3_3_place_gp.odb`` of ``build/BLOCK/common``. On the tool branch it runs
+``miskolc-scan stitch`` on that database with the configuration's chain spec,
+the flow's SDC read with ``SIGNOFF_MODE=shift``, and the Liberty files of both
+corners, writes into ``build/BLOCK/tool/stitch/``, and copies
+``stitched.odb`` into the branch's results as ``3_3_place_gp.odb``. The
+``place`` stage and every later one then continue from it. The stage's stamp
+covers the tool's sources and the chain spec, so a change to either redoes
+the stitch and every stage after it. The driver gives ``stitch`` no settings
+file, so the stitch takes the default settings.
+
+Closing after extraction
+------------------------
+
+``close`` takes the routed and filled database with its extracted
+parasitics and hands back a database whose scan paths keep shift hold at
+both corners. It runs these steps in order:
+
+1. Reorder round 1 times the routed block in shift and functional mode at
+   both corners and writes the first timing snapshot, to which every later
+   guard refers. It then searches a new order within the SCANDEF's
+   freedoms, removes needless hold cells, swaps the remaining scan-only cells
+   to a slower Vt where that saves a cell, adds hold cells only where no
+   order closes a hop, and writes the edit list (``round1/``).
+2. The ECO applies that edit list, reroutes, and extracts the result
+   (``eco1/``).
+3. Reorder round 2 runs on the ECO's database and parasitics with the first
+   snapshot as its reference, and its edits get their own ECO (``round2/``,
+   ``eco2/``). A round that makes no edit ends the rounds, and at most
+   ``max_rounds`` rounds run.
+4. The local repair times the last state. Every hop whose timed shift hold
+   slack is below 0 ps at a corner gets one hold cell on its SI net alone,
+   in one ECO for all of them (``repair1/``), and the timing is repeated.
+   The loop stops when no fixable miss is left or after
+   ``max_repair_loops`` ECOs. Each miss left is listed with its reason.
+5. The last state's database and SCANDEF are copied to ``final.odb`` and
+   ``scan.def``, and ``close_report.txt`` and ``unfixed.json`` are written.
+
+The repair cell is the first cell of ``hold_cells`` that brings the hop to
+``hold_margin_ps`` at both corners, leaves shift setup at both corners at
+least ``setup_margin_ps``, and passes the functional guard. Where no cell
+reaches the margin, the one that adds the most hold is taken. The cell is
+placed nine tenths of the way from the SI net's driver to the load, so the
+driver keeps nearly its routed wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - option
+     - value
+   * - ``--db``
+     - routed database, written before extraction
+   * - ``--scandef``
+     - SCANDEF of the stitch, or of the close that the database came from
+   * - ``--chain-spec``
+     - chain spec
+   * - ``--func-sdc``
+     - functional-mode SDC
+   * - ``--shift-sdc``
+     - shift-mode SDC
+   * - ``--spef``
+     - ``slow=FILE`` and ``fast=FILE``, exactly one each
+   * - ``--lib``
+     - ``slow=FILE`` or ``fast=FILE``, repeated for every file
+   * - ``--settings``
+     - settings file (optional)
+   * - ``--out``
+     - output folder
+   * - ``--threads``
+     - threads and parallel timing sessions (default 4)
+
+On the reduced image pipeline, after ``make e2e-flow``:
+
+.. code-block:: sh
+
+   mkdir -p build/$BLOCK/manual
+   cp $RESULTS/6_final.spef build/$BLOCK/manual/slow.spef
+   cp $RESULTS/6_final.spef build/$BLOCK/manual/fast.spef
+   miskolc-scan close --db $RESULTS/6_final.odb --scandef build/$BLOCK/tool/stitch/scan.def \
+       --chain-spec blocks/image_pipeline/chains_lite.yaml \
+       --func-sdc $FLOWDIR/func.sdc --shift-sdc $FLOWDIR/shift.sdc \
+       --spef slow=build/$BLOCK/manual/slow.spef --spef fast=build/$BLOCK/manual/fast.spef \
+       $(printf -- '--lib slow=%s ' $SLOW_LIBS) $(printf -- '--lib fast=%s ' $FAST_LIBS) \
+       --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/close
+
+``make e2e-close`` runs the same command through ``flow/post_route.py``, which
+writes into ``build/BLOCK/tool/close/`` with its log in
+``build/BLOCK/tool/close.log``, and then runs the scan checks on
+``final.odb`` into ``build/BLOCK/tool/checks/``. ``make tool-close-full
+BLOCK=image_pipeline`` does the same at full size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output of close
+     - content
+   * - ``roundN/``
+     - the outputs of reorder round N (see Reorder by hand)
+   * - ``ecoN/``, ``repairN/``
+     - the outputs of each ECO (see ECO routing), and the repair's edit
+       list ``repair_edits.json``. The folder of the last ECO also holds
+       ``snapshot.json`` of its timing.
+   * - ``final.odb``
+     - copy of the last ECO's database, or of the input when no edit was
+       made
+   * - ``scan.def``
+     - SCANDEF of the final order
+   * - ``unfixed.json``
+     - every hop left missing shift hold after the final ECO, with its reason
+   * - ``close_report.txt``
+     - steps, edits, ECO times, repair loops and timing (see Reading the
+       outputs)
+
+``final.odb`` is written before extraction, so it can go through a further
+ECO. Its parasitics are the last ECO's ``slow.spef`` and ``fast.spef``,
+which the last line of ``close_report.txt`` names. ``make tool-finish``
+gives ``final.odb`` to the stock flow's final report as the variant
+``tool-final``, with the constraints and settings of the tool's branch.
+
+Functional guard
+~~~~~~~~~~~~~~~~
+
+Every edit changes the load on the output of some scan driver, and the
+functional paths launched by that element or passing through that buffer
+move with it. The guard prices each candidate edit during the search, with
+all edits accepted so far applied. It accepts the edit when every functional
+setup slack at the slow corner and every functional hold slack at the fast
+corner through the driver stays at least at the smaller of its first-snapshot
+value and ``guard_margin_ps``, or gets no worse than its current value.
+
+The load change is the capacitance of the new scan branch less that of the
+routed branch. The new branch is the wire model's capacitance per um times
+the Manhattan distance to the first cell or SI pin, plus that pin's
+capacitance. Slack moves by the load change times the driver's slope, and a
+change that costs slack is multiplied by ``guard_slope_factor``. After the
+search the complete order is checked again, and a partition whose check
+fails is rebuilt from its routed order. ``close_report.txt`` counts the
+functional slacks through scan drivers that ended below their floor.
+
+Reorder by hand
+~~~~~~~~~~~~~~~
+
+You can run one reorder round without the rest of the close. Reorder takes
+the options of ``close`` and two more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - option
+     - value
+   * - ``--round``
+     - round number, 1 by default, at most ``max_rounds``
+   * - ``--reference``
+     - ``snapshot.json`` of round 1, needed from round 2 on
+
+.. code-block:: sh
+
+   miskolc-scan reorder --db $RESULTS/6_final.odb --scandef build/$BLOCK/tool/stitch/scan.def \
+       --chain-spec blocks/image_pipeline/chains_lite.yaml \
+       --func-sdc $FLOWDIR/func.sdc --shift-sdc $FLOWDIR/shift.sdc \
+       --spef slow=build/$BLOCK/manual/slow.spef --spef fast=build/$BLOCK/manual/fast.spef \
+       $(printf -- '--lib slow=%s ' $SLOW_LIBS) $(printf -- '--lib fast=%s ' $FAST_LIBS) \
+       --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/reorder
+
+Note that a settings file with ``max_repair_loops`` is accepted by every
+command, and only ``close`` uses that key.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output of reorder
+     - content
+   * - ``snapshot.json``
+     - the timing snapshot: per element and latch its clock path, clock to
+       output and slopes, SI requirements and load at each corner, the
+       worst functional slacks through it, every hop's timed slacks, the
+       wire model, and the trial pairs
+   * - ``reorder_edits.json``
+     - the edit list from the routed netlist to the new order
+   * - ``scan.def``
+     - SCANDEF of the new order
+   * - ``unfixed.json``, ``unfixed.txt``
+     - every hop still predicted below the hold margin, with its reason
+   * - ``prediction.txt``
+     - the prediction error per corner on the routed hops and the trials,
+       the hold margin used, and the wire model
+   * - ``work/``
+     - netlist dump, timing sessions and OpenROAD logs
+
+Reading the outputs
+-------------------
+
+SCANDEF
+~~~~~~~
+
+The SCANDEF is the DEF ``SCANCHAINS`` section in a file of its own, with the
+header ``VERSION 5.8``, ``DIVIDERCHAR "/"``, ``BUSBITCHARS "[]"`` and
+``DESIGN``, and ``END DESIGN``. The tool writes one SCANDEF chain for each
+piece of a chain, named ``CHAIN_pN`` and numbered from 0 at the scan-in end.
+A piece holds one tree and one edge, so it is exactly one partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - statement
+     - use
+   * - ``+ PARTITION NAME MAXBITS N``
+     - the tree's pin name with ``/``, ``[``, ``]``, ``(``, ``)``, ``;`` and
+       ``#`` turned into ``_`` and backslashes dropped, then ``_rise`` or
+       ``_fall``. ``N`` is the piece's element count plus the target length
+       plus one less the chain's element count.
+   * - ``+ START``
+     - ``PIN scan_in[k]`` on the first piece, else the boundary's output
+   * - ``+ FLOATING``
+     - elements that may be reordered, each as ``INST ( IN SI ) ( OUT QN )``
+   * - ``+ ORDERED``
+     - one fixed segment, in its order
+   * - ``+ STOP``
+     - ``PIN scan_out[k]`` on the last piece, else the boundary's input
+
+Two pieces meet at a lockup latch (the first stops at its D pin and the next
+starts at its Q pin) or at a junction (the first stops at the junction's SI
+pin and the next starts at its QN pin). The latch and the junction belong to
+neither piece. Chain 1 of the reduced image pipeline has both:
+
+.. code-block:: text
+
+   - chain1_p0
+     + PARTITION u_core.u_bus_clk_mux_Y_fall MAXBITS 34
+     + START PIN scan_in[1]
+     ...
+     + STOP u_core.u_bus.frame_count\[25\]$_SDFFE_PN0P_ SI ;
+   - chain1_p1
+     + PARTITION u_core.u_bus_clk_mux_Y_rise MAXBITS 19
+     + START u_core.u_bus.frame_count\[25\]$_SDFFE_PN0P_ QN
+     ...
+     + STOP chain1_lockup1 D ;
+   - chain1_p2
+     + PARTITION u_core.u_pix_clk_mux_Y_rise MAXBITS 100
+     + START chain1_lockup1 Q
+     ...
+     + STOP PIN scan_out[1] ;
+
+The reader accepts this subset and ``+ COMMONSCANPINS``, and refuses any
+other statement, element pins other than SI and QN, piece names not of the
+form ``CHAIN_pN``, gaps in the piece numbers, and pieces that meet other than
+at a latch or a junction. Names are written as the database holds them, with
+a backslash added before ``(``, ``)``, ``;``, ``#`` and any ``/``, ``[`` or
+``]`` that is not escaped yet.
+
+Edit list
+~~~~~~~~~
+
+Each edit list is a JSON object. Every edit names the state it expects (its
+precondition) and the reason it is made. ``eco`` checks every precondition in
+order before it changes anything, and refuses the whole list if one fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - key
+     - content
+   * - ``format``
+     - ``miskolc-scan-edits``
+   * - ``version``
+     - 1
+   * - ``design``
+     - top block name, which must match the database
+   * - ``step``
+     - ``stitch``, ``reorder`` or ``repair``
+   * - ``scandef``
+     - SCANDEF file that the edits produce, or null
+   * - ``edits``
+     - the edits, applied in order
+
+Every edit has ``op`` and a non-empty ``reason``. An edit that belongs to a
+hop also has ``hop``, a mapping of exactly ``chain``, ``piece``, ``driver``
+and ``load``. No other key is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - op
+     - fields
+     - precondition
+   * - ``create_net``
+     - ``net``
+     - no net of that name
+   * - ``connect``
+     - ``inst``, ``pin``, ``from_net``, ``to_net`` (either may be null)
+     - the pin exists and is on ``from_net``, and ``to_net`` exists
+   * - ``connect_port``
+     - ``port``, ``from_net``, ``to_net``
+     - the port is on ``from_net``
+   * - ``add_cell``
+     - ``inst``, ``master``, ``x_um``, ``y_um`` (the cell's centre)
+     - no instance of that name, and the master exists
+   * - ``remove_cell``
+     - ``inst``, ``master``
+     - the instance has that master and no pin connected
+   * - ``swap_master``
+     - ``inst``, ``from_master``, ``to_master``
+     - the instance has ``from_master``, and both masters have the same pins
+   * - ``remove_net``
+     - ``net``
+     - the net exists and has no connection
+
+The edits of a reorder round are the difference between the routed netlist
+and the final order, never a log of the search, so an order that the search
+rejected leaves no trace. A typical edit reads:
+
+.. code-block:: json
+
+   {
+    "op": "connect",
+    "inst": "u_core.u_pixel.frame_count\\[13\\]$_SDFFE_PN0P_",
+    "pin": "SI",
+    "from_net": "_0149_",
+    "to_net": "_0076_",
+    "reason": "scan order: u_core.u_pixel.frame_count\\[13\\]$_SDFFE_PN0P_ now follows u_core.u_pixel.x\\[2\\]$_SDFFE_PN0P_",
+    "hop": {"chain": "chain0", "piece": "chain0_p0",
+            "driver": "u_core.u_pixel.x\\[2\\]$_SDFFE_PN0P_",
+            "load": "u_core.u_pixel.frame_count\\[13\\]$_SDFFE_PN0P_"}
+   }
+
+The tool names the cells that it adds as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - instance
+     - added by
+   * - ``CHAIN_lockupN``
+     - stitch, lockup latch
+   * - ``INST_se_buf``, ``INST_si_buf``
+     - stitch, SE and SI buffers of a dont-touch element, with every
+       character of INST other than letters, digits and ``_`` turned into
+       ``_``
+   * - ``miskolc_rN_hold_M``
+     - reorder round N, hold cell (output net ``miskolc_rN_hold_M_y``)
+   * - ``miskolc_repairN_hold_M``
+     - local repair loop N, hold cell
+
+Close report
+~~~~~~~~~~~~
+
+``close_report.txt`` has these sections, in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - section
+     - content
+   * - Steps
+     - each reorder round and ECO with its folder, edit count, nets touched,
+       rerouted and retried, router DRC violations and minutes, and the count
+       of hops that each round predicted below its hold margin
+   * - Edits per round
+     - the count of each op in each round's and repair's edit list
+   * - ECO time against nets touched
+     - each ECO's nets, minutes and seconds per rerouted net
+   * - Repair loops
+     - for each timed state, its hops missing shift hold, those that cannot
+       take a cell, and the cells added
+   * - Timing against the first snapshot
+     - worst shift hold at both corners, worst shift setup at slow, worst
+       functional setup at slow and hold at fast through scan drivers, and
+       the hops missing shift hold, in the first snapshot and after the
+       close, followed by the count of functional slacks through scan
+       drivers that ended below the smaller of their first value and
+       ``guard_margin_ps``
+   * - Unfixed hops
+     - every hop of ``unfixed.json`` with its reason and detail
+   * - Time per step
+     - minutes of each step and the total, and the database and SPEF files
+       of the result
+
+The figures are the tool's own timing. A result is judged by sign-off and
+the scan checks in a fresh process, never by this report. The close example
+above, run on the reduced image pipeline at commit a09bf19 with two threads,
+wrote these sections among others:
+
+.. code-block:: text
+
+   step           folder     edits  touched  rerouted  retried   DRC  minutes
+   --------------------------------------------------------------------------
+   reorder 1      round1       192        -         -        -     -      0.5
+   ECO            eco1         192      173       173        0     0      7.1
+   reorder 2      round2        30        -         -        -     -      0.4
+   ECO            eco2          30       30        30        0     0      7.0
+
+   figure (ps)                                             first      final
+   ------------------------------------------------------------------------
+   worst shift hold, slow                                   20.0       20.7
+   worst shift hold, fast                                    4.3        5.0
+   worst shift setup, slow                                 281.0      281.2
+   worst functional setup through scan drivers, slow        18.3       17.4
+   worst functional hold through scan drivers, fast          6.4        6.7
+   hops missing shift hold                                     0          0
+
+Unfixed report
+~~~~~~~~~~~~~~
+
+A reorder round writes ``unfixed.json`` and ``unfixed.txt`` in its folder,
+with every hop that its final order still predicts below the hold margin.
+Close writes ``unfixed.json`` with every hop whose timed shift hold slack is
+below 0 ps at a corner after the final ECO. Each record is one hop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - field
+     - content
+   * - ``chain``, ``piece``
+     - where the hop is
+   * - ``driver``, ``load``
+     - the hop's ends (an element, a latch or a port)
+   * - ``corner``
+     - corner of the worst hold slack
+   * - ``slack_ps``
+     - worst hold slack, predicted in a round and timed in the close
+   * - ``reason``
+     - one of the codes below
+   * - ``detail``
+     - a sentence with the figures behind the reason
+   * - ``hold_slow_ps``, ``hold_fast_ps``, ``setup_slow_ps``, ``setup_fast_ps``
+     - the hop's timed shift slacks, in the close's file only
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 36 32
+
+   * - reason
+     - given by
+     - cause
+     - what you can do
+   * - ``fixed_segment``
+     - reorder
+     - The hop lies inside a fixed segment, so no order changes it, and the
+       hold cells it needs would cut shift setup at slow below
+       ``setup_margin_ps``.
+     - Check the segment's members in ``stitch_report.txt``. The local
+       repair may still add a cell after the final ECO.
+   * - ``skew_beyond_setup``
+     - reorder
+     - The clock skew between the two ends needs more hold cells than the
+       shift setup margin allows, and the search found no order that avoids
+       the hop.
+     - Look at the two clock paths in ``snapshot.json``. The skew is a
+       clock tree matter.
+   * - ``port_boundary``
+     - reorder
+     - The hop starts at a scan-in port or ends at a scan-out port. Its
+       timing is set by the port's input or output delay, and more cells
+       would cut shift setup below its margin.
+     - Check the scan ports' delays in the shift-mode SDC against your
+       tester.
+   * - ``dont_touch``
+     - reorder, close
+     - The hop's driver, load or a cell on it is dont-touch, so it is left as
+       routed and no cell is added.
+     - Fix the hop by hand, or lift the dont-touch flag before the stitch.
+   * - ``functional_guard``
+     - reorder, close
+     - Every choice of cells for the hop would bring a functional slack
+       through the driver below its floor. The close's detail gives the
+       path's slack before and after and the floor.
+     - Improve the functional path behind the driver, or accept the miss.
+   * - ``after_final_eco``
+     - close
+     - The hop misses after the final ECO and no hold cell of
+       ``hold_cells`` has a known delay, every cell would cut shift setup
+       below ``setup_margin_ps``, or the repair loop reached
+       ``max_repair_loops``.
+     - Read the detail. Add a delay cell to ``hold_cells``, or raise
+       ``max_repair_loops`` and run the close again.
+
+ECO routing
+-----------
+
+``eco`` applies one edit list to a routed database, reroutes what changed,
+and extracts the result. ``close`` runs it for every round and repair, and you
+can run it alone. A full-size ECO of the image pipeline took 11 to 31 minutes
+whatever the number of nets it touched. One on the reduced block takes
+about 7 minutes with two threads.
+
+The step works as follows:
+
+1. It refuses the database when the edit list is for another design, when
+   no net is routed, or when ``extract_parasitics`` has marked a net. It then
+   checks every precondition, the nets of ``--reroute-nets``, and that the
+   libraries hold fill cells of every Vt flavor that the block uses after
+   the edits.
+2. It removes the fill cells, sets the routing layers (signal M2 to M7, clock
+   M4 to M7, adjustment 0.25), and opens an incremental global route.
+3. It applies the edits. New cells are placed at their given location and
+   legalized by ``detailed_placement`` with every other cell locked.
+4. It destroys the wires of every net whose pins changed and of every listed
+   net, closes the incremental global route, and runs ``detailed_route``.
+5. When the router stops with DRT-1231 on a pin, the wire of that pin's net
+   is destroyed and the route runs again, in three attempts at most. When
+   the router leaves violations, the signal nets that its DRC report names
+   as sources (``srcs: net:NAME``) are destroyed and routed again, up to two
+   times, and the count that remains is reported.
+6. It places fill of every flavor present, runs ``global_connect``, writes
+   ``eco.odb``, extracts it with the platform's rules, and writes
+   ``slow.spef`` and ``fast.spef``. A SPEF whose net count differs from the
+   routed nets is refused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - option
+     - value
+   * - ``--db``
+     - routed database, written before extraction
+   * - ``--edits``
+     - edit list
+   * - ``--settings``
+     - settings file, checked and otherwise unused
+   * - ``--reroute-nets``
+     - file of further net names to destroy and reroute, one a line, lines
+       starting with ``#`` skipped
+   * - ``--out``
+     - output folder
+   * - ``--threads``
+     - threads of the router (default 4)
+
+.. code-block:: sh
+
+   miskolc-scan eco --db $RESULTS/6_final.odb --edits build/$BLOCK/manual/reorder/reorder_edits.json \
+       --threads 2 --out build/$BLOCK/manual/eco
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output of eco
+     - content
+   * - ``eco.odb``
+     - the edited and rerouted database, not extracted
+   * - ``slow.spef``, ``fast.spef``
+     - its parasitics, one model under two names
+   * - ``eco_report.txt``
+     - edits per op, nets touched, rerouted, taken from the list, wires
+       destroyed, nets retried for DRT-1231 and for DRC, the router's DRC
+       count, time per step, and the SPEF files
+   * - ``work/``
+     - ``eco_summary.json``, the router's ``eco_drc.rpt`` and the OpenROAD
+       logs
+
+An edit list without edits is accepted only with ``--reroute-nets``, which
+is how the image pipeline's noise run reroutes the baseline's nets with no
+edit. After an ECO the block must be timed whole again, because the router
+can move nets that no edit named. ``close`` does this after every ECO.
+
+Replay on a netlist drop
+------------------------
+
+``replay`` carries an earlier stitch over to a new netlist drop at the stitch
+point, so that the chains of the new drop keep as much of the old order as
+its registers allow. You give it the new placed database and the old
+SCANDEF, either the stitch's or the close's. Replay carries only chain
+membership and order. No hold cell carries over and the lockup latches are
+placed again, because placement and hold timing are new, and ``close`` runs
+afresh after the new routing.
+
+Elements that still exist keep their chain and their order. Removed elements
+are dropped and their neighbours joined. An element whose tree or edge has
+changed is handled as removed and added anew. Added elements go into the
+cheapest position of a piece of their partition, and a new tree or edge gets
+a piece of its own in the cheapest chain. Elements at piece ends then move
+between pieces of one partition until every chain is within one element of
+its target. Lockup latches are placed again by the lockup rules, and
+macro-adjacent segments are rebuilt from the new placement. Synchronizer and
+dont-touch segments must keep exactly their members.
+
+The options are those of ``stitch``, with ``--scandef`` for the old SCANDEF.
+The outputs are ``stitched.odb``, ``scan.def`` and ``stitch_edits.json`` as
+from a stitch, and ``replay_report.txt``, which counts the elements kept,
+removed, repartitioned, added and moved, the fixed segments kept, the
+macro-adjacent segments rebuilt and the old latches dropped, lists each
+element by name, and ends with the stitch report of the new chains.
+
+.. code-block:: sh
+
+   miskolc-scan replay --db build/$BLOCK/common/results/asap7/$BLOCK/base/3_3_place_gp.odb \
+       --scandef build/$BLOCK/tool/stitch/scan.def \
+       --chain-spec blocks/image_pipeline/chains_lite.yaml --sdc $FLOWDIR/shift.sdc \
+       $(printf -- '--lib %s ' $SLOW_LIBS $FAST_LIBS) --threads 2 --out build/$BLOCK/manual/replay
+
+The example replays the block's own stitch onto the same placed database, so
+it keeps every element. A real drop comes with a new placed database of the
+same block. The chain spec must stay the same, because the tester program
+depends on it.
+
+Checking the result
+-------------------
+
+``miskolc-scan trace`` runs the project's scan checks, which share no code
+with the tool. ``trace`` follows each chain in the final database from its
+scan-in port and compares it with the SCANDEF, ``flush`` shifts a pattern
+through every chain in gate-level simulation, ``count`` counts the hold cells
+on scan paths, and ``all`` runs the three. They need the final and the
+stitched databases, the chain spec and the SRAM models.
+
+.. code-block:: sh
+
+   miskolc-scan trace all --db build/$BLOCK/manual/close/final.odb \
+       --stitched $RESULTS/3_3_place_gp.odb --chain-spec blocks/image_pipeline/chains_lite.yaml \
+       --scandef build/$BLOCK/manual/close/scan.def \
+       --model blocks/image_pipeline/model/fakeram7_256x32.v --out build/$BLOCK/manual/checks
+
+Each check ends with a verdict line and exits with 0 (PASS), 1 (FAIL) or 2
+(ERROR, the check could not run).
+
+Refusals
+--------
+
+A refusal prints ``miskolc-scan: error:`` and the message, exits with code
+1, and writes no database. When ``stitch`` or ``replay`` refuses what it
+found in the database, it also writes the refusal into its report. A reorder
+refusal of its inputs deletes the scratch folder, and any other reorder
+error names the scratch folder that it keeps.
+A refusal inside a close round is prefixed with ``reorder round N:``. In the
+messages below, capitals stand for the names that the message gives.
+
+Command line and files
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - message
+     - cause
+     - what to do
+   * - ``unknown command 'X' (commands: ...)``
+     - the first word is no command
+     - use ``stitch``, ``reorder``, ``eco``, ``close``, ``replay`` or
+       ``trace``
+   * - ``the following arguments are required: ...``, ``unrecognized
+       arguments: ...``
+     - an option is missing or unknown
+     - compare with ``miskolc-scan COMMAND --help``
+   * - ``KIND PATH does not exist``
+     - an input file (database, SCANDEF, chain spec, SDC, Liberty file,
+       SPEF, settings, reference snapshot) is missing
+     - fix the path
+   * - ``output PATH would overwrite an input``
+     - the output folder holds the input database
+     - choose another ``--out``
+   * - ``openroad is not on PATH``
+     - OpenROAD is not installed or not found
+     - put ``openroad`` on ``PATH``
+   * - ``STEP failed: DETAIL (log in PATH)``
+     - an OpenROAD step (``dump``, ``apply``, ``eco``, ``extract``,
+       ``snapshot_sta``) stopped, with DETAIL its last error
+     - read DETAIL and the log, and see the tables below
+   * - ``interrupted``
+     - the command was stopped from the keyboard
+     - run it again
+   * - ``cannot read netlist dump PATH: ...``, ``netlist dump PATH is
+       malformed: ...``
+     - the database dump in ``work/`` is missing or cut short
+     - read the dump step's log in ``work/``
+   * - ``internal: ...``, ``internal edit ...``
+     - the tool's own edits fail their preconditions
+     - report it with the inputs
+
+The OpenROAD steps give these DETAIL messages of their own:
+``database PATH does not exist``, ``database PATH holds no block``,
+``database PATH holds no instances``, ``Liberty file PATH does not exist``,
+``SDC file PATH does not exist``, and ``COMMAND: MESSAGE`` when a Tcl command
+fails. Each names the input or command to fix.
+
+Settings file
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - message
+     - cause and what to do
+   * - ``cannot read settings PATH: REASON``
+     - the file cannot be opened
+   * - ``settings PATH is no valid YAML: ...``
+     - fix the YAML syntax
+   * - ``PATH: expected a mapping of keys to values``
+     - the file holds a list or a scalar. Give ``key: value`` lines.
+   * - ``PATH: unknown key 'KEY'``
+     - the key is none of those under Settings. Check its spelling.
+   * - ``PATH: 'KEY' must be a number of at least 0``
+     - a margin, distance or factor is negative or no number
+   * - ``PATH: 'KEY' must be a whole number of at least 1``
+     - ``max_rounds`` or ``trial_pairs`` is not a positive whole number
+   * - ``PATH: 'max_repair_loops' must be a whole number of at least 0``
+     - give 0 or more
+   * - ``PATH: 'KEY' must be a cell name``
+     - ``lockup_rise`` or ``lockup_fall`` is empty or no text
+   * - ``PATH: 'hold_cells' must be a non-empty list of cell names``
+     - give a YAML list of masters
+
+Chain spec
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - message
+     - cause and what to do
+   * - ``cannot read chain spec PATH: REASON``, ``chain spec PATH is no valid
+       YAML: ...``
+     - the file cannot be opened or parsed
+   * - ``PATH: expected a mapping with scan_enable, test_mode, test_clock and
+       chains``
+     - the top level is no mapping
+   * - ``PATH: unknown key 'KEY'``, ``PATH: chains[i]: unknown key 'KEY'``
+     - remove the key
+   * - ``WHERE: missing key 'KEY'``
+     - a port key is missing
+   * - ``WHERE: 'KEY' must be a port name such as scan_in[0], not VALUE``
+     - the port name has characters outside the allowed set
+   * - ``PATH: 'chains' must be a non-empty list``
+     - list at least one chain
+   * - ``PATH: chains[i]: expected a mapping with name, scan_in, scan_out and
+       length``
+     - write the chain as a mapping
+   * - ``PATH: chains[i]: 'name' must be a plain identifier, not VALUE``
+     - rename the chain
+   * - ``PATH: chains[i]: chain name 'NAME' is used twice``
+     - give every chain its own name
+   * - ``PATH: chains[i]: 'length' must be a whole number of at least 1, not
+       VALUE``
+     - fix the length
+   * - ``PATH: chains[i]: port 'PORT' of 'KEY' is used twice in the chain
+       spec``
+     - give every chain ports of its own, apart from the three mode ports
+
+SCANDEF
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - message
+     - cause and what to do
+   * - ``cannot read SCANDEF PATH: REASON``
+     - the file cannot be opened
+   * - ``PATH:LINE: unterminated string``, ``unexpected end of file``,
+       ``expected 'X', found 'Y'``, ``expected a whole number, found 'X'``,
+       ``unexpected 'X'``
+     - the file is no DEF at that line
+   * - ``PATH:LINE: DIVIDERCHAR must be "/"``, ``BUSBITCHARS must be "[]"``
+     - write the file with these characters
+   * - ``PATH:LINE: unsupported SCANCHAINS statement '+ X'``
+     - the statement is outside the subset under SCANDEF
+   * - ``PATH:LINE: START or STOP of an instance needs a pin name``,
+       ``expected IN or OUT, found 'X'``, ``element NAME uses pins A and B;
+       only SI and QN are supported``
+     - an endpoint or element is incomplete or uses other pins
+   * - ``PATH:LINE: chain NAME needs both START and STOP``, ``chain NAME has
+       no PARTITION``, ``SCANCHAINS announces N chains but holds M``
+     - a piece or the section is incomplete
+   * - ``PATH: no DESIGN statement``, ``PATH: no SCANCHAINS section``,
+       ``PATH: chain NAME appears twice``
+     - the file is incomplete or repeats a piece
+   * - ``SCANDEF chain 'NAME' is not named CHAIN_pN``, ``SCANDEF chain C has
+       pieces ...; expected p0 to pN``
+     - the pieces are not those that the tool writes
+   * - ``SCANDEF piece P must start at a scan-in PIN``, ``SCANDEF piece P
+       must stop at a scan-out PIN``
+     - the first or last piece does not end at a port
+   * - ``SCANDEF pieces A and B do not meet at one instance``, ``SCANDEF
+       pieces A and B meet at INST pins X and Y, which is neither a latch (D,
+       Q) nor a junction (SI, QN)``
+     - two pieces do not share a boundary
+   * - ``SCANDEF chain C is not in the chain spec``
+     - the SCANDEF and the chain spec belong to different blocks or versions
+
+Edit list
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - message
+     - cause and what to do
+   * - ``cannot read edit list PATH: REASON``, ``edit list PATH is no valid
+       JSON: ...``
+     - the file cannot be opened or parsed
+   * - ``PATH: expected a JSON object``, ``PATH: missing key 'KEY'``,
+       ``PATH: unknown key 'KEY'``
+     - the top level is not the format under Edit list
+   * - ``PATH: format X is not supported (expected 'miskolc-scan-edits')``,
+       ``PATH: version X is not supported (expected 1)``
+     - the file is no edit list of this tool version
+   * - ``PATH: 'design' must be the top block name``, ``PATH: 'step' must be
+       one of stitch, reorder, repair, not X``, ``PATH: 'scandef' must be a
+       file name``, ``PATH: 'edits' must be a list``
+     - a top-level value has the wrong type
+   * - ``PATH: edits[N]: an edit must be a mapping``, ``unknown op X``,
+       ``op 'X' needs key 'K'``, ``'K' must be a number``, ``'K' must not be
+       null``, ``'K' must be a name``, ``op 'X' has no key 'K'``, ``key
+       'reason' must be a non-empty text``, ``'hop' must have exactly the keys
+       chain, piece, driver, load``
+     - edit N breaks the table of ops
+   * - ``edit N (OP): precondition fails: REASON``
+     - the database is not in the state that the edit expects. REASON is one
+       of ``net X already exists``, ``net X does not exist``, ``net X still
+       has N connections``, ``instance X does not exist``, ``instance X (M)
+       has no pin P``, ``pin X/P is on net A, not on net B``, ``port X does
+       not exist``, ``port X is on net A, not on net B``, ``instance X already
+       exists``, ``master M is unknown``, ``instance X is a M, not a N``,
+       ``instance X still has pin P connected``, ``masters A and B have
+       different pins``. Give the edit list the database it was made for.
+   * - ``edit list is for design X, the database holds Y``
+     - use the edit list of this block
+
+stitch
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - message
+     - cause
+     - what to do
+   * - ``the shift-mode SDC S defines no clock on test clock port P``
+     - no ``create_clock`` reaches the chain spec's test clock port
+     - add it to the shift-mode SDC
+   * - ``port P of the chain spec is missing from the database``
+     - a mode port or chain port does not exist
+     - add the port in the RTL or fix the chain spec
+   * - ``scan-in port P of chain C is an output``, ``scan-out port P of chain
+       C is an input``
+     - the port has the wrong direction
+     - swap or fix the ports
+   * - ``NAME (MASTER) is a sequential cell but no scan element of the kit``
+     - a flop was not swapped to its scan twin
+     - swap every flop before the stitch
+   * - ``scan element NAME has master M, which no Liberty file defines``
+     - a Liberty file is missing
+     - give every Vt flavor's SEQ library
+   * - ``the database holds no scan element``
+     - no SDFH or SDFL in the block
+     - check the scan swap
+   * - ``SI pin of X is already driven by Y (M), so the database is stitched``
+     - the database was stitched already
+     - stitch the placed database
+   * - ``SI pin of X is driven by Y (M); a tie or no connection is
+       expected``
+     - SI is driven by logic
+     - tie SI low or leave it open
+   * - ``instance X does not exist``, ``X (M) is no scan flop of the kit``,
+       ``clock pin X/CLK is unconnected, so its tree cannot be traced``
+     - an element's clock cannot be traced
+     - connect the clock
+   * - ``clock of X cannot be traced to a tree: a net above Y has no
+       driver``, ``clock of X cannot be traced to a tree: it comes from Y
+       (M)``
+     - the clock ends at an undriven net, a tie cell or a flop
+     - drive the clock from a port or a root cell
+   * - ``lockup latch master M is unknown to the database``, ``lockup latch
+       master M is in no Liberty file``
+     - ``lockup_rise`` or ``lockup_fall`` names a missing cell
+     - fix the setting or read its LEF and Liberty
+   * - ``N scan elements cannot give K chains of target lengths S in total a
+       length within one of each target (L to H elements fit)``
+     - the chain spec does not fit the block's element count
+     - change the chain lengths
+   * - ``no balance of chain lengths exists``, ``no balance of chain lengths
+       matches the chain spec``, ``fixed segments of partition P cannot be
+       shared out to chains of the planned lengths``, ``chain C came out
+       with N elements against a target of T``
+     - the trees, edges and fixed segments leave no legal split
+     - change the chain lengths, or the count of chains
+   * - ``chain C would need a rising-to-falling hop``, ``chain C holds two
+       neighbouring pieces of partition P``
+     - the chain's pieces cannot be ordered by the lockup rules
+     - report the block, since the ordering should prevent this
+   * - ``chain C would end on synchronizer first stage X``
+     - no free element can end the chain
+     - change the chain lengths
+   * - ``piece of partition P in chain C holds only fixed segments and
+       dont-touch elements, so none can be its junction``
+     - a falling-to-rising boundary has no free element
+     - free an element of that tree or change the lengths
+
+reorder and close
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - message
+     - cause
+     - what to do
+   * - ``--spef takes CORNER=FILE with a corner of slow, fast, not 'V'``
+       (also ``--lib``)
+     - the corner is not ``slow`` or ``fast``
+     - write ``slow=FILE`` or ``fast=FILE``
+   * - ``corner C has no SPEF (give --spef C=FILE)``, ``corner C has no
+       Liberty files (give --lib C=FILE)``, in close ``corner C has no --spef
+       (give --spef C=FILE)`` and ``corner C has no --lib (give --lib
+       C=FILE)``
+     - a corner has no SPEF or Liberty
+     - give both corners
+   * - ``corner C has N SPEF files; give exactly one``
+     - a corner has two SPEF files
+     - give one per corner
+   * - ``corners slow and fast name the same SPEF PATH; each corner needs its
+       own``
+     - one file for both corners
+     - give each corner its own file, a copy if need be
+   * - ``--round must be 1 or more`` (reorder), ``--threads must be 1 or
+       more`` (close)
+     - a count is below 1
+     - fix the option
+   * - ``round N is past max_rounds (M) of the settings``
+     - ``--round`` is above ``max_rounds``
+     - lower ``--round`` or raise the setting
+   * - ``round N needs --reference, the snapshot of the first round``
+     - a later round without the first snapshot
+     - give round 1's ``snapshot.json``
+   * - ``cannot read snapshot PATH: ...``, ``snapshot PATH is no valid JSON:
+       ...``, ``PATH is no miskolc-scan snapshot of version N``
+     - the reference is no snapshot of this tool version
+     - give round 1's ``snapshot.json``
+   * - ``the reference snapshot PATH is of block X, not Y``
+     - the reference is of another block
+     - give this block's first snapshot
+   * - ``the database holds block X but the SCANDEF is for Y``
+     - the SCANDEF belongs to another block
+     - give this block's SCANDEF
+   * - ``the database does not match the SCANDEF: ...`` (an element, latch
+       or port missing, an element that is no scan flop, a latch that is no
+       latch, a pin unconnected or without driver, an SI pin driven by
+       another element than the SCANDEF says, an element on another tree or
+       edge than its piece's partition)
+     - the SCANDEF is not the one of this database
+     - give the SCANDEF of the stitch or close that made the database
+   * - ``the SCANDEF lists element X twice (again in P)``
+     - an element is in two pieces
+     - give the tool's own SCANDEF
+   * - ``net N (driven by D) has loads but no parasitics in the SPEF of
+       corner C (PATH)``
+     - the SPEF is of another database or incomplete
+     - extract the routed database again
+   * - ``the shift-mode SDC S defines no clock on test clock port P``
+     - no test clock in the shift-mode SDC
+     - add the ``create_clock``
+   * - ``element X has no shift-mode arrival from test clock P at corner C``
+       (also ``latch X``)
+     - the clock mux does not pass the test clock, or a case analysis is
+       missing
+     - set ``test_mode`` and ``scan_en`` to 1 in the shift-mode SDC
+   * - ``scan hop A -> B (P) has no hold check in shift mode at corner C``,
+       ``... has no setup check ...``
+     - an exception of the shift-mode SDC removes the check
+     - remove the false path or clock group that covers the hop
+   * - ``no hold cell of the settings (...) could be characterized at both
+       corners``
+     - no ``hold_cells`` entry has Liberty at both corners
+     - add a buffer or HB cell that the Liberty defines
+   * - ``reorder is not available in this installation: ...``
+     - the package is incomplete
+     - reinstall it
+
+The OpenROAD timing step can also stop with ``report_parasitic_annotation
+gave no summary line``, ``report_parasitic_annotation names driver X, which
+the timer cannot find``, ``trial N names X or Y, which the database lacks``
+or ``trial cell master M is not in the database's libraries``. Each means
+that the SPEF or the Liberty does not belong to the database.
+
+eco
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - message
+     - cause
+     - what to do
+   * - ``net list PATH does not exist``, ``net N of the reroute list does not
+       exist``
+     - the reroute list is missing or names a net of another database
+     - fix the list
+   * - ``the edit list is empty and no nets are given to reroute``
+     - nothing to do
+     - give edits or ``--reroute-nets``
+   * - ``database PATH holds no routed net; eco works on a routed database``
+     - the database is placed only
+     - give the routed database
+   * - ``database PATH has been through extract_parasitics (net N carries its
+       RC data or reordered wire), ...``
+     - the database was written after extraction
+     - give the routed database written before extraction
+   * - ``the database's libraries hold no fill cell of FLAVOR, which the block
+       uses after the edits; read that flavor's LEF into the database``
+     - a Vt flavor has no fill cell in the database
+     - read that flavor's LEF in the flow
+   * - ``detailed_route failed: MESSAGE``, ``detailed_route failed while
+       routing DRC nets again: MESSAGE``
+     - the router stopped for a reason other than pin access
+     - read the router's message in the log
+   * - ``detailed_route found no access point for PIN, and its net has been
+       rerouted already``, ``detailed_route still found pins without access
+       point after 3 attempts (first PIN)``
+     - a pin stays without access after its net was rerouted
+     - move the cell or the edit near that pin
+   * - ``the router wrote no DRC report, so the DRC count is unknown``
+     - the router's report is missing, and ``eco.odb`` is deleted
+     - read the log
+   * - ``extraction rules PATH do not exist``, ``write_spef left no file
+       PATH``, ``PATH holds N nets, but the database has M routed nets``
+     - extraction failed
+     - check ``$FLOW_HOME`` and the log
+   * - ``X vanished during the edits``, ``swap of X to M was refused by the
+       database``
+     - the database refused an edit that passed its precondition
+     - report it with the inputs
+
+replay
+~~~~~~
+
+``replay`` gives every refusal of ``stitch`` and these of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 28 30
+
+   * - message
+     - cause
+     - what to do
+   * - ``SCANDEF is for design X, the database holds Y``
+     - the old SCANDEF belongs to another block
+     - give this block's SCANDEF
+   * - ``the chain spec has changed: chain C is in only one of the SCANDEF
+       and the chain spec``, ``... chain C ran from A to B and now from X to
+       Y``, ``... chain C had a target of N and now has M``
+     - the chain spec differs from the old result's
+     - keep the chain spec, or stitch afresh
+   * - ``dont_touch segment of X has lost member Y``, ``synchronizer segment
+       of X has lost member Y``
+     - the drop removed a member of a fixed segment
+     - stitch afresh
+   * - ``KIND segment of X no longer lies in one partition``
+     - a member of a fixed segment moved to another tree or edge
+     - stitch afresh
+   * - ``synchronizer segment of X has gained member Y``
+     - the drop added a stage to a synchronizer
+     - stitch afresh
+   * - ``no legal balance exists: ...``
+     - the new element count does not fit the targets, or no chain that
+       shares a partition can take or give an element
+     - stitch afresh or change the chain spec
+
+Limits
+------
+
+These are the tool's known limits at this release. The full list, with the
+figures of each run, is under Known issues in the README.
+
+* Close repairs no functional path. On the full-size image pipeline its
+  functional hold at SS ended at +14.6 ps against the baseline's +25.0 ps,
+  on an input path that is no scan path.
+* Reorder checks no transition, capacitance or fanout limit on a new or
+  changed branch. After long-wire buffers of a chain's last hop were removed,
+  seven scan-out buffer inputs of the full-size result reached 0.42 ns
+  against Liberty's 0.32 ns limit at SS.
+* The functional guard prices a load change with the driver's own slope
+  times ``guard_slope_factor``. The image pipeline's factor of 4 was taken
+  from one path and is not measured per driver, and nine functional slacks
+  through scan drivers still ended below their floor at full size. The
+  guard also applies the slow corner's load change to hold at the fast
+  corner.
+* The ASAP7 extraction rules hold one RC model, so the two SPEF files have
+  the same content, and the per-corner SPEF check only sees that two files
+  were named.
+* The router can move nets that no edit named, so close times the whole
+  block after every ECO. An ECO took 11 to 31 minutes at full size whatever
+  the nets touched.
+* Lockup latches are never swapped to another Vt, because the Liberty of a
+  master without an instance gives reorder no delay to predict with.
+* The synchronizer rule also takes a registered input pipeline (a port
+  feeding a flop that alone feeds the next) as a synchronizer, which fixes
+  more of the order than needed.
+* Replay is tested on synthetic drops only. A removed dont-touch element
+  that is not in a synchronizer lets its segment be rebuilt instead of
+  refused.
+* The flush simulation gives every flop and latch 0.1 ns of clock to output
+  and no clock skew, so it cannot show a hold or lockup race. Timing and
+  the trace's rules judge those.
+* Only SDFH and SDFL elements with SI and QN, DLL and DHL lockup latches,
+  the corners ``slow`` and ``fast``, and the ASAP7 kit are supported, in
+  blocks of up to 55,000 standard cells.
