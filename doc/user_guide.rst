@@ -1184,7 +1184,7 @@ Chain spec
      - fix the length
    * - ``PATH: chains[i]: port 'PORT' of 'KEY' is used twice in the chain
        spec``
-     - give every chain ports of its own, apart from the three mode ports
+     - give each chain two ports of its own, apart from the mode ports
 
 SCANDEF
 ~~~~~~~
