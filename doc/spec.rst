@@ -43,14 +43,16 @@ no output database is written.
        Liberty of all three Vt flavors per corner (``--lib slow=FILE``,
        ``--lib fast=FILE``), settings
      - ``snapshot.json``, ``reorder_edits.json``, ``scan.def``,
-       ``unfixed.json``, ``unfixed.txt``, ``prediction.txt``
+       ``unfixed.json``, ``unfixed.txt``, ``prediction.txt``,
+       ``guard_prediction.json``, and in a round after the first
+       ``guard_error.json``
    * - ``eco``
      - routed database before extraction, edit list, settings, optionally a
        list of nets to reroute (``--reroute-nets``)
      - ``eco.odb``, ``slow.spef``, ``fast.spef``, ``eco_report.txt``
    * - ``close``
      - the inputs of ``reorder``
-     - ``round1/``, ``eco1/``, ``round2/``, ``eco2/``, ``repairN/``,
+     - ``round1/``, ``eco1/``, ``round2/``, ``eco2/``, ``repair1/``,
        ``final.odb``, ``scan.def``, ``unfixed.json``, ``close_report.txt``
    * - ``replay``
      - new placed database, old ``scan.def``, chain spec, shift-mode SDC,
@@ -203,10 +205,10 @@ Missing keys take the defaults below.
      - least shift-mode setup slack that a move may leave on a hop
    * - ``guard_margin_ps``
      - 5
-     - functional slack floor for edits (see Functional guard)
-   * - ``guard_slope_factor``
-     - 1.0
-     - multiplier on a driver's slope when a load change costs slack (see
+     - functional slack floor for edits, in ps (see Functional guard)
+   * - ``guard_trial_ff``
+     - 2.0
+     - load added to every scan driver in the larger load trial, in fF (see
        Functional guard)
    * - ``max_rounds``
      - 2
@@ -214,9 +216,6 @@ Missing keys take the defaults below.
    * - ``trial_pairs``
      - 200
      - new pairs timed on trial connections to measure the prediction error
-   * - ``max_repair_loops``
-     - 3
-     - local hold repair ECOs after the last reorder round
 
 SCANDEF
 -------
@@ -400,9 +399,12 @@ um. The first snapshot of a run is the reference for every later guard.
        (rising and falling, early and late, from each driver's reduced pi
        model), SI setup and hold requirements, and the output net's load
    * - ``functional``
-     - per element: worst functional setup slack at the slow corner and worst
-       functional hold slack at the fast corner of paths that start at its
-       output
+     - per element and lockup latch: worst functional setup and hold slack at
+       both corners of paths through its output (``setup_slow_ps``,
+       ``hold_fast_ps``, ``setup_fast_ps``, ``hold_slow_ps``)
+   * - ``guard``
+     - ``step_ff`` (the ``guard_trial_ff`` used) and, per scan driver and
+       corner, the figures of the load trials (see Functional guard)
    * - ``hops``
      - per hop: driver, load, cells between them (instance, master, delay per
        corner), routed length, wire delay, shift hold and setup slack per
@@ -445,27 +447,212 @@ high. ``prediction.txt`` gives the error table for each corner.
 Functional guard
 ----------------
 
-Every edit changes the load on some driver. An edit is accepted when, with all
-edits accepted so far applied, every functional setup slack at the slow corner
-and every functional hold slack at the fast corner through that driver is at
-least the smaller of its first-snapshot value and ``guard_margin_ps``, or
-no worse than its current value. Positive slack can be used, and a path that
-already misses cannot get worse. The guard
-runs on each candidate during the search, before the candidate is accepted.
-After the search, the complete order is checked again, and any piece whose
-check fails is rebuilt from its routed order before the edits are written.
+Every edit changes the load on some scan driver, and every functional path
+through that driver moves with it. The guard measures with the timer how far
+each driver's functional slack moves per fF of load, and prices every
+candidate of the search with that measurement at both corners.
 
-The load change of a driver is the capacitance of its new scan branch, less
-that of its routed branch. The new branch is the wire model's capacitance per
-um times the Manhattan distance from the driver to the first cell or SI pin,
-plus that pin's capacitance. The routed branch is its extracted share of the
-driver's net. The slack moves by the load change times the driver's slope at
-that corner, and a change that costs slack is multiplied by
-``guard_slope_factor``, because the driver's slower or faster output slew
-moves the gates behind it too, which the slope leaves out. A branch counts as
-unchanged only when it reaches the same load
-through a first cell of the same master at the same distance, within 1 um, so
-a first cell of that master placed elsewhere is priced as a new branch.
+A scan driver is an element, lockup latch or cell whose output net carries a
+scan branch. Its scan branch is the hop's segment that starts at that output.
+The branch is made of the first pin it reaches (an SI pin, a latch D pin, a
+cell input or a scan-out port) and a share of the net's extracted wire
+capacitance. The share is the branch's Manhattan distance from the driver
+divided by the sum of those distances to every load of the net, and it is 1
+on a net with one load.
+
+Load trials
+~~~~~~~~~~~
+
+Each functional session (one per corner, see Timing snapshot) times the block
+four times and reads, at the output pin of every scan driver, the worst
+setup slack, the worst hold slack (both over rise and fall, of paths through
+the pin) and the worst slew. Every scan driver changes at once in each
+timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - timing
+     - load on every scan driver
+   * - routed
+     - the SPEF as read
+   * - base
+     - the driver's reduced pi models and the Elmore delays to each of its
+       loads, per transition and for min and max, read back from the timer and
+       set again
+   * - larger
+     - the base with ``guard_trial_ff`` added to the far capacitance of every
+       pi model
+   * - smaller
+     - the base with the scan branch's first pin detached from the net, and
+       the branch's capacitance (its wire share plus that pin's Liberty
+       capacitance) taken off the far capacitance and, where that is used up,
+       off the near one
+
+The base is timed because a pi model that is set drops the Elmore delays of
+the reduced network until they are set again, so the trials compare like with
+like. The smaller load detaches the pin because the timer never takes less
+load than the pin capacitances on the net, so a lower pi model alone would
+leave the SI pin's capacitance in place. ``set_load`` on a net is not used,
+because the timer then takes the set capacitance instead of the parasitics.
+Because every driver changes at once, a path through two scan drivers is
+charged for both, which errs on the safe side. A branch whose first pin is a
+scan-out port is not detached, and its driver gets no figure for a smaller
+load.
+
+From the trials, each driver gets, per corner and per check (setup, hold):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - figure
+     - value
+   * - ``setup_ps``, ``hold_ps``
+     - slack of the routed timing; none where no functional path passes
+   * - ``setup_up``, ``hold_up``
+     - (larger − base) / ``guard_trial_ff``, in ps per fF
+   * - ``setup_down``, ``hold_down``
+     - (smaller − base) / (−removed fF), in ps per fF; none where less than
+       0.05 fF could be taken off
+   * - ``up_ff``, ``down_ff``
+     - the load added and the load taken off, in fF
+   * - ``setup_restore_ps``, ``hold_restore_ps``
+     - base less routed slack, which shows how well the models set again
+       reproduce the SPEF
+   * - ``slew_ps``
+     - slew at the output in the base, larger and smaller timing
+
+A slack change per fF is normally negative for setup and positive for hold.
+The close report gives the distribution of the four figures over every driver
+at each corner, the largest restore difference, and the number of drivers
+whose slew did not rise with the larger load or fall with the smaller one.
+
+The block's clocks come from ports, and its clock muxes are gates, so it
+defines no generated clock. Each corner is timed in a session of its own all
+the same, so that a clock latency of one corner can never enter the other.
+
+Pricing a candidate
+~~~~~~~~~~~~~~~~~~~
+
+The load change ``d`` of a driver at a corner is the capacitance of its new
+scan branch at that corner, less that of its routed branch. The new branch is
+the wire model's capacitance per um of that corner times the Manhattan
+distance from the driver to the first cell or SI pin, plus that pin's
+capacitance. The routed branch is its extracted share of the driver's net. A
+branch counts as unchanged (``d`` is 0 at both corners) only when it reaches
+the same load through a first cell of the same master at the same distance,
+within 1 um, so a first cell of that master placed elsewhere is priced as a
+new branch.
+
+For each corner and check, the predicted slack is
+
+   S = S_routed + d × s − m
+
+where ``s`` is the ``_up`` figure for ``d`` > 0 and the ``_down`` figure for
+``d`` < 0 (the ``_up`` figure where no ``_down`` figure exists), and ``m`` is
+the round's margin for that corner and check (0 in round 1, see below),
+charged only where ``d`` is not 0. A candidate is accepted when, at both
+corners and for both checks, S is at least the smaller of the first
+snapshot's slack and ``guard_margin_ps``, or at least S_routed. Positive
+slack can be used, and a path that already misses cannot get worse. A
+figure with no routed slack is not checked. A driver with a routed slack but
+no measured change for the direction of ``d`` refuses the candidate.
+
+For example, a driver at 20 ps of setup at the slow corner with
+``setup_up`` −8 ps/fF accepts 1.5 fF more (20 − 12 = 8 ps, above 5 ps) and
+refuses 2.5 fF more (0 ps, below both 5 ps and 20 ps). At the fast corner the
+same candidate may carry another ``d``, because the wire model and the pin
+capacitances differ by corner, and it is priced with that corner's figures.
+
+The guard runs on each candidate during the search, before the candidate is
+accepted. After the search, the complete order is checked again, and any
+partition whose check fails is rebuilt from its routed order before the edits
+are written. Each round writes ``guard_prediction.json`` beside its snapshot:
+for every driver whose branch the final order changes, its ``d`` and its
+predicted slack change ``d × s`` per corner and check, without the margin.
+
+Guard error after round 1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO reroutes the net of every edited driver, so the prediction is judged
+against extraction. After ECO 1, the block is extracted and timed again, load
+trials included. For every driver in round 1's ``guard_prediction.json`` and
+every corner and check with a slack in both snapshots, the error is
+
+   error = predicted change − (slack after ECO 1 − slack in the first snapshot)
+
+A positive error means the guard was optimistic: the slack fell further, or
+rose less, than predicted. Round 2 writes ``guard_error.json`` and the close
+report gives a table of the error with its count, 1st, 50th and 99th
+percentile and maximum, per corner and check, and the margin taken from it.
+Where round 2 does not run, close measures the same on the block after ECO 1
+and writes it to ``eco1/guard_error.json``.
+
+The margin ``m`` of round 2 and of the local repair is the 99th percentile of
+the error, or 0 where that is negative, per corner and check. It is the
+under-prediction tail, so it is charged against the predicted slack.
+
+Constraints of round 2
+~~~~~~~~~~~~~~~~~~~~~~
+
+A driver is below the guard's rule when a functional slack through it, at
+either corner, is more than 0.01 ps below the smaller of its first-snapshot
+value and ``guard_margin_ps``. Every driver below the rule after ECO 1 is a
+constraint of round 2, which refuses any candidate that raises the driver's
+load (``d`` > 0 at either corner). Round 2 searches every partition as round
+1 does, starting from the order after round 1. As a first move of its search,
+each constrained driver gets back its successor from before round 1, where
+that hop is allowed, lies in the same partition and keeps every chain within
+one element of its target and every piece within its ``MAXBITS``. The
+search then goes on from there. Its result is a complete order of every piece,
+and round 2 writes it with a new SCANDEF and its edit list as the difference
+from the routed netlist. Edits are never undone one by one, because a later
+move of a round can reuse the hops of an earlier one: undoing a single SI
+edit of a 2-opt can cut a chain, and undoing a whole move can unbalance it.
+
+Local repair ECO
+~~~~~~~~~~~~~~~~
+
+After the ECO of the last reorder round, close times the block once more and
+makes one local repair ECO, which keeps the order of every chain. It allows
+exactly these fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - fix
+     - where
+     - when
+   * - hold cell
+     - on the SI net of the hop, nine tenths of the way from the SI net's
+       driver to the load
+     - the hop's timed shift hold slack is below 0 ps at a corner; the cell
+       is the first of ``hold_cells`` that closes the hop, keeps shift setup
+       at or above ``setup_margin_ps`` at both corners and passes the guard;
+       where none closes, the allowed cell that adds the most hold
+   * - isolating buffer
+     - a ``BUFx2_ASAP7_75t_R`` at the driver's location, its input on the
+       driver's net and the scan branch's first pin moved to its output
+     - the driver (an element or latch) is below the guard's rule, its hop
+       has no dont-touch cell, the lower load (the buffer's input pin plus
+       1 um of wire, less the routed branch) raises every missed slack,
+       passes the guard with the margin ``m``, and the hop keeps shift setup
+       at or above ``setup_margin_ps`` at the slow corner
+   * - slew buffer
+     - as the electrical checks place it
+     - the electrical checks ask for one
+
+A hop that gets both a hold cell and an isolating buffer on one net has the
+hold cell connected behind the buffer. After the repair ECO the block is
+extracted and timed whole, and that result is the one judged. No further ECO
+runs. Every hop that still misses shift hold is listed in ``unfixed.json``,
+with the reason found before the repair or ``after_final_eco``. Every driver
+below the guard's rule is listed in the close report with its fix, or with
+the reason that no order-keeping fix applies (a hold miss, for example, would
+need more load, which none of these fixes adds).
 
 Reorder rules
 -------------
@@ -521,9 +708,10 @@ table.
    * - ``detail``
      - a sentence with the figures behind the reason
 
-A hop is listed as ``after_final_eco`` only when the last allowed round has
-run and a local hold cell on that SI net could not be placed or would cut
-shift setup below its margin.
+A hop is listed as ``after_final_eco`` only when the last reorder round has
+run and a hold cell on that SI net could not be placed, would cut shift setup
+below its margin, or was placed by the local repair ECO and the hop still
+misses, or when the miss appeared in that ECO.
 
 ECO
 ---
@@ -545,13 +733,11 @@ destroyed and routed again, up to two times, and the count that remains is
 reported. The block is
 then extracted with the platform's rules and written as one SPEF per corner,
 and timed whole, because the
-router can move nets that the edits never named. If a scan hop misses hold,
-or a functional or shift-setup figure has fallen below the first snapshot,
-the second reorder round runs on the new parasitics and reverts or repairs the
-edits behind the loss. After the last round, each miss that is left gets a
-hold cell on that SI net alone in a local ECO, followed by extraction and
-timing of the whole block, until no fixable miss remains. The cell is the
-first of ``hold_cells`` that closes the hop and passes the guard, and it is
+router can move nets that the edits never named. The second reorder round
+runs on the new parasitics, with the guard's measured error and its
+constraints (see Functional guard). After the last round's ECO, ``close``
+makes the one local repair ECO described under Functional guard, extracts
+and times the block, and reports that result. A hold cell of the repair is
 placed nine tenths of the way from the SI net's driver to the load, so that
 the driver keeps nearly its routed wire.
 
@@ -589,7 +775,8 @@ Refusals
        files are needed; the ASAP7 rules hold one RC model, so both files can
        have the same content); a loaded net other than a tie cell's has no
        parasitics; ``--round`` is above ``max_rounds`` or has no
-       ``--reference``; a lockup latch's driver is not on the latch's clock
+       ``--reference``; the ``guard_prediction.json`` beside the reference
+       snapshot cannot be read; a lockup latch's driver is not on the latch's clock
        net; an
        element has no shift-mode arrival from the test clock at a corner; a
        hop has no hold or no setup check; the database does not match the

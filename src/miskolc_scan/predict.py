@@ -422,6 +422,10 @@ class Predictor:
             return 0.0
         return self.branch_cap(distance, first_master, load, corner) - self.routed_branch_cap(driver, corner)
 
+    def load_deltas(self, driver, load, first_master, distance):
+        """load_delta at every corner."""
+        return {corner: self.load_delta(driver, load, first_master, distance, corner) for corner in self.corners}
+
     # prediction
 
     def points(self, driver, load, cells):

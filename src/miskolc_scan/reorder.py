@@ -115,6 +115,7 @@ def run(args, work):
     from .chainspec import load_chain_spec
     from .launch import run_odb
     from .netlist import load_netlist
+    from .guard import read_prediction
     from .scandef import read_scandef
     from .settings import load_settings
 
@@ -127,6 +128,7 @@ def run(args, work):
     scandef = read_scandef(args.scandef)
     chains = scandef.chains(chain_spec)
     reference = snapshot.load_snapshot(args.reference) if args.reference else None
+    predicted = read_prediction(args.reference) if args.reference else None
 
     # read the routed netlist and trace the chains in it
     say("reading the routed database")
@@ -151,7 +153,7 @@ def run(args, work):
                       % (args.reference, reference.get("design"), data["design"]))
 
     # decide, then write every output at once
-    outcome = decide(view, chains, chain_spec, settings, data, reference, args.round, say)
+    outcome = decide(view, chains, chain_spec, settings, data, reference, args.round, say, predicted)
     write_outputs(args.out, work, view, scandef, chain_spec, settings, data, outcome, say)
     return 0
 
@@ -249,7 +251,7 @@ class Costs:
         if count and fixable and not self.predictor.is_port(driver) and self.guard is not None:
             # the new cells sit near the load, so the driver then sees the first cell's pin instead
             near = distance * (1.0 - count * min(NEW_CELL_STEP, 1.0 / (count + 1.0)))
-            delta = self.predictor.load_delta(driver, load, self.master, near, "slow")
+            delta = self.predictor.load_deltas(driver, load, self.master, near)
             fixable = self.guard.check(driver, delta).ok
         if not feasible:
             value = BIG
@@ -265,7 +267,7 @@ class Costs:
         return self.details(driver, load)[0]
 
     def branch_delta(self, driver, load, distance):
-        return self.predictor.load_delta(driver, load, None, distance, "slow")
+        return self.predictor.load_deltas(driver, load, None, distance)
 
     def guard_passes(self, driver, load, distance):
         if self.guard is None or self.predictor.is_port(driver):
@@ -622,20 +624,9 @@ class Search:
 
 def lost_drivers(guard, reference):
     """Drivers whose functional slack has fallen below its floor since the first snapshot."""
-    lost = []
     if reference is None:
-        return lost
-    for driver, now in guard.current.items():
-        first = guard.first.get(driver)
-        if not first:
-            continue
-        for key in ("setup_slow_ps", "hold_fast_ps"):
-            if now[key] is None or first[key] is None:
-                continue
-            if now[key] < min(first[key], guard.margin) - 0.01:
-                lost.append(driver)
-                break
-    return lost
+        return []
+    return guard.lost()
 
 
 def restore_hops(pieces, reference, lost, lengths, targets, costs, say):
@@ -734,7 +725,7 @@ def order_deltas(pieces, predictor, routed_pairs):
             if predictor.is_port(driver) or (driver, load) in routed_pairs:
                 continue
             distance = predictor.distances(driver, load, [])[0]
-            deltas[driver] = predictor.load_delta(driver, load, None, distance, "slow")
+            deltas[driver] = predictor.load_deltas(driver, load, None, distance)
             owners[driver] = piece
     return deltas, owners
 
@@ -847,7 +838,7 @@ class HoldPlanner:
             return 0.0
         distance = self.predictor.distances(driver, load, cells)[0]
         first = cells[0].master if cells else None
-        return self.predictor.load_delta(driver, load, first, distance, "slow")
+        return self.predictor.load_deltas(driver, load, first, distance)
 
     def candidates(self, fixed, removable):
         """(kept cells with masters, swaps) to try, fewest cells first."""
@@ -996,8 +987,8 @@ class Outcome:
     pass
 
 
-def decide(view, chains, chain_spec, settings, data, reference, round_number, say):
-    from .guard import Guard
+def decide(view, chains, chain_spec, settings, data, reference, round_number, say, predicted=None):
+    from .guard import round_guard
     from .predict import Predictor, error_samples, hold_margin
 
     predictor = Predictor(data)
@@ -1007,7 +998,7 @@ def decide(view, chains, chain_spec, settings, data, reference, round_number, sa
         margin, settings.hold_margin_ps, len(data["hops"]), len(data["trials"])))
 
     routed_pairs = {hop.key for hop in view.hops()}
-    guard = Guard(data, reference, settings.guard_margin_ps, slope_factor=settings.guard_slope_factor)
+    guard, measured = round_guard(data, reference, predicted, settings.guard_margin_ps, say)
     costs = Costs(predictor, settings, margin, routed_pairs, guard)
     pieces, by_partition, _, moves = search_orders(view, chains, predictor, costs, guard, say, reference)
     pieces = recheck_order(view, pieces, by_partition, predictor, guard, routed_pairs, say)
@@ -1022,6 +1013,8 @@ def decide(view, chains, chain_spec, settings, data, reference, round_number, sa
     outcome.plans = plans
     outcome.moves = moves
     outcome.round = round_number
+    outcome.guard = guard
+    outcome.measured = measured
     return outcome
 
 
@@ -1268,6 +1261,26 @@ def prediction_text(design, outcome):
     return "\n".join(lines) + "\n"
 
 
+# guard prediction for the next round
+
+def write_guard_files(out, outcome):
+    from .guard import prediction, write_errors, write_prediction
+
+    predictor = outcome.predictor
+    deltas = {}
+    for plan in outcome.plans:
+        if predictor.is_port(plan.driver):
+            continue
+        uses = [_use(predictor, cell, plan.swaps.get(cell.inst)) for cell in plan.cells] + list(plan.added)
+        first = uses[0].master if uses else None
+        distance = predictor.distances(plan.driver, plan.load, uses)[0]
+        deltas[plan.driver] = predictor.load_deltas(plan.driver, plan.load, first, distance)
+    write_prediction(prediction(outcome.guard, deltas), out)
+    if outcome.measured:
+        measured = outcome.measured
+        write_errors(out, measured["table"], measured["rows"], measured["tail"], measured["constrained"])
+
+
 # outputs
 
 def write_outputs(out, work, view, scandef, chain_spec, settings, data, outcome, say):
@@ -1288,6 +1301,7 @@ def write_outputs(out, work, view, scandef, chain_spec, settings, data, outcome,
     unfixed.write_text(records, os.path.join(out, "unfixed.txt"), data["design"], outcome.margin)
     with open(os.path.join(out, "prediction.txt"), "w") as stream:
         stream.write(prediction_text(data["design"], outcome))
+    write_guard_files(out, outcome)
     with open(os.path.join(work, "final_hops.json"), "w") as stream:
         json.dump([{"chain": plan.chain, "piece": plan.piece.name, "driver": plan.driver, "load": plan.load,
                     "cells": [cell.inst for cell in plan.cells], "added": len(plan.added), "swaps": plan.swaps,

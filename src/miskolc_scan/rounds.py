@@ -1,4 +1,4 @@
-"""Reorder rounds, ECO and local hold repair"""
+"""Reorder rounds, ECO and local repair"""
 
 import argparse
 import dataclasses
@@ -8,13 +8,10 @@ import shutil
 import time
 from types import SimpleNamespace
 
-import yaml
-
 from . import kit
 from .errors import ScanError
 
 CORNERS = ("slow", "fast")
-REPAIR_LOOPS = 3
 MISS_PS = 0.0
 REPAIR_FRACTION = 0.9
 
@@ -82,35 +79,6 @@ def parse_arguments(argv):
     if args.threads < 1:
         raise ScanError("--threads must be 1 or more")
     return args
-
-
-# settings
-
-def split_settings(path, work):
-    """(settings, repair loop limit, settings file for reorder).
-
-    The loop limit is close's own key, so it is taken out of the file that
-    reorder reads.
-    """
-    from .settings import load_settings, parse_settings
-
-    if path is None:
-        return load_settings(None), REPAIR_LOOPS, None
-    try:
-        with open(path) as stream:
-            data = yaml.safe_load(stream)
-    except yaml.YAMLError as error:
-        raise ScanError("settings %s is no valid YAML: %s" % (path, error))
-    if not isinstance(data, dict) or "max_repair_loops" not in data:
-        return load_settings(path), REPAIR_LOOPS, path
-    loops = data.pop("max_repair_loops")
-    if isinstance(loops, bool) or not isinstance(loops, int) or loops < 0:
-        raise ScanError("%s: 'max_repair_loops' must be a whole number of at least 0" % path)
-    settings = parse_settings(data, path)
-    reduced = os.path.join(work, "reorder_settings.yaml")
-    with open(reduced, "w") as stream:
-        yaml.safe_dump(data, stream)
-    return settings, loops, reduced
 
 
 # states of the block
@@ -184,6 +152,9 @@ class Repair:
 class Plan:
     repairs: list
     unfixable: list
+    isolations: list = dataclasses.field(default_factory=list)
+    guard_misses: list = dataclasses.field(default_factory=list)
+    slew: list = None
 
 
 def _si_driver_location(predictor, hop):
@@ -214,8 +185,10 @@ def _candidates(predictor, guard, settings, hop, holds, setups, distance):
         covers = all(value >= settings.hold_margin_ps for value in hold_after.values())
         verdict = None
         if direct:
-            branch = predictor.cell_in_cap(master, "slow") + predictor.models["slow"].cap(distance * REPAIR_FRACTION)
-            verdict = guard.check(hop["driver"], branch - predictor.routed_branch_cap(hop["driver"], "slow"))
+            deltas = {corner: predictor.cell_in_cap(master, corner)
+                      + predictor.models[corner].cap(distance * REPAIR_FRACTION)
+                      - predictor.routed_branch_cap(hop["driver"], corner) for corner in CORNERS}
+            verdict = guard.check(hop["driver"], deltas)
         result.append(Candidate(master, early, late, setup_after, hold_after, fits, covers, verdict))
     return result
 
@@ -234,13 +207,14 @@ def _dont_touch(snapshot, hop):
     return any(end and end.get("dont_touch") for end in ends) or any(cell.get("dont_touch") for cell in hop["cells"])
 
 
-def plan_repairs(snapshot, netlist, reference, settings, loop):
-    """One hold cell on the SI net of every fixable miss, and a reason for every other miss."""
+def plan_repairs(snapshot, netlist, reference, settings, loop, tail=None):
+    """The local repair: a hold cell on the SI net of every fixable miss, an isolating buffer at every
+    driver below the guard's rule where one helps, and a reason for every other miss."""
     from .guard import Guard
     from .predict import Predictor
 
     predictor = Predictor(snapshot)
-    guard = Guard(snapshot, reference, settings.guard_margin_ps, slope_factor=settings.guard_slope_factor)
+    guard = Guard(snapshot, reference, settings.guard_margin_ps, tail)
     used = set(netlist.instances) | set(netlist.nets)
     counter = 0
     repairs, unfixable = [], []
@@ -295,20 +269,62 @@ def plan_repairs(snapshot, netlist, reference, settings, loop):
         say("repair %s: %s at %s (hold %.1f ps at %s, %.1f ps added; shift setup at slow %.1f -> %.1f ps)"
             % (label, chosen.master, inst, slack, corner, chosen.early[corner], setups["slow"],
                chosen.setup_after["slow"]))
-    return Plan(repairs, unfixable)
+
+    # isolating buffers at drivers below the guard's rule
+    from .isolate import plan_isolation
+
+    isolations, guard_misses = plan_isolation(snapshot, predictor, guard, settings, used, loop)
+
+    # Connect the electrical checks' slew buffers here, as edits of this same ECO.
+    slew = slew_buffer_edits(snapshot, netlist, settings, used)
+    return Plan(repairs, unfixable, isolations, guard_misses, slew)
 
 
-def repair_edits(design, repairs, netlist):
-    """Edit list that puts each repair's hold cell in front of its hop's load."""
-    from .edits import EditList, check_preconditions, describe_failure, hop_record
+def slew_buffer_edits(snapshot, netlist, settings, used):
+    """Slew-buffer edits from the electrical checks, or None where this installation has none."""
+    try:
+        from . import electrical
+    except ImportError:
+        return None
+    return electrical.slew_buffer_edits(snapshot, netlist, settings, used)
+
+
+def repair_edits(design, repairs, netlist, isolations=(), slew=None):
+    """Edit list of the local repair: isolating buffers first, then hold cells, then slew buffers.
+
+    An isolating buffer moves the branch's first pin to its own output, so
+    a hold cell on the same SI net connects behind it.
+    """
+    from .edits import EditList, check_preconditions, describe_failure, hop_record, validate_edit
 
     edit_list = EditList(design, "repair", None)
+    moved = {}
+    for isolation in isolations:
+        hop = isolation.hop
+        record = hop_record(hop["chain"], hop["piece"], hop["driver"], hop["load"])
+        reason = ("functional slack through %s below the guard's rule after the ECO; isolating buffer takes "
+                  "the scan branch off its net" % isolation.driver)
+        edit_list.add("create_net", reason, record, net=isolation.net)
+        edit_list.add("add_cell", reason, record, inst=isolation.inst, master=isolation.master,
+                      x_um=round(isolation.x_um, 3), y_um=round(isolation.y_um, 3))
+        edit_list.add("connect", reason, record, inst=isolation.inst, pin=kit.BUFFER_IN_PIN, from_net=None,
+                      to_net=isolation.driver_net)
+        edit_list.add("connect", reason, record, inst=isolation.inst, pin=kit.BUFFER_OUT_PIN, from_net=None,
+                      to_net=isolation.net)
+        if isolation.first_pin in netlist.ports:
+            edit_list.add("connect_port", reason, record, port=isolation.first_pin, from_net=isolation.driver_net,
+                          to_net=isolation.net)
+        else:
+            inst, _, pin = isolation.first_pin.rpartition("/")
+            edit_list.add("connect", reason, record, inst=inst, pin=pin, from_net=isolation.driver_net,
+                          to_net=isolation.net)
+        moved[isolation.first_pin] = isolation.net
     for repair in repairs:
         hop = repair.hop
         record = hop_record(hop["chain"], hop["piece"], hop["driver"], hop["load"])
         corner, slack = worst_corner(repair.holds)
         reason = "hold slack %.1f ps at %s after the ECO; hold cell on this SI net alone" % (slack, corner)
-        load_net = hop["load_net"]
+        load_net = moved.get(hop["load_pin"], hop["load_net"])
         edit_list.add("create_net", reason, record, net=repair.net)
         edit_list.add("add_cell", reason, record, inst=repair.inst, master=repair.master,
                       x_um=round(repair.x_um, 3), y_um=round(repair.y_um, 3))
@@ -321,6 +337,9 @@ def repair_edits(design, repairs, netlist):
         else:
             inst, _, pin = hop["load_pin"].rpartition("/")
             edit_list.add("connect", reason, record, inst=inst, pin=pin, from_net=load_net, to_net=repair.net)
+    for edit in slew or []:
+        validate_edit(edit, len(edit_list.edits))
+        edit_list.edits.append(edit)
     failure = check_preconditions(edit_list, netlist)
     if failure is not None:
         raise ScanError("internal: repair edits fail their preconditions: %s" % describe_failure(failure))
@@ -427,53 +446,93 @@ def time_state(args, state, settings, record):
     return state.snapshot, netlist
 
 
-def repair_loop(args, state, settings, first, loops_allowed, out, record):
-    """Time the state, add a hold cell on every fixable miss by ECO, and repeat.
+def repair(args, state, settings, first, out, record):
+    """Time the state after the last reorder ECO, plan the local repair, and run it as one ECO.
 
-    Returns the final state, its snapshot and the plan made on it.
+    Returns the state that is judged, its snapshot, the plan made before the
+    repair ECO, the snapshot it was made on, and round 1's guard error.
     """
     from .edits import write_edit_list
 
-    loop = 0
-    while True:
-        snapshot, netlist = time_state(args, state, settings, record)
-        plan = plan_repairs(snapshot, netlist, first, settings, loop + 1)
-        entry = {"timed": state.label, "misses": len(misses(snapshot)), "unfixable": len(plan.unfixable),
-                 "repairs": 0, "edits": None, "next": None}
-        record.loops.append(entry)
-        say("%d hops miss shift hold on %s: %d can take a hold cell, %d cannot"
-            % (entry["misses"], state.label, len(plan.repairs), len(plan.unfixable)))
-        if not plan.repairs or loop == loops_allowed:
-            return state, snapshot, plan
-        loop += 1
-        label = "repair%d" % loop
-        folder = os.path.join(out, label)
-        os.makedirs(folder, exist_ok=True)
-        edit_list = repair_edits(snapshot["design"], plan.repairs, netlist)
-        entry.update(repairs=len(plan.repairs), edits=edit_list, next=label)
-        edits_path = os.path.join(folder, "repair_edits.json")
-        write_edit_list(edit_list, edits_path)
-        result = run_eco(args, state, edits_path, folder, label, record)
-        state = State(label, folder, result.db, dict(result.spef), state.scandef)
+    snapshot, netlist = time_state(args, state, settings, record)
+    measured = guard_error(out, first, snapshot if state.label == "eco1" else None, settings.guard_margin_ps)
+    plan = plan_repairs(snapshot, netlist, first, settings, 1, measured["tail"] if measured else None)
+    entry = {"timed": state.label, "misses": len(misses(snapshot)), "unfixable": len(plan.unfixable),
+             "repairs": len(plan.repairs), "isolations": len(plan.isolations),
+             "guard_misses": len(plan.guard_misses), "slew": None if plan.slew is None else len(plan.slew),
+             "edits": None, "next": None}
+    record.loops.append(entry)
+    say("%d hops miss shift hold on %s: %d can take a hold cell, %d cannot; %d drivers below the guard's rule, "
+        "%d get an isolating buffer" % (entry["misses"], state.label, len(plan.repairs), len(plan.unfixable),
+                                        len(plan.guard_misses), len(plan.isolations)))
+    if plan.slew is None:
+        say("slew buffers: the electrical checks are not part of this installation, so none is planned")
+    if not plan.repairs and not plan.isolations and not plan.slew:
+        return state, snapshot, plan, snapshot, measured
+    label = "repair1"
+    folder = os.path.join(out, label)
+    os.makedirs(folder, exist_ok=True)
+    edit_list = repair_edits(snapshot["design"], plan.repairs, netlist, plan.isolations, plan.slew)
+    entry.update(edits=edit_list, next=label)
+    edits_path = os.path.join(folder, "repair_edits.json")
+    write_edit_list(edit_list, edits_path)
+    result = run_eco(args, state, edits_path, folder, label, record)
+    judged = State(label, folder, result.db, dict(result.spef), state.scandef)
+    final, _ = time_state(args, judged, settings, record)
+    return judged, final, plan, snapshot, measured
 
 
-def leftover(plan, snapshot, loops_allowed):
-    """Unfixed records of every miss in the final snapshot, with its slacks."""
+def leftover(plan, snapshot, repaired):
+    """Unfixed records of every miss in the judged snapshot, with its slacks.
+
+    A miss that the plan gave a reason keeps it. Any other miss was repaired
+    by the local ECO and still misses, or appeared in it.
+    """
     unfixed = list(plan.unfixable)
-    for repair in plan.repairs:
-        corner, slack = worst_corner(repair.holds)
-        unfixed.append(_unfixed(repair.hop, repair.holds, "after_final_eco", (
-            "hold slack %.1f ps at %s after the final ECO; %s would add %.1f ps and leave %.1f ps of shift setup "
-            "at slow, but the repair loop stopped at its limit of %d ECOs")
-            % (slack, corner, repair.master, repair.candidate.early[corner], repair.candidate.setup_after["slow"],
-               loops_allowed)))
+    listed = {(item["driver"], item["load"]) for item in unfixed}
+    planned = {(item.hop["driver"], item.hop["load"]) for item in plan.repairs}
+    for hop in misses(snapshot):
+        key = (hop["driver"], hop["load"])
+        if key in listed:
+            continue
+        holds, _ = hop_slacks(hop)
+        corner, slack = worst_corner(holds)
+        if not repaired:
+            detail = "hold slack %.1f ps at %s; no local repair ECO ran" % (slack, corner)
+        elif key in planned:
+            detail = ("hold slack %.1f ps at %s after the local repair ECO, which gave this hop a hold cell; "
+                      "that ECO is the last one" % (slack, corner))
+        else:
+            detail = "hold slack %.1f ps at %s appeared in the local repair ECO, which is the last one" % (
+                slack, corner)
+        unfixed.append(_unfixed(hop, holds, "after_final_eco", detail))
     by_hop = {(hop["driver"], hop["load"]): hop_slacks(hop) for hop in snapshot["hops"]}
     for item in unfixed:
-        holds, setups = by_hop[(item["driver"], item["load"])]
+        holds, setups = by_hop.get((item["driver"], item["load"]), ({}, {}))
         for corner in CORNERS:
             item["hold_%s_ps" % corner] = None if holds.get(corner) is None else round(holds[corner], 2)
             item["setup_%s_ps" % corner] = None if setups.get(corner) is None else round(setups[corner], 2)
     return unfixed
+
+
+def guard_error(out, first, after_eco1, margin_ps):
+    """Round 1's guard error: round 2's own measurement, or measured on the state after ECO 1.
+
+    None when round 1 changed nothing that an ECO applied.
+    """
+    from . import guard as guards
+
+    path = os.path.join(out, "round2", guards.ERROR_FILE)
+    if os.path.exists(path):
+        with open(path) as stream:
+            return json.load(stream)
+    if after_eco1 is None:
+        return None
+    predicted = guards.read_prediction(os.path.join(out, "round1", "snapshot.json"))
+    table, rows = guards.errors(predicted, first, after_eco1)
+    margins = guards.tail(table)
+    constrained = guards.Guard(after_eco1, first, margin_ps).lost()
+    return guards.write_errors(os.path.join(out, "eco1"), table, rows, margins, constrained)
 
 
 # report
@@ -489,18 +548,20 @@ def _figures(snapshot):
                 holds[corner].append(hold[corner])
         if setup.get("slow") is not None:
             setups.append(setup["slow"])
-    functional_setup = [item["setup_slow_ps"] for item in snapshot["functional"].values()
-                        if item["setup_slow_ps"] is not None]
-    functional_hold = [item["hold_fast_ps"] for item in snapshot["functional"].values()
-                       if item["hold_fast_ps"] is not None]
+    worst = {}
+    for key in ("setup_slow_ps", "hold_fast_ps", "setup_fast_ps", "hold_slow_ps"):
+        worst[key] = min((item[key] for item in snapshot["functional"].values() if item.get(key) is not None),
+                         default=None)
     return {
         "hold_slow": min(holds["slow"], default=None),
         "hold_fast": min(holds["fast"], default=None),
         "setup_slow": min(setups, default=None),
         "misses": len(misses(snapshot)),
         "hops": len(snapshot["hops"]),
-        "functional_setup": min(functional_setup, default=None),
-        "functional_hold": min(functional_hold, default=None),
+        "functional_setup": worst["setup_slow_ps"],
+        "functional_hold": worst["hold_fast_ps"],
+        "functional_setup_fast": worst["setup_fast_ps"],
+        "functional_hold_slow": worst["hold_slow_ps"],
     }
 
 
@@ -509,21 +570,15 @@ def _ps(value):
 
 
 def _losses(first, final, margin):
-    """Drivers whose functional slack fell below the smaller of its first value and the margin."""
-    count = 0
-    for driver, now in final["functional"].items():
-        before = first["functional"].get(driver)
-        if not before:
-            continue
-        for key in ("setup_slow_ps", "hold_fast_ps"):
-            if now[key] is None or before[key] is None:
-                continue
-            if now[key] < min(before[key], margin) - 1e-6:
-                count += 1
-    return count
+    """Drivers whose functional slack at a corner fell below the smaller of its first value and the margin."""
+    from .guard import Guard
+
+    return len(Guard(final, first, margin).lost())
 
 
-def report_text(design, record, first, final, unfixed, loops_allowed, settings, total_seconds):
+def report_text(design, record, first, final, unfixed, settings, total_seconds, measured=None, plan=None):
+    from . import guard as guards
+
     lines = ["Close report for %s" % design, ""]
 
     lines += ["Steps", ""]
@@ -571,13 +626,40 @@ def report_text(design, record, first, final, unfixed, loops_allowed, settings, 
         lines.append("No ECO ran, because no round made an edit.")
     lines.append("")
 
-    lines += ["Repair loops", ""]
-    lines.append("A hop misses when its timed shift hold slack is below %.1f ps at a corner. At most %d repair "
-                 "ECOs run." % (MISS_PS, loops_allowed))
-    header = "%-10s %7s %10s %12s" % ("timed", "misses", "unfixable", "cells added")
+    lines += ["Local repair ECO", ""]
+    lines.append("After the last reorder ECO, one local repair ECO makes only order-keeping fixes: a hold cell at "
+                 "the SI pin of a hop whose timed shift hold slack is below %.1f ps, an isolating buffer at a "
+                 "driver below the guard's rule, and slew buffers. Its result is timed and judged." % MISS_PS)
+    header = "%-10s %7s %10s %11s %11s %13s %12s" % ("timed", "misses", "unfixable", "hold cells", "isolating",
+                                                      "guard misses", "slew buffers")
     lines += ["", header, "-" * len(header)]
     for item in record.loops:
-        lines.append("%-10s %7d %10d %12d" % (item["timed"], item["misses"], item["unfixable"], item["repairs"]))
+        lines.append("%-10s %7d %10d %11d %11d %13d %12s" % (
+            item["timed"], item["misses"], item["unfixable"], item["repairs"], item["isolations"],
+            item["guard_misses"], "not planned" if item["slew"] is None else "%d" % item["slew"]))
+    if any(item["slew"] is None for item in record.loops):
+        lines.append("")
+        lines.append("Slew buffers were not planned, because the electrical checks are not part of this "
+                     "installation.")
+    if plan is not None and plan.guard_misses:
+        lines += ["", "Drivers below the guard's rule after the last reorder ECO:", ""]
+        for item in plan.guard_misses:
+            lines.append("  %s: %s at %s %.1f ps, floor %.1f ps; %s" % (
+                item["driver"], item["check"], item["corner"], item["slack_ps"], item["floor_ps"], item["reason"]))
+    lines.append("")
+
+    lines += ["Functional load trials", ""]
+    lines += guards.sensitivity_text(first)
+    lines.append("")
+
+    lines += ["Guard error after round 1", ""]
+    if measured:
+        lines += guards.error_text(measured["summary"], measured["tail"])
+        lines.append("")
+        lines.append("%d drivers were below the guard's rule after ECO 1, so round 2 could not raise their load."
+                     % len(measured["constrained"]))
+    else:
+        lines.append("Not measured, because round 1 made no edit that an ECO applied.")
     lines.append("")
 
     lines += ["Timing against the first snapshot", ""]
@@ -587,12 +669,14 @@ def report_text(design, record, first, final, unfixed, loops_allowed, settings, 
     for name, key in (("worst shift hold, slow", "hold_slow"), ("worst shift hold, fast", "hold_fast"),
                       ("worst shift setup, slow", "setup_slow"),
                       ("worst functional setup through scan drivers, slow", "functional_setup"),
+                      ("worst functional setup through scan drivers, fast", "functional_setup_fast"),
+                      ("worst functional hold through scan drivers, slow", "functional_hold_slow"),
                       ("worst functional hold through scan drivers, fast", "functional_hold")):
         lines.append("%-50s %10s %10s" % (name, _ps(before[key]), _ps(after[key])))
     lines.append("%-50s %10d %10d" % ("hops missing shift hold", before["misses"], after["misses"]))
     lines.append("")
-    lines.append("%d functional slacks through scan drivers are below the smaller of their first value and %.1f ps."
-                 % (_losses(first, final, settings.guard_margin_ps), settings.guard_margin_ps))
+    lines.append("%d scan drivers have a functional slack at a corner below the smaller of its first value and "
+                 "%.1f ps." % (_losses(first, final, settings.guard_margin_ps), settings.guard_margin_ps))
     lines.append("")
 
     lines += ["Unfixed hops", ""]
@@ -627,7 +711,10 @@ def main(argv):
     for path in results:
         if os.path.exists(path):
             os.remove(path)
-    settings, loops_allowed, settings_path = split_settings(args.settings, work)
+    from .settings import load_settings
+
+    settings = load_settings(args.settings)
+    settings_path = args.settings
     record = Record()
     state = State("input", out, args.db, dict(args.spef), args.scandef)
 
@@ -651,16 +738,16 @@ def main(argv):
                          folder, label, record)
         state = State(label, folder, result.db, dict(result.spef), state.scandef)
 
-    # local hold repair
-    state, snapshot, plan = repair_loop(args, state, settings, first, loops_allowed, out, record)
-    unfixed = leftover(plan, snapshot, loops_allowed)
+    # one local repair ECO, judged
+    state, snapshot, plan, _, measured = repair(args, state, settings, first, out, record)
+    unfixed = leftover(plan, snapshot, state.label == "repair1")
     unfixed_report.write_json(unfixed, os.path.join(out, "unfixed.json"))
 
     # results
     shutil.copyfile(state.db, os.path.join(out, "final.odb"))
     shutil.copyfile(state.scandef, os.path.join(out, "scan.def"))
     total = time.time() - start
-    text = report_text(snapshot["design"], record, first, snapshot, unfixed, loops_allowed, settings, total)
+    text = report_text(snapshot["design"], record, first, snapshot, unfixed, settings, total, measured, plan)
     text += "\nfinal.odb is a copy of %s. Its parasitics are %s (slow) and %s (fast).\n" % (
         state.db, state.spef["slow"], state.spef["fast"])
     with open(os.path.join(out, "close_report.txt"), "w") as stream:

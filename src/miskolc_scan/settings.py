@@ -16,16 +16,15 @@ class Settings:
     hold_margin_ps: float = 5.0
     setup_margin_ps: float = 20.0
     guard_margin_ps: float = 5.0
-    guard_slope_factor: float = 1.0
+    guard_trial_ff: float = 2.0
     max_rounds: int = 2
     trial_pairs: int = 200
-    max_repair_loops: int = 3
 
     def as_dict(self):
         return {item.name: getattr(self, item.name) for item in fields(self)}
 
 
-_NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps", "guard_slope_factor"}
+_NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps"}
 _COUNTS = {"max_rounds", "trial_pairs"}
 _MASTERS = {"lockup_rise", "lockup_fall"}
 
@@ -47,9 +46,10 @@ def parse_settings(data, source="settings"):
         elif key in _COUNTS:
             if isinstance(value, bool) or not isinstance(value, int) or value < 1:
                 raise ScanError("%s: '%s' must be a whole number of at least 1" % (source, key))
-        elif key == "max_repair_loops":
-            if isinstance(value, bool) or not isinstance(value, int) or value < 0:
-                raise ScanError("%s: 'max_repair_loops' must be a whole number of at least 0" % source)
+        elif key == "guard_trial_ff":
+            if isinstance(value, bool) or not isinstance(value, (int, float)) or value <= 0:
+                raise ScanError("%s: 'guard_trial_ff' must be a number above 0" % source)
+            value = float(value)
         elif key in _MASTERS:
             if not isinstance(value, str) or not value:
                 raise ScanError("%s: '%s' must be a cell name" % (source, key))

@@ -9,6 +9,7 @@ from typing import List, Optional
 
 from . import kit, wiremodel
 from .errors import ScanError
+from .guard import sensitivity_records, trial_drivers
 from .netlist import PORT
 from .trees import nearest_macro, trace_clock
 
@@ -508,6 +509,8 @@ def time_block(view, args, settings, work, say):
         if net:
             slope_nets.append([net, entity.clock_pin, entity.out_pin])
 
+    guard_drivers = trial_drivers(view)
+
     jobs = []
     for corner in CORNERS:
         common = {"db": args.db, "corner": corner, "libs": args.libs[corner], "spef": args.spef[corner]}
@@ -520,7 +523,8 @@ def time_block(view, args, settings, work, say):
                      slope_nets=slope_nets)
         functional = dict(common, mode="functional", sdc=args.func_sdc,
                           out=os.path.join(work, "functional_%s.json" % corner),
-                          pins=driver_pins, false_to=false_to, slope_nets=slope_nets)
+                          pins=driver_pins, false_to=false_to,
+                          guard={"drivers": guard_drivers, "step_ff": settings.guard_trial_ff})
         jobs += [shift, functional]
     say("timing the block in shift and functional mode at %s (%d sessions, %d at once)"
         % (" and ".join(CORNERS), len(jobs), max(1, args.threads)))
@@ -614,7 +618,6 @@ def _entity_record(view, entity, timed):
     }
     for corner in CORNERS:
         shift = timed[("shift", corner)]
-        functional = timed[("functional", corner)]
         path = shift["clock_paths"][entity.clock_pin]
         flags = _node_inversions(path, shift["senses"])
         nodes = []
@@ -625,15 +628,12 @@ def _entity_record(view, entity, timed):
         key = "%s>%s" % (entity.clock_pin, entity.out_pin)
         ckq, slope = _derated_launch(entity, nodes[-1], shift["pins"].get(entity.out_pin), arc,
                                      shift["slopes"].get(key))
-        _, functional_slope = _derated_launch(entity, nodes[-1], shift["pins"].get(entity.out_pin), arc,
-                                              functional["slopes"].get(key))
         net = record["output_net"]
         load = (shift["nets"].get(net) or {}).get("total_ff") if net else None
         record["corners"][corner] = {
             "clock_path": nodes,
             "ckq": ckq,
             "slope": slope,
-            "functional_slope": functional_slope,
             "load_ff": load,
         }
     return record
@@ -793,7 +793,11 @@ def assemble(view, timed, chain_spec, settings, trials):
         fast = timed[("functional", "fast")]["pins"].get(pin)
         setup = _worst(slow["setup_slack"]) if slow else None
         hold = _worst(fast["hold_slack"]) if fast else None
-        snapshot["functional"][pin.rsplit("/", 1)[0]] = {"setup_slow_ps": setup, "hold_fast_ps": hold}
+        snapshot["functional"][pin.rsplit("/", 1)[0]] = {
+            "setup_slow_ps": setup, "hold_fast_ps": hold,
+            "setup_fast_ps": _worst(fast["setup_slack"]) if fast else None,
+            "hold_slow_ps": _worst(slow["hold_slack"]) if slow else None}
+    snapshot["guard"] = {"step_ff": settings.guard_trial_ff, "drivers": sensitivity_records(timed)}
 
     for corner in CORNERS:
         shift = timed[("shift", corner)]

@@ -149,8 +149,12 @@ def guard_snapshot(template, functional):
         snapshot["functional"][name] = {"setup_slow_ps": setup, "hold_fast_ps": hold}
         for corner in CORNERS:
             timing = snapshot["elements"][name]["corners"][corner]
-            for key in ("slope", "functional_slope"):
-                timing[key] = {"early": [SLOPE_PS_PER_FF] * 2, "late": [SLOPE_PS_PER_FF] * 2}
+            timing["slope"] = {"early": [SLOPE_PS_PER_FF] * 2, "late": [SLOPE_PS_PER_FF] * 2}
+            # the load trials' figures: setup falls and hold rises by the slope per fF
+            snapshot["guard"]["drivers"][name]["corners"][corner] = {
+                "setup_ps": setup if corner == "slow" else None, "hold_ps": hold if corner == "fast" else None,
+                "setup_up": -SLOPE_PS_PER_FF, "setup_down": -SLOPE_PS_PER_FF,
+                "hold_up": SLOPE_PS_PER_FF, "hold_down": SLOPE_PS_PER_FF}
     return snapshot
 
 

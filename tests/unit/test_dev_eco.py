@@ -4,13 +4,13 @@ import os
 import sys
 
 import pytest
-import yaml
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "src"))
 
 from miskolc_scan import eco, rounds  # noqa: E402
 from miskolc_scan.errors import ScanError  # noqa: E402
+from miskolc_scan.settings import load_settings  # noqa: E402
 
 ROUTE_LOG = """[INFO DRT-0194] Start detailed routing.
 [ERROR DRT-1231] Pin u_core/u_b_q3/SI does not have access point
@@ -98,30 +98,23 @@ def test_another_router_error_is_not_retried():
 
 # settings of close
 
-def test_the_repair_loop_limit_is_kept_from_reorder(tmp_path):
+def test_the_repair_loop_key_is_refused(tmp_path):
+    # one local repair ECO runs, so close has no loop limit any more
     path = tmp_path / "settings.yaml"
     path.write_text("max_repair_loops: 1\nhold_margin_ps: 7\n")
-    settings, loops, reduced = rounds.split_settings(str(path), str(tmp_path))
-    print("reorder reads", reduced)
-    assert loops == 1 and settings.hold_margin_ps == 7.0
-    assert yaml.safe_load(open(reduced)) == {"hold_margin_ps": 7}
+    with pytest.raises(ScanError) as error:
+        load_settings(str(path))
+    print(error.value)
+    assert "unknown key 'max_repair_loops'" in str(error.value)
 
 
-def test_the_repair_loop_limit_defaults_to_three(tmp_path):
-    path = tmp_path / "settings.yaml"
-    path.write_text("hold_margin_ps: 7\n")
-    _, loops, reduced = rounds.split_settings(str(path), str(tmp_path))
-    assert loops == 3 and reduced == str(path)
-    assert rounds.split_settings(None, str(tmp_path))[1] == 3
-
-
-@pytest.mark.parametrize("text", ["max_repair_loops: -1\n", "max_repair_loops: 2.5\n",
-                                  "max_repair_loops: 2\nhold_margins: 3\n"])
-def test_bad_close_settings_are_refused(tmp_path, text):
+@pytest.mark.parametrize("text", ["guard_trial_ff: 0\n", "guard_trial_ff: -1.5\n", "guard_trial_ff: yes\n",
+                                  "guard_slope_factor: 4.0\n"])
+def test_bad_guard_settings_are_refused(tmp_path, text):
     path = tmp_path / "settings.yaml"
     path.write_text(text)
     with pytest.raises(ScanError) as error:
-        rounds.split_settings(str(path), str(tmp_path))
+        load_settings(str(path))
     print(error.value)
 
 

@@ -255,25 +255,31 @@ def test_a_dont_touch_hop_is_listed(tight):
     assert len(plan.repairs) == len(rounds.misses(changed)) - len(touching)
 
 
-def test_repair_loop_clears_the_misses(tight):
+def test_one_repair_eco_repairs_and_lists_what_is_left(tight):
     args, out, snapshot, _ = tight
     record = rounds.Record()
     state = rounds.State("input", out, args.db, dict(args.spef), args.scandef, snapshot)
-    state, final, plan = rounds.repair_loop(args, state, Settings(), snapshot, 2, out, record)
-    print(rounds.report_text(final["design"], record, snapshot, final, [], 2, Settings(), 0.0))
-    assert state.label.startswith("repair")
+    state, final, plan, before, measured = rounds.repair(args, state, Settings(), snapshot, out, record)
+    print(rounds.report_text(final["design"], record, snapshot, final, [], Settings(), 0.0, measured, plan))
+    assert state.label == "repair1" and len(record.ecos) == 1
     assert record.loops[0]["misses"] >= 2
-    assert rounds.misses(final) == [] and rounds.leftover(plan, final, 2) == []
+    left = rounds.misses(final)
+    print("misses after the repair ECO:", [(hop["driver"], hop["load"]) for hop in left])
+    assert len(left) < record.loops[0]["misses"]
+    records = rounds.leftover(plan, final, True)
+    assert sorted((item["driver"], item["load"]) for item in records) == sorted(
+        (hop["driver"], hop["load"]) for hop in left)
+    assert all(item["reason"] == "after_final_eco" and "local repair ECO" in item["detail"] for item in records)
 
 
-def test_misses_left_at_the_loop_limit_are_listed(tight):
+def test_misses_left_without_a_repair_eco_are_listed(tight):
     args, out, snapshot, netlist = tight
     plan = rounds.plan_repairs(snapshot, netlist, snapshot, Settings(), 1)
-    records = rounds.leftover(plan, snapshot, 0)
+    records = rounds.leftover(plan, snapshot, False)
     assert len(records) == len(rounds.misses(snapshot))
     for record in records:
         print(record)
-        assert record["reason"] == "after_final_eco" and "limit of 0 ECOs" in record["detail"]
+        assert record["reason"] == "after_final_eco" and "no local repair ECO ran" in record["detail"]
         assert record["setup_slow_ps"] > 0 and record["hold_fast_ps"] is not None
 
 
@@ -284,7 +290,8 @@ def test_close_end_to_end(timed):
         assert os.path.exists(os.path.join(out, name)), name
     report = open(os.path.join(out, "close_report.txt")).read()
     print(report)
-    for heading in ("Steps", "Edits per round", "ECO time against nets touched", "Repair loops",
+    for heading in ("Steps", "Edits per round", "ECO time against nets touched", "Local repair ECO",
+                    "Functional load trials", "Guard error after round 1",
                     "Timing against the first snapshot", "Time per step"):
         assert heading in report
     assert json.load(open(os.path.join(out, "unfixed.json"))) == []

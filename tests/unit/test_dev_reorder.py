@@ -218,11 +218,11 @@ def test_moves_between_pieces_keep_chain_lengths():
 # guard
 
 def guard_data(setup, hold, slope_late=7.3, slope_early=7.3):
-    slope = {"late": [slope_late] * 2, "late_down": [slope_late] * 2,
-             "early": [slope_early] * 2, "early_down": [slope_early] * 2}
-    corners = {corner: {"functional_slope": slope} for corner in ("slow", "fast")}
-    return {"functional": {"a": {"setup_slow_ps": setup, "hold_fast_ps": hold}},
-            "elements": {"a": {"corners": corners}}, "latches": {}}
+    functional = {"a": {"setup_slow_ps": setup, "hold_fast_ps": hold}}
+    data = {"functional": functional, "guard": synthetic.guard_section(functional, slope_late)}
+    for figures in data["guard"]["drivers"]["a"]["corners"].values():
+        figures["hold_up"] = figures["hold_down"] = slope_early
+    return data
 
 
 def test_guard_refuses_removal_that_breaks_a_tight_path():
@@ -500,17 +500,23 @@ def test_capture_edges_for_each_pair_of_edges():
         assert predictor.cycles(driver, load, "fast") == expected
 
 
-def test_second_round_restores_the_successor_of_a_driver_that_lost_slack():
+def test_second_round_never_raises_the_load_of_a_driver_below_the_rule():
+    # f2 lost hold after round 1; its old successor f5 lies 30 um away, which would add load, and a driver
+    # below the guard's rule may not get more load in round 2
     block = line_block(["f0", "f1", "f2", "f3", "f4", "f5"], f2={"hold_ps": 2.0})
     view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
     data = block.snapshot(view)
     reference = copy.deepcopy(data)
-    reference["functional"]["f2"]["hold_fast_ps"] = 20.0
+    synthetic.set_functional(reference, "f2", hold_fast_ps=20.0)
     reference["hops"] = [{"driver": "f2", "load": "f5"}]
     outcome = reorder.decide(view, block.chains, synthetic.chain_spec_for(block), Settings(), data, reference, 2, say)
     order = final_order(outcome, "chain0_p0")
     print("final order", order)
-    assert order[order.index("f2") + 1] == "f5"
+    assert order[order.index("f2") + 1] == "f3"
+    assert outcome.costs("f2", "f5") >= reorder.BIG
+    verdict = outcome.guard.check("f2", {"slow": 0.5, "fast": 0.0})
+    print(verdict.text())
+    assert not verdict.ok and "may not rise" in verdict.text()
     assert reorder.lost_drivers(Guard(data, reference, 5.0), reference) == ["f2"]
     assert reorder.lost_drivers(Guard(data, None, 5.0), None) == []
 
@@ -573,7 +579,7 @@ def test_second_round_keeps_a_lost_driver_whose_old_hop_is_refused_now():
     view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
     data = block.snapshot(view)
     reference = copy.deepcopy(data)
-    reference["functional"]["f2"]["setup_slow_ps"] = 20.0
+    synthetic.set_functional(reference, "f2", setup_slow_ps=20.0)
     reference["hops"] = [{"driver": "f2", "load": "f5"}]
     outcome = reorder.decide(view, block.chains, synthetic.chain_spec_for(block), Settings(), data, reference, 2, say)
     order = final_order(outcome, "chain0_p0")

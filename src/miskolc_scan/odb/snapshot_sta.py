@@ -357,7 +357,121 @@ class Session:
         result = {"pins": self.pin_report(job["pins"], "functional_pins")}
         self.mark("read functional slack at %d drivers" % len(job["pins"]))
 
-        result["slopes"], _ = self.slopes(job["slope_nets"])
+        result["guard"] = self.guard_trials(job["guard"])
+        return result
+
+    def guard_read(self, pins, name):
+        result = {}
+        for fields in self.query("miskolc_guard_read", pins, name):
+            if fields[1] == "missing":
+                raise StepError("the timer cannot find scan driver %s" % fields[0])
+            setup, hold, slew = (number(text) for text in fields[1].split())
+            result[fields[0]] = [setup, hold, slew]
+        return result
+
+    def guard_set(self, lines, name):
+        source = self.path(name)
+        with open(source, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+        tcl(self.design, "miskolc_guard_set {%s}" % source)
+        tcl(self.design, "sta::find_timing")
+
+    def guard_trials(self, spec):
+        """Functional slack of every scan driver with its routed load, a known larger and a known smaller one.
+
+        Each driver's routed pi models and Elmore delays are read back and
+        set again, because a set pi model drops the reduced network's Elmore
+        delays; the timing with the models set as read is the base of the
+        trials. The larger load adds the step to the far capacitance of every
+        model. The smaller one detaches the scan branch's first pin and takes
+        the branch (its share of the net's wire and that pin) off the far
+        capacitance, then off the near one. Every driver changes at once, so
+        a path through two scan drivers is charged for both.
+        """
+        drivers = spec["drivers"]
+        pins = [item["pin"] for item in drivers]
+        caps = self.net_caps(sorted({item["net"] for item in drivers}), "guard_nets")
+        pin_caps = {}
+        names = sorted({item["master_pin"] for item in drivers if item["master_pin"]})
+        for fields in self.query("miskolc_lib_pin_caps", names, "guard_lib_pins"):
+            pin_caps[fields[0]] = number(fields[1])
+        saved = {}
+        for fields in self.query("miskolc_guard_save", pins, "guard_saved"):
+            if fields[1] != "none":
+                saved[fields[0]] = fields
+        reads = {"routed": self.guard_read(pins, "guard_routed")}
+
+        def lines(change):
+            result = []
+            for item in drivers:
+                fields = saved.get(item["pin"])
+                if fields is None:
+                    continue
+                added = change(item)
+                models = []
+                for text in fields[1:5]:
+                    c2, rpi, c1 = (float(value) for value in text.split())
+                    # the timer's units are farads here
+                    c1 += added * 1e-15
+                    if c1 < 1e-18:
+                        c2 = max(c2 + c1 - 1e-18, 1e-18)
+                        c1 = 1e-18
+                    models.append("%r %r %r" % (c2, rpi, c1))
+                result.append("\t".join([fields[0]] + models + fields[5:]))
+            return result
+
+        step = spec["step_ff"]
+        self.guard_set(lines(lambda item: 0.0), "guard_same")
+        reads["same"] = self.guard_read(pins, "guard_same_read")
+        self.guard_set(lines(lambda item: step), "guard_up")
+        reads["up"] = self.guard_read(pins, "guard_up_read")
+
+        # The timer never takes less load than the pins on the net, so the
+        # smaller load detaches each branch's first pin and then sets the
+        # routed models less the branch. This comes last, because the
+        # session is never written back.
+        down = {}
+        detached = set()
+        block = self.design.getBlock()
+        for item in drivers:
+            fields = saved.get(item["pin"])
+            first = item["first_pin"]
+            if fields is None or not first or "/" not in first:
+                continue
+            inst_name, pin_name = first.rsplit("/", 1)
+            inst = block.findInst(inst_name)
+            term = inst.findITerm(pin_name) if inst is not None else None
+            if term is None or term.getNet() is None:
+                raise StepError("scan branch pin %s of driver %s is not in the database" % (first, item["pin"]))
+            for thing in (inst, term.getNet()):
+                if thing.isDoNotTouch():
+                    thing.setDoNotTouch(False)
+            wire = (caps.get(item["net"]) or {}).get("wire_ff") or 0.0
+            branch = wire * item["share"] + (pin_caps.get(item["master_pin"]) or 0.0)
+            c2, _, c1 = (float(value) for value in fields[1].split())
+            down[item["pin"]] = min(branch, (c1 + c2) * 1e15 - 2e-3)
+            term.disconnect()
+            detached.add(first)
+        tcl(self.design, "sta::find_timing")
+        trial = []
+        for line in lines(lambda item: -down.get(item["pin"], 0.0)):
+            fields = line.split("\t")
+            kept = [item for item in fields[5:] if item.split(" ")[0] not in detached]
+            trial.append("\t".join(fields[:5] + kept))
+        self.guard_set(trial, "guard_down")
+        reads["down"] = self.guard_read(pins, "guard_down_read")
+        self.mark("timed %d scan drivers at their routed load, %.1f fF more and their scan branch less"
+                  % (len(saved), step))
+        result = {}
+        for item in drivers:
+            pin = item["pin"]
+            if pin not in saved:
+                result[pin] = None
+                continue
+            record = {label: reads[label][pin] for label in reads}
+            record["up_ff"] = step
+            record["down_ff"] = down.get(pin)
+            result[pin] = record
         return result
 
 

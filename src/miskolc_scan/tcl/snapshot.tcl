@@ -242,3 +242,81 @@ proc miskolc_reduced_pi {in_path out_path} {
   }
   close $out
 }
+
+# routed pi models and Elmore delays of driver pins, per transition and min or max, in the timer's units
+proc miskolc_guard_save {in_path out_path} {
+  set out [open $out_path w]
+  foreach name [miskolc_lines $in_path] {
+    set pin [miskolc_find_pin $name]
+    set fields [list $name]
+    foreach rf {rise fall} {
+      foreach min_max {max min} {
+        set pi [expr {$pin eq "" ? "" : [sta::find_pi_elmore $pin $rf $min_max]}]
+        if {[llength $pi] == 3} {
+          lappend fields $pi
+        }
+      }
+    }
+    if {[llength $fields] != 5} {
+      puts $out "$name\tnone"
+      continue
+    }
+    set net [$pin net]
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    foreach port [get_ports -quiet -of_objects $net -filter "direction==output"] {
+      lappend loads [sta::find_pin [get_full_name $port]]
+    }
+    foreach load $loads {
+      set values [list [miskolc_name $load]]
+      foreach rf {rise fall} {
+        foreach min_max {max min} {
+          set elmore [sta::find_elmore $pin $load $rf $min_max]
+          lappend values [expr {[string is double -strict $elmore] ? $elmore : 0.0}]
+        }
+      }
+      lappend fields [join $values " "]
+    }
+    puts $out [join $fields "\t"]
+  }
+  close $out
+}
+
+# pi models and Elmore delays in the form miskolc_guard_save writes
+proc miskolc_guard_set {in_path} {
+  foreach line [miskolc_lines $in_path] {
+    set fields [split $line "\t"]
+    set driver [miskolc_find_pin [lindex $fields 0]]
+    set index 1
+    foreach rf {rise fall} {
+      foreach min_max {max min} {
+        lassign [lindex $fields $index] c2 rpi c1
+        sta::set_pi_model_cmd $driver $rf $min_max $c2 $rpi $c1
+        incr index
+      }
+    }
+    foreach item [lrange $fields 5 end] {
+      set load [miskolc_find_pin [lindex $item 0]]
+      set index 1
+      foreach rf {rise fall} {
+        foreach min_max {max min} {
+          sta::set_elmore_cmd $driver $load $rf $min_max [lindex $item $index]
+          incr index
+        }
+      }
+    }
+  }
+}
+
+# worst setup slack, worst hold slack and worst slew of pins
+proc miskolc_guard_read {in_path out_path} {
+  set out [open $out_path w]
+  foreach name [miskolc_lines $in_path] {
+    set pin [miskolc_find_pin $name]
+    if {$pin eq ""} {
+      puts $out "$name\tmissing"
+      continue
+    }
+    puts $out "$name\t[get_property $pin slack_max] [get_property $pin slack_min] [get_property $pin slew_max]"
+  }
+  close $out
+}

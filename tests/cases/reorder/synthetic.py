@@ -291,7 +291,9 @@ class Block:
         for name in self.flops:
             data["elements"][name] = self.entity(name)
             flop = self.flops[name]
-            data["functional"][name] = {"setup_slow_ps": flop.setup_ps, "hold_fast_ps": flop.hold_ps}
+            data["functional"][name] = {"setup_slow_ps": flop.setup_ps, "hold_fast_ps": flop.hold_ps,
+                                        "setup_fast_ps": None, "hold_slow_ps": None}
+        data["guard"] = guard_section(data["functional"], SLOPE)
         for name in self.latches:
             data["latches"][name] = self.entity(name)
         for hop in view.hops():
@@ -344,3 +346,26 @@ def chain_spec_for(block):
 
 def ceil_div(value, step):
     return int(math.ceil(value / step))
+
+
+def guard_section(functional, slope):
+    """Load-trial figures matching the functional slacks: setup falls and hold rises by slope ps per fF."""
+    drivers = {}
+    for name, figures in functional.items():
+        corners = {}
+        for corner in CORNERS:
+            corners[corner] = {"setup_ps": figures.get("setup_%s_ps" % corner),
+                               "hold_ps": figures.get("hold_%s_ps" % corner),
+                               "setup_up": -slope, "setup_down": -slope, "hold_up": slope, "hold_down": slope,
+                               "up_ff": 2.0, "down_ff": 1.0, "setup_restore_ps": 0.0, "hold_restore_ps": 0.0,
+                               "slew_ps": [20.0, 30.0, 15.0]}
+        drivers[name] = {"pin": name + "/QN", "corners": corners}
+    return {"step_ff": 2.0, "drivers": drivers}
+
+
+def set_functional(data, name, **slacks):
+    """Set functional slacks (setup_slow_ps and the like) in both the functional and the guard section."""
+    data["functional"][name].update(slacks)
+    for key, value in slacks.items():
+        check, corner, _ = key.split("_")
+        data["guard"]["drivers"][name]["corners"][corner][check + "_ps"] = value

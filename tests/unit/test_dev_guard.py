@@ -1,0 +1,244 @@
+# Functional guard: pricing per corner, its error after round 1, and round 2's constraints
+
+import copy
+import os
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "src"))
+sys.path.insert(0, os.path.join(ROOT, "tests", "cases", "reorder"))
+
+import synthetic  # noqa: E402
+from synthetic import Block, ChainSpecEntry, Flop, PieceSpec  # noqa: E402
+
+from miskolc_scan import guard as guards, reorder, snapshot  # noqa: E402
+from miskolc_scan.edits import Overlay  # noqa: E402
+from miskolc_scan.settings import Settings  # noqa: E402
+
+PARTITION = "u_mux_Y_rise"
+MARGIN_PS = 5.0
+
+
+def say(message):
+    print("reorder: %s" % message)
+
+
+# pricing from given figures
+
+def figures(setup, hold, setup_up, setup_down, hold_up, hold_down):
+    return {"setup_ps": setup, "hold_ps": hold, "setup_up": setup_up, "setup_down": setup_down,
+            "hold_up": hold_up, "hold_down": hold_down}
+
+
+def guard_snapshot(slow, fast):
+    return {"guard": {"step_ff": 2.0, "drivers": {"a": {"pin": "a/QN", "corners": {"slow": slow, "fast": fast}}}}}
+
+
+# driver a: setup is tight at slow, hold is tight at fast, and each corner has figures of its own
+SLOW = figures(20.0, 40.0, -8.0, -6.0, 3.0, 4.0)
+FAST = figures(12.0, 9.0, -3.0, -2.5, 2.0, 5.0)
+
+# load change per corner, the figure that decides, and whether it is accepted
+PRICE_CASES = [
+    ({"slow": 1.5, "fast": 1.2}, "slow setup 20 - 8 x 1.5 = 8 ps", True),
+    ({"slow": 2.5, "fast": 2.0}, "slow setup 20 - 8 x 2.5 = 0 ps, below 5", False),
+    ({"slow": -0.5, "fast": -0.7}, "fast hold 9 - 5 x 0.7 = 5.5 ps", True),
+    ({"slow": -0.5, "fast": -1.0}, "fast hold 9 - 5 x 1.0 = 4 ps, below 5", False),
+    ({"slow": 0.2, "fast": 3.0}, "fast setup 12 - 3 x 3.0 = 3 ps, below 5, at the fast corner's own load change",
+     False),
+    ({"slow": 0.0, "fast": 0.0}, "an unchanged branch", True),
+]
+
+
+@pytest.mark.parametrize("deltas,what,accepted", PRICE_CASES, ids=[case[1] for case in PRICE_CASES])
+def test_each_corner_is_priced_with_its_own_figures_and_load_change(deltas, what, accepted):
+    guard = guards.Guard(guard_snapshot(SLOW, FAST), None, MARGIN_PS)
+    verdict = guard.check("a", deltas)
+    print("%s: %s" % (what, verdict.text()))
+    assert verdict.ok == accepted
+    after = guard.slacks("a", deltas)
+    for corner, own in (("slow", SLOW), ("fast", FAST)):
+        delta = deltas[corner]
+        for check in ("setup", "hold"):
+            per_ff = own[check + ("_up" if delta > 0 else "_down")]
+            assert after[corner][check] == pytest.approx(own[check + "_ps"] + per_ff * delta)
+
+
+def test_refusal_names_the_corner_and_check():
+    guard = guards.Guard(guard_snapshot(SLOW, FAST), None, MARGIN_PS)
+    verdict = guard.check("a", {"slow": 0.2, "fast": 3.0})
+    print(verdict.text())
+    assert (verdict.corner, verdict.kind) == ("fast", "setup")
+    assert verdict.after_ps == pytest.approx(3.0)
+
+
+def test_the_tail_is_charged_only_on_a_changed_branch():
+    tail = {"slow": {"setup": 4.0, "hold": 0.0}, "fast": {"setup": 0.0, "hold": 0.0}}
+    guard = guards.Guard(guard_snapshot(SLOW, FAST), None, MARGIN_PS, tail)
+    # 20 - 8 x 1.5 - 4 = 4 ps, below 5, where the bare price gives 8 ps
+    verdict = guard.check("a", {"slow": 1.5, "fast": 1.2})
+    print(verdict.text())
+    assert not verdict.ok and verdict.after_ps == pytest.approx(4.0)
+    assert guard.check("a", {"slow": 0.0, "fast": 0.0}).ok
+
+
+def test_a_missing_down_figure_prices_a_decrease_with_the_up_figure():
+    slow = dict(SLOW, setup_down=None, hold_down=None)
+    guard = guards.Guard(guard_snapshot(slow, FAST), None, MARGIN_PS)
+    after = guard.slacks("a", {"slow": -1.0, "fast": 0.0})
+    assert after["slow"]["setup"] == pytest.approx(28.0)
+    assert after["slow"]["hold"] == pytest.approx(37.0)
+
+
+def test_a_slack_without_a_measured_change_refuses_the_change():
+    slow = dict(SLOW, setup_up=None)
+    guard = guards.Guard(guard_snapshot(slow, FAST), None, MARGIN_PS)
+    verdict = guard.check("a", {"slow": 0.1, "fast": 0.0})
+    print(verdict.text())
+    assert not verdict.ok and "no measured setup change" in verdict.text()
+
+
+def test_floor_is_the_first_snapshot_or_the_margin():
+    first = guard_snapshot(figures(30.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST)
+    now = guard_snapshot(figures(8.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST)
+    guard = guards.Guard(now, first, MARGIN_PS)
+    # 8 - 8 x 0.3 = 5.6 ps stays above min(30, 5); 8 - 8 x 0.5 = 4 ps does not
+    assert guard.check("a", {"slow": 0.3, "fast": 0.0}).ok
+    assert not guard.check("a", {"slow": 0.5, "fast": 0.0}).ok
+    # a path that already misses may improve but not get worse
+    missing = guard_snapshot(figures(-3.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST)
+    guard = guards.Guard(missing, missing, MARGIN_PS)
+    assert guard.check("a", {"slow": -0.2, "fast": 0.0}).ok
+    assert not guard.check("a", {"slow": 0.1, "fast": 0.0}).ok
+
+
+def test_a_constrained_driver_may_not_gain_load_at_either_corner():
+    guard = guards.Guard(guard_snapshot(SLOW, FAST), None, MARGIN_PS, None, ["a"])
+    verdict = guard.check("a", {"slow": -0.1, "fast": 0.05})
+    print(verdict.text())
+    assert not verdict.ok and "may not rise" in verdict.text()
+    assert guard.check("a", {"slow": -0.1, "fast": -0.05}).ok
+
+
+# error after round 1
+
+def test_error_table_and_tail_from_predicted_and_extracted_change():
+    first = guard_snapshot(SLOW, FAST)
+    after = copy.deepcopy(first)
+    after["guard"]["drivers"]["a"]["corners"]["slow"]["setup_ps"] = 10.0
+    after["guard"]["drivers"]["a"]["corners"]["fast"]["hold_ps"] = 11.0
+    predicted = {"drivers": {"a": {"slow": {"load_ff": 1.0, "setup": -8.0, "hold": 3.0},
+                                   "fast": {"load_ff": 1.0, "setup": -3.0, "hold": 2.0}}}}
+    table, rows = guards.errors(predicted, first, after)
+    print(rows)
+    # slow setup fell by 10 ps where 8 were predicted: 2 ps optimistic
+    assert table["slow"]["setup"] == [pytest.approx(2.0)]
+    # slow hold did not move where +3 was predicted: 3 ps optimistic
+    assert table["slow"]["hold"] == [pytest.approx(3.0)]
+    # fast hold rose by 2 as predicted, fast setup did not move where -3 was predicted
+    assert table["fast"]["hold"] == [pytest.approx(0.0)]
+    assert table["fast"]["setup"] == [pytest.approx(-3.0)]
+    margins = guards.tail(table)
+    assert margins == {"slow": {"setup": pytest.approx(2.0), "hold": pytest.approx(3.0)},
+                       "fast": {"setup": 0.0, "hold": pytest.approx(0.0)}}
+    summary = guards.error_summary(table)
+    assert summary["slow"]["setup"][0] == 1
+    print("\n".join(guards.error_text(summary, margins)))
+
+
+def test_the_tail_is_the_99th_percentile():
+    values = [float(index) for index in range(101)]
+    margins = guards.tail({"slow": {"setup": values, "hold": [-1.0, -2.0]}, "fast": {"setup": [], "hold": []}})
+    assert margins["slow"]["setup"] == pytest.approx(99.0)
+    assert margins["slow"]["hold"] == 0.0 and margins["fast"]["setup"] == 0.0
+
+
+# review row 20: a guard miss after round 1
+
+def two_chain_block(order0, a_setup):
+    """Two chains of five on one partition; chain0 runs along y = 0 and chain1 along y = 20."""
+    flops = [Flop("f%d" % i, 10.0 * i, 0.0) for i in range(5)]
+    flops[0].setup_ps = a_setup
+    flops += [Flop("g%d" % i, 10.0 * i, 20.0) for i in range(5)]
+    chains = [ChainSpecEntry("chain0", "scan_in[0]", "scan_out[0]", 5, [PieceSpec(PARTITION, [("floating", order0)])]),
+              ChainSpecEntry("chain1", "scan_in[1]", "scan_out[1]", 5,
+                             [PieceSpec(PARTITION, [("floating", ["g%d" % i for i in range(5)])])])]
+    return Block(flops, chains)
+
+
+def trace(netlist, edits, scan_in, scan_out):
+    """Elements from the scan-in port to the scan-out port after the edits, or the place where the chain breaks."""
+    overlay = Overlay(netlist)
+    for edit in edits:
+        problem = overlay.check_and_apply(edit)
+        assert problem is None, problem
+    loads = {}
+    for name, instance in netlist.instances.items():
+        for pin in ("SI", "A", "D"):
+            if pin in instance.pins:
+                net = overlay.pin_net(name, pin)
+                if net:
+                    loads.setdefault(net, []).append((name, pin))
+    out_port_net = overlay.port_net(scan_out)
+    order = []
+    net = overlay.port_net(scan_in)
+    while net != out_port_net:
+        scan_loads = [item for item in loads.get(net, []) if item[1] == "SI"]
+        if len(scan_loads) != 1:
+            return order, "net %s drives %d SI pins" % (net, len(scan_loads))
+        name = scan_loads[0][0]
+        if name in order:
+            return order, "the chain loops at %s" % name
+        order.append(name)
+        net = overlay.pin_net(name, "QN")
+    return order, None
+
+
+def test_a_guard_miss_after_round_1_yields_a_complete_balanced_order_that_traces():
+    # round 1 turned A B C D E into A D C B E; A (f0) now drives D 30 um away and lost setup
+    routed = ["f0", "f3", "f2", "f1", "f4"]
+    block = two_chain_block(routed, a_setup=2.0)
+    chain_spec = synthetic.chain_spec_for(block)
+    view = snapshot.ScanView(block.netlist, block.chains, chain_spec, Settings())
+    data = block.snapshot(view)
+    reference = copy.deepcopy(data)
+    synthetic.set_functional(reference, "f0", setup_slow_ps=20.0)
+    reference["hops"] = [{"driver": "f%d" % i, "load": "f%d" % (i + 1)} for i in range(4)]
+
+    # the one-by-one undo of review row 20 cuts the chain: D.SI back to C leaves A driving no SI pin
+    undo = [{"op": "connect", "inst": "f3", "pin": "SI", "from_net": "f0_qn", "to_net": "f2_qn"}]
+    order, broken = trace(block.netlist, undo, "scan_in[0]", "scan_out[0]")
+    print("undo of D.SI alone: %s after %s" % (broken, order))
+    assert broken is not None
+
+    outcome = reorder.decide(view, block.chains, chain_spec, Settings(), data, reference, 2, say)
+    assert "f0" in outcome.guard.constrained
+    edits, counts = reorder.build_edits(view, outcome, "synthetic")
+    print("round 2: %d edits, %s" % (len(edits.edits), counts))
+    new_scandef, lengths = reorder.final_scandef(snapshot_scandef(block), block.chains, outcome)
+    print("chain lengths", lengths)
+
+    elements = set()
+    for chain in block.chains:
+        order, broken = trace(block.netlist, edits.edits, chain.scan_in, chain.scan_out)
+        print("%s traces as %s" % (chain.name, order))
+        assert broken is None
+        assert abs(len(order) - chain.target) <= 1 and lengths[chain.name] == len(order)
+        pieces = [piece for piece in new_scandef.pieces if piece.name.startswith(chain.name + "_")]
+        assert order == [member for piece in pieces for group in piece.groups for member in group.members]
+        elements.update(order)
+    assert elements == set(block.flops)
+
+    # A's load did not rise
+    final = next(plan for plan in outcome.plans if plan.driver == "f0")
+    delta = outcome.predictor.load_deltas("f0", final.load, None, outcome.predictor.distances("f0", final.load, [])[0])
+    print("A now drives %s, load change %s" % (final.load, delta))
+    assert all(value <= 1e-9 for value in delta.values())
+
+
+def snapshot_scandef(block):
+    from miskolc_scan.scandef import ScanDef
+
+    return ScanDef("synthetic", [piece for chain in block.chains for piece in chain.pieces])
