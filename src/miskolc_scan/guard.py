@@ -78,6 +78,29 @@ def trial_drivers(view):
     return result
 
 
+def dropped_branches(view, final_pairs, guard):
+    """Load change of every cell with functional loads that a new order takes its scan branch from.
+
+    Such a cell stays where it is, and the scan part behind it goes with
+    the hop's load. The branch it loses is the one its smaller load trial
+    took off, so the change is that trial's own load.
+    """
+    result = {}
+    for hop in view.hops():
+        if hop.key in final_pairs:
+            continue
+        for index, cell in enumerate(hop.cells):
+            following = hop.cells[index + 1] if index + 1 < len(hop.cells) else None
+            if cell.scan_only or (following is not None and not following.scan_only):
+                continue
+            deltas = {}
+            for corner in CORNERS:
+                figures = guard.figures(cell.inst, corner) or {}
+                deltas[corner] = -(figures.get("down_ff") or 0.0)
+            result[cell.inst] = (hop, deltas)
+    return result
+
+
 # sensitivities from the trials
 
 def _change(after, before, load_ff):

@@ -72,6 +72,11 @@ def plan_isolation(snapshot, predictor, guard, settings, used, loop):
             misses.append(_miss(driver, missed, None, "%s is a cell on a scan hop, and no isolating buffer is "
                                                       "placed behind a cell" % driver))
             continue
+        if hop["cells"] and not hop["cells"][0].get("scan_only", True):
+            misses.append(_miss(driver, missed, None, "the scan branch of %s starts at %s, a cell with functional "
+                                                      "loads, which an isolating buffer would slow"
+                                % (driver, hop["cells"][0]["inst"])))
+            continue
         if entity.get("dont_touch") or any(cell.get("dont_touch") for cell in hop["cells"]):
             misses.append(_miss(driver, missed, None, "the hop of %s touches a dont-touch cell" % driver))
             continue
@@ -111,7 +116,8 @@ def plan_isolation(snapshot, predictor, guard, settings, used, loop):
             if inst not in used and inst + "_y" not in used:
                 break
         used.update((inst, inst + "_y"))
-        isolations.append(Isolation(driver, hop, master, inst, inst + "_y", x_um, y_um, hop["segments"][0][1],
+        first_pin = "%s/%s" % (hop["cells"][0]["inst"], kit.BUFFER_IN_PIN) if hop["cells"] else hop["load_pin"]
+        isolations.append(Isolation(driver, hop, master, inst, inst + "_y", x_um, y_um, first_pin,
                                     hop["driver_net"], deltas, after, setup))
         misses.append(_miss(driver, missed, inst, "isolating buffer %s takes the scan branch off the net "
                                                   "(%s)" % (inst, ", ".join("%+.2f fF at %s" % (deltas[c], c)

@@ -70,6 +70,7 @@ class Predictor:
         self.pin_caps = snapshot["pin_caps"]
         self.ports = {}
         self.routed_branch = {}
+        self.kept_branch = set()
         self.requirements = {}
         self.routed = {}
         self.routed_stage = {}
@@ -118,6 +119,9 @@ class Predictor:
         else:
             first_master = None
         self.routed_branch[driver] = (first, first_master, load, hop.get("branch_cap_ff") or {})
+        # A first cell with functional loads is never removed, so a new hop adds its branch to the net.
+        if hop["cells"] and not hop["cells"][0].get("scan_only", True):
+            self.kept_branch.add(driver)
         if hop["driver_kind"] == "port":
             self.ports[driver] = {"location": None, "arrival": {}}
         if hop["load_kind"] == "port":
@@ -420,6 +424,8 @@ class Predictor:
         if routed and routed[2] == load and routed[1] == first_master and \
                 abs(routed[0] - distance) <= SAME_BRANCH_UM:
             return 0.0
+        if driver in self.kept_branch:
+            return self.branch_cap(distance, first_master, load, corner)
         return self.branch_cap(distance, first_master, load, corner) - self.routed_branch_cap(driver, corner)
 
     def load_deltas(self, driver, load, first_master, distance):

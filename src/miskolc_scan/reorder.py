@@ -732,6 +732,8 @@ def order_deltas(pieces, predictor, routed_pairs):
 
 def recheck_order(view, pieces, by_partition, predictor, guard, routed_pairs, say):
     """Guard the complete order again and rebuild failing partitions from their routed order."""
+    from .guard import dropped_branches
+
     deltas, owners = order_deltas(pieces, predictor, routed_pairs)
     failed = set()
     for driver, delta in deltas.items():
@@ -739,6 +741,13 @@ def recheck_order(view, pieces, by_partition, predictor, guard, routed_pairs, sa
         if not verdict.ok:
             failed.add(owners[driver].view.partition)
             say("guard: %s; partition %s keeps its routed order" % (verdict.text(), owners[driver].view.partition))
+    final_pairs = {pair for piece in pieces for pair in piece.hops()}
+    partition_of = {piece.name: piece.view.partition for piece in pieces}
+    for inst, (hop, delta) in dropped_branches(view, final_pairs, guard).items():
+        verdict = guard.check(inst, delta)
+        if not verdict.ok:
+            failed.add(partition_of[hop.piece])
+            say("guard: %s; partition %s keeps its routed order" % (verdict.text(), partition_of[hop.piece]))
     if not failed:
         return pieces
     rebuilt = {piece.name: piece for piece in build_pieces(view)}
@@ -1015,6 +1024,7 @@ def decide(view, chains, chain_spec, settings, data, reference, round_number, sa
     outcome.round = round_number
     outcome.guard = guard
     outcome.measured = measured
+    outcome.view = view
     return outcome
 
 
@@ -1264,7 +1274,7 @@ def prediction_text(design, outcome):
 # guard prediction for the next round
 
 def write_guard_files(out, outcome):
-    from .guard import prediction, write_errors, write_prediction
+    from .guard import dropped_branches, prediction, write_errors, write_prediction
 
     predictor = outcome.predictor
     deltas = {}
@@ -1275,6 +1285,9 @@ def write_guard_files(out, outcome):
         first = uses[0].master if uses else None
         distance = predictor.distances(plan.driver, plan.load, uses)[0]
         deltas[plan.driver] = predictor.load_deltas(plan.driver, plan.load, first, distance)
+    final_pairs = {(plan.driver, plan.load) for plan in outcome.plans}
+    for inst, (_, delta) in dropped_branches(outcome.view, final_pairs, outcome.guard).items():
+        deltas[inst] = delta
     write_prediction(prediction(outcome.guard, deltas), out)
     if outcome.measured:
         measured = outcome.measured

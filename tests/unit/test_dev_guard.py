@@ -15,6 +15,7 @@ from synthetic import Block, ChainSpecEntry, Flop, PieceSpec  # noqa: E402
 
 from miskolc_scan import guard as guards, reorder, snapshot  # noqa: E402
 from miskolc_scan.edits import Overlay  # noqa: E402
+from miskolc_scan.errors import ScanError  # noqa: E402
 from miskolc_scan.settings import Settings  # noqa: E402
 
 PARTITION = "u_mux_Y_rise"
@@ -169,31 +170,35 @@ def two_chain_block(order0, a_setup):
 
 
 def trace(netlist, edits, scan_in, scan_out):
-    """Elements from the scan-in port to the scan-out port after the edits, or the place where the chain breaks."""
+    """Elements and cells from the scan-in port to the scan-out port after the edits, or where the chain breaks."""
     overlay = Overlay(netlist)
     for edit in edits:
         problem = overlay.check_and_apply(edit)
         assert problem is None, problem
+    names = list(netlist.instances) + [edit["inst"] for edit in edits if edit["op"] == "add_cell"]
     loads = {}
-    for name, instance in netlist.instances.items():
-        for pin in ("SI", "A", "D"):
-            if pin in instance.pins:
-                net = overlay.pin_net(name, pin)
-                if net:
-                    loads.setdefault(net, []).append((name, pin))
+    for name in names:
+        for pin in ("SI", "A"):
+            net = overlay.pin_net(name, pin)
+            if net:
+                loads.setdefault(net, []).append((name, pin))
     out_port_net = overlay.port_net(scan_out)
     order = []
     net = overlay.port_net(scan_in)
     while net != out_port_net:
-        scan_loads = [item for item in loads.get(net, []) if item[1] == "SI"]
+        scan_loads = loads.get(net, [])
         if len(scan_loads) != 1:
-            return order, "net %s drives %d SI pins" % (net, len(scan_loads))
-        name = scan_loads[0][0]
+            return order, "net %s drives %d scan pins" % (net, len(scan_loads))
+        name, pin = scan_loads[0]
         if name in order:
             return order, "the chain loops at %s" % name
         order.append(name)
-        net = overlay.pin_net(name, "QN")
+        net = overlay.pin_net(name, "QN" if pin == "SI" else "Y")
     return order, None
+
+
+def elements(order):
+    return [name for name in order if not name.startswith("miskolc_")]
 
 
 def test_a_guard_miss_after_round_1_yields_a_complete_balanced_order_that_traces():
@@ -220,16 +225,17 @@ def test_a_guard_miss_after_round_1_yields_a_complete_balanced_order_that_traces
     new_scandef, lengths = reorder.final_scandef(snapshot_scandef(block), block.chains, outcome)
     print("chain lengths", lengths)
 
-    elements = set()
+    traced = set()
     for chain in block.chains:
         order, broken = trace(block.netlist, edits.edits, chain.scan_in, chain.scan_out)
         print("%s traces as %s" % (chain.name, order))
         assert broken is None
+        order = elements(order)
         assert abs(len(order) - chain.target) <= 1 and lengths[chain.name] == len(order)
         pieces = [piece for piece in new_scandef.pieces if piece.name.startswith(chain.name + "_")]
         assert order == [member for piece in pieces for group in piece.groups for member in group.members]
-        elements.update(order)
-    assert elements == set(block.flops)
+        traced.update(order)
+    assert traced == set(block.flops)
 
     # A's load did not rise
     final = next(plan for plan in outcome.plans if plan.driver == "f0")
@@ -242,3 +248,84 @@ def snapshot_scandef(block):
     from miskolc_scan.scandef import ScanDef
 
     return ScanDef("synthetic", [piece for chain in block.chains for piece in chain.pieces])
+
+
+# the local repair ECO
+
+def test_isolating_buffer_and_hold_cell_on_one_net_keep_the_chain_whole():
+    from miskolc_scan import rounds
+    from miskolc_scan.isolate import Isolation
+
+    block = two_chain_block(["f0", "f1", "f2", "f3", "f4"], a_setup=2.0)
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    data = block.snapshot(view)
+    hop = next(item for item in data["hops"] if item["driver"] == "f0")
+    isolation = Isolation("f0", hop, "BUFx2_ASAP7_75t_R", "miskolc_repair1_iso_0", "miskolc_repair1_iso_0_y",
+                          0.0, 0.0, hop["load_pin"], hop["driver_net"], {}, {}, 100.0)
+    hold = rounds.Repair(hop, "HB1xp67_ASAP7_75t_R", "miskolc_repair1_hold_0", "miskolc_repair1_hold_0_y",
+                         9.0, 0.0, {"slow": 20.0, "fast": -3.0}, {"slow": 900.0, "fast": 950.0}, None)
+    edit_list = rounds.repair_edits("synthetic", [hold], block.netlist, [isolation])
+    for edit in edit_list.edits:
+        print(edit["op"], edit.get("inst") or edit.get("net"), edit.get("pin", ""), edit.get("from_net"),
+              "->", edit.get("to_net"))
+    order, broken = trace(block.netlist, edit_list.edits, "scan_in[0]", "scan_out[0]")
+    print("chain0 traces as", order)
+    assert broken is None
+    assert order[:4] == ["f0", "miskolc_repair1_iso_0", "miskolc_repair1_hold_0", "f1"]
+    assert elements(order) == ["f0", "f1", "f2", "f3", "f4"]
+
+    # a buffer that names a pin of another net is refused by its precondition, before any change
+    stray = Isolation("f0", hop, "BUFx2_ASAP7_75t_R", "miskolc_repair1_iso_0", "miskolc_repair1_iso_0_y",
+                      0.0, 0.0, "f2/SI", hop["driver_net"], {}, {}, 100.0)
+    with pytest.raises(ScanError) as error:
+        rounds.repair_edits("synthetic", [hold], block.netlist, [stray])
+    print(error.value)
+    assert "precondition" in str(error.value)
+
+
+# a buffer with functional loads on a hop
+
+def test_a_buffer_with_functional_loads_keeps_its_input_and_loses_its_scan_branch():
+    block = line_block_with_shared_buffer()
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    cell = view.hops()[1].cells[0]
+    print("b0 scan-only:", cell.scan_only)
+    assert not cell.scan_only
+    data = block.snapshot(view)
+    data["guard"]["drivers"]["b0"] = {"pin": "b0/Y", "corners": {corner: {
+        "setup_ps": 10.0, "hold_ps": 6.0, "setup_up": -5.0, "setup_down": -4.0, "hold_up": 3.0, "hold_down": 2.0,
+        "up_ff": 2.0, "down_ff": 0.8} for corner in ("slow", "fast")}}
+    guard = guards.Guard(data, None, MARGIN_PS)
+
+    # f0 keeps b0 on its net, so a new hop from f0 adds its whole branch
+    from miskolc_scan.predict import Predictor
+
+    predictor = Predictor(data)
+    distance = predictor.distances("f0", "f2", [])[0]
+    delta = predictor.load_deltas("f0", "f2", None, distance)
+    whole = {corner: predictor.branch_cap(distance, None, "f2", corner) for corner in ("slow", "fast")}
+    print("f0 -> f2 adds", delta, "whole branch", whole)
+    assert delta == pytest.approx(whole)
+
+    # once f1 leaves b0, b0 loses its trial's branch: hold 6 - 2 x 0.8 = 4.4 ps, below 5
+    dropped = guards.dropped_branches(view, {("f0", "f2")}, guard)
+    print("dropped", {name: item[1] for name, item in dropped.items()})
+    assert dropped["b0"][1] == {"slow": -0.8, "fast": -0.8}
+    verdict = guard.check("b0", dropped["b0"][1])
+    print(verdict.text())
+    assert not verdict.ok and verdict.kind == "hold"
+    assert guards.dropped_branches(view, {("f0", "f1")}, guard) == {}
+
+
+def line_block_with_shared_buffer():
+    from miskolc_scan.netlist import Instance, Netlist
+
+    flops = [Flop("f%d" % i, 10.0 * i, 0.0) for i in range(4)]
+    chain = ChainSpecEntry("chain0", "scan_in[0]", "scan_out[0]", 4,
+                           [PieceSpec(PARTITION, [("floating", ["f0", "f1", "f2", "f3"])])])
+    block = Block(flops, [chain], {"f1": [synthetic.HoldCell("b0", 5.0, 0.0, "BUFx2_ASAP7_75t_R")]})
+    # a functional gate on the buffer's output
+    block.instances["u_and"] = Instance("u_and", "AO22x1_ASAP7_75t_R",
+                                        {"A1": "b0_y", "A2": None, "B1": None, "B2": None, "Y": "u_and_y"}, 6.0, 2.0)
+    block.netlist = Netlist("synthetic", block.instances, block.ports, synthetic.masters())
+    return block
