@@ -544,7 +544,10 @@ capacitance. The routed branch is its extracted share of the driver's net. A
 branch counts as unchanged (``d`` is 0 at both corners) only when it reaches
 the same load through a first cell of the same master at the same distance,
 within 1 um, so a first cell of that master placed elsewhere is priced as a
-new branch.
+new branch. A cell with functional loads on a hop is never removed or moved.
+When the hop changes, its driver keeps the branch to that cell, so ``d`` is
+the whole new branch, and the cell loses the scan branch behind it, so its
+own ``d`` is minus the load that its smaller trial took off.
 
 For each corner and check, the predicted slack is
 
@@ -567,9 +570,9 @@ same candidate may carry another ``d``, because the wire model and the pin
 capacitances differ by corner, and it is priced with that corner's figures.
 
 The guard runs on each candidate during the search, before the candidate is
-accepted. After the search, the complete order is checked again, and any
-partition whose check fails is rebuilt from its routed order before the edits
-are written. Each round writes ``guard_prediction.json`` beside its snapshot:
+accepted. After the search, the complete order is checked again, the cells
+with functional loads that lose a branch included, and any partition whose
+check fails is rebuilt from its routed order before the edits are written. Each round writes ``guard_prediction.json`` beside its snapshot:
 for every driver whose branch the final order changes, its ``d`` and its
 predicted slack change ``d × s`` per corner and check, without the margin.
 
