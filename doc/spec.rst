@@ -498,8 +498,8 @@ leave the SI pin's capacitance in place. ``set_load`` on a net is not used,
 because the timer then takes the set capacitance instead of the parasitics.
 Because every driver changes at once, a path through two scan drivers is
 charged for both, which errs on the safe side. A branch whose first pin is a
-scan-out port is not detached, and its driver gets no figure for a smaller
-load.
+scan-out port, or at a cell with functional loads, is not detached, and its
+driver gets no figure for a smaller load.
 
 From the trials, each driver gets, per corner and per check (setup, hold):
 

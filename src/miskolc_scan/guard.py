@@ -66,13 +66,17 @@ def trial_drivers(view):
                     other = netlist.ports[name] if kind == PORT else netlist.instances[name]
                     total += abs(other.x_um - place.x_um) + abs(other.y_um - place.y_um)
                 share = distance / total if total > 0 else 1.0 / len(loads)
+            # a port is not detached, and neither is a cell with functional loads, which a new order
+            # never takes off the net
             master_pin = None
-            if into in netlist.ports:
-                into_first = None
-            else:
-                into_first = into
+            into_first = None
+            if into not in netlist.ports:
                 inst, pin = into.rsplit("/", 1)
                 master_pin = "%s/%s" % (netlist.instances[inst].master, pin)
+                if inst not in view.entities and not view.scan_only(inst):
+                    master_pin = None
+                else:
+                    into_first = into
             result.append({"pin": out, "net": net, "share": min(share, 1.0), "first_pin": into_first,
                            "master_pin": master_pin})
     return result
