@@ -497,8 +497,8 @@ load than the pin capacitances on the net, so a lower pi model alone would
 leave the SI pin's capacitance in place. ``set_load`` on a net is not used,
 because the timer then takes the set capacitance instead of the parasitics.
 Because every driver changes at once, a path through two scan drivers is
-charged for both, which errs on the safe side. A branch whose first pin is a
-scan-out port, or at a cell with functional loads, is not detached, and its
+charged for both, which errs on the safe side. A branch that reaches a
+scan-out port or a cell with functional loads first is not detached, and its
 driver gets no figure for a smaller load.
 
 From the trials, each driver gets, per corner and per check (setup, hold):
@@ -549,7 +549,7 @@ When the hop changes, its driver keeps the branch to that cell, so ``d`` is
 the whole new branch, and the cell loses the scan branch behind it, so its
 own ``d`` is minus the load that its smaller trial took off.
 
-For each corner and check, the predicted slack is
+For each corner and check, the predicted slack is::
 
    S = S_routed + d × s − m
 
@@ -572,9 +572,10 @@ capacitances differ by corner, and it is priced with that corner's figures.
 The guard runs on each candidate during the search, before the candidate is
 accepted. After the search, the complete order is checked again, the cells
 with functional loads that lose a branch included, and any partition whose
-check fails is rebuilt from its routed order before the edits are written. Each round writes ``guard_prediction.json`` beside its snapshot:
-for every driver whose branch the final order changes, its ``d`` and its
-predicted slack change ``d × s`` per corner and check, without the margin.
+check fails is rebuilt from its routed order before the edits are written.
+Each round writes ``guard_prediction.json`` beside its snapshot: for every
+driver whose branch the final order changes, its ``d`` and its predicted
+slack change ``d × s`` per corner and check, without the margin.
 
 Guard error after round 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +583,7 @@ Guard error after round 1
 The ECO reroutes the net of every edited driver, so the prediction is judged
 against extraction. After ECO 1, the block is extracted and timed again, load
 trials included. For every driver in round 1's ``guard_prediction.json`` and
-every corner and check with a slack in both snapshots, the error is
+every corner and check with a slack in both snapshots, the error is::
 
    error = predicted change − (slack after ECO 1 − slack in the first snapshot)
 
