@@ -497,7 +497,10 @@ load than the pin capacitances on the net, so a lower pi model alone would
 leave the SI pin's capacitance in place. ``set_load`` on a net is not used,
 because the timer then takes the set capacitance instead of the parasitics.
 Because every driver changes at once, a path through two scan drivers is
-charged for both, which errs on the safe side. A branch that reaches a
+charged for both. For setup this errs on the safe side. For hold it does
+not: the neighbours' extra load can lift a driver's hold slack in the trial
+while the driver's own load lowers it, so the guard never credits a
+predicted gain (see below). A branch that reaches a
 scan-out port or a cell with functional loads first is not detached, and its
 driver gets no figure for a smaller load.
 
@@ -551,23 +554,26 @@ own ``d`` is minus the load that its smaller trial took off.
 
 For each corner and check, the predicted slack is::
 
-   S = S_routed + d × s − m
+   S = S_routed + min(d × s, 0) − m
 
 where ``s`` is the ``_up`` figure for ``d`` > 0 and the ``_down`` figure for
 ``d`` < 0 (the ``_up`` figure where no ``_down`` figure exists), and ``m`` is
 the round's margin for that corner and check (0 in round 1, see below),
-charged only where ``d`` is not 0. A candidate is accepted when, at both
-corners and for both checks, S is at least the smaller of the first
-snapshot's slack and ``guard_margin_ps``, or at least S_routed. Positive
-slack can be used, and a path that already misses cannot get worse. A
-figure with no routed slack is not checked. A driver with a routed slack but
-no measured change for the direction of ``d`` refuses the candidate.
+charged only where ``d`` is not 0. A predicted gain is not credited. A
+candidate is accepted when, at both corners and for both checks, S is at
+least the smaller of the first snapshot's slack and ``guard_margin_ps``, or
+at least S_routed. Positive slack can be used, and a path that already
+misses cannot get worse. A figure with no routed slack is not checked. A
+driver with a routed slack but no measured change for the direction of ``d``
+refuses the candidate.
 
-For example, a driver at 20 ps of setup at the slow corner with
-``setup_up`` −8 ps/fF accepts 1.5 fF more (20 − 12 = 8 ps, above 5 ps) and
-refuses 2.5 fF more (0 ps, below both 5 ps and 20 ps). At the fast corner the
-same candidate may carry another ``d``, because the wire model and the pin
-capacitances differ by corner, and it is priced with that corner's figures.
+For example, a driver at 20 ps of setup and 40 ps of hold at the slow corner,
+with ``setup_up`` −8 ps/fF and ``hold_up`` 3 ps/fF, accepts 1.5 fF more
+(setup 20 − 12 = 8 ps, above 5 ps, and hold stays at 40 ps because its gain
+is not credited) and refuses 2.5 fF more (setup 0 ps, below both 5 ps and
+20 ps). At the fast corner the same candidate may carry another ``d``,
+because the wire model and the pin capacitances differ by corner, and it is
+priced with that corner's figures.
 
 The guard runs on each candidate during the search, before the candidate is
 accepted. After the search, the complete order is checked again, the cells
@@ -641,10 +647,12 @@ exactly these fixes:
      - a ``BUFx2_ASAP7_75t_R`` at the driver's location, its input on the
        driver's net and the scan branch's first pin moved to its output
      - the driver (an element or latch) is below the guard's rule, its hop
-       has no dont-touch cell, the lower load (the buffer's input pin plus
-       1 um of wire, less the routed branch) raises every missed slack,
-       passes the guard with the margin ``m``, and the hop keeps shift setup
-       at or above ``setup_margin_ps`` at the slow corner
+       has no dont-touch cell and does not start at a cell with functional
+       loads, the lower load (the buffer's input pin plus 1 um of wire, less
+       the routed branch) raises every missed slack by the figures, passes
+       the guard with the margin ``m`` and with its gains credited, and the
+       hop keeps shift setup at or above ``setup_margin_ps`` at the slow
+       corner
    * - slew buffer
      - as the electrical checks place it
      - the electrical checks ask for one

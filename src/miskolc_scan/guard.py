@@ -163,9 +163,10 @@ class Guard:
 
     A load change of d fF at a corner moves a driver's slack by d times its
     measured change per fF at that corner, for a larger or a smaller load
-    as d says. A changed branch also pays the tail margin of that corner
-    and check. The result must be at least the smaller of the first
-    snapshot's value and the guard margin, or no lower than now.
+    as d says, and only a loss counts. A changed branch also pays the tail
+    margin of that corner and check. The result must be at least the
+    smaller of the first snapshot's value and the guard margin, or no lower
+    than now.
     """
 
     def __init__(self, snapshot, reference, margin_ps, tail=None, constrained=()):
@@ -198,8 +199,13 @@ class Guard:
             return None
         return per_ff * delta_ff
 
-    def slacks(self, driver, delta):
-        """{corner: {check: slack after the change}}, the tail included for a changed branch."""
+    def slacks(self, driver, delta, gains=False):
+        """{corner: {check: slack after the change}}, the tail included for a changed branch.
+
+        A predicted gain counts only with gains set: the trial moves every
+        driver at once, and a neighbour's load can lift a driver's hold
+        slack in it that the driver's own load lowers.
+        """
         deltas = _deltas(delta)
         result = {}
         for corner in CORNERS:
@@ -216,6 +222,8 @@ class Guard:
                     result[corner][check] = float("-inf")
                     continue
                 margin = (self.tail.get(corner) or {}).get(check, 0.0) if load != 0.0 else 0.0
+                if not gains:
+                    moved = min(moved, 0.0)
                 result[corner][check] = now + moved - margin
         return result
 
@@ -225,7 +233,7 @@ class Guard:
         before = first.get(check + "_ps")
         return min(before if before is not None else now, self.margin)
 
-    def check(self, driver, delta):
+    def check(self, driver, delta, gains=False):
         """Verdict on the driver's load change against the routed netlist, in fF (per corner or one figure)."""
         if driver not in self.current:
             return Verdict(True)
@@ -234,7 +242,7 @@ class Guard:
             return Verdict(False, driver, "load", why="%s missed the functional guard after round 1, so its load "
                                                       "may not rise (%s)" % (driver, ", ".join(
                                                           "%+.2f fF at %s" % (deltas[c], c) for c in CORNERS)))
-        after = self.slacks(driver, deltas)
+        after = self.slacks(driver, deltas, gains)
         for corner in CORNERS:
             for check in CHECKS:
                 value = after[corner][check]

@@ -88,8 +88,9 @@ def plan_isolation(snapshot, predictor, guard, settings, used, loop):
         # price the driver's lower load and the hop's shift timing through the buffer
         deltas = {corner: predictor.cell_in_cap(master, corner) + predictor.models[corner].cap(INPUT_WIRE_UM)
                   - predictor.routed_branch_cap(driver, corner) for corner in CORNERS}
-        verdict = guard.check(driver, deltas)
-        after = guard.slacks(driver, deltas)
+        # The buffer is a fix whose result is judged, so its gain is taken as measured.
+        verdict = guard.check(driver, deltas, gains=True)
+        after = guard.slacks(driver, deltas, gains=True)
         raised = all(after[corner][check] is not None and after[corner][check] > slack + 1e-6
                      for corner, check, slack, _ in missed)
         x_um, y_um = predictor.location(driver)

@@ -637,6 +637,9 @@ def report_text(design, record, first, final, unfixed, settings, total_seconds, 
         lines.append("%-10s %7d %10d %11d %11d %13d %12s" % (
             item["timed"], item["misses"], item["unfixable"], item["repairs"], item["isolations"],
             item["guard_misses"], "not planned" if item["slew"] is None else "%d" % item["slew"]))
+    if not any(item["edits"] for item in record.loops):
+        lines.append("")
+        lines.append("No repair ECO ran, because nothing needed a fix, so the state above is the one judged.")
     if any(item["slew"] is None for item in record.loops):
         lines.append("")
         lines.append("Slew buffers were not planned, because the electrical checks are not part of this "

@@ -64,7 +64,7 @@ def test_each_corner_is_priced_with_its_own_figures_and_load_change(deltas, what
         delta = deltas[corner]
         for check in ("setup", "hold"):
             per_ff = own[check + ("_up" if delta > 0 else "_down")]
-            assert after[corner][check] == pytest.approx(own[check + "_ps"] + per_ff * delta)
+            assert after[corner][check] == pytest.approx(own[check + "_ps"] + min(per_ff * delta, 0.0))
 
 
 def test_refusal_names_the_corner_and_check():
@@ -88,9 +88,25 @@ def test_the_tail_is_charged_only_on_a_changed_branch():
 def test_a_missing_down_figure_prices_a_decrease_with_the_up_figure():
     slow = dict(SLOW, setup_down=None, hold_down=None)
     guard = guards.Guard(guard_snapshot(slow, FAST), None, MARGIN_PS)
-    after = guard.slacks("a", {"slow": -1.0, "fast": 0.0})
+    after = guard.slacks("a", {"slow": -1.0, "fast": 0.0}, gains=True)
     assert after["slow"]["setup"] == pytest.approx(28.0)
     assert after["slow"]["hold"] == pytest.approx(37.0)
+
+
+def test_a_predicted_gain_is_not_credited():
+    # 1 fF less gains 6 ps of setup at slow by the figures, but the check counts only the 3 ps of hold it costs
+    guard = guards.Guard(guard_snapshot(SLOW, FAST), None, MARGIN_PS)
+    after = guard.slacks("a", {"slow": -1.0, "fast": 0.0})
+    print(after)
+    assert after["slow"]["setup"] == pytest.approx(20.0)
+    assert after["slow"]["hold"] == pytest.approx(36.0)
+    assert guard.slacks("a", {"slow": -1.0, "fast": 0.0}, gains=True)["slow"]["setup"] == pytest.approx(26.0)
+    # a driver below its floor is not lifted above it by a predicted gain
+    low = guards.Guard(guard_snapshot(figures(2.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST), None, MARGIN_PS,
+                       {"slow": {"setup": 1.0, "hold": 0.0}, "fast": {"setup": 0.0, "hold": 0.0}})
+    verdict = low.check("a", {"slow": -1.0, "fast": 0.0})
+    print(verdict.text())
+    assert not verdict.ok and verdict.after_ps == pytest.approx(1.0)
 
 
 def test_a_slack_without_a_measured_change_refuses_the_change():
