@@ -113,9 +113,9 @@ def main(argv):
 def run(args, work):
     from . import snapshot
     from .chainspec import load_chain_spec
+    from .guard import read_prediction
     from .launch import run_odb
     from .netlist import load_netlist
-    from .guard import read_prediction
     from .scandef import read_scandef
     from .settings import load_settings
 

@@ -208,8 +208,11 @@ def _dont_touch(snapshot, hop):
 
 
 def plan_repairs(snapshot, netlist, reference, settings, loop, tail=None):
-    """The local repair: a hold cell on the SI net of every fixable miss, an isolating buffer at every
-    driver below the guard's rule where one helps, and a reason for every other miss."""
+    """Fixes of the local repair ECO, and a reason for every miss that gets none.
+
+    Every fixable shift hold miss gets a hold cell on its SI net, and every
+    driver below the guard's rule an isolating buffer where one helps.
+    """
     from .guard import Guard
     from .predict import Predictor
 
