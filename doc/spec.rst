@@ -640,9 +640,10 @@ exactly these fixes:
      - on the SI net of the hop, nine tenths of the way from the SI net's
        driver to the load
      - the hop's timed shift hold slack is below 0 ps at a corner; the cell
-       is the first of ``hold_cells`` that closes the hop, keeps shift setup
-       at or above ``setup_margin_ps`` at both corners and passes the guard;
-       where none closes, the allowed cell that adds the most hold
+       is the first buffer of ``hold_cells`` that brings the hop's hold slack
+       to at least ``hold_margin_ps`` at both corners, keeps shift setup at
+       or above ``setup_margin_ps`` at both corners and passes the guard;
+       where none does, the allowed cell that adds the most hold
    * - isolating buffer
      - a ``BUFx2_ASAP7_75t_R`` at the driver's location, its input on the
        driver's net and the scan branch's first pin moved to its output
