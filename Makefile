@@ -7,6 +7,7 @@ export PYTHONPATH := $(CURDIR)/src:$(CURDIR)
 
 include mk/flow.mk
 include mk/freeze.mk
+include mk/entropy_coder.mk
 
 .PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close
 

@@ -1,0 +1,625 @@
+Entropy coder
+=============
+
+The entropy coder is the second test block for miskolc-scan. It turns a
+stream of byte symbols into a packed bit stream: runs of equal symbols are
+collapsed, every run is coded with a canonical Huffman code whose table is
+held in two SRAMs, and the codes are packed into 32-bit words. The tables are
+loaded over a register bus. Beside a coder clock and a register-bus clock, the
+block has a half-rate clock divided from the coder clock and a clock gate with
+a test enable, so a stitcher meets a divided tree and a gated branch that the
+image pipeline lacks. The top is ``entropy_coder``.
+
+Operation
+---------
+
+Symbols arrive on the input stream, one byte per transfer, and ``in_last``
+marks the last symbol of a block. The coder splits each block into maximal
+runs of equal symbols, a run being cut after ``2^RUN_BITS`` symbols. A run of
+``n`` copies of symbol ``s`` is coded as follows:
+
+#. The code of literal ``s``.
+#. For ``n >= 2``, with ``r = n - 1`` and ``c = floor(log2(r))``, the code of
+   run class ``c``, followed by the ``c`` low bits of ``r`` (that is,
+   ``r - 2^c``), MSB first.
+
+After the last run of a block comes the code of the end symbol, and the block
+is padded with zeros to a whole word. Every block therefore starts a new word.
+The stream is written MSB first: the first bit of a block is the top bit of
+its first word, and ``out_last`` marks its last word.
+
+The alphabet has ``SYMBOLS = 256 + RUN_BITS + 1`` symbols, indexed as in the
+table below. One prefix code covers the whole alphabet, because a decoder
+reads literals, run classes and the end symbol from the same bit stream.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Symbol
+     - Table SRAM
+   * - 0 to 255
+     - literal byte
+     - ``u_literal_ram``, address = index
+   * - 256 + c, c < ``RUN_BITS``
+     - run class ``c`` (``2^c`` to ``2^(c+1) - 1`` repeats)
+     - ``u_aux_ram``, address = c
+   * - 256 + ``RUN_BITS``
+     - end of block
+     - ``u_aux_ram``, address = ``RUN_BITS``
+
+The codes are canonical. You load a code length from 0 to ``MAX_CODE_BITS``
+for every symbol, and the build command assigns the codes: the first code of
+length ``L`` is twice the sum of the first code and the count of length
+``L - 1``, starting from 0 at length 1, and the codes of one length go to the
+symbols in index order. This is the rule of Deflate. A length of 0 means that
+the symbol has no code. If the coder needs such a symbol, it writes no bits
+for it and sets ``STATUS`` bit 0, and the block cannot be decoded.
+
+The coder accepts one symbol per ``coder_clk`` cycle. The run-length stage
+sends one run per cycle to the table lookup, which reads both SRAMs at once
+and assembles the codes and extra bits of a run (at most
+``2 * MAX_CODE_BITS + RUN_BITS - 1`` bits) three cycles later. The bit packer
+takes one run per cycle while it holds less than a word, and sends one word per
+cycle into an output FIFO of ``OUTPUT_DEPTH`` words. The output port sends at
+most one word every two ``coder_clk`` cycles, so a stream that averages more
+than 16 code bits per symbol is limited by the output port. ``in_ready``
+falls whenever a stage cannot take more, so no symbol or word is lost.
+
+Tables and commands
+-------------------
+
+The tables live in the coder domain, and the bus domain reaches them through
+commands. You write ``INDEX`` and ``LENGTH`` and then the opcode to
+``COMMAND``. The command word (opcode, index and length) is taken at that
+write and passed to the coder domain through a four-phase handshake. The
+coder runs a command only between blocks, with its pipeline empty, so a
+command written during a block waits for the block's end, and at that point
+``in_ready`` stays low until the command has finished. ``COMMAND`` reads 1
+while a command is on its way or running. Writing ``COMMAND`` in that time
+stalls the bus (``bus_ready`` low) until the earlier command completes.
+``RESULT`` holds the answer of the last completed command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Coder cycles
+     - ``RESULT``
+   * - 1
+     - ``WRITE_LENGTH``: sets the length of symbol ``INDEX`` to ``LENGTH`` and
+       clears its code
+     - 2
+     - 0
+   * - 2
+     - ``READ_ENTRY``: reads the table entry of symbol ``INDEX``
+     - 4
+     - length in bits 19:16, code in bits 15:0
+   * - 3
+     - ``BUILD``: assigns the canonical codes of all symbols
+     - about ``5 * SYMBOLS``
+     - 1 if the lengths form no prefix code, else 0
+   * - 4
+     - ``READ_COUNT``: reads the histogram count of symbol ``INDEX``
+     - 2
+     - count
+   * - 5
+     - ``CLEAR_COUNTS``: clears the histogram
+     - 2
+     - 0
+
+Other opcodes complete without effect. A build whose lengths oversubscribe
+the code space (their Kraft sum exceeds 1) sets ``STATUS`` bit 1, and the
+codes it writes are then unusable. A build with an incomplete code is
+accepted.
+
+While ``CONTROL`` bit 1 is set, the histogram counts every code that the
+coder looks up, per symbol: a literal for every run, a run class for every run
+of two or more, and the end symbol for every block. Counts stop at
+``2^COUNT_BITS - 1``.
+
+Interfaces
+----------
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``coder_clk``
+     - in
+     - 1
+     - coder clock
+   * - ``coder_rst_n``
+     - in
+     - 1
+     - coder domain reset, active low, asynchronous to ``coder_clk``
+   * - ``in_valid``, ``in_ready``
+     - in, out
+     - 1
+     - symbol stream handshake
+   * - ``in_data``
+     - in
+     - 8
+     - symbol
+   * - ``in_last``
+     - in
+     - 1
+     - last symbol of a block
+   * - ``out_phase``
+     - out
+     - 1
+     - high in the ``coder_clk`` cycle that ends with a rising edge of the
+       half-rate clock
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1
+     - word stream handshake, on the half-rate clock
+   * - ``out_data``
+     - out
+     - ``WORD_BITS``
+     - code word, first bit in the MSB
+   * - ``out_last``
+     - out
+     - 1
+     - last word of a block
+   * - ``bus_clk``
+     - in
+     - 1
+     - register bus clock
+   * - ``bus_rst_n``
+     - in
+     - 1
+     - bus domain reset, active low, asynchronous to ``bus_clk``
+   * - ``bus_sel``, ``bus_write``
+     - in
+     - 1
+     - access request and direction
+   * - ``bus_addr``
+     - in
+     - 8
+     - word address
+   * - ``bus_wdata``, ``bus_rdata``
+     - in, out
+     - 32
+     - write and read data
+   * - ``bus_ready``
+     - out
+     - 1
+     - access completes at this rising edge
+   * - ``test_clk``
+     - in
+     - 1
+     - test clock for shift mode
+   * - ``test_mode``
+     - in
+     - 1
+     - selects ``test_clk`` in the three clock muxes
+   * - ``scan_en``
+     - in
+     - 1
+     - scan enable, and the test enable of the clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - ``SCAN_CHAINS``
+     - chain ends; ``scan_out`` is tied low until the chains are stitched
+
+The symbol stream transfers at the rising edge of ``coder_clk`` where
+``in_valid`` and ``in_ready`` are both high. The word stream runs on the
+half-rate clock, and ``out_phase`` carries its phase to the boundary, so that
+a receiver on ``coder_clk`` can take it. A word transfers at the rising edge
+of ``coder_clk`` that ends a cycle in which ``out_phase``, ``out_valid`` and
+``out_ready`` are all high, and ``out_ready`` is sampled only at those edges.
+A bus access completes at the rising edge of ``bus_clk`` where ``bus_sel``
+and ``bus_ready`` are both high. Write data is taken at that edge. Read data
+is launched on the falling edge inside the access, so ``bus_addr`` must settle
+in the first half of the cycle.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ``CONTROL``
+     - 1:0
+     - RW
+     - 0
+     - bit 0 ``ENABLE``: the coder accepts symbols; bit 1 ``COUNT``: the
+       histogram counts
+   * - 0x01
+     - ``COMMAND``
+     - 2:0
+     - W, R
+     - 0
+     - a write starts the command of that opcode; reads 1 while a command is
+       on its way or running
+   * - 0x02
+     - ``INDEX``
+     - 8:0
+     - RW
+     - 0
+     - symbol index of the next command
+   * - 0x03
+     - ``LENGTH``
+     - 3:0
+     - RW
+     - 0
+     - code length of the next ``WRITE_LENGTH``
+   * - 0x04
+     - ``RESULT``
+     - 31:0
+     - R
+     - 0
+     - answer of the last completed command
+   * - 0x05
+     - ``STATUS``
+     - 2:0
+     - R, W1C
+     - 0
+     - bit 0 a symbol without a code was needed, bit 1 a build found no
+       prefix code, bit 2 coder domain restart
+   * - 0x06
+     - ``BLOCK_COUNT``
+     - 15:0
+     - R
+     - 0
+     - blocks fully written to the output FIFO since the last coder domain
+       reset
+   * - 0x07
+     - ``INFO``
+     - 31:0
+     - R
+     - constant
+     - ``MAX_CODE_BITS``, ``RUN_BITS``, ``COUNT_BITS`` and 8 (symbol bits),
+       from bit 31 down, a byte each
+
+Other addresses read 0 and ignore writes. ``CONTROL`` reaches the coder
+domain through two synchronizer stages per bit, so a change takes effect
+about three ``coder_clk`` cycles after the write. The coder domain sends its
+status whenever the status handshake is free, which is every few cycles, and
+the bus domain keeps a copy of the block count and ORs the event flags into
+``STATUS``.
+
+Clocks and modes
+----------------
+
+Each of the three trees is rooted at a clock mux built from kit cells in the
+RTL, an ``INVx1_ASAP7_75t_R`` and an ``AO22x2_ASAP7_75t_R`` that computes
+``clk & ~test_mode | test_clk & test_mode``. The instances are named so that
+the flow can keep them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Functional clock
+     - Mux
+     - Select inverter
+   * - coder
+     - ``coder_clk``
+     - ``u_coder_clk_mux``
+     - ``u_coder_clk_mux_inv``
+   * - bus
+     - ``bus_clk``
+     - ``u_bus_clk_mux``
+     - ``u_bus_clk_mux_inv``
+   * - half-rate
+     - ``half_divider``, a flop on the coder tree
+     - ``u_half_clk_mux``
+     - ``u_half_clk_mux_inv``
+
+The half-rate clock comes from a divide-by-two flop, ``half_divider``, on
+the coder tree. A second flop, ``half_divider_copy``, holds the same value
+and feeds the logic and ``out_phase``, so the divider drives the mux alone.
+The divider has no reset: it runs through a coder reset, so that the
+half-rate registers see that reset, and its phase after power-up is
+arbitrary. The half-rate tree clocks the read side of the output FIFO and
+the word port registers. The write side publishes its pointer and the
+coder reset to them only at coder edges where the half-rate clock falls, so
+a half-rate register never samples a coder register that changes at its own
+edge.
+
+The 413 registers that count code lengths during a build
+(``u_core.u_tables.tally``, ``next_code``, ``code`` and ``sum_length``) are
+clocked through ``u_core.u_tables.u_build_clk_gate``, an
+``ICGx1_ASAP7_75t_R`` on the coder tree. Its enable is high only while a
+command starts and while a build runs, and its test enable is ``scan_en``, so
+it passes every clock edge in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - functional
+     - 0
+     - 0
+     - coder tree on ``coder_clk``, bus tree on ``bus_clk``, half-rate tree
+       on the divider, the gated branch on its enable
+   * - shift
+     - 1
+     - 1
+     - all three trees and the gated branch on ``test_clk``, at half the
+       frequency of ``coder_clk``
+
+The design file gives ``coder_clk`` a period of 0.7 ns, ``bus_clk`` 2.0 ns
+and ``test_clk`` twice the coder period. The coder and bus clocks are
+unrelated, and every signal between them crosses through one of the two
+handshakes or a control bit's two synchronizer stages. The half-rate clock is
+synchronous to the coder clock, and paths between the two are timed as
+ordinary single-cycle paths of the coder period, with no exception.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in ``blocks/entropy_coder/flow/entropy_coder.sdc`` follow the
+image pipeline's, with these differences:
+
+- ``half_clk`` is a clock generated from ``coder_clk`` with a division of 2,
+  defined on the output of ``u_half_clk_mux`` with ``-add`` beside
+  ``test_clk``. It is defined in functional mode, and in the flow's own mode
+  only once the clock tree is built, because a second clock on a mux output
+  stops the tree builder (CTS-0114) and one on the divider's own output stops
+  it too. Before the tree, the flow times the half-rate registers with
+  ``test_clk`` alone.
+- The word port is budgeted against ``coder_clk``, whose phase it carries,
+  with the same 20% of the coder period on both sides as the symbol port.
+- No multicycle path and no false path lies inside one clock.
+
+The generated clock is not made ``-combinational`` on the mux output, as it
+would be where a clock enable register sits beside the clock at a gate: the
+mux's other inputs are ``test_clk`` and the ``test_mode`` port, so the timer's
+latency of ``half_clk`` can only follow the divider. In this OpenSTA, a
+generated clock on the output of the ICG cell, combinational or divided by 1,
+kept ``report_checks`` from finishing on a three-cell netlist (the
+combinational one was stopped after 30 minutes), so the gated branch has no
+clock of its own.
+
+Note that OpenSTA passes no rising edge through an ICG cell whose ENA or SE is
+held at 1, because the Liberty's conditional arcs then disable its default
+arc. In the shift mode of sign-off and of the flow's report stage, ``scan_en``
+is 1 by case analysis, so the registers behind ``u_build_clk_gate`` have no
+clock arrival in an OpenSTA session there. The flow's own mode leaves
+``scan_en`` free and times them, and sign-off times them in its own timer.
+
+Paths into SI
+~~~~~~~~~~~~~
+
+The constraints treat paths into SI pins as the image pipeline's do: in
+functional mode every path into an SI pin gets a bound of one test period and
+no hold check, and in the flow's own mode the same holds for paths that a
+functional clock times. The reason is the same. SE comes only from
+``scan_en``, and ``scan_en`` rises only in shift mode, where every tree is on
+``test_clk``.
+
+Registers that matter to a stitcher:
+
+- ``bus_rdata`` of ``u_bus`` is the only falling-edge register (32 flops).
+- Synchronizer stages carry ``sync_stage`` in their names: two in each reset
+  synchronizer (``u_coder_reset``, ``u_bus_reset``), two per bit of
+  ``control_sync_stage``, and two on each side of each handshake
+  (``req_sync_stage``, ``ack_sync_stage``).
+- The SRAM pins are registered beside the macros: ``ram_ce``, ``ram_we``,
+  ``ram_addr``, ``ram_wdata`` and the read captures ``literal_entry`` and
+  ``aux_entry`` in ``u_core.u_tables``.
+- ``half_divider`` and ``half_divider_copy`` are kept apart and are
+  dont-touch, like the synchronizer stages.
+
+Resets
+------
+
+Each reset input is sampled by its own two-stage synchronizer, and every
+register uses a synchronous reset. A domain enters reset two cycles of its
+clock after its reset input falls and leaves it two cycles after the input
+rises. The half-rate registers belong to the coder domain and take its reset
+a few coder cycles later, but the word port closes first: no word
+transfers at any half-rate edge after the coder domain has entered reset. In
+reset, ``in_ready`` and ``out_valid`` (coder domain) or ``bus_ready`` (bus
+domain) are low.
+
+At power-up, hold both reset inputs low together. Hold any reset input low for
+at least 8 cycles of the slower of ``coder_clk`` and ``bus_clk``, so that a
+handshake in flight settles before the domain leaves reset. The synchronizer
+stages of the handshakes and the control bits keep running in reset.
+
+Coder domain reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Cleared: the run-length stage, the lookup pipeline, the bit packer, both
+  sides of the output FIFO, the histogram, the command engine, the block
+  count and the event flags. The block in progress and every word not yet
+  transferred are lost.
+- Kept: both table SRAMs. A build that the reset cut short leaves a table
+  with some codes of the new build.
+- A command that the bus domain has not yet seen complete runs again from
+  its start after the reset, because its request is still raised. Every
+  command gives the same result when it runs twice.
+- After the reset, the coder domain sends a status word with the restart
+  flag, and the bus domain sets ``STATUS`` bit 2. ``BLOCK_COUNT`` restarts
+  from 0.
+- The bus domain's registers are unchanged. ``CONTROL`` still holds, so the
+  coder accepts symbols again as soon as it leaves reset.
+
+Bus domain reset alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Cleared: every register, ``STATUS``, ``RESULT`` and the copy of
+  ``BLOCK_COUNT``. ``bus_rdata`` reads 0.
+- ``ENABLE`` and ``COUNT`` are cleared with ``CONTROL``, so a few cycles
+  after the bus domain enters reset the coder stops accepting symbols and
+  counting. A block in
+  progress stays open, and it continues when you write ``ENABLE`` again.
+- A command in flight is withdrawn. If the coder has not started it, it is
+  dropped. If it is running, it finishes but is not acknowledged, and a new
+  command waits for it (``bus_ready`` low on the ``COMMAND`` write).
+- A status word in flight is dropped. The next one restores ``BLOCK_COUNT``
+  within a few cycles. Event flags raised before the reset are lost.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - ``entropy_coder``
+     - Meaning
+   * - ``RUN_BITS``
+     - 8
+     - longest run ``2^RUN_BITS`` symbols, ``RUN_BITS`` run classes
+   * - ``MAX_CODE_BITS``
+     - 15
+     - longest code, at most 16
+   * - ``COUNT_BITS``
+     - 8
+     - bits of each histogram count
+   * - ``WORD_BITS``
+     - 32
+     - output word, a power of two and at least ``MAX_CODE_BITS``
+   * - ``TOKEN_DEPTH``
+     - 4
+     - runs between the lookup and the packer
+   * - ``OUTPUT_DEPTH``
+     - 8
+     - words in the output FIFO, a power of two
+   * - ``SCAN_CHAINS``
+     - 18
+     - scan ports, 196 or 197 flops a chain
+
+The symbol is 8 bits wide, because each table SRAM (``fakeram7_256x32``)
+holds 256 entries. The histogram is the largest part of the block: it holds
+``SYMBOLS * COUNT_BITS`` flops (2,120 of the 3,541), each with its write
+enable and a leaf of a 265-way read mux, which the increments and the bus
+share, because the bus reads only between blocks.
+
+Size
+----
+
+The counts below are from the flow's own synthesis stage
+(``flow/driver.py --until synth``, with the settings of
+``blocks/entropy_coder/flow/config.mk``: RVT, LVT and SLVT, no adder map, the
+coder period of 0.7 ns as the synthesis target, DFFHQx4 and DFFLQx4 not used),
+before scan insertion. The standard cell count excludes the SRAMs. On the
+image pipeline, the routed baseline had 9.6% more standard cells than this
+stage, which puts the entropy coder near 25,500 routed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Standard cells
+     - Rising-edge flops
+     - Falling-edge flops
+     - Clock gates
+     - SRAMs
+   * - ``entropy_coder``
+     - 23,300
+     - 3,509
+     - 32
+     - 1
+     - 2
+
+You can repeat the count from the repository root with ``make entropy-size``
+(``blocks/entropy_coder/tb/size.sh``), which runs the synthesis stage on 3
+cores into ``build/entropy_coder/common`` and prints the counts.
+
+Coder period
+~~~~~~~~~~~~
+
+The period in the constraints, 700 ps, is a first estimate. The baseline's
+period must put its functional setup WNS at the slow corner between 5% and
+10% of the period below zero, and it is to be read from the baseline once the
+block has been through the stock flow.
+
+The estimate comes from timing the synthesized netlist in OpenSTA with ideal
+clocks and no wires at the slow corner, in the functional mode of the block's
+constraints, and from the same measurement on the image pipeline's netlist
+from its own synthesis stage. ``blocks/entropy_coder/tb/synth_timing.sh
+[BLOCK [NETLIST]]`` repeats the measurement. The routed figures of the image
+pipeline are those of its runs F3 and F4 in the record "Image pipeline
+baseline attempts", section Full block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Period (ps)
+     - WNS after synthesis (ps)
+     - WNS of the routed baseline (ps)
+   * - image pipeline
+     - 780
+     - -25.0
+     - -60.7 to -64.1
+   * - entropy coder
+     - 700
+     - -5.6
+     - not run
+
+On the image pipeline, placement, the tree and routing cost about 37 ps on
+top of the synthesized figure. The same loss gives the entropy coder about
+-43 ps at 700 ps, or 6.1% of the period. The window of 5% to 10% holds at 700
+ps for a loss between 29 and 64 ps. The coder's worst path runs from the
+command engine's state through the histogram's shared read select, the 256-way
+read mux and the saturating increment to a count's write enable, and its
+high fanout may lose more to wires than the image pipeline's adder trees do,
+which is why the estimate keeps to the upper half of the window.
+
+Testbench
+---------
+
+``blocks/entropy_coder/tb/run.sh`` (``make entropy-smoke``) builds the bench
+in Verilator and Icarus and runs every run listed in the design file at the
+design file's coder period, printing one line a run and exiting non-zero on
+any failure. It is not part of ``make test``. The bench draws random code
+lengths that form a prefix code (12 to 256 literals and every run class),
+loads them, builds the table, and sends blocks of 1 to about 450 symbols with
+runs across the 256-symbol limit. A reference model inside the bench computes
+the canonical codes and the words of every block, and every word and
+``out_last`` is compared with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - twelve blocks back to back without stalls, prints ``FIGURE cycles``
+   * - ``stalls``
+     - random stalls on both streams, with the bus clock faster or slower
+   * - ``tables``
+     - every entry read back after the build, reads that wait for a block
+       boundary, an oversubscribed set of lengths (``RESULT`` 1 and
+       ``STATUS`` bit 1), then a new table, read back and used
+   * - ``counts``
+     - the histogram against the model, its clear, and no counting with
+       ``COUNT`` off
+   * - ``coder_reset``
+     - coder domain reset in mid-block, then in the first cycle after it a
+       symbol offered, ``out_ready`` high and a bus read and write, and later
+       the restart flag, the block count and table entries
+   * - ``bus_reset``
+     - bus domain reset during command traffic, then in the first cycle after
+       it a bus write and reads and both stream ports in use, and a command
+       whose result must be its own; with an odd seed the reset lands while a
+       build runs in the coder domain
+
+Throughout every run, the bench fails if ``in_ready`` or ``out_valid`` is
+high after four cycles of a coder reset, or ``bus_ready`` after three cycles
+of a bus reset. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+watchdog fails any run that has not finished after 600 us of simulated time.
