@@ -382,6 +382,13 @@ image pipeline's, with these differences:
   with the same 20% of the coder period on both sides as the symbol port.
 - No multicycle path and no false path lies inside one clock.
 
+With both corners loaded in one session, as in the flow, OpenSTA gives a
+divided clock the slow corner's latency up to its divider at the fast corner
+too. The flow's hold repair may therefore add cells on the paths from the
+coder tree into the half-rate tree (the output FIFO's published pointer,
+published reset and entries) that sign-off, which loads one corner at a time,
+does not need. This has not been measured on this block yet.
+
 The generated clock is not made ``-combinational`` on the mux output, as it
 would be where a clock enable register sits beside the clock at a gate: the
 mux's other inputs are ``test_clk`` and the ``test_mode`` port, so the timer's

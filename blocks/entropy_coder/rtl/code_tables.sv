@@ -149,7 +149,7 @@ module code_tables #(
     assign entry_aux     = (state == TALLY) ? tally_aux[2] : index >= INDEX_BITS'(LITERALS);
     assign entry_length  = entry_aux ? aux_entry[16 +: LENGTH_BITS] : literal_entry[16 +: LENGTH_BITS];
 
-    // A read issued in one state has its entry captured three states on
+    // Engine states; a read's entry is ready three states after its issue
     always_ff @(posedge clk) begin
         if (rst) begin
             state <= IDLE;

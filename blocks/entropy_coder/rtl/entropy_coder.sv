@@ -72,7 +72,9 @@ module entropy_coder #(
 
     // Half-rate clock. The divider has no reset and runs through a coder
     // reset, so that the half-rate registers see that reset. Its data copy
-    // feeds the logic, so the divider output drives the clock mux alone.
+    // feeds the logic, so the divider output drives the clock mux alone. The
+    // copy toggles through an if statement, which lets a four-state
+    // simulator settle its unknown power-up value.
     (* keep *) logic half_divider;
     (* keep *) logic half_divider_copy;
 

@@ -44,7 +44,7 @@ module status_crossing #(
     always_ff @(posedge src_clk)
         ack_sync_stage <= {ack_sync_stage[0], acknowledge};
 
-    // Receiver side. The acknowledge follows the request in reset, so a
+    // Receiver side. Every word is taken at once, and in reset unread, so a
     // receiver reset absorbs a word in flight.
     always_ff @(posedge dst_clk)
         req_sync_stage <= {req_sync_stage[0], request};
