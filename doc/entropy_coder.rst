@@ -78,7 +78,9 @@ command written during a block waits for the block's end, and at that point
 ``in_ready`` stays low until the command has finished. ``COMMAND`` reads 1
 while a command is on its way or running. Writing ``COMMAND`` in that time
 stalls the bus (``bus_ready`` low) until the earlier command completes.
-``RESULT`` holds the answer of the last completed command.
+``RESULT`` holds the answer of the last completed command. Note that a
+command written while a block is open and ``ENABLE`` is 0 waits until you set
+``ENABLE`` again and the block ends.
 
 .. list-table::
    :header-rows: 1
