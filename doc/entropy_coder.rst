@@ -526,7 +526,7 @@ The counts below are from the flow's own synthesis stage
 coder period of 0.7 ns as the synthesis target, DFFHQx4 and DFFLQx4 not used),
 before scan insertion. The standard cell count excludes the SRAMs. On the
 image pipeline, the routed baseline had 9.6% more standard cells than this
-stage, which puts the entropy coder near 25,500 routed cells.
+stage, which puts the entropy coder near 25,000 routed cells.
 
 .. list-table::
    :header-rows: 1
@@ -538,7 +538,7 @@ stage, which puts the entropy coder near 25,500 routed cells.
      - Clock gates
      - SRAMs
    * - ``entropy_coder``
-     - 23,300
+     - 22,783
      - 3,509
      - 32
      - 1
@@ -577,13 +577,13 @@ baseline attempts", section Full block.
      - -60.7 to -64.1
    * - entropy coder
      - 700
-     - -5.6
+     - -8.7
      - not run
 
 On the image pipeline, placement, the tree and routing cost about 37 ps on
 top of the synthesized figure. The same loss gives the entropy coder about
--43 ps at 700 ps, or 6.1% of the period. The window of 5% to 10% holds at 700
-ps for a loss between 29 and 64 ps. The coder's worst path runs from the
+-46 ps at 700 ps, or 6.6% of the period. The window of 5% to 10% holds at 700
+ps for a loss between 26 and 61 ps. The coder's worst path runs from the
 command engine's state through the histogram's shared read select, the 256-way
 read mux and the saturating increment to a count's write enable, and its
 high fanout may lose more to wires than the image pipeline's adder trees do,
@@ -628,7 +628,8 @@ the canonical codes and the words of every block, and every word and
        whose result must be its own; with an odd seed the reset lands while a
        build runs in the coder domain
 
-Throughout every run, the bench fails if ``in_ready`` or ``out_valid`` is
-high after four cycles of a coder reset, or ``bus_ready`` after three cycles
-of a bus reset. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
+Throughout every run, the bench fails if ``in_ready`` or ``out_valid`` is not
+low at any ``coder_clk`` edge from the third after ``coder_rst_n`` falls,
+which is the first edge at which the coder domain is in reset, and likewise
+for ``bus_ready`` and ``bus_rst_n``. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
 watchdog fails any run that has not finished after 600 us of simulated time.

@@ -28,6 +28,7 @@ module output_fifo #(
     logic                        half_rst;
     logic                        held;
     logic                        open;
+    logic                        offered;
     logic                        head_valid;
     logic                        load;
 
@@ -59,10 +60,13 @@ module output_fifo #(
     always_ff @(posedge half_clk)
         half_rst <= published_reset;
 
-    // The port closes as soon as the coder domain enters reset, ahead of the
-    // half-rate registers, which take the reset one or two edges later.
+    // The port closes with the coder reset itself, ahead of the half-rate
+    // registers, which take the reset a few edges later. The half-rate
+    // registers see only the published reset, so a word offered while the
+    // port closes is dropped with the rest of the stream.
     assign open       = ~published_reset & ~half_rst;
-    assign out_valid  = held & open;
+    assign offered    = held & open;
+    assign out_valid  = offered & ~rst;
     assign head_valid = published_pointer != read_pointer;
     assign load       = head_valid && open && (!held || out_ready);
 
@@ -75,7 +79,7 @@ module output_fifo #(
                 read_pointer <= read_pointer + 1'b1;
             if (load)
                 held <= 1'b1;
-            else if (out_valid && out_ready)
+            else if (offered && out_ready)
                 held <= 1'b0;
         end
     end

@@ -413,13 +413,13 @@ module coder_bench #(
 
     always @(posedge coder_clk) begin
         coder_reset_cycles <= coder_rst_n ? 0 : coder_reset_cycles + 1;
-        if (coder_reset_cycles >= 4 && (in_ready !== 1'b0 || out_valid !== 1'b0))
+        if (coder_reset_cycles >= 2 && (in_ready !== 1'b0 || out_valid !== 1'b0))
             fail("coder port open during coder reset");
     end
 
     always @(posedge bus_clk) begin
         bus_reset_cycles <= bus_rst_n ? 0 : bus_reset_cycles + 1;
-        if (bus_reset_cycles >= 3 && bus_ready !== 1'b0)
+        if (bus_reset_cycles >= 2 && bus_ready !== 1'b0)
             fail("bus port open during bus reset");
     end
 
