@@ -583,11 +583,14 @@ baseline attempts", section Full block.
 On the image pipeline, placement, the tree and routing cost about 37 ps on
 top of the synthesized figure. The same loss gives the entropy coder about
 -46 ps at 700 ps, or 6.6% of the period. The window of 5% to 10% holds at 700
-ps for a loss between 26 and 61 ps. The coder's worst path runs from the
-command engine's state through the histogram's shared read select, the 256-way
-read mux and the saturating increment to a count's write enable, and its
-high fanout may lose more to wires than the image pipeline's adder trees do,
-which is why the estimate keeps to the upper half of the window.
+ps for a loss between 26 and 61 ps. The worst paths after synthesis lie in
+the build engine, from its state through the entry's length and the
+next-code select and increment into ``next_code`` and ``overflow``
+(-8.7 ps), and in the histogram, through the shared read select, the read mux
+and the saturating increment into a count (-4.6 ps). The packer and the code
+assembly keep about 40 ps. The histogram's high fanout may lose more to wires
+than the image pipeline's adder trees do, which is why the estimate leaves
+more room for a larger loss than for a smaller one.
 
 Testbench
 ---------

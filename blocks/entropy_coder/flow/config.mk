@@ -24,8 +24,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 export LAYER_PARASITICS_FILE = $(PROJECT_FLOW_DIR)/asap7_rc.tcl
 # The divider and its data copy are kept apart, so that synthesis does not
-# merge them and the clock mux is driven by its own flop.
-export DONT_TOUCH_INSTANCES = *u_coder_clk_mux* *u_bus_clk_mux* *u_half_clk_mux* *half_divider* *u_build_clk_gate* *sync_stage*
+# merge them and the clock mux is driven by its own flop. The clock gate is
+# left out, because the nets into a dont-touch cell are made dont-touch after
+# the tree, and its SE pin hangs on the scan-enable net.
+export DONT_TOUCH_INSTANCES = *u_coder_clk_mux* *u_bus_clk_mux* *u_half_clk_mux* *half_divider* *sync_stage*
 export SCAN_TIE_CELL = TIELOx1_ASAP7_75t_L L
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
