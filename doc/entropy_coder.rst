@@ -54,7 +54,9 @@ length ``L`` is twice the sum of the first code and the count of length
 ``L - 1``, starting from 0 at length 1, and the codes of one length go to the
 symbols in index order. This is the rule of Deflate. A length of 0 means that
 the symbol has no code. If the coder needs such a symbol, it writes no bits
-for it and sets ``STATUS`` bit 0, and the block cannot be decoded.
+for it and sets ``STATUS`` bit 0, and the block cannot be decoded. If that
+symbol is the end symbol and the block's bits end on a word boundary, no word
+of the block carries ``out_last``.
 
 The coder accepts one symbol per ``coder_clk`` cycle. The run-length stage
 sends one run per cycle to the table lookup, which reads both SRAMs at once
