@@ -147,7 +147,7 @@ hold cells after the tree from 189 to 157 and all hold cells from 1,593 to
 slew that F3 missed after extraction. Both ran on the reduced block first (L4), and
 F4 is the full-size run with them.
 
-## F4, the frozen baseline
+## F4, the first frozen baseline
 
 F4 is the baseline that the tool is judged against. It was built by `make
 baseline BLOCK=image_pipeline FLOW_ARGS="--cores 7"` from commit 3ecfca9,
@@ -198,3 +198,70 @@ um, and drc found no violation.
 `runs/image_pipeline/f4_base_placement.png` is F4's placement, drawn by
 `flow/placement_picture.py` with the scan flops in blue and the 578 counted
 cells in red.
+
+## F5, the frozen baseline
+
+F4 failed sign-off's electrical check at 236 scan-enable pins, so both
+branches now run the stock design repair again after the global-route timing
+repair (`flow/post_grt.tcl`, named by `POST_GLOBAL_ROUTE_TCL` in the routing
+section of `config.mk`). The hook calls the flow's own `repair_design_helper`
+with the block's `SLEW_MARGIN` of 20, legalizes, and routes the changed nets
+again. The report stage now also reads the SPEF before the SDC, because the
+port budgets take their reference pin from the routed tree's mean clock
+arrival (see the tool's record for the effect on input hold).
+
+F5 was built by `make baseline BLOCK=image_pipeline FLOW_ARGS="--cores 7"`
+from commit a09bf19, beside the tool's branch. Synthesis to the tree had not
+changed, so the driver reran global routing onwards: global route 16.7
+minutes, detailed route 50.7 (slowed by other work on the machine; F4 took
+26.3), fill 0.6, final report 4.7, GDS 0.2 and the report stage 1.9. The
+hook's log lines:
+
+    [INFO FLW-0931] post_grt: before design repair, 175 slew, 0 capacitance and 0 fanout violations
+    [INFO FLW-0932] post_grt: after design repair, 2 slew, 0 capacitance and 0 fanout violations
+
+The flow's final report then counts no slew violation. `freeze.json`
+(written at a09bf19 and again at 7360eef for the report stage) holds the 37
+files that the baseline reads.
+
+| figure (sign-off) | F4 | F5 |
+|---|---|---|
+| functional setup WNS at SS (ps) | -60.7 | -61.9 |
+| functional hold at SS / FF (ps) | +25.0 / +0.5 | +24.7 / +0.0 |
+| functional setup at FF (ps) | +219.2 | +213.3 |
+| shift setup at SS / FF (ps) | +146.6 / +323.2 | +146.7 / +324.9 |
+| shift hold at SS / FF (ps) | +21.2 / +0.5 | +21.2 / +0.0 |
+| standard cells (report stage) | 49,229 | 49,232 |
+| cell area (um2) | 6,493.5 | 6,494.7 |
+| wirelength (um) | 187,945 | 187,968 |
+| DRC violations | 0 | 0 |
+| electrical: pins over a limit, summed over modes and corners | 1,416 | 30 |
+| scan checks' count, every added scan-only cell | 578 | 578 |
+| scan checks' second count, hold repair and tool cells | 190 | 190 |
+
+The setup WNS at SS is 7.9% of the 780 ps period, inside the window of 5 to
+10%, so the period stays. The hold-cell bars are therefore at most 404 and
+133 cells.
+
+The stock flow's own commands did not end F5 electrically clean. Sign-off's
+electrical check still fails at 15 scan-enable pins of the pixel FIFO at FF,
+in both modes, by up to 7.8 ps:
+
+    fail slew/func/FF: 15 pins over; worst u_pixel.u_fifo.entry[321]$_DFFE_PP_/SE 0.3278 ns (at most 0.32)
+
+The same pins read 0.308 ns at SS and 0.312 ns at TT. The design repair works
+on global-route parasitics, and the routed scan-enable branch is more
+resistive than that estimate, so a 20% slew margin at global route was not
+enough at FF. A second attempt, with the hook's design repair at a slew
+margin of 30% (variant `base-m30`, otherwise unchanged), was started to see
+whether the stock commands can end clean; its result is recorded below when
+it exists. The tool is judged against F5, whose 30 pins are the electrical
+bar's figure.
+
+Sign-off of F5 (`make baseline-signoff`, 4 cores) passed 15 checks and failed
+slack (the intended setup miss, 18 of 10,162 endpoints, 388 ps in all) and
+electrical. The scan checks (`make base-checks`) count 578 cells on the
+specification's reading and 190 on the second, and the trace fails as on F4
+because the stock stitch leaves the 12 dont-touch synchronizer flops off its
+chains. `runs/image_pipeline/f5_base_placement.png` is F5's placement, drawn
+by `flow/placement_picture.py`.
