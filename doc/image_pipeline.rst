@@ -619,7 +619,12 @@ hops listed as unfixable. The noise allowance of a figure is its largest
 value less its smallest over the four baseline runs. Slacks are compared in
 ps, and a slack bar is met when the tool's figure is at least the baseline's
 less the allowance. DRC violations and wirelength are met when the tool's
-figure is at most the baseline's plus the allowance. The table goes to
+figure is at most the baseline's plus the allowance. Beside the router's DRC
+count, the row ``electrical violations (pins)`` sums the pins over a limit in
+the slew, capacitance and fanout items of sign-off's ``electrical`` check
+(``slew/func/SS: 236 pins over ...``) over every mode and corner. It is met
+when the tool's sum is at most the baseline's, with no noise allowance,
+because a rerun without edits moves no limit. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
 
 .. list-table::
@@ -632,8 +637,9 @@ figure is at most the baseline's plus the allowance. The table goes to
    * - 1
      - at least one bar is missed, and each is named
    * - 2
-     - a report, a figure or the tool's equivalence check is missing, so
-       no bar is judged
+     - a report, a figure, the tool's equivalence check, or the electrical
+       check of the baseline or the tool (or a pin count in one of its
+       items) is missing, so no bar is judged
 
 ``make full BLOCK=image_pipeline`` runs the baseline, its sign-off and scan
 checks, the tool's branch with its close, finish and sign-off, the noise runs

@@ -217,6 +217,14 @@ Missing keys take the defaults below.
    * - ``max_repair_loops``
      - 3
      - local hold repair ECOs after the last reorder round
+   * - ``electrical_buffer``
+     - ``BUFx2_ASAP7_75t_R``
+     - buffer that reorder and close add where a scan net would break a
+       slew, capacitance or fanout limit (see Electrical limits)
+   * - ``electrical_margin_floor``
+     - 0.05
+     - least electrical margin, as a fraction of the limit (see Electrical
+       limits)
 
 SCANDEF
 -------
@@ -414,6 +422,12 @@ um. The first snapshot of a run is the reference for every later guard.
    * - ``trials``
      - the new pairs timed on trial connections, with predicted and timed
        slack
+   * - ``electrical``
+     - per corner: the limit rows (limit and value) of every pin on a scan
+       net, the total and wire capacitance and fanout of each scan net, the
+       slew at every hop pin and clock pin, and the Liberty transition tables
+       and limits of the masters that a hop can use; per mode and corner:
+       every pin of the block over a slew, capacitance or fanout limit
 
 Prediction
 ----------
@@ -475,8 +489,9 @@ the partition that keep every chain within one element of its target and every
 piece within its ``MAXBITS``. It refuses a move that makes a rising-to-falling
 hop or an unlatched tree change, breaks a fixed segment, touches a dont-touch
 cell or its hops, or leaves shift setup below ``setup_margin_ps`` at the slow
-corner. The cost is, in order: hold cells needed, change in wirelength, number
-of changed hops.
+corner. The cost is, in order: scan-only cells needed (hold cells and
+electrical buffers, counted as described under Electrical limits), change in
+wirelength, number of changed hops.
 
 The guard's price is part of each hop's cost during the search. A check of
 the complete order that fails rebuilds the whole partition from its routed
@@ -493,6 +508,97 @@ saves a cell. A hold cell is added only on a hop that no order closes, and is
 placed next to the load, where its delay is least disturbed by the wire.
 Lockup latches keep their Vt, because the Liberty of a master that has no
 instance gives the tool no delay to predict with.
+
+Electrical limits
+-----------------
+
+A new or changed scan branch must not break the slew, capacitance or fanout
+limit of any net that it touches. A hop counts as changed when its driver,
+its load, its list of cells or a master of those cells differs from the
+routed hop. For every changed hop, reorder checks these nets at the slow and
+the fast corner before it accepts the hop:
+
+* the driver's output net, with its functional loads, and
+* the output net of every cell on the hop, kept or added.
+
+A hop that is the same as its routed hop is not checked, because the timer
+has already measured its nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - limit
+     - checked at
+     - predicted value
+   * - max transition
+     - the net's driver pin, the next pin of the hop on that net, and every
+       other pin of the driver's net
+     - driver pin: s\ :sub:`d`, the Liberty transition table of the driving
+       master (the larger of rise and fall, worst arc) at its input slew and
+       the net's total capacitance; next pin:
+       sqrt(s\ :sub:`d`\ :sup:`2` + (k · d · (c · d / 2 + C\ :sub:`pin`))\ :sup:`2`);
+       any other pin: its timed slew plus the change of s\ :sub:`d`
+   * - max capacitance
+     - the net's driver pin
+     - C\ :sub:`other` + c · d + C\ :sub:`pin`
+   * - max fanout
+     - the net's driver pin
+     - the other loads of the routed net plus one
+
+Here d is the Manhattan distance of the branch in um, c the wire model's
+capacitance per um, C\ :sub:`pin` the input capacitance of the next pin,
+C\ :sub:`other` the extracted capacitance of the driver's net less its routed
+scan branch (zero for a cell's own net), and k the slew degradation per fF·um,
+fitted at each corner on the routed scan nets with one load by least squares
+through the origin. The input slew of an element or latch driver is the
+timer's slew at its clock pin, and that of a cell is the predicted slew at
+its input. A scan-in port keeps its timed slew.
+
+The limit of a pin is the one that the timer reports for it in the routed
+block, which is the tighter of Liberty's (the pin's own or the library
+default) and any SDC limit. A pin of a new cell takes the least limit that the
+timer reports for a pin of the same name on a cell of the same master among
+the scan nets, or Liberty's when there is none.
+
+A figure passes when the predicted value is at most the limit less the
+margin. The margin is the larger of ``electrical_margin_floor`` times the
+limit and the tail of the prediction error at that corner. The error is the
+measured less the predicted value, of the slew at the next pin and of the
+net's capacitance, over every net of every routed scan hop, predicted with the
+same formulas from the Manhattan distance. The tail is the 99th percentile of
+the errors when there are at least 100 of them, else the largest, and never
+below zero. Fanout is counted exactly and has no margin. A pin of the driver's
+net other than the next pin of the hop that already sits above its bound
+passes as long as its slew does not grow.
+
+Where a net would fail, the hop keeps its existing cells or gets new
+``electrical_buffer`` cells. For each choice of kept cells, and again after
+hold cells are added, the first failing net is split at its midpoint by one
+new buffer and the check is repeated, up to eight buffers a hop. A choice
+that still fails, or whose failing net is shorter than 2 um, is dropped.
+Among the choices that pass, a hop that closes hold takes the fewest cells,
+and kept cells, hold cells and electrical buffers count alike.
+
+The first key of the search cost counts every scan-only cell that a direct
+hop needs: the electrical buffers that it takes, plus the hold cells still
+needed with those buffers in place, since a buffer delays the hop too. A
+routed hop without cells is not checked. A hop that no number of buffers
+brings within its limits is priced as unfixable. So a hop that closes hold
+with one hold cell and another that closes hold by a long wire but needs one
+buffer both cost one cell, and wirelength then decides.
+
+``close`` reads, after every ECO, every pin of the block over a slew,
+capacitance or fanout limit from the timer on the extracted parasitics, in
+shift and functional mode at both corners, and gives the counts of each timed
+state in ``close_report.txt``. In each local repair ECO, every violation on a
+pin of a scan net (a net that a scan hop runs through) gets one
+``electrical_buffer`` at the midpoint between the net's scan driver and the
+next pin of the hop, and that pin moves to the buffer's output. A net whose
+hop load takes a hold cell in the same ECO waits for the next loop.
+Violations on scan nets that remain after the final ECO are listed in
+``unfixed.json`` with the reason ``electrical``. Violations on other nets are
+counted only.
 
 Unfixed report
 --------------
@@ -517,7 +623,9 @@ table.
    * - ``reason``
      - ``fixed_segment``, ``dont_touch``, ``skew_beyond_setup``,
        ``port_boundary``, ``functional_guard`` (every closing edit would
-       break the functional guard) or ``after_final_eco``
+       break the functional guard), ``after_final_eco`` or ``electrical``
+       (a scan net over a limit after the final ECO, with the limit less the
+       value in ``slack_ps``)
    * - ``detail``
      - a sentence with the figures behind the reason
 
@@ -646,6 +754,10 @@ process. The tool's own predictions never count as results.
    * - functional setup and hold at both corners, shift setup, DRC, total
        wirelength
      - no worse than the baseline by more than the figure's noise allowance
+   * - electrical violations (part of DRC)
+     - the pins over a slew, capacitance or fanout limit, summed over every
+       mode and corner of sign-off's electrical check, at most the
+       baseline's sum, with no noise allowance
    * - area
      - at most 1.02 × the baseline's standard cell area
    * - chains

@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import re
 import sys
 from pathlib import Path
 
@@ -21,6 +22,7 @@ NOISE_FIGURES = [
     ("DRC violations", "drc_violations", 1.0, -1),
     ("total wirelength (um)", "wire_length_um", 1.0, -1),
 ]
+ELECTRICAL_ITEMS = ("slew/", "capacitance/", "fanout/")
 
 
 class Missing(Exception):
@@ -45,6 +47,26 @@ def figure(report, key, source):
     if not isinstance(value, (int, float)) or math.isnan(value):
         raise Missing(f"{source} has no figure {key}")
     return float(value)
+
+
+def electrical(report, source):
+    """Pins over a slew, capacitance or fanout limit, summed over sign-off's modes and corners."""
+    check = report.get("checks", {}).get("electrical")
+    if check is None:
+        raise Missing(f"{source}'s sign-off did not run the electrical check")
+    total, counted = 0, 0
+    for item in check.get("items", []):
+        name = item.get("name", "")
+        if not name.startswith(ELECTRICAL_ITEMS):
+            continue
+        match = re.match(r"(\d+) pins over", item.get("text", ""))
+        if not match:
+            raise Missing(f"{source}: electrical item {name} gives no pin count ({item.get('text')!r})")
+        total += int(match.group(1))
+        counted += 1
+    if not counted:
+        raise Missing(f"{source}'s electrical check has no slew, capacitance or fanout item")
+    return total
 
 
 def field(record, key, source):
@@ -96,6 +118,13 @@ def compare(work, signoff):
             met = tool_value <= bound + 1e-9
             text = f"at most {bound:.1f} (base {base_value:.1f}, noise {allowance:.1f})"
         rows.append((name, f"{tool_value:.1f}", text, met))
+
+        # the limit checks beside the router's count, against the baseline alone
+        if key == "drc_violations":
+            base_pins = electrical(base, "base")
+            tool_pins = electrical(tool, "tool-final")
+            rows.append(("electrical violations (pins)", f"{tool_pins}", f"at most {base_pins} (base)",
+                         tool_pins <= base_pins))
 
     # area
     base_area = figure(base, "cell_area_um2", "base")

@@ -30,6 +30,7 @@ class CellUse:
     inverting: bool
     delay: Optional[dict] = None
     load: Optional[dict] = None
+    purpose: str = "hold"
 
 
 def percentile(values, fraction):

@@ -180,9 +180,10 @@ class Costs:
     hops does.
     """
 
-    def __init__(self, predictor, settings, margin, routed_pairs, guard=None):
+    def __init__(self, predictor, settings, margin, routed_pairs, guard=None, electrical=None):
         self.predictor = predictor
         self.guard = guard
+        self.electrical = electrical
         self.guard_refusals = 0
         self.margin = margin
         self.setup_margin = settings.setup_margin_ps
@@ -246,6 +247,8 @@ class Costs:
         feasible = key in self.routed_pairs or (setup is not None and setup >= self.setup_margin
                                                 and self.guard_passes(driver, load, distance))
         count, fixable = self.needed(holds, setup)
+        if self.electrical is not None and feasible:
+            count, fixable = self.electrical.hop_cells(self, driver, load, count, fixable)
         if count and fixable and not self.predictor.is_port(driver) and self.guard is not None:
             # the new cells sit near the load, so the driver then sees the first cell's pin instead
             near = distance * (1.0 - count * min(NEW_CELL_STEP, 1.0 / (count + 1.0)))
@@ -767,6 +770,7 @@ class HopPlan:
         self.slacks = None
         self.blocked = None
         self.offered = []
+        self.sequence = None
 
     @property
     def chain(self):
@@ -833,6 +837,7 @@ class HoldPlanner:
         self.settings = settings
         self.margin = margin
         self.routed = {hop.key: hop for hop in view.hops()}
+        self.electrical = costs.electrical
 
     def evaluate(self, driver, load, cells):
         slacks = self.predictor.slacks(driver, load, cells)
@@ -897,9 +902,17 @@ class HoldPlanner:
         if routed is not None:
             routed_setup = self.evaluate(driver, load, [_use(self.predictor, c) for c in routed.cells])[1]
         best = None
+        electrical_refusals = 0
         for fixed_cells, kept, swaps in self.candidates(fixed, removable):
             chosen = [cell for cell in order if cell in fixed_cells or cell in kept]
             uses = [_use(self.predictor, cell, swaps.get(cell.inst)) for cell in chosen]
+            unchanged = routed is not None and not swaps and [use.inst for use in uses] == [
+                cell.inst for cell in routed.cells]
+            if self.electrical is not None and not unchanged:
+                uses = self.electrical.fix(driver, load, uses)
+                if uses is None:
+                    electrical_refusals += 1
+                    continue
             hold, setup, slacks = self.evaluate(driver, load, uses)
             added = 0
             if hold is not None and hold < self.margin:
@@ -916,6 +929,14 @@ class HoldPlanner:
                     break
                 added += 1
                 final, final_hold, final_setup, final_slacks = longer, longer_hold, longer_setup, longer_slacks
+            if self.electrical is not None and len(final) > len(uses):
+                checked = self.electrical.fix(driver, load, final)
+                if checked is None:
+                    electrical_refusals += 1
+                    continue
+                if len(checked) > len(final):
+                    final = checked
+                    final_hold, final_setup, final_slacks = self.evaluate(driver, load, final)
             if final_setup is not None and final_setup < self.settings.setup_margin_ps and \
                     (routed_setup is None or final_setup < routed_setup - 1e-6):
                 continue
@@ -929,13 +950,14 @@ class HoldPlanner:
             else:
                 score = (1, hold_key, len(final), len(swaps))
             if best is None or score < best[0]:
-                best = (score, chosen, swaps, final[len(uses):], final_slacks)
+                best = (score, chosen, swaps, final, final_slacks)
         if best is None:
             plan.cells = list(order)
             plan.slacks = self.predictor.slacks(driver, load, [_use(self.predictor, c) for c in order])
-            plan.blocked = "guard"
+            plan.blocked = "electrical" if electrical_refusals else "guard"
             return plan
-        _, plan.cells, plan.swaps, plan.added, plan.slacks = best
+        _, plan.cells, plan.swaps, plan.sequence, plan.slacks = best
+        plan.added = [use for use in plan.sequence if use.inst is None]
         return plan
 
     def new_cells(self, driver, load, uses, count):
@@ -997,6 +1019,7 @@ class Outcome:
 
 
 def decide(view, chains, chain_spec, settings, data, reference, round_number, say):
+    from .electrical import Checker
     from .guard import Guard
     from .predict import Predictor, error_samples, hold_margin
 
@@ -1008,7 +1031,12 @@ def decide(view, chains, chain_spec, settings, data, reference, round_number, sa
 
     routed_pairs = {hop.key for hop in view.hops()}
     guard = Guard(data, reference, settings.guard_margin_ps, slope_factor=settings.guard_slope_factor)
-    costs = Costs(predictor, settings, margin, routed_pairs, guard)
+    electrical = Checker(predictor, settings)
+    say("electrical margins: %s" % "; ".join(
+        "%s slew tail %.1f ps, capacitance tail %.2f fF" % (corner, electrical.tail[corner]["slew"],
+                                                           electrical.tail[corner]["capacitance"])
+        for corner in predictor.corners))
+    costs = Costs(predictor, settings, margin, routed_pairs, guard, electrical)
     pieces, by_partition, _, moves = search_orders(view, chains, predictor, costs, guard, say, reference)
     pieces = recheck_order(view, pieces, by_partition, predictor, guard, routed_pairs, say)
     plans = plan_hold_cells(view, pieces, predictor, costs, guard, settings, margin)
@@ -1018,6 +1046,7 @@ def decide(view, chains, chain_spec, settings, data, reference, round_number, sa
     outcome.samples = samples
     outcome.margin = margin
     outcome.costs = costs
+    outcome.electrical = electrical
     outcome.pieces = pieces
     outcome.plans = plans
     outcome.moves = moves
@@ -1053,15 +1082,22 @@ def build_edits(view, outcome, design):
         hop = hop_record(plan.chain, plan.piece.name, plan.driver, plan.load)
         label = "%s -> %s" % (plan.driver, plan.load)
         net = _out_net(netlist, view, plan.driver)
-        for cell in plan.cells:
-            kept.add(cell.inst)
-            desired[(cell.inst, kit.BUFFER_IN_PIN)] = (net, hop, "hold cell %s stays on hop %s" % (cell.inst, label))
-            net = cell.out_net
-            if cell.inst in plan.swaps:
-                swaps.append((cell.inst, cell.master, plan.swaps[cell.inst], hop, label))
-        for use in plan.added:
+        by_inst = {cell.inst: cell for cell in plan.cells}
+        if plan.sequence is None:
+            steps = [(cell, None) for cell in plan.cells] + [(None, use) for use in plan.added]
+        else:
+            steps = [(by_inst[use.inst], None) if use.inst else (None, use) for use in plan.sequence]
+        for cell, use in steps:
+            if cell is not None:
+                kept.add(cell.inst)
+                desired[(cell.inst, kit.BUFFER_IN_PIN)] = (net, hop, "hold cell %s stays on hop %s" % (cell.inst, label))
+                net = cell.out_net
+                if cell.inst in plan.swaps:
+                    swaps.append((cell.inst, cell.master, plan.swaps[cell.inst], hop, label))
+                continue
+            kind = "elec" if use.purpose == "electrical" else "hold"
             while True:
-                name = "miskolc_r%d_hold_%d" % (outcome.round, counter)
+                name = "miskolc_r%d_%s_%d" % (outcome.round, kind, counter)
                 counter += 1
                 if name not in used_names and name + "_y" not in used_names:
                     break
@@ -1080,9 +1116,15 @@ def build_edits(view, outcome, design):
 
     # new cells and their nets first
     for name, use, out, hop, label, plan in added:
-        edit_list.add("create_net", "output of hold cell %s on hop %s" % (name, label), hop, net=out)
-        edit_list.add("add_cell", "hop %s is predicted below the %.1f ps hold margin with every order tried"
-                      % (label, margin), hop, inst=name, master=use.master,
+        if use.purpose == "electrical":
+            what = "electrical buffer"
+            reason = ("without this buffer a net of hop %s is predicted over its slew, capacitance or fanout limit "
+                      "less the margin" % label)
+        else:
+            what = "hold cell"
+            reason = "hop %s is predicted below the %.1f ps hold margin with every order tried" % (label, margin)
+        edit_list.add("create_net", "output of %s %s on hop %s" % (what, name, label), hop, net=out)
+        edit_list.add("add_cell", reason, hop, inst=name, master=use.master,
                       x_um=round(use.x_um, 3), y_um=round(use.y_um, 3))
 
     # connections that differ from the routed netlist
@@ -1135,7 +1177,8 @@ def build_edits(view, outcome, design):
     failure = check_preconditions(edit_list, netlist)
     if failure:
         raise ScanError("internal: reorder edits fail their preconditions: %s" % describe_failure(failure))
-    return edit_list, {"added": len(added), "removed": removed, "swapped": len(swaps)}
+    electrical = sum(1 for item in added if item[1].purpose == "electrical")
+    return edit_list, {"added": len(added), "removed": removed, "swapped": len(swaps), "electrical": electrical}
 
 
 # SCANDEF of the final order
@@ -1258,6 +1301,7 @@ def prediction_text(design, outcome):
         lines.append("")
     lines.append("Hold margin used: %.2f ps (the larger of the setting and the 99th percentile of hold error)."
                  % outcome.margin)
+    lines += [""] + outcome.electrical.summary_lines()
     lines += ["", "Wire model, fitted to the routed hops against pin-to-pin Manhattan distance:", ""]
     lines.append("%-8s %12s %12s %12s %12s %10s %8s" % ("corner", "early ps/um", "late ps/um", "rms early", "rms late",
                                                        "fF/um", "hops"))
@@ -1299,8 +1343,8 @@ def write_outputs(out, work, view, scandef, chain_spec, settings, data, outcome,
     changed = sum(1 for plan in outcome.plans if (plan.driver, plan.load) not in routed)
     wire_before = sum(outcome.predictor.distances(hop.driver.name, hop.load.name, [])[0] for hop in view.hops())
     wire_after = sum(outcome.predictor.distances(plan.driver, plan.load, [])[0] for plan in outcome.plans)
-    say("hold cells on scan hops: %d -> %d (%d removed, %d added, %d Vt swaps)" % (
-        before, after, counts["removed"], counts["added"], counts["swapped"]))
+    say("hold cells on scan hops: %d -> %d (%d removed, %d added of which %d electrical buffers, %d Vt swaps)" % (
+        before, after, counts["removed"], counts["added"], counts["electrical"], counts["swapped"]))
     say("changed hops: %d of %d; scan wire (pin to pin): %.0f um -> %.0f um" % (
         changed, len(outcome.plans), wire_before, wire_after))
     say("chain lengths: %s" % ", ".join("%s %d" % item for item in lengths.items()))

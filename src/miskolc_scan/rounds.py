@@ -10,7 +10,7 @@ from types import SimpleNamespace
 
 import yaml
 
-from . import kit
+from . import electrical, kit
 from .errors import ScanError
 
 CORNERS = ("slow", "fast")
@@ -338,6 +338,7 @@ class Record:
         self.reorders = []
         self.order = []
         self.loops = []
+        self.electrical = []
 
     def step(self, name, seconds):
         self.steps.append((name, seconds))
@@ -374,6 +375,7 @@ def run_reorder(args, state, out, round_number, settings_path, reference, record
         snapshot = json.load(stream)
     with open(os.path.join(out, "unfixed.json")) as stream:
         predicted = json.load(stream)
+    record.electrical.append((state.label, electrical.counts(snapshot)))
     record.reorders.append({"round": round_number, "folder": os.path.basename(out), "edits": edit_list,
                             "seconds": seconds, "predicted_unfixed": len(predicted)})
     record.order.append(("reorder", record.reorders[-1]))
@@ -438,19 +440,25 @@ def repair_loop(args, state, settings, first, loops_allowed, out, record):
     while True:
         snapshot, netlist = time_state(args, state, settings, record)
         plan = plan_repairs(snapshot, netlist, first, settings, loop + 1)
+        record.electrical.append((state.label, electrical.counts(snapshot)))
+        buffers, unreached = electrical.plan_repairs(snapshot, netlist, settings, loop + 1,
+                                                     {repair.hop["load"] for repair in plan.repairs})
         entry = {"timed": state.label, "misses": len(misses(snapshot)), "unfixable": len(plan.unfixable),
-                 "repairs": 0, "edits": None, "next": None}
+                 "repairs": 0, "buffers": 0, "edits": None, "next": None}
         record.loops.append(entry)
         say("%d hops miss shift hold on %s: %d can take a hold cell, %d cannot"
             % (entry["misses"], state.label, len(plan.repairs), len(plan.unfixable)))
-        if not plan.repairs or loop == loops_allowed:
+        say("%d electrical violations on %s: %d scan nets take a buffer, %d violations are out of reach"
+            % (sum(electrical.counts(snapshot).values()), state.label, len(buffers), len(unreached)))
+        if not (plan.repairs or buffers) or loop == loops_allowed:
             return state, snapshot, plan
         loop += 1
         label = "repair%d" % loop
         folder = os.path.join(out, label)
         os.makedirs(folder, exist_ok=True)
         edit_list = repair_edits(snapshot["design"], plan.repairs, netlist)
-        entry.update(repairs=len(plan.repairs), edits=edit_list, next=label)
+        electrical.add_repair_edits(edit_list, buffers, settings.electrical_buffer, netlist)
+        entry.update(repairs=len(plan.repairs), buffers=len(buffers), edits=edit_list, next=label)
         edits_path = os.path.join(folder, "repair_edits.json")
         write_edit_list(edit_list, edits_path)
         result = run_eco(args, state, edits_path, folder, label, record)
@@ -574,11 +582,13 @@ def report_text(design, record, first, final, unfixed, loops_allowed, settings, 
     lines += ["Repair loops", ""]
     lines.append("A hop misses when its timed shift hold slack is below %.1f ps at a corner. At most %d repair "
                  "ECOs run." % (MISS_PS, loops_allowed))
-    header = "%-10s %7s %10s %12s" % ("timed", "misses", "unfixable", "cells added")
+    header = "%-10s %7s %10s %12s %14s" % ("timed", "misses", "unfixable", "cells added", "buffers added")
     lines += ["", header, "-" * len(header)]
     for item in record.loops:
-        lines.append("%-10s %7d %10d %12d" % (item["timed"], item["misses"], item["unfixable"], item["repairs"]))
+        lines.append("%-10s %7d %10d %12d %14d" % (item["timed"], item["misses"], item["unfixable"], item["repairs"],
+                                                  item.get("buffers", 0)))
     lines.append("")
+    lines += electrical.report_lines(record.electrical)
 
     lines += ["Timing against the first snapshot", ""]
     before, after = _figures(first), _figures(final)
@@ -653,7 +663,7 @@ def main(argv):
 
     # local hold repair
     state, snapshot, plan = repair_loop(args, state, settings, first, loops_allowed, out, record)
-    unfixed = leftover(plan, snapshot, loops_allowed)
+    unfixed = leftover(plan, snapshot, loops_allowed) + electrical.unfixed_records(snapshot)
     unfixed_report.write_json(unfixed, os.path.join(out, "unfixed.json"))
 
     # results

@@ -20,14 +20,17 @@ class Settings:
     max_rounds: int = 2
     trial_pairs: int = 200
     max_repair_loops: int = 3
+    electrical_buffer: str = "BUFx2_ASAP7_75t_R"
+    electrical_margin_floor: float = 0.05
 
     def as_dict(self):
         return {item.name: getattr(self, item.name) for item in fields(self)}
 
 
-_NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps", "guard_slope_factor"}
+_NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps", "guard_slope_factor",
+            "electrical_margin_floor"}
 _COUNTS = {"max_rounds", "trial_pairs"}
-_MASTERS = {"lockup_rise", "lockup_fall"}
+_MASTERS = {"lockup_rise", "lockup_fall", "electrical_buffer"}
 
 
 def parse_settings(data, source="settings"):

@@ -7,7 +7,7 @@ from concurrent.futures import ThreadPoolExecutor
 from dataclasses import dataclass, field
 from typing import List, Optional
 
-from . import kit, wiremodel
+from . import electrical, kit, wiremodel
 from .errors import ScanError
 from .netlist import PORT
 from .trees import nearest_macro, trace_clock
@@ -409,7 +409,7 @@ def library_pins(view, settings):
             for vt in kit.VT_ORDER:
                 names.add("%s/%s" % (kit.with_vt(cell.master, vt) if kit.vt_of(cell.master) else cell.master,
                                      kit.BUFFER_IN_PIN))
-    for master in settings.hold_cells:
+    for master in settings.hold_cells + [settings.electrical_buffer]:
         names.add("%s/%s" % (master, kit.BUFFER_IN_PIN))
     return sorted(names)
 
@@ -417,7 +417,7 @@ def library_pins(view, settings):
 def characterized_masters(view, settings):
     """Hold-cell masters whose delay must come from a trial cell because no hop holds one."""
     present = {cell.master for hop in view.hops() for cell in hop.cells}
-    wanted = list(settings.hold_cells)
+    wanted = list(settings.hold_cells) + [settings.electrical_buffer]
     for hop in view.hops():
         for cell in hop.cells:
             if cell.removable and kit.vt_of(cell.master):
@@ -517,7 +517,7 @@ def time_block(view, args, settings, work, say):
                      arcs=[[e.clock_pin, e.out_pin] for e in view.entities.values()],
                      pins=pins, nets=nets, lib_pins=library_pins(view, settings),
                      segments=segments, two_pin_nets=_two_pin_nets(view), trials=trials,
-                     slope_nets=slope_nets)
+                     slope_nets=slope_nets, electrical=electrical.session_request(view, settings))
         functional = dict(common, mode="functional", sdc=args.func_sdc,
                           out=os.path.join(work, "functional_%s.json" % corner),
                           pins=driver_pins, false_to=false_to, slope_nets=slope_nets)
@@ -802,6 +802,7 @@ def assemble(view, timed, chain_spec, settings, trials):
             _two_pin_nets(view), shift["routed_um"])
         snapshot["wire_model"][corner] = wiremodel.fit(samples).to_dict()
         snapshot["pin_caps"][corner] = shift["lib_pins"]
+    snapshot["electrical"] = electrical.assemble(view, timed)
 
     # requirements at each hop's input pin, freed of the routed driver's clock
     from .predict import Predictor

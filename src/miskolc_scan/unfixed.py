@@ -3,7 +3,7 @@
 import json
 
 REASONS = ("fixed_segment", "dont_touch", "skew_beyond_setup", "port_boundary", "after_final_eco",
-           "functional_guard")
+           "functional_guard", "electrical")
 FIELDS = ("chain", "piece", "driver", "load", "corner", "slack_ps", "reason", "detail")
 
 

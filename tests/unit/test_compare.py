@@ -22,13 +22,25 @@ SPREAD = {"base": 0.0, "base-seed1": -0.002, "base-seed2": 0.0, "base-eco0": 0.0
 DRC = {"base": 10, "base-seed1": 8, "base-seed2": 12, "base-eco0": 11}
 WIRE = {"base": 15000.0, "base-seed1": 14998.0, "base-seed2": 15003.5, "base-eco0": 15001.0}
 BASE_AREA = 638.57484
+ELECTRICAL = {"base": 7, "tool-final": 5}
+
+
+def electrical_check(pins):
+    """Sign-off's electrical check with the pins over split between two items."""
+    items = [{"name": "slew/func/SS", "status": "fail" if pins else "pass",
+              "text": f"{pins - 1 if pins else 0} pins over; worst port_buffer_36/A 0.4183 ns (at most 0.32)"},
+             {"name": "capacitance/shift/FF", "status": "pass" if pins < 2 else "fail",
+              "text": f"{1 if pins else 0} pins over; worst hold13575/Y 5.975 fF (at most 23.04)"},
+             {"name": "port_buffers", "status": "pass", "text": "0 ports meet logic with no buffer or pad between"}]
+    return {"status": "fail" if pins else "pass", "items": items, "notes": []}
 
 
 def report(run):
     figures = {key: round(value + SPREAD[run], 6) for key, value in SLACKS.items()}
     figures.update(hold_slack_shift_SS_ns=0.025, hold_slack_shift_FF_ns=0.005,
                    drc_violations=DRC[run], wire_length_um=WIRE[run], cell_area_um2=BASE_AREA)
-    return {"name": run, "verdict": "PARTIAL", "figures": figures, "checks": {}}
+    return {"name": run, "verdict": "PARTIAL", "figures": figures,
+            "checks": {"electrical": electrical_check(ELECTRICAL.get(run, 0))}}
 
 
 def tool_report():
@@ -36,7 +48,8 @@ def tool_report():
     figures.update(hold_slack_shift_SS_ns=0.019, hold_slack_shift_FF_ns=0.001,
                    drc_violations=9, wire_length_um=14900.0, cell_area_um2=634.92984)
     return {"name": "tool-final", "verdict": "PARTIAL", "figures": figures,
-            "checks": {"equiv": {"status": "pass", "items": []}}}
+            "checks": {"equiv": {"status": "pass", "items": []},
+                       "electrical": electrical_check(ELECTRICAL["tool-final"])}}
 
 
 def chain(index, target, length):
@@ -128,6 +141,35 @@ def test_drc_allowance(tmp_path, value, met):
     files = inputs()
     tool_figures(files)["drc_violations"] = value
     expect(tmp_path, files, met)
+
+
+@pytest.mark.parametrize("tool_pins, met", [(0, True), (7, True), (8, False)])
+def test_electrical_violations_against_the_baseline(tmp_path, tool_pins, met):
+    files = inputs()
+    files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(tool_pins)
+    expect(tmp_path, files, met)
+
+
+def test_electrical_violations_take_no_noise_allowance(tmp_path):
+    files = inputs()
+    files["signoff/base-eco0/report.json"]["checks"]["electrical"] = electrical_check(20)
+    files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(8)
+    expect(tmp_path, files, met=False)
+
+
+@pytest.mark.parametrize("run", ["base", "tool-final"])
+@pytest.mark.parametrize("damage", ["no check", "no items", "unread text"])
+def test_unreadable_electrical_check_is_unjudged(tmp_path, run, damage):
+    files = inputs()
+    checks = files[f"signoff/{run}/report.json"]["checks"]
+    if damage == "no check":
+        del checks["electrical"]
+    elif damage == "no items":
+        checks["electrical"]["items"] = [item for item in checks["electrical"]["items"]
+                                         if item["name"] == "port_buffers"]
+    else:
+        checks["electrical"]["items"][0]["text"] = "some pins over"
+    expect_unjudged(tmp_path, files)
 
 
 @pytest.mark.parametrize("value, met", [(15005.5, True), (15005.6, False), (15100.0, False)])

@@ -7,7 +7,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-from miskolc_scan import wiremodel  # noqa: E402
+from miskolc_scan import electrical, wiremodel  # noqa: E402
 from miskolc_scan.odb.common import StepError, open_design, progress, run_main, tcl  # noqa: E402
 
 TCL_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl")
@@ -203,6 +203,8 @@ class Session:
             result["lib_pins"][fields[0]] = number(fields[1])
         result["routed_um"] = self.routed_lengths(job["nets"])
         self.mark("read arcs, %d pins and %d nets" % (len(job["pins"]), len(job["nets"])))
+        result["electrical"] = electrical.session_part(self, tcl, job["electrical"])
+        self.mark("read the limits of %d scan nets" % len(job["electrical"]["nets"]))
 
         # slopes first, from the routed loads; the trials then start from the routed pi models again
         result["slopes"], reduced = self.slopes(job["slope_nets"])
@@ -356,6 +358,7 @@ class Session:
         tcl(self.design, "sta::find_timing")
         result = {"pins": self.pin_report(job["pins"], "functional_pins")}
         self.mark("read functional slack at %d drivers" % len(job["pins"]))
+        result["electrical"] = electrical.session_part(self, tcl)
 
         result["slopes"], _ = self.slopes(job["slope_nets"])
         return result

@@ -242,3 +242,23 @@ proc miskolc_reduced_pi {in_path out_path} {
   }
   close $out
 }
+
+# slew, capacitance and fanout limit rows of every pin
+proc miskolc_limit_report {out_path} {
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 1000000000 \
+    -no_line_splits -digits 6 > $out_path
+}
+
+# worst slew of pins, rise and fall
+proc miskolc_pin_slews {in_path out_path} {
+  set out [open $out_path w]
+  foreach name [miskolc_lines $in_path] {
+    set pin [miskolc_find_pin $name]
+    if {$pin eq ""} {
+      puts $out "$name\tmissing"
+      continue
+    }
+    puts $out "$name\t[get_property $pin slew_max_rise] [get_property $pin slew_max_fall]"
+  }
+  close $out
+}

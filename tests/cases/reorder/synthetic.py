@@ -17,6 +17,9 @@ CAP_PER_UM = 0.02
 PIN_CAPS = {"SI": 0.6, "A": 0.3, "D": 0.5}
 CELL_EARLY, CELL_LATE, CELL_SLOPE = 10.0, 12.0, 4.0
 PORT_ARRIVAL = 150.0
+SLEW_BASE, SLEW_PER_FF, SLEW_RC = 10.0, 6.0, 0.25
+SLEW_LIMIT, CAP_LIMIT = 320.0, 60.0
+PORT_SLEW, CLOCK_SLEW = 20.0, 30.0
 
 SCAN = "SDFHx1_ASAP7_75t_R"
 SCAN_FALL = "SDFLx1_ASAP7_75t_R"
@@ -317,13 +320,63 @@ class Block:
             for port in (chain.scan_in, chain.scan_out):
                 data["ports"][port] = {"x_um": self.ports[port].x_um, "y_um": self.ports[port].y_um}
         self.add_cell_trials(data)
+        data["electrical"] = self.electrical_part(data)
         return data
+
+    def electrical_part(self, data):
+        """Liberty, limits and measured slews that follow the slew model exactly."""
+        table = {"slews": [0.0, 100.0], "loads": [0.0, 100.0], "related": None,
+                 "values": [[SLEW_BASE, SLEW_BASE + 100.0 * SLEW_PER_FF]] * 2}
+        liberty = {}
+        for name, master in masters().items():
+            pins = {}
+            for pin, direction in master.pins.items():
+                output = direction == "OUTPUT"
+                pins[pin] = {"direction": direction.lower(), "max_transition": None if output else SLEW_LIMIT,
+                             "max_capacitance": CAP_LIMIT if output else None, "max_fanout": None,
+                             "transition": [table] if output else []}
+            liberty[name] = {"default_max_transition": SLEW_LIMIT, "default_max_fanout": None, "pins": pins}
+        part = {"corners": {}, "violators": {mode: {corner: [] for corner in CORNERS}
+                                             for mode in ("shift", "functional")}}
+        for corner in CORNERS:
+            nets, slews = {}, {}
+            for name in list(self.flops) + list(self.latches):
+                slews["%s/CLK" % name] = CLOCK_SLEW
+            for hop in data["hops"]:
+                pins = [hop["load_pin"]]
+                for cell in reversed(hop["cells"]):
+                    pins.insert(0, cell["inst"] + "/A")
+                sources = [hop["driver_pin"]] + [cell["inst"] + "/Y" for cell in hop["cells"]]
+                names = [hop["driver_net"]] + [cell["out_net"] for cell in hop["cells"]]
+                for index, (net, source, far) in enumerate(zip(names, sources, pins)):
+                    length = hop["segments"][index][2]
+                    if index < len(hop["cells"]):
+                        end = PIN_CAPS["A"]
+                    elif hop["load_kind"] == "port":
+                        end = 0.0
+                    else:
+                        end = PIN_CAPS["SI" if hop["load_kind"] == "element" else "D"]
+                    total = CAP_PER_UM * length + end
+                    if index == 0 and hop["driver_kind"] == "port":
+                        start = PORT_SLEW
+                    else:
+                        start = SLEW_BASE + SLEW_PER_FF * total
+                    moment = length * (CAP_PER_UM * length / 2.0 + end)
+                    slews[source] = start
+                    slews[far] = math.hypot(start, SLEW_RC * moment)
+                    record = {"total_ff": total, "wire_ff": CAP_PER_UM * length, "fanout": 1,
+                              "slew": {source: [SLEW_LIMIT, start], far: [SLEW_LIMIT, slews[far]]},
+                              "capacitance": {}, "fanout_limit": {}}
+                    if index > 0 or hop["driver_kind"] != "port":
+                        record["capacitance"][source] = [CAP_LIMIT, total]
+                    nets[net] = record
+            part["corners"][corner] = {"nets": nets, "slews": slews, "liberty": liberty}
+        return part
 
     def add_cell_trials(self, data):
         """Trial cells of every hold-cell master at three loads, so each has its own fit."""
-        for vt in ("R", "L", "SL"):
-            master = "HB1xp67_ASAP7_75t_%s" % vt
-            extra = {"R": 0.0, "L": -1.5, "SL": -3.0}[vt]
+        kinds = [("HB1xp67_ASAP7_75t_%s" % vt, {"R": 0.0, "L": -1.5, "SL": -3.0}[vt]) for vt in ("R", "L", "SL")]
+        for master, extra in kinds + [("BUFx2_ASAP7_75t_R", 2.0)]:
             for load in (0.4, 0.8, 1.2):
                 timing = {}
                 for corner, factor in CORNERS.items():
