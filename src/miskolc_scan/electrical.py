@@ -806,22 +806,22 @@ def counts(snapshot):
 
 
 def report_lines(entries):
-    """Close report table of violation counts per timed state."""
+    """Close report table of violation counts per timed state, mode and corner."""
     lines = ["Electrical violations", "",
-             "Pins over the slew, capacitance or fanout limit, from the timer on the extracted parasitics of "
+             "Pins over a slew, capacitance or fanout limit, from the timer on the extracted parasitics of "
              "each state.", ""]
-    columns = [(kind, mode, corner) for mode in MODES for kind in KINDS for corner in CORNERS]
-    names = ["%s/%s/%s" % (kind, "func" if mode == "functional" else mode, corner) for kind, mode, corner in columns]
-    width = max(len(name) for name in names)
-    header = "%-10s" % "state" + "".join(" %*s" % (width, name) for name in names) + " %6s" % "total"
+    header = "%-10s %-10s %-6s %6s %12s %7s" % ("state", "mode", "corner", "slew", "capacitance", "fanout")
     lines += [header, "-" * len(header)]
     seen = set()
     for label, figures in entries:
         if label in seen:
             continue
         seen.add(label)
-        lines.append("%-10s" % label + "".join(" %*d" % (width, figures[key]) for key in columns)
-                     + " %6d" % sum(figures.values()))
+        for mode in MODES:
+            for corner in CORNERS:
+                lines.append("%-10s %-10s %-6s %6d %12d %7d" % (
+                    label, mode, corner, figures[("slew", mode, corner)], figures[("capacitance", mode, corner)],
+                    figures[("fanout", mode, corner)]))
     lines.append("")
     return lines
 

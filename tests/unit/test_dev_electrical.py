@@ -239,4 +239,5 @@ def test_violations_are_counted_repaired_and_reported():
     assert {record["load"] for record in records} == {"f2", "scan_out[0]"}
     lines = electrical.report_lines([("eco1", counts)])
     print("\n".join(lines))
-    assert lines[-2].split()[-1] == "4"
+    rows = [line.split() for line in lines if line.startswith("eco1")]
+    assert len(rows) == 4 and sum(int(value) for row in rows for value in row[3:]) == 4
