@@ -627,6 +627,9 @@ class Checker:
                 pin = kit.SCAN_OUT_PIN if index == 0 and hop["driver_kind"] == "element" else (
                     kit.LATCH_OUT_PIN if index == 0 else kit.BUFFER_OUT_PIN)
                 start = self.drive_slew(corner, master, pin, in_slew, total)
+                if start is None:
+                    raise ScanError("no output slew can be predicted for %s (%s) at corner %s, so the electrical "
+                                    "margin cannot be measured" % (source, master, corner))
             if start is None:
                 continue
             far_slew = math.hypot(start, self.rc[corner] * self.moment(corner, length, end_cap))

@@ -241,3 +241,30 @@ def test_violations_are_counted_repaired_and_reported():
     print("\n".join(lines))
     rows = [line.split() for line in lines if line.startswith("eco1")]
     assert len(rows) == 4 and sum(int(value) for row in rows for value in row[3:]) == 4
+
+
+# checks that cannot run
+
+def test_missing_electrical_inputs_stop_reorder():
+    block = row_24_block()
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    data = block.snapshot(view)
+    part = data.pop("electrical")
+    with pytest.raises(ScanError) as error:
+        checker_of(data)
+    print(error.value)
+    assert "no electrical part" in str(error.value)
+
+    data["electrical"] = part
+    table = part["corners"]["fast"]["liberty"].pop(synthetic.SCAN)
+    with pytest.raises(ScanError) as error:
+        checker_of(data)
+    print(error.value)
+    assert "no output slew" in str(error.value)
+    part["corners"]["fast"]["liberty"][synthetic.SCAN] = table
+
+    del part["corners"]["slow"]["liberty"][BUFFER]
+    with pytest.raises(ScanError) as error:
+        checker_of(data)
+    print(error.value)
+    assert BUFFER in str(error.value)
