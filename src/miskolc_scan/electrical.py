@@ -403,8 +403,6 @@ class Failure:
 class Drive:
     """The routed state of a hop driver's output net."""
 
-    pin: str
-    net: str
     other_ff: dict
     other_fanout: int
     others: dict
@@ -450,7 +448,6 @@ class Checker:
         self.master_limits = {corner: {} for corner in self.corners}
         self._learn_limits()
         self.drives = {}
-        self.cell_nets = {}
         for hop in snapshot["hops"]:
             self._learn_hop(hop)
         self.rc = {}
@@ -467,12 +464,21 @@ class Checker:
     # limits
 
     def _learn_limits(self):
+        masters = {}
+        for name, entity in self.predictor.entities.items():
+            masters[plain(name)] = entity["master"]
+        for inst, record in self.predictor.cell_by_inst.items():
+            masters[plain(inst)] = record["master"]
         for corner in self.corners:
             nets = self.part["corners"][corner]["nets"]
             for record in nets.values():
                 for kind, key in (("slew", "slew"), ("capacitance", "capacitance"), ("fanout", "fanout_limit")):
                     for pin, (limit, _) in record[key].items():
                         self.pin_limits[corner].setdefault(pin, {})[kind] = limit
+                        inst, _, name = pin.rpartition("/")
+                        if inst in masters:
+                            least = self.master_limits[corner].setdefault((masters[inst], name), {})
+                            least[kind] = min(limit, least.get(kind, limit))
 
     def limit(self, corner, kind, pin, master, name):
         """Limit of a pin: the timer's, else the least the timer gives a pin of that name on its master, else Liberty's."""
@@ -482,10 +488,9 @@ class Checker:
                 return known[kind]
         if master is None:
             return None
-        seen = [limits[kind] for other, limits in self.pin_limits[corner].items()
-                if kind in limits and other.rsplit("/", 1)[-1] == name and self._master_of_plain(other) == master]
-        if seen:
-            return min(seen)
+        seen = self.master_limits[corner].get((master, name), {})
+        if kind in seen:
+            return seen[kind]
         record = self.part["corners"][corner]["liberty"].get(master)
         if not record:
             return None
@@ -495,19 +500,6 @@ class Checker:
         if kind == "capacitance":
             return entry.get("max_capacitance")
         return entry.get("max_fanout") or record.get("default_max_fanout")
-
-    def _master_of_plain(self, pin):
-        return self._cells_plain().get(pin.rsplit("/", 1)[0])
-
-    def _cells_plain(self):
-        if not hasattr(self, "_plain_masters"):
-            masters = {}
-            for name, entity in self.predictor.entities.items():
-                masters[plain(name)] = entity["master"]
-            for inst, record in self.predictor.cell_by_inst.items():
-                masters[plain(inst)] = record["master"]
-            self._plain_masters = masters
-        return self._plain_masters
 
     def bound(self, corner, kind, limit):
         if limit is None:
@@ -523,8 +515,6 @@ class Checker:
         nets = [hop["driver_net"]] + [cell["out_net"] for cell in hop["cells"]]
         far = [cell["inst"] + "/" + kit.BUFFER_IN_PIN for cell in hop["cells"]] + [hop["load_pin"]]
         sources = [hop["driver_pin"]] + [cell["inst"] + "/" + kit.BUFFER_OUT_PIN for cell in hop["cells"]]
-        for index, cell in enumerate(hop["cells"]):
-            self.cell_nets[cell["inst"]] = (nets[index + 1], far[index + 1])
         driver = hop["driver"]
         other_ff, others, slew, in_slew = {}, {}, {}, {}
         other_fanout = 0
@@ -543,7 +533,7 @@ class Checker:
                 in_slew[corner] = None
             else:
                 in_slew[corner] = slews.get("%s/%s" % (driver, kit.CLOCK_PIN))
-        self.drives[driver] = Drive(sources[0], nets[0], other_ff, other_fanout, others, slew, in_slew)
+        self.drives[driver] = Drive(other_ff, other_fanout, others, slew, in_slew)
 
     def _tables(self, corner, master, pin):
         record = self.part["corners"][corner]["liberty"].get(master)
