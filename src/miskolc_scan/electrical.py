@@ -642,8 +642,11 @@ class Checker:
         cell = cells[index - 1]
         return cell.master, kit.BUFFER_OUT_PIN, cell.inst
 
-    def failures(self, driver, load, cells, first_only=False):
-        """Every limit that a hop through these cells is predicted to break, at both corners."""
+    def failures(self, driver, load, cells, first_only=False, strict=False):
+        """Every limit that a hop through these cells is predicted to break, at both corners.
+
+        A strict check takes the limits themselves, without the margin.
+        """
         predictor = self.predictor
         cells = list(cells)
         distances = predictor.distances(driver, load, cells)
@@ -693,7 +696,7 @@ class Checker:
                         checks.append(("slew", pin, value + rise, limit, value))
                 for check in checks:
                     kind, pin, value, limit = check[:4]
-                    bound = self.bound(corner, kind, limit)
+                    bound = limit if strict else self.bound(corner, kind, limit)
                     if bound is None or value <= bound + 1e-9:
                         continue
                     # a functional pin that already sat above its bound may stay, as long as it gets no worse
@@ -840,15 +843,21 @@ def _hop_pins(hop):
     return nets, sources, far
 
 
-def plan_repairs(snapshot, netlist, settings, loop, busy_loads=()):
-    """A buffer on the scan branch of every scan net with a violation, and the violations no buffer can reach.
+def plan_repairs(snapshot, netlist, settings, loop, busy_loads=(), first=None):
+    """A buffer on the scan branch of every scan net with a new violation that the buffer clears.
 
-    Returns (repairs, others): others are violations on nets that carry no
-    scan branch, or on loads that get a hold cell in the same ECO.
+    Returns (repairs, others). Others are violations on nets that carry no
+    scan branch, violations that the first snapshot had already, loads that
+    get a hold cell in the same ECO, and violations that a buffer on the
+    scan branch is not predicted to clear, each with its reason.
     """
     from .predict import Predictor
 
     predictor = Predictor(snapshot)
+    checker = None
+    before = set()
+    if first is not None:
+        before = {(kind, plain(pin)) for (kind, _, _), rows in violations(first).items() for pin, _, _ in rows}
     where = {}
     for hop in snapshot["hops"]:
         nets, sources, far = _hop_pins(hop)
@@ -871,12 +880,14 @@ def plan_repairs(snapshot, netlist, settings, loop, busy_loads=()):
                 continue
             hop, index = place
             nets, sources, far = _hop_pins(hop)
+            if (kind, plain(pin)) in before:
+                others.append((kind, mode, corner, pin, limit, value, "over the limit in the first snapshot already"))
+                continue
             if far[index] == hop["load_pin"] and hop["load"] in busy_loads:
                 others.append((kind, mode, corner, pin, limit, value, "its load takes a hold cell in this ECO"))
                 continue
             if (hop["driver"], hop["load"], index) in done:
                 continue
-            done.add((hop["driver"], hop["load"], index))
             if index == 0:
                 start = predictor.location(hop["driver"])
             else:
@@ -887,6 +898,22 @@ def plan_repairs(snapshot, netlist, settings, loop, busy_loads=()):
                 end = (cell["x_um"], cell["y_um"])
             else:
                 end = predictor.location(hop["load"])
+            middle = ((start[0] + end[0]) / 2.0, (start[1] + end[1]) / 2.0)
+
+            # a net slowed by its functional loads gains nothing from a buffer on its scan branch
+            if checker is None:
+                checker = Checker(predictor, settings)
+            cells = [predictor.existing_cell(cell) for cell in hop["cells"]]
+            buffer = predictor.new_cell(settings.electrical_buffer, middle[0], middle[1])
+            buffer.purpose = "electrical"
+            cells.insert(index, buffer)
+            left = [failure for failure in checker.failures(hop["driver"], hop["load"], cells, strict=True)
+                    if failure.net in (index, index + 1)]
+            if left:
+                others.append((kind, mode, corner, pin, limit, value, "a buffer on the scan branch is predicted to "
+                               "leave %s" % left[0].text()))
+                continue
+            done.add((hop["driver"], hop["load"], index))
             while True:
                 inst = "miskolc_repair%d_elec_%d" % (loop, counter)
                 counter += 1
@@ -896,8 +923,7 @@ def plan_repairs(snapshot, netlist, settings, loop, busy_loads=()):
             unit = "fF" if kind == "capacitance" else "" if kind == "fanout" else " ps"
             reason = ("%s %.4g%s at %s against a limit of %.4g%s (%s, %s) after the ECO; buffer on the scan "
                       "branch of net %s" % (kind, value, unit, pin, limit, unit, mode, corner, nets[index]))
-            repairs.append(BufferRepair(hop, nets[index], far[index], inst, inst + "_y",
-                                        (start[0] + end[0]) / 2.0, (start[1] + end[1]) / 2.0, reason))
+            repairs.append(BufferRepair(hop, nets[index], far[index], inst, inst + "_y", middle[0], middle[1], reason))
     return repairs, others
 
 

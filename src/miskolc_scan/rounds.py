@@ -442,7 +442,7 @@ def repair_loop(args, state, settings, first, loops_allowed, out, record):
         plan = plan_repairs(snapshot, netlist, first, settings, loop + 1)
         record.electrical.append((state.label, electrical.counts(snapshot)))
         buffers, unreached = electrical.plan_repairs(snapshot, netlist, settings, loop + 1,
-                                                     {repair.hop["load"] for repair in plan.repairs})
+                                                     {repair.hop["load"] for repair in plan.repairs}, first)
         entry = {"timed": state.label, "misses": len(misses(snapshot)), "unfixable": len(plan.unfixable),
                  "repairs": 0, "buffers": 0, "edits": None, "next": None}
         record.loops.append(entry)

@@ -233,6 +233,11 @@ def test_violations_are_counted_repaired_and_reported():
     busy, others = electrical.plan_repairs(data, block.netlist, Settings(), 1, {"scan_out[0]"})
     assert len(busy) == 1 and len(others) == 3
 
+    # a violation that the first snapshot had already is left alone
+    repeated, others = electrical.plan_repairs(data, block.netlist, Settings(), 1, first=data)
+    print([item[6] for item in others])
+    assert not repeated and sum(item[6].endswith("first snapshot already") for item in others) == 3
+
     records = electrical.unfixed_records(data)
     print(records)
     assert [record["reason"] for record in records] == ["electrical"] * 3
@@ -241,6 +246,18 @@ def test_violations_are_counted_repaired_and_reported():
     print("\n".join(lines))
     rows = [line.split() for line in lines if line.startswith("eco1")]
     assert len(rows) == 4 and sum(int(value) for row in rows for value in row[3:]) == 4
+
+    # a driver too slow for its own limit gains nothing from a buffer on its branch
+    for corner in ("slow", "fast"):
+        rows = data["electrical"]["corners"][corner]["nets"]["f0_qn"]["slew"]
+        for pin in rows:
+            rows[pin][0] = 20.0
+    data["electrical"]["violators"]["shift"]["fast"].append(["slew", "lw0/A", 20.0, 40.0])
+    repairs, others = electrical.plan_repairs(data, block.netlist, Settings(), 1)
+    reasons = [item[6] for item in others if item[3] == "lw0/A"]
+    print(reasons)
+    assert "lw0/A" not in [repair.far_pin for repair in repairs]
+    assert reasons and reasons[0].startswith("a buffer on the scan branch is predicted to leave slew")
 
 
 # checks that cannot run
