@@ -591,14 +591,18 @@ buffer both cost one cell, and wirelength then decides.
 ``close`` reads, after every ECO, every pin of the block over a slew,
 capacitance or fanout limit from the timer on the extracted parasitics, in
 shift and functional mode at both corners, and gives the counts of each timed
-state in ``close_report.txt``. In each local repair ECO, every violation on a
-pin of a scan net (a net that a scan hop runs through) gets one
-``electrical_buffer`` at the midpoint between the net's scan driver and the
-next pin of the hop, and that pin moves to the buffer's output. A net whose
-hop load takes a hold cell in the same ECO waits for the next loop.
-Violations on scan nets that remain after the final ECO are listed in
-``unfixed.json`` with the reason ``electrical``. Violations on other nets are
-counted only.
+state in ``close_report.txt``. In each local repair ECO, a violation gets one
+``electrical_buffer`` when its pin lies on a scan net (a net that a scan hop
+runs through), the same pin was not over the same kind of limit in the first
+snapshot, and the formulas above, taken against the limits themselves without
+the margin, predict that the buffer clears both nets that it leaves. The
+buffer is placed at the midpoint between the net's scan driver and the next
+pin of the hop, and that pin moves to the buffer's output. This keeps the
+order. A buffer on the scan branch cannot help a net that its functional
+loads make slow, so such a violation is left. A net whose hop load takes a
+hold cell in the same ECO waits for the next loop. Violations on scan nets
+that remain after the final ECO are listed in ``unfixed.json`` with the
+reason ``electrical``. Violations on other nets are counted only.
 
 Unfixed report
 --------------
