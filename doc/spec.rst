@@ -570,7 +570,8 @@ same formulas from the Manhattan distance. The tail is the 99th percentile of
 the errors when there are at least 100 of them, else the largest, and never
 below zero. Fanout is counted exactly and has no margin. A pin of the driver's
 net other than the next pin of the hop that already sits above its bound
-passes as long as its slew does not grow.
+passes as long as its slew does not grow, and the driver's own pin passes
+whenever the net's total capacitance does not grow.
 
 Where a net would fail, the hop keeps its existing cells or gets new
 ``electrical_buffer`` cells. For each choice of kept cells, and again after

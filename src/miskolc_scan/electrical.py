@@ -404,6 +404,7 @@ class Drive:
     """The routed state of a hop driver's output net."""
 
     other_ff: dict
+    total_ff: dict
     other_fanout: int
     others: dict
     slew: dict
@@ -516,13 +517,14 @@ class Checker:
         far = [cell["inst"] + "/" + kit.BUFFER_IN_PIN for cell in hop["cells"]] + [hop["load_pin"]]
         sources = [hop["driver_pin"]] + [cell["inst"] + "/" + kit.BUFFER_OUT_PIN for cell in hop["cells"]]
         driver = hop["driver"]
-        other_ff, others, slew, in_slew = {}, {}, {}, {}
+        other_ff, total_ff, others, slew, in_slew = {}, {}, {}, {}, {}
         other_fanout = 0
         for corner in self.corners:
             record = part[corner]["nets"].get(nets[0]) or {}
             branch = self.predictor.routed_branch_cap(driver, corner) if hop["driver_kind"] != "port" else 0.0
             total = record.get("total_ff")
             other_ff[corner] = max((total or 0.0) - branch, 0.0) if total is not None else 0.0
+            total_ff[corner] = total
             other_fanout = max(int(record.get("fanout") or 1) - 1, 0)
             slews = part[corner]["slews"]
             rows = record.get("slew") or {}
@@ -533,7 +535,7 @@ class Checker:
                 in_slew[corner] = None
             else:
                 in_slew[corner] = slews.get("%s/%s" % (driver, kit.CLOCK_PIN))
-        self.drives[driver] = Drive(other_ff, other_fanout, others, slew, in_slew)
+        self.drives[driver] = Drive(other_ff, total_ff, other_fanout, others, slew, in_slew)
 
     def _tables(self, corner, master, pin):
         record = self.part["corners"][corner]["liberty"].get(master)
@@ -687,9 +689,14 @@ class Checker:
                 out_known = out_name if inst else None
                 far_pin_name = far_pin.rsplit("/", 1)[-1] if far_pin and "/" in far_pin else kit.BUFFER_IN_PIN
                 checks = [("slew", far_name, far, self.limit(corner, "slew", far_pin, far_master, far_pin_name))]
+                # the driver's own pin may stay above its bound when the new branch loads it no more
+                routed_total = drive.total_ff.get(corner) if index == 0 and drive is not None else None
+                lighter = routed_total is not None and total <= routed_total + 1e-6
                 if master is not None:
                     for kind, value in (("slew", start), ("capacitance", total), ("fanout", other_fanout + 1)):
-                        checks.append((kind, out_name, value, self.limit(corner, kind, out_known, master, out_pin)))
+                        allowed = value if lighter or (kind == "fanout" and index == 0 and drive is not None) else None
+                        checks.append((kind, out_name, value, self.limit(corner, kind, out_known, master, out_pin),
+                                       allowed))
                 if others and drive is not None and drive.slew[corner] is not None:
                     rise = start - drive.slew[corner]
                     for pin, (limit, value) in others.items():
@@ -699,8 +706,8 @@ class Checker:
                     bound = limit if strict else self.bound(corner, kind, limit)
                     if bound is None or value <= bound + 1e-9:
                         continue
-                    # a functional pin that already sat above its bound may stay, as long as it gets no worse
-                    if len(check) > 4 and value <= check[4] + 1e-9:
+                    # a pin that already sat above its bound may stay, as long as it gets no worse
+                    if len(check) > 4 and check[4] is not None and value <= check[4] + 1e-9:
                         continue
                     found.append(Failure(index, kind, corner, pin, value, bound))
                     if first_only:
