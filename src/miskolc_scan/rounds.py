@@ -675,7 +675,8 @@ def main(argv):
         state.db, state.spef["slow"], state.spef["fast"])
     with open(os.path.join(out, "close_report.txt"), "w") as stream:
         stream.write(text)
-    say("closed %s in %.1f min: %d ECOs, %d hops left missing shift hold; wrote final.odb, scan.def, "
-        "close_report.txt and unfixed.json in %s" % (snapshot["design"], total / 60.0, len(record.ecos),
-                                                     len(unfixed), out))
+    left = sum(1 for item in unfixed if item["reason"] != "electrical")
+    say("closed %s in %.1f min: %d ECOs, %d hops left missing shift hold, %d electrical violations left on scan "
+        "nets; wrote final.odb, scan.def, close_report.txt and unfixed.json in %s"
+        % (snapshot["design"], total / 60.0, len(record.ecos), left, len(unfixed) - left, out))
     return 0
