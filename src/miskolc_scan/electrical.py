@@ -961,7 +961,7 @@ def add_repair_edits(edit_list, repairs, master, netlist):
 
 
 def unfixed_records(snapshot):
-    """Unfixed report records of every violation left on a scan net after the final ECO."""
+    """Unfixed report records of every pin left over a limit on a scan net after the final ECO, once per pin and kind."""
     from . import unfixed
 
     where = {}
@@ -975,15 +975,21 @@ def unfixed_records(snapshot):
                 for key in ("slew", "capacitance", "fanout_limit"):
                     for pin in record.get(key, {}):
                         where.setdefault(pin, hop)
-    records = []
+    worst = {}
     for (kind, mode, corner), rows in sorted(violations(snapshot).items()):
         for pin, limit, value in rows:
             hop = where.get(plain(pin))
             if hop is None:
                 continue
-            unit = "fF" if kind == "capacitance" else "" if kind == "fanout" else " ps"
-            records.append(unfixed.record(
-                hop["chain"], hop["piece"], hop["driver"], hop["load"], corner, limit - value, "electrical",
-                "%s %.4g%s at %s against a limit of %.4g%s in %s mode after the final ECO; the slack field "
-                "gives the limit less the value" % (kind, value, unit, pin, limit, unit, mode)))
+            known = worst.get((kind, pin))
+            if known is not None and known[0] - known[1] <= limit - value:
+                continue
+            worst[(kind, pin)] = (limit, value, mode, corner, hop)
+    records = []
+    for (kind, pin), (limit, value, mode, corner, hop) in sorted(worst.items()):
+        unit = "fF" if kind == "capacitance" else "" if kind == "fanout" else " ps"
+        records.append(unfixed.record(
+            hop["chain"], hop["piece"], hop["driver"], hop["load"], corner, limit - value, "electrical",
+            "%s %.4g%s at %s against a limit of %.4g%s in %s mode after the final ECO, its worst mode and "
+            "corner; the slack field gives the limit less the value" % (kind, value, unit, pin, limit, unit, mode)))
     return records

@@ -240,8 +240,9 @@ def test_violations_are_counted_repaired_and_reported():
 
     records = electrical.unfixed_records(data)
     print(records)
-    assert [record["reason"] for record in records] == ["electrical"] * 3
+    assert [record["reason"] for record in records] == ["electrical"] * 2
     assert {record["load"] for record in records} == {"f2", "scan_out[0]"}
+    assert [record["slack_ps"] for record in records if record["load"] == "scan_out[0]"] == [-21.0]
     lines = electrical.report_lines([("eco1", counts)])
     print("\n".join(lines))
     rows = [line.split() for line in lines if line.startswith("eco1")]
