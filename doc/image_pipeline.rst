@@ -660,7 +660,12 @@ as unfixable. The noise allowance of a figure is its largest value less its
 smallest over ``base`` and the noise runs. Slacks are compared in ps, and a
 slack bar is met when the tool's figure is at least the baseline's less the
 allowance. DRC violations and wirelength are met when the tool's figure is at
-most the baseline's plus the allowance. The table goes to
+most the baseline's plus the allowance. Beside the router's DRC count, the row
+``electrical violations (pins)`` sums the pins over a limit in the slew,
+capacitance and fanout items of sign-off's ``electrical`` check
+(``slew/func/SS: 236 pins over ...``) over every mode and corner. It is met
+when the tool's sum is at most the baseline's, with no noise allowance,
+because a rerun without edits moves no limit. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
 
 Below the bars, ``bars.md`` gives the worst slack, the total negative slack
@@ -688,8 +693,10 @@ cell on its hop, but records no count of the cells saved.
    * - 1
      - at least one bar is missed, and each is named
    * - 2
-     - a report, a figure, either hold-cell count, the close's edit lists
-       or the tool's equivalence check is missing, so no bar is judged
+     - a report, a figure, either hold-cell count, the close's edit lists,
+       the tool's equivalence check, or the electrical check of the baseline
+       or the tool (or a pin count in one of its items) is missing, so no bar
+       is judged
 
 ``make full BLOCK=image_pipeline`` runs the baseline, its sign-off and scan
 checks, the tool's branch with its close, finish and sign-off, the empty-edit

@@ -176,7 +176,11 @@ class Guard:
         self.current = snapshot["guard"]["drivers"]
         self.first = (reference or snapshot).get("guard", {}).get("drivers", {})
         self.tail = tail or {}
-        self.constrained = set(constrained)
+        # checks that each constrained driver missed; a bare list means setup
+        if isinstance(constrained, dict):
+            self.constrained = {driver: set(checks) for driver, checks in constrained.items()}
+        else:
+            self.constrained = {driver: {"setup"} for driver in constrained}
 
     def figures(self, driver, corner):
         entry = self.current.get(driver)
@@ -221,10 +225,13 @@ class Guard:
                 if moved is None:
                     result[corner][check] = float("-inf")
                     continue
+                # The tail is charged against the predicted change, so that a
+                # change predicted to gain more than the tail costs nothing.
                 margin = (self.tail.get(corner) or {}).get(check, 0.0) if load != 0.0 else 0.0
+                moved -= margin
                 if not gains:
                     moved = min(moved, 0.0)
-                result[corner][check] = now + moved - margin
+                result[corner][check] = now + moved
         return result
 
     def floor(self, driver, corner, check):
@@ -238,10 +245,13 @@ class Guard:
         if driver not in self.current:
             return Verdict(True)
         deltas = _deltas(delta)
-        if driver in self.constrained and any(value > 1e-9 for value in deltas.values()):
-            return Verdict(False, driver, "load", why="%s missed the functional guard after round 1, so its load "
-                                                      "may not rise (%s)" % (driver, ", ".join(
-                                                          "%+.2f fF at %s" % (deltas[c], c) for c in CORNERS)))
+        # a setup miss bars more load, a hold miss less
+        missed = self.constrained.get(driver, ())
+        for check, sign, word in (("setup", 1.0, "rise"), ("hold", -1.0, "fall")):
+            if check in missed and any(sign * value > 1e-9 for value in deltas.values()):
+                return Verdict(False, driver, "load", why="%s missed functional %s after round 1, so its load "
+                                                          "may not %s (%s)" % (driver, check, word, ", ".join(
+                                                              "%+.2f fF at %s" % (deltas[c], c) for c in CORNERS)))
         after = self.slacks(driver, deltas, gains)
         for corner in CORNERS:
             for check in CHECKS:
@@ -264,20 +274,23 @@ class Guard:
                 return verdict
         return Verdict(True)
 
-    def lost(self, tolerance_ps=0.01):
-        """Drivers whose functional slack at a corner is below the smaller of its first value and the margin."""
-        result = []
+    def lost_checks(self, tolerance_ps=0.01):
+        """{driver: checks} of drivers whose functional slack at a corner is below the smaller of its first value and the margin."""
+        result = {}
         for driver, entry in self.current.items():
             first = (self.first.get(driver) or {}).get("corners") or {}
             for corner in CORNERS:
                 figures = entry["corners"].get(corner) or {}
                 before = first.get(corner) or {}
-                if any(figures.get(check + "_ps") is not None and before.get(check + "_ps") is not None
-                       and figures[check + "_ps"] < min(before[check + "_ps"], self.margin) - tolerance_ps
-                       for check in CHECKS):
-                    result.append(driver)
-                    break
-        return sorted(set(result))
+                for check in CHECKS:
+                    if (figures.get(check + "_ps") is not None and before.get(check + "_ps") is not None
+                            and figures[check + "_ps"] < min(before[check + "_ps"], self.margin) - tolerance_ps):
+                        result.setdefault(driver, set()).add(check)
+        return result
+
+    def lost(self, tolerance_ps=0.01):
+        """Drivers whose functional slack at a corner is below the smaller of its first value and the margin."""
+        return sorted(self.lost_checks(tolerance_ps))
 
 
 # round 1's prediction and its error
@@ -333,7 +346,8 @@ def errors(predicted, first, current):
                 end = (after.get(corner) or {}).get(check + "_ps")
                 if guess is None or start is None or end is None:
                     continue
-                error = guess - (end - start)
+                # measured against the change the guard priced, which credits no gain
+                error = min(guess, 0.0) - (end - start)
                 table[corner][check].append(error)
                 rows.append([driver, corner, check, figures[corner]["load_ff"], guess, end - start, error])
     return table, rows
@@ -365,7 +379,9 @@ def error_summary(table):
 
 
 def write_errors(folder, table, rows, margins, constrained):
-    data = {"summary": error_summary(table), "tail": margins, "constrained": sorted(constrained),
+    data = {"summary": error_summary(table), "tail": margins,
+            "constrained": {driver: sorted(constrained[driver]) for driver in sorted(constrained)}
+            if isinstance(constrained, dict) else sorted(constrained),
             "rows": rows}
     with open(os.path.join(folder, ERROR_FILE), "w") as stream:
         json.dump(data, stream, indent=1)
@@ -382,8 +398,9 @@ def round_guard(snapshot, reference, predicted, margin_ps, say):
     if reference is None:
         return Guard(snapshot, None, margin_ps), None
     plain = Guard(snapshot, reference, margin_ps)
-    constrained = plain.lost()
-    say("drivers below the guard's rule after the last ECO, whose load may not rise: %d" % len(constrained))
+    constrained = plain.lost_checks()
+    say("drivers below the guard's rule after the last ECO, whose load may not rise (setup) or fall (hold): %d"
+        % len(constrained))
     if predicted is None:
         return Guard(snapshot, reference, margin_ps, None, constrained), None
     table, rows = errors(predicted, reference, snapshot)

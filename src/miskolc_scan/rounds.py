@@ -8,7 +8,7 @@ import shutil
 import time
 from types import SimpleNamespace
 
-from . import kit
+from . import electrical, kit
 from .errors import ScanError
 
 CORNERS = ("slow", "fast")
@@ -154,7 +154,8 @@ class Plan:
     unfixable: list
     isolations: list = dataclasses.field(default_factory=list)
     guard_misses: list = dataclasses.field(default_factory=list)
-    slew: list = None
+    slew: list = dataclasses.field(default_factory=list)
+    slew_others: list = dataclasses.field(default_factory=list)
 
 
 def _si_driver_location(predictor, hop):
@@ -278,27 +279,27 @@ def plan_repairs(snapshot, netlist, reference, settings, loop, tail=None):
 
     isolations, guard_misses = plan_isolation(snapshot, predictor, guard, settings, used, loop)
 
-    # Connect the electrical checks' slew buffers here, as edits of this same ECO.
-    slew = slew_buffer_edits(snapshot, netlist, settings, used)
-    return Plan(repairs, unfixable, isolations, guard_misses, slew)
+    # slew buffers on scan branches, except where another fix of this ECO changes the branch
+    busy = {repair.hop["load"] for repair in repairs}
+    isolated = {isolation.driver for isolation in isolations}
+    buffers, others = electrical.plan_repairs(snapshot, netlist, settings, loop, busy, reference)
+    slew = []
+    for buffer in buffers:
+        if buffer.hop["driver"] in isolated:
+            others.append(("slew", None, None, buffer.far_pin, None, None,
+                           "its driver takes an isolating buffer in this ECO"))
+        else:
+            slew.append(buffer)
+    return Plan(repairs, unfixable, isolations, guard_misses, slew, others)
 
 
-def slew_buffer_edits(snapshot, netlist, settings, used):
-    """Slew-buffer edits from the electrical checks, or None where this installation has none."""
-    try:
-        from . import electrical
-    except ImportError:
-        return None
-    return electrical.slew_buffer_edits(snapshot, netlist, settings, used)
-
-
-def repair_edits(design, repairs, netlist, isolations=(), slew=None):
-    """Edit list of the local repair: isolating buffers first, then hold cells, then slew buffers.
+def repair_edits(design, repairs, netlist, isolations=()):
+    """Edit list of the local repair: isolating buffers first, then hold cells.
 
     An isolating buffer moves the branch's first pin to its own output, so
     a hold cell on the same SI net connects behind it.
     """
-    from .edits import EditList, check_preconditions, describe_failure, hop_record, validate_edit
+    from .edits import EditList, check_preconditions, describe_failure, hop_record
 
     edit_list = EditList(design, "repair", None)
     moved = {}
@@ -340,9 +341,6 @@ def repair_edits(design, repairs, netlist, isolations=(), slew=None):
         else:
             inst, _, pin = hop["load_pin"].rpartition("/")
             edit_list.add("connect", reason, record, inst=inst, pin=pin, from_net=load_net, to_net=repair.net)
-    for edit in slew or []:
-        validate_edit(edit, len(edit_list.edits))
-        edit_list.edits.append(edit)
     failure = check_preconditions(edit_list, netlist)
     if failure is not None:
         raise ScanError("internal: repair edits fail their preconditions: %s" % describe_failure(failure))
@@ -360,6 +358,7 @@ class Record:
         self.reorders = []
         self.order = []
         self.loops = []
+        self.electrical = []
 
     def step(self, name, seconds):
         self.steps.append((name, seconds))
@@ -396,6 +395,7 @@ def run_reorder(args, state, out, round_number, settings_path, reference, record
         snapshot = json.load(stream)
     with open(os.path.join(out, "unfixed.json")) as stream:
         predicted = json.load(stream)
+    record.electrical.append((state.label, electrical.counts(snapshot)))
     record.reorders.append({"round": round_number, "folder": os.path.basename(out), "edits": edit_list,
                             "seconds": seconds, "predicted_unfixed": len(predicted)})
     record.order.append(("reorder", record.reorders[-1]))
@@ -458,30 +458,33 @@ def repair(args, state, settings, first, out, record):
     from .edits import write_edit_list
 
     snapshot, netlist = time_state(args, state, settings, record)
+    record.electrical.append((state.label, electrical.counts(snapshot)))
     measured = guard_error(out, first, snapshot if state.label == "eco1" else None, settings.guard_margin_ps)
     plan = plan_repairs(snapshot, netlist, first, settings, 1, measured["tail"] if measured else None)
     entry = {"timed": state.label, "misses": len(misses(snapshot)), "unfixable": len(plan.unfixable),
              "repairs": len(plan.repairs), "isolations": len(plan.isolations),
-             "guard_misses": len(plan.guard_misses), "slew": None if plan.slew is None else len(plan.slew),
+             "guard_misses": len(plan.guard_misses), "slew": len(plan.slew),
              "edits": None, "next": None}
     record.loops.append(entry)
     say("%d hops miss shift hold on %s: %d can take a hold cell, %d cannot; %d drivers below the guard's rule, "
         "%d get an isolating buffer" % (entry["misses"], state.label, len(plan.repairs), len(plan.unfixable),
                                         len(plan.guard_misses), len(plan.isolations)))
-    if plan.slew is None:
-        say("slew buffers: the electrical checks are not part of this installation, so none is planned")
+    say("%d electrical violations on %s: %d scan nets take a buffer, %d violations are out of reach"
+        % (sum(electrical.counts(snapshot).values()), state.label, len(plan.slew), len(plan.slew_others)))
     if not plan.repairs and not plan.isolations and not plan.slew:
         return state, snapshot, plan, snapshot, measured
     label = "repair1"
     folder = os.path.join(out, label)
     os.makedirs(folder, exist_ok=True)
-    edit_list = repair_edits(snapshot["design"], plan.repairs, netlist, plan.isolations, plan.slew)
+    edit_list = repair_edits(snapshot["design"], plan.repairs, netlist, plan.isolations)
+    electrical.add_repair_edits(edit_list, plan.slew, settings.electrical_buffer, netlist)
     entry.update(edits=edit_list, next=label)
     edits_path = os.path.join(folder, "repair_edits.json")
     write_edit_list(edit_list, edits_path)
     result = run_eco(args, state, edits_path, folder, label, record)
     judged = State(label, folder, result.db, dict(result.spef), state.scandef)
     final, _ = time_state(args, judged, settings, record)
+    record.electrical.append((judged.label, electrical.counts(final)))
     return judged, final, plan, snapshot, measured
 
 
@@ -639,14 +642,10 @@ def report_text(design, record, first, final, unfixed, settings, total_seconds, 
     for item in record.loops:
         lines.append("%-10s %7d %10d %11d %11d %13d %12s" % (
             item["timed"], item["misses"], item["unfixable"], item["repairs"], item["isolations"],
-            item["guard_misses"], "not planned" if item["slew"] is None else "%d" % item["slew"]))
+            item["guard_misses"], "%d" % item["slew"]))
     if not any(item["edits"] for item in record.loops):
         lines.append("")
         lines.append("No repair ECO ran, because nothing needed a fix, so the state above is the one judged.")
-    if any(item["slew"] is None for item in record.loops):
-        lines.append("")
-        lines.append("Slew buffers were not planned, because the electrical checks are not part of this "
-                     "installation.")
     if plan is not None and plan.guard_misses:
         lines += ["", "Drivers below the guard's rule after the last reorder ECO:", ""]
         for item in plan.guard_misses:
@@ -667,6 +666,7 @@ def report_text(design, record, first, final, unfixed, settings, total_seconds, 
     else:
         lines.append("Not measured, because round 1 made no edit that an ECO applied.")
     lines.append("")
+    lines += electrical.report_lines(record.electrical)
 
     lines += ["Timing against the first snapshot", ""]
     before, after = _figures(first), _figures(final)
@@ -746,7 +746,7 @@ def main(argv):
 
     # one local repair ECO, judged
     state, snapshot, plan, _, measured = repair(args, state, settings, first, out, record)
-    unfixed = leftover(plan, snapshot, state.label == "repair1")
+    unfixed = leftover(plan, snapshot, state.label == "repair1") + electrical.unfixed_records(snapshot)
     unfixed_report.write_json(unfixed, os.path.join(out, "unfixed.json"))
 
     # results
@@ -758,7 +758,8 @@ def main(argv):
         state.db, state.spef["slow"], state.spef["fast"])
     with open(os.path.join(out, "close_report.txt"), "w") as stream:
         stream.write(text)
-    say("closed %s in %.1f min: %d ECOs, %d hops left missing shift hold; wrote final.odb, scan.def, "
-        "close_report.txt and unfixed.json in %s" % (snapshot["design"], total / 60.0, len(record.ecos),
-                                                     len(unfixed), out))
+    left = sum(1 for item in unfixed if item["reason"] != "electrical")
+    say("closed %s in %.1f min: %d ECOs, %d hops left missing shift hold, %d electrical violations left on scan "
+        "nets; wrote final.odb, scan.def, close_report.txt and unfixed.json in %s"
+        % (snapshot["design"], total / 60.0, len(record.ecos), left, len(unfixed) - left, out))
     return 0
