@@ -4,8 +4,13 @@ Design review
 The plan was reviewed before any design work, with only the requirements and
 the plan to hand. Each row below is a fault shown with a concrete case, the
 change made to the plan, and the test or run that covers it. A second reading
-of the plan added rows 14 to 19. A row whose test or run does not exist yet
-says so.
+of the plan added rows 14 to 19, and a reading of the changes after the first
+full-size closes added rows 20 to 24. Rows 25 to 38 come from a reading of
+the guard as built and rows 40 to 51 from a reading of the electrical checks
+as built, each by an engineer who had no part in them, and row 39 from the
+first full-size trial of the guard. A row whose
+test or run does not exist yet says so, and a row left open is also a known
+issue in the README.
 
 .. list-table::
    :header-rows: 1
@@ -228,9 +233,301 @@ says so.
        Listing it as appearing after the final ECO says when, not that it is
        unfixable, and a local hold cell can disturb a neighbouring net.
      - medium
-     - Each local repair is followed by extraction and timing of the whole
-       block, and repair repeats while a fixable miss remains. A miss is
-       listed only with the evidence that no allowed edit fixes it.
+     - The local repair is one ECO of order-keeping fixes, followed by
+       extraction and timing of the whole block, and that result is judged.
+       A miss is listed with the evidence that no allowed edit fixes it, or
+       as left after the final ECO.
      - ``tests/unit/test_dev_eco_flow.py``:
-       ``test_repair_loop_clears_the_misses``,
-       ``test_misses_left_at_the_loop_limit_are_listed``
+       ``test_one_repair_eco_repairs_and_lists_what_is_left``,
+       ``test_misses_left_without_a_repair_eco_are_listed``
+   * - 20
+     - After a 2-opt turned A B C D E into A D C B E, putting only D.SI back
+       on C leaves C and D driving each other and A driving no SI pin, and undoing
+       the whole move unbalances a chain whose later moves reused its hops.
+     - high
+     - A driver below the guard's rule after round 1 is a constraint of round 2,
+       which searches its pieces again into a complete, balanced order with a new
+       SCANDEF. Edits are never undone one by one. After the last ECO only
+       order-keeping fixes are made, in one local repair ECO.
+     - ``tests/unit/test_dev_guard.py``:
+       ``test_a_guard_miss_after_round_1_yields_a_complete_balanced_order_that_traces``;
+       the full-size close's record of its repair ECO
+   * - 21
+     - The specification's count holds 264 setup-repair isolators, 71 long-wire
+       buffers and 48 port buffers besides 190 hold-repair cells, so removing 174
+       isolators meets 70% of 578 with every stock hold cell kept.
+     - high
+     - The bar is judged on two counts by one script on both results, each at
+       most 70% of the baseline's: the specification's count, and the stock hold
+       repair's scan-only cells plus every cell that the tool added plus any
+       latch inside one tree.
+     - ``tests/checks/test_scanchecks.py``:
+       ``test_second_count_takes_stock_hold_and_tool_cells_by_name``;
+       ``tests/unit/test_compare.py``: ``test_both_counts_are_bars``
+   * - 22
+     - The guard's margin was measured in one timing session without routing,
+       while the ECO reroutes every edited driver's net, so a hop predicted to
+       gain 1 ps loses 2 ps and a driver near the rule falls below it.
+     - medium
+     - Round 1's ECO measures the guard's error on every edited driver against
+       extraction, reroute included, and round 2 and the repair price with its
+       99th percentile.
+     - ``tests/unit/test_dev_guard.py``:
+       ``test_error_table_and_tail_from_predicted_and_extracted_change``; the
+       full-size close's guard error table
+   * - 23
+     - A new hop predicted at 0.30 ns against a 0.32 ns limit is routed 10%
+       longer beside an SRAM and reaches 0.34 ns, and a violation that the tool's
+       branch already had was neither repaired nor judged.
+     - medium
+     - Predicted slew and capacitance are checked against the limit less a
+       margin from the tail of the wire model's error, and the DRC bar counts
+       sign-off's electrical violations against the baseline's figure.
+     - ``tests/unit/test_dev_electrical.py``:
+       ``test_removing_a_long_wire_buffer_leaves_a_slew_the_check_refuses``,
+       ``test_margin_is_the_floor_or_the_measured_tail``;
+       ``tests/unit/test_compare.py``; the full-size close's electrical figures
+   * - 24
+     - A hop missing hold by 6 ps keeps its order with one hold cell, or sends
+       its driver 350 um away where hold closes but the slew needs a buffer. Both
+       cost one cell, and the search took the second for its cell key alone.
+     - medium
+     - The search's first cost key counts every scan-only cell that an order
+       needs, electrical buffers included, as the judging count does.
+     - ``tests/unit/test_dev_electrical.py``:
+       ``test_row_24_hold_cell_and_far_driver_cost_one_cell_each``,
+       ``test_row_24_search_keeps_the_hold_cell_order``
+   * - 25
+     - A driver at 2 ps of slow setup (20 ps first) is given back its routed
+       successor in round 2, shedding 0.4 fF. With a measured tail of 1 ps the
+       guard charged the tail on a change predicted to gain, read 1 ps, and
+       refused it, so no constrained driver could be restored and a hold cell
+       that lightens such a driver was refused too.
+     - high
+     - The tail is charged against the predicted change, S = S_routed +
+       min(d × s − m, 0), so a change predicted to gain more than the tail costs
+       nothing.
+     - ``tests/unit/test_dev_guard.py``:
+       ``test_a_restore_for_a_driver_below_the_rule_passes_with_a_tail``,
+       ``test_a_predicted_gain_is_not_credited``
+   * - 26
+     - A driver that lost functional hold after round 1 was barred from more
+       load in round 2, the only order change that raises its hold, and the
+       isolating buffer lowers its load further.
+     - high
+     - A driver below the rule on setup may not take more load, and one below
+       the rule on hold may not take less. No order-keeping fix raises a
+       driver's load in the repair ECO, so a hold loss that round 2 does not
+       mend stays listed.
+     - ``tests/unit/test_dev_guard.py``:
+       ``test_a_constrained_driver_keeps_the_direction_that_helps_its_missed_check``;
+       a load fix in the repair is open
+   * - 27
+     - The guard's first full-size trial predicted 382 ps of slew at
+       ``u_filter.product[447]`` after four long-wire buffers ahead of
+       ``port_buffer_35`` were removed, because the electrical checks were not yet
+       part of close.
+     - high
+     - The electrical checks are part of reorder and close, and close stops
+       when their inputs are missing.
+     - ``tests/unit/test_dev_electrical.py``:
+       ``test_missing_electrical_inputs_stop_reorder``; the full-size close's
+       electrical figures
+   * - 28
+     - Gains that the guard never credits were measured against their raw
+       prediction, so a driver predicted at +19.5 ps that read -7.5 ps set the
+       hold tail at 13.2 ps where the change as priced gives 8.6 ps.
+     - medium
+     - The error is measured against the change as priced, with no gain
+       credited.
+     - ``tests/unit/test_dev_guard.py``:
+       ``test_error_table_and_tail_from_predicted_and_extracted_change``
+   * - 29
+     - The tail is one flat figure in ps, set by two or three of 159 samples
+       and charged alike on 0.01 fF and on 24 fF, and round 2's own error is not
+       measured.
+     - medium
+     - Open: a noise term plus a term per fF, an upper confidence bound where
+       samples are few, and a measurement after ECO 2.
+     - not yet
+   * - 30
+     - Seven of nine drivers below the rule after an ECO had no edit on their
+       hop and lost 0.01 to 0.35 ps to rerouting, and each became a constraint
+       and an isolating buffer.
+     - medium
+     - Open: a tolerance taken from the measured reroute noise of drivers that
+       no edit named.
+     - ``flow/disturbance.py`` measures that noise per ECO; the rule is not yet changed
+   * - 31
+     - ``u_lines.window[4]`` lost 33.7 ps of slow setup in an ECO that named
+       none of its nets, and such a driver is neither in the error table nor
+       fixable.
+     - medium
+     - Open: drivers of nets the router moved without an edit join the error
+       table, and the repair gets a fix for them.
+     - the ECO disturbance record counts such nets and their worst slack change
+   * - 32
+     - On a net whose scan branch shares a trunk with functional loads, the
+       star-distance share takes 0.9 fF as the routed branch where 0.14 fF is
+       separate, so a driver predicted at 5.4 ps lands at -1.1 ps.
+     - medium
+     - Open: the routed branch is taken from the extracted tree or the Steiner
+       length with and without the SI pin.
+     - not yet
+   * - 33
+     - The trial loads every scan driver at once, so a driver whose own hold
+       falls with load (-1.5 ps/fF) reads +1.5 ps/fF through its neighbours and a
+       6 fF change passes. The trials of the first full-size close show 33
+       drivers with such a sign.
+     - medium
+     - Open: group trials with each driver loaded in half of them, or a refusal
+       of drivers whose figures are out of proportion.
+     - not yet
+   * - 34
+     - A neighbour that takes 23.8 fF slows a gate shared with a driver whose
+       load did not change, and that driver is never checked.
+     - medium
+     - Open: time the complete proposed order once before the edits are
+       written.
+     - not yet
+   * - 35
+     - A hop at +1.5 ps after ECO 2 is not repaired and reads -1 ps after the
+       repair ECO rerouted its neighbours.
+     - medium
+     - Open: repair below a threshold taken from the reroute noise, and plan
+       again from the pre-repair database if the repair's result misses.
+     - not yet
+   * - 36
+     - The isolating buffer credits gains of the all-at-once trial, assumes a
+       1 um input wire, and is placed even when the driver stays below its floor.
+     - low
+     - Open: require the floor to be reached and price the legalized
+       distance.
+     - not yet
+   * - 37
+     - A hop that takes a hold cell and an isolating buffer has each priced
+       without the other's delay.
+     - low
+     - Open: price both cells together at both corners.
+     - not yet
+   * - 38
+     - The isolating buffer's delay is learned only from buffers of its master
+       left on hops, so with none left the fix is silently unavailable; round 2
+       runs whenever round 1 made an edit.
+     - low
+     - Open: characterize the buffer from Liberty; round 2's condition is
+       stated in the specification.
+     - not yet
+   * - 39
+     - The first full-size trial of the guard sent the 3,904-element pixel
+       partition back to its routed order, because three hold cells with
+       functional loads would have lost their scan branches (``hold13635`` from
+       8.7 to 2.2 ps of fast hold).
+     - high
+     - Before the search, every routed hop whose cell with functional loads the
+       guard refuses to unload is kept, so the complete-order check no longer
+       reverts a partition for it.
+     - ``tests/unit/test_dev_guard.py``:
+       ``test_a_hop_whose_shared_buffer_the_guard_refuses_to_unload_is_kept_from_the_start``
+   * - 40
+     - One wire-slew factor k is fitted through the origin on routed scan nets,
+       so the longest nets set it: 39 short hops on M2 and M3 (k about 0.10) and
+       one 120 um net on M4 and M5 gave k = 0.046 and a tail of 0.1 ps, and a new
+       230 um segment predicted at 294 ps reaches about 450 ps if routed low
+       beside an SRAM column.
+     - high
+     - Open: fit k by length, take an upper percentile for branches longer than
+       the fitted nets, and make the margin proportional to the wire term.
+     - not yet
+   * - 41
+     - The check takes Manhattan length, so a 150 um segment forced around SRAM
+       pairs (192 um routed) reads 334 ps where 229 ps was predicted, and a
+       midpoint buffer can fall inside a macro and be moved 21 um by legalization.
+     - medium
+     - Open: predict length around macro obstructions and snap buffers to legal
+       rows before predicting.
+     - not yet
+   * - 42
+     - The driver's slew is read from Liberty at the total capacitance, while
+       the timer uses an effective capacitance about 0.75 to 0.8 of it, so direct
+       branches of 145 to 170 um are refused or buffered at the driver without
+       need, and no error tail covers the driver pin.
+     - medium
+     - Open: calibrate the driver's slew on routed nets and keep a separate tail
+       for it.
+     - not yet
+   * - 43
+     - Other pins on the driver's net are predicted as Liberty at the new load
+       less the timer's routed slew, so a lighter branch reads +9 ps on a
+       functional pin whose slew falls by 39 ps.
+     - medium
+     - Open: take the change from one model on both sides and add it to the
+       timed value.
+     - not yet
+   * - 44
+     - Splitting the first failing net at its midpoint favours the buffer over
+       the weak scan flop: a 300 um hop takes two buffers where one at 64 um from
+       the driver passes.
+     - medium
+     - Open: place each buffer at the farthest point where the net before it
+       still passes.
+     - not yet
+   * - 45
+     - A slew buffer of the repair ECO took 15 fF off a scan flop with +0.0 ps
+       of functional hold at FF and made its hop 55 ps faster, with neither the
+       guard nor the hop's shift timing asked.
+     - high
+     - A slew buffer on a driver's own net must pass the guard, and the hop's
+       shift hold and setup, as measured and moved by the buffer's predicted
+       change, must stay at least the smaller of their present value and the
+       margins at both corners.
+     - ``tests/unit/test_dev_electrical.py``:
+       ``test_a_slew_buffer_that_the_guard_refuses_is_left_out``
+   * - 46
+     - The repair adds one buffer against the bare limit, so a buffer predicted
+       at 318 ps passes and a net that needs two gets none.
+     - medium
+     - Open: plan repairs against the margin bound with as many buffers as
+       reorder's check allows.
+     - not yet
+   * - 47
+     - A pin over the limit in the first snapshot was never repaired, even when
+       reorder gave it a new driver and it went from 330 to 340 ps.
+     - medium
+     - A pin over in the first snapshot is left alone only where it is no
+       further over now.
+     - ``tests/unit/test_dev_electrical.py``:
+       ``test_violations_are_counted_repaired_and_reported``
+   * - 48
+     - The bar summed pins over modes and corners, so five new SI pins over at
+       six states hid behind fifteen baseline scan-enable pins over at two, and a
+       pin 2.4% over that flips with rerouting could fail the bar alone.
+     - high
+     - Each pin counts once however many states it fails in, and the tool's pins
+       that the baseline does not have are named beside the bar. A rule on nets
+       that the tool edited, and a noise allowance for pins near the limit, are
+       open.
+     - ``tests/unit/test_compare.py``:
+       ``test_a_pin_over_in_several_modes_and_corners_counts_once``,
+       ``test_pins_over_without_limit_reports_naming_them_is_unjudged``
+   * - 49
+     - The slew allowed at an SI pin (up to 304 ps) moves its setup time by
+       about 43 ps and a buffer's delay by as much, which the hop prediction does
+       not follow.
+     - medium
+     - Open: look up setup, hold and cell delay at the predicted input slew.
+     - not yet
+   * - 50
+     - The search prices an electrical buffer as a hold cell near the load,
+       which overcharges about 17 fF at 300 um and can make a good order look
+       unfixable.
+     - low
+     - Open: price the guard with the first cell and position that the check
+       returns.
+     - not yet
+   * - 51
+     - Sign-off judges six states (SS, TT and FF in two modes) and close counts
+       four, so close's totals cannot reproduce the judged figure.
+     - low
+     - Open: time TT in close, or report sign-off's count beside close's.
+     - not yet

@@ -661,11 +661,14 @@ smallest over ``base`` and the noise runs. Slacks are compared in ps, and a
 slack bar is met when the tool's figure is at least the baseline's less the
 allowance. DRC violations and wirelength are met when the tool's figure is at
 most the baseline's plus the allowance. Beside the router's DRC count, the row
-``electrical violations (pins)`` sums the pins over a limit in the slew,
-capacitance and fanout items of sign-off's ``electrical`` check
-(``slew/func/SS: 236 pins over ...``) over every mode and corner. It is met
-when the tool's sum is at most the baseline's, with no noise allowance,
-because a rerun without edits moves no limit. The table goes to
+``electrical violations (distinct pins)`` counts the pins marked VIOLATED in
+sign-off's limit reports (``timing/MODE/CORNER/max_slew.rpt``,
+``max_capacitance.rpt`` and ``max_fanout.rpt``), each pin once however many
+modes and corners it fails in, and names the tool's pins that the baseline
+does not have. It is met when the tool's number is at most the baseline's,
+with no noise allowance, because a rerun without edits moves no limit. An
+electrical check whose items count pins over while its limit reports name
+none stops the comparison. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
 
 Below the bars, ``bars.md`` gives the worst slack, the total negative slack

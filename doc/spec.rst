@@ -809,16 +809,22 @@ buffer both cost one cell, and wirelength then decides.
 ``close`` reads, after every ECO, every pin of the block over a slew,
 capacitance or fanout limit from the timer on the extracted parasitics, in
 shift and functional mode at both corners, and gives the counts of each timed
-state in ``close_report.txt``. In each local repair ECO, a violation gets one
+state in ``close_report.txt``. In the local repair ECO, a violation gets one
 ``electrical_buffer`` when its pin lies on a scan net (a net that a scan hop
 runs through), the same pin was not over the same kind of limit in the first
-snapshot, and the formulas above, taken against the limits themselves without
-the margin, predict that the buffer clears both nets that it leaves. The
+snapshot or is further over now, the formulas above, taken against the
+limits themselves without the margin, predict that the buffer clears both
+nets that it leaves, the functional guard accepts the driver's new load where
+the buffer goes on the driver's own net, and the hop's shift hold and setup,
+as measured and moved by the buffer's predicted change, stay at least the
+smaller of their present value and ``hold_margin_ps`` or ``setup_margin_ps``
+at both corners. The
 buffer is placed at the midpoint between the net's scan driver and the next
 pin of the hop, and that pin moves to the buffer's output. This keeps the
 order. A buffer on the scan branch cannot help a net that its functional
 loads make slow, so such a violation is left. A net whose hop load takes a
-hold cell in the same ECO waits for the next loop. Violations on scan nets
+hold cell in the same ECO, or whose driver takes an isolating buffer, gets no
+slew buffer. Violations on scan nets
 that remain after the final ECO are listed in ``unfixed.json`` with the
 reason ``electrical``. Violations on other nets are counted only.
 
@@ -1033,9 +1039,10 @@ process. The tool's own predictions never count as results.
        wirelength
      - no worse than the baseline by more than the figure's noise allowance
    * - electrical violations (part of DRC)
-     - the pins over a slew, capacitance or fanout limit, summed over every
-       mode and corner of sign-off's electrical check, at most the
-       baseline's sum, with no noise allowance
+     - the distinct pins over a slew, capacitance or fanout limit in any
+       mode and corner of sign-off's limit reports, each pin counted once,
+       at most the baseline's number, with no noise allowance; the pins that
+       were not over in the baseline are named
    * - area
      - at most 1.02 × the baseline's standard cell area
    * - chains

@@ -77,6 +77,22 @@ def electrical(report, source):
     return total
 
 
+def electrical_pins(run_folder, source, pin_states):
+    """Distinct (limit, pin) pairs over a limit in any mode and corner, from sign-off's limit reports."""
+    pins = set()
+    reports = sorted(run_folder.glob("timing/*/*/max_*.rpt"))
+    if not reports:
+        raise Missing(f"{source} has no limit reports under {run_folder / 'timing'}")
+    for path in reports:
+        kind = path.stem[len("max_"):]
+        for line in path.read_text().splitlines():
+            if line.rstrip().endswith("(VIOLATED)"):
+                pins.add((kind, line.split()[0]))
+    if pin_states and not pins:
+        raise Missing(f"{source}'s electrical check counts {pin_states} pins over, and its limit reports name none")
+    return pins
+
+
 def field(record, key, source):
     if key not in record:
         raise Missing(f"{source} has no {key}")
@@ -201,11 +217,17 @@ def compare(work, signoff, noise_runs=NOISE_RUNS):
         rows.append((name, f"{tool_value:.1f}", text, met))
 
         # the limit checks beside the router's count, against the baseline alone
+        # Each pin counts once, however many modes and corners it fails in.
         if key == "drc_violations":
-            base_pins = electrical(base, "base")
-            tool_pins = electrical(tool, "tool-final")
-            rows.append(("electrical violations (pins)", f"{tool_pins}", f"at most {base_pins} (base)",
-                         tool_pins <= base_pins))
+            base_pins = electrical_pins(signoff / "base", "base", electrical(base, "base"))
+            tool_pins = electrical_pins(signoff / "tool-final", "tool-final", electrical(tool, "tool-final"))
+            new_pins = sorted(tool_pins - base_pins)
+            text = f"{len(tool_pins)}, {len(new_pins)} not over in the baseline"
+            if new_pins:
+                text += " (" + ", ".join(f"{pin} {kind}" for kind, pin in new_pins[:3]) + \
+                    (", ..." if len(new_pins) > 3 else "") + ")"
+            rows.append(("electrical violations (distinct pins)", text, f"at most {len(base_pins)} (base)",
+                         len(tool_pins) <= len(base_pins)))
 
     # area
     base_area = figure(base, "cell_area_um2", "base")

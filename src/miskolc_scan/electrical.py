@@ -850,7 +850,47 @@ def _hop_pins(hop):
     return nets, sources, far
 
 
-def plan_repairs(snapshot, netlist, settings, loop, busy_loads=(), first=None):
+def _hop_timing(hop):
+    """({corner: hold}, {corner: setup}) of a snapshot hop, worst transition."""
+    def worst(values):
+        values = [value for value in values or [] if value is not None]
+        return min(values) if values else None
+
+    holds = {corner: worst(hop["timing"][corner]["hold_slack"]) for corner in hop["timing"]}
+    setups = {corner: worst(hop["timing"][corner]["setup_slack"]) for corner in hop["timing"]}
+    return holds, setups
+
+
+def _buffer_timing(predictor, guard, settings, hop, cells, index, start, middle):
+    """Why a slew buffer may not go on a hop, or None: the functional guard, then the hop's shift timing."""
+    if index == 0 and guard is not None and not predictor.is_port(hop["driver"]):
+        distance = abs(middle[0] - start[0]) + abs(middle[1] - start[1])
+        delta = predictor.load_deltas(hop["driver"], hop["load"], settings.electrical_buffer, distance)
+        verdict = guard.check(hop["driver"], delta)
+        if not verdict.ok:
+            return verdict.text()
+
+    # shift timing as measured, moved by the predicted change of the buffer
+    holds, setups = _hop_timing(hop)
+    before = predictor.slacks(hop["driver"], hop["load"], [predictor.existing_cell(cell) for cell in hop["cells"]])
+    after = predictor.slacks(hop["driver"], hop["load"], cells)
+    for corner in before:
+        hold_now, setup_now = holds.get(corner), setups.get(corner)
+        (hold_before, setup_before), (hold_after, setup_after) = before[corner], after[corner]
+        if None in (hold_before, hold_after, setup_before, setup_after):
+            return "the hop's shift timing with the buffer cannot be predicted at %s" % corner
+        if hold_now is not None:
+            hold = hold_now + hold_after - hold_before
+            if hold < min(hold_now, settings.hold_margin_ps) - 1e-9:
+                return "shift hold at %s would go from %.1f ps to %.1f ps" % (corner, hold_now, hold)
+        if setup_now is not None:
+            setup = setup_now + setup_after - setup_before
+            if setup < min(setup_now, settings.setup_margin_ps) - 1e-9:
+                return "shift setup at %s would go from %.1f ps to %.1f ps" % (corner, setup_now, setup)
+    return None
+
+
+def plan_repairs(snapshot, netlist, settings, loop, busy_loads=(), first=None, guard=None):
     """A buffer on the scan branch of every scan net with a new violation that the buffer clears.
 
     Returns (repairs, others). Others are violations on nets that carry no
@@ -862,9 +902,13 @@ def plan_repairs(snapshot, netlist, settings, loop, busy_loads=(), first=None):
 
     predictor = Predictor(snapshot)
     checker = None
-    before = set()
+    # A pin over a limit in the first snapshot is left alone only where it got no worse.
+    before = {}
     if first is not None:
-        before = {(kind, plain(pin)) for (kind, _, _), rows in violations(first).items() for pin, _, _ in rows}
+        for (kind, _, _), rows in violations(first).items():
+            for pin, _, value in rows:
+                key = (kind, plain(pin))
+                before[key] = max(value, before.get(key, value))
     where = {}
     for hop in snapshot["hops"]:
         nets, sources, far = _hop_pins(hop)
@@ -887,8 +931,9 @@ def plan_repairs(snapshot, netlist, settings, loop, busy_loads=(), first=None):
                 continue
             hop, index = place
             nets, sources, far = _hop_pins(hop)
-            if (kind, plain(pin)) in before:
-                others.append((kind, mode, corner, pin, limit, value, "over the limit in the first snapshot already"))
+            if (kind, plain(pin)) in before and value <= before[(kind, plain(pin))] + 1e-6:
+                others.append((kind, mode, corner, pin, limit, value, "over the limit in the first snapshot "
+                               "already, and no worse"))
                 continue
             if far[index] == hop["load_pin"] and hop["load"] in busy_loads:
                 others.append((kind, mode, corner, pin, limit, value, "its load takes a hold cell in this ECO"))
@@ -919,6 +964,11 @@ def plan_repairs(snapshot, netlist, settings, loop, busy_loads=(), first=None):
             if left:
                 others.append((kind, mode, corner, pin, limit, value, "a buffer on the scan branch is predicted to "
                                "leave %s" % left[0].text()))
+                continue
+            refusal = _buffer_timing(predictor, guard, settings, hop, cells, index, start, middle)
+            if refusal:
+                others.append((kind, mode, corner, pin, limit, value, "a buffer on the scan branch is refused: %s"
+                               % refusal))
                 continue
             done.add((hop["driver"], hop["load"], index))
             while True:

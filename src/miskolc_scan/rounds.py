@@ -282,7 +282,7 @@ def plan_repairs(snapshot, netlist, reference, settings, loop, tail=None):
     # slew buffers on scan branches, except where another fix of this ECO changes the branch
     busy = {repair.hop["load"] for repair in repairs}
     isolated = {isolation.driver for isolation in isolations}
-    buffers, others = electrical.plan_repairs(snapshot, netlist, settings, loop, busy, reference)
+    buffers, others = electrical.plan_repairs(snapshot, netlist, settings, loop, busy, reference, guard)
     slew = []
     for buffer in buffers:
         if buffer.hop["driver"] in isolated:

@@ -38,6 +38,24 @@ def electrical_check(pins):
     return {"status": "fail" if pins else "pass", "items": items, "notes": []}
 
 
+def limit_reports(run, pins, shared=0):
+    """Sign-off's limit reports of a run: each pin over the slew limit at func/SS and again at shift/FF.
+
+    The first `shared` pins carry the baseline's names, the rest the run's own.
+    """
+    names = [f"u_fifo.entry[{index}]/SE" if index < shared or run == "base" else f"{run}_{index}/SI"
+             for index in range(pins)]
+    rows = "".join(f"{name}    0.320000    0.3300   -0.0100 (VIOLATED)\n" for name in names)
+    header = "max slew\n\nPin    Limit    Slew    Slack\n----\n"
+    met = "max capacitance\n\nPin    Limit    Cap    Slack\n----\n_1_/Y    23.04    6.3    16.7 (MET)\n"
+    files = {}
+    for mode, corner in [("func", "SS"), ("shift", "FF"), ("func", "FF")]:
+        folder = f"signoff/{run}/timing/{mode}/{corner}"
+        files[f"{folder}/max_slew.rpt"] = header + (rows if corner == "SS" or mode == "shift" else "")
+        files[f"{folder}/max_capacitance.rpt"] = met
+    return files
+
+
 def report(run):
     figures = {key: round(value + SPREAD[run], 6) for key, value in SLACKS.items()}
     figures.update(hold_slack_shift_SS_ns=0.025, hold_slack_shift_FF_ns=0.005,
@@ -85,6 +103,8 @@ def inputs():
     files["tool/close/round2/reorder_edits.json"] = edit_list([])
     files["tool/checks/trace.json"] = {"chains": chains, "problems": []}
     files["tool/checks/flush.json"] = {"chains": flush}
+    files.update(limit_reports("base", ELECTRICAL["base"]))
+    files.update(limit_reports("tool-final", ELECTRICAL["tool-final"]))
     for run in ["base", "tool-final"]:
         for mode in ["func", "shift"]:
             for corner in ["SS", "FF"]:
@@ -262,6 +282,7 @@ def test_drc_allowance(tmp_path, value, met):
 def test_electrical_violations_against_the_baseline(tmp_path, tool_pins, met):
     files = inputs()
     files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(tool_pins)
+    files.update(limit_reports("tool-final", tool_pins))
     expect(tmp_path, files, met)
 
 
@@ -269,7 +290,27 @@ def test_electrical_violations_take_no_noise_allowance(tmp_path):
     files = inputs()
     files["signoff/base-eco0/report.json"]["checks"]["electrical"] = electrical_check(20)
     files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(8)
+    files.update(limit_reports("tool-final", 8))
     expect(tmp_path, files, met=False)
+
+
+def test_a_pin_over_in_several_modes_and_corners_counts_once(tmp_path):
+    # the baseline's 7 pins fail at two of three states each, 14 pin states in all
+    files = inputs()
+    files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(9)
+    files.update(limit_reports("tool-final", 7, shared=4))
+    result, out = run_compare(tmp_path, files)
+    assert result.returncode == 0, result.stdout
+    row = next(row for row in json.loads((out / "bars.json").read_text())
+               if row["bar"] == "electrical violations (distinct pins)")
+    assert row["value"].startswith("7, 3 not over in the baseline") and row["rule"] == "at most 7 (base)"
+
+
+def test_pins_over_without_limit_reports_naming_them_is_unjudged(tmp_path):
+    files = inputs()
+    files.update({name: text.replace("(VIOLATED)", "(MET)")
+                  for name, text in limit_reports("tool-final", 5).items()})
+    expect_unjudged(tmp_path, files)
 
 
 @pytest.mark.parametrize("run", ["base", "tool-final"])

@@ -1,5 +1,6 @@
 # Electrical limits of new and changed scan branches
 
+import copy
 import os
 import sys
 
@@ -236,7 +237,15 @@ def test_violations_are_counted_repaired_and_reported():
     # a violation that the first snapshot had already is left alone
     repeated, others = electrical.plan_repairs(data, block.netlist, Settings(), 1, first=data)
     print([item[6] for item in others])
-    assert not repeated and sum(item[6].endswith("first snapshot already") for item in others) == 3
+    assert not repeated and sum(item[6].endswith("first snapshot already, and no worse") for item in others) == 3
+
+    # one that grew since the first snapshot is repaired
+    first = copy.deepcopy(data)
+    first["electrical"]["violators"]["shift"]["slow"] = [["slew", "scan_out[0]", 320.0, 330.0]]
+    first["electrical"]["violators"]["functional"]["slow"] = [["slew", "scan_out[0]", 320.0, 330.0]]
+    grown, others = electrical.plan_repairs(data, block.netlist, Settings(), 1, first=first)
+    print([repair.far_pin for repair in grown])
+    assert "scan_out[0]" in [repair.far_pin for repair in grown]
 
     records = electrical.unfixed_records(data)
     print(records)
@@ -286,3 +295,27 @@ def test_missing_electrical_inputs_stop_reorder():
         checker_of(data)
     print(error.value)
     assert BUFFER in str(error.value)
+
+
+def test_a_slew_buffer_that_the_guard_refuses_is_left_out():
+    from miskolc_scan import guard as guards
+
+    block = long_hop()
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    data = block.snapshot(view)
+    data["electrical"]["violators"]["shift"]["slow"] = [["slew", "lw0/A", 320.0, 341.0]]
+    repairs, _ = electrical.plan_repairs(data, block.netlist, Settings(), 1)
+    print("unguarded:", [(repair.hop["driver"], repair.far_pin) for repair in repairs])
+    assert [repair.far_pin for repair in repairs] == ["lw0/A"]
+    driver = repairs[0].hop["driver"]
+
+    # the driver sits at 6 ps of fast hold and loses 5 ps per fF it sheds
+    figures = {"setup_ps": 50.0, "hold_ps": 6.0, "setup_up": -5.0, "setup_down": -4.0, "hold_up": 3.0,
+               "hold_down": 5.0, "up_ff": 2.0, "down_ff": 1.0}
+    data["guard"]["drivers"][driver] = {"pin": driver + "/QN", "corners": {corner: dict(figures)
+                                                                          for corner in ("slow", "fast")}}
+    guard = guards.Guard(data, None, 5.0)
+    repairs, others = electrical.plan_repairs(data, block.netlist, Settings(), 1, guard=guard)
+    reasons = [item[6] for item in others if item[3] == "lw0/A"]
+    print(reasons)
+    assert not repairs and reasons and "functional hold" in reasons[0]
