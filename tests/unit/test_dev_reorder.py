@@ -500,14 +500,14 @@ def test_capture_edges_for_each_pair_of_edges():
         assert predictor.cycles(driver, load, "fast") == expected
 
 
-def test_second_round_never_raises_the_load_of_a_driver_below_the_rule():
-    # f2 lost hold after round 1; its old successor f5 lies 30 um away, which would add load, and a driver
-    # below the guard's rule may not get more load in round 2
-    block = line_block(["f0", "f1", "f2", "f3", "f4", "f5"], f2={"hold_ps": 2.0})
+def test_second_round_never_raises_the_load_of_a_driver_below_the_rule_on_setup():
+    # f2 lost setup after round 1; its old successor f5 lies 30 um away, which would add load, and a driver
+    # below the guard's rule on setup may not get more load in round 2
+    block = line_block(["f0", "f1", "f2", "f3", "f4", "f5"], f2={"setup_ps": 2.0})
     view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
     data = block.snapshot(view)
     reference = copy.deepcopy(data)
-    synthetic.set_functional(reference, "f2", hold_fast_ps=20.0)
+    synthetic.set_functional(reference, "f2", setup_slow_ps=20.0)
     reference["hops"] = [{"driver": "f2", "load": "f5"}]
     outcome = reorder.decide(view, block.chains, synthetic.chain_spec_for(block), Settings(), data, reference, 2, say)
     order = final_order(outcome, "chain0_p0")
@@ -519,6 +519,27 @@ def test_second_round_never_raises_the_load_of_a_driver_below_the_rule():
     assert not verdict.ok and "may not rise" in verdict.text()
     assert reorder.lost_drivers(Guard(data, reference, 5.0), reference) == ["f2"]
     assert reorder.lost_drivers(Guard(data, None, 5.0), None) == []
+
+
+def test_second_round_gives_a_driver_below_the_rule_on_hold_its_load_back():
+    # f2 lost hold after round 1, so more load helps it: round 2 may give back its old successor f5,
+    # and may not take load off it
+    block = line_block(["f0", "f1", "f2", "f3", "f4", "f5"], f2={"hold_ps": 2.0})
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    data = block.snapshot(view)
+    reference = copy.deepcopy(data)
+    synthetic.set_functional(reference, "f2", hold_fast_ps=20.0)
+    reference["hops"] = [{"driver": "f2", "load": "f5"}]
+    outcome = reorder.decide(view, block.chains, synthetic.chain_spec_for(block), Settings(), data, reference, 2, say)
+    print("constrained", outcome.guard.constrained)
+    assert outcome.guard.constrained == {"f2": {"hold"}}
+    assert outcome.guard.check("f2", {"slow": 0.5, "fast": 0.5}).ok
+    verdict = outcome.guard.check("f2", {"slow": -0.5, "fast": -0.5})
+    print(verdict.text())
+    assert not verdict.ok and "may not fall" in verdict.text()
+    order = final_order(outcome, "chain0_p0")
+    print("final order", order)
+    assert order[order.index("f2") + 1] == "f5"
 
 
 def test_later_rounds_need_a_reference_and_stop_at_max_rounds(tmp_path):
