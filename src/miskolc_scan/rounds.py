@@ -47,7 +47,7 @@ def _file(path, what):
     return os.path.abspath(path)
 
 
-def _by_corner(values, option):
+def _by_corner(values, option, what):
     result = {}
     for value in values:
         corner, separator, path = value.partition("=")
@@ -56,7 +56,7 @@ def _by_corner(values, option):
         result.setdefault(corner, []).append(path)
     for corner in CORNERS:
         if corner not in result:
-            raise ScanError("corner %s has no %s (give %s %s=FILE)" % (corner, option, option, corner))
+            raise ScanError("corner %s has no %s (give %s %s=FILE)" % (corner, what, option, corner))
     return result
 
 
@@ -69,12 +69,15 @@ def parse_arguments(argv):
     args.shift_sdc = _file(args.shift_sdc, "shift-mode SDC")
     if args.settings:
         args.settings = _file(args.settings, "settings")
-    spefs = _by_corner(args.spef, "--spef")
+    # one SPEF of its own per corner
+    spefs = _by_corner(args.spef, "--spef", "SPEF")
     for corner in CORNERS:
         if len(spefs[corner]) > 1:
             raise ScanError("corner %s has %d SPEF files; give exactly one" % (corner, len(spefs[corner])))
     args.spef = {corner: _file(spefs[corner][0], "SPEF") for corner in CORNERS}
-    libs = _by_corner(args.lib, "--lib")
+    if os.path.realpath(args.spef["slow"]) == os.path.realpath(args.spef["fast"]):
+        raise ScanError("corners slow and fast name the same SPEF %s; each corner needs its own" % args.spef["slow"])
+    libs = _by_corner(args.lib, "--lib", "Liberty files")
     args.libs = {corner: [_file(path, "Liberty file") for path in libs[corner]] for corner in CORNERS}
     if args.threads < 1:
         raise ScanError("--threads must be 1 or more")
@@ -512,13 +515,18 @@ def leftover(plan, snapshot, repaired):
             detail = "hold slack %.1f ps at %s appeared in the local repair ECO, which is the last one" % (
                 slack, corner)
         unfixed.append(_unfixed(hop, holds, "after_final_eco", detail))
+    return with_slacks(unfixed, snapshot)
+
+
+def with_slacks(records, snapshot):
+    """Unfixed records with the timed shift slacks of their hops at both corners added."""
     by_hop = {(hop["driver"], hop["load"]): hop_slacks(hop) for hop in snapshot["hops"]}
-    for item in unfixed:
+    for item in records:
         holds, setups = by_hop.get((item["driver"], item["load"]), ({}, {}))
         for corner in CORNERS:
             item["hold_%s_ps" % corner] = None if holds.get(corner) is None else round(holds[corner], 2)
             item["setup_%s_ps" % corner] = None if setups.get(corner) is None else round(setups[corner], 2)
-    return unfixed
+    return records
 
 
 def guard_error(out, first, after_eco1, margin_ps):
@@ -746,7 +754,8 @@ def main(argv):
 
     # one local repair ECO, judged
     state, snapshot, plan, _, measured = repair(args, state, settings, first, out, record)
-    unfixed = leftover(plan, snapshot, state.label == "repair1") + electrical.unfixed_records(snapshot)
+    unfixed = leftover(plan, snapshot, state.label == "repair1")
+    unfixed += with_slacks(electrical.unfixed_records(snapshot), snapshot)
     unfixed_report.write_json(unfixed, os.path.join(out, "unfixed.json"))
 
     # results

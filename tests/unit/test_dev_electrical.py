@@ -205,6 +205,27 @@ def test_margin_is_the_floor_or_the_measured_tail():
 
 # close
 
+def test_close_gives_every_unfixed_record_the_timed_slacks():
+    from miskolc_scan import rounds, unfixed
+
+    block = long_hop()
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    data = block.snapshot(view)
+    data["electrical"]["violators"]["shift"]["slow"] = [["slew", "scan_out[0]", 320.0, 339.0]]
+    hop = next(item for item in data["hops"] if item["load"] == "f1")
+    for corner in ("slow", "fast"):
+        hop["timing"][corner]["hold_slack"] = [-3.0, -2.0]
+    plan = rounds.Plan([], [rounds._unfixed(hop, {"slow": -3.0, "fast": -3.0}, "after_final_eco", "planted miss")])
+    records = rounds.leftover(plan, data, True)
+    records += rounds.with_slacks(electrical.unfixed_records(data), data)
+    print("\n".join("%s %s %s" % (item["reason"], item["load"], sorted(item)) for item in records))
+    assert [item["reason"] for item in records] == ["after_final_eco", "electrical"]
+    keys = set(unfixed.FIELDS) | {"hold_slow_ps", "hold_fast_ps", "setup_slow_ps", "setup_fast_ps"}
+    assert all(set(item) == keys for item in records)
+    assert records[0]["hold_slow_ps"] == -3.0
+    assert records[1]["setup_slow_ps"] is not None
+
+
 def test_violations_are_counted_repaired_and_reported():
     block = long_hop()
     view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())

@@ -401,6 +401,30 @@ def test_spef_arguments_need_one_file_per_corner(tmp_path):
     assert not (tmp_path / "out").exists()
 
 
+def test_close_words_a_missing_corner_as_reorder_does(tmp_path):
+    from miskolc_scan import rounds
+
+    for name in ("db.odb", "scan.def", "chains.yaml", "f.sdc", "s.sdc", "a.spef", "b.spef", "x.lib"):
+        (tmp_path / name).write_text("")
+    base = ["--db", str(tmp_path / "db.odb"), "--scandef", str(tmp_path / "scan.def"),
+            "--chain-spec", str(tmp_path / "chains.yaml"), "--func-sdc", str(tmp_path / "f.sdc"),
+            "--shift-sdc", str(tmp_path / "s.sdc"), "--out", str(tmp_path / "out")]
+    libs = ["--lib", "slow=%s" % (tmp_path / "x.lib"), "--lib", "fast=%s" % (tmp_path / "x.lib")]
+    spefs = ["--spef", "slow=%s" % (tmp_path / "a.spef"), "--spef", "fast=%s" % (tmp_path / "b.spef")]
+    cases = (libs + ["--spef", "slow=%s" % (tmp_path / "a.spef")],
+             spefs + ["--lib", "slow=%s" % (tmp_path / "x.lib")],
+             libs + ["--spef", "slow=%s" % (tmp_path / "a.spef"), "--spef", "fast=%s" % (tmp_path / "a.spef")])
+    for bad in cases:
+        messages = []
+        for command in (reorder, rounds):
+            with pytest.raises(ScanError) as error:
+                command.parse_arguments(base + bad)
+            messages.append(str(error.value))
+        print("reorder: %s\nclose:   %s" % tuple(messages))
+        assert messages[0] == messages[1]
+    assert not (tmp_path / "out").exists()
+
+
 # wire model, margin and reports
 
 def test_wire_model_fit_and_its_limits():
