@@ -47,8 +47,8 @@ no output database is written.
        ``guard_prediction.json``, and in a round after the first
        ``guard_error.json``
    * - ``eco``
-     - routed database before extraction, edit list, settings, optionally a
-       list of nets to reroute (``--reroute-nets``)
+     - routed database before extraction, edit list, settings (checked, no
+       key used), optionally a list of nets to reroute (``--reroute-nets``)
      - ``eco.odb``, ``slow.spef``, ``fast.spef``, ``eco_report.txt``
    * - ``close``
      - the inputs of ``reorder``
@@ -670,11 +670,15 @@ exactly these fixes:
    * - hold cell
      - on the SI net of the hop, nine tenths of the way from the SI net's
        driver to the load
-     - the hop's timed shift hold slack is below 0 ps at a corner; the cell
-       is the first buffer of ``hold_cells`` that brings the hop's hold slack
-       to at least ``hold_margin_ps`` at both corners, keeps shift setup at
-       or above ``setup_margin_ps`` at both corners and passes the guard;
-       where none does, the allowed cell that adds the most hold
+     - the hop's timed shift hold slack is below 0 ps at a corner, and the
+       hop has no dont-touch end or cell; the cell is the first buffer or HB
+       delay cell of ``hold_cells`` with a known delay at both corners that
+       brings the hop's hold slack to at least ``hold_margin_ps`` at both
+       corners, keeps shift setup at or above ``setup_margin_ps`` at both
+       corners and passes the guard; where none reaches the margin, the
+       allowed cell that adds the most hold; where every cell would cut
+       shift setup below the margin, none. The guard is checked only where
+       the SI net is driven by the hop's element or latch.
    * - isolating buffer
      - a ``BUFx2_ASAP7_75t_R`` at the driver's location, its input on the
        driver's net and the scan branch's first pin moved to its output
@@ -686,7 +690,8 @@ exactly these fixes:
        hop keeps shift setup at or above ``setup_margin_ps`` at the slow
        corner
    * - slew buffer
-     - as the electrical checks place it
+     - one ``electrical_buffer`` at the midpoint of the scan net's branch,
+       as described under Electrical limits
      - the electrical checks ask for one
 
 A hop that gets both a hold cell and an isolating buffer on one net has the
@@ -704,9 +709,13 @@ Reorder rules
 Reorder searches each partition by 2-opt, Or-opt and moves between pieces of
 the partition that keep every chain within one element of its target and every
 piece within its ``MAXBITS``. It refuses a move that makes a rising-to-falling
-hop or an unlatched tree change, breaks a fixed segment, touches a dont-touch
+hop or an unlatched tree change, gives a lockup latch a new driver that is not
+on the latch's own clock net, breaks a fixed segment, touches a dont-touch
 cell or its hops, or leaves shift setup below ``setup_margin_ps`` at the slow
-corner. The cost is, in order: scan-only cells needed (hold cells and
+corner. These are rules of the search, not refusals of the run. The routed hop
+into a latch stays allowed whatever its clock nets, because clock tree
+synthesis can put the latch and its routed driver on different leaf nets of
+one tree. The cost is, in order: scan-only cells needed (hold cells and
 electrical buffers, counted as described under Electrical limits), change in
 wirelength, number of changed hops.
 
@@ -809,25 +818,42 @@ buffer both cost one cell, and wirelength then decides.
 ``close`` reads, after every ECO, every pin of the block over a slew,
 capacitance or fanout limit from the timer on the extracted parasitics, in
 shift and functional mode at both corners, and gives the counts of each timed
-state in ``close_report.txt``. In each local repair ECO, a violation gets one
+state in ``close_report.txt``. In the local repair ECO, a violation gets one
 ``electrical_buffer`` when its pin lies on a scan net (a net that a scan hop
 runs through), the same pin was not over the same kind of limit in the first
 snapshot, and the formulas above, taken against the limits themselves without
 the margin, predict that the buffer clears both nets that it leaves. The
 buffer is placed at the midpoint between the net's scan driver and the next
 pin of the hop, and that pin moves to the buffer's output. This keeps the
-order. A buffer on the scan branch cannot help a net that its functional
-loads make slow, so such a violation is left. A net whose hop load takes a
-hold cell in the same ECO waits for the next loop. Violations on scan nets
-that remain after the final ECO are listed in ``unfixed.json`` with the
+order. A buffer on the scan branch cannot help a net that its functional loads
+make slow, so such a violation is left. A net whose hop load takes a hold
+cell, or whose driver takes an isolating buffer, in the same ECO gets no
+buffer, and its violation is left, because no ECO follows. Violations on scan
+nets that remain after the final ECO are listed in ``unfixed.json`` with the
 reason ``electrical``. Violations on other nets are counted only.
 
 Unfixed report
 --------------
 
-``unfixed.json`` is a list of every hop still predicted to fall below the
-hold margin, one record a hop, and ``unfixed.txt`` gives the same as a
-table.
+Two commands write the unfixed report, each by its own rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - command
+     - files
+     - lists
+   * - ``reorder``
+     - ``unfixed.json``, and ``unfixed.txt`` as a table
+     - every hop of the round's final order whose predicted hold slack is
+       below the round's hold margin at a corner, one record a hop
+   * - ``close``
+     - ``unfixed.json``
+     - every hop whose timed shift hold slack after the final ECO is below
+       0 ps at a corner, one record a hop, and every pin on a scan net over a
+       slew, capacitance or fanout limit after the final ECO, one record a
+       pin and kind of limit, at its worst mode and corner
 
 .. list-table::
    :header-rows: 1
@@ -841,48 +867,60 @@ table.
    * - ``corner``
      - corner of the worst slack
    * - ``slack_ps``
-     - predicted or measured hold slack
+     - predicted hold slack (reorder), timed hold slack (close), or for
+       ``electrical`` the limit less the value
    * - ``reason``
      - ``fixed_segment``, ``dont_touch``, ``skew_beyond_setup``,
        ``port_boundary``, ``functional_guard`` (every closing edit would
        break the functional guard), ``after_final_eco`` or ``electrical``
-       (a scan net over a limit after the final ECO, with the limit less the
-       value in ``slack_ps``)
+       (a scan net over a limit after the final ECO)
    * - ``detail``
      - a sentence with the figures behind the reason
+   * - ``hold_slow_ps``, ``hold_fast_ps``, ``setup_slow_ps``,
+       ``setup_fast_ps``
+     - close only, on every record: the hop's timed shift hold and setup
+       slack after the final ECO at each corner, or null where the timer
+       gives none
 
-A hop is listed as ``after_final_eco`` only when the last reorder round has
-run and a hold cell on that SI net could not be placed, would cut shift setup
-below its margin, or was placed by the local repair ECO and the hop still
-misses, or when the miss appeared in that ECO.
+Reorder gives ``fixed_segment``, ``dont_touch``, ``skew_beyond_setup``,
+``port_boundary`` and ``functional_guard``. Close gives ``dont_touch``,
+``functional_guard``, ``after_final_eco`` and ``electrical``. A hop is
+listed as ``after_final_eco`` only when the last reorder round has run and a
+hold cell on that SI net could not be placed, would cut shift setup below
+its margin, or was placed by the local repair ECO and the hop still misses,
+or when the miss appeared in that ECO.
 
 ECO
 ---
 
-``eco`` applies an edit list to the routed database. The database must be
-the one written before extraction (the flow's ``6_final.odb`` or
-``6_1_fill.odb``), because extraction rewrites wires that ``detailed_route``
-then finds broken, so a database with parasitics in it is refused. New cells
-are placed at
-their given location, and ``detailed_placement`` runs with unchanged cells
-locked. Every net whose pins changed gets ``dbWire_destroy``, and the round
-closes with incremental global routing, ``detailed_route``, fill and
-``global_connect``. The fill and decap cells of every Vt flavor present are
-offered to the filler. A net that stops the router with DRT-1231 gets its
-wires destroyed too, and the route is retried up to three times. Violations
-that the router leaves are handled the same way: the wires of every signal
-net that the router's DRC report names as a source (``srcs: net:NAME``) are
-destroyed and routed again, up to two times, and the count that remains is
-reported. The block is
-then extracted with the platform's rules and written as one SPEF per corner,
-and timed whole, because the
-router can move nets that the edits never named. The second reorder round
-runs on the new parasitics, with the guard's measured error and its
-constraints (see Functional guard). After the last round's ECO, ``close``
-makes the one local repair ECO described under Functional guard, extracts
-and times the block, and reports that result. A hold cell of the repair is
-placed nine tenths of the way from the SI net's driver to the load, so that
-the driver keeps nearly its routed wire.
+``eco`` applies an edit list to the routed database. It checks a settings file
+as every command does, but no key of it changes the ECO, so that a flow can
+give every command the same file. The database must be the one written before
+extraction (the flow's ``6_final.odb`` or ``6_1_fill.odb``), because
+extraction rewrites wires that ``detailed_route`` then finds broken, so a
+database with parasitics in it is refused. New cells are placed at their given
+location, and ``detailed_placement`` runs with unchanged cells locked. Every
+net whose pins changed gets ``dbWire_destroy``, and the round closes with
+incremental global routing, ``detailed_route``, fill and ``global_connect``.
+The fill and decap cells of every Vt flavor present are offered to the filler.
+A net that stops the router with DRT-1231 gets its wires destroyed too, and
+the route runs again, three times in all at most, since each attempt is a
+whole detailed route. Violations that the router leaves are handled the same
+way: the wires of every signal net that the router's DRC report names as a
+source (``srcs: net:NAME``) are destroyed and routed again, up to two times,
+and the count that remains is reported. The block is then extracted with the
+platform's rules and written as one SPEF per corner, and timed whole, because
+the router can move nets that the edits never named. The second reorder round
+runs whenever the first made an edit, on the new parasitics, with the guard's
+measured error and its constraints (see Functional guard). It runs even when
+no hop misses after ECO 1, because it is the round that prices with the
+measured error and moves the drivers that ECO 1 left below the guard's rule. A
+round that makes no edit ends the rounds, and at most ``max_rounds`` rounds
+run, each with its own ECO. After the last round's ECO, ``close`` makes the
+one local repair ECO described under Functional guard, extracts and times the
+block, and reports that result. A hold cell of the repair is placed nine
+tenths of the way from the SI net's driver to the load, so that the driver
+keeps nearly its routed wire.
 
 Replay
 ------
@@ -944,18 +982,20 @@ Refusals
    * - ``stitch``
      - the scan element count cannot give every chain a length within one of
        its target; a sequential cell is no scan element of the kit; a port of
-       the chain spec is missing; an element's clock cannot be traced to a
-       tree; an SI pin is already driven by an element (the database is
-       stitched)
+       the chain spec is missing or has the wrong direction; the shift-mode
+       SDC defines no clock on the test clock port; a scan element's master
+       or a lockup latch master is in no Liberty file, or a lockup latch
+       master is unknown to the database; the database holds no scan
+       element; an element's clock cannot be traced to a tree; an SI pin is
+       already driven by an element (the database is stitched) or is driven
+       by a cell other than a tie cell
    * - ``reorder``
      - a corner has no SPEF of its own (two ``--spef`` entries naming distinct
        files are needed; the ASAP7 rules hold one RC model, so both files can
        have the same content); a loaded net other than a tie cell's has no
        parasitics; ``--round`` is above ``max_rounds`` or has no
        ``--reference``; the ``guard_prediction.json`` beside the reference
-       snapshot cannot be read; a lockup latch's driver is not on the latch's clock
-       net; an
-       element has no shift-mode arrival from the test clock at a corner; a
+       snapshot cannot be read; an element has no shift-mode arrival from the test clock at a corner; a
        hop has no hold or no setup check; the database does not match the
        SCANDEF
    * - ``eco``
@@ -1080,3 +1120,8 @@ pipeline test block*. Its modes are:
      - 1
      - 1
      - test_clk through both muxes, at half the pixel clock's frequency
+
+The image pipeline's flow runs ``stitch`` without a settings file, so its
+stitch takes the defaults. The block's settings file holds the same values
+for ``macro_distance_um``, ``lockup_rise`` and ``lockup_fall``, and its close
+reads that file.

@@ -8,8 +8,11 @@ chains of the lengths in your chain spec, crosses clock trees only through
 lockup latches, and writes the stitched database with a SCANDEF. After
 routing and extraction, ``close`` reorders the chains within the SCANDEF's
 freedoms, removes hold cells that the routed timing no longer needs, applies
-the edits by ECO routing and repairs the hold misses that remain. Everything
-between the two steps is your stock flow with its own repair steps.
+the edits by ECO routing, and fixes what remains in one local repair ECO
+that keeps the order. A functional guard, measured with the timer, prices
+the effect of every edit on the functional paths through its driver, and no
+new scan branch may break a slew, capacitance or fanout limit. Everything between the two steps is your
+stock flow with its own repair steps.
 
 The tool uses OpenROAD's database, timer, legalizer and router, and makes its
 own decisions. It knows no block by name, so the image pipeline test block
@@ -292,47 +295,62 @@ The table holds every key that the tool accepts, by the stage that reads it.
      - cells
      - ``[HB1xp67_ASAP7_75t_R, BUFx2_ASAP7_75t_R]``
      - non-empty list of cell names
-     - Cells that the tool may add on a hop, in order of preference.
-       Reorder adds the first one that it can characterize at both corners.
-       The local repair tries every buffer and HB delay cell of the list.
+     - Cells that the tool may add as hold cells, in order of preference.
+       Reorder adds the first one with a delay at both corners. The local
+       repair tries every buffer and HB delay cell of the list in order.
    * - ``hold_margin_ps``
      - reorder, close
      - ps
      - 5.0
      - number, at least 0
-     - Least predicted hold slack of a hop. The margin used is the larger of
-       this and the 99th percentile of the prediction error, and the local
-       repair takes a cell that reaches this value where one exists.
+     - Least predicted hold slack of a hop. Reorder uses the larger of this
+       and the 99th percentile of its prediction error, and the local repair
+       takes the first cell that reaches this value at both corners.
    * - ``setup_margin_ps``
      - reorder, close
      - ps
      - 20.0
      - number, at least 0
-     - Least shift-mode setup slack that a new hop or a reorder hold cell
-       may leave at the slow corner, and that a repair cell may leave at
-       both corners.
-   * - ``guard_margin_ps``
-     - reorder, close
-     - ps
-     - 5.0
-     - number, at least 0
-     - Floor of the functional guard. An edit may not bring a functional
-       slack through its driver below the smaller of its first-snapshot
-       value and this margin, unless the slack gets no worse.
-   * - ``guard_slope_factor``
-     - reorder, close
-     - factor
-     - 1.0
-     - number, at least 0
-     - Multiplier on a driver's slope when a load change costs functional
-       slack.
+     - Least shift-mode setup slack that a new hop or its cells may leave at
+       the slow corner, that a repair hold cell may leave at both corners,
+       and that an isolating buffer may leave at the slow corner.
    * - ``trial_pairs``
      - reorder
      - pairs
      - 200
      - whole number, at least 1
-     - New pairs of elements timed on trial connections to measure the
-       prediction error.
+     - New pairs of elements timed on trial connections in each reorder
+       round to measure the prediction error.
+   * - ``guard_margin_ps``
+     - reorder, close
+     - ps
+     - 5.0
+     - number, at least 0
+     - Floor of the functional guard. A change may not bring a functional
+       slack through its driver below the smaller of its first-snapshot
+       value and this margin, unless the slack gets no worse.
+   * - ``guard_trial_ff``
+     - reorder, close
+     - fF
+     - 2.0
+     - number above 0
+     - Load added to every scan driver in the larger of the guard's load
+       trials.
+   * - ``electrical_buffer``
+     - reorder, close
+     - cell
+     - ``BUFx2_ASAP7_75t_R``
+     - cell name
+     - Buffer that reorder keeps or adds, and that the local repair adds as
+       a slew buffer, where a scan net would break a slew, capacitance or
+       fanout limit. It needs Liberty at both corners.
+   * - ``electrical_margin_floor``
+     - reorder
+     - fraction
+     - 0.05
+     - number, at least 0
+     - Least electrical margin, as a fraction of the limit. The margin used
+       is the larger of this and the tail of the wire model's error.
    * - ``max_rounds``
      - close
      - rounds
@@ -340,18 +358,10 @@ The table holds every key that the tool accepts, by the stage that reads it.
      - whole number, at least 1
      - Reorder rounds of a close, the first included. Reorder refuses a
        ``--round`` above it.
-   * - ``max_repair_loops``
-     - close
-     - ECOs
-     - 3
-     - whole number, at least 0
-     - Local hold repair ECOs after the last reorder round.
 
 The image pipeline's file, ``blocks/image_pipeline/settings.yaml``, adds
-``HB4xp67_ASAP7_75t_R`` as the last hold cell and sets ``guard_slope_factor``
-to 4.0. Its other values are the defaults. Close takes
-``max_repair_loops`` out of the file and gives reorder a copy without it
-(``work/reorder_settings.yaml``).
+``HB4xp67_ASAP7_75t_R`` as the last hold cell. Its other values are the
+defaults.
 
 Stitching at placement
 ----------------------
@@ -443,7 +453,10 @@ corners, writes into ``build/BLOCK/tool/stitch/``, and copies
 ``place`` stage and every later one then continue from it. The stage's stamp
 covers the tool's sources and the chain spec, so a change to either redoes
 the stitch and every stage after it. The driver gives ``stitch`` no settings
-file, so the stitch takes the default settings.
+file, so the stitch takes the default settings. The image pipeline's file
+holds the defaults of the three stitch keys, so the chains are the same as
+with the file. A stitch key that you change in a block's settings file does
+not reach the flow's stitch.
 
 Closing after extraction
 ------------------------
@@ -453,31 +466,72 @@ parasitics and hands back a database whose scan paths keep shift hold at
 both corners. It runs these steps in order:
 
 1. Reorder round 1 times the routed block in shift and functional mode at
-   both corners and writes the first timing snapshot, to which every later
-   guard refers. It then searches a new order within the SCANDEF's
-   freedoms, removes needless hold cells, swaps the remaining scan-only cells
-   to a slower Vt where that saves a cell, adds hold cells only where no
-   order closes a hop, and writes the edit list (``round1/``).
+   both corners, with the functional guard's load trials, and writes the
+   first timing snapshot, to which every later guard refers. It then
+   searches a new order within the SCANDEF's freedoms, removes needless
+   hold cells, swaps the remaining scan-only cells to a slower Vt where that
+   saves a cell, adds hold cells only where no order closes a hop, keeps or
+   adds electrical buffers where a scan net would break a limit, and writes
+   the edit list (``round1/``).
 2. The ECO applies that edit list, reroutes, and extracts the result
    (``eco1/``).
-3. Reorder round 2 runs on the ECO's database and parasitics with the first
-   snapshot as its reference, and its edits get their own ECO (``round2/``,
+3. Reorder round 2 runs whenever round 1 made an edit. It times the ECO's
+   result, measures the guard's error on the drivers that round 1 changed,
+   and searches again from the order after round 1 with that error as its
+   margin and the drivers below the guard's rule as constraints (see
+   Functional guard). Its edits get their own ECO (``round2/``,
    ``eco2/``). A round that makes no edit ends the rounds, and at most
-   ``max_rounds`` rounds run.
-4. The local repair times the last state. Every hop whose timed shift hold
-   slack is below 0 ps at a corner gets one hold cell on its SI net alone,
-   in one ECO for all of them (``repair1/``), and the timing is repeated.
-   The loop stops when no fixable miss is left or after
-   ``max_repair_loops`` ECOs. Each miss left is listed with its reason.
-5. The last state's database and SCANDEF are copied to ``final.odb`` and
+   ``max_rounds`` rounds run. Note that round 2 runs even when no hop
+   misses after ECO 1, because it is the round that prices with the
+   guard's measured error and moves the drivers that ECO 1 left below the
+   guard's rule.
+4. Close times the state after the last reorder ECO and makes exactly one
+   local repair ECO (``repair1/``), which keeps the order of every chain.
+   It adds a hold cell on the SI net of every hop whose timed shift hold
+   slack is below 0 ps at a corner, an isolating buffer at every driver
+   below the guard's rule where that helps, and a slew buffer on every scan
+   net with a new electrical violation. When nothing needs a fix, no repair
+   ECO runs. The state after this step is timed again and is the one
+   judged. No further ECO runs.
+5. The judged state's database and SCANDEF are copied to ``final.odb`` and
    ``scan.def``, and ``close_report.txt`` and ``unfixed.json`` are written.
 
-The repair cell is the first cell of ``hold_cells`` that brings the hop to
-``hold_margin_ps`` at both corners, leaves shift setup at both corners at
-least ``setup_margin_ps``, and passes the functional guard. Where no cell
-reaches the margin, the one that adds the most hold is taken. The cell is
-placed nine tenths of the way from the SI net's driver to the load, so the
-driver keeps nearly its routed wire.
+Close counts the pins over a slew, capacitance or fanout limit on every
+state that it times, in shift and functional mode at both corners.
+
+The fixes of the local repair ECO are chosen as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - fix
+     - choice and place
+   * - hold cell
+     - The first buffer or HB delay cell of ``hold_cells`` with a known
+       delay at both corners that brings the hop to ``hold_margin_ps`` at
+       both corners, leaves shift setup at least ``setup_margin_ps`` at both
+       corners, and passes the functional guard. Where none reaches
+       ``hold_margin_ps``, the allowed cell that adds the most hold is
+       taken. Where every cell would cut shift setup below the margin, no
+       cell is added. The guard is checked only where the SI net is driven
+       by the hop's element or latch itself. The cell is placed nine tenths of the way from
+       the SI net's driver to the load, so the driver keeps nearly its
+       routed wire.
+   * - isolating buffer
+     - A ``BUFx2_ASAP7_75t_R`` at the location of a driver below the guard's
+       rule, which takes the scan branch off the driver's net. It is placed
+       only where the lower load raises every missed slack, passes the guard
+       with its gain credited, and the hop keeps ``setup_margin_ps`` of
+       shift setup at the slow corner. A hop that also takes a hold cell has
+       the hold cell connected behind the buffer.
+   * - slew buffer
+     - One ``electrical_buffer`` at the midpoint between a scan net's driver
+       and the next pin of the hop, which moves to the buffer's output. It
+       is placed for a pin that the first snapshot did not have over the
+       same limit, where the buffer is predicted to clear both nets that it
+       leaves. A net whose load takes a hold cell, or whose driver takes an
+       isolating buffer, in the same ECO gets no slew buffer.
 
 .. list-table::
    :header-rows: 1
@@ -534,23 +588,28 @@ BLOCK=image_pipeline`` does the same at full size.
      - content
    * - ``roundN/``
      - the outputs of reorder round N (see Reorder by hand)
-   * - ``ecoN/``, ``repairN/``
-     - the outputs of each ECO (see ECO routing), and the repair's edit
-       list ``repair_edits.json``. The folder of the last ECO also holds
-       ``snapshot.json`` of its timing.
+   * - ``ecoN/``
+     - the outputs of the ECO of round N (see ECO routing). When round 2
+       does not run, ``eco1/`` also holds ``guard_error.json``.
+   * - ``repair1/``
+     - the outputs of the local repair ECO and its edit list
+       ``repair_edits.json``
+   * - ``snapshot.json``
+     - in the folder of each state that close times itself, its timing
    * - ``final.odb``
-     - copy of the last ECO's database, or of the input when no edit was
-       made
+     - copy of the judged state's database, or of the input when no edit
+       was made
    * - ``scan.def``
      - SCANDEF of the final order
    * - ``unfixed.json``
-     - every hop left missing shift hold after the final ECO, with its reason
+     - every hop left missing shift hold and every scan-net pin left over an
+       electrical limit after the final ECO, with its reason
    * - ``close_report.txt``
-     - steps, edits, ECO times, repair loops and timing (see Reading the
-       outputs)
+     - steps, edits, ECO times, the local repair, the guard's trials and
+       error, electrical violations and timing (see Close report)
 
 ``final.odb`` is written before extraction, so it can go through a further
-ECO. Its parasitics are the last ECO's ``slow.spef`` and ``fast.spef``,
+ECO. Its parasitics are the judged ECO's ``slow.spef`` and ``fast.spef``,
 which the last line of ``close_report.txt`` names. ``make tool-finish``
 gives ``final.odb`` to the stock flow's final report as the variant
 ``tool-final``, with the constraints and settings of the tool's branch.
@@ -560,20 +619,48 @@ Functional guard
 
 Every edit changes the load on the output of some scan driver, and the
 functional paths launched by that element or passing through that buffer
-move with it. The guard prices each candidate edit during the search, with
-all edits accepted so far applied. It accepts the edit when every functional
-setup slack at the slow corner and every functional hold slack at the fast
-corner through the driver stays at least at the smaller of its first-snapshot
-value and ``guard_margin_ps``, or gets no worse than its current value.
+move with it. The guard measures with the timer how far each driver's
+functional setup and hold slack move per fF of load, at each corner, and
+prices every candidate of the search with that measurement.
 
-The load change is the capacitance of the new scan branch less that of the
-routed branch. The new branch is the wire model's capacitance per um times
-the Manhattan distance to the first cell or SI pin, plus that pin's
-capacitance. Slack moves by the load change times the driver's slope, and a
-change that costs slack is multiplied by ``guard_slope_factor``. After the
-search the complete order is checked again, and a partition whose check
-fails is rebuilt from its routed order. ``close_report.txt`` counts the
-functional slacks through scan drivers that ended below their floor.
+Each functional timing session (one per corner) times the block with the
+routed loads, with ``guard_trial_ff`` added to every scan driver, and with
+the first pin of every scan branch taken off its net, and reads the worst
+setup and hold slack at the output of every scan driver. A driver whose
+branch reaches a scan-out port or a cell with functional loads first keeps
+that pin, so it gets no figure for a smaller load. The close report gives
+the distribution of the figures.
+
+A candidate's load change ``d`` at a corner is the capacitance of the new
+scan branch less that of the routed branch. Its predicted slack for each
+check is ``S_routed + min(d × s − m, 0)``, where ``s`` is the measured
+change per fF for a larger or a smaller load as ``d`` says (that of a
+larger load where a smaller one has no figure) and ``m`` is the round's
+margin (0 in round 1), so a predicted gain is never credited. The candidate
+passes when every slack is at least the smaller of its first-snapshot value
+and ``guard_margin_ps``, or no lower than its routed value. A driver is
+below the guard's rule when a functional slack through it, at either
+corner, is more than 0.01 ps below that floor.
+
+Before the search, reorder keeps every routed hop whose cell with
+functional loads the guard refuses to unload, because that cell loses the
+scan branch behind it whatever the new order. After the search, the
+complete order is checked again, and a partition whose check fails keeps
+its routed order.
+
+After ECO 1, the guard's error is measured on every driver that round 1
+changed, as the predicted change less the extracted one. Round 2 measures
+it, or close on the state after ECO 1 when round 2 does not run. The 99th
+percentile of that error, or 0 where it is negative, is the margin ``m`` of
+round 2 and of the local repair, per corner and check. Every driver below
+the guard's rule after ECO 1 is a constraint of round 2. One below the rule on
+setup may not take more load, one below the rule on hold may not take less,
+and each gets back its successor from before round 1 where that hop is
+allowed and keeps the chains balanced. Round 2 writes a complete new order
+with its own SCANDEF, so no edit is ever undone on its own. Drivers still
+below the rule after the last reorder ECO get an isolating buffer where one
+helps, and the close report lists each with its fix or the reason that none
+applies.
 
 Reorder by hand
 ~~~~~~~~~~~~~~~
@@ -590,7 +677,8 @@ the options of ``close`` and two more.
    * - ``--round``
      - round number, 1 by default, at most ``max_rounds``
    * - ``--reference``
-     - ``snapshot.json`` of round 1, needed from round 2 on
+     - ``snapshot.json`` of round 1, needed from round 2 on, with round 1's
+       ``guard_prediction.json`` in the same folder
 
 .. code-block:: sh
 
@@ -600,9 +688,6 @@ the options of ``close`` and two more.
        --spef slow=build/$BLOCK/manual/slow.spef --spef fast=build/$BLOCK/manual/fast.spef \
        $(printf -- '--lib slow=%s ' $SLOW_LIBS) $(printf -- '--lib fast=%s ' $FAST_LIBS) \
        --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/reorder
-
-Note that a settings file with ``max_repair_loops`` is accepted by every
-command, and only ``close`` uses that key.
 
 .. list-table::
    :header-rows: 1
@@ -614,7 +699,8 @@ command, and only ``close`` uses that key.
      - the timing snapshot: per element and latch its clock path, clock to
        output and slopes, SI requirements and load at each corner, the
        worst functional slacks through it, every hop's timed slacks, the
-       wire model, and the trial pairs
+       wire model, the trial pairs, the figures of the guard's load trials,
+       and the electrical limits and violations
    * - ``reorder_edits.json``
      - the edit list from the routed netlist to the new order
    * - ``scan.def``
@@ -623,7 +709,15 @@ command, and only ``close`` uses that key.
      - every hop still predicted below the hold margin, with its reason
    * - ``prediction.txt``
      - the prediction error per corner on the routed hops and the trials,
-       the hold margin used, and the wire model
+       the hold margin used, the electrical error and margins, and the wire
+       model
+   * - ``guard_prediction.json``
+     - every driver whose branch the new order changes, with its load change
+       and predicted slack change per corner and check, which the next round
+       measures
+   * - ``guard_error.json``
+     - from round 2 on, the guard's error table, its margins, the drivers
+       below the guard's rule, and one row per driver, corner and check
    * - ``work/``
      - netlist dump, timing sessions and OpenROAD logs
 
@@ -766,7 +860,9 @@ rejected leaves no trace. A typical edit reads:
             "load": "u_core.u_pixel.frame_count\\[13\\]$_SDFFE_PN0P_"}
    }
 
-The tool names the cells that it adds as follows.
+The tool names the cells that it adds as follows. The output net of every
+``miskolc_`` cell is its instance name followed by ``_y``, and ``M`` counts
+from 0, skipping any name that the database already holds.
 
 .. list-table::
    :header-rows: 1
@@ -780,10 +876,18 @@ The tool names the cells that it adds as follows.
      - stitch, SE and SI buffers of a dont-touch element, with every
        character of INST other than letters, digits and ``_`` turned into
        ``_``
-   * - ``miskolc_rN_hold_M``
-     - reorder round N, hold cell (output net ``miskolc_rN_hold_M_y``)
-   * - ``miskolc_repairN_hold_M``
-     - local repair loop N, hold cell
+   * - ``miskolc_rN_hold_M``, ``miskolc_rN_elec_M``
+     - reorder round N, hold cell and electrical buffer, with one count for
+       both
+   * - ``miskolc_repair1_hold_M``
+     - local repair ECO, hold cell
+   * - ``miskolc_repair1_iso_M``
+     - local repair ECO, isolating buffer
+   * - ``miskolc_repair1_elec_M``
+     - local repair ECO, slew buffer
+
+No other cell has a name that begins with ``miskolc_``, because the scan
+checks' second hold-cell count finds the tool's cells by it.
 
 Close report
 ~~~~~~~~~~~~
@@ -801,29 +905,44 @@ Close report
        rerouted and retried, router DRC violations and minutes, and the count
        of hops that each round predicted below its hold margin
    * - Edits per round
-     - the count of each op in each round's and repair's edit list
+     - the count of each op in each round's and the repair's edit list
    * - ECO time against nets touched
      - each ECO's nets, minutes and seconds per rerouted net
-   * - Repair loops
-     - for each timed state, its hops missing shift hold, those that cannot
-       take a cell, and the cells added
+   * - Local repair ECO
+     - for the state after the last reorder ECO and after the repair, its
+       hops missing shift hold, those that cannot take a cell, the hold
+       cells, isolating buffers, drivers below the guard's rule and slew
+       buffers, then every driver below the guard's rule with its worst
+       missed slack, its floor and its fix or the reason for none
+   * - Functional load trials
+     - per corner, the count, least, 1st, 50th and 99th percentile and
+       largest of the measured slack change per fF (``setup_up``,
+       ``setup_down``, ``hold_up``, ``hold_down``) over the scan drivers,
+       the largest slack change from setting the routed models back, and the
+       count of driver slews that did not move with the trial load
+   * - Guard error after round 1
+     - per corner and check, the count, 1st, 50th and 99th percentile and
+       largest error, and the margin taken from it, then the count of
+       drivers that ECO 1 left below the guard's rule
+   * - Electrical violations
+     - for every timed state, the pins over a slew, capacitance and fanout
+       limit in shift and functional mode at both corners
    * - Timing against the first snapshot
      - worst shift hold at both corners, worst shift setup at slow, worst
-       functional setup at slow and hold at fast through scan drivers, and
+       functional setup and hold at both corners through scan drivers, and
        the hops missing shift hold, in the first snapshot and after the
-       close, followed by the count of functional slacks through scan
-       drivers that ended below the smaller of their first value and
-       ``guard_margin_ps``
+       close, followed by the count of scan drivers below the guard's rule
    * - Unfixed hops
-     - every hop of ``unfixed.json`` with its reason and detail
-   * - Time per step
-     - minutes of each step and the total, and the database and SPEF files
-       of the result
+     - every record of ``unfixed.json`` with its reason and detail
+   * - Time per step (minutes)
+     - minutes of each step and the total
 
-The figures are the tool's own timing. A result is judged by sign-off and
-the scan checks in a fresh process, never by this report. The close example
-above, run on the reduced image pipeline at commit a09bf19 with two threads,
-wrote these sections among others:
+The last line names the database that ``final.odb`` copies and its SPEF
+files. The figures are the tool's own timing. A result is judged by
+sign-off and the scan checks in a fresh process, never by this report. The
+close example above, run on the reduced image pipeline at commit a09bf19
+with two threads, before the timer-measured guard and the electrical
+checks, began with these steps:
 
 .. code-block:: text
 
@@ -834,22 +953,15 @@ wrote these sections among others:
    reorder 2      round2        30        -         -        -     -      0.4
    ECO            eco2          30       30        30        0     0      7.0
 
-   figure (ps)                                             first      final
-   ------------------------------------------------------------------------
-   worst shift hold, slow                                   20.0       20.7
-   worst shift hold, fast                                    4.3        5.0
-   worst shift setup, slow                                 281.0      281.2
-   worst functional setup through scan drivers, slow        18.3       17.4
-   worst functional hold through scan drivers, fast          6.4        6.7
-   hops missing shift hold                                     0          0
-
 Unfixed report
 ~~~~~~~~~~~~~~
 
 A reorder round writes ``unfixed.json`` and ``unfixed.txt`` in its folder,
-with every hop that its final order still predicts below the hold margin.
-Close writes ``unfixed.json`` with every hop whose timed shift hold slack is
-below 0 ps at a corner after the final ECO. Each record is one hop.
+with every hop that its final order still predicts below the round's hold
+margin. Close writes ``unfixed.json`` after the judged timing, with every hop
+whose timed shift hold slack is below 0 ps at a corner and every pin on a
+scan net still over an electrical limit. An electrical record is one pin and
+kind of limit at its worst mode and corner. Every other record is one hop.
 
 .. list-table::
    :header-rows: 1
@@ -862,15 +974,17 @@ below 0 ps at a corner after the final ECO. Each record is one hop.
    * - ``driver``, ``load``
      - the hop's ends (an element, a latch or a port)
    * - ``corner``
-     - corner of the worst hold slack
+     - corner of the worst hold slack, or of the worst electrical violation
    * - ``slack_ps``
-     - worst hold slack, predicted in a round and timed in the close
+     - worst hold slack, predicted in a round and timed in the close, or
+       for ``electrical`` the limit less the value (ps, fF or a count)
    * - ``reason``
      - one of the codes below
    * - ``detail``
      - a sentence with the figures behind the reason
    * - ``hold_slow_ps``, ``hold_fast_ps``, ``setup_slow_ps``, ``setup_fast_ps``
-     - the hop's timed shift slacks, in the close's file only
+     - the hop's timed shift slacks after the final ECO, in the close's file
+       only
 
 .. list-table::
    :header-rows: 1
@@ -909,24 +1023,35 @@ below 0 ps at a corner after the final ECO. Each record is one hop.
    * - ``functional_guard``
      - reorder, close
      - Every choice of cells for the hop would bring a functional slack
-       through the driver below its floor. The close's detail gives the
-       path's slack before and after and the floor.
+       through the driver below its floor, or would change the load of a
+       driver that round 2 may not load that way. The close's detail gives
+       the slack before and after and the floor.
      - Improve the functional path behind the driver, or accept the miss.
    * - ``after_final_eco``
      - close
-     - The hop misses after the final ECO and no hold cell of
-       ``hold_cells`` has a known delay, every cell would cut shift setup
-       below ``setup_margin_ps``, or the repair loop reached
-       ``max_repair_loops``.
-     - Read the detail. Add a delay cell to ``hold_cells``, or raise
-       ``max_repair_loops`` and run the close again.
+     - The hop misses after the judged timing. Either no cell of
+       ``hold_cells`` is a buffer or delay cell with a known delay, every
+       cell would cut shift setup below ``setup_margin_ps``, the repair ECO
+       gave the hop a cell and it still misses, or the miss appeared in the
+       repair ECO.
+     - Read the detail. Add a delay cell to ``hold_cells``, or fix the hop
+       by hand.
+   * - ``electrical``
+     - close
+     - A pin on a scan net is over a slew, capacitance or fanout limit after
+       the final ECO. Either the first snapshot had it over the same limit
+       already, a buffer on the scan branch is not predicted to clear it,
+       its hop took a hold cell or an isolating buffer in the repair ECO,
+       the slew buffer did not clear it, or it appeared in that ECO.
+     - Read the detail and the close report's electrical table. Fix the net
+       by hand or by the stock design repair.
 
 ECO routing
 -----------
 
 ``eco`` applies one edit list to a routed database, reroutes what changed,
-and extracts the result. ``close`` runs it for every round and repair, and you
-can run it alone. A full-size ECO of the image pipeline took 11 to 31 minutes
+and extracts the result. ``close`` runs it for every reorder round and for
+the local repair, and you can run it alone. A full-size ECO of the image pipeline took 11 to 31 minutes
 whatever the number of nets it touched. One on the reduced block takes
 about 7 minutes with two threads.
 
@@ -944,7 +1069,7 @@ The step works as follows:
 4. It destroys the wires of every net whose pins changed and of every listed
    net, closes the incremental global route, and runs ``detailed_route``.
 5. When the router stops with DRT-1231 on a pin, the wire of that pin's net
-   is destroyed and the route runs again, in three attempts at most. When
+   is destroyed and the route runs again, three times in all at most. When
    the router leaves violations, the signal nets that its DRC report names
    as sources (``srcs: net:NAME``) are destroyed and routed again, up to two
    times, and the count that remains is reported.
@@ -964,7 +1089,8 @@ The step works as follows:
    * - ``--edits``
      - edit list
    * - ``--settings``
-     - settings file, checked and otherwise unused
+     - settings file, checked like every command's, though no key of it
+       changes the ECO
    * - ``--reroute-nets``
      - file of further net names to destroy and reroute, one a line, lines
        starting with ``#`` skipped
@@ -1061,6 +1187,13 @@ stitched databases, the chain spec and the SRAM models.
 Each check ends with a verdict line and exits with 0 (PASS), 1 (FAIL) or 2
 (ERROR, the check could not run).
 
+At full size, ``make compare BLOCK=image_pipeline`` judges the bars of the
+specification against the baseline and its noise runs, from sign-off and
+the scan checks (see *Image pipeline test block*). Beside the router's DRC
+count, its electrical bar sums the pins over a slew, capacitance or fanout
+limit in sign-off's electrical check over every mode and corner, and is met
+when the tool's sum is at most the baseline's, with no noise allowance.
+
 Refusals
 --------
 
@@ -1139,13 +1272,14 @@ Settings file
    * - ``PATH: unknown key 'KEY'``
      - the key is none of those under Settings. Check its spelling.
    * - ``PATH: 'KEY' must be a number of at least 0``
-     - a margin, distance or factor is negative or no number
+     - a margin, distance or fraction is negative or no number
+   * - ``PATH: 'guard_trial_ff' must be a number above 0``
+     - give a trial load above 0 fF
    * - ``PATH: 'KEY' must be a whole number of at least 1``
      - ``max_rounds`` or ``trial_pairs`` is not a positive whole number
-   * - ``PATH: 'max_repair_loops' must be a whole number of at least 0``
-     - give 0 or more
    * - ``PATH: 'KEY' must be a cell name``
-     - ``lockup_rise`` or ``lockup_fall`` is empty or no text
+     - ``lockup_rise``, ``lockup_fall`` or ``electrical_buffer`` is empty or
+       no text
    * - ``PATH: 'hold_cells' must be a non-empty list of cell names``
      - give a YAML list of masters
 
@@ -1354,9 +1488,7 @@ reorder and close
      - the corner is not ``slow`` or ``fast``
      - write ``slow=FILE`` or ``fast=FILE``
    * - ``corner C has no SPEF (give --spef C=FILE)``, ``corner C has no
-       Liberty files (give --lib C=FILE)``, in close ``corner C has no --spef
-       (give --spef C=FILE)`` and ``corner C has no --lib (give --lib
-       C=FILE)``
+       Liberty files (give --lib C=FILE)``
      - a corner has no SPEF or Liberty
      - give both corners
    * - ``corner C has N SPEF files; give exactly one``
@@ -1412,19 +1544,52 @@ reorder and close
        ``... has no setup check ...``
      - an exception of the shift-mode SDC removes the check
      - remove the false path or clock group that covers the hop
+   * - ``the guard's prediction PATH of the reference round cannot be read:
+       REASON``, ``the guard's prediction PATH is no valid JSON: ...``
+     - the folder of ``--reference`` holds no readable
+       ``guard_prediction.json`` of round 1
+     - give round 1's ``snapshot.json`` in the folder that round 1 wrote
+   * - ``the snapshot has no functional load trials, so the guard cannot
+       price an edit``, ``the snapshot has no electrical part, so the slew,
+       capacitance and fanout of new branches cannot be checked; take the
+       snapshot again``, ``the snapshot of X has no electrical part``
+     - a snapshot was written by an older tool version
+     - run round 1 again with this version
    * - ``no hold cell of the settings (...) could be characterized at both
        corners``
      - no ``hold_cells`` entry has Liberty at both corners
      - add a buffer or HB cell that the Liberty defines
+   * - ``electrical buffer B has no transition table in the Liberty of
+       corner C``, ``electrical buffer B has no characterized delay at both
+       corners``
+     - ``electrical_buffer`` names a cell without Liberty at a corner
+     - fix the setting or give that cell's Liberty at both corners
+   * - ``the timer reports no slew or capacitance limit on any pin
+       (PATH)``, ``cannot read the timer's limit report line: LINE``
+     - the Liberty holds no limits, or the timer's limit report has a form
+       that the tool does not read
+     - give the kit's Liberty, and report the line with the OpenROAD
+       version
+   * - ``corner C has no routed single-load scan net of 1 um or more, so the
+       slew degradation of a wire cannot be fitted``
+     - no routed scan hop gives the electrical check a wire to fit
+     - report the block, since every routed block has such hops
+   * - ``no output slew can be predicted for X (M) at corner C, so the
+       electrical margin cannot be measured``, ``no output slew can be
+       predicted for X at corner C``
+     - the Liberty of master M has no transition table for that output
+     - give the Liberty of every master on the scan hops
    * - ``reorder is not available in this installation: ...``
      - the package is incomplete
      - reinstall it
 
 The OpenROAD timing step can also stop with ``report_parasitic_annotation
 gave no summary line``, ``report_parasitic_annotation names driver X, which
-the timer cannot find``, ``trial N names X or Y, which the database lacks``
-or ``trial cell master M is not in the database's libraries``. Each means
-that the SPEF or the Liberty does not belong to the database.
+the timer cannot find``, ``trial N names X or Y, which the database lacks``,
+``trial cell master M is not in the database's libraries``, ``the timer
+cannot find scan driver X`` or ``scan branch pin P of driver D is not in
+the database``. Each means that the SPEF or the Liberty does not belong to
+the database.
 
 eco
 ~~~
@@ -1513,22 +1678,29 @@ replay
 Limits
 ------
 
-These are the tool's known limits at this release. The full list, with the
-figures of each run, is under Known issues in the README.
+These are the tool's known limits at this release. The README lists the
+known issues with the figures of each run.
 
+* No full-size close with the timer-measured guard and the electrical
+  checks is recorded yet. The full-size figures in this guide come from the
+  third full-size close, which priced a load change with the driver's own
+  slope.
 * Close repairs no functional path. On the full-size image pipeline its
   functional hold at SS ended at +14.6 ps against the baseline's +25.0 ps,
   on an input path that is no scan path.
-* Reorder checks no transition, capacitance or fanout limit on a new or
-  changed branch. After long-wire buffers of a chain's last hop were removed,
-  seven scan-out buffer inputs of the full-size result reached 0.42 ns
-  against Liberty's 0.32 ns limit at SS.
-* The functional guard prices a load change with the driver's own slope
-  times ``guard_slope_factor``. The image pipeline's factor of 4 was taken
-  from one path and is not measured per driver, and nine functional slacks
-  through scan drivers still ended below their floor at full size. The
-  guard also applies the slow corner's load change to hold at the fast
-  corner.
+* The load trials change every scan driver at once, so a path through two
+  scan drivers is charged for both. For setup that errs on the safe side.
+  For hold it need not, so the guard never credits a predicted gain.
+* The guard's error is measured once, after ECO 1. The local repair ECO is
+  priced with that margin, and its result is timed but not repaired again.
+* The electrical checks predict a new branch from the wire model and the
+  Manhattan distance, while the router can make it longer. Close repairs
+  new violations on scan nets in the local repair ECO only, and a violation
+  that the first snapshot had already is listed, not repaired.
+* A hop that reorder leaves below the hold margin because every choice of
+  cells broke an electrical limit is listed under a hold reason
+  (``fixed_segment``, ``skew_beyond_setup``, ``port_boundary`` or
+  ``dont_touch``), not as ``electrical``.
 * The ASAP7 extraction rules hold one RC model, so the two SPEF files have
   the same content, and the per-corner SPEF check only sees that two files
   were named.
