@@ -660,7 +660,15 @@ as unfixable. The noise allowance of a figure is its largest value less its
 smallest over ``base`` and the noise runs. Slacks are compared in ps, and a
 slack bar is met when the tool's figure is at least the baseline's less the
 allowance. DRC violations and wirelength are met when the tool's figure is at
-most the baseline's plus the allowance. The table goes to
+most the baseline's plus the allowance. Beside the router's DRC count, the row
+``electrical violations (distinct pins)`` counts the pins marked VIOLATED in
+sign-off's limit reports (``timing/MODE/CORNER/max_slew.rpt``,
+``max_capacitance.rpt`` and ``max_fanout.rpt``), each pin once however many
+modes and corners it fails in, and names the tool's pins that the baseline
+does not have. It is met when the tool's number is at most the baseline's,
+with no noise allowance, because a rerun without edits moves no limit. An
+electrical check whose items count pins over while its limit reports name
+none stops the comparison. The table goes to
 ``build/BLOCK/compare/bars.md`` and ``bars.json``.
 
 Below the bars, ``bars.md`` gives the worst slack, the total negative slack
@@ -688,8 +696,10 @@ cell on its hop, but records no count of the cells saved.
    * - 1
      - at least one bar is missed, and each is named
    * - 2
-     - a report, a figure, either hold-cell count, the close's edit lists
-       or the tool's equivalence check is missing, so no bar is judged
+     - a report, a figure, either hold-cell count, the close's edit lists,
+       the tool's equivalence check, or the electrical check of the baseline
+       or the tool (or a pin count in one of its items) is missing, so no bar
+       is judged
 
 ``make full BLOCK=image_pipeline`` runs the baseline, its sign-off and scan
 checks, the tool's branch with its close, finish and sign-off, the empty-edit

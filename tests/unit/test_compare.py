@@ -25,13 +25,43 @@ SPREAD = {"base": 0.0, "base-seed1": -0.002, "base-seed2": 0.0, "base-eco0": 0.0
 DRC = {"base": 10, "base-seed1": 8, "base-seed2": 12, "base-eco0": 11}
 WIRE = {"base": 15000.0, "base-seed1": 14998.0, "base-seed2": 15003.5, "base-eco0": 15001.0}
 BASE_AREA = 638.57484
+ELECTRICAL = {"base": 7, "tool-final": 5}
+
+
+def electrical_check(pins):
+    """Sign-off's electrical check with the pins over split between two items."""
+    items = [{"name": "slew/func/SS", "status": "fail" if pins else "pass",
+              "text": f"{pins - 1 if pins else 0} pins over; worst port_buffer_36/A 0.4183 ns (at most 0.32)"},
+             {"name": "capacitance/shift/FF", "status": "pass" if pins < 2 else "fail",
+              "text": f"{1 if pins else 0} pins over; worst hold13575/Y 5.975 fF (at most 23.04)"},
+             {"name": "port_buffers", "status": "pass", "text": "0 ports meet logic with no buffer or pad between"}]
+    return {"status": "fail" if pins else "pass", "items": items, "notes": []}
+
+
+def limit_reports(run, pins, shared=0):
+    """Sign-off's limit reports of a run: each pin over the slew limit at func/SS and again at shift/FF.
+
+    The first `shared` pins carry the baseline's names, the rest the run's own.
+    """
+    names = [f"u_fifo.entry[{index}]/SE" if index < shared or run == "base" else f"{run}_{index}/SI"
+             for index in range(pins)]
+    rows = "".join(f"{name}    0.320000    0.3300   -0.0100 (VIOLATED)\n" for name in names)
+    header = "max slew\n\nPin    Limit    Slew    Slack\n----\n"
+    met = "max capacitance\n\nPin    Limit    Cap    Slack\n----\n_1_/Y    23.04    6.3    16.7 (MET)\n"
+    files = {}
+    for mode, corner in [("func", "SS"), ("shift", "FF"), ("func", "FF")]:
+        folder = f"signoff/{run}/timing/{mode}/{corner}"
+        files[f"{folder}/max_slew.rpt"] = header + (rows if corner == "SS" or mode == "shift" else "")
+        files[f"{folder}/max_capacitance.rpt"] = met
+    return files
 
 
 def report(run):
     figures = {key: round(value + SPREAD[run], 6) for key, value in SLACKS.items()}
     figures.update(hold_slack_shift_SS_ns=0.025, hold_slack_shift_FF_ns=0.005,
                    drc_violations=DRC[run], wire_length_um=WIRE[run], cell_area_um2=BASE_AREA)
-    return {"name": run, "verdict": "PARTIAL", "figures": figures, "checks": {}}
+    return {"name": run, "verdict": "PARTIAL", "figures": figures,
+            "checks": {"electrical": electrical_check(ELECTRICAL.get(run, 0))}}
 
 
 def tool_report():
@@ -39,7 +69,8 @@ def tool_report():
     figures.update(hold_slack_shift_SS_ns=0.019, hold_slack_shift_FF_ns=0.001,
                    drc_violations=9, wire_length_um=14900.0, cell_area_um2=634.92984)
     return {"name": "tool-final", "verdict": "PARTIAL", "figures": figures,
-            "checks": {"equiv": {"status": "pass", "items": []}}}
+            "checks": {"equiv": {"status": "pass", "items": []},
+                       "electrical": electrical_check(ELECTRICAL["tool-final"])}}
 
 
 def chain(index, target, length):
@@ -72,6 +103,8 @@ def inputs():
     files["tool/close/round2/reorder_edits.json"] = edit_list([])
     files["tool/checks/trace.json"] = {"chains": chains, "problems": []}
     files["tool/checks/flush.json"] = {"chains": flush}
+    files.update(limit_reports("base", ELECTRICAL["base"]))
+    files.update(limit_reports("tool-final", ELECTRICAL["tool-final"]))
     for run in ["base", "tool-final"]:
         for mode in ["func", "shift"]:
             for corner in ["SS", "FF"]:
@@ -243,6 +276,56 @@ def test_drc_allowance(tmp_path, value, met):
     files = inputs()
     tool_figures(files)["drc_violations"] = value
     expect(tmp_path, files, met)
+
+
+@pytest.mark.parametrize("tool_pins, met", [(0, True), (7, True), (8, False)])
+def test_electrical_violations_against_the_baseline(tmp_path, tool_pins, met):
+    files = inputs()
+    files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(tool_pins)
+    files.update(limit_reports("tool-final", tool_pins))
+    expect(tmp_path, files, met)
+
+
+def test_electrical_violations_take_no_noise_allowance(tmp_path):
+    files = inputs()
+    files["signoff/base-eco0/report.json"]["checks"]["electrical"] = electrical_check(20)
+    files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(8)
+    files.update(limit_reports("tool-final", 8))
+    expect(tmp_path, files, met=False)
+
+
+def test_a_pin_over_in_several_modes_and_corners_counts_once(tmp_path):
+    # the baseline's 7 pins fail at two of three states each, 14 pin states in all
+    files = inputs()
+    files["signoff/tool-final/report.json"]["checks"]["electrical"] = electrical_check(9)
+    files.update(limit_reports("tool-final", 7, shared=4))
+    result, out = run_compare(tmp_path, files)
+    assert result.returncode == 0, result.stdout
+    row = next(row for row in json.loads((out / "bars.json").read_text())
+               if row["bar"] == "electrical violations (distinct pins)")
+    assert row["value"].startswith("7, 3 not over in the baseline") and row["rule"] == "at most 7 (base)"
+
+
+def test_pins_over_without_limit_reports_naming_them_is_unjudged(tmp_path):
+    files = inputs()
+    files.update({name: text.replace("(VIOLATED)", "(MET)")
+                  for name, text in limit_reports("tool-final", 5).items()})
+    expect_unjudged(tmp_path, files)
+
+
+@pytest.mark.parametrize("run", ["base", "tool-final"])
+@pytest.mark.parametrize("damage", ["no check", "no items", "unread text"])
+def test_unreadable_electrical_check_is_unjudged(tmp_path, run, damage):
+    files = inputs()
+    checks = files[f"signoff/{run}/report.json"]["checks"]
+    if damage == "no check":
+        del checks["electrical"]
+    elif damage == "no items":
+        checks["electrical"]["items"] = [item for item in checks["electrical"]["items"]
+                                         if item["name"] == "port_buffers"]
+    else:
+        checks["electrical"]["items"][0]["text"] = "some pins over"
+    expect_unjudged(tmp_path, files)
 
 
 @pytest.mark.parametrize("value, met", [(15005.5, True), (15005.6, False), (15100.0, False)])

@@ -101,10 +101,16 @@ def test_a_predicted_gain_is_not_credited():
     assert after["slow"]["setup"] == pytest.approx(20.0)
     assert after["slow"]["hold"] == pytest.approx(36.0)
     assert guard.slacks("a", {"slow": -1.0, "fast": 0.0}, gains=True)["slow"]["setup"] == pytest.approx(26.0)
-    # a driver below its floor is not lifted above it by a predicted gain
+    # a driver below its floor is not lifted above it by a predicted gain, and
+    # a gain larger than the tail leaves it where it is, so the change passes
     low = guards.Guard(guard_snapshot(figures(2.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST), None, MARGIN_PS,
                        {"slow": {"setup": 1.0, "hold": 0.0}, "fast": {"setup": 0.0, "hold": 0.0}})
-    verdict = low.check("a", {"slow": -1.0, "fast": 0.0})
+    assert low.slacks("a", {"slow": -1.0, "fast": 0.0})["slow"]["setup"] == pytest.approx(2.0)
+    assert low.check("a", {"slow": -1.0, "fast": 0.0}).ok
+    # a gain smaller than the tail costs the difference
+    noisy = guards.Guard(guard_snapshot(figures(2.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST), None, MARGIN_PS,
+                         {"slow": {"setup": 7.0, "hold": 0.0}, "fast": {"setup": 0.0, "hold": 0.0}})
+    verdict = noisy.check("a", {"slow": -1.0, "fast": 0.0})
     print(verdict.text())
     assert not verdict.ok and verdict.after_ps == pytest.approx(1.0)
 
@@ -152,14 +158,14 @@ def test_error_table_and_tail_from_predicted_and_extracted_change():
     print(rows)
     # slow setup fell by 10 ps where 8 were predicted: 2 ps optimistic
     assert table["slow"]["setup"] == [pytest.approx(2.0)]
-    # slow hold did not move where +3 was predicted: 3 ps optimistic
-    assert table["slow"]["hold"] == [pytest.approx(3.0)]
-    # fast hold rose by 2 as predicted, fast setup did not move where -3 was predicted
-    assert table["fast"]["hold"] == [pytest.approx(0.0)]
+    # the guard priced the predicted +3 ps of slow hold as no change, and it did not move
+    assert table["slow"]["hold"] == [pytest.approx(0.0)]
+    # fast hold rose by 2 where no change was priced, fast setup did not move where -3 was predicted
+    assert table["fast"]["hold"] == [pytest.approx(-2.0)]
     assert table["fast"]["setup"] == [pytest.approx(-3.0)]
     margins = guards.tail(table)
-    assert margins == {"slow": {"setup": pytest.approx(2.0), "hold": pytest.approx(3.0)},
-                       "fast": {"setup": 0.0, "hold": pytest.approx(0.0)}}
+    assert margins == {"slow": {"setup": pytest.approx(2.0), "hold": pytest.approx(0.0)},
+                       "fast": {"setup": 0.0, "hold": 0.0}}
     summary = guards.error_summary(table)
     assert summary["slow"]["setup"][0] == 1
     print("\n".join(guards.error_text(summary, margins)))
@@ -345,3 +351,53 @@ def line_block_with_shared_buffer():
                                         {"A1": "b0_y", "A2": None, "B1": None, "B2": None, "Y": "u_and_y"}, 6.0, 2.0)
     block.netlist = Netlist("synthetic", block.instances, block.ports, synthetic.masters())
     return block
+
+
+def test_a_hop_whose_shared_buffer_the_guard_refuses_to_unload_is_kept_from_the_start():
+    block = line_block_with_shared_buffer()
+    view = snapshot.ScanView(block.netlist, block.chains, synthetic.chain_spec_for(block), Settings())
+    data = block.snapshot(view)
+    figures = {"setup_ps": 10.0, "hold_ps": 6.0, "setup_up": -5.0, "setup_down": -4.0, "hold_up": 3.0,
+               "hold_down": 2.0, "up_ff": 2.0, "down_ff": 0.8}
+    data["guard"]["drivers"]["b0"] = {"pin": "b0/Y", "corners": {corner: dict(figures) for corner in ("slow", "fast")}}
+
+    # b0 would fall to 4.4 ps of hold without its branch, so f0 -> f1 stays
+    kept = reorder.kept_branches(view, guards.Guard(data, None, MARGIN_PS))
+    print("kept", kept)
+    assert kept == {("f0", "f1")}
+    piece = reorder.build_pieces(view, kept)[0]
+    print("nodes", piece.nodes, "prefix", piece.prefix)
+    assert any(tuple(node[:2]) == ("f0", "f1") for node in piece.nodes) or piece.prefix[:2] == ["f0", "f1"]
+
+    # with 1 ps of hold lost per fF, b0 keeps 5.2 ps, and nothing is kept
+    for corner in ("slow", "fast"):
+        data["guard"]["drivers"]["b0"]["corners"][corner]["hold_down"] = 1.0
+    assert reorder.kept_branches(view, guards.Guard(data, None, MARGIN_PS)) == set()
+    assert all(len(node) == 1 for node in reorder.build_pieces(view, set())[0].nodes)
+
+
+def test_a_constrained_driver_keeps_the_direction_that_helps_its_missed_check():
+    base = guard_snapshot(SLOW, FAST)
+    tail = {"slow": {"setup": 2.0, "hold": 2.0}, "fast": {"setup": 2.0, "hold": 2.0}}
+    held = guards.Guard(base, None, MARGIN_PS, tail, {"a": {"hold"}})
+    # a hold miss bars less load and lets the driver take more, priced as usual
+    falling = held.check("a", {"slow": -0.5, "fast": -0.5})
+    print(falling.text())
+    assert not falling.ok and "may not fall" in falling.text()
+    assert held.check("a", {"slow": 0.2, "fast": 0.2}).ok
+    # a setup miss bars more load and lets the driver shed load
+    slowed = guards.Guard(base, None, MARGIN_PS, tail, {"a": {"setup"}})
+    assert not slowed.check("a", {"slow": 0.2, "fast": 0.2}).ok
+    assert "may not rise" in slowed.check("a", {"slow": 0.2, "fast": 0.2}).text()
+
+
+def test_a_restore_for_a_driver_below_the_rule_passes_with_a_tail():
+    # at 2 ps of slow setup against a 20 ps first figure, shedding 0.4 fF gains 2.4 ps by the
+    # figures, more than the 1 ps tail, so giving back the routed successor is allowed
+    first = guard_snapshot(figures(20.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST)
+    now = guard_snapshot(figures(2.0, 40.0, -8.0, -6.0, 3.0, 4.0), FAST)
+    tail = {"slow": {"setup": 1.0, "hold": 0.0}, "fast": {"setup": 0.0, "hold": 0.0}}
+    guard = guards.Guard(now, first, MARGIN_PS, tail, {"a": {"setup"}})
+    verdict = guard.check("a", {"slow": -0.4, "fast": -0.4})
+    print(verdict.text())
+    assert verdict.ok
