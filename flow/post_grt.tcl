@@ -19,7 +19,15 @@ log_cmd estimate_parasitics -global_routing
 lassign [post_grt_violations] slew cap fanout
 utl::info FLW 931 "post_grt: before design repair, $slew slew, $cap capacitance and $fanout fanout violations"
 
+# The routed scan-enable branch came out more resistive than its global-route
+# estimate, so this repair takes its own slew margin (30 left the baseline
+# clean where the block's 20 left 15 pins over at FF).
+set slew_margin $::env(SLEW_MARGIN)
+if { [info exists ::env(POST_GRT_SLEW_MARGIN)] } {
+  set ::env(SLEW_MARGIN) $::env(POST_GRT_SLEW_MARGIN)
+}
 repair_design_helper
+set ::env(SLEW_MARGIN) $slew_margin
 log_cmd global_route -start_incremental
 log_cmd detailed_placement
 log_cmd global_route -end_incremental \

@@ -73,6 +73,7 @@ export MAX_ROUTING_LAYER = M7
 # The stock design repair again after the global-route timing repair, which
 # left the scan-enable net over the slew limit.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/post_grt.tcl
+export POST_GRT_SLEW_MARGIN = 30
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/final_spef.tcl
