@@ -53,7 +53,8 @@ PyYAML and numpy, and OpenROAD-flow-scripts with the asap7 platform in
 ``$FLOW_HOME`` (default ``/opt/orfs/flow``). The ECO step reads the
 platform's extraction rules from
 ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules``, and the scan checks also
-need Icarus Verilog.
+need Icarus Verilog. ``make e2e-close`` ends with sign-off's constraint
+checks, so it also needs the ``signoff`` command on ``PATH``.
 
 Example block
 ~~~~~~~~~~~~~
@@ -65,6 +66,7 @@ up your shell once:
 .. code-block:: sh
 
    export PATH=$PWD/bin:$PATH PYTHONPATH=$PWD/src:$PWD
+   export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
    BLOCK=image_pipeline_lite
    FLOWDIR=blocks/image_pipeline/flow
    CONFIG="DESIGN_CONFIG=$PWD/$FLOWDIR/config.mk DESIGN_NAME=$BLOCK"
@@ -74,7 +76,11 @@ up your shell once:
 
 ``SLOW_LIBS`` and ``FAST_LIBS`` are the flow's own Liberty lists: the AO,
 INVBUF, OA, SEQ and SIMPLE libraries of LVT, RVT and SLVT at SS and FF, and
-the SRAM macro. The make targets need none of this setup.
+the SRAM macro. The two ``make -C $FLOW_HOME`` lines need ``FLOW_HOME``
+set in your shell, so the setup gives it its default when it is missing.
+Without it, make stops with ``DESIGN_CONFIG=...: No such file or
+directory`` and both lists stay empty. The make targets need none of this
+setup.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +102,14 @@ the SRAM macro. The make targets need none of this setup.
      - the final report, GDS and timing report of the closed database, as the
        variant ``tool-final``
 
+The targets take their core count in three ways: ``flow-common`` through
+``FLOW_ARGS="--cores N"``, ``tool-finish`` through ``FINISH_CORES=N``, and
+the ``e2e`` targets through ``CORES=N`` (4 when it is not given).
+``flow-common`` and ``tool-finish`` ignore ``CORES``. ``make e2e-flow`` runs
+the shared stages of ``flow-common`` itself when they are not up to date.
 With two cores, ``make e2e-flow`` takes about 20 minutes from a clean
-checkout and the close about 16. ``make test`` is the CI run, which adds the
+checkout and the close about 16. With three cores, ``flow-common`` took
+3.2 minutes and ``e2e-flow`` after it 13.9 minutes. ``make test`` is the CI run, which adds the
 unit tests and the planted faults and runs with 8 cores.
 
 What you provide
@@ -607,6 +619,8 @@ BLOCK=image_pipeline`` does the same at full size.
    * - ``close_report.txt``
      - steps, edits, ECO times, the local repair, the guard's trials and
        error, electrical violations and timing (see Close report)
+   * - ``work/``
+     - the close's own scratch folder, empty after a run without error
 
 ``final.odb`` is written before extraction, so it can go through a further
 ECO. Its parasitics are the judged ECO's ``slow.spef`` and ``fast.spef``,
@@ -753,6 +767,15 @@ A piece holds one tree and one edge, so it is exactly one partition.
    * - ``+ STOP``
      - ``PIN scan_out[k]`` on the last piece, else the boundary's input
 
+A piece lists its elements in their present shift order from START to
+STOP, so ``FLOATING`` and ``ORDERED`` statements alternate and ``FLOATING``
+appears once for every run of free elements (28 times in the seven pieces of
+the reduced image pipeline). Each ``ORDERED`` statement carries a comment
+with the kind of its segment (``# segment dont_touch``, ``synchronizer`` or
+``macro``). Note that the DEF syntax has a single ``FLOATING`` list per
+chain, so a reader other than this tool may need a piece's ``FLOATING``
+statements merged.
+
 Two pieces meet at a lockup latch (the first stops at its D pin and the next
 starts at its Q pin) or at a junction (the first stops at the junction's SI
 pin and the next starts at its QN pin). The latch and the junction belong to
@@ -873,9 +896,11 @@ from 0, skipping any name that the database already holds.
    * - ``CHAIN_lockupN``
      - stitch, lockup latch
    * - ``INST_se_buf``, ``INST_si_buf``
-     - stitch, SE and SI buffers of a dont-touch element, with every
-       character of INST other than letters, digits and ``_`` turned into
-       ``_``
+     - stitch, SE and SI buffers of a dont-touch element, driving the nets
+       ``INST_se`` and ``INST_si``. INST is the element's name with its
+       escaping backslashes dropped and every other character but letters,
+       digits and ``_`` turned into ``_`` (``u_core_u_bus_reset_sync_stage_0___DFF_P__se_buf``
+       for ``u_core.u_bus_reset.sync_stage\[0\]$_DFF_P_``)
    * - ``miskolc_rN_hold_M``, ``miskolc_rN_elec_M``
      - reorder round N, hold cell and electrical buffer, with one count for
        both
@@ -1127,6 +1152,13 @@ is how the image pipeline's noise run reroutes the baseline's nets with no
 edit. After an ECO the block must be timed whole again, because the router
 can move nets that no edit named. ``close`` does this after every ECO.
 
+``eco`` writes no SCANDEF. The SCANDEF of ``eco.odb`` is the one that the
+edit list names in ``scandef``, found beside the edit list (in the example,
+``build/$BLOCK/manual/reorder/scan.def``), so give that file with
+``eco.odb`` to a later ``reorder``, ``close`` or ``trace``. The ECO's
+``slow.spef`` and ``fast.spef`` are its own files and can be given to
+``--spef`` as they are.
+
 Replay on a netlist drop
 ------------------------
 
@@ -1152,8 +1184,10 @@ The options are those of ``stitch``, with ``--scandef`` for the old SCANDEF.
 The outputs are ``stitched.odb``, ``scan.def`` and ``stitch_edits.json`` as
 from a stitch, and ``replay_report.txt``, which counts the elements kept,
 removed, repartitioned, added and moved, the fixed segments kept, the
-macro-adjacent segments rebuilt and the old latches dropped, lists each
-element by name, and ends with the stitch report of the new chains.
+macro-adjacent segments rebuilt and the old latches dropped, lists by name
+the elements removed, repartitioned, added (with where each went)
+and moved (from where to where), and any new piece, and ends with the
+stitch report of the new chains. Kept elements are not listed.
 
 .. code-block:: sh
 
@@ -1163,7 +1197,9 @@ element by name, and ends with the stitch report of the new chains.
        $(printf -- '--lib %s ' $SLOW_LIBS $FAST_LIBS) --threads 2 --out build/$BLOCK/manual/replay
 
 The example replays the block's own stitch onto the same placed database, so
-it keeps every element. A real drop comes with a new placed database of the
+it keeps every element, writes a ``scan.def`` equal to the stitch's, and its
+report names no element. A replay that is refused still writes
+``replay_report.txt`` with the refusal, but no database. A real drop comes with a new placed database of the
 same block. The chain spec must stay the same, because the tester program
 depends on it.
 
@@ -1174,8 +1210,28 @@ Checking the result
 with the tool. ``trace`` follows each chain in the final database from its
 scan-in port and compares it with the SCANDEF, ``flush`` shifts a pattern
 through every chain in gate-level simulation, ``count`` counts the hold cells
-on scan paths, and ``all`` runs the three. They need the final and the
-stitched databases, the chain spec and the SRAM models.
+on scan paths, and ``all`` runs the three. Each check takes only its own
+options, and an option of another check is refused as an unrecognized
+argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - check
+     - options
+   * - ``trace``
+     - ``--db`` final database, ``--chain-spec``, ``--scandef`` (optional,
+       the SCANDEF to compare with), ``--out``
+   * - ``flush``
+     - ``--db`` final database, ``--trace`` (the ``trace.json`` that
+       ``trace`` wrote), ``--model`` SRAM model (optional), ``--out``
+   * - ``count``
+     - ``--db`` final database, ``--stitched`` (the stitched database, the
+       flow's ``3_3_place_gp.odb`` of the tool branch or the stitch's
+       ``stitched.odb``), ``--chain-spec``, ``--out``
+   * - ``all``
+     - the options of ``trace`` and ``count``, and ``--model``
 
 .. code-block:: sh
 
@@ -1185,7 +1241,10 @@ stitched databases, the chain spec and the SRAM models.
        --model blocks/image_pipeline/model/fakeram7_256x32.v --out build/$BLOCK/manual/checks
 
 Each check ends with a verdict line and exits with 0 (PASS), 1 (FAIL) or 2
-(ERROR, the check could not run).
+(ERROR, the check could not run). A command line that the checks cannot
+parse also exits with 2. On the reduced image pipeline ``trace all`` takes
+a few seconds and ends with ``scanchecks all: PASS: trace pass, flush pass,
+count pass``.
 
 At full size, ``make compare BLOCK=image_pipeline`` judges the bars of the
 specification against the baseline and its noise runs, from sign-off and
@@ -1199,10 +1258,15 @@ Refusals
 
 A refusal prints ``miskolc-scan: error:`` and the message, exits with code
 1, and writes no database. When ``stitch`` or ``replay`` refuses what it
-found in the database, it also writes the refusal into its report. A reorder
-refusal of its inputs deletes the scratch folder, and any other reorder
-error names the scratch folder that it keeps.
-A refusal inside a close round is prefixed with ``reorder round N:``. In the
+found in the database, it also writes the refusal into its report. Reorder
+times the block in a scratch folder under the system's temporary folder
+(``/tmp/miskolc-reorder-*``) and moves its files to ``work/`` of the output
+folder when it ends. A reorder refusal of its inputs deletes the scratch
+folder, and any other reorder error names the scratch folder that it keeps.
+A refusal inside a close round is prefixed with ``reorder round N:``.
+``miskolc-scan trace`` is the exception, because the scan checks report
+``scanchecks CHECK: ERROR: MESSAGE`` and exit with 2 (see Checking the
+result). In the
 messages below, capitals stand for the names that the message gives.
 
 Command line and files
@@ -1593,6 +1657,13 @@ the database.
 
 eco
 ~~~
+
+A refusal that the OpenROAD session finds comes as ``eco failed: MESSAGE
+(log in PATH)``, with PATH the session's log in ``work/``. Most of those
+below are of that kind, the preconditions of the edit list included (for
+example ``eco failed: edit 0 (add_cell): precondition fails: instance X
+already exists (log in PATH)``). ``net list PATH does not exist`` and the
+empty list are found before the session starts.
 
 .. list-table::
    :header-rows: 1
