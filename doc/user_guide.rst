@@ -588,9 +588,17 @@ On the reduced image pipeline, after ``make e2e-flow``:
 
 ``make e2e-close`` runs the same command through ``flow/post_route.py``, which
 writes into ``build/BLOCK/tool/close/`` with its log in
-``build/BLOCK/tool/close.log``, and then runs the scan checks on
-``final.odb`` into ``build/BLOCK/tool/checks/``. ``make tool-close-full
-BLOCK=image_pipeline`` does the same at full size.
+``build/BLOCK/tool/close.log``. It then writes the ECO disturbance report
+(the nets whose wires each ECO changed although no edit named them, and
+the worst slack change on them) into ``build/BLOCK/tool/disturbance/``,
+and runs the scan checks on ``final.odb`` into ``build/BLOCK/tool/checks/``.
+Last, sign-off runs only its ``sdc``, ``constrained`` and ``exceptions``
+checks into ``build/BLOCK/signoff/tool_constraints/``, so it ends with
+``SIGNOFF PARTIAL ... (not signed off)`` and a list of the checks not run.
+That line is expected, and the three checks must each show ``PASS``. With
+three cores the target took 14.6 minutes, of which the
+close took 12.9. ``make tool-close-full BLOCK=image_pipeline`` does the
+same at full size.
 
 .. list-table::
    :header-rows: 1
@@ -702,6 +710,23 @@ the options of ``close`` and two more.
        --spef slow=build/$BLOCK/manual/slow.spef --spef fast=build/$BLOCK/manual/fast.spef \
        $(printf -- '--lib slow=%s ' $SLOW_LIBS) $(printf -- '--lib fast=%s ' $FAST_LIBS) \
        --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/reorder
+
+Round 2 works on the result of the ECO of round 1 (see ECO routing), with
+the SCANDEF of round 1 and the ECO's own SPEF files:
+
+.. code-block:: sh
+
+   miskolc-scan reorder --db build/$BLOCK/manual/eco/eco.odb --scandef build/$BLOCK/manual/reorder/scan.def \
+       --chain-spec blocks/image_pipeline/chains_lite.yaml \
+       --func-sdc $FLOWDIR/func.sdc --shift-sdc $FLOWDIR/shift.sdc \
+       --spef slow=build/$BLOCK/manual/eco/slow.spef --spef fast=build/$BLOCK/manual/eco/fast.spef \
+       $(printf -- '--lib slow=%s ' $SLOW_LIBS) $(printf -- '--lib fast=%s ' $FAST_LIBS) \
+       --settings blocks/image_pipeline/settings.yaml --threads 2 --round 2 \
+       --reference build/$BLOCK/manual/reorder/snapshot.json --out build/$BLOCK/manual/reorder2
+
+On the reduced image pipeline each round by hand took about 35 seconds with
+three threads, and these two rounds gave the same edit lists as rounds 1
+and 2 of the close.
 
 .. list-table::
    :header-rows: 1
@@ -1078,7 +1103,7 @@ ECO routing
 and extracts the result. ``close`` runs it for every reorder round and for
 the local repair, and you can run it alone. A full-size ECO of the image pipeline took 11 to 31 minutes
 whatever the number of nets it touched. One on the reduced block takes
-about 7 minutes with two threads.
+about 7 minutes with two threads, and took 5 to 6.4 minutes with three.
 
 The step works as follows:
 
