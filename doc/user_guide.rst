@@ -108,9 +108,9 @@ the ``e2e`` targets through ``CORES=N`` (4 when it is not given).
 ``flow-common`` and ``tool-finish`` ignore ``CORES``. ``make e2e-flow`` runs
 the shared stages of ``flow-common`` itself when they are not up to date.
 With two cores, ``make e2e-flow`` takes about 20 minutes from a clean
-checkout and the close about 16. With three cores, ``flow-common`` took
-3.2 minutes and ``e2e-flow`` after it 13.9 minutes. ``make test`` is the CI run, which adds the
-unit tests and the planted faults and runs with 8 cores.
+checkout and the close about 16. With three cores, ``flow-common`` took 3.2
+minutes and ``e2e-flow`` after it 13.9 minutes. ``make test`` is the CI run,
+which adds the unit tests and the planted faults and runs with 8 cores.
 
 What you provide
 ----------------
@@ -586,19 +586,18 @@ On the reduced image pipeline, after ``make e2e-flow``:
        $(printf -- '--lib slow=%s ' $SLOW_LIBS) $(printf -- '--lib fast=%s ' $FAST_LIBS) \
        --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/close
 
-``make e2e-close`` runs the same command through ``flow/post_route.py``, which
-writes into ``build/BLOCK/tool/close/`` with its log in
+``make e2e-close`` runs the same command through ``flow/post_route.py``,
+which writes into ``build/BLOCK/tool/close/`` with its log in
 ``build/BLOCK/tool/close.log``. It then writes the ECO disturbance report
-(the nets whose wires each ECO changed although no edit named them, and
-the worst slack change on them) into ``build/BLOCK/tool/disturbance/``,
-and runs the scan checks on ``final.odb`` into ``build/BLOCK/tool/checks/``.
-Last, sign-off runs only its ``sdc``, ``constrained`` and ``exceptions``
-checks into ``build/BLOCK/signoff/tool_constraints/``, so it ends with
-``SIGNOFF PARTIAL ... (not signed off)`` and a list of the checks not run.
-That line is expected, and the three checks must each show ``PASS``. With
-three cores the target took 14.6 minutes, of which the
-close took 12.9. ``make tool-close-full BLOCK=image_pipeline`` does the
-same at full size.
+(the nets whose wires each ECO changed although no edit named them, and the
+worst slack change on them) into ``build/BLOCK/tool/disturbance/``, and runs
+the scan checks on ``final.odb`` into ``build/BLOCK/tool/checks/``. Last,
+sign-off runs only its ``sdc``, ``constrained`` and ``exceptions`` checks
+into ``build/BLOCK/signoff/tool_constraints/``, so it ends with ``SIGNOFF
+PARTIAL ... (not signed off)`` and a list of the checks not run. That line
+is expected, and the three checks must each show ``PASS``. With three cores
+the target took 14.6 minutes, of which the close took 12.9. ``make
+tool-close-full BLOCK=image_pipeline`` does the same at full size.
 
 .. list-table::
    :header-rows: 1
@@ -1224,9 +1223,9 @@ stitch report of the new chains. Kept elements are not listed.
 The example replays the block's own stitch onto the same placed database, so
 it keeps every element, writes a ``scan.def`` equal to the stitch's, and its
 report names no element. A replay that is refused still writes
-``replay_report.txt`` with the refusal, but no database. A real drop comes with a new placed database of the
-same block. The chain spec must stay the same, because the tester program
-depends on it.
+``replay_report.txt`` with the refusal, but no database. A real drop comes
+with a new placed database of the same block. The chain spec must stay the
+same, because the tester program depends on it.
 
 Checking the result
 -------------------
@@ -1291,8 +1290,8 @@ folder, and any other reorder error names the scratch folder that it keeps.
 A refusal inside a close round is prefixed with ``reorder round N:``.
 ``miskolc-scan trace`` is the exception, because the scan checks report
 ``scanchecks CHECK: ERROR: MESSAGE`` and exit with 2 (see Checking the
-result). In the
-messages below, capitals stand for the names that the message gives.
+result). In the messages below, capitals stand for the names that the
+message gives.
 
 Command line and files
 ~~~~~~~~~~~~~~~~~~~~~~
