@@ -632,8 +632,12 @@ tool-close-full BLOCK=image_pipeline`` does the same at full size.
 ``final.odb`` is written before extraction, so it can go through a further
 ECO. Its parasitics are the judged ECO's ``slow.spef`` and ``fast.spef``,
 which the last line of ``close_report.txt`` names. ``make tool-finish``
-gives ``final.odb`` to the stock flow's final report as the variant
-``tool-final``, with the constraints and settings of the tool's branch.
+gives ``build/BLOCK/tool/close/final.odb``, the one of ``make e2e-close``,
+to the stock flow's final report as the variant ``tool-final``, with the
+constraints and settings of the tool's branch, and writes into
+``build/BLOCK/tool-final/``. A close that you run by hand into another
+folder is not read. On the reduced image
+pipeline it took 1.6 minutes with three cores.
 
 Functional guard
 ~~~~~~~~~~~~~~~~
