@@ -800,9 +800,9 @@ STOP, so ``FLOATING`` and ``ORDERED`` statements alternate and ``FLOATING``
 appears once for every run of free elements (28 times in the seven pieces of
 the reduced image pipeline). Each ``ORDERED`` statement carries a comment
 with the kind of its segment (``# segment dont_touch``, ``synchronizer`` or
-``macro``). Note that the DEF syntax has a single ``FLOATING`` list per
-chain, so a reader other than this tool may need a piece's ``FLOATING``
-statements merged.
+``macro``). Note that the DEF syntax gives one ``FLOATING`` list per
+chain, so check that any other tool that reads this SCANDEF accepts the
+repeated statements.
 
 Two pieces meet at a lockup latch (the first stops at its D pin and the next
 starts at its Q pin) or at a junction (the first stops at the junction's SI
