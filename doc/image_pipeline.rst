@@ -571,6 +571,11 @@ The noise allowance of each bar figure comes from runs of the baseline that
 make no edit, each in a work home of its own beside the baseline, which is
 only read. A run refuses to start while the baseline's stages from detailed
 routing on are out of date, because it would then measure other settings.
+``flow/noise.py --baseline-as-built`` takes a frozen baseline as it was built
+after a later flow change has left its stages out of date, names those
+stages, and goes on. The empty-edit ECO of F5 was run so, after the
+global-route design repair took its own slew margin, a setting that the
+ECO, the final report and the GDS do not read.
 
 .. list-table::
    :header-rows: 1

@@ -348,6 +348,8 @@ def main():
     parser.add_argument("--tool", default="tool", help="branch whose close gives the nets")
     parser.add_argument("--runs", default="eco", help="eco, seeds or both (seeds,eco)")
     parser.add_argument("--cores", type=int, default=4)
+    parser.add_argument("--baseline-as-built", action="store_true",
+                        help="take a frozen baseline whose stages a later flow change left out of date")
     args = parser.parse_args()
 
     if args.command == "select":
@@ -374,8 +376,11 @@ def main():
     base = finish.make_flow(args.block, "base", None, args.cores,
                             [f"{name}={value}" for name, value in recorded.items()])
     stale = base_is_current(finish, base)
-    if stale:
+    if stale and not args.baseline_as_built:
         fail(f"the baseline's stages {', '.join(stale)} are out of date with the flow; rebuild it first")
+    if stale:
+        say(f"warning: the baseline's stages {', '.join(stale)} are out of date with the flow, and are taken "
+            "as built, as asked")
 
     if "seeds" in runs:
         for seed in seeds:

@@ -178,6 +178,17 @@ def test_noise_refuses_stale_stages(project):
     assert seed_homes(project) == []
 
 
+def test_noise_takes_a_stale_baseline_as_built_only_when_asked(project):
+    finished_source(project, branch="base")
+    write_stamps(project, current=["route", "fill"], stale=["final"])
+
+    result = run_script(project, "noise.py", "--block", BLOCK, "--runs", "eco", "--baseline-as-built")
+
+    print(result.stdout, result.stderr)
+    assert "rebuild it first" not in result.stderr
+    assert "stages final, gds, report are out of date with the flow, and are taken as built" in result.stdout
+
+
 def test_noise_empty_edit_list(project, tmp_path):
     """The empty-edit ECO's edit list, caught before the ECO and the finish would run."""
     work = project / "build" / BLOCK
