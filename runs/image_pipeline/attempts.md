@@ -254,9 +254,9 @@ on global-route parasitics, and the routed scan-enable branch is more
 resistive than that estimate, so a 20% slew margin at global route was not
 enough at FF. A second attempt, with the hook's design repair at a slew
 margin of 30% (variant `base-m30`, otherwise unchanged), was started to see
-whether the stock commands can end clean; its result is recorded below when
-it exists. The tool is judged against F5, whose 30 pins are the electrical
-bar's figure.
+whether the stock commands can end clean; its result is below. The tool's
+fourth close is judged against F5, whose 15 pins are the electrical bar's
+figure.
 
 Sign-off of F5 (`make baseline-signoff`, 4 cores) passed 15 checks and failed
 slack (the intended setup miss, 18 of 10,162 endpoints, 388 ps in all) and
@@ -265,3 +265,33 @@ specification's reading and 190 on the second, and the trace fails as on F4
 because the stock stitch leaves the 12 dont-touch synchronizer flops off its
 chains. `runs/image_pipeline/f5_base_placement.png` is F5's placement, drawn
 by `flow/placement_picture.py`.
+
+## Base-m30, the electrically clean candidate
+
+The variant `base-m30` is F5's flow with the global-route design repair run
+at a slew margin of 30% instead of the block's 20, built by
+`flow/driver.py --branch base --variant m30` with a copy of the hook that set
+the margin, from F5's tree-stage database on (global route 19.8 minutes,
+detailed route 37.8, final report 5.1, on 5 cores beside other work). The
+hook's counts were the same as F5's (175 slew violations before, 2 after, at
+global route), and the flow's final report counts none.
+
+| figure (sign-off) | F5 | base-m30 |
+|---|---|---|
+| functional setup WNS at SS (ps) | -61.9 | -58.9 |
+| functional hold at SS / FF (ps) | +24.7 / +0.0 | +25.3 / +0.7 |
+| functional setup at FF (ps) | +213.3 | +214.5 |
+| shift setup at SS / FF (ps) | +146.7 / +324.9 | +140.8 / +324.1 |
+| shift hold at SS / FF (ps) | +21.2 / +0.0 | +19.6 / +0.4 |
+| standard cells (report stage) | 49,232 | 49,251 |
+| electrical: pins over a limit | 15 | 0 |
+
+Sign-off's timing group passed every check but the intended setup miss (12
+of 10,162 endpoints), and electrical passed at every mode and corner, the
+worst slew being 0.296 ns at `u_bus_clk_mux/A2` at SS. The setup WNS is 7.5%
+of the period, so 780 ps stays. The committed hook now takes its margin from
+`POST_GRT_SLEW_MARGIN`, which `config.mk` sets to 30 (commit 5307c53), and
+the manifest was written again, so `make baseline` from a clean checkout
+builds this candidate as the next frozen baseline, F6. The tool's branch was
+rebuilt the same way (variant `tool-m30`), and its close had started when
+this record was written; the tool has not yet been judged against F6.

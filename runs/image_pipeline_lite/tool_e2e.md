@@ -93,6 +93,28 @@ the load change at the driver and not the wire that the router lays.
 Sign-off's timing, layout and deck groups were not run on this result, and
 `eco` writes no GDS for them.
 
+## Run of 89eb52f, with the measured guard and the electrical checks
+
+`.ci/run` on a clean clone of commit 89eb52f, with an empty HOME and beside
+full-size runs on the same machine, passed in 25 minutes: 577 unit,
+specification and check tests in 9.9 minutes, the reduced block's flow, its
+close, ECO disturbance and scan checks, sign-off's constraint checks, and 4
+of 4 planted faults caught. The close made two reorder rounds (167 and 8
+edits) and their ECOs (152 and 5 nets, 4.2 and 3.4 minutes, no router
+violation), left no hop missing shift hold, read no electrical violation at
+any state, and needed no repair ECO.
+
+| figure (close's own timing, ps) | first snapshot | after close |
+|---|---|---|
+| worst shift hold, SS / FF | 22.1 / 4.7 | 18.4 / 4.8 |
+| worst shift setup, SS | 279.9 | 279.8 |
+| worst functional setup through scan drivers, SS | 17.2 | 17.1 |
+| worst functional hold through scan drivers, FF | 7.3 | 7.9 |
+
+    scanchecks count: PASS: 10 hold cells on scan paths (9 buffers, 1 delay cells, ...); second count 1 (0 stock hold repair, 1 tool cells, 0 same tree latches)
+    scanchecks all: PASS: trace pass, flush pass, count pass
+    faults: 4 caught, 0 missed
+
 ## Earlier run
 
 A run of the same branch at 15:54, before dont-touch elements got their own
