@@ -362,7 +362,7 @@ it passes every clock edge in shift mode.
      - all three trees and the gated branch on ``test_clk``, at half the
        frequency of ``coder_clk``
 
-The design file gives ``coder_clk`` a period of 0.7 ns, ``bus_clk`` 2.0 ns
+The design file gives ``coder_clk`` a period of 0.84 ns, ``bus_clk`` 2.0 ns
 and ``test_clk`` twice the coder period. The coder and bus clocks are
 unrelated, and every signal between them crosses through one of the two
 handshakes or a control bit's two synchronizer stages. The half-rate clock is
@@ -381,10 +381,13 @@ image pipeline's, with these differences:
   only once the clock tree is built, because a second clock on a mux output
   stops the tree builder (CTS-0114) and one on the divider's own output stops
   it too. Before the tree, the flow times the half-rate registers with
-  ``test_clk`` alone.
+  ``test_clk`` alone. The stock stitch's own session builds no tree and gets
+  ``half_clk`` too, because the stock stitcher leaves out of its chains
+  every flop that no clock reaches (``STITCH_OUT`` marks that session).
 - The word port is budgeted against ``coder_clk``, whose phase it carries,
   with the same 20% of the coder period on both sides as the symbol port.
-- No multicycle path and no false path lies inside one clock.
+- Apart from the hold checks into SI pins, no multicycle path and no false
+  path lies inside one clock.
 
 With both corners loaded in one session, as in the flow, OpenSTA gives a
 divided clock the slow corner's latency up to its divider at the fast corner
@@ -525,8 +528,9 @@ Size
 The counts below are from the flow's own synthesis stage
 (``flow/driver.py --until synth``, with the settings of
 ``blocks/entropy_coder/flow/config.mk``: RVT, LVT and SLVT, no adder map, the
-coder period of 0.7 ns as the synthesis target, DFFHQx4 and DFFLQx4 not used),
-before scan insertion. The standard cell count excludes the SRAMs. On the
+coder period as the synthesis target, DFFHQx4 and DFFLQx4 not used),
+before scan insertion. Periods of 0.7 and 0.84 ns gave the same netlist. The
+standard cell count excludes the SRAMs. On the
 image pipeline, the routed baseline had 9.6% more standard cells than this
 stage, which puts the entropy coder near 25,000 routed cells.
 
@@ -553,12 +557,14 @@ cores into ``build/entropy_coder/common`` and prints the counts.
 Coder period
 ~~~~~~~~~~~~
 
-The period in the constraints, 700 ps, is a first estimate. The baseline's
-period must put its functional setup WNS at the slow corner between 5% and
-10% of the period below zero, and it is to be read from the baseline once the
-block has been through the stock flow.
+The period in the constraints is 840 ps. The baseline's period must put its
+functional setup WNS at the slow corner between 5% and 10% of the period below
+zero. The first estimate, 700 ps, is described below. The stock flow missed it
+by far more than the estimate allowed, and the period was moved to 840 ps from
+that reading. The record "Entropy coder baseline attempts" gives both runs
+and the arithmetic.
 
-The estimate comes from timing the synthesized netlist in OpenSTA with ideal
+The first estimate came from timing the synthesized netlist in OpenSTA with ideal
 clocks and no wires at the slow corner, in the functional mode of the block's
 constraints, and from the same measurement on the image pipeline's netlist
 from its own synthesis stage. ``blocks/entropy_coder/tb/synth_timing.sh
@@ -580,7 +586,7 @@ baseline attempts", section Full block.
    * - entropy coder
      - 700
      - -8.7
-     - not run
+     - about -200 after the tree's repair (E1, stopped)
 
 On the image pipeline, placement, the tree and routing cost about 37 ps on
 top of the synthesized figure. The same loss gives the entropy coder about
@@ -593,6 +599,11 @@ and the saturating increment into a count (-4.6 ps). The packer and the code
 assembly keep about 40 ps. The histogram's high fanout may lose more to wires
 than the image pipeline's adder trees do, which is why the estimate leaves
 more room for a larger loss than for a smaller one.
+
+The loss was larger still. After placement the histogram path missed by
+224 ps at 700 ps, because its shared read select reaches the 2,120 count
+flops through buffers with fanouts of 14 to 51. Wires and fanout cost this
+block about 215 ps before the tree, against the image pipeline's 37.
 
 Testbench
 ---------

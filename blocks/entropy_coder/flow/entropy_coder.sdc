@@ -11,7 +11,7 @@ if { [info exists ::env(SIGNOFF_MODE)] } {
 
 # periods
 # The flow's synthesis reads the coder period of its top from these lines.
-set coder_period_entropy_coder 700
+set coder_period_entropy_coder 840
 set coder_period [set coder_period_[current_design]]
 if { [info exists ::env(CODER_PERIOD)] } {
   set coder_period $::env(CODER_PERIOD)
@@ -34,8 +34,12 @@ create_clock -name test_clk -period $test_period [get_ports test_clk]
 # builder, and only once the tree is built, because a second clock on a mux
 # output stops it too (CTS-0114). It is added beside test_clk, which reaches
 # the same pin through the mux. Shift mode has test_clk alone there.
+# The stock stitch reads this file in a session of its own, which builds no
+# tree, and leaves out of its chains every flop that no clock reaches, so it
+# gets the clock as well (STITCH_OUT is set only there).
 set half_clock 0
-if { $mode eq "func" || ($mode eq "flow" && [info exists ::clock_tree_built]) } {
+set half_clock_wanted [expr { [info exists ::clock_tree_built] || [info exists ::env(STITCH_OUT)] }]
+if { $mode eq "func" || ($mode eq "flow" && $half_clock_wanted) } {
   create_generated_clock -name half_clk -add -master_clock coder_clk \
     -source [get_ports coder_clk] -divide_by 2 [get_pins u_half_clk_mux/Y]
   set half_clock 1
@@ -50,15 +54,6 @@ if { $mode eq "func" } {
   set_case_analysis 0 [get_ports scan_en]
   # Functional mode selects the functional clocks in the three clock muxes.
   set_case_analysis 0 [get_ports test_mode]
-  # With SE low a scan flop takes D, since its next state is !(SE ? SI : D),
-  # so no path into SI is functional. The timer keeps the SI checks under
-  # the case analysis, so these paths get the bound of one test period and
-  # no hold check.
-  set si_pins [get_pins -quiet -hierarchical */SI]
-  if { [llength $si_pins] > 0 } {
-    set_max_delay -ignore_clock_latency $test_period -to $si_pins
-    set_false_path -hold -to $si_pins
-  }
 }
 
 # shift mode
@@ -80,15 +75,6 @@ if { $mode eq "flow" } {
   set_clock_groups -physically_exclusive -group $functional_clocks -group [get_clocks test_clk]
   # test_mode is static while the block runs and only selects the clocks.
   set_false_path -from [get_ports test_mode]
-  # SE rises only in shift mode, where test_mode sends test_clk through the
-  # three muxes, so no functional clock times a transfer into SI. Those paths
-  # get the bound of one test period and no hold check, and the shift paths
-  # keep their test_clk checks, hold among them.
-  set si_pins [get_pins -quiet -hierarchical */SI]
-  if { [llength $si_pins] > 0 } {
-    set_max_delay -ignore_clock_latency $test_period -from $functional_clocks -to $si_pins
-    set_false_path -hold -from $functional_clocks -to $si_pins
-  }
 }
 
 # drivers and loads
@@ -131,6 +117,29 @@ set_input_delay {*}$outside -max [expr { 0.20 * $test_period }] [get_ports {scan
 set_input_delay {*}$outside -min [expr { 0.05 * $test_period }] [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max [expr { 0.20 * $test_period }] [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# paths into SI
+# These bounds follow the port budgets, which trace the clock path of every
+# register. With the bounds already set, the timer wrote their 3,500 pins into
+# each path's tag, and reading the constraints after the tree took about ten
+# minutes.
+set si_pins [get_pins -quiet -hierarchical */SI]
+if { $mode eq "func" && [llength $si_pins] > 0 } {
+  # With SE low a scan flop takes D, since its next state is !(SE ? SI : D),
+  # so no path into SI is functional. The timer keeps the SI checks under
+  # the case analysis, so these paths get the bound of one test period and
+  # no hold check.
+  set_max_delay -ignore_clock_latency $test_period -to $si_pins
+  set_false_path -hold -to $si_pins
+}
+if { $mode eq "flow" && [llength $si_pins] > 0 } {
+  # SE rises only in shift mode, where test_mode sends test_clk through the
+  # three muxes, so no functional clock times a transfer into SI. Those paths
+  # get the bound of one test period and no hold check, and the shift paths
+  # keep their test_clk checks, hold among them.
+  set_max_delay -ignore_clock_latency $test_period -from $functional_clocks -to $si_pins
+  set_false_path -hold -from $functional_clocks -to $si_pins
+}
 
 # resets
 # Each reset enters through a two-stage synchronizer in its own domain, so it
