@@ -1,0 +1,170 @@
+# Entropy coder baseline attempts
+
+These runs choose the coder clock period of the entropy coder's baseline: the
+stock flow with the stock stitch, the stock hold repair and the design repair
+after global-route timing repair (`flow/post_grt.tcl`). Each was made by the
+stage driver, `python3 flow/driver.py --block entropy_coder --branch base`,
+with the settings of `blocks/entropy_coder/flow/config.mk`. A finished run is
+read from the driver's report stage and from sign-off. Neither run below got
+that far, so their figures come from the flow's own logs and from OpenSTA
+sessions on the placed database.
+
+## E1, 700 ps, stopped in the tree stage
+
+E1 took the first estimate of the design file, 700 ps. Synthesis gave 22,783
+standard cells, 3,509 rising-edge and 32 falling-edge flops and one clock gate,
+as the specification's Size section states.
+
+The stock stitch left 39 scan flops off its chains besides the 18 dont-touch
+ones. These are the half-rate registers of the output FIFO's read side and the
+word port:
+
+    [WARNING DFT-0005] Cell 'u_output.read_pointer\[0\]$_SDFFE_PP0P_' doesn't have a valid clock connected. Can't create a scan cell
+
+The stitch holds `test_mode` at 0, so the half-rate mux passes the divider,
+and the constraints defined `half_clk` only once the tree was built. No clock
+reached those flops in the stitch session, and the stock stitcher skips a flop
+without a clock. The driver's check still passed, because it counts every
+unstitched flop as dont-touch. The constraints now create `half_clk` in the
+stitch session too (it alone sets `STITCH_OUT`), and the half-rate registers
+get a chain of their own:
+
+| stitch | chains (tree, edge: flops) | unstitched | longest chain |
+|---|---|---|---|
+| before | coder rising 16 x 202 to 211, bus rising 85, bus falling 32 | 57 | 211 |
+| after | coder rising 15 x 217 to 225, bus rising 85, bus falling 32, half-rate rising 39 | 18 | 225 |
+
+The stock stitcher keeps each tree and edge apart, so four trees and edges on
+18 ports need chains of up to 225 flops against the chain spec's 197.
+
+After placement, with ideal clocks and placement parasitics, the worst
+functional path missed by 224.1 ps at SS. It runs from the build engine's
+state through the histogram's shared read select, the read mux and the
+saturating increment into a count, 875 ps of arrival through buffers with
+fanouts of 14 to 51. The synthesized netlist had missed by 8.7 ps on the same
+paths without wires, so wires and fanout cost this block about 215 ps, against
+the image pipeline's 37.
+
+The tree stage spent several minutes reading the constraints again in
+`POST_CTS_TCL` before its repair began. A stack sample (gdb) showed OpenSTA
+writing path tags under the port budgets' clock arrival search, each tag
+spelling out the 3,500 SI pins of the bound on paths into SI. That bound now
+follows the port budgets in the constraints, which changes no constraint, and
+the tree stage of E2 reached its repair five minutes after it started.
+
+After the tree, 2,972 endpoints failed setup and the worst path missed by
+301.9 ps. The stock repair brought the worst slack to -199.2 ps in 100
+iterations, at about 1.5 ps for every further 10, and E1 was stopped there:
+
+    [INFO RSZ-0094] Found 2972 endpoints with setup violations.
+           0* |  ... | -301.851 |   -17155.6 |  -586634.4 |   2972 | u_core.block_count\[15\]$_SDFFE_PN0P_/D
+         100* |  ... | -199.248 |   -16203.6 |  -463556.7 |   2972 | u_core.u_histogram.literal_count\[751\]$_SDFFE_PP0P_/D
+
+A miss of about 200 ps at 700 ps is 28% of the period, far outside the window
+of 5 to 10%, and the repair was still running on nearly 3,000 endpoints, so a
+finished E1 would have left no time for a second run.
+
+### Period arithmetic
+
+E1 puts the stock flow's reach near 700 + 199 = 899 ps, still falling slowly.
+On the image pipeline the reach moved out by about a quarter of the period's
+relaxation (835 ps at 740, 844 ps at 780), which adds about 30 ps here for a
+period near 840 ps. A reach of 880 to 925 ps therefore seemed likely. For a
+period P the window needs a reach between 1.05 P and 1.10 P, and its middle
+(7.5%) is at 905 / 1.075 = 842 ps. The period was changed once, to 840 ps
+(test clock 1,680 ps), in the constraints, the design file and the sign-off
+limits. The synthesis stage at 840 ps gave a netlist identical to E1's, so
+the synthesis target plays no part in the reading.
+
+## E2, 840 ps
+
+E2 was started by `python3 flow/driver.py --block entropy_coder --branch base
+--cores 5` from synthesis on, with the stitch and constraint fixes above. The
+stock stitch gave the chains of the table above (18 chains, 3,523 flops, the
+18 dont-touch flops left out). Synthesis to placement took 9.5 minutes on 5
+cores of a shared machine: synthesis 1.9, floorplan 1.5, global placement 2.7,
+stitch 0.5, resize and detailed placement 2.2.
+
+In the tree stage, reading the constraints again took under two minutes, against
+more than six in E1. After the tree, 2,466 endpoints failed setup at SS, and
+the stock repair took the worst slack from -216.0 ps to -31.5 ps within 220
+iterations (15 minutes):
+
+    [INFO RSZ-0094] Found 2466 endpoints with setup violations.
+           0* |  ... | -216.023 |   -13426.5 |  -185843.3 |   2466 | u_output.entry\[116\]$_DFFE_PP_/D
+         220* |  ... |  -31.566 |   -12267.1 |   -41386.6 |   2466 | u_core.u_histogram.literal_count\[1807\]$_SDFFE_PP0P_/D
+         900* |  ... |  -28.938 |   -12093.8 |   -16380.6 |   2466 | u_core.u_tables.tally\[158\]$_SDFFE_PP0P_/D
+
+From there it worked through the remaining endpoints, trying moves, losing
+slack and going back to its best state every 50 or so iterations, at 10 to 20
+iterations a minute. After 900 iterations and an hour in the stage, the total
+negative slack of the endpoints had fallen from -185.8 ns to -16.4 ns and the
+best worst slack stood at -28.9 ps, on a build register behind the clock
+gate. At 05:03, 98 minutes into the stage and after 1,510 iterations, the
+repair had not ended. Its worst slack was then -26.2 ps, with 1,647 endpoints
+still failing, and E2 had not reached global routing:
+
+        1510+ |  ... |  -26.164 |   -12098.5 |   -11987.1 |   1647 | u_core.u_histogram.literal_count\[1807\]$_SDFFE_PP0P_/D
+
+The F-runs of the image pipeline spent 8 to 21 minutes in this stage.
+
+E2 therefore has no routed database, no report stage, no sign-off and no
+scan checks in this record. Its driver was left running. Once its report
+stage has ended, sign-off (`signoff run signoff/entropy_coder.toml --only
+timing,layout,crossings,structure,drc -j 4 --out
+build/entropy_coder/signoff/base`) and the scan checks (`python3
+flow/post_route.py --block entropy_coder --branch base --steps checks`) are
+to be run on it.
+
+| figure | E1, 700 ps | E2, 840 ps |
+|---|---|---|
+| standard cells after synthesis | 22,783 | 22,783 (same netlist) |
+| setup WNS at SS after placement, ideal clocks (ps) | -224.1 | not read |
+| endpoints failing setup after the tree | 2,972 | 2,466 |
+| setup WNS at SS after the tree, before repair (ps) | -301.9 | -216.0 |
+| best setup WNS at SS during the tree's repair (ps) | -199.2 (100 iterations, stopped) | -26.2 (1,510 iterations, still running) |
+| same, as a share of the period | 28% | 3.1% |
+| routed figures, sign-off, scan checks | not run | not run yet |
+
+### Period reading
+
+No routed reading exists, so the period is not frozen and no manifest was
+written. The tree stage's repair is the only reading. E2's -26.2 ps is 3.1%
+of 840 ps, below the window. On the image pipeline the routed WNS was 7 ps
+better than after the tree's repair (F3: -71.2 and -64.1), so E2 would most
+likely end below the window as well. Its reach is then about 840 + 26 =
+866 ps, and the middle of the window would be at 866 / 1.075 = 806 ps (5% at
+825 ps, 10% at 787 ps). E1 and E2 show that the reach moves with the period
+here, from 899 ps at 700 ps (stopped early) to 866 ps at 840 ps, so a run at
+about 805 ps would need to be read before the period is frozen. Note that a
+shorter period also lengthens the tree stage's repair, which at 840 ps
+already took most of the time of a whole run. The period
+has been changed once in this attempt and is left at 840 ps.
+
+### Shift mode behind the clock gate
+
+With `scan_en` held at 1 in shift mode, OpenSTA passes no rising edge through
+`u_core.u_tables.u_build_clk_gate`. On E2's placed database, in shift mode
+with both of the block's constraint files, `check_setup` reports 428
+unconstrained endpoints: the SI pins of 424 of the registers behind the gate, two
+scan outputs whose chains end there, and the D pins of the two reset
+synchronizers' first stages. The gate drives 426 flops (`tally` 150,
+`next_code` 256, `code` 16, `sum_length` 4), not the 413 that the
+specification states. The flow's own mode leaves `scan_en` free, so the
+tree stage's hold repair sees these shift paths. What sign-off says about
+them could not be read, because sign-off did not run.
+
+## Problems
+
+- E2 had not finished when this record was written: the tree stage's setup
+  repair ran for more than 98 minutes on 2,466 failing endpoints.
+- E1 was stopped in the tree stage, and its period reading is from the
+  repair there, not from a routed database.
+- The driver's stitch check prints every unstitched flop as dont-touch
+  (`57 flops left out of the chains (dont-touch)` in E1), so the 39
+  half-rate flops without a clock went through it.
+- The stock stitch lengthens chains to 225 flops, against the chain spec's
+  197, because it keeps four trees and edges apart on 18 ports.
+- `flow/post_route.py` passes the image pipeline's SRAM model to the scan
+  checks for every block. The entropy coder's model has the same ports and
+  behaviour.
