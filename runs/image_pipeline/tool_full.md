@@ -1,26 +1,192 @@
-# Full-size image pipeline, tool branch against F4
+# Full-size image pipeline, tool branch
 
-The tool's branch was split from F4's global placement, stitched by
+The tool's branch is split from the baseline's global placement, stitched by
 `miskolc-scan stitch`, taken through the same stock flow to GDS, closed by
 `miskolc-scan close`, finished through the flow's final report and GDS
-(`make tool-finish`), and judged by sign-off and the scan checks against F4
-and its noise runs (`make compare`). Every step ran from the committed files
-on this machine, beside F4. The routed branch was closed three times, and
-the third close, at commit 1c3720d, is the result. The first two are under
-Earlier closes, with the faults that they showed and the fixes that
-followed.
+(`make tool-finish`), and judged by sign-off and the scan checks against the
+frozen baseline and its empty-edit ECO (`make compare`). The fourth close,
+against F5, is the result below. The three closes against F4 follow under
+Closes against F4.
 
-| step | commit of the tool | command | minutes |
+## Fourth close, against F5
+
+| step | commit | command | minutes |
 |---|---|---|---|
-| stitch and flow to GDS, from the split | 3ecfca9 | `make tool-flow BLOCK=image_pipeline FLOW_ARGS="--cores 7"` | 73 |
-| close and scan checks | 1c3720d | `make tool-close-full BLOCK=image_pipeline FINISH_CORES=8` | 27 + 5 |
-| final report, GDS | 1c3720d | `make tool-finish BLOCK=image_pipeline FINISH_CORES=8` | 5 |
-| sign-off | | `make tool-signoff BLOCK=image_pipeline SIGNOFF_CORES=8` | 4 |
-| OR_SEED reruns of F4 | | `flow/noise.py --runs seeds` on 6 cores | 36 + 36 |
-| empty-edit ECO of F4 and its sign-off | 1c3720d | `flow/noise.py --runs eco --cores 8`, then sign-off | 11 + 4 + 9 |
-| comparison | 1c3720d | `make compare BLOCK=image_pipeline` | 0.1 |
+| stitch, flow from global route to GDS (routing section changed) | a09bf19 | `make tool-flow BLOCK=image_pipeline FLOW_ARGS="--cores 7"` | 78 |
+| close, ECO disturbance and scan checks | ebf79de | `make tool-close-full BLOCK=image_pipeline FINISH_CORES=6` | 68 + 3 + 5 |
+| final report, GDS | ebf79de | `make tool-finish BLOCK=image_pipeline FINISH_CORES=4` | 7 |
+| sign-off | | `make tool-signoff BLOCK=image_pipeline SIGNOFF_CORES=4` | 12 |
+| empty-edit ECO of F5 and its sign-off | 89eb52f | `flow/noise.py --runs eco --baseline-as-built`, `make noise-signoff` | 72 + 8 + 17 |
+| comparison | 557c3f7 | `make compare BLOCK=image_pipeline` | 0.1 |
 
-## Starting figures after stitching
+The tool's code did not change between ebf79de and the comparison. Every
+step ran beside other work on the machine, so the times are long.
+
+### Close
+
+| step | edits | nets rerouted | router DRC | minutes |
+|---|---|---|---|---|
+| reorder round 1 | 4,375 | | | 2.3 |
+| ECO 1 | | 2,570 | 0 | 20.9 |
+| reorder round 2 | 303 | | | 2.1 |
+| ECO 2 | | 251 | 0 | 19.3 |
+| local repair ECO | 10 | 4 | 0 | 19.8 |
+
+Round 1 kept 8 routed hops from the start, each through a stock hold cell
+with functional loads that the guard would not unload, removed 624
+scan-only cells and added 16 (6 of them electrical buffers), and changed
+1,547 of 4,956 hops. Before that rule, the first full-size trial of the new
+guard had sent the whole 3,904-element pixel partition back to its routed
+order for three such cells. Round 2 priced with the guard error measured
+after ECO 1 and changed 215 hops. The local repair ECO put one HB1xp67 on the
+one hop that missed shift hold after ECO 2 (-2.6 ps at FF) and one slew
+buffer on a scan net. No driver below the guard's rule could take an
+isolating buffer, because each lost setup, where a lighter load helps, or
+starts its branch at a cell with functional loads.
+
+Functional load trials, in ps of slack per fF, over 6,196 scan drivers:
+
+| corner | figure | p1 | p50 | p99 |
+|---|---|---|---|---|
+| slow | setup, more load | -25.40 | -8.60 | -5.76 |
+| slow | hold, less load | 1.70 | 8.61 | 18.74 |
+| fast | setup, more load | -11.77 | -3.81 | -2.43 |
+| fast | hold, less load | 0.61 | 3.65 | 6.57 |
+
+Setting the routed pi models back moved no slack (0.00 ps). Four drivers'
+slews did not move with the trial load.
+
+Guard error after ECO 1, predicted less extracted change of functional
+slack in ps, over the 1,754 drivers whose branch round 1 changed, the
+reroute of each driver's net included:
+
+| corner | check | p1 | p50 | p99 | max |
+|---|---|---|---|---|---|
+| slow | setup | -30.69 | -0.37 | 5.92 | 33.09 |
+| slow | hold | -29.94 | -0.99 | 7.49 | 18.71 |
+| fast | setup | -13.79 | -0.07 | 3.25 | 16.75 |
+| fast | hold | -11.75 | -0.40 | 3.96 | 13.31 |
+
+Round 2 and the repair charged the 99th percentile. Seven drivers were below
+the rule after ECO 1 and became constraints of round 2, and none got its
+first successor back. After the repair, 9 functional slacks through scan
+drivers are below the smaller of their first value and 5 ps, the worst at
+-20.7 ps of slow setup against a first figure of -19.9 ps. Close's own
+figures, first snapshot against the judged state:
+
+| figure (ps) | first | final |
+|---|---|---|
+| worst shift hold, SS / FF | 17.1 / 3.5 | 16.7 / 1.6 |
+| worst shift setup, SS | 285.6 | 284.1 |
+| worst functional setup through scan drivers, SS | -57.6 | -55.4 |
+| worst functional hold through scan drivers, FF | 5.1 | 2.6 |
+
+Electrical violations read by close on every state were 0, except 4 slew
+pins at SS in each mode after ECO 2, which the repair ECO cleared.
+
+ECO disturbance (`tool/disturbance/disturbance.txt`), nets whose wire
+changed although no edit named them:
+
+| ECO | nets changed | named by an edit | disturbed | of them clock nets | worst change on a disturbed signal net |
+|---|---|---|---|---|---|
+| ECO 1 | 1,951 | 1,930 | 21 | 10 | -6.4 ps functional hold at SS (`_07630_`, +139.1 to +132.7) |
+| ECO 2 | 251 | 231 | 20 | 9 | -11.5 ps functional hold at SS (`net11872`, +304.7 to +293.2) |
+| repair ECO | 8 | 2 | 6 | 6 | none timed worse than 1 ps |
+
+On clock nets, ECO 2 moved shift hold at FF through `clknet_2_3_0_pix_gclk`
+from +1.3 to -2.7 ps, which the repair ECO's hold cell closed.
+
+### Bars
+
+Sign-off ran timing, layout, crossings, structure, drc and equiv on the
+finished result, and timing, layout, crossings, structure and drc on F5 and
+on its empty-edit ECO, which rerouted the 2,051 nets of all three ECOs of
+the close (1,946 of ECO 1, 240 of ECO 2 and 4 of the repair ECO, in their
+union). That ECO met DRT-1231 on one pin, destroyed that net's wires and
+routed again, and ended with no router violation, the first time the retry
+ran at full size. `make compare` gave:
+
+| bar | tool result | pass when | met |
+|---|---|---|---|
+| shift hold, SS (ps) | 16.7 | at least 0 | yes |
+| shift hold, FF (ps) | 0.4 | at least 0 | yes |
+| hold cells on scan paths, every added scan-only cell | 111 against 578 | at most 404 | yes |
+| hold cells on scan paths, hold repair and tool cells | 47 against 190 | at most 133 | yes |
+| functional setup, SS (ps) | -55.4 | at least -61.9 (base -61.9, noise 0.0) | yes |
+| functional setup, FF (ps) | 222.3 | at least 213.3 (base 213.3, noise 0.0) | yes |
+| functional hold, SS (ps) | 13.7 | at least 24.7 (base 24.7, noise 0.0) | no |
+| functional hold, FF (ps) | 2.6 | at least 0.0 (base 0.0, noise 0.0) | yes |
+| shift setup, SS (ps) | 155.3 | at least 146.7 (base 146.7, noise 0.0) | yes |
+| shift setup, FF (ps) | 336.2 | at least 324.9 (base 324.9, noise 0.0) | yes |
+| DRC violations | 0.0 | at most 0.0 (base 0.0, noise 0.0) | yes |
+| electrical violations (distinct pins) | 0, 0 not over in the baseline | at most 15 (base) | yes |
+| total wirelength (um) | 182283.7 | at most 187968.3 (base 187967.7, noise 0.6) | yes |
+| standard cell area (um2) | 6450.1 | at most 6624.6 (base 6494.7) | yes |
+| chains trace, flush, length | 24 chains, largest length error 1 | all pass, within one | yes |
+| logic equivalence | pass | pass | yes |
+
+Fifteen of the 16 bars are met. The noise allowances are 0.0 ps on every
+slack and 0.6 um of wire, the spread between F5 and its empty-edit ECO. The
+hold cells on scan paths fell from 578 to 111 on the specification's count
+(19%) and from 190 to 47 on the second count (25%): 26 of the stock hold
+repair's cells and 21 that the tool added. The result has no pin over a
+limit, where F5 has 15. The close made no Vt swap. Sign-off failed only the
+intended setup miss; equiv proved every output, register, clock, reset and
+macro input equal to the synthesized netlist.
+
+| mode | check | corner | base WNS / TNS (ps), violating | tool WNS / TNS (ps), violating |
+|---|---|---|---|---|
+| func | setup | SS | -61.9 / -388.1, 18 | -55.4 / -287.8, 11 |
+| func | setup | FF | 213.3 / 0.0, 0 | 222.3 / 0.0, 0 |
+| func | hold | SS | 24.7 / 0.0, 0 | 13.7 / 0.0, 0 |
+| func | hold | FF | 0.0 / 0.0, 0 | 2.6 / 0.0, 0 |
+| shift | setup | SS | 146.7 / 0.0, 0 | 155.3 / 0.0, 0 |
+| shift | setup | FF | 324.9 / 0.0, 0 | 336.2 / 0.0, 0 |
+| shift | hold | SS | 21.2 / 0.0, 0 | 16.7 / 0.0, 0 |
+| shift | hold | FF | 0.0 / 0.0, 0 | 0.4 / 0.0, 0 |
+
+The one miss is functional hold at SS, +13.7 ps against +24.7 ps, on the
+input path `in_data[0]` to `u_pixel.stage_pixel[0]` in both, which no edit
+touches. The input budget is set on the clock pin nearest the pixel tree's
+mean arrival, so hold on this path follows where the capture flop's clock
+sits against that mean. Sign-off's clock paths of F4 and of the tool's
+branch before close (the same trees as F5's and this branch's, since both
+kept their tree stage) show the cause:
+
+| SS (ps) | baseline | tool's branch |
+|---|---|---|
+| capture leaf's parent | `clkbuf_5_9__f`, 3.5 um away | `clkbuf_5_19__f`, 42 um away |
+| capture latency, early / late | 231.4 / 270.7 | 254.3 / 296.0 |
+| capture mid-point less the tree mean | -9.6 | -0.8 |
+| slack | 25.0 | 14.7 |
+
+    F4:   0.0420 0.2329 ^ clkbuf_5_9__f_pix_gclk/Y
+          0.0018 0.2347 ^ clkbuf_leaf_76_pix_gclk/A
+    tool: 0.0396 0.2487 ^ clkbuf_5_19__f_pix_gclk/Y
+          0.0094 0.2581 ^ clkbuf_leaf_76_pix_gclk/A   (slew 43.8 against 35.6 ps)
+
+The stock tree of the tool's branch, built over a placement that the stitch
+had moved by at most 1.9 um, hangs the same leaf from another parent, so the
+capture flop lost 8.5 ps against the mean and 1.9 ps more to a wider
+early-to-late spread. Close read +14.7 ps before its edits in the third
+close and +14.6 after them. The flow's report stage had read +2.0 ps
+there, because it read the SDC before the SPEF and chose its reference pin
+from a tree without wire delay; it now reads the SPEF first. All eleven
+endpoints of the tool's result below the bar are such input paths. The stitch
+cannot be said to cause it, no cell is added to a functional path to raise a
+positive slack, and the bar is not redefined, so the miss stays.
+
+`runs/image_pipeline/f5_tool_placement.png` is the finished result's
+placement, drawn by `flow/placement_picture.py`, with the 111 counted cells
+in red and the one lockup latch in green.
+
+## Closes against F4
+
+The three closes below ran at commits 3ecfca9 to 1c3720d against F4, the
+first frozen baseline, before the guard was measured by the timer and
+before the electrical checks.
+
+### Starting figures after stitching
 
 | figure | stock stitch (F4) | miskolc-scan stitch |
 |---|---|---|
@@ -36,7 +202,7 @@ tool's stitch fills 24 chains within one of their targets, with one chain
 crossing from the pixel tree to the bus tree through a lockup latch and 154
 fixed segments (synchronizers, dont-touch flops and flops beside the SRAMs).
 
-## Routed branches before close
+### Routed branches before close
 
 | figure (driver's report stage) | F4 | tool branch, routed |
 |---|---|---|
@@ -55,7 +221,7 @@ The functional hold miss at FF is an input path (`in_data[13]` to
 against about 22 ps for its neighbours. It is no scan path, and close does
 not repair it.
 
-## Close
+### Close
 
 | step | edits | nets rerouted | router DRC | minutes |
 |---|---|---|---|---|
@@ -95,7 +261,7 @@ The prediction error of round 1, predicted less timed slack in ps over the
 
 The hold margin stayed at the 5 ps setting, above every 99th percentile.
 
-## Bars
+### Bars
 
 Sign-off ran timing, layout, crossings, structure, drc and equiv on the
 finished result, and timing, layout, crossings, structure and drc on F4, its
@@ -148,7 +314,7 @@ limit on a new branch. F4 fails it at 236 scan-enable pins.
 `runs/image_pipeline/f4_tool_placement.png` is the tool's final placement,
 drawn by `flow/placement_picture.py`, with the 113 counted cells in red.
 
-## Second hold-cell count, Vt swaps and ECO disturbance
+### Second hold-cell count, Vt swaps and ECO disturbance
 
 After the third close the scan checks' count got a second reading, which
 keeps only the stock hold repair's cells (`hold*`), the tool's cells
@@ -207,9 +373,9 @@ is that of the worst path clocked through it, so it also carries the edits'
 effect on those paths, and the step does not separate the two. Nets driven
 by a port (`test_clk`) are not timed.
 
-## Earlier closes
+### Earlier closes
 
-### First close, stopped
+#### First close, stopped
 
 A first close of the same routed branch, with the tool at commit 511b780,
 was stopped during its second ECO. After its first ECO the block's
@@ -224,7 +390,7 @@ through a first cell of the same master. Commit a591dc6 prices such a branch
 as new, and the guard then kept the isolating buffer. The rerun's first ECO
 read -55.1 ps (TNS -286 ps).
 
-### Second close
+#### Second close
 
 The second close, at commit a591dc6, ran two reorder rounds, two ECOs (14.8
 and 31.4 minutes, 2,920 and 485 nets) and one repair ECO (12.1 minutes). Its
