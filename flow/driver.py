@@ -219,6 +219,7 @@ class Flow:
                 tool = sorted(path for path in (PROJECT / "src" / "miskolc_scan").rglob("*")
                               if path.is_file() and path.suffix in (".py", ".tcl"))
                 record["tool"] = {str(path.relative_to(PROJECT)): file_digest(path) for path in tool}
+                record["tool settings"] = file_digest(PROJECT / self.entry["settings"])
         if stage.runner == "report":
             record["report_timing.tcl"] = file_digest(PROJECT / "flow" / "report_timing.tcl")
             record["summary"] = file_digest(Path(__file__))
@@ -342,7 +343,8 @@ class Flow:
         libs = values["SLOW_LIB_FILES"].split() + values["FAST_LIB_FILES"].split()
         command = [tool, "stitch", "--db", str(source),
                    "--chain-spec", str(PROJECT / self.entry["chains"]),
-                   "--sdc", values["FLOW_SDC"], "--out", str(out)]
+                   "--sdc", values["FLOW_SDC"], "--settings", str(PROJECT / self.entry["settings"]),
+                   "--out", str(out)]
         for lib in libs:
             command += ["--lib", lib]
         env = self.environment()

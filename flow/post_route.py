@@ -50,7 +50,8 @@ def main():
     out = flow.work_home("branch")
     chains = PROJECT / flow.entry["chains"]
     block_flow = Path(values["FLOW_SDC"]).parent
-    model = PROJECT / "blocks" / "image_pipeline" / "model" / "fakeram7_256x32.v"
+    settings = PROJECT / flow.entry["settings"]
+    models = [PROJECT / model for model in flow.entry["models"].split()]
 
     env = dict(os.environ)
     env["PATH"] = f"{PROJECT / 'bin'}:{env['PATH']}"
@@ -82,7 +83,7 @@ def main():
                    "--chain-spec", chains,
                    "--func-sdc", block_flow / "func.sdc", "--shift-sdc", block_flow / "shift.sdc",
                    "--spef", f"slow={corner_spef['slow']}", "--spef", f"fast={corner_spef['fast']}",
-                   "--settings", PROJECT / "blocks" / "image_pipeline" / "settings.yaml",
+                   "--settings", settings,
                    "--threads", args.cores, "--out", out / "close"]
         for lib in values["SLOW_LIB_FILES"].split():
             command += ["--lib", f"slow={lib}"]
@@ -115,8 +116,9 @@ def main():
             final = out / "close" / "final.odb"
             final_scandef = out / "close" / "scan.def"
         command = [sys.executable, "-m", "scanchecks", "all", "--db", final,
-                   "--stitched", stitched, "--chain-spec", chains, "--model", model,
-                   "--out", out / "checks"]
+                   "--stitched", stitched, "--chain-spec", chains, "--out", out / "checks"]
+        for model in models:
+            command += ["--model", model]
         if final_scandef is not None:
             command += ["--scandef", final_scandef]
         if run(command, out / "checks.log", env) != 0:

@@ -6,6 +6,7 @@ PYTHON ?= python3
 SIGNOFF_ONLY ?= timing,layout,crossings,structure,drc
 SIGNOFF_CORES ?= 4
 FINISH_CORES ?= 4
+CLOSE_CORES ?= 8
 NOISE_SEEDS ?= 1 2
 SEED_RUNS = $(foreach seed,$(NOISE_SEEDS),base-seed$(seed))
 NOISE_RUNS ?= base-eco0
@@ -13,6 +14,7 @@ FLOW_DRIVER = $(PYTHON) flow/driver.py --block $(BLOCK) $(FLOW_ARGS)
 
 .PHONY: baseline flow-common tool-flow flow-status baseline-signoff
 .PHONY: tool-finish noise noise-seeds tool-signoff noise-signoff base-checks tool-close-full compare full
+.PHONY: full-parallel full-base full-tool-closed full-tool-finish full-noise
 
 # stock flow with the stock stitch, to the final report and GDS
 baseline:
@@ -73,16 +75,32 @@ tool-close-full:
 compare:
 	$(PYTHON) flow/compare.py --block $(BLOCK) --noise-runs "$(NOISE_RUNS)"
 
-# everything at full size, in order. Sign-off verdicts and the baseline's
-# trace do not stop the run, because the baseline misses setup by design and
-# its stock chains leave the synchronizers out; compare judges the figures.
-# The noise is that of the empty-edit ECO alone (see noise-seeds).
+# everything at full size. After the shared stages, the baseline and the
+# tool's branch run side by side; the empty-edit ECO waits for both, and runs
+# beside the tool branch's finish. Sign-off verdicts and the baseline's trace
+# do not stop the run, because the baseline misses setup by design and its
+# stock chains leave the synchronizers out; compare judges the figures. The
+# noise is that of the empty-edit ECO alone (see noise-seeds).
 full:
+	$(MAKE) flow-common
+	$(MAKE) -j4 full-parallel
+	$(MAKE) compare
+
+full-parallel: full-base full-tool-finish full-noise
+
+full-base:
 	$(MAKE) baseline
 	-$(MAKE) baseline-signoff
 	-$(MAKE) base-checks
-	$(MAKE) tool-flow tool-close-full tool-finish
+
+full-tool-closed:
+	$(MAKE) tool-flow
+	$(MAKE) tool-close-full FINISH_CORES=$(CLOSE_CORES)
+
+full-tool-finish: full-tool-closed
+	$(MAKE) tool-finish
 	-$(MAKE) tool-signoff
+
+full-noise: full-base full-tool-closed
 	$(MAKE) noise
 	-$(MAKE) noise-signoff
-	$(MAKE) compare
