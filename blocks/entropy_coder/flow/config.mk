@@ -67,12 +67,20 @@ export HOLD_SLACK_MARGIN = 5
 # The tree stage's hold repair may use the HB delay cells, which need fewer
 # cells on scan paths than the buffers that the platform leaves it.
 export HOLD_FREE_DELAY_CELLS = 1
+# The stock repair works on the worst 10% of the failing endpoints, the
+# flow's own setting for run time. With every endpoint (the default), the
+# tree stage's setup repair of the 840 ps attempt ran for more than 98
+# minutes on 2,466 endpoints, and its worst slack moved by 5 ps in the last
+# 1,300 iterations.
+export TNS_END_PERCENT = 10
 
 # routing
 export MAX_ROUTING_LAYER = M7
 # The stock design repair again after the global-route timing repair, as on
 # the first block.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/post_grt.tcl
+# The image pipeline's baseline ended electrically clean with this margin.
+export POST_GRT_SLEW_MARGIN = 30
 
 # finishing
 export POST_FINAL_REPORT_TCL = $(PROJECT_FLOW_DIR)/final_spef.tcl
