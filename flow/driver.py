@@ -320,8 +320,19 @@ class Flow:
                 + ", ".join(f"{tree} {edge}" for tree, edge in sorted(trees)))
             if len(trees) != 1:
                 bad.append(chain["scan_in"])
-        if data["unstitched"]:
-            say(f"  {len(data['unstitched'])} flops left out of the chains (dont-touch)")
+        # Only a dont-touch flop may stay off the stock chains; any other,
+        # such as a flop that no clock reaches in the stitch session, fails.
+        if "unstitched_dont_touch" not in data:
+            say(f"  {report} does not say which unstitched flops are dont-touch")
+            return 1
+        dont_touch = set(data["unstitched_dont_touch"])
+        others = [name for name in data["unstitched"] if name not in dont_touch]
+        if dont_touch:
+            say(f"  {len(dont_touch)} dont-touch flops left out of the chains")
+        if others:
+            say(f"  {len(others)} flops left out of the chains that are not dont-touch, "
+                f"such as {others[0]}")
+            return 1
         if bad:
             say(f"  chains mixing trees or edges: {', '.join(bad)}")
             return 1

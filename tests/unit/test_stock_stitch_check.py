@@ -1,0 +1,77 @@
+# The flow driver's check of the stock stitch's chain report
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+import pytest
+
+REPO = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(REPO / "flow"))
+import driver  # noqa: E402
+
+# image_pipeline_lite's chain spec: its lengths set how many flops the report must hold
+SPEC = driver.find_block("image_pipeline_lite")
+
+
+def flow():
+    return driver.Flow(argparse.Namespace(
+        block="image_pipeline_lite", chains=None, cores=1, branch="base", variant=None,
+        stitch=None, work=None, set=[]))
+
+
+def report(tmp_path, unstitched, dont_touch, drop_key=False):
+    """Chain report with one chain a tree, holding the spec's flop count in all."""
+    spec = flow().chain_spec()
+    planned = sum(chain["length"] for chain in spec["chains"])
+    names = [f"flop_{index}" for index in range(planned - len(unstitched))]
+    chains, start = [], 0
+    for chain in spec["chains"]:
+        length = min(chain["length"], len(names) - start)
+        chains.append({"scan_in": chain["scan_in"], "scan_out": chain["scan_out"],
+                       "elements": [{"name": name, "tree": "clk", "edge": "rise"}
+                                    for name in names[start:start + length]]})
+        start += length
+    chains[-1]["elements"] += [{"name": name, "tree": "clk", "edge": "rise"} for name in names[start:]]
+    data = {"max_length": max(len(chain["elements"]) for chain in chains), "chains": chains,
+            "unstitched": unstitched, "unstitched_dont_touch": dont_touch}
+    if drop_key:
+        del data["unstitched_dont_touch"]
+    path = tmp_path / "stitch.json"
+    path.write_text(json.dumps(data))
+    return path
+
+
+def test_dont_touch_flops_may_stay_off_the_chains(tmp_path):
+    path = report(tmp_path, ["sync_stage_0", "sync_stage_1"], ["sync_stage_0", "sync_stage_1"])
+    assert flow().check_partition(path) == 0
+
+
+def test_a_flop_without_dont_touch_off_the_chains_fails(tmp_path, capsys):
+    path = report(tmp_path, ["sync_stage_0", "half_rate_0"], ["sync_stage_0"])
+    assert flow().check_partition(path) == 1
+    assert "not dont-touch, such as half_rate_0" in capsys.readouterr().out
+
+
+def test_a_report_that_does_not_say_which_flops_are_dont_touch_fails(tmp_path, capsys):
+    path = report(tmp_path, ["sync_stage_0"], ["sync_stage_0"], drop_key=True)
+    assert flow().check_partition(path) == 1
+    assert "does not say which unstitched flops are dont-touch" in capsys.readouterr().out
+
+
+def test_a_chain_that_mixes_trees_fails(tmp_path):
+    path = report(tmp_path, [], [])
+    data = json.loads(path.read_text())
+    data["chains"][0]["elements"][0]["tree"] = "other_clk"
+    path.write_text(json.dumps(data))
+    assert flow().check_partition(path) == 1
+
+
+@pytest.mark.parametrize("missing", [1])
+def test_a_flop_count_other_than_the_spec_fails(tmp_path, missing):
+    path = report(tmp_path, [], [])
+    data = json.loads(path.read_text())
+    data["chains"][-1]["elements"] = data["chains"][-1]["elements"][:-missing]
+    path.write_text(json.dumps(data))
+    assert flow().check_partition(path) == 1
