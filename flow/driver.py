@@ -2,6 +2,7 @@
 """Stage driver for the stock flow, split at global placement."""
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
@@ -322,16 +323,15 @@ class Flow:
                 bad.append(chain["scan_in"])
         # Only a dont-touch flop may stay off the stock chains; any other,
         # such as a flop that no clock reaches in the stitch session, fails.
-        if "unstitched_dont_touch" not in data:
-            say(f"  {report} does not say which unstitched flops are dont-touch")
-            return 1
-        dont_touch = set(data["unstitched_dont_touch"])
+        patterns = self.resolve().get("DONT_TOUCH_INSTANCES", "").split()
+        dont_touch = [name for name in data["unstitched"]
+                      if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
         others = [name for name in data["unstitched"] if name not in dont_touch]
         if dont_touch:
             say(f"  {len(dont_touch)} dont-touch flops left out of the chains")
         if others:
-            say(f"  {len(others)} flops left out of the chains that are not dont-touch, "
-                f"such as {others[0]}")
+            say(f"  {len(others)} flops left out of the chains that DONT_TOUCH_INSTANCES "
+                f"does not name, such as {others[0]}")
             return 1
         if bad:
             say(f"  chains mixing trees or edges: {', '.join(bad)}")

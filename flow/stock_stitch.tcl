@@ -186,15 +186,11 @@ for { set index 0 } { $index < $chain_ports } { incr index } {
   lappend chains [list "scan_in\[$index\]" $scan_out $elements]
 }
 
-# flops left out, and which of them are dont-touch
+# flops left out
 set unstitched {}
-set unstitched_dont_touch {}
 foreach inst [$block getInsts] {
   if { [string match SDF* [[$inst getMaster] getName]] && ![dict exists $stitched [$inst getName]] } {
     lappend unstitched [$inst getName]
-    if { [$inst isDoNotTouch] } {
-      lappend unstitched_dont_touch [$inst getName]
-    }
   }
 }
 
@@ -216,12 +212,7 @@ set unstitched_texts {}
 foreach name $unstitched {
   lappend unstitched_texts [stitch_json_string $name]
 }
-set dont_touch_texts {}
-foreach name $unstitched_dont_touch {
-  lappend dont_touch_texts [stitch_json_string $name]
-}
-puts $out "\], \"unstitched\": \[[join $unstitched_texts ", "]\],"
-puts $out "\"unstitched_dont_touch\": \[[join $dont_touch_texts ", "]\]\}"
+puts $out "\], \"unstitched\": \[[join $unstitched_texts ", "]\]\}"
 close $out
 puts "stock_stitch: [llength $chains] chains, [dict size $stitched] flops stitched, [llength $unstitched] left out"
 

@@ -21,7 +21,7 @@ def flow():
         stitch=None, work=None, set=[]))
 
 
-def report(tmp_path, unstitched, dont_touch, drop_key=False):
+def report(tmp_path, unstitched):
     """Chain report with one chain a tree, holding the spec's flop count in all."""
     spec = flow().chain_spec()
     planned = sum(chain["length"] for chain in spec["chains"])
@@ -35,33 +35,29 @@ def report(tmp_path, unstitched, dont_touch, drop_key=False):
         start += length
     chains[-1]["elements"] += [{"name": name, "tree": "clk", "edge": "rise"} for name in names[start:]]
     data = {"max_length": max(len(chain["elements"]) for chain in chains), "chains": chains,
-            "unstitched": unstitched, "unstitched_dont_touch": dont_touch}
-    if drop_key:
-        del data["unstitched_dont_touch"]
+            "unstitched": unstitched}
     path = tmp_path / "stitch.json"
     path.write_text(json.dumps(data))
     return path
 
 
+# The reduced block's DONT_TOUCH_INSTANCES names *sync_stage* among others.
+SYNC = ["u_pix_reset.sync_stage\\[0\\]$_DFF_P_", "u_pix_reset.sync_stage\\[1\\]$_DFF_P_"]
+
+
 def test_dont_touch_flops_may_stay_off_the_chains(tmp_path):
-    path = report(tmp_path, ["sync_stage_0", "sync_stage_1"], ["sync_stage_0", "sync_stage_1"])
+    path = report(tmp_path, SYNC)
     assert flow().check_partition(path) == 0
 
 
-def test_a_flop_without_dont_touch_off_the_chains_fails(tmp_path, capsys):
-    path = report(tmp_path, ["sync_stage_0", "half_rate_0"], ["sync_stage_0"])
+def test_a_flop_that_dont_touch_does_not_name_fails(tmp_path, capsys):
+    path = report(tmp_path, SYNC + ["u_output.read_pointer\\[0\\]$_SDFFE_PP0P_"])
     assert flow().check_partition(path) == 1
-    assert "not dont-touch, such as half_rate_0" in capsys.readouterr().out
-
-
-def test_a_report_that_does_not_say_which_flops_are_dont_touch_fails(tmp_path, capsys):
-    path = report(tmp_path, ["sync_stage_0"], ["sync_stage_0"], drop_key=True)
-    assert flow().check_partition(path) == 1
-    assert "does not say which unstitched flops are dont-touch" in capsys.readouterr().out
+    assert "does not name, such as u_output.read_pointer" in capsys.readouterr().out
 
 
 def test_a_chain_that_mixes_trees_fails(tmp_path):
-    path = report(tmp_path, [], [])
+    path = report(tmp_path, [])
     data = json.loads(path.read_text())
     data["chains"][0]["elements"][0]["tree"] = "other_clk"
     path.write_text(json.dumps(data))
@@ -70,7 +66,7 @@ def test_a_chain_that_mixes_trees_fails(tmp_path):
 
 @pytest.mark.parametrize("missing", [1])
 def test_a_flop_count_other_than_the_spec_fails(tmp_path, missing):
-    path = report(tmp_path, [], [])
+    path = report(tmp_path, [])
     data = json.loads(path.read_text())
     data["chains"][-1]["elements"] = data["chains"][-1]["elements"][:-missing]
     path.write_text(json.dumps(data))
