@@ -11,9 +11,10 @@ include mk/entropy_coder.mk
 
 .PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close
 
-# CI entry: unit tests beside the reduced block's flow, then its close beside the planted faults
+# CI entry: unit tests and the entropy coder's bench beside the reduced block's
+# flow, then its close beside the planted faults
 test:
-	$(MAKE) -j2 unit e2e-flow CORES=8
+	$(MAKE) -j3 unit e2e-flow entropy-smoke CORES=8
 	$(MAKE) -j2 e2e-close faults CORES=8
 
 unit: freeze-check

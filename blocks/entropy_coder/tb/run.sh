@@ -8,12 +8,12 @@ cd "$root"
 
 block=blocks/entropy_coder
 top=entropy_coder_tb
-out=build/rtl/entropy_coder_bench
+out=${BENCH_OUT:-build/rtl/entropy_coder_bench}
 cells=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell
 simulators=${SIMULATORS:-verilator icarus}
 mkdir -p "$out"
 
-rtl=$(ls $block/rtl/*.sv)
+rtl=$(ls ${BENCH_RTL:-$block/rtl}/*.sv)
 models="$block/model/fakeram7_256x32.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 models="$models $cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 bench="$block/tb/coder_bench.sv $block/tb/$top.sv"
