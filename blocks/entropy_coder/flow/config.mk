@@ -73,6 +73,10 @@ export HOLD_FREE_DELAY_CELLS = 1
 # minutes on 2,466 endpoints, and its worst slack moved by 5 ps in the last
 # 1,300 iterations.
 export TNS_END_PERCENT = 10
+# The repair's last-gasp phase had moved the 840 ps attempt's worst slack by
+# 2.7 ps when that attempt was stopped with the phase still running, so it is
+# skipped.
+export SKIP_LAST_GASP = 1
 
 # routing
 export MAX_ROUTING_LAYER = M7
