@@ -109,12 +109,8 @@ still failing, and E2 had not reached global routing:
 The F-runs of the image pipeline spent 8 to 21 minutes in this stage.
 
 E2 therefore has no routed database, no report stage, no sign-off and no
-scan checks in this record. Its driver was left running. Once its report
-stage has ended, sign-off (`signoff run signoff/entropy_coder.toml --only
-timing,layout,crossings,structure,drc -j 4 --out
-build/entropy_coder/signoff/base`) and the scan checks (`python3
-flow/post_route.py --block entropy_coder --branch base --steps checks`) are
-to be run on it.
+scan checks in this record. Its driver was left running, and it ended with
+the session that had started it, still in the tree stage.
 
 | figure | E1, 700 ps | E2, 840 ps |
 |---|---|---|
@@ -154,17 +150,66 @@ specification states. The flow's own mode leaves `scan_en` free, so the
 tree stage's hold repair sees these shift paths. What sign-off says about
 them could not be read, because sign-off did not run.
 
+## E3, 806 ps
+
+E3 took the period of the reading above, 806 ps (test clock 1,612 ps), at
+commit c84a4e7. Two stock settings were added for the tree stage's run time
+and for the release's ending. `TNS_END_PERCENT = 10` makes the repair work on
+the worst tenth of the failing endpoints, and `POST_GRT_SLEW_MARGIN = 30` is
+the image pipeline's electrically clean ending. It ran on 4 cores beside the
+image pipeline's release run, and the tool's branch was started beside it
+once the shared stages were done.
+
+After the tree, 2,569 endpoints failed setup at SS. The worst slack was
+-167.6 ps, better than E2's -216.0 ps at a longer period, so the tree's
+start does not follow the period closely here. The repair reached -98.5 ps
+at iteration 256 and held that as its best for the next 350 iterations,
+while its trials swung between -100 and -180 ps:
+
+    [INFO RSZ-0094] Found 2569 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 256 out of 2569 (10.00%) violating endpoints...
+           0* |  ... | -167.553 |   -13916.2 |  -240399.8 |   2569 | u_output.entry\[250\]$_DFFE_PP_/D
+         256* |  ... |  -98.484 |   -13182.8 |  -177022.9 |   2569 | u_core.u_histogram.literal_count\[1562\]$_SDFFE_PP0P_/D
+         600* |  ... | -175.723 |   -14252.5 |  -180433.1 |   2569 | u_core.u_histogram.literal_count\[1539\]$_SDFFE_PP0P_/D
+
+A best of -98.5 ps is 12.2% of 806 ps, above the window. E2 gained 2.6 ps
+in its last 1,200 iterations of that phase, so E3 was not expected to reach
+the window's edge at 80.6 ps, and it was stopped after 34 minutes in the tree
+stage. The killed stage removed its own log; the lines above are from the
+driver's copy of it.
+
+### Period reading after E3
+
+Between E3 (806 ps, best -98.5 ps) and E2 (840 ps, best -26.2 ps) the best
+slack moves by about 2.0 ps for each ps of period. With a straight line
+between the two, WNS(P) = -98.5 + 2.0 (P - 806), and the window's middle,
+WNS = -0.075 P, falls at P = 822 ps, where the line gives -66 ps (8.0%).
+The two runs differ in `TNS_END_PERCENT`, so the line is a rough guide. The
+next attempt, E4, runs at 822 ps (test clock 1,644 ps) and also skips the
+repair's last-gasp phase (`SKIP_LAST_GASP = 1`), which had moved E2's worst
+slack by 2.7 ps when E2 was stopped with that phase still running.
+
+| figure | E1, 700 ps | E2, 840 ps | E3, 806 ps |
+|---|---|---|---|
+| endpoints failing setup after the tree | 2,972 | 2,466 | 2,569 |
+| setup WNS at SS after the tree, before repair (ps) | -301.9 | -216.0 | -167.6 |
+| best setup WNS at SS during the tree's repair (ps) | -199.2 | -26.2 | -98.5 |
+| same, as a share of the period | 28% | 3.1% | 12.2% |
+| repaired endpoints | all | all | worst 10% |
+| ended | stopped | stopped with its session | stopped, above the window |
+
 ## Problems
 
-- E2 had not finished when this record was written: the tree stage's setup
-  repair ran for more than 98 minutes on 2,466 failing endpoints.
+- E2 did not finish: the tree stage's setup repair ran for more than 98
+  minutes on 2,466 failing endpoints, and the run ended with its session.
 - E1 was stopped in the tree stage, and its period reading is from the
   repair there, not from a routed database.
-- The driver's stitch check prints every unstitched flop as dont-touch
+- The driver's stitch check printed every unstitched flop as dont-touch
   (`57 flops left out of the chains (dont-touch)` in E1), so the 39
-  half-rate flops without a clock went through it.
+  half-rate flops without a clock went through it. It now fails on any
+  unstitched flop that `DONT_TOUCH_INSTANCES` does not name (E4 and later).
 - The stock stitch lengthens chains to 225 flops, against the chain spec's
   197, because it keeps four trees and edges apart on 18 ports.
-- `flow/post_route.py` passes the image pipeline's SRAM model to the scan
-  checks for every block. The entropy coder's model has the same ports and
-  behaviour.
+- `flow/post_route.py` passed the image pipeline's SRAM model and settings
+  file to the scan checks and the close for every block. Each configuration
+  now names its own in its `block.yaml`.
