@@ -2,6 +2,7 @@
 
 PYTHON ?= python3
 FREEZE_BLOCK ?= image_pipeline
+FREEZE_BLOCKS ?= image_pipeline
 
 .PHONY: freeze-write freeze-check
 
@@ -9,6 +10,8 @@ FREEZE_BLOCK ?= image_pipeline
 freeze-write:
 	$(PYTHON) flow/freeze.py write --block $(FREEZE_BLOCK)
 
-# fails on any changed, missing, new or dropped file
+# fails on any changed, missing, new or dropped file of any frozen block
 freeze-check:
-	$(PYTHON) flow/freeze.py check --block $(FREEZE_BLOCK)
+	@status=0; for block in $(FREEZE_BLOCKS); do \
+	  $(PYTHON) flow/freeze.py check --block $$block || status=1; \
+	done; exit $$status
