@@ -399,6 +399,29 @@ pins and scan-out ports, so the functional figures never include a shift
 path. Times are in ps, capacitance in fF and lengths in
 um. The first snapshot of a run is the reference for every later guard.
 
+Each session reads every Liberty file that holds a clock-gating cell
+(``clock_gating_integrated_cell``) from a copy in its own work folder, and
+every other file as given. The kit's ICG cells have a falling-only arc from
+CLK to GCLK under ``(ENA) + (!ENA * SE)`` beside an unconditional rising and
+falling arc. The installed OpenSTA disables the unconditional arc while that
+condition is 1, so with ``scan_en`` held at 1 no rising edge passes the gate
+and the registers behind it have no shift-mode clock. The pins' roles are
+taken from ``clock_gate_clock_pin``, ``clock_gate_enable_pin``,
+``clock_gate_test_pin`` and ``clock_gate_out_pin``. In each clock-gating cell
+that has an unconditional rising and falling arc from its clock pin to its
+output, the copy drops the ``when`` of every one-edge arc between those pins
+whose condition is 1 whenever the enable pin is 1. Nothing else changes, and
+``sdf_cond`` stays. For the nine ASAP7 SEQ files this removes 10 lines per
+file and gives the same bytes as the copy that ``signoff run`` reads. Because
+the copy is read before the SDC, port budgets that the SDC takes from the
+mean clock arrival include the gated registers, as they do in sign-off. The
+database dump of ``stitch`` and ``replay`` reads the same copies.
+
+After the SDC is read, a session refuses the run when an instance of a
+clock-gating cell has its test pin held at 1 and its enable pin held at 0.
+This timer treats such a gate as closed even though the test pin opens it,
+so its registers would be refused later under a register's name.
+
 .. list-table::
    :header-rows: 1
 
@@ -993,7 +1016,9 @@ Refusals
        master is unknown to the database; the database holds no scan
        element; an element's clock cannot be traced to a tree; an SI pin is
        already driven by an element (the database is stitched) or is driven
-       by a cell other than a tie cell
+       by a cell other than a tie cell; a clock-gating cell of a Liberty file
+       has no unconditional rising and falling arc from its clock pin to its
+       output, or its groups cannot be parsed
    * - ``reorder``
      - a corner has no SPEF of its own (two ``--spef`` entries naming distinct
        files are needed; the ASAP7 rules hold one RC model, so both files can
@@ -1002,7 +1027,9 @@ Refusals
        ``--reference``; the ``guard_prediction.json`` beside the reference
        snapshot cannot be read; an element has no shift-mode arrival from the test clock at a corner; a
        hop has no hold or no setup check; the database does not match the
-       SCANDEF
+       SCANDEF; a clock-gating cell of a Liberty file cannot be copied, as
+       for ``stitch``; a clock gate has its test pin held at 1 and its enable
+       pin held at 0 in either mode
    * - ``eco``
      - the edit list's format or version is not supported; a precondition
        fails; a master is unknown; the database holds parasitics; a Vt flavor
@@ -1011,7 +1038,8 @@ Refusals
      - the chain spec or a port has changed; a synchronizer or dont-touch
        segment has lost or gained a member, as listed under Replay; a segment
        without a recorded kind has lost a member and may be a dont-touch
-       segment; no legal balance exists
+       segment; no legal balance exists; a clock-gating cell of a Liberty file
+       cannot be copied, as for ``stitch``
 
 The message names the first failing case. In every case no database is
 written.

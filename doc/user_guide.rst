@@ -182,6 +182,20 @@ scan element's master and both lockup latch masters must be defined in a
 Liberty file. Lockup latches keep their Vt, and a hold cell can only be
 swapped to a Vt whose Liberty is read.
 
+You give the kit's Liberty files as they are. The tool reads every file that
+holds a clock-gating cell from a copy that it writes under the command's
+``work/`` folder, and your files are never written. The kit's ICG cells have a
+falling-only clock arc under the condition ``(ENA) + (!ENA * SE)`` beside an
+unconditional rising and falling arc, and the installed OpenSTA drops the
+unconditional arc while that condition is 1. With ``scan_en`` held at 1 in
+shift mode, no rising edge would then pass the gate, and every register behind
+it would be refused for having no shift-mode arrival. The copy drops that one
+condition in each clock-gating cell and changes nothing else, so functional
+figures stay as they were and the ASAP7 SEQ copies are the same as the ones
+that ``signoff run`` reads. A clock gate whose enable pin your SDC holds at 0
+while its test pin is held at 1 is refused, because the timer would treat it
+as closed. Leave the enable free or hold it at 1 in that mode.
+
 Constraints
 ~~~~~~~~~~~
 
@@ -1329,6 +1343,17 @@ Command line and files
      - an OpenROAD step (``dump``, ``apply``, ``eco``, ``extract``,
        ``snapshot_sta``) stopped, with DETAIL its last error
      - read DETAIL and the log, and see the tables below
+   * - ``STEP failed: clock-gating cell C in PATH has no unconditional rise
+       and fall arc from P to Q, so the Liberty copy cannot keep its rising
+       clock edge in the timer (log in PATH)``
+     - a clock-gating cell's only clock arcs from its clock pin P to its
+       output Q carry a ``when``, so no copy can keep a rising edge
+     - use a clock gate of the kit, whose Liberty has that arc
+   * - ``STEP failed: Liberty file PATH cannot be parsed for the groups of
+       cell C: REASON (log in PATH)``, ``STEP failed: clock-gating cell C in
+       PATH has N pins marked clock_gate_ROLE_pin, not one (log in PATH)``
+     - a clock-gating cell's braces, conditions or pin roles cannot be read
+     - give the kit's Liberty file unedited
    * - ``interrupted``
      - the command was stopped from the keyboard
      - run it again
@@ -1627,6 +1652,11 @@ reorder and close
    * - ``the shift-mode SDC S defines no clock on test clock port P``
      - no test clock in the shift-mode SDC
      - add the ``create_clock``
+   * - ``snapshot_sta failed: clock gate G (M) has T held at 1 and E held at
+       0 in MODE mode. The timer treats such a gate as closed and leaves the
+       registers behind it without a clock (log in PATH)``
+     - the SDC holds the gate's test pin T at 1 and its enable pin E at 0
+     - leave the enable free or hold it at 1 in that mode
    * - ``element X has no shift-mode arrival from test clock P at corner C``
        (also ``latch X``)
      - the clock mux does not pass the test clock, or a case analysis is

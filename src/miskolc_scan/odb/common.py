@@ -77,8 +77,10 @@ class Timer:
 
 
 def run_main(body):
+    from miskolc_scan.errors import ScanError
+
     try:
         job = read_job()
         body(job)
-    except StepError as error:
+    except (StepError, ScanError) as error:
         fail(str(error))

@@ -6,6 +6,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
+from miskolc_scan import clockgates  # noqa: E402
 from miskolc_scan.odb.common import StepError, open_design, progress, run_main, tcl  # noqa: E402
 
 SUPPLY = ("POWER", "GROUND")
@@ -99,6 +100,9 @@ def main(job):
         for path in job["libs"]:
             if not os.path.isfile(path):
                 raise StepError("Liberty file %s does not exist" % path)
+        folder = os.path.join(os.path.dirname(os.path.abspath(job["netlist"])), "liberty")
+        libraries, _ = clockgates.timing_libraries(job["libs"], folder, progress)
+        for path in libraries:
             tcl(design, "read_liberty {%s}" % path)
         cells = tcl(design, "set names {}; foreach cell [get_lib_cells */*] "
                             "{lappend names [get_name $cell]}; join [lsort -unique $names] { }")

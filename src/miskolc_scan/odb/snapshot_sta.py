@@ -7,7 +7,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 
-from miskolc_scan import electrical, wiremodel  # noqa: E402
+from miskolc_scan import clockgates, electrical, wiremodel  # noqa: E402
 from miskolc_scan.odb.common import StepError, open_design, progress, run_main, tcl  # noqa: E402
 
 TCL_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tcl")
@@ -72,6 +72,12 @@ class Session:
         for library in job["libs"]:
             if not os.path.isfile(library):
                 raise StepError("Liberty file %s does not exist" % library)
+
+        # The kit's clock-gate models lose their rising arc in this timer when the enable or test
+        # pin is held at 1, so every file with a clock gate is read from a copy that keeps the arc.
+        libraries, self.gates = clockgates.timing_libraries(job["libs"], os.path.join(self.work, "liberty"),
+                                                            progress)
+        for library in libraries:
             tcl(self.design, "read_liberty {%s}" % library)
         tcl(self.design, "read_spef {%s}" % job["spef"])
         # A routed block has its trees, so the SDC's own helpers may measure them while it is read
@@ -80,7 +86,18 @@ class Session:
         tcl(self.design, "read_sdc {%s}" % job["sdc"])
         tcl(self.design, "set_propagated_clock [all_clocks]")
         tcl(self.design, "sta::find_timing")
+        self.check_clock_gates()
         self.mark("loaded database, Liberty, SPEF and SDC")
+
+    def check_clock_gates(self):
+        """Refuse a gate held open by its test pin while its enable pin is held at 0."""
+        lines = ["\t".join([master] + roles["enable"] + roles["test"]) for master, roles in sorted(self.gates.items())]
+        for fields in self.query("miskolc_gate_values", lines, "clock_gates"):
+            instance, master = fields[0], fields[1]
+            values = dict(item.split("=", 1) for item in fields[2:])
+            refusal = clockgates.held_gate_refusal(instance, master, values, self.gates[master], self.job["mode"])
+            if refusal:
+                raise StepError(refusal)
 
     # shared queries
 

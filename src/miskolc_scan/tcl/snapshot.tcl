@@ -340,3 +340,22 @@ proc miskolc_pin_slews {in_path out_path} {
   }
   close $out
 }
+
+# logic values of the enable and test pins of every clock gate
+proc miskolc_gate_values {in_path out_path} {
+  set out [open $out_path w]
+  foreach line [miskolc_lines $in_path] {
+    set ports [lassign [split $line "\t"] master]
+    foreach inst [get_cells -quiet -hierarchical -filter "ref_name == $master" *] {
+      set values {}
+      foreach pin [get_pins -quiet -of_objects $inst] {
+        set port [get_property $pin lib_pin_name]
+        if {$port in $ports} {
+          lappend values "$port=[sta::pin_sim_logic_value $pin]"
+        }
+      }
+      puts $out "[get_full_name $inst]\t$master\t[join $values "\t"]"
+    }
+  }
+  close $out
+}

@@ -1,0 +1,8 @@
+# Gated case, shift mode with the gate's enable tied low
+
+create_clock -name clk -period 1000 [get_ports clk]
+set_input_delay 100 -clock clk [get_ports {d enable scan_en}]
+set_output_delay 100 -clock clk [get_ports q]
+
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 0 [get_ports enable]
