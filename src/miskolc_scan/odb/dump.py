@@ -92,7 +92,8 @@ def dump_block(design):
 
 def main(job):
     progress("reading %s" % job["db"])
-    _, design = open_design(job["db"])
+    # keep the Tech object alive, or the database goes with it
+    tech, design = open_design(job["db"])
     data = dump_block(design)
 
     # clocks of the SDC and cells of the Liberty files
