@@ -1346,12 +1346,14 @@ Command line and files
    * - ``STEP failed: clock-gating cell C in PATH has no unconditional rise
        and fall arc from P to Q, so the Liberty copy cannot keep its rising
        clock edge in the timer (log in PATH)``
-     - a clock-gating cell's only clock arcs from its clock pin P to its
-       output Q carry a ``when``, so no copy can keep a rising edge
+     - no arc from the cell's clock pin P to its output Q has both edges
+       without a ``when``
      - use a clock gate of the kit, whose Liberty has that arc
    * - ``STEP failed: Liberty file PATH cannot be parsed for the groups of
        cell C: REASON (log in PATH)``, ``STEP failed: clock-gating cell C in
-       PATH has N pins marked clock_gate_ROLE_pin, not one (log in PATH)``
+       PATH has N pins marked clock_gate_ROLE_pin, not one (log in PATH)``,
+       ``STEP failed: clock-gating cell C in PATH: condition 'X' ... (log in
+       PATH)``
      - a clock-gating cell's braces, conditions or pin roles cannot be read
      - give the kit's Liberty file unedited
    * - ``interrupted``
