@@ -51,65 +51,40 @@ when run side by side; it has not yet run in one piece from a clean checkout.
 
 ## Status
 
-Release 1.0 is not made yet: its bars are met but one, and its full-size
-run has not yet been made in one piece from a clean checkout (known issue 1).
-
-The tool's four steps are built: `stitch`, `reorder`, `eco` (with the
-`close` command that runs the rounds and one local repair ECO) and `replay`.
-They run end to end on the reduced image pipeline in CI. The functional
-guard prices every edit with sensitivities that the timer measures on the
-block at each corner, round 2 prices with the guard error measured after the
-first ECO, and reorder and close check slew, capacitance and fanout limits
-on every scan net that they create or change. `doc/user_guide.rst` was
-followed from a clean checkout on the reduced block, and the gaps that it
-showed were fixed in the guide.
-
-On the full-size image pipeline, the fourth close met 15 of the 16 bars
-against the frozen baseline F5 and missed functional hold at SS. The figures
-come from the runs recorded in `runs/image_pipeline/tool_full.md` (tool
-branch) and `runs/image_pipeline/attempts.md` (F5): F5 from commit a09bf19,
-the tool's flow from commit a09bf19, its close at commit ebf79de, sign-off
-of each result, the empty-edit ECO of F5 at commit 89eb52f, and `make
-compare` at commit 557c3f7. All slacks are sign-off's, in ps.
+Release 1.0 is commit 3a583a3. `make full BLOCK=image_pipeline` ran from a
+clean clone of it with build/ empty in 3 h 47 min, and met 13 of the 16 bars
+against the electrically clean baseline F6. It missed shift hold at FF by
+0.2 ps, functional setup at FF and functional hold at SS (known issues 1 and
+2). The record is `runs/image_pipeline/release_1_0.md`. All slacks are
+sign-off's, in ps.
 
 | bar | tool result | pass when | met |
 |---|---|---|---|
-| shift hold, SS (ps) | 16.7 | at least 0 | yes |
-| shift hold, FF (ps) | 0.4 | at least 0 | yes |
-| hold cells on scan paths, every added scan-only cell | 111 against 578 | at most 404 | yes |
-| hold cells on scan paths, hold repair and tool cells | 47 against 190 | at most 133 | yes |
-| functional setup, SS (ps) | -55.4 | at least -61.9 (base -61.9, noise 0.0) | yes |
-| functional setup, FF (ps) | 222.3 | at least 213.3 (base 213.3, noise 0.0) | yes |
-| functional hold, SS (ps) | 13.7 | at least 24.7 (base 24.7, noise 0.0) | no |
-| functional hold, FF (ps) | 2.6 | at least 0.0 (base 0.0, noise 0.0) | yes |
-| shift setup, SS (ps) | 155.3 | at least 146.7 (base 146.7, noise 0.0) | yes |
-| shift setup, FF (ps) | 336.2 | at least 324.9 (base 324.9, noise 0.0) | yes |
-| DRC violations | 0.0 | at most 0.0 (base 0.0, noise 0.0) | yes |
-| electrical violations (distinct pins) | 0, 0 not over in the baseline | at most 15 (base) | yes |
-| total wirelength (um) | 182283.7 | at most 187968.3 (base 187967.7, noise 0.6) | yes |
-| standard cell area (um2) | 6450.1 | at most 6624.6 (base 6494.7) | yes |
-| chains trace, flush, length | 24 chains, largest length error 1 | all pass, within one | yes |
+| shift hold, SS (ps) | 15.8 | at least 0 | yes |
+| shift hold, FF (ps) | -0.2 | at least 0 | no |
+| hold cells on scan paths, every added scan-only cell | 112 against 585 | at most 409 | yes |
+| hold cells on scan paths, hold repair and tool cells | 50 against 190 | at most 133 | yes |
+| functional setup, SS (ps) | -57.8 | at least -58.9 | yes |
+| functional setup, FF (ps) | 208.0 | at least 214.5 | no |
+| functional hold, SS (ps) | 13.8 | at least 25.3 | no |
+| functional hold, FF (ps) | 1.9 | at least 0.7 | yes |
+| shift setup, SS (ps) | 145.9 | at least 140.8 | yes |
+| shift setup, FF (ps) | 336.1 | at least 324.1 | yes |
+| DRC violations | 0 | at most 0 | yes |
+| electrical violations (distinct pins) | 0 | at most 0 | yes |
+| total wirelength (um) | 182,279 | at most 188,037 | yes |
+| standard cell area (um2) | 6,452.5 | at most 6,628.7 | yes |
+| chains trace, flush, length | 24 chains, largest length error 1 | all pass | yes |
 | logic equivalence | pass | pass | yes |
 
-The hold cells on scan paths fell from F5's 578 to 111 on the
-specification's count (19%), and from 190 to 47 on the count of the stock
-hold repair's scan-only cells and the tool's own (25%). The tool's result
-has no pin over a slew, capacitance or fanout limit, where F5 has 15
-scan-enable pins over at FF, 3.0% less wire and 0.7% less cell area than
-F5, and its sign-off passed every check it ran except the intended setup
-miss. The close made no Vt swap. Beside the bars, `make compare` gives
-WNS, TNS and the violating endpoints of both results:
+The hold cells on scan paths fell from 585 to 112 on the specification's
+count (19%) and from 190 to 50 on the second count (26%). The close made no
+Vt swap.
 
-| mode | check | corner | base WNS / TNS (ps), violating | tool WNS / TNS (ps), violating |
-|---|---|---|---|---|
-| func | setup | SS | -61.9 / -388.1, 18 | -55.4 / -287.8, 11 |
-| func | setup | FF | 213.3 / 0.0, 0 | 222.3 / 0.0, 0 |
-| func | hold | SS | 24.7 / 0.0, 0 | 13.7 / 0.0, 0 |
-| func | hold | FF | 0.0 / 0.0, 0 | 2.6 / 0.0, 0 |
-| shift | setup | SS | 146.7 / 0.0, 0 | 155.3 / 0.0, 0 |
-| shift | setup | FF | 324.9 / 0.0, 0 | 336.2 / 0.0, 0 |
-| shift | hold | SS | 21.2 / 0.0, 0 | 16.7 / 0.0, 0 |
-| shift | hold | FF | 0.0 / 0.0, 0 | 0.4 / 0.0, 0 |
+Commits after 3a583a3 add the clock-gate Liberty copy to the tool's timing
+sessions (a general fault found on the entropy coder, with directed tests),
+a stricter stock stitch check, the entropy coder's bench in CI and run
+records. The tool at the head has not run at full size.
 
 On the reduced block, `.ci/run` on a clean clone of commit 89eb52f passed in
 25 minutes beside full-size runs (577 tests, the flow, the close, the scan
@@ -120,12 +95,16 @@ on scan paths, 9 of them port buffers.
 
 ## Known issues
 
-1. Release 1.0 is not made. `make full BLOCK=image_pipeline` has not yet run
-   at one commit from a clean checkout with build/ empty. The full-size
-   figures above come from stage-by-stage runs of the same targets at the
-   commits named, on a build folder that kept the earlier stages.
-2. Functional hold at SS misses at full size: +13.7 ps against F5's +24.7
-   ps, on the input path from `in_data[0]` to `u_pixel.stage_pixel[0]` in
+1. Shift hold at FF misses by 0.2 ps in release 1.0, on a functional D
+   path timed in shift mode (`u_config_handshake.dst_data[212]` to
+   `u_pixel.coef[212]`). The local repair ECO rerouted the clock net
+   `bus_gclk` without an edit naming it, and close neither judges D paths in
+   shift mode nor repairs a disturbed clock net. Functional setup at FF also
+   misses (208.0 against 214.5 ps, from `bus_addr[0]`); the tool's routed
+   branch read 208.9 ps before close, so the stock tree and port budget of
+   that branch set it, as in known issue 2.
+2. Functional hold at SS misses at full size: +13.8 ps against F6's +25.3
+   ps in release 1.0 (+13.7 against F5's +24.7 before), on the input path from `in_data[0]` to `u_pixel.stage_pixel[0]` in
    both. The tool never edits that path; the loss comes from the stock clock
    tree that the flow built on the tool's branch.
    The input budget is relative to the clock pin nearest the pixel tree's
@@ -141,16 +120,9 @@ on scan paths, 9 of them port buffers.
    a tree without wire delay; it now reads them the other way round. No
    cell is added to a functional path to raise a positive slack, so the miss
    stays.
-3. The stock flow's own commands left F5 with 15 scan-enable pins over the
-   slew limit at FF (up to 0.328 ns against 0.32 ns), because the routed
-   scan-enable branch is more resistive than the global-route estimate that
-   the design repair works on. With a slew margin of 30% in that repair
-   alone the baseline passed sign-off's electrical check (variant
-   `base-m30`), so the flow now sets `POST_GRT_SLEW_MARGIN = 30`. The tool
-   has so far been judged only against F5, built with 20%. Its branch was
-   rebuilt at 30% too (variant `tool-m30`), and a close of it was running
-   when this was written; `make full` from a clean checkout builds both
-   branches at 30%.
+3. F5, built with a 20% slew margin in the design repair after global
+   route, had 15 scan-enable pins over the slew limit at FF. With 30% the
+   baseline F6 of release 1.0 passed sign-off's electrical check.
 4. The flow's tree stage sources the SDC before the placement parasitics
    exist (`flow/post_cts.tcl`), so the port budgets' reference pin is chosen
    from a tree without wire delay, as the report stage did before it read
@@ -211,9 +183,10 @@ on scan paths, 9 of them port buffers.
     new drop; a dont-touch segment that holds a synchronizer is not checked
     for a stage that stopped being one; a member that turned dont-touch
     inside a group at a segment's edge is not caught.
-16. The flow's stitch stage passes no settings file to `stitch`, so a stitch
-    key changed in a block's settings would not reach it. The image
-    pipeline's stitch keys equal the defaults.
+16. The flow's report stage, the stock stitch and the disturbance record
+    read the kit's clock-gate Liberty unchanged, so their shift figures
+    leave the registers behind a test-enabled gate untimed (426 on the
+    entropy coder). The tool's sessions and sign-off read a copy.
 17. Reorder's own unfixed report can give a hold reason to a hop that only
     the electrical check blocked.
 18. The ECO disturbance record compares wire encodings, so a net re-encoded
@@ -225,15 +198,12 @@ on scan paths, 9 of them port buffers.
     simulation have not been run. The minimum reset length (8 cycles of the
     slower clock) is not checked in hardware, and the bench does not cover a
     bus reset during a pending commit.
-21. The entropy coder test block has its RTL, testbench with a reference
-    model (`make entropy-smoke`, not in CI yet), document, chain spec and
-    flow settings (22,783 cells after synthesis), but no frozen baseline.
-    Its first stock-flow run at 700 ps was stopped in the tree stage's
-    setup repair at -199 ps, and the second, at 840 ps, was still in that
-    repair at -26.2 ps (3.1% of the period, below the window of 5 to 10%)
-    after 98 minutes, as recorded in `runs/entropy_coder/attempts.md`. The
-    tool has not run on it. With scan
-    enable held at 1 in shift mode, its ICG passes no rising edge in
-    OpenSTA, so the 426 gated registers have no shift-mode timing, and
-    reorder refuses a scan element without a shift-mode arrival.
+21. The entropy coder has no frozen baseline, and the tool has not run on
+    it. Its attempts at 700, 840 and 806 ps ended in or were stopped in the
+    tree stage's repair (`runs/entropy_coder/attempts.md`). E4, at 822 ps,
+    had a best worst slack of -41.3 ps (5.0%) after 1,100 iterations of
+    that repair when this was written. The release's tool refuses scan
+    elements without a shift arrival, which the entropy coder's clock gate
+    caused before the clock-gate Liberty copy; the first run is to use the
+    release's tool unchanged.
 22. The netlist drop of the image pipeline (second release) is not built.
