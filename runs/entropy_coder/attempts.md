@@ -198,6 +198,47 @@ slack by 2.7 ps when E2 was stopped with that phase still running.
 | repaired endpoints | all | all | worst 10% |
 | ended | stopped | stopped with its session | stopped, above the window |
 
+## E4, 822 ps
+
+E4 ran at commit 4af692f with the period of the reading above and
+`SKIP_LAST_GASP = 1`, on 2 cores at the lowest priority beside the image
+pipeline's release run. After about three hours and 1,100 iterations of the
+tree stage's setup repair, its best worst slack was -41.3 ps (5.0% of 822
+ps), and the repair was still running when the session that had started it
+ended, which ended the run as well. The machine was replaced afterwards, so
+its logs and databases are gone; the figures here are the ones written down
+while it ran.
+
+## E5 and E6, 812 and 820 ps, with a bound on the setup repair
+
+No attempt so far got past the tree stage, because the stock setup repair
+there runs for hours on this block: more than 98 minutes at 840 ps, more than
+three hours at 822 ps. In every attempt the worst slack came close to its
+best within the first 220 to 260 iterations (E2: -31.5 ps at 220 and -28.9
+ps at 900; E3: its best at 256, none better up to 600). From E5 on, a block
+hook (`blocks/entropy_coder/flow/repair_bound.tcl`) runs the flow's setup
+repair with the stock command's own bound, `repair_timing -max_iterations`,
+at `REPAIR_SETUP_MAX_ITERATIONS = 400`, in the tree stage and again in the
+global route stage, and then the hold repair without a bound. The rest of the
+flow is E4's.
+
+### Period arithmetic
+
+The reach, the period plus the miss, was 866 ps in E2 (840 ps, -26.2 ps),
+863 ps in E4 (822 ps, -41.3 ps) and 904 ps in E3 (806 ps, -98.5 ps, stopped
+early), each read in the tree stage. On the image pipeline the routed miss
+was 7 ps smaller than the tree stage's (F3), and the bound leaves the tree
+stage fewer iterations than E4 had, so a routed reach of about 858 to 900 ps
+is expected. The window for a period P needs a reach between 1.05 P and
+1.10 P: at 812 ps that is 853 to 893 ps, at 820 ps 861 to 902 ps. One
+attempt at the window's middle would not fit a second try in the session if
+it missed, since each run to sign-off takes hours, so the two periods ran
+side by side from separate clones, each frozen before its run (commits
+5da8f43 at 812 ps and 66805bd at 820 ps, on top of a14ff71, which adds the
+bound). Each ran `make full BLOCK=entropy_coder` with the tool of release
+1.0 (`src/` as at 3a583a3), so that the attempt that lands in the window also
+holds the tool's first run.
+
 ## Problems
 
 - E2 did not finish: the tree stage's setup repair ran for more than 98
