@@ -239,6 +239,42 @@ bound). Each ran `make full BLOCK=entropy_coder` with the tool of release
 1.0 (`src/` as at 3a583a3), so that the attempt that lands in the window also
 holds the tool's first run.
 
+The bound works as meant, though the repair checks it only between
+endpoints: one branch printed iteration 452 before it stopped. On the free
+machine the tree stage's repair ran about 35 iterations a minute, against 6
+to 15 in the earlier attempts. After 19 minutes in the tree stage, the
+repair's best worst slack read:
+
+| attempt | period (ps) | branch | endpoints failing after the tree | iteration | best WNS (ps) | share of the period |
+|---|---|---|---|---|---|---|
+| E5 | 812 | base | 2,502 | 340 | -42.2 | 5.2% |
+| E5 | 812 | tool | 2,543 | 360 | -37.5 | 4.6% |
+| E6 | 820 | base | 2,432 | 320 | -43.2 | 5.3% |
+| E6 | 820 | tool | 2,537 | 452 | -48.1 | 5.9% |
+
+Both were stopped there. Their baselines stood at the window's lower edge
+with the repair nearly spent, and the global route stage's repair and the
+detailed route only improve on the tree stage's figure (7 ps on the image
+pipeline's F3; 20 to 45 ps from global to detailed route on other ASAP7
+blocks), so both would most likely have ended below the window. E6, at the
+longer period with the same miss, could not end above E5. Stopping them
+ended their drivers as well, and the killed stages removed their logs; the
+figures above were read from those logs while the stages ran.
+
+### Period arithmetic after E5 and E6
+
+The tree-stage reach was 854 ps at 812 ps and 863 ps at 820 ps. Taking a
+routed reach about 10 ps below that, and the reach moving by a quarter of
+any further shortening of the period (as on the image pipeline), the reach
+R(P) is about 845 + 0.25 (812 - P) ps. The window's middle, R = 1.075 P,
+then falls at 791 ps, its lower edge (5%) at 806 ps and its upper edge (10%)
+at 776 ps. E3 showed that the repair's path scatters by tens of ps (-98.5 ps
+at 806 ps, against E5's -42.2 ps at 812 ps), so two attempts again ran side
+by side, E7 at 796 ps and E8 at 786 ps, which between them take a routed
+reach from 825 to 876 ps into the window. They are frozen at e21fd59 and
+75c9341, and each runs `make full BLOCK=entropy_coder` with the tool of
+release 1.0.
+
 ## Problems
 
 - E2 did not finish: the tree stage's setup repair ran for more than 98
