@@ -60,38 +60,31 @@ export PRE_RESIZE_TCL = $(PROJECT_FLOW_DIR)/pre_resize.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# The block's first hook bounds the setup repair (repair_bound.tcl) and then
-# runs the project's clock tree preparation.
-export PRE_CTS_TCL = $(BLOCK_FLOW_DIR)/pre_cts.tcl
-export PROJECT_PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pre_cts.tcl
-export REPAIR_BOUND_TCL = $(BLOCK_FLOW_DIR)/repair_bound.tcl
+export PRE_CTS_TCL = $(PROJECT_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_FLOW_DIR)/post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 # The tree stage's hold repair may use the HB delay cells, which need fewer
 # cells on scan paths than the buffers that the platform leaves it.
 export HOLD_FREE_DELAY_CELLS = 1
-# The stock repair works on the worst 10% of the failing endpoints, the
-# flow's own setting for run time. With every endpoint (the default), the
-# tree stage's setup repair of the 840 ps attempt ran for more than 98
-# minutes on 2,466 endpoints, and its worst slack moved by 5 ps in the last
-# 1,300 iterations.
-export TNS_END_PERCENT = 10
+# The stock repair works on the worst failing endpoint alone, following the
+# worst path from pass to pass until it stops improving. With every endpoint
+# (the default) the tree stage's setup repair of the 840 ps attempt ran for
+# more than 98 minutes, and with the worst 10% that of the 822 ps attempt for
+# more than three hours; in both, the worst slack came near its best within
+# the first 250 or so iterations. The repair's own iteration bound
+# (-max_iterations) was tried and dropped: at the bound it keeps the trial in
+# hand, worse or not, and then commits one untried move on each remaining
+# endpoint, which took one attempt's worst slack at global route from -110 ps
+# to -212 ps.
+export TNS_END_PERCENT = 0
 # The repair's last-gasp phase had moved the 840 ps attempt's worst slack by
 # 2.7 ps when that attempt was stopped with the phase still running, so it is
 # skipped.
 export SKIP_LAST_GASP = 1
-# The stock setup repair stops after this many iterations, in the tree stage
-# and again in the global route stage (repair_timing -max_iterations). The
-# 840 ps attempt reached -31.5 ps in 220 iterations and -28.9 ps in 900, and
-# the 806 ps attempt held its best from iteration 256 on, while each further
-# 100 iterations took 7 to 15 minutes.
-export REPAIR_SETUP_MAX_ITERATIONS = 400
 
 # routing
 export MAX_ROUTING_LAYER = M7
-# The bound on the setup repair of the global route stage.
-export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/repair_bound.tcl
 # The stock design repair again after the global-route timing repair, as on
 # the first block.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/post_grt.tcl
