@@ -275,6 +275,58 @@ reach from 825 to 876 ps into the window. They are frozen at e21fd59 and
 75c9341, and each runs `make full BLOCK=entropy_coder` with the tool of
 release 1.0.
 
+## E7 and E8, 796 and 786 ps: the bound goes wrong
+
+E7 and E8 ran as planned, both branches side by side. The tree stage's
+repair of each branch ran past iteration 400 and ended between 21 and 24
+minutes in:
+
+| attempt | branch | best WNS before iteration 400 (ps) | WNS at the stage's end (ps) | after global route's repair (ps) |
+|---|---|---|---|---|
+| E7, 796 ps | base | -91.3 | -87.5 | -212.4 at iteration 587, still running |
+| E7, 796 ps | tool | -118.0 (past 400: -109.8) | -93.2 | -126.8 |
+| E8, 786 ps | base | -73.2 | -89.9 | -111.9 at iteration 485, still running |
+| E8, 786 ps | tool | -69.5 | -92.2 | -115.7 |
+
+The repair's bound does not stop it cleanly. At iteration 400 E8's base
+branch stood at -73.2 ps as its best and -121.9 ps in the trial in hand; the
+repair kept that trial and went on to take one more iteration on each of the
+remaining endpoints of its 10%, keeping each move whether it helped or not.
+In E7's base branch the global route stage's repair went from a best of
+-110.2 ps down to -212.4 ps in this way. Both attempts were stopped at 16:03,
+their base branches in that repair and their tool branches in detailed
+routing, because the base and tool branches no longer ran the same repair
+and neither baseline could land in the window.
+
+The tree stage's hold repair met another fault of the stock flow on this
+block. With both corners loaded in one session it found 157 (E7 base) to 207
+(E7 tool) endpoints failing hold, up to -310 ps, on the half-rate registers
+of the output FIFO (`u_output.half_rst`, `u_output.out_data`), and could not
+repair them (RSZ-0064). On E7's tree-stage database, the path into
+`u_output.half_rst` read -93.7 ps at FF with both corners loaded and +125.1
+ps with the fast corner alone: the divided clock takes the slow corner's
+latency up to its divider at the fast corner too, as the flow's notes on
+ASAP7 say. The fast corner alone still showed real misses of up to -36.7 ps
+on `u_output.out_data` there, before global routing's repair. This is the
+stock flow's behaviour on both branches, and sign-off, which times one
+corner at a time, is the judge.
+
+## E9 and E10, 800 and 814 ps, repairing the worst endpoint
+
+From E9 on, the bound is gone and `TNS_END_PERCENT = 0`: the stock repair
+works on the worst endpoint alone and follows the worst path from pass to
+pass until it stops improving, which is the phase in which E2 to E8 gained
+nearly all their worst slack. It ends by itself.
+
+The readings so far put the tree stage's reach between 854 ps (E5) and about
+885 ps (E7, E8), and the routed figure near the tree stage's (global route
+reads 15 to 35 ps worse, and detailed routing gives that back and more on
+ASAP7). A period of 800 ps puts a reach of 840 to 880 ps in the window, one
+of 814 ps a reach of 855 to 895 ps, so the two attempts ran side by side
+again (frozen at dc57989 and ddf607d, on top of the commit that sets the
+repair), each with `make full BLOCK=entropy_coder` and the tool of release
+1.0.
+
 ## Problems
 
 - E2 did not finish: the tree stage's setup repair ran for more than 98
