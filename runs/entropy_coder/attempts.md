@@ -284,9 +284,9 @@ minutes in:
 | attempt | branch | best WNS before iteration 400 (ps) | WNS at the stage's end (ps) | after global route's repair (ps) |
 |---|---|---|---|---|
 | E7, 796 ps | base | -91.3 | -87.5 | -212.4 at iteration 587, still running |
-| E7, 796 ps | tool | -118.0 (past 400: -109.8) | -93.2 | -126.8 |
+| E7, 796 ps | tool | -91.6 | -93.2 | -126.8 |
 | E8, 786 ps | base | -73.2 | -89.9 | -111.9 at iteration 485, still running |
-| E8, 786 ps | tool | -69.5 | -92.2 | -115.7 |
+| E8, 786 ps | tool | -64.0 | -92.2 | -115.7 |
 
 The repair's bound does not stop it cleanly. At iteration 400 E8's base
 branch stood at -73.2 ps as its best and -121.9 ps in the trial in hand; the
