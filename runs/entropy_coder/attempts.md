@@ -327,6 +327,50 @@ again (frozen at dc57989 and ddf607d, on top of the commit that sets the
 repair), each with `make full BLOCK=entropy_coder` and the tool of release
 1.0.
 
+### E9 to E11
+
+With the worst endpoint alone, the tree stage's setup repair ended by itself
+in 9 to 32 minutes. The figures, each the stock flow's own at its stage
+(functional setup WNS at SS, in ps):
+
+| attempt | period (ps) | branch | after the tree's repair | after global route | routed |
+|---|---|---|---|---|---|
+| E9 | 800 | base | -44.1 | -72.4 | -82.5 (sign-off) |
+| E9 | 800 | tool | -66.0 | -85.2 | -104.1 (flow report) |
+| E10 | 814 | base | -41.2 | -52.0 | see below |
+| E10 | 814 | tool | -19.3 | see below | |
+| E11 | 784 | base | -102.5 | -133.4 | stopped |
+| E11 | 784 | tool | -96.3 | -132.4 | stopped |
+
+E9 ran to sign-off. Its functional setup WNS at SS is -82.5 ps in sign-off's
+report, 10.3% of 800 ps, just above the window, so E9 is not the baseline.
+Detailed routing lost 10 ps against global route on E9 instead of giving some
+back, as it had on other ASAP7 blocks, which is why the reading came out
+high. Sign-off of E9's baseline had passed every check group that had ended
+except slack (34 of 36 items) when it was stopped; electrical passed 13 of 13
+items, and drc had not ended.
+
+E10 and E11 were stopped at 17:23, in detailed routing, on the expectation
+that routing would improve on global route; E9's routed figure, read 20
+minutes later, showed the opposite, and put E10 at about -62 ps (7.6%) and
+E11 far above the window. E10 was taken up again at 17:49 by the same `make
+full` command: the driver found its stamps up to date and went on from the
+base branch's detailed route and the tool branch's global route. E11 stays
+stopped.
+
+### The release's tool on E9
+
+The tool's branch of E9 reached close with the tool of release 1.0, which
+refused within a minute, in the first reorder round:
+
+    miskolc-scan: error: reorder round 1: element u_core.u_tables.tally\[129\]$_SDFFE_PP0P_ has no shift-mode arrival from test clock test_clk at corner slow
+
+This is the general fault already found on this block before the run: the
+kit's ICG model loses its rising CLK to GCLK arc in OpenSTA when its test
+enable is held at 1, so the 426 registers behind the clock gate get no shift
+arrival. The tool after release 1.0 reads a Liberty copy that keeps the arc
+(directed tests in `tests/unit/test_dev_clock_gate.py`).
+
 ## Problems
 
 - E2 did not finish: the tree stage's setup repair ran for more than 98
