@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 FREEZE_BLOCK ?= image_pipeline
-FREEZE_BLOCKS ?= image_pipeline
+FREEZE_BLOCKS ?= image_pipeline entropy_coder
 
 .PHONY: freeze-write freeze-check
 
