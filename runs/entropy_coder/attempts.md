@@ -337,8 +337,8 @@ in 9 to 32 minutes. The figures, each the stock flow's own at its stage
 |---|---|---|---|---|---|
 | E9 | 800 | base | -44.1 | -72.4 | -82.5 (sign-off) |
 | E9 | 800 | tool | -66.0 | -85.2 | -104.1 (flow report) |
-| E10 | 814 | base | -41.2 | -52.0 | see below |
-| E10 | 814 | tool | -19.3 | see below | |
+| E10 | 814 | base | -41.2 | -52.0 | -48.7 (sign-off) |
+| E10 | 814 | tool | -19.3 | -110.6 (-28.7 at the end of the repair, before the repaired nets were routed again) | see the first run |
 | E11 | 784 | base | -102.5 | -133.4 | stopped |
 | E11 | 784 | tool | -96.3 | -132.4 | stopped |
 
@@ -357,6 +357,10 @@ E11 far above the window. E10 was taken up again at 17:49 by the same `make
 full` command: the driver found its stamps up to date and went on from the
 base branch's detailed route and the tool branch's global route. E11 stays
 stopped.
+
+E10's baseline ended at -48.7 ps in sign-off's report, 6.0% of 814 ps,
+inside the window. Here detailed routing gave 3 ps back against global
+route. E10 is the frozen baseline; its figures are in `baseline.md`.
 
 ### The release's tool on E9
 
