@@ -37,7 +37,7 @@ The test command, which `.ci/run` calls, is
 make test
 ```
 
-It checks the baseline's freeze manifest, runs the unit and specification
+It checks the freeze manifests of both blocks' baselines, runs the unit and specification
 tests beside the stock flow of the reduced image pipeline's tool branch, and
 then runs `close`, the scan checks and sign-off's constraint checks on that
 branch beside the planted faults.
@@ -46,8 +46,9 @@ branch beside the planted faults.
 and scan checks, the tool's branch with its close, finish and sign-off, the
 baseline's empty-edit ECO and its sign-off, and then compares them (`make
 compare`). Each flow stage is redone only when the content of its inputs
-changes. It runs outside CI. Its parts took about 4.5 hours on this machine
-when run side by side; it has not yet run in one piece from a clean checkout.
+changes. It runs outside CI. Release 1.0's run took 3 h 47 min in one piece
+from a clean clone. `make full BLOCK=entropy_coder` does the same for the
+second block.
 
 ## Status
 
