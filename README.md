@@ -84,8 +84,42 @@ Vt swap.
 
 Commits after 3a583a3 add the clock-gate Liberty copy to the tool's timing
 sessions (a general fault found on the entropy coder, with directed tests),
-a stricter stock stitch check, the entropy coder's bench in CI and run
-records. The tool at the head has not run at full size.
+a fix to the netlist dump, a stricter stock stitch check, the entropy
+coder's bench in CI, its frozen baseline and run records.
+
+The entropy coder's frozen baseline is E10 (settings frozen at commit
+ddf607d, brought to the main line at 22be521): the stock flow at 814 ps
+with functional setup WNS at SS of -48.7 ps (6.0% of the period), 22,860
+cells, 3,240.1 um2, 100,364 um of wire, no DRC violation, sign-off's
+electrical check passed, and 107 hold cells on scan paths (43 on the second
+count). Its figures are in `runs/entropy_coder/baseline.md`. Release 1.0's
+tool, unchanged, refused in its first reorder round on that block, because
+the kit's clock gate left 426 registers without a shift-mode arrival, which
+the clock-gate fix above mends. `make full BLOCK=entropy_coder` then ran in
+one piece from a clean clone of commit f5c014e in 3 h 13 min, rebuilt E10
+to its frozen figures, and met 12 of the 16 bars:
+
+| bar | tool result | pass when | met |
+|---|---|---|---|
+| shift hold, SS (ps) | 19.8 | at least 0 | yes |
+| shift hold, FF (ps) | -1.0 | at least 0 | no |
+| hold cells on scan paths, every added scan-only cell | 46 against 107 | at most 74 | yes |
+| hold cells on scan paths, hold repair and tool cells | 10 against 43 | at most 30 | yes |
+| functional setup, SS (ps) | -41.5 | at least -48.7 | yes |
+| functional setup, FF (ps) | 273.4 | at least 255.0 | yes |
+| functional hold, SS (ps) | -30.8 | at least -3.7 | no |
+| functional hold, FF (ps) | -22.4 | at least -8.0 | no |
+| shift setup, SS (ps) | 278.4 | at least 218.7 | yes |
+| shift setup, FF (ps) | 438.9 | at least 347.2 | yes |
+| DRC violations | 0 | at most 0 | yes |
+| electrical violations (distinct pins) | 0 | at most 0 | yes |
+| total wirelength (um) | 103,177 | at most 100,364 | no |
+| standard cell area (um2) | 3,252.2 | at most 3,304.9 | yes |
+| chains trace, flush, length | 18 chains, largest length error 1 | all pass | yes |
+| logic equivalence | pass | pass | yes |
+
+The hold cells on scan paths fell by 57% and 77%. The misses are known
+issue 21; both runs are recorded in `runs/entropy_coder/tool_first_run.md`.
 
 On the reduced block, `.ci/run` on a clean clone of commit 89eb52f passed in
 25 minutes beside full-size runs (577 tests, the flow, the close, the scan
@@ -159,8 +193,8 @@ on scan paths, 9 of them port buffers.
 8. At full size an ECO took about 20 minutes whatever the nets touched (4
    nets or 2,570), and 72 minutes when DRT-1231 made it route again (F5's
    empty-edit ECO, which then ended with no violation). The reroute of nets
-   left with router violations after an ECO has not met a case at full
-   size.
+   left with router violations after an ECO met its first full-size case on
+   the entropy coder and did not mend it (known issue 25).
 9. The full-size block routes to about 49,200 standard cells, above the
    estimate of about 45,000 and within the tool's limit of 55,000. It was
    not cut to the estimate.
@@ -199,12 +233,41 @@ on scan paths, 9 of them port buffers.
     simulation have not been run. The minimum reset length (8 cycles of the
     slower clock) is not checked in hardware, and the bench does not cover a
     bus reset during a pending commit.
-21. The entropy coder has no frozen baseline, and the tool has not run on
-    it. Its attempts at 700, 840 and 806 ps ended in or were stopped in the
-    tree stage's repair (`runs/entropy_coder/attempts.md`). E4, at 822 ps,
-    had a best worst slack of -41.3 ps (5.0%) after 1,100 iterations of
-    that repair when this was written. The release's tool refuses scan
-    elements without a shift arrival, which the entropy coder's clock gate
-    caused before the clock-gate Liberty copy; the first run is to use the
-    release's tool unchanged.
+21. The tool's run on the entropy coder (commit f5c014e) misses four bars.
+    Shift hold at FF reads -1.0 ps on 5 functional D paths in shift mode
+    (`u_status_crossing.dst_data[k]` to `u_bus.block_count[k]`), which the
+    baseline misses too (-3.1 ps, 15 endpoints) and close does not judge,
+    as in known issue 1. Functional hold reads -30.8 ps at SS and -22.4 ps
+    at FF on `u_output.published_pointer[2]` to `u_output.held`, a path
+    from the coder clock to the half-rate clock that the close read at the
+    same slack before its first edit and never edited; the stock tree and
+    hold repair of the tool's branch left it, as in known issue 2.
+    Wirelength is 2.8% over the baseline's: the tool's routed branch had
+    103,077 um before the close and the close added about 100 um, while
+    the wire on nets that reach an SI pin is shorter than the baseline's.
+    The excess lies on functional nets, where the stock hold repair of the
+    tool's branch put 657 cells on paths into the half-rate register group
+    against 480 on the baseline (known issue 23).
 22. The netlist drop of the image pipeline (second release) is not built.
+23. The stock flow times both corners in one session, where a divided clock
+    gets the slow corner's latency up to its divider at the fast corner
+    too. Its hold repair then pads paths into the entropy coder's half-rate
+    group that sign-off, one corner at a time, reads as met, and its report
+    reads hold at FF of -215.1 ps (baseline) and -247.3 ps (tool's branch)
+    where sign-off reads -8.0 and -22.4 ps. The tool's branch's report read
+    functional setup at SS of -95.0 ps on a half-rate path where sign-off
+    reads -41.5 ps. The baseline is frozen with this flow, so it stays.
+24. The entropy coder's baseline E10 fails sign-off by more than its
+    setup miss: functional hold at every corner (-3.4, -3.6 and -8.0 ps on
+    one endpoint), shift hold at FF (-3.1 ps on 15 D paths of the status
+    crossing in shift mode) and the test clock's port skew at SS (84.6 ps
+    against a limit of 81.4 ps). The stock flow left them; the tool's
+    result passes the port skew (79.6 ps).
+25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
+    violations on M1 to M3 (spacing and shorts). Two rounds of routing the
+    45 nets that they name again left the count unchanged, so the reroute
+    of violation nets does not mend them. Sign-off's figures for that run
+    read 0 router violations, since the ECO router's markers are not in the
+    database that sign-off reads, and its drc group passed on the 36 of 64
+    windows that it samples; no full-die deck was run on it. The tool's own
+    three ECOs on that block ended with none.

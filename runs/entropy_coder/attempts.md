@@ -338,7 +338,7 @@ in 9 to 32 minutes. The figures, each the stock flow's own at its stage
 | E9 | 800 | base | -44.1 | -72.4 | -82.5 (sign-off) |
 | E9 | 800 | tool | -66.0 | -85.2 | -104.1 (flow report) |
 | E10 | 814 | base | -41.2 | -52.0 | -48.7 (sign-off) |
-| E10 | 814 | tool | -19.3 | -110.6 (-28.7 at the end of the repair, before the repaired nets were routed again) | see the first run |
+| E10 | 814 | tool | -19.3 | -110.6 (-28.7 at the end of the repair, before the repaired nets were routed again) | -95.0 (flow report; sign-off of the closed result reads -41.5, `tool_first_run.md`) |
 | E11 | 784 | base | -102.5 | -133.4 | stopped |
 | E11 | 784 | tool | -96.3 | -132.4 | stopped |
 
