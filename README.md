@@ -264,10 +264,12 @@ on scan paths, 9 of them port buffers.
     against a limit of 81.4 ps). The stock flow left them; the tool's
     result passes the port skew (79.6 ps).
 25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
-    violations on M1 to M3 (spacing and shorts). Two rounds of routing the
-    45 nets that they name again left the count unchanged, so the reroute
-    of violation nets does not mend them. Sign-off's figures for that run
-    read 0 router violations, since the ECO router's markers are not in the
-    database that sign-off reads, and its drc group passed on the 36 of 64
+    violations on M1 to M3 (spacing and shorts), 50 of them between clock
+    nets, which carry the tree's non-default rule, and a supply rail or
+    another net. Two rounds of routing the 45 signal nets that they name
+    again left the count unchanged, so the reroute of violation nets does
+    not mend them. Sign-off's routing check, which runs the router's checker
+    afresh but holds nets with a non-default rule to the LEF's spacing,
+    found no marker on that run, and its drc group passed on the 36 of 64
     windows that it samples; no full-die deck was run on it. The tool's own
     three ECOs on that block ended with none.

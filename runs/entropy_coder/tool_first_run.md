@@ -163,8 +163,11 @@ before any edit.
 The empty-edit ECO of E10 rerouted the 1,248 nets of the close's ECOs. Its
 router reported 81 violations (M1 to M3 spacing and shorts) after one
 DRT-1231 retry, and two rounds of routing the 45 nets named in them again
-left the count at 81. Sign-off of that run read 0 router violations and
-passed drc (36 of the die's 64 windows); the allowances that `make compare`
+left the count at 81; 50 of them lie between a clock net, which carries the
+tree's non-default rule, and a supply rail or another net. Sign-off's
+routing check of that run, which holds nets with a non-default rule to the
+LEF's spacing, found no marker, and its drc passed (36 of the die's 64
+windows); the allowances that `make compare`
 took from it are 0.0 to 0.4 ps and 0.3 um. The tool's own three ECOs ended
 with no router violation.
 
