@@ -100,7 +100,10 @@ the stock flow's port buffers on `scan_in`, 8 are stock hold cells and 2 are
 the tool's. The close made no Vt swap. Sign-off of the tool's result passed
 every group that it ran except slack, including electrical (13 of 13 items),
 drc, clocks (port skew at SS 79.6 ps against the limit of 81.4 ps, which the
-baseline misses at 84.6 ps) and equivalence.
+baseline misses at 84.6 ps) and equivalence. Sign-off's drc checks 36 of the die's 64
+windows; two more draws (`signoff run signoff/entropy_coder_tool.toml
+--only drc --seed 1`, then `--seed 2`) passed on the tool's result too. How
+far the three draws overlap was not read.
 
 ### Close
 
