@@ -147,14 +147,33 @@ class Flow:
         return self.work_home(stage.branch) / "stamps" / f"{stage.name}.json"
 
     # make
-    def make_args(self, branch):
+    def make_args(self, branch, stage=None):
         args = ["make", "--no-print-directory", "-C", str(FLOW_HOME),
                 f"DESIGN_CONFIG={self.config}",
                 f"WORK_HOME={self.work_home(branch)}",
                 f"DESIGN_NAME={self.block}",
                 f"NUM_CORES={self.cores}"]
         args += [f"{name}={value}" for name, value in self.overrides.items()]
+        if stage is not None:
+            args += [f"{name}={value}" for name, value in self.corner_mode_settings(stage).items()]
         return args
+
+    def corner_mode_settings(self, stage):
+        """Settings that give each corner a timing mode of its own in a stage."""
+        if stage.name not in self.entry.get("corner_modes", []):
+            return {}
+        values = self.resolve()
+        libs = []
+        for lib in values["SLOW_LIB_FILES"].split() + values["FAST_LIB_FILES"].split():
+            if lib not in libs:
+                libs.append(lib)
+        return {
+            "CORNERS": "",
+            "LIB_FILES": " ".join(libs),
+            "CORNER_MODES": "slow fast",
+            "PLATFORM_TCL": str(PROJECT / "flow" / "corner_modes.tcl"),
+            "CORNER_MODES_PLATFORM_TCL": values.get("PLATFORM_TCL", ""),
+        }
 
     def environment(self):
         env = dict(os.environ)
@@ -172,7 +191,7 @@ class Flow:
         """Values of every config.mk variable as make sees them."""
         if self.values is None:
             names = sorted({name for names in self.sections.values() for name in names})
-            names += ["SLOW_LIB_FILES", "FAST_LIB_FILES", "PLATFORM_DIR", "TIELO_CELL_AND_PORT"]
+            names += ["SLOW_LIB_FILES", "FAST_LIB_FILES", "PLATFORM_DIR", "TIELO_CELL_AND_PORT", "PLATFORM_TCL"]
             command = self.make_args("common") + [f"print-{name}" for name in names]
             result = subprocess.run(command, capture_output=True, text=True, env=self.environment())
             if result.returncode != 0:
@@ -221,6 +240,10 @@ class Flow:
                               if path.is_file() and path.suffix in (".py", ".tcl"))
                 record["tool"] = {str(path.relative_to(PROJECT)): file_digest(path) for path in tool}
                 record["tool settings"] = file_digest(PROJECT / self.entry["settings"])
+        modes = self.corner_mode_settings(stage)
+        if modes:
+            record["corner modes"] = modes
+            record["corner_modes.tcl"] = file_digest(PROJECT / "flow" / "corner_modes.tcl")
         if stage.runner == "report":
             record["report_timing.tcl"] = file_digest(PROJECT / "flow" / "report_timing.tcl")
             record["summary"] = file_digest(Path(__file__))
@@ -243,7 +266,7 @@ class Flow:
 
     # running
     def run_make(self, stage, log):
-        command = self.make_args(stage.branch) + stage.targets
+        command = self.make_args(stage.branch, stage) + stage.targets
         with open(log, "w") as handle:
             handle.write(" ".join(command) + "\n")
             handle.flush()
@@ -371,28 +394,40 @@ class Flow:
         reports = self.reports(stage.branch)
         reports.mkdir(parents=True, exist_ok=True)
         summary = {"block": self.block, "branch": self.branch, "overrides": self.overrides}
+        # A block with corner modes is reported one corner a session.
+        sessions = [["slow", "fast"]]
+        if "report" in self.entry.get("corner_modes", []):
+            sessions = [["slow"], ["fast"]]
         with open(log, "w") as handle:
             for mode in ["func", "shift"]:
-                env = self.environment()
-                env.update({
-                    "REPORT_ODB": str(self.results(stage.branch) / "6_final.odb"),
-                    "REPORT_SPEF": str(self.results(stage.branch) / "6_final.spef"),
-                    "REPORT_OUT": str(reports / f"timing_{mode}.json"),
-                    "SLOW_LIBS": values["SLOW_LIB_FILES"],
-                    "FAST_LIBS": values["FAST_LIB_FILES"],
-                    "FLOW_SDC": values["FLOW_SDC"],
-                    "MODES_SDC": values["MODES_SDC"],
-                    "SIGNOFF_MODE": mode,
-                })
-                env.update(self.overrides)
-                command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(self.cores),
-                           str(PROJECT / "flow" / "report_timing.tcl")]
-                handle.write(f"mode {mode}: {' '.join(command)}\n")
-                handle.flush()
-                code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
-                if code != 0:
-                    return code
-                summary[mode] = json.loads((reports / f"timing_{mode}.json").read_text())
+                for corners in sessions:
+                    name = f"timing_{mode}.json" if len(sessions) == 1 else f"timing_{mode}_{corners[0]}.json"
+                    env = self.environment()
+                    env.update({
+                        "REPORT_ODB": str(self.results(stage.branch) / "6_final.odb"),
+                        "REPORT_SPEF": str(self.results(stage.branch) / "6_final.spef"),
+                        "REPORT_OUT": str(reports / name),
+                        "REPORT_CORNERS": " ".join(corners),
+                        "SLOW_LIBS": values["SLOW_LIB_FILES"],
+                        "FAST_LIBS": values["FAST_LIB_FILES"],
+                        "FLOW_SDC": values["FLOW_SDC"],
+                        "MODES_SDC": values["MODES_SDC"],
+                        "SIGNOFF_MODE": mode,
+                    })
+                    env.update(self.overrides)
+                    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(self.cores),
+                               str(PROJECT / "flow" / "report_timing.tcl")]
+                    handle.write(f"mode {mode}, corners {' '.join(corners)}: {' '.join(command)}\n")
+                    handle.flush()
+                    code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
+                    if code != 0:
+                        return code
+                    figures = json.loads((reports / name).read_text())
+                    if mode not in summary:
+                        summary[mode] = figures
+                    else:
+                        summary[mode]["corners"].update(figures["corners"])
+                (reports / f"timing_{mode}.json").write_text(json.dumps(summary[mode], indent=2) + "\n")
         summary["stages"] = {}
         for other in STAGES:
             if other.runner == "report":

@@ -130,8 +130,12 @@ utl::info FLW 925 "post_cts: dont-touch set on $nets nets that feed them"
 # Port budgets count from the registers' mean clock arrival, which exists only
 # now, so the constraints are read again with the tree built.
 set ::clock_tree_built 1
-source $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" } {
+  corner_modes_source $::env(FLOW_SDC)
+} else {
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
 
 # The platform bars the HB delay cells with the other *xp* cells.
@@ -139,8 +143,18 @@ if { $::env(HOLD_FREE_DELAY_CELLS) } {
   unset_dont_use [get_lib_cells */HB*]
 }
 
+# Keep the database before the repair for a check against a session of each
+# corner alone.
+if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" } {
+  corner_modes_report_generated "before repair"
+  write_db $::env(RESULTS_DIR)/4_1_cts_before_repair.odb
+}
+
 # repair setup and hold
 repair_timing_helper
+if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" } {
+  corner_modes_report_generated "after repair"
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -44,17 +44,33 @@ proc report_scan_only { inst } {
 }
 
 # read the routed block
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
+# A block with a divided clock is reported one corner a session, because
+# with several corners loaded its fast corner gets the slow latency up to
+# the divider.
+set corners {slow fast}
+if { [info exists ::env(REPORT_CORNERS)] } {
+  set corners $::env(REPORT_CORNERS)
 }
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+if { [llength $corners] > 1 } {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corners]_LIBS) {
+    read_liberty $lib
+  }
 }
 read_db $::env(REPORT_ODB)
 set block [ord::get_db_block]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(REPORT_SPEF)
+if { [llength $corners] > 1 } {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+} else {
+  read_spef $::env(REPORT_SPEF)
 }
 
 # Read the constraints after the parasitics, because the port budgets take
@@ -68,15 +84,19 @@ set_propagated_clock [all_clocks]
 
 # slack at each corner
 set figures [dict create]
-foreach corner {slow fast} {
-  dict set figures $corner setup_wns [sta::worst_slack -corner $corner -max]
-  dict set figures $corner setup_tns [sta::total_negative_slack -corner $corner -max]
-  dict set figures $corner hold_wns [sta::worst_slack -corner $corner -min]
-  dict set figures $corner hold_tns [sta::total_negative_slack -corner $corner -min]
+foreach corner $corners {
+  set scene [expr { [llength $corners] > 1 ? [list -corner $corner] : {} }]
+  dict set figures $corner setup_wns [sta::worst_slack {*}$scene -max]
+  dict set figures $corner setup_tns [sta::total_negative_slack {*}$scene -max]
+  dict set figures $corner hold_wns [sta::worst_slack {*}$scene -min]
+  dict set figures $corner hold_tns [sta::total_negative_slack {*}$scene -min]
   puts "$::env(SIGNOFF_MODE) $corner: [dict get $figures $corner]"
+  if { $corner eq "slow" } {
+    report_checks -path_delay max {*}$scene -format full_clock_expanded -digits 1
+  } else {
+    report_checks -path_delay min {*}$scene -format full_clock_expanded -digits 1
+  }
 }
-report_checks -path_delay max -corner slow -format full_clock_expanded -digits 1
-report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 
 # count cells
 set standard 0
@@ -113,7 +133,7 @@ puts "cells $standard, area $area um2, hold cells $hold ($hold_scan_only scan-on
 set out [open $::env(REPORT_OUT) w]
 puts $out "\{\"mode\": \"$::env(SIGNOFF_MODE)\", \"corners\": \{"
 set rows {}
-foreach corner {slow fast} {
+foreach corner $corners {
   set items {}
   dict for {key value} [dict get $figures $corner] {
     lappend items "\"$key\": $value"

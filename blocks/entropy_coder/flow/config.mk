@@ -67,22 +67,6 @@ export HOLD_SLACK_MARGIN = 5
 # The tree stage's hold repair may use the HB delay cells, which need fewer
 # cells on scan paths than the buffers that the platform leaves it.
 export HOLD_FREE_DELAY_CELLS = 1
-# The stock repair works on the worst failing endpoint alone, following the
-# worst path from pass to pass until it stops improving. With every endpoint
-# (the default) the tree stage's setup repair of the 840 ps attempt ran for
-# more than 98 minutes, and with the worst 10% that of the 822 ps attempt for
-# more than three hours; in both, the worst slack came near its best within
-# the first 250 or so iterations. The repair's own iteration bound
-# (-max_iterations) was tried and dropped: at the bound it keeps the trial in
-# hand, worse or not, and then commits one untried move on each remaining
-# endpoint, which took one attempt's worst slack at global route from -110 ps
-# to -212 ps.
-export TNS_END_PERCENT = 0
-# The repair's last-gasp phase had moved the 840 ps attempt's worst slack by
-# 2.7 ps when that attempt was stopped with the phase still running, so it is
-# skipped.
-export SKIP_LAST_GASP = 1
-
 # routing
 export MAX_ROUTING_LAYER = M7
 # The stock design repair again after the global-route timing repair, as on

@@ -1,0 +1,80 @@
+# Per-corner timing modes
+
+# With both corners in one mode, OpenSTA takes a generated clock's source
+# path from the first corner alone, so a divided clock gets the slow latency
+# up to its divider at the fast corner too. This file gives each corner a
+# mode of its own with the same constraints, so that each corner times the
+# divided clock as a session of that corner alone does, while the repair
+# still sees both corners. It is sourced as PLATFORM_TCL at the start of
+# load_design, with CORNERS empty and LIB_FILES holding both corners'
+# Liberty. The scenes must exist before the layer parasitics are set: the
+# estimator sizes its tables by the scenes at that point, and a scene added
+# later stops it with an assertion, as does a scene defined beside those of
+# define_corners.
+
+if { [info exists ::env(CORNER_MODES_PLATFORM_TCL)] && $::env(CORNER_MODES_PLATFORM_TCL) ne "" } {
+  source $::env(CORNER_MODES_PLATFORM_TCL)
+}
+
+# Read a constraint file into every corner's mode, and define the scenes on
+# the first call, which is load_design's own read_sdc.
+proc corner_modes_read { args } {
+  foreach corner $::env(CORNER_MODES) {
+    ::corner_modes_plain_read_sdc -mode $corner {*}$args
+  }
+  if { ![info exists ::corner_modes_defined] } {
+    foreach corner $::env(CORNER_MODES) {
+      set libs $::env([string toupper $corner]_LIB_FILES)
+      define_scene $corner -mode $corner -liberty $libs
+    }
+    set ::corner_modes_defined 1
+    utl::info FLW 941 "corner_modes: scenes [get_scenes *] in modes [get_modes *]"
+  }
+  set_mode [lindex $::env(CORNER_MODES) 0]
+}
+
+# Source a constraint script in every corner's mode.
+proc corner_modes_source { sdc } {
+  foreach corner $::env(CORNER_MODES) {
+    set_mode $corner
+    uplevel #0 [list source $sdc]
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $::env(CORNER_MODES) 0]
+}
+
+# Print each corner's worst hold into every generated clock, so that the run
+# record can set it against a session of that corner alone.
+proc corner_modes_report_generated { label } {
+  foreach corner $::env(CORNER_MODES) {
+    set_mode $corner
+    foreach clock [all_clocks] {
+      if { ![get_property $clock is_generated] } {
+        continue
+      }
+      set name [get_property $clock full_name]
+      set paths [find_timing_paths -path_delay min -to [get_clocks $name] -scenes $corner]
+      if { [llength $paths] == 0 } {
+        utl::warn FLW 942 "corner_modes: $label $corner found no hold path into $name"
+        continue
+      }
+      set path [lindex $paths 0]
+      utl::info FLW 943 [format "corner_modes: %s %s hold WNS into %s %.1f ps at %s" \
+        $label $corner $name [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  set_mode [lindex $::env(CORNER_MODES) 0]
+}
+
+# Reroute load_design's read_sdc through the modes.
+if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne ""
+     && [info commands ::corner_modes_plain_read_sdc] eq "" } {
+  rename ::read_sdc ::corner_modes_plain_read_sdc
+  proc ::read_sdc { args } {
+    if { [lsearch -exact $args -mode] >= 0 } {
+      return [::corner_modes_plain_read_sdc {*}$args]
+    }
+    corner_modes_read {*}$args
+  }
+}
