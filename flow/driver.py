@@ -173,6 +173,9 @@ class Flow:
             "CORNER_MODES": "slow fast",
             "PLATFORM_TCL": str(PROJECT / "flow" / "corner_modes.tcl"),
             "CORNER_MODES_PLATFORM_TCL": values.get("PLATFORM_TCL", ""),
+            # The stock metrics report power without naming a scene, which
+            # OpenSTA refuses with several scenes (STA-0103).
+            "SKIP_REPORT_METRICS": "1",
         }
 
     def environment(self):
