@@ -19,6 +19,12 @@ if { [info exists ::env(CORNER_MODES_PLATFORM_TCL)] && $::env(CORNER_MODES_PLATF
 # Read a constraint file into every corner's mode, and define the scenes on
 # the first call, which is load_design's own read_sdc.
 proc corner_modes_read { args } {
+  # Keep the session's first mode out of timing. A generated clock created in
+  # it after its scene is defined gets no source path there, and the post-tree
+  # constraints create the divided clock.
+  if { ![info exists ::corner_modes_defined] } {
+    ::corner_modes_plain_read_sdc -mode load {*}$args
+  }
   foreach corner $::env(CORNER_MODES) {
     ::corner_modes_plain_read_sdc -mode $corner {*}$args
   }
@@ -33,11 +39,13 @@ proc corner_modes_read { args } {
   set_mode [lindex $::env(CORNER_MODES) 0]
 }
 
-# Source a constraint script in every corner's mode.
+# Read a constraint script again in every corner's mode. Sourced under
+# set_mode instead, a generated clock that the script creates gets no source
+# path in the first mode, which then times none of its registers.
 proc corner_modes_source { sdc } {
   foreach corner $::env(CORNER_MODES) {
+    ::corner_modes_plain_read_sdc -mode $corner $sdc
     set_mode $corner
-    uplevel #0 [list source $sdc]
     set_propagated_clock [all_clocks]
   }
   set_mode [lindex $::env(CORNER_MODES) 0]

@@ -143,18 +143,15 @@ if { $::env(HOLD_FREE_DELAY_CELLS) } {
   unset_dont_use [get_lib_cells */HB*]
 }
 
-# Keep the database before the repair for a check against a session of each
-# corner alone.
+# With corner modes the repair waits for the routing stage's session, since
+# the divided clock created here is timed in one mode only (flow/pre_grt.tcl).
 if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" } {
-  corner_modes_report_generated "before repair"
-  write_db $::env(RESULTS_DIR)/4_1_cts_before_repair.odb
+  utl::info FLW 928 "post_cts: timing repair left to the routing stage"
+  return
 }
 
 # repair setup and hold
 repair_timing_helper
-if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" } {
-  corner_modes_report_generated "after repair"
-}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
