@@ -62,9 +62,10 @@ proc corner_modes_report_generated { label } {
       }
       set name [get_property $clock full_name]
       set paths [find_timing_paths -path_delay min -to [get_clocks $name] -scenes $corner]
+      # A mode that times no path into a generated clock has lost its source
+      # path, and a repair in it would leave that clock's registers alone.
       if { [llength $paths] == 0 } {
-        utl::warn FLW 942 "corner_modes: $label $corner found no hold path into $name"
-        continue
+        utl::error FLW 942 "corner_modes: $label $corner times no hold path into $name"
       }
       set path [lindex $paths 0]
       utl::info FLW 943 [format "corner_modes: %s %s hold WNS into %s %.1f ps at %s" \

@@ -1,0 +1,15 @@
+# Divided clock case (ps)
+
+create_clock -name coder_clk -period 814 [get_ports coder_clk]
+create_clock -name test_clk -period 1628 [get_ports test_clk]
+
+# half-rate clock on the mux output
+if { ![info exists ::env(CASE_NO_HALF_CLOCK)] } {
+  create_generated_clock -name half_clk -add -master_clock coder_clk \
+    -source [get_ports coder_clk] -divide_by 2 [get_pins u_half_mux/Y]
+}
+
+# Functional mode selects the divided clock.
+set_case_analysis 0 [get_ports test_mode]
+set_propagated_clock [all_clocks]
+set_input_delay 0 -clock coder_clk [get_ports d]
