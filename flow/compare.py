@@ -23,6 +23,8 @@ NOISE_FIGURES = [
     ("total wirelength (um)", "wire_length_um", 1.0, -1),
 ]
 ELECTRICAL_ITEMS = ("slew/", "capacitance/", "fanout/")
+SLACK_KEY = re.compile(r"(setup|hold)_slack_(func|shift)_(SS|FF)_ns")
+SHIFT_HOLD_ENDS = {"scan paths": "shift hold on scan paths", "other": "shift hold on other shift-mode endpoints"}
 
 
 # bar name, count.json reading
@@ -134,40 +136,109 @@ def vt_swaps(close):
     return result
 
 
-def endpoint_slacks(path, kind):
-    """Worst slack of each endpoint in a sign-off timing session's facts, in ps."""
+def endpoint_records(path, kind):
+    """Worst slack in ps of each endpoint in a sign-off timing session's facts, and whether it is a port."""
     if not path.is_file():
         raise Missing(f"{path} is missing")
     worst = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
-        if fields[0] != "slack" or fields[1] != kind:
+        if fields[0] != "slack":
             continue
         try:
-            slack = float(fields[4]) * 1000.0
-            endpoint = fields[5]
+            side, at_port, slack, endpoint = fields[1], fields[3], float(fields[4]) * 1000.0, fields[5]
         except (IndexError, ValueError):
             raise Missing(f"{path} line {number} is not a slack record: {line[:80]}")
-        worst[endpoint] = min(slack, worst.get(endpoint, slack))
+        if side not in ("max", "min") or at_port not in ("0", "1") or not endpoint or math.isnan(slack):
+            raise Missing(f"{path} line {number} is not a slack record: {line[:80]}")
+        if side != kind:
+            continue
+        if endpoint in worst:
+            slack = min(slack, worst[endpoint][0])
+        worst[endpoint] = (slack, at_port == "1")
     if not worst:
         raise Missing(f"{path} holds no {kind} slack")
     return worst
 
 
-def timing_summary(signoff, runs):
-    """WNS, TNS and violating endpoints of each run, mode, corner and check."""
+def endpoint_slacks(path, kind):
+    """Worst slack of each endpoint in a sign-off timing session's facts, in ps."""
+    return {endpoint: slack for endpoint, (slack, _) in endpoint_records(path, kind).items()}
+
+
+def plain(name, source):
+    if not isinstance(name, str) or not name:
+        raise Missing(f"{source} gives {name!r} where it should name an instance or a port")
+    return name.replace("\\", "")
+
+
+def scan_path_ends(trace, source):
+    """Scan elements, lockup latches and scan-out ports of a chain trace, named without escapes."""
+    elements = {plain(name, source) for name in field(trace, "elements", source)}
+    latches, scan_outs = set(), set()
+    for chain in field(trace, "chains", source):
+        scan_outs.add(plain(field(chain, "scan_out", source), source))
+        for hop in field(chain, "hops", f"{source}, chain {chain.get('name')}"):
+            latches.update(plain(name, source) for name in field(hop, "latches", source))
+    return elements, latches, scan_outs
+
+
+def split_shift_hold(path, trace, source):
+    """Shift-mode hold slacks of one session, split into scan-path ends and every other endpoint."""
+    elements, latches, scan_outs = scan_path_ends(trace, source)
+    split = {ends: {} for ends in SHIFT_HOLD_ENDS}
+    for endpoint, (slack, at_port) in endpoint_records(path, "min").items():
+        name = endpoint.replace("\\", "")
+        if at_port:
+            on_scan_path = name in scan_outs
+        else:
+            inst, slash, pin = name.rpartition("/")
+            if not slash or not inst or not pin:
+                raise Missing(f"{path}: endpoint {endpoint} is neither a port nor an instance pin")
+
+            # An SI pin outside the trace means that sign-off and the scan checks read different netlists.
+            if pin == "SI" and inst not in elements:
+                raise Missing(f"{path}: {endpoint} is an SI pin, and {source} has no scan element {inst}")
+            on_scan_path = pin == "SI" or (pin == "D" and inst in latches)
+        split["scan paths" if on_scan_path else "other"][endpoint] = slack
+    if not split["scan paths"]:
+        raise Missing(f"{path} holds no shift hold slack on a scan path")
+    if not split["other"]:
+        raise Missing(f"{path} holds no shift hold slack off the scan paths")
+    return split
+
+
+def endpoint_figures(slacks):
+    negative = [value for value in slacks.values() if value < 0.0]
+    return {"wns_ps": min(slacks.values()), "tns_ps": sum(negative), "violating": len(negative),
+            "endpoints": len(slacks)}
+
+
+def totals(entry):
+    return f"TNS {entry['tns_ps']:.1f}, {entry['violating']} violating"
+
+
+def timing_summary(signoff, runs, shift_hold):
+    """WNS, TNS and violating endpoints of each run, mode, corner and check, shift hold split by endpoint."""
     rows = []
     for mode in ["func", "shift"]:
         for check, kind in [("setup", "max"), ("hold", "min")]:
             for corner in ["SS", "FF"]:
-                row = {"mode": mode, "check": check, "corner": corner}
-                for run in runs:
-                    slacks = endpoint_slacks(signoff / run / "timing" / mode / corner / "sta.tsv", kind)
-                    negative = [value for value in slacks.values() if value < 0.0]
-                    row[run] = {"wns_ps": round(min(slacks.values()), 1), "tns_ps": round(sum(negative), 1),
-                                "violating": len(negative), "endpoints": len(slacks)}
-                rows.append(row)
+                if (mode, check) == ("shift", "hold"):
+                    groups = {ends: {run: shift_hold[run, corner][ends] for run in runs} for ends in SHIFT_HOLD_ENDS}
+                else:
+                    groups = {"all": {run: endpoint_slacks(signoff / run / "timing" / mode / corner / "sta.tsv", kind)
+                                      for run in runs}}
+                for ends, slacks in groups.items():
+                    row = {"mode": mode, "check": check, "corner": corner, "endpoints": ends}
+                    row.update({run: endpoint_figures(slacks[run]) for run in runs})
+                    rows.append(row)
     return rows
+
+
+def timing_entry(timing, mode, check, corner, run):
+    return next(row[run] for row in timing
+                if (row["mode"], row["check"], row["corner"], row["endpoints"]) == (mode, check, corner, "all"))
 
 
 def compare(work, signoff, noise_runs=NOISE_RUNS):
@@ -182,14 +253,62 @@ def compare(work, signoff, noise_runs=NOISE_RUNS):
         say(f"read {run}: verdict {reports[run].get('verdict')}")
     counts = {branch: load(work / branch / "checks" / "count.json") for branch in ["base", "tool"]}
     trace = load(work / "tool" / "checks" / "trace.json")
+    base_trace = load(work / "base" / "checks" / "trace.json")
     flush = load(work / "tool" / "checks" / "flush.json")
     tool = reports["tool-final"]
     base = reports["base"]
 
+    # split shift hold by endpoint
+    # The noise runs keep the baseline's netlist, so the baseline's trace classifies their endpoints.
+    shift_hold = {}
+    for run in runs + ["tool-final"]:
+        for corner in ["SS", "FF"]:
+            path = signoff / run / "timing" / "shift" / corner / "sta.tsv"
+            if run == "tool-final":
+                split = split_shift_hold(path, trace, "the tool's chain trace")
+            else:
+                split = split_shift_hold(path, base_trace, "the baseline's chain trace")
+            worst = min(min(slacks.values()) for slacks in split.values())
+            reported = figure(reports[run], f"hold_slack_shift_{corner}_ns", run) * 1000.0
+            if abs(worst - reported) > 1e-3:
+                raise Missing(f"{path} gives a worst shift hold of {worst:.4f} ps, "
+                              f"and sign-off's figure is {reported:.4f} ps")
+            shift_hold[run, corner] = split
+            say(f"{run} shift hold at {corner}: {len(split['scan paths'])} endpoints on scan paths, "
+                f"{len(split['other'])} other")
+    timing = timing_summary(signoff, ["base", "tool-final"], shift_hold)
+
+    # check the other sessions against sign-off's worst slacks
+    for row in timing:
+        if row["endpoints"] != "all":
+            continue
+        key = f"{row['check']}_slack_{row['mode']}_{row['corner']}_ns"
+        for run in ["base", "tool-final"]:
+            reported = figure(reports[run], key, run) * 1000.0
+            if abs(row[run]["wns_ps"] - reported) > 1e-3:
+                raise Missing(f"{run}'s {row['mode']} {row['corner']} session gives a worst {row['check']} slack of "
+                              f"{row[run]['wns_ps']:.4f} ps, and sign-off's figure is {reported:.4f} ps")
+
     # shift hold on scan paths
     for corner in ["SS", "FF"]:
-        slack = figure(tool, f"hold_slack_shift_{corner}_ns", "tool-final") * 1000.0
-        rows.append((f"shift hold, {corner} (ps)", f"{slack:.1f}", "at least 0", slack >= 0.0))
+        tool_ends = endpoint_figures(shift_hold["tool-final", corner]["scan paths"])
+        base_ends = endpoint_figures(shift_hold["base", corner]["scan paths"])
+        rows.append((f"{SHIFT_HOLD_ENDS['scan paths']}, {corner} (ps)",
+                     f"WNS {tool_ends['wns_ps']:.1f}, {totals(tool_ends)}",
+                     f"at least 0 (base WNS {base_ends['wns_ps']:.1f}, {totals(base_ends)})",
+                     tool_ends["wns_ps"] >= 0.0))
+
+    # shift hold elsewhere, within the noise
+    for corner in ["SS", "FF"]:
+        values = {run: min(shift_hold[run, corner]["other"].values()) for run in runs}
+        allowance = max(values.values()) - min(values.values())
+        bound = values["base"] - allowance
+        tool_ends = endpoint_figures(shift_hold["tool-final", corner]["other"])
+        base_ends = endpoint_figures(shift_hold["base", corner]["other"])
+        rows.append((f"{SHIFT_HOLD_ENDS['other']}, {corner} (ps)",
+                     f"WNS {tool_ends['wns_ps']:.1f}, {totals(tool_ends)}",
+                     f"at least {bound:.1f} (base WNS {base_ends['wns_ps']:.1f}, {totals(base_ends)}, "
+                     f"noise {allowance:.1f})", tool_ends["wns_ps"] >= bound - 1e-9))
 
     # hold cells on scan paths, on both counts
     for name, reading in HOLD_COUNTS:
@@ -206,15 +325,24 @@ def compare(work, signoff, noise_runs=NOISE_RUNS):
         allowance = max(values.values()) - min(values.values())
         base_value = values["base"]
         tool_value = figure(tool, key, "tool-final") * scale
+        base_text, tool_text = f"{base_value:.1f}", f"{tool_value:.1f}"
+
+        # TNS and violating endpoints beside a worst slack
+        session = SLACK_KEY.fullmatch(key)
+        if session:
+            check, mode, corner = session.groups()
+            base_text = f"WNS {base_text}, {totals(timing_entry(timing, mode, check, corner, 'base'))}"
+            tool_text = f"WNS {tool_text}, {totals(timing_entry(timing, mode, check, corner, 'tool-final'))}"
+
         if direction > 0:
             bound = base_value - allowance
             met = tool_value >= bound - 1e-9
-            text = f"at least {bound:.1f} (base {base_value:.1f}, noise {allowance:.1f})"
+            text = f"at least {bound:.1f} (base {base_text}, noise {allowance:.1f})"
         else:
             bound = base_value + allowance
             met = tool_value <= bound + 1e-9
-            text = f"at most {bound:.1f} (base {base_value:.1f}, noise {allowance:.1f})"
-        rows.append((name, f"{tool_value:.1f}", text, met))
+            text = f"at most {bound:.1f} (base {base_text}, noise {allowance:.1f})"
+        rows.append((name, tool_text, text, met))
 
         # the limit checks beside the router's count, against the baseline alone
         # Each pin counts once, however many modes and corners it fails in.
@@ -254,7 +382,7 @@ def compare(work, signoff, noise_runs=NOISE_RUNS):
     if equiv is None:
         raise Missing("tool-final's sign-off did not run equiv")
     rows.append(("logic equivalence", equiv.get("status", "missing"), "pass", equiv.get("status") == "pass"))
-    return rows
+    return rows, timing
 
 
 def main():
@@ -272,9 +400,8 @@ def main():
     work = Path(args.work) if args.work else PROJECT / "build" / args.block
     out = Path(args.out) if args.out else work / "compare"
     try:
-        rows = compare(work, work / "signoff", noise_runs)
+        rows, timing = compare(work, work / "signoff", noise_runs)
         swaps = vt_swaps(work / "tool" / "close")
-        timing = timing_summary(work / "signoff", ["base", "tool-final"])
     except Missing as error:
         say(f"error: {error}")
         say("FAIL: the bars cannot be judged")
@@ -292,13 +419,16 @@ def main():
     figures += ["", f"The close made {total} Vt swaps. Its edit lists give each swap's hop and the reason "
                 "that it saves a hold cell, and record no count of the cells saved."]
     # worst, total and count of violations beside the timing bars
-    figures += ["", "| mode | check | corner | base WNS / TNS (ps), violating | tool WNS / TNS (ps), violating |",
-                "|---|---|---|---|---|"]
+    figures += ["", "| mode | check | corner | endpoints | base WNS / TNS (ps), violating "
+                "| tool WNS / TNS (ps), violating |", "|---|---|---|---|---|---|"]
     for row in timing:
         cells = [f"{row[run]['wns_ps']:.1f} / {row[run]['tns_ps']:.1f}, {row[run]['violating']}"
                  for run in ["base", "tool-final"]]
-        figures.append(f"| {row['mode']} | {row['check']} | {row['corner']} | {cells[0]} | {cells[1]} |")
-    (out / "timing.json").write_text(json.dumps(timing, indent=1) + "\n")
+        figures.append(f"| {row['mode']} | {row['check']} | {row['corner']} | {row['endpoints']} "
+                       f"| {cells[0]} | {cells[1]} |")
+    rounded = [{name: {item: round(value, 1) if item.endswith("_ps") else value for item, value in entry.items()}
+                if isinstance(entry, dict) else entry for name, entry in row.items()} for row in timing]
+    (out / "timing.json").write_text(json.dumps(rounded, indent=1) + "\n")
     (out / "bars.md").write_text("\n".join(lines + figures) + "\n")
     (out / "bars.json").write_text(json.dumps(
         [{"bar": name, "value": value, "rule": rule, "met": met} for name, value, rule, met in rows], indent=1) + "\n")
