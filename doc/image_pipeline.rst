@@ -653,16 +653,21 @@ lockup latches added to the allowed latches. You choose the result with
 specification's Bars section. It reads ``report.json`` of the sign-off runs
 ``base``, ``tool-final`` and the noise runs in ``NOISE_RUNS`` (its option
 ``--noise-runs``) under ``build/BLOCK/signoff/``, the baseline's
-``count.json`` under ``build/BLOCK/base/checks/``, the tool's
-``count.json``, ``trace.json`` and ``flush.json`` under
+``count.json`` and ``trace.json`` under ``build/BLOCK/base/checks/``, the
+tool's ``count.json``, ``trace.json`` and ``flush.json`` under
 ``build/BLOCK/tool/checks/``, and the edit lists of the close
 (``round*/reorder_edits.json`` and ``repair*/repair_edits.json`` under
 ``build/BLOCK/tool/close/``). The hold-cell bar is judged twice, once on each
 count of ``count.json``, and each count must be at most 70% of the
-baseline's own figure for that count, rounded down. The shift hold bar takes
-sign-off's worst shift-mode hold slack of the whole block at SS and FF, which
-is stricter than scan paths alone, and it makes no exception for hops listed
-as unfixable. The noise allowance of a figure is its largest value less its
+baseline's own figure for that count, rounded down. The shift hold bar
+reads the hold records of sign-off's shift-mode sessions at SS and FF
+(``timing/shift/CORNER/sta.tsv``) and splits the endpoints as the
+specification's Bars section says, with the SI pins, lockup latches and
+scan-out ports taken from each branch's ``trace.json``. The noise runs are
+split by the baseline's trace, because they keep its netlist. The scan-path
+row makes no exception for hops listed as unfixable. The row of the other
+shift-mode endpoints takes its noise allowance from the same runs as the
+functional rows. The noise allowance of a figure is its largest value less its
 smallest over ``base`` and the noise runs. Slacks are compared in ps, and a
 slack bar is met when the tool's figure is at least the baseline's less the
 allowance. DRC violations and wirelength are met when the tool's figure is at
@@ -681,9 +686,10 @@ Below the bars, ``bars.md`` gives the worst slack, the total negative slack
 and the number of violating endpoints of the baseline and of the tool's
 result, for each mode, check and corner, from the slack records of each
 sign-off session (``timing/MODE/CORNER/sta.tsv``), with each endpoint taken
-once at its worst slack. ``timing.json`` holds the same figures. A missing
-session file, one without slack records or an unparsed slack record stops the
-comparison with exit 2.
+once at its worst slack and shift hold given in two rows. ``timing.json``
+holds the same figures. A missing session file, one without slack records,
+an unparsed slack record or a worst slack that differs from sign-off's figure
+stops the comparison with exit 2.
 
 ``bars.md`` also gives the Vt swaps of the close, which no bar
 judges: for each edit list, the ``swap_master`` edits between two flavors of

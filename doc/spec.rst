@@ -1096,8 +1096,11 @@ process. The tool's own predictions never count as results.
    * - bar
      - pass when
    * - shift hold on scan paths
-     - no violation at either corner, apart from listed hops shown to be
-       unfixable
+     - no violation at either corner on an SI pin, a lockup latch's D pin or a
+       scan-out port, apart from listed hops shown to be unfixable
+   * - shift hold on other shift-mode endpoints
+     - worst slack at each corner no worse than the baseline's by more than
+       its noise allowance
    * - hold cells on scan paths, every added scan-only cell
      - first count at most ``floor(0.7 × baseline's first count)``
    * - hold cells on scan paths, hold repair and tool cells
@@ -1118,6 +1121,18 @@ process. The tool's own predictions never count as results.
    * - logic
      - the final netlist is proved equal to the synthesized one in functional
        mode
+
+Shift-mode hold is read per endpoint from sign-off's slack records. An
+endpoint is on a scan path when it is the SI pin of a scan element, the D pin
+of a latch that the chain trace of the branch's final database finds on a
+hop, or a chain's scan-out port. Every other shift-mode endpoint is judged in
+the second row. Most of them are functional D pins of scan flops, because
+the kit keeps an unconditioned hold check on D beside those conditioned on SE
+low, and case analysis leaves it in. An endpoint that fits neither row, a
+record that cannot be read, or a session whose worst slack is not sign-off's
+figure stops the comparison. Every timing row gives the worst slack, the
+total negative slack and the number of violating endpoints of both the tool's
+result and the baseline.
 
 The baseline is the stock stitch followed by the stock flow with its hold
 repair on, in a mixed-Vt result. Its functional clock is chosen so that the
