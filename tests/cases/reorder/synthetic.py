@@ -16,6 +16,8 @@ WIRE_EARLY, WIRE_LATE = 0.1, 0.12
 CAP_PER_UM = 0.02
 PIN_CAPS = {"SI": 0.6, "A": 0.3, "D": 0.5}
 CELL_EARLY, CELL_LATE, CELL_SLOPE = 10.0, 12.0, 4.0
+# faster flavours of the delay cell, in ps per unit of corner factor
+VT_OFFSETS = {"HB1xp67_ASAP7_75t_R": 0.0, "HB1xp67_ASAP7_75t_L": -1.5, "HB1xp67_ASAP7_75t_SL": -3.0}
 PORT_ARRIVAL = 150.0
 SLEW_BASE, SLEW_PER_FF, SLEW_RC = 10.0, 6.0, 0.25
 SLEW_LIMIT, CAP_LIMIT = 320.0, 60.0
@@ -261,7 +263,7 @@ class Block:
                 for index, cell in enumerate(cells):
                     next_pin = PIN_CAPS["A"] if index + 1 < len(cells) else PIN_CAPS["SI" if load_kind != "latch" else "D"]
                     load_cap = CAP_PER_UM * distances[index + 1] + next_pin
-                    base = CELL_EARLY if side == "early" else CELL_LATE
+                    base = (CELL_EARLY if side == "early" else CELL_LATE) + VT_OFFSETS.get(cell.master, 0.0)
                     delay = base * factor + CELL_SLOPE * load_cap
                     cell_records[index]["delay"].setdefault(corner, {})[side] = [delay, delay]
                     cell_records[index]["load_ff"][corner] = load_cap
@@ -377,8 +379,7 @@ class Block:
 
     def add_cell_trials(self, data):
         """Trial cells of every hold-cell master at three loads, so each has its own fit."""
-        kinds = [("HB1xp67_ASAP7_75t_%s" % vt, {"R": 0.0, "L": -1.5, "SL": -3.0}[vt]) for vt in ("R", "L", "SL")]
-        for master, extra in kinds + [("BUFx2_ASAP7_75t_R", 2.0)]:
+        for master, extra in list(VT_OFFSETS.items()) + [("BUFx2_ASAP7_75t_R", 2.0)]:
             for load in (0.4, 0.8, 1.2):
                 timing = {}
                 for corner, factor in CORNERS.items():
