@@ -593,7 +593,9 @@ capacitance. The routed branch is its extracted share of the driver's net. A
 branch counts as unchanged (``d`` is 0 at both corners) only when it reaches
 the same load through a first cell of the same master at the same distance,
 within 1 um, so a first cell of that master placed elsewhere is priced as a
-new branch. A cell with functional loads on a hop is never removed or moved.
+new branch. A first cell swapped to another Vt flavor keeps its footprint and
+its wire, so where the branch is otherwise unchanged ``d`` is the new
+flavor's input pin capacitance less the old one's. A cell with functional loads on a hop is never removed or moved.
 When the hop changes, its driver keeps the branch to that cell, so ``d`` is
 the whole new branch, and the cell loses the scan branch behind it, so its
 own ``d`` is minus the load that its smaller trial took off.

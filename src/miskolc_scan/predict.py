@@ -422,9 +422,14 @@ class Predictor:
         # The routed branch stands only where its first segment does: another
         # cell of the same master, placed elsewhere, moves the wire too.
         routed = self.routed_branch.get(driver)
-        if routed and routed[2] == load and routed[1] == first_master and \
-                abs(routed[0] - distance) <= SAME_BRANCH_UM:
+        same_wire = routed and routed[2] == load and abs(routed[0] - distance) <= SAME_BRANCH_UM
+        if same_wire and routed[1] == first_master:
             return 0.0
+        # A first cell swapped to another Vt keeps its footprint and its wire, so
+        # only its pin changes. Pricing it as a new branch would charge the
+        # wire model's error against the extracted cap.
+        if same_wire and routed[1] and first_master and kit.base_name(routed[1]) == kit.base_name(first_master):
+            return self.cell_in_cap(first_master, corner) - self.cell_in_cap(routed[1], corner)
         if driver in self.kept_branch:
             return self.branch_cap(distance, first_master, load, corner)
         return self.branch_cap(distance, first_master, load, corner) - self.routed_branch_cap(driver, corner)
