@@ -760,6 +760,18 @@ placed next to the load, where its delay is least disturbed by the wire.
 Lockup latches keep their Vt, because the Liberty of a master that has no
 instance gives the tool no delay to predict with.
 
+For each final hop, reorder prices every subset of its first four removable
+cells, with each kept cell in its own flavor and in every slower flavor
+whose delay the snapshot holds, and adds hold cells where the kept ones fall
+short. A swapped cell keeps its measured delay, moved by the difference
+between the two masters' fitted delays at its load. A slower flavor that no
+cell of the block uses gets its delay from a trial cell. Of the choices that
+close the hop, reorder takes the fewest cells, then the fewest new cells,
+then the fewest swaps. A routed cell is therefore swapped rather than
+replaced by a new cell of the preferred master, which would need an added
+cell, a new net and a reroute for the same count. A hop that no choice
+closes takes the choice with the most hold slack, a swap included.
+
 Electrical limits
 -----------------
 

@@ -396,7 +396,7 @@ class Search:
         names = sorted(set(names))
         if len(names) < 2:
             return {}
-        points = numpy.array([self.predictor.location(name) for name in names])
+        points = numpy.array([self.predictor.location(name) for name in names], dtype=float)
         result = {}
         count = min(NEIGHBOURS, len(names) - 1)
         for start in range(0, len(names), 512):
@@ -963,10 +963,14 @@ class HoldPlanner:
                     continue
             closed = final_hold is not None and final_hold >= self.margin
             hold_key = -(final_hold if final_hold is not None else -BIG)
+            new = sum(1 for use in final if use.inst is None)
+            # Routed cells are kept before new ones are added. Otherwise a new
+            # cell of the preferred master ties with a swapped routed cell and
+            # wins on the count of swaps, so a swap would never be made.
             if closed:
-                score = (0, len(final), len(swaps), hold_key)
+                score = (0, len(final), new, len(swaps), hold_key)
             else:
-                score = (1, hold_key, len(final), len(swaps))
+                score = (1, hold_key, len(final), new, len(swaps))
             if best is None or score < best[0]:
                 best = (score, chosen, swaps, final, final_slacks)
         if best is None:
