@@ -44,8 +44,8 @@ no output database is written.
        ``--lib fast=FILE``), settings
      - ``snapshot.json``, ``reorder_edits.json``, ``scan.def``,
        ``unfixed.json``, ``unfixed.txt``, ``prediction.txt``,
-       ``guard_prediction.json``, and in a round after the first
-       ``guard_error.json``
+       ``guard_prediction.json``, ``reorder_report.json``, and in a round
+       after the first ``guard_error.json``
    * - ``eco``
      - routed database before extraction, edit list, settings (checked, no
        key used), optionally a list of nets to reroute (``--reroute-nets``)
@@ -757,8 +757,9 @@ ends at an SI pin or a scan-out port. Remaining scan-only cells (hold cells and
 lockup latches) are swapped to a slower Vt (SLVT to LVT to RVT) where that
 saves a cell. A hold cell is added only on a hop that no order closes, and is
 placed next to the load, where its delay is least disturbed by the wire.
-Lockup latches keep their Vt, because the Liberty of a master that has no
-instance gives the tool no delay to predict with.
+Lockup latches keep their Vt. The snapshot times each latch in its own
+master only, and no trial times a latch of another flavor, so the tool has no
+delay to predict a swapped latch with.
 
 For each final hop, reorder prices every subset of its first four removable
 cells, with each kept cell in its own flavor and in every slower flavor
@@ -771,6 +772,80 @@ then the fewest swaps. A routed cell is therefore swapped rather than
 replaced by a new cell of the preferred master, which would need an added
 cell, a new net and a reroute for the same count. A hop that no choice
 closes takes the choice with the most hold slack, a swap included.
+
+Vt swap record
+~~~~~~~~~~~~~~
+
+Each round writes ``reorder_report.json`` (format
+``miskolc-scan-reorder-report``, version 1). Its field ``hold_cells`` holds
+the round's removable cells before and after and its removed, added,
+electrical and swapped counts. Its field ``vt_swaps`` says what the slower
+flavors did. ``close`` reads the field of every round and prints it in the
+section Vt swaps of ``close_report.txt``: a table with one row per round
+(hops, tried, taken, swaps, cells saved, lockup latches), then for each round
+the hops without a swap by reason, the latches by reason and every swap with
+its cells. A run record can quote either. A close whose reorder report is
+missing or has no ``vt_swaps`` field stops with an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - key
+     - content
+   * - ``hops``
+     - final hops that hold a removable scan-only cell
+   * - ``tried``
+     - hops on which at least one choice with a swap was priced
+   * - ``taken``, ``swaps``
+     - hops that got a swap, and the swap edits
+   * - ``cells_saved``
+     - over the hops whose swap closes them, the cells of the best closing
+       choice without a swap less the cells taken
+   * - ``not_taken``
+     - the other counted hops, by reason (see below)
+   * - ``lockup_latches``
+     - ``count`` and ``not_swapped``, the latches by reason
+       (``no_slower_flavor`` or ``lockup_latch``)
+   * - ``made``
+     - per hop with a swap: its chain, piece, driver and load, each swap
+       (``inst``, ``from_master``, ``to_master``), its cells and new cells,
+       whether it closes, and ``without_swap``, the cells and new cells of
+       the best closing choice without a swap (null when none closes)
+
+A hop without a swap gets exactly one reason. Only a swap that keeps fewer
+routed cells than the hop ends with could have saved one, so the refusals
+of those swaps decide it, and the refusal that stopped most of them is the
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reason
+     - meaning
+   * - ``no_slower_flavor``
+     - every removable cell is of the slowest flavor, or the Liberty read
+       holds no slower flavor of it
+   * - ``master_uninstanced``
+     - a slower flavor is in the Liberty, but no cell of the block and no
+       trial cell gives its delay
+   * - ``no_cell_saved``
+     - swaps were priced, and none that could save a cell was refused
+   * - ``functional_guard``
+     - the functional guard refused the swaps
+   * - ``electrical_limit``
+     - a slew, capacitance or fanout limit refused them
+   * - ``shift_setup``
+     - they left shift setup at the slow corner below ``setup_margin_ps``
+   * - ``dont_touch``
+     - the hop touches a dont-touch cell, so its cells stay as routed
+
+The reason of a ``swap_master`` edit gives the same comparison: the cells
+saved against the best choice without a swap, or that the swap keeps a
+routed cell where that choice needs a new one, or that no choice without a
+swap closes the hop, or that the swap only raises the hold slack of a hop
+that no choice closes.
 
 Electrical limits
 -----------------

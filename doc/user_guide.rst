@@ -638,8 +638,8 @@ tool-close-full BLOCK=image_pipeline`` does the same at full size.
      - every hop left missing shift hold and every scan-net pin left over an
        electrical limit after the final ECO, with its reason
    * - ``close_report.txt``
-     - steps, edits, ECO times, the local repair, the guard's trials and
-       error, electrical violations and timing (see Close report)
+     - steps, edits, Vt swaps, ECO times, the local repair, the guard's
+       trials and error, electrical violations and timing (see Close report)
    * - ``work/``
      - the close's own scratch folder, empty after a run without error
 
@@ -774,6 +774,9 @@ and 2 of the close.
    * - ``guard_error.json``
      - from round 2 on, the guard's error table, its margins, the drivers
        below the guard's rule, and one row per driver, corner and check
+   * - ``reorder_report.json``
+     - the round's hold-cell counts and its Vt swap record: swaps tried,
+       made and refused by reason, and the cells they saved
    * - ``work/``
      - netlist dump, timing sessions and OpenROAD logs
 
@@ -973,6 +976,12 @@ Close report
        of hops that each round predicted below its hold margin
    * - Edits per round
      - the count of each op in each round's and the repair's edit list
+   * - Vt swaps
+     - per round, the hops with removable scan-only cells, those on which a
+       swap was tried, the swaps made and the cells they saved, the count
+       of hops without a swap by reason, the lockup latches kept, and each
+       swap with its cells against the best choice without one (see the
+       specification, Vt swap record)
    * - ECO time against nets touched
      - each ECO's nets, minutes and seconds per rerouted net
    * - Local repair ECO
@@ -1838,8 +1847,9 @@ known issues with the figures of each run.
 * The router can move nets that no edit named, so close times the whole
   block after every ECO. An ECO took 11 to 31 minutes at full size whatever
   the nets touched.
-* Lockup latches are never swapped to another Vt, because the Liberty of a
-  master without an instance gives reorder no delay to predict with.
+* Lockup latches are never swapped to another Vt, because no trial times a
+  latch of another flavor, so reorder has no delay to predict one with. The
+  close report's Vt swaps section counts them.
 * The synchronizer rule also takes a registered input pipeline (a port
   feeding a flop that alone feeds the next) as a synchronizer, which fixes
   more of the order than needed.

@@ -789,10 +789,80 @@ class HopPlan:
         self.blocked = None
         self.offered = []
         self.sequence = None
+        self.vt = None
 
     @property
     def chain(self):
         return self.piece.chain
+
+
+VT_REASONS = ("no_slower_flavor", "master_uninstanced", "no_cell_saved", "functional_guard", "electrical_limit",
+              "shift_setup", "dont_touch")
+
+
+class VtOutcome:
+    """What the slower flavours did on one hop, counted where it has removable cells."""
+
+    def __init__(self, reason, counted):
+        self.reason = reason
+        self.counted = counted
+        self.tried = False
+        self.refused = []
+        self.without = None
+        self.closed = False
+        self.taken = False
+
+    def refuse(self, swaps, kept, reason):
+        if swaps:
+            self.refused.append((len(kept), reason))
+
+    def settle(self, taken, closed, cells=None):
+        """Fix the reason once the hop's cells are chosen.
+
+        Only swaps that keep fewer routed cells than the hop ends with could
+        have saved one. Where such swaps were refused, the refusal that
+        stopped most of them is the reason.
+        """
+        self.taken = taken
+        self.closed = closed
+        if taken:
+            self.reason = None
+        elif self.tried:
+            counts = {}
+            for kept, reason in self.refused:
+                if cells is None or kept < cells:
+                    counts[reason] = counts.get(reason, 0) + 1
+            if counts:
+                self.reason = max(VT_REASONS, key=lambda name: (counts.get(name, 0), -VT_REASONS.index(name)))
+            else:
+                self.reason = "no_cell_saved"
+
+
+def slower_masters(master):
+    """The same cell in each slower Vt flavour, nearest first."""
+    result = []
+    vt = kit.vt_of(master)
+    while vt and kit.slower_vt(vt):
+        vt = kit.slower_vt(vt)
+        result.append(kit.with_vt(master, vt))
+    return result
+
+
+def in_liberty(predictor, master):
+    corners = predictor.snapshot["electrical"]["corners"]
+    return all(master in corners[corner]["liberty"] for corner in predictor.corners)
+
+
+def flavour_reason(predictor, cells):
+    """Why no swap can be tried on these cells, or None when one can."""
+    reason = "no_slower_flavor"
+    for cell in cells:
+        for master in slower_masters(cell.master):
+            if master in predictor.cell_delays:
+                return None
+            if in_liberty(predictor, master):
+                reason = "master_uninstanced"
+    return reason
 
 
 def _routed_ownership(view):
@@ -883,13 +953,8 @@ class HoldPlanner:
             kept = [cell for bit, cell in enumerate(choices) if mask >> bit & 1]
             vt_sets = [[]]
             for cell in kept:
-                masters = [cell.master]
-                vt = kit.vt_of(cell.master)
-                while vt and kit.slower_vt(vt):
-                    vt = kit.slower_vt(vt)
-                    slower = kit.with_vt(cell.master, vt)
-                    if slower in self.predictor.cell_delays:
-                        masters.append(slower)
+                masters = [cell.master] + [master for master in slower_masters(cell.master)
+                                           if master in self.predictor.cell_delays]
                 vt_sets = [prefix + [master] for prefix in vt_sets for master in masters]
             for masters in vt_sets:
                 swaps = {cell.inst: master for cell, master in zip(kept, masters) if master != cell.master}
@@ -912,9 +977,12 @@ class HoldPlanner:
         if self.frozen(driver, load):
             plan.cells = order
             plan.slacks = self.predictor.slacks(driver, load, [_use(self.predictor, c) for c in order])
+            if any(cell.removable for cell in order):
+                plan.vt = VtOutcome("dont_touch", True)
             return plan
         fixed = [cell for cell in order if not cell.removable]
         removable = [cell for cell in order if cell.removable]
+        vt = VtOutcome(flavour_reason(self.predictor, removable[:EXHAUSTIVE_CELLS]), bool(removable))
         routed = self.routed.get((driver, load))
         routed_setup = None
         if routed is not None:
@@ -926,10 +994,13 @@ class HoldPlanner:
             uses = [_use(self.predictor, cell, swaps.get(cell.inst)) for cell in chosen]
             unchanged = routed is not None and not swaps and [use.inst for use in uses] == [
                 cell.inst for cell in routed.cells]
+            if swaps:
+                vt.tried = True
             if self.electrical is not None and not unchanged:
                 uses = self.electrical.fix(driver, load, uses)
                 if uses is None:
                     electrical_refusals += 1
+                    vt.refuse(swaps, chosen, "electrical_limit")
                     continue
             hold, setup, slacks = self.evaluate(driver, load, uses)
             added = 0
@@ -951,15 +1022,18 @@ class HoldPlanner:
                 checked = self.electrical.fix(driver, load, final)
                 if checked is None:
                     electrical_refusals += 1
+                    vt.refuse(swaps, chosen, "electrical_limit")
                     continue
                 if len(checked) > len(final):
                     final = checked
                     final_hold, final_setup, final_slacks = self.evaluate(driver, load, final)
             if final_setup is not None and final_setup < self.settings.setup_margin_ps and \
                     (routed_setup is None or final_setup < routed_setup - 1e-6):
+                vt.refuse(swaps, chosen, "shift_setup")
                 continue
             if not self.predictor.is_port(driver):
                 if not self.guard.check(driver, self.branch_delta(driver, load, final)).ok:
+                    vt.refuse(swaps, chosen, "functional_guard")
                     continue
             closed = final_hold is not None and final_hold >= self.margin
             hold_key = -(final_hold if final_hold is not None else -BIG)
@@ -971,15 +1045,20 @@ class HoldPlanner:
                 score = (0, len(final), new, len(swaps), hold_key)
             else:
                 score = (1, hold_key, len(final), new, len(swaps))
+            if not swaps and closed and (vt.without is None or (len(final), new) < vt.without):
+                vt.without = (len(final), new)
             if best is None or score < best[0]:
                 best = (score, chosen, swaps, final, final_slacks)
+        plan.vt = vt
         if best is None:
             plan.cells = list(order)
             plan.slacks = self.predictor.slacks(driver, load, [_use(self.predictor, c) for c in order])
             plan.blocked = "electrical" if electrical_refusals else "guard"
+            vt.settle(False, False)
             return plan
-        _, plan.cells, plan.swaps, plan.sequence, plan.slacks = best
+        score, plan.cells, plan.swaps, plan.sequence, plan.slacks = best
         plan.added = [use for use in plan.sequence if use.inst is None]
+        vt.settle(bool(plan.swaps), score[0] == 0, len(plan.sequence))
         return plan
 
     def new_cells(self, driver, load, uses, count):
@@ -1118,7 +1197,7 @@ def build_edits(view, outcome, design):
                 desired[(cell.inst, kit.BUFFER_IN_PIN)] = (net, hop, "hold cell %s stays on hop %s" % (cell.inst, label))
                 net = cell.out_net
                 if cell.inst in plan.swaps:
-                    swaps.append((cell.inst, cell.master, plan.swaps[cell.inst], hop, label))
+                    swaps.append((cell.inst, cell.master, plan.swaps[cell.inst], hop, swap_reason(plan, label)))
                 continue
             kind = "elec" if use.purpose == "electrical" else "hold"
             while True:
@@ -1168,9 +1247,8 @@ def build_edits(view, outcome, design):
                 touched.add(current)
 
     # slower Vt where it saves a cell
-    for inst, old, new, hop, label in swaps:
-        edit_list.add("swap_master", "slower Vt on hop %s saves a hold cell" % label, hop,
-                      inst=inst, from_master=old, to_master=new)
+    for inst, old, new, hop, reason in swaps:
+        edit_list.add("swap_master", reason, hop, inst=inst, from_master=old, to_master=new)
 
     # cells that no final hop keeps
     removed = 0
@@ -1204,6 +1282,121 @@ def build_edits(view, outcome, design):
         raise ScanError("internal: reorder edits fail their preconditions: %s" % describe_failure(failure))
     electrical = sum(1 for item in added if item[1].purpose == "electrical")
     return edit_list, {"added": len(added), "removed": removed, "swapped": len(swaps), "electrical": electrical}
+
+
+# Vt swaps
+
+def swap_reason(plan, label):
+    vt = plan.vt
+    cells = len(plan.sequence)
+    if not vt.closed:
+        return "slower Vt on hop %s raises its hold slack, and no choice of cells closes the hop" % label
+    if vt.without is None:
+        return "slower Vt closes hop %s with %d cells, and no choice without a swap closes it" % (label, cells)
+    without, new = vt.without
+    if without > cells:
+        return ("slower Vt saves hold cells on hop %s: it closes with %d where the best choice without a swap "
+                "needs %d" % (label, cells, without))
+    return ("slower Vt keeps a routed cell on hop %s: it closes with %d cells, %d of them new, where the best "
+            "choice without a swap needs %d new" % (label, cells, len(plan.added), new))
+
+
+def vt_record(outcome):
+    """Swaps tried, made and refused in one round, for the reorder and close reports."""
+    predictor = outcome.predictor
+    reasons = {name: 0 for name in VT_REASONS}
+    made = []
+    counted = tried = saved = 0
+    for plan in outcome.plans:
+        vt = plan.vt
+        if vt is None or not vt.counted:
+            continue
+        counted += 1
+        tried += 1 if vt.tried else 0
+        if not vt.taken:
+            reasons[vt.reason] += 1
+            continue
+        cells = len(plan.sequence)
+        if vt.closed and vt.without:
+            saved += vt.without[0] - cells
+        swaps = [{"inst": cell.inst, "from_master": cell.master, "to_master": plan.swaps[cell.inst]}
+                 for cell in plan.cells if cell.inst in plan.swaps]
+        without = {"cells": vt.without[0], "new_cells": vt.without[1]} if vt.without else None
+        made.append({"chain": plan.chain, "piece": plan.piece.name, "driver": plan.driver, "load": plan.load,
+                     "swaps": swaps, "cells": cells, "new_cells": len(plan.added), "closed": vt.closed,
+                     "without_swap": without})
+
+    # lockup latches keep their Vt, since no trial gives a latch of another master a delay
+    latches = {}
+    for entity in predictor.entities.values():
+        if entity["kind"] != "latch":
+            continue
+        slower = [master for master in slower_masters(entity["master"]) if in_liberty(predictor, master)]
+        reason = "lockup_latch" if slower else "no_slower_flavor"
+        latches[reason] = latches.get(reason, 0) + 1
+    return {"hops": counted, "tried": tried, "taken": len(made), "swaps": sum(len(item["swaps"]) for item in made),
+            "cells_saved": saved, "not_taken": reasons,
+            "lockup_latches": {"count": sum(latches.values()), "not_swapped": latches}, "made": made}
+
+
+VT_WORDS = {"no_slower_flavor": "no slower flavor in the Liberty", "master_uninstanced": "slower master uninstanced",
+            "no_cell_saved": "no cell saved", "functional_guard": "functional guard",
+            "electrical_limit": "electrical limit", "shift_setup": "shift setup margin",
+            "dont_touch": "dont-touch hop", "lockup_latch": "kept by rule"}
+
+
+def vt_text(records):
+    """Table and details of the Vt records of the given (round, record) pairs."""
+    header = "%-6s %6s %6s %6s %6s %12s %8s" % ("round", "hops", "tried", "taken", "swaps", "cells saved",
+                                                "latches")
+    lines = [header, "-" * len(header)]
+    for number, record in records:
+        lines.append("%-6d %6d %6d %6d %6d %12d %8d" % (
+            number, record["hops"], record["tried"], record["taken"], record["swaps"], record["cells_saved"],
+            record["lockup_latches"]["count"]))
+    for number, record in records:
+        lines.append("")
+        left = ["%s %d" % (VT_WORDS[name], count) for name, count in record["not_taken"].items() if count]
+        lines.append("Round %d, hops without a swap: %s." % (number, ", ".join(left) if left else "none"))
+        latches = record["lockup_latches"]["not_swapped"]
+        if latches:
+            lines.append("Round %d, lockup latches without a swap: %s." % (number, ", ".join(
+                "%s %d" % (VT_WORDS[name], count) for name, count in sorted(latches.items()))))
+        for item in record["made"]:
+            names = ", ".join("%s %s -> %s" % (swap["inst"], swap["from_master"], swap["to_master"])
+                              for swap in item["swaps"])
+            if not item["closed"]:
+                result = "the hop still misses the margin"
+            elif item["without_swap"] is None:
+                result = "%d cells, and no choice without a swap closes the hop" % item["cells"]
+            else:
+                result = "%d cells (%d new) against %d (%d new) without a swap" % (
+                    item["cells"], item["new_cells"], item["without_swap"]["cells"],
+                    item["without_swap"]["new_cells"])
+            lines.append("  %s -> %s: %s; %s" % (item["driver"], item["load"], names, result))
+    return lines
+
+
+def write_report(path, design, round_number, counts, vt):
+    data = {"format": "miskolc-scan-reorder-report", "version": 1, "design": design, "round": round_number,
+            "hold_cells": counts, "vt_swaps": vt}
+    with open(path, "w") as stream:
+        json.dump(data, stream, indent=1)
+        stream.write("\n")
+
+
+def read_report(path):
+    """The Vt record of a reorder round's report."""
+    try:
+        with open(path) as stream:
+            data = json.load(stream)
+    except OSError as error:
+        raise ScanError("cannot read reorder report %s: %s" % (path, error.strerror))
+    except ValueError as error:
+        raise ScanError("reorder report %s is no valid JSON: %s" % (path, error))
+    if data.get("format") != "miskolc-scan-reorder-report" or "vt_swaps" not in data:
+        raise ScanError("%s is no reorder report with a vt_swaps field" % path)
+    return data
 
 
 # SCANDEF of the final order
@@ -1371,6 +1564,7 @@ def write_outputs(out, work, view, scandef, chain_spec, settings, data, outcome,
     new_scandef, lengths = final_scandef(scandef, chains, outcome)
     edit_list, counts = build_edits(view, outcome, data["design"])
     records = unfixed_records(view, outcome)
+    vt = vt_record(outcome)
 
     os.makedirs(out, exist_ok=True)
     snapshot.write_snapshot(data, os.path.join(out, "snapshot.json"))
@@ -1381,13 +1575,15 @@ def write_outputs(out, work, view, scandef, chain_spec, settings, data, outcome,
     with open(os.path.join(out, "prediction.txt"), "w") as stream:
         stream.write(prediction_text(data["design"], outcome))
     write_guard_files(out, outcome)
+    before = sum(1 for hop in view.hops() for cell in hop.cells if cell.removable)
+    after = before - counts["removed"] + counts["added"]
+    write_report(os.path.join(out, "reorder_report.json"), data["design"], outcome.round,
+                 dict(counts, before=before, after=after), vt)
     with open(os.path.join(work, "final_hops.json"), "w") as stream:
         json.dump([{"chain": plan.chain, "piece": plan.piece.name, "driver": plan.driver, "load": plan.load,
                     "cells": [cell.inst for cell in plan.cells], "added": len(plan.added), "swaps": plan.swaps,
                     "slacks": plan.slacks} for plan in outcome.plans], stream, indent=1)
 
-    before = sum(1 for hop in view.hops() for cell in hop.cells if cell.removable)
-    after = before - counts["removed"] + counts["added"]
     routed = {hop.key for hop in view.hops()}
     changed = sum(1 for plan in outcome.plans if (plan.driver, plan.load) not in routed)
     wire_before = sum(outcome.predictor.distances(hop.driver.name, hop.load.name, [])[0] for hop in view.hops())
@@ -1396,5 +1592,6 @@ def write_outputs(out, work, view, scandef, chain_spec, settings, data, outcome,
         before, after, counts["removed"], counts["added"], counts["electrical"], counts["swapped"]))
     say("changed hops: %d of %d; scan wire (pin to pin): %.0f um -> %.0f um" % (
         changed, len(outcome.plans), wire_before, wire_after))
+    say("Vt swaps:\n%s" % "\n".join(vt_text([(outcome.round, vt)])))
     say("chain lengths: %s" % ", ".join("%s %d" % item for item in lengths.items()))
     say("unfixed hops: %d; wrote %d edits to %s" % (len(records), len(edit_list.edits), out))

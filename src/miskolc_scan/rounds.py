@@ -398,9 +398,10 @@ def run_reorder(args, state, out, round_number, settings_path, reference, record
         snapshot = json.load(stream)
     with open(os.path.join(out, "unfixed.json")) as stream:
         predicted = json.load(stream)
+    vt_swaps = reorder.read_report(os.path.join(out, "reorder_report.json"))["vt_swaps"]
     record.electrical.append((state.label, electrical.counts(snapshot)))
     record.reorders.append({"round": round_number, "folder": os.path.basename(out), "edits": edit_list,
-                            "seconds": seconds, "predicted_unfixed": len(predicted)})
+                            "seconds": seconds, "predicted_unfixed": len(predicted), "vt_swaps": vt_swaps})
     record.order.append(("reorder", record.reorders[-1]))
     record.step("reorder round %d" % round_number, seconds)
     return edit_list, snapshot
@@ -592,6 +593,7 @@ def _losses(first, final, margin):
 
 def report_text(design, record, first, final, unfixed, settings, total_seconds, measured=None, plan=None):
     from . import guard as guards
+    from .reorder import vt_text
 
     lines = ["Close report for %s" % design, ""]
 
@@ -625,6 +627,10 @@ def report_text(design, record, first, final, unfixed, settings, total_seconds, 
     for item in record.loops:
         if item["edits"] is not None:
             lines.append("%-14s" % item["next"] + "".join(" %12d" % item["edits"].count(op) for op in ops))
+    lines.append("")
+
+    lines += ["Vt swaps", ""]
+    lines += vt_text([(item["round"], item["vt_swaps"]) for item in record.reorders])
     lines.append("")
 
     lines += ["ECO time against nets touched", ""]

@@ -27,7 +27,8 @@ def test_reorder_writes_its_files_and_no_database(jobs, report):
     run = jobs.get("reorder:main")
     report("reorder exit %s after %.1f s" % (run.code, run.seconds))
     assert run.code == 0, run.describe()
-    for name in ("snapshot.json", "reorder_edits.json", "scan.def", "unfixed.json", "unfixed.txt", "prediction.txt"):
+    for name in ("snapshot.json", "reorder_edits.json", "scan.def", "unfixed.json", "unfixed.txt", "prediction.txt",
+                 "reorder_report.json"):
         report("reorder must write %s" % name)
         assert os.path.exists(run.path(name)), "reorder wrote no %s" % name
     assert run.changed_inputs() == []

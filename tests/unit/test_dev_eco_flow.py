@@ -286,11 +286,12 @@ def test_misses_left_without_a_repair_eco_are_listed(tight):
 def test_close_end_to_end(timed):
     out = os.path.join(timed, "close")
     run([TOOL, "close"] + close_arguments(timed, os.path.join(SPEC, "shift.sdc"), out))
-    for name in ("final.odb", "scan.def", "close_report.txt", "unfixed.json", "round1/snapshot.json"):
+    for name in ("final.odb", "scan.def", "close_report.txt", "unfixed.json", "round1/snapshot.json",
+                 "round1/reorder_report.json"):
         assert os.path.exists(os.path.join(out, name)), name
     report = open(os.path.join(out, "close_report.txt")).read()
     print(report)
-    for heading in ("Steps", "Edits per round", "ECO time against nets touched", "Local repair ECO",
+    for heading in ("Steps", "Edits per round", "Vt swaps", "ECO time against nets touched", "Local repair ECO",
                     "Functional load trials", "Guard error after round 1",
                     "Timing against the first snapshot", "Time per step"):
         assert heading in report

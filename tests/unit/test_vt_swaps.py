@@ -1,5 +1,6 @@
 # Vt swaps of scan-only hold cells in reorder
 
+import json
 import os
 import sys
 
@@ -12,7 +13,8 @@ sys.path.insert(0, os.path.join(ROOT, "tests", "cases", "reorder"))
 import synthetic  # noqa: E402
 from synthetic import Block, ChainSpecEntry, Flop, HoldCell, PieceSpec  # noqa: E402
 
-from miskolc_scan import predict, reorder, snapshot  # noqa: E402
+from miskolc_scan import predict, reorder, rounds, snapshot  # noqa: E402
+from miskolc_scan.errors import ScanError  # noqa: E402
 from miskolc_scan.settings import Settings  # noqa: E402
 
 PARTITION = "u_mux_Y_rise"
@@ -70,6 +72,12 @@ def narrow_routed_branch(data):
     hop["branch_cap_ff"] = {corner: model - 0.2 for corner in data["corners"]}
 
 
+def drop_trials(*masters):
+    def change(data):
+        data["trials"] = [trial for trial in data["trials"] if trial.get("cell") not in masters]
+    return change
+
+
 # a swap that saves a cell
 
 def test_slower_first_cell_saves_the_second_on_a_tight_driver():
@@ -97,6 +105,12 @@ def test_slower_first_cell_saves_the_second_on_a_tight_driver():
     assert [edit["inst"] for edit in ops(edits, "remove_cell")] == ["h1"]
     assert not ops(edits, "add_cell")
     assert min(plan.slacks[corner][0] for corner in plan.slacks) >= outcome.margin
+    assert "it closes with 1 where the best choice without a swap needs 2" in ops(edits, "swap_master")[0]["reason"]
+
+    record = reorder.vt_record(outcome)
+    print("Vt record:", json.dumps({key: value for key, value in record.items() if key != "made"}))
+    assert (record["hops"], record["tried"], record["taken"], record["swaps"], record["cells_saved"]) == (1, 1, 1, 1, 1)
+    assert record["made"][0]["without_swap"] == {"cells": 2, "new_cells": 0}
 
 
 def test_swap_is_taken_before_a_new_cell_replaces_a_routed_one():
@@ -110,6 +124,9 @@ def test_swap_is_taken_before_a_new_cell_replaces_a_routed_one():
     assert len(ops(edits, "swap_master")) == 1 and len(ops(edits, "remove_cell")) == 1
     assert not ops(edits, "add_cell")
     assert min(plan.slacks[corner][0] for corner in plan.slacks) >= outcome.margin
+    record = reorder.vt_record(outcome)
+    assert record["cells_saved"] == 0 and record["made"][0]["without_swap"] == {"cells": 1, "new_cells": 1}
+    assert "keeps a routed cell" in ops(edits, "swap_master")[0]["reason"]
 
 
 # swaps that save nothing
@@ -136,6 +153,149 @@ def test_master_stays_where_a_slower_vt_saves_no_cell(latency, kept):
     assert not ops(edits, "swap_master") and not plan.swaps
     assert len(plan.cells) == kept and not plan.added
     assert all(cell.master == FAST for cell in plan.cells)
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert record["tried"] == 1 and record["taken"] == 0 and record["not_taken"]["no_cell_saved"] == 1
+
+
+# reasons for no swap
+
+def test_slowest_cells_have_no_slower_flavor():
+    block = hop_block(72.0, masters=(SLOW, SLOW))
+    _, _, outcome, edits, _ = run(block)
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert record["tried"] == 0 and record["not_taken"]["no_slower_flavor"] == 1
+
+
+def test_slower_master_without_a_delay_is_uninstanced():
+    block = hop_block(72.0)
+    _, _, outcome, edits, _ = run(block, change=drop_trials(MIDDLE, SLOW))
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert not ops(edits, "swap_master")
+    assert record["tried"] == 0 and record["not_taken"]["master_uninstanced"] == 1
+
+
+def test_slower_master_missing_from_the_liberty_has_no_flavor():
+    def change(data):
+        drop_trials(MIDDLE, SLOW)(data)
+        for corner in data["corners"]:
+            for master in (MIDDLE, SLOW):
+                data["electrical"]["corners"][corner]["liberty"].pop(master, None)
+
+    # the new RVT cell of the settings needs its Liberty, so a slower BUFx2 is the hold cell here
+    block = hop_block(72.0)
+    _, _, outcome, _, _ = run(block, Settings(hold_cells=["BUFx2_ASAP7_75t_R"]), change)
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert record["not_taken"]["no_slower_flavor"] == 1
+
+
+def test_swap_refused_by_the_guard_is_counted():
+    # a heavier input on the slower flavours adds load to f0, whose setup cannot take it
+    def change(data):
+        for corner in data["corners"]:
+            for master in (MIDDLE, SLOW):
+                data["pin_caps"][corner]["%s/A" % master] = 0.8
+
+    block = hop_block(72.0, setup_ps=0.5)
+    _, _, outcome, edits, _ = run(block, change=change)
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert not ops(edits, "swap_master")
+    assert record["tried"] == 1 and record["not_taken"]["functional_guard"] == 1
+
+
+def test_swap_refused_by_an_electrical_limit_is_counted():
+    # a slower flavour whose output slew passes every limit
+    def change(data):
+        for corner in data["corners"]:
+            for master in (MIDDLE, SLOW):
+                pin = data["electrical"]["corners"][corner]["liberty"][master]["pins"]["Y"]
+                pin["transition"] = [{"slews": [0.0, 100.0], "loads": [0.0, 100.0], "related": None,
+                                      "values": [[900.0, 900.0], [900.0, 900.0]]}]
+
+    block = hop_block(72.0, setup_ps=0.5)
+    _, _, outcome, edits, _ = run(block, change=change)
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert not ops(edits, "swap_master")
+    assert record["tried"] == 1 and record["not_taken"]["electrical_limit"] == 1
+
+
+def test_lockup_latches_are_counted_with_their_reason():
+    flops = [Flop("a0", 0.0, 0.0), Flop("a1", 10.0, 0.0),
+             Flop("b0", 30.0, 0.0, tree="u_mux2", clock_net="u_mux2_clk"),
+             Flop("b1", 40.0, 0.0, tree="u_mux2", clock_net="u_mux2_clk")]
+    chain = ChainSpecEntry("chain0", "scan_in[0]", "scan_out[0]", 4,
+                           [PieceSpec(PARTITION, [("floating", ["a0", "a1"])]),
+                            PieceSpec("u_mux2_Y_rise", [("floating", ["b0", "b1"])])],
+                           [("latch", "lock0")])
+    block = Block(flops, [chain], latches={"lock0": (20.0, 0.0, "u_mux")}, trees=("u_mux", "u_mux2"))
+    _, _, outcome, _, _ = run(block)
+    record = reorder.vt_record(outcome)
+    print("latches:", record["lockup_latches"])
+    assert record["lockup_latches"] == {"count": 1, "not_swapped": {"no_slower_flavor": 1}}
+
+    def faster(data):
+        data["latches"]["lock0"]["master"] = "DLLx1_ASAP7_75t_L"
+        for corner in data["corners"]:
+            liberty = data["electrical"]["corners"][corner]["liberty"]
+            liberty["DLLx1_ASAP7_75t_L"] = liberty["DLLx1_ASAP7_75t_R"]
+
+    _, _, outcome, _, _ = run(block, change=faster)
+    record = reorder.vt_record(outcome)
+    print("latches:", record["lockup_latches"])
+    assert record["lockup_latches"] == {"count": 1, "not_swapped": {"lockup_latch": 1}}
+
+
+# reports
+
+def test_reorder_and_close_reports_give_the_swaps(tmp_path):
+    from miskolc_scan.scandef import scandef_of_chains
+
+    block = hop_block(72.0, setup_ps=0.5)
+    settings = Settings()
+    spec = synthetic.chain_spec_for(block)
+    view = snapshot.ScanView(block.netlist, block.chains, spec, settings)
+    data = block.snapshot(view)
+    narrow_routed_branch(data)
+    outcome = reorder.decide(view, block.chains, spec, settings, data, None, 1, say)
+    out, work = tmp_path / "round1", tmp_path / "work"
+    work.mkdir()
+    reorder.write_outputs(str(out), str(work), view, scandef_of_chains("synthetic", block.chains), spec, settings,
+                          data, outcome, say)
+    report = reorder.read_report(str(out / "reorder_report.json"))
+    print("reorder_report.json:", json.dumps(report["vt_swaps"]))
+    assert report["vt_swaps"]["swaps"] == 1 and report["vt_swaps"]["cells_saved"] == 1
+    assert report["hold_cells"]["swapped"] == 1 and report["hold_cells"]["removed"] == 1
+
+    # the close report's section, from the record that close keeps of the round
+    from miskolc_scan.edits import load_edit_list
+
+    record = rounds.Record()
+    entry = {"round": 1, "folder": "round1", "edits": load_edit_list(str(out / "reorder_edits.json")),
+             "seconds": 1.0, "predicted_unfixed": 0, "vt_swaps": report["vt_swaps"]}
+    record.reorders.append(entry)
+    record.order.append(("reorder", entry))
+    text = rounds.report_text("synthetic", record, data, data, [], settings, 1.0)
+    section = text.split("Vt swaps\n\n", 1)[1].split("\n\nECO time", 1)[0]
+    print(section)
+    assert section.splitlines()[2].split() == ["1", "1", "1", "1", "1", "1", "0"]
+    assert "Round 1, hops without a swap: none." in section
+    assert "f0 -> f1: h0 %s -> %s; 1 cells (0 new) against 2 (0 new) without a swap" % (FAST, SLOW) in section
+
+
+def test_a_report_without_the_vt_field_is_refused(tmp_path):
+    path = tmp_path / "reorder_report.json"
+    path.write_text(json.dumps({"format": "miskolc-scan-reorder-report", "version": 1, "design": "synthetic"}))
+    with pytest.raises(ScanError) as error:
+        reorder.read_report(str(path))
+    print(error.value)
+    assert "vt_swaps" in str(error.value)
+    with pytest.raises(ScanError):
+        reorder.read_report(str(tmp_path / "missing.json"))
 
 
 def test_predictor_prices_a_swapped_first_cell_by_its_pin_alone():

@@ -201,9 +201,20 @@ on scan paths, 9 of them port buffers.
 10. The stock stitch leaves the 12 dont-touch synchronizer flops off its
     chains and makes chains of 32 to 217 elements against targets of 205
     and 206, because it keeps each tree and edge apart.
-11. Lockup latches are never swapped to another Vt, because an uninstanced
-    master gives reorder no delay to predict with. The third close and the
-    F5 close made no Vt swap at all.
+11. Lockup latches are never swapped to another Vt, because no trial times
+    a latch of another flavor, so reorder has no delay to predict one with.
+    The third close, the F5 close, release 1.0 and the entropy coder's run
+    made no Vt swap at all. Two faults also kept reorder from swapping hold
+    cells. A new cell of the preferred master closed a hop with as many
+    cells as a swapped routed cell and won because it needed no swap, and a
+    swapped first cell was priced as a new branch against the extracted
+    cap. Both are mended and covered by directed unit tests, but no
+    full-size close has run since, so it is not known whether either block
+    now gets a swap. The 43 hold cells that the third close kept were
+    already RVT, the slowest flavor, and the 22 LVT setup-repair buffers
+    that it kept on scan hops are the cells that a swap could reach. Each
+    round's `reorder_report.json` and the close report's Vt swaps section
+    now give the swaps and the reason for every hop without one.
 12. The synchronizer rule also takes a registered input pipeline (a port
     feeding a flop that alone feeds the next) as a synchronizer, which fixes
     more of the order than needed.
