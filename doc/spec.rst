@@ -814,9 +814,9 @@ missing or has no ``vt_swaps`` field stops with an error.
        the best closing choice without a swap (null when none closes)
 
 A hop without a swap gets exactly one reason. Only a swap that keeps fewer
-routed cells than the hop ends with could have saved one, so the refusals
-of those swaps decide it, and the refusal that stopped most of them is the
-reason.
+routed cells than the hop ends with, or any swap on a hop that no choice
+closes, could have saved a cell, so the refusals of those swaps decide it,
+and the refusal that stopped most of them is the reason.
 
 .. list-table::
    :header-rows: 1

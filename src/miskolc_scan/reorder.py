@@ -819,9 +819,9 @@ class VtOutcome:
     def settle(self, taken, closed, cells=None):
         """Fix the reason once the hop's cells are chosen.
 
-        Only swaps that keep fewer routed cells than the hop ends with could
-        have saved one. Where such swaps were refused, the refusal that
-        stopped most of them is the reason.
+        Only swaps that keep fewer routed cells than the hop ends with, or any
+        swap on a hop left open, could have saved a cell. Where such swaps
+        were refused, the refusal that stopped most of them is the reason.
         """
         self.taken = taken
         self.closed = closed
@@ -830,7 +830,7 @@ class VtOutcome:
         elif self.tried:
             counts = {}
             for kept, reason in self.refused:
-                if cells is None or kept < cells:
+                if cells is None or not closed or kept < cells:
                     counts[reason] = counts.get(reason, 0) + 1
             if counts:
                 self.reason = max(VT_REASONS, key=lambda name: (counts.get(name, 0), -VT_REASONS.index(name)))

@@ -224,6 +224,33 @@ def test_swap_refused_by_an_electrical_limit_is_counted():
     assert record["tried"] == 1 and record["not_taken"]["electrical_limit"] == 1
 
 
+def test_swap_refused_by_the_shift_setup_margin_is_counted():
+    # one fast cell h0 misses hold, and the margin leaves no room for the slower delay
+    block = hop_block(72.0, masters=(FAST,))
+    spec = synthetic.chain_spec_for(block)
+    view = snapshot.ScanView(block.netlist, block.chains, spec, Settings())
+    routed = predict.Predictor(block.snapshot(view)).routed[("f0", "f1")]
+    setup = min(routed["timing"]["slow"]["setup_slack"])
+    settings = Settings(setup_margin_ps=setup - 1.0)
+    print("routed shift setup of f0 -> f1 at slow %.1f ps, margin %.1f ps" % (setup, settings.setup_margin_ps))
+    _, _, outcome, edits, _ = run(block, settings)
+    plan = plan_of(outcome, "f0", "f1")
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"], "hold", {c: round(plan.slacks[c][0], 2) for c in plan.slacks})
+    assert not ops(edits, "swap_master") and not plan.swaps
+    assert record["tried"] == 1 and record["not_taken"]["shift_setup"] == 1
+
+
+def test_dont_touch_hop_keeps_its_masters():
+    block = hop_block(72.0)
+    block.netlist.instances["h0"].dont_touch = True
+    _, _, outcome, edits, _ = run(block)
+    record = reorder.vt_record(outcome)
+    print("Vt record:", record["not_taken"])
+    assert not ops(edits, "swap_master")
+    assert record["tried"] == 0 and record["not_taken"]["dont_touch"] == 1
+
+
 def test_lockup_latches_are_counted_with_their_reason():
     flops = [Flop("a0", 0.0, 0.0), Flop("a1", 10.0, 0.0),
              Flop("b0", 30.0, 0.0, tree="u_mux2", clock_net="u_mux2_clk"),
