@@ -9,13 +9,14 @@ include mk/flow.mk
 include mk/freeze.mk
 include mk/entropy_coder.mk
 
-.PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close
+.PHONY: test unit e2e e2e-flow e2e-close e2e-branch faults tool-e2e tool-close
+.PHONY: e2e-tool-flow e2e-base-cts
 
 # CI entry: unit tests and the entropy coder's bench beside the reduced block's
 # flow, then its close beside the planted faults
 test:
 	$(MAKE) -j3 unit e2e-flow entropy-smoke CORES=8
-	$(MAKE) -j2 e2e-close faults CORES=8
+	$(MAKE) -j3 e2e-close faults e2e-branch CORES=8
 
 unit: freeze-check
 	$(PYTHON) -m pytest -v tests/unit tests/spec tests/checks
@@ -23,9 +24,22 @@ unit: freeze-check
 e2e:
 	$(MAKE) tool-e2e BLOCK=image_pipeline_lite
 
-# The faults read only the routed tool branch, so they run beside its close.
+# The tool branch starts from the baseline's place stage, and the baseline's
+# tree stage runs beside it for the comparison of the two trees. The faults
+# read only the routed tool branch, so they run beside its close.
 e2e-flow:
+	$(PYTHON) flow/driver.py --block image_pipeline_lite --branch base --until place --cores $(CORES)
+	$(MAKE) -j2 e2e-tool-flow e2e-base-cts
+
+e2e-tool-flow:
 	$(PYTHON) flow/driver.py --block image_pipeline_lite --branch tool --cores $(CORES)
+
+e2e-base-cts:
+	$(PYTHON) flow/driver.py --block image_pipeline_lite --branch base --until cts --cores $(CORES)
+
+# both branches of the reduced block after the stitch and after the tree
+e2e-branch:
+	$(PYTHON) -m pytest -v tests/flow
 
 e2e-close:
 	$(MAKE) tool-close BLOCK=image_pipeline_lite

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stage driver for the stock flow, split at global placement."""
+"""Stage driver for the stock flow and its two branches."""
 
 import argparse
 import fnmatch
@@ -61,6 +61,15 @@ STAGES = [
     Stage("report", "branch", "finishing", [], ["flow_summary.json"], runner="report"),
 ]
 
+# The tool branch leaves the baseline after detailed placement, so it takes the
+# baseline's own stock stitch, design repair and legalization, and its stitch
+# replaces the stock chains in the baseline's 3_place.odb.
+BRANCH_POINT = "place"
+BASE_PLACE = Stage("place", "base", "placement", [], ["3_place.odb", "3_place.sdc"])
+TOOL_STAGES = [Stage("stitch", "branch", "placement", [], ["3_place.odb", "3_place.sdc"],
+                     runner="stitch")]
+TOOL_STAGES += STAGES[[stage.name for stage in STAGES].index(BRANCH_POINT) + 1:]
+
 
 def say(message):
     print(f"[flow] {message}", flush=True)
@@ -120,7 +129,7 @@ class Flow:
         self.branch = args.branch
         self.variant = args.variant
         self.stitch = args.stitch or ("miskolc" if self.branch == "tool" else "stock")
-        self.work = Path(args.work) if args.work else PROJECT / "build" / args.block
+        self.work = Path(args.work).resolve() if args.work else PROJECT / "build" / args.block
         self.overrides = dict(item.split("=", 1) for item in args.set)
         self.sections = config_sections(self.config)
         for name in self.overrides:
@@ -261,6 +270,11 @@ class Flow:
         target.mkdir(parents=True, exist_ok=True)
         for name in ["1_synth.sdc", "2_floorplan.sdc"]:
             shutil.copyfile(common / name, target / name)
+        if self.branch == "tool":
+            base = self.results("base")
+            shutil.copyfile(base / "3_place.sdc", target / "3_place.sdc")
+            return self.stitch_miskolc(base / "3_place.odb", target / "3_place.odb", log,
+                                       ["--remove-stock-chains"])
         if self.stitch == "stock":
             return self.stitch_stock(common / "3_3_place_gp.odb", target / "3_3_place_gp.odb", log)
         return self.stitch_miskolc(common / "3_3_place_gp.odb", target / "3_3_place_gp.odb", log)
@@ -345,7 +359,7 @@ class Flow:
             return 1
         return 0
 
-    def stitch_miskolc(self, source, target, log):
+    def stitch_miskolc(self, source, target, log, options=()):
         tool = shutil.which("miskolc-scan")
         if tool is None:
             fail("miskolc-scan is not installed, so the tool branch cannot be stitched")
@@ -355,7 +369,7 @@ class Flow:
         command = [tool, "stitch", "--db", str(source),
                    "--chain-spec", str(PROJECT / self.entry["chains"]),
                    "--sdc", values["FLOW_SDC"], "--settings", str(PROJECT / self.entry["settings"]),
-                   "--out", str(out)]
+                   "--out", str(out), *options]
         for lib in libs:
             command += ["--lib", lib]
         env = self.environment()
@@ -394,10 +408,10 @@ class Flow:
                     return code
                 summary[mode] = json.loads((reports / f"timing_{mode}.json").read_text())
         summary["stages"] = {}
-        for other in STAGES:
+        for flow, other in self.sequence():
             if other.runner == "report":
                 continue
-            stamp = self.stamp(other)
+            stamp = flow.stamp(other)
             if stamp.exists():
                 summary["stages"][other.name] = json.loads(stamp.read_text()).get("elapsed_s")
         summary["hold_buffers"] = self.hold_buffers()
@@ -428,16 +442,53 @@ class Flow:
             f"{cells['hold_scan_only']}), utilization {cells['utilization_pct']:.1f}%")
         say(f"  hold buffers inserted: {summary['hold_buffers']}")
 
+    def baseline(self):
+        """The baseline's flow, whose place stage is the tool branch's start."""
+        return Flow(argparse.Namespace(
+            block=self.block, chains=None, cores=self.cores, branch="base",
+            variant=None, stitch="stock", work=str(self.work), set=[]))
+
+    def sequence(self):
+        """(flow, stage) pairs of the branch in run order."""
+        if self.branch != "tool":
+            return [(self, stage) for stage in STAGES]
+        base = self.baseline()
+        shared = STAGES[:[stage.name for stage in STAGES].index(BRANCH_POINT) + 1]
+        return [(base, stage) for stage in shared] + [(self, stage) for stage in TOOL_STAGES]
+
     def run(self, until):
-        stages = [stage for stage in STAGES]
+        sequence = self.sequence()
         if until:
-            names = [stage.name for stage in stages]
+            names = [stage.name for _, stage in sequence]
             if until not in names:
                 fail(f"unknown stage {until}; stages are {', '.join(names)}")
-            stages = stages[:names.index(until) + 1]
+            last = len(names) - 1 - names[::-1].index(until)
+            sequence = sequence[:last + 1]
         say(f"{self.block}: branch {self.branch}, stitch {self.stitch}, {self.cores} cores, "
             f"work {self.work}")
-        self.run_stages(stages)
+        if self.branch == "tool":
+            # Trial settings and chain specs never reach the baseline, whose
+            # folder every tool branch shares.
+            if self.overrides or self.entry["chains"] != find_block(self.block)["chains"]:
+                say("the baseline through its place stage keeps its own settings and chain spec")
+            base = [stage for flow, stage in sequence if flow is not self]
+            if base:
+                say(f"baseline through {base[-1].name}, the tool branch's start")
+                sequence[0][0].run_stages(base)
+            own = [stage for flow, stage in sequence if flow is self]
+            if own:
+                self.check_branch_point()
+                self.run_stages(own, BASE_PLACE)
+            return
+        self.run_stages([stage for _, stage in sequence])
+
+    def check_branch_point(self):
+        base = self.baseline()
+        place = next(stage for stage in STAGES if stage.name == BRANCH_POINT)
+        previous = STAGES[STAGES.index(place) - 1]
+        if not base.up_to_date(place, base.stage_digest(place, previous)):
+            fail(f"the baseline's {BRANCH_POINT} stage in {base.work_home('branch')} is not up to "
+                 "date, so the tool branch has no start")
 
     def run_stages(self, stages, previous=None, tag=""):
         """Run stages in order, each only when its stamp is out of date."""
@@ -479,11 +530,14 @@ class Flow:
 
     def status(self):
         previous = None
-        for stage in STAGES:
-            ready = previous is None or all((self.output_folder(previous) / name).exists()
+        for flow, stage in self.sequence():
+            if flow is self and self.branch == "tool" and stage.runner == "stitch":
+                previous = BASE_PLACE
+            ready = previous is None or all((flow.output_folder(previous) / name).exists()
                                             for name in previous.outputs)
-            fresh = ready and self.up_to_date(stage, self.stage_digest(stage, previous))
-            say(f"{stage.name:10s} {'up to date' if fresh else 'to run'}")
+            fresh = ready and flow.up_to_date(stage, flow.stage_digest(stage, previous))
+            where = stage.branch if stage.branch == "common" else flow.branch
+            say(f"{where:6s} {stage.name:10s} {'up to date' if fresh else 'to run'}")
             previous = stage
 
 

@@ -62,7 +62,11 @@ def main():
 
     routed = results / "6_final.odb"
     scandef = out / "stitch" / "scan.def"
-    stitched = results / "3_3_place_gp.odb"
+
+    # The count of cells added after stitching starts from the stock-stitched
+    # database on both branches, because the tool branch takes the baseline's
+    # design repair, port buffers included, before its own stitch.
+    stitched = flow.results("base") / "3_3_place_gp.odb"
     final = routed
     final_scandef = scandef if args.branch == "tool" else None
 

@@ -20,11 +20,11 @@ FLOW_DRIVER = $(PYTHON) flow/driver.py --block $(BLOCK) $(FLOW_ARGS)
 baseline:
 	$(FLOW_DRIVER) --branch base
 
-# synthesis to global placement, shared by both branches
+# the baseline through detailed placement, where the tool branch starts
 flow-common:
-	$(FLOW_DRIVER) --until place_gp
+	$(FLOW_DRIVER) --branch base --until place
 
-# the same flow with the project's stitch
+# the project's stitch on the baseline's placed database, then the same flow
 tool-flow:
 	$(FLOW_DRIVER) --branch tool
 
@@ -75,8 +75,8 @@ tool-close-full:
 compare:
 	$(PYTHON) flow/compare.py --block $(BLOCK) --noise-runs "$(NOISE_RUNS)"
 
-# everything at full size. After the shared stages, the baseline and the
-# tool's branch run side by side; the empty-edit ECO waits for both, and runs
+# everything at full size. After the baseline's place stage, the rest of the
+# baseline and the tool's branch run side by side; the empty-edit ECO waits for both, and runs
 # beside the tool branch's finish. Sign-off verdicts and the baseline's trace
 # do not stop the run, because the baseline misses setup by design and its
 # stock chains leave the synchronizers out; compare judges the figures. The
