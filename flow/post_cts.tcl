@@ -92,6 +92,42 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 923 "post_cts: $attached macro clock pins attached"
 
+# Join lockup latches to the built tree
+# The stitch leaves each latch clock pin open so that the tree builder sees
+# the baseline's sinks, and names the element whose leaf net it must share.
+set joined 0
+foreach inst [$block getInsts] {
+  set keys {}
+  foreach property [odb::dbProperty_getProperties $inst] {
+    lappend keys [$property getName]
+  }
+  foreach key $keys {
+    if { ![regexp {^lockup_clock:(.+)$} $key -> pin_name] } {
+      continue
+    }
+    set property [odb::dbStringProperty_find $inst $key]
+    set launch [$block findInst [$property getValue]]
+    if { $launch == "NULL" } {
+      utl::error FLW 915 "post_cts: launching element [$property getValue] of lockup latch [$inst getName] is gone"
+    }
+    set launch_clock [$launch findITerm CLK]
+    if { $launch_clock == "NULL" || [$launch_clock getNet] == "NULL" } {
+      utl::error FLW 916 "post_cts: launching element [$launch getName] of lockup latch [$inst getName] has no clock net"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if { $iterm == "NULL" } {
+      utl::error FLW 917 "post_cts: lockup latch [$inst getName] has no pin $pin_name"
+    }
+    if { [$iterm getNet] != "NULL" } {
+      utl::error FLW 918 "post_cts: clock pin of lockup latch [$inst getName] is already on [[$iterm getNet] getName]"
+    }
+    $iterm connect [$launch_clock getNet]
+    odb::dbProperty_destroy $property
+    incr joined
+  }
+}
+utl::info FLW 919 "post_cts: $joined lockup latch clock pins joined to the leaf nets of their launching elements"
+
 # set dont-touch again
 set property [odb::dbStringProperty_find $block dont_touch_released]
 if { $property == "NULL" } {
