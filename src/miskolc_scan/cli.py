@@ -61,6 +61,10 @@ def stitch_parser():
     parser.add_argument("--settings")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--remove-stock-chains", action="store_true",
+                        help="take the chains of the stock stitch apart before stitching")
+    parser.add_argument("--defer-latch-clocks", action="store_true",
+                        help="leave lockup latch clocks open for the flow's tree stage to join")
     return parser
 
 
@@ -95,10 +99,12 @@ def run_stitch(argv):
 
     say("reading the placed database")
     netlist_path = os.path.join(work, "placed_netlist.json")
-    run_odb("dump.py", {"db": db, "netlist": netlist_path, "sdc": sdc, "libs": libs}, work, args.threads, say)
+    run_odb("dump.py", {"db": db, "netlist": netlist_path, "sdc": sdc, "libs": libs, "placement": True},
+            work, args.threads, say)
     with open(netlist_path) as stream:
         data = json.load(stream)
     netlist = Netlist.from_dict(data)
+    placement = data.get("placement")
 
     try:
         clock_ports = clock_ports_of(data, netlist.ports)
@@ -106,7 +112,9 @@ def run_stitch(argv):
             raise ScanError("the shift-mode SDC %s defines no clock on test clock port %s"
                             % (args.sdc, chain_spec.test_clock))
         liberty_cells = set(data.get("liberty_cells", []))
-        result = stitch(netlist, chain_spec, settings, clock_ports, liberty_cells, say)
+        result = stitch(netlist, chain_spec, settings, clock_ports, liberty_cells, say,
+                        remove_stock_chains=args.remove_stock_chains,
+                        defer_latch_clocks=args.defer_latch_clocks, placement=placement)
     except ScanError as error:
         _write_text(report, "Stitch report for %s\n\nRefusals\n  %s\n\nNo database was written.\n"
                     % (netlist.design, error))
@@ -119,7 +127,16 @@ def run_stitch(argv):
     say("wrote scan.def, stitch_edits.json and stitch_report.txt")
 
     say("applying the edits")
-    run_odb("apply.py", {"db": db, "edits": edits_path, "out": stitched}, work, args.threads, say)
+    job = {"db": db, "edits": edits_path, "out": stitched}
+    if placement is not None and placement.get("legal"):
+        job["check_placement"] = os.path.join(work, "check_placement.rpt")
+    try:
+        run_odb("apply.py", job, work, args.threads, say)
+    except ScanError as error:
+        _remove_stale([stitched, os.path.join(out, "scan.def"), edits_path])
+        _write_text(report, "Stitch report for %s\n\nRefusals\n  %s\n\nNo database was written.\n"
+                    % (netlist.design, error))
+        raise
     say("stitched %d elements into %d chains with %d lockup latches" % (
         len(result.elements), len(result.chains), len(result.latches)))
     return 0

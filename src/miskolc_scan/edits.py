@@ -19,6 +19,7 @@ OPS = {
     "remove_cell": (("inst", "master"), ()),
     "swap_master": (("inst", "from_master", "to_master"), ()),
     "remove_net": (("net",), ()),
+    "defer_clock": (("inst", "pin", "launch"), ()),
 }
 HOP_KEYS = ("chain", "piece", "driver", "load")
 _COORDINATES = ("x_um", "y_um")
@@ -269,6 +270,17 @@ class Overlay:
             if sorted(old_pins or []) != sorted(new_pins):
                 return "masters %s and %s have different pins" % (edit["from_master"], edit["to_master"])
             self.masters[inst] = edit["to_master"]
+        elif op == "defer_clock":
+            inst, pin = edit["inst"], edit["pin"]
+            master = self.master_of(inst)
+            if master is None:
+                return "instance %s does not exist" % inst
+            if pin not in (self.master_pins(master) or []):
+                return "instance %s (%s) has no pin %s" % (inst, master, pin)
+            if self.pin_net(inst, pin) is not None:
+                return "pin %s/%s is on net %s, not open" % (inst, pin, self.pin_net(inst, pin))
+            if self.master_of(edit["launch"]) is None:
+                return "launching element %s does not exist" % edit["launch"]
         else:
             return "unknown op %s" % op
         return None

@@ -21,12 +21,14 @@ class Settings:
     trial_pairs: int = 200
     electrical_buffer: str = "BUFx2_ASAP7_75t_R"
     electrical_margin_floor: float = 0.05
+    site_search_um: float = 20.0
 
     def as_dict(self):
         return {item.name: getattr(self, item.name) for item in fields(self)}
 
 
-_NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps", "electrical_margin_floor"}
+_NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps", "electrical_margin_floor",
+            "site_search_um"}
 _COUNTS = {"max_rounds", "trial_pairs"}
 _MASTERS = {"lockup_rise", "lockup_fall", "electrical_buffer"}
 

@@ -13,7 +13,9 @@ from .netlist import INSTANCE, PORT
 from .order import manhattan, order_nodes
 from .scandef import ScanDef, piece_name
 from .segments import add_dont_touch, add_macro_runs, element_node, groups_of, segment_node, segments_of
+from .sites import place_new_cells
 from .trees import first_stages, nearest_macro, synchronizer_segments, trace_clock
+from .unstitch import find_stock_chains
 
 
 @dataclass
@@ -95,7 +97,8 @@ def check_unstitched(netlist, names):
             continue
         master = netlist.master_of(driver[1])
         if kit.is_scan_flop(master) or kit.is_latch(master):
-            raise ScanError("SI pin of %s is already driven by %s (%s), so the database is stitched"
+            raise ScanError("SI pin of %s is already driven by %s (%s), so the database is stitched; "
+                            "--remove-stock-chains takes the chains of the stock stitch apart"
                             % (name, driver[1], master))
         if not kit.is_tie(master):
             raise ScanError("SI pin of %s is driven by %s (%s); a tie or no connection is expected"
@@ -267,6 +270,7 @@ def place_latches(chains, elements, netlist, settings):
             latches[name] = {
                 "master": master,
                 "clock_net": driver.clock_net,
+                "launch": driver.name,
                 "x_um": round((driver.x_um + load.x_um) / 2.0, 4),
                 "y_um": round((driver.y_um + load.y_um) / 2.0, 4),
                 "chain": chain.name,
@@ -277,11 +281,13 @@ def place_latches(chains, elements, netlist, settings):
     return latches
 
 
-def connection_edits(design, chains, elements, latches, netlist, chain_spec, step="stitch", scandef_name="scan.def"):
+def connection_edits(design, chains, elements, latches, netlist, chain_spec, step="stitch", scandef_name="scan.def",
+                     stock=None, defer_latch_clocks=False):
     edits = EditList(design, step, scandef_name)
     taken_nets = set(netlist.nets)
     view = Overlay(netlist)
     touched = set()
+    port_buffers = stock.port_buffers if stock is not None else {}
 
     def add(op, reason, hop=None, **fields):
         edit = edits.add(op, reason, hop, **fields)
@@ -297,6 +303,27 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
         add("create_net", "scan output %s/%s has no net" % (inst, pin), hop, net=net)
         add("connect", "drive the new scan net", hop, inst=inst, pin=pin, from_net=None, to_net=net)
         return net
+
+    # take the stock chains apart
+    if stock is not None:
+        reason = "stock chain taken apart"
+        for name in stock.si_pins:
+            current = view.pin_net(name, kit.SCAN_IN_PIN)
+            touched.add(current)
+            add("connect", reason, None, inst=name, pin=kit.SCAN_IN_PIN, from_net=current, to_net=None)
+        for port in stock.ports:
+            current = view.port_net(port)
+            touched.add(current)
+            add("connect_port", reason, None, port=port, from_net=current, to_net=None)
+        for name in stock.buffers:
+            master = netlist.master_of(name)
+            for pin in kit.passing_pins(master):
+                current = view.pin_net(name, pin)
+                if current:
+                    touched.add(current)
+                    add("connect", "scan-only buffer of a stock chain removed", None,
+                        inst=name, pin=pin, from_net=current, to_net=None)
+            add("remove_cell", "scan-only buffer of a stock chain removed", None, inst=name, master=master)
 
     # scan enable
     enable_net = netlist.port_net(chain_spec.scan_enable)
@@ -340,7 +367,10 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
     for chain in chains:
         for hop in chain.hops():
             record = hop_record(chain.name, hop.piece, hop.driver or hop.driver_port, hop.load or hop.load_port)
-            if hop.driver is None:
+            if hop.driver is None and hop.driver_port in port_buffers:
+                buffer, _, out_pin = port_buffers[hop.driver_port]
+                net = output_net(buffer, out_pin, record)
+            elif hop.driver is None:
                 net = view.port_net(hop.driver_port)
                 if not net:
                     net = _unique(_clean(hop.driver_port), taken_nets)
@@ -355,8 +385,12 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
                     inst=hop.latch, master=latch["master"], x_um=latch["x_um"], y_um=latch["y_um"])
                 add("connect", "lockup latch data", record,
                     inst=hop.latch, pin=kit.LATCH_DATA_PIN, from_net=None, to_net=net)
-                add("connect", "lockup latch clocked by the driver's clock", record,
-                    inst=hop.latch, pin=kit.LATCH_CLOCK_PIN, from_net=None, to_net=latch["clock_net"])
+                if defer_latch_clocks:
+                    add("defer_clock", "lockup latch joins the driver's leaf net once the tree is built", record,
+                        inst=hop.latch, pin=kit.LATCH_CLOCK_PIN, launch=latch["launch"])
+                else:
+                    add("connect", "lockup latch clocked by the driver's clock", record,
+                        inst=hop.latch, pin=kit.LATCH_CLOCK_PIN, from_net=None, to_net=latch["clock_net"])
                 latch_net = _unique(_clean(hop.latch + "_q"), taken_nets)
                 add("create_net", "lockup latch output", record, net=latch_net)
                 add("connect", "lockup latch output", record,
@@ -385,6 +419,14 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
                         touched.add(current)
                     add("connect", "scan hop", record,
                         inst=hop.load, pin=kit.SCAN_IN_PIN, from_net=current, to_net=net)
+            elif hop.load_port in port_buffers:
+                buffer, in_pin, _ = port_buffers[hop.load_port]
+                current = view.pin_net(buffer, in_pin)
+                if current != net:
+                    if current:
+                        touched.add(current)
+                    add("connect", "buffer of the scan-out port driven by the last element", record,
+                        inst=buffer, pin=in_pin, from_net=current, to_net=net)
             else:
                 current = view.port_net(hop.load_port)
                 if current != net:
@@ -394,6 +436,7 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
                         port=hop.load_port, from_net=current, to_net=net)
 
     # ties and nets left without a load
+    touched.discard(None)
     for net in sorted(touched):
         if not view.net_exists(net):
             continue
@@ -414,9 +457,17 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
 
 # the whole stitch
 
-def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, progress=print):
+def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, progress=print,
+           remove_stock_chains=False, defer_latch_clocks=False, placement=None):
     check_ports(netlist, chain_spec)
-    check_unstitched(netlist, scan_flops(netlist))
+    stock = None
+    if remove_stock_chains:
+        stock = find_stock_chains(netlist, chain_spec, scan_flops(netlist))
+        progress("stock chains: %d SI pins, %d scan-out ports and %d scan-only buffers to take away, "
+                 "%d port buffers kept" % (len(stock.si_pins), len(stock.ports), len(stock.buffers),
+                                           len(stock.port_buffers)))
+    else:
+        check_unstitched(netlist, scan_flops(netlist))
     check_cells(netlist, liberty_cells)
     for master in (settings.lockup_rise, settings.lockup_fall):
         if master not in netlist.masters:
@@ -497,9 +548,23 @@ def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, pr
                             % (chain.name, chain.length, chain.target))
 
     latches = place_latches(chains, elements, netlist, settings)
-    edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec)
+    edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec,
+                             stock=stock, defer_latch_clocks=defer_latch_clocks)
+    notes = []
+
+    # legal sites for the new cells
+    if placement is not None and placement.get("legal"):
+        place_new_cells(edits, placement, netlist.masters, settings.site_search_um, progress)
+        for edit in edits.edits:
+            if edit["op"] == "add_cell" and edit["inst"] in latches:
+                latches[edit["inst"]]["x_um"] = edit["x_um"]
+                latches[edit["inst"]]["y_um"] = edit["y_um"]
+    elif placement is not None:
+        notes.append("the database is not legally placed (%d cells off the site grid), so new cells sit at "
+                     "their nets' point until the flow legalizes them" % placement.get("off_grid", 0))
+        progress(notes[-1])
     progress("%d edits, %d lockup latches" % (len(edits.edits), len(latches)))
-    return StitchResult(netlist.design, elements, chains, segments, edits, latches)
+    return StitchResult(netlist.design, elements, chains, segments, edits, latches, notes)
 
 
 # report
@@ -531,8 +596,8 @@ def report_text(result, netlist):
         lines.append("  none")
     for name in sorted(result.latches):
         latch = result.latches[name]
-        lines.append("  %s  %s  clock net %s  at (%.2f, %.2f)" % (
-            name, latch["master"], latch["clock_net"], latch["x_um"], latch["y_um"]))
+        lines.append("  %s  %s  clock net %s of %s  at (%.3f, %.3f)" % (
+            name, latch["master"], latch["clock_net"], latch["launch"], latch["x_um"], latch["y_um"]))
     lines.append("")
 
     lines.append("Fixed segments")
@@ -543,7 +608,8 @@ def report_text(result, netlist):
     lines.append("")
 
     lines.append("Edits")
-    for op in ("create_net", "connect", "connect_port", "add_cell", "remove_cell", "remove_net", "swap_master"):
+    for op in ("create_net", "connect", "connect_port", "add_cell", "remove_cell", "remove_net", "swap_master",
+               "defer_clock"):
         lines.append("  %-13s %6d" % (op, result.edits.count(op)))
     lines.append("")
     lines.append("Refusals")

@@ -86,6 +86,17 @@ def _need(value, what):
     return value
 
 
+def row_at(block, x, y):
+    """Row whose site grid holds the origin (x, y), or None."""
+    for row in block.getRows():
+        origin = row.getOrigin()
+        width = row.getSite().getWidth()
+        if origin[1] == y and origin[0] <= x < origin[0] + row.getSiteCount() * width \
+                and (x - origin[0]) % width == 0:
+            return row
+    return None
+
+
 def apply_edit(block, edit, touched, created):
     database = block.getDb()
     dbu = block.getDbUnitsPerMicron()
@@ -122,9 +133,15 @@ def apply_edit(block, edit, touched, created):
         inst = odb.dbInst_create(block, master, edit["inst"])
         x = int(round(edit["x_um"] * dbu - master.getWidth() / 2.0))
         y = int(round(edit["y_um"] * dbu - master.getHeight() / 2.0))
+        row = row_at(block, x, y)
+        if row is not None:
+            inst.setOrient(row.getOrient())
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
         created.add(edit["inst"])
+    elif op == "defer_clock":
+        inst = _need(block.findInst(edit["inst"]), "instance %s" % edit["inst"])
+        odb.dbStringProperty_create(inst, "lockup_clock:%s" % edit["pin"], edit["launch"])
     elif op == "remove_cell":
         inst = _need(block.findInst(edit["inst"]), "instance %s" % edit["inst"])
         with Untouched(inst):
@@ -175,6 +192,12 @@ def main(job):
     touched, created = apply_edit_list(block, edit_list)
     progress("applied %d edits, %d nets touched, %d cells new or changed" % (
         len(edit_list.edits), len(touched), len(created)))
+
+    # A legal placement must stay legal, so OpenROAD's own check runs on it
+    # before anything is written.
+    if job.get("check_placement"):
+        tcl(design, "check_placement -verbose -report_file_name {%s}" % job["check_placement"])
+        progress("check_placement found no violation after the edits")
 
     # supply pins of new cells
     if created:

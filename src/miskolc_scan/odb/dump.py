@@ -26,6 +26,48 @@ def master_record(master, dbu):
     }
 
 
+PLACED = ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER")
+
+
+def placement_record(block):
+    """Rows, blockages and the box of every placed cell, in database units."""
+    rows = []
+    for row in block.getRows():
+        site = row.getSite()
+        origin = row.getOrigin()
+        rows.append({"name": row.getName(), "x": origin[0], "y": origin[1],
+                     "site_width": site.getWidth(), "site_height": site.getHeight(),
+                     "count": row.getSiteCount(), "orient": row.getOrient()})
+    by_y = {}
+    for row in rows:
+        by_y.setdefault(row["y"], []).append(row)
+
+    # A cell off every row's site grid means the placement is not legal yet.
+    boxes = {}
+    off_grid = 0
+    for inst in block.getInsts():
+        if inst.getPlacementStatus() not in PLACED:
+            continue
+        box = inst.getBBox()
+        boxes[inst.getName()] = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
+        if inst.getMaster().getType() != "CORE":
+            continue
+        candidates = by_y.get(box.yMin(), [])
+        if not any(row["x"] <= box.xMin() < row["x"] + row["count"] * row["site_width"]
+                   and (box.xMin() - row["x"]) % row["site_width"] == 0 for row in candidates):
+            off_grid += 1
+    blockages = []
+    for blockage in block.getBlockages():
+        if blockage.isSoft():
+            continue
+        box = blockage.getBBox()
+        blockages.append([box.xMin(), box.yMin(), box.xMax(), box.yMax()])
+    core = block.getCoreArea()
+    return {"dbu": block.getDbUnitsPerMicron(), "core": [core.xMin(), core.yMin(), core.xMax(), core.yMax()],
+            "rows": rows, "blockages": blockages, "boxes": boxes, "off_grid": off_grid,
+            "legal": bool(rows) and off_grid == 0}
+
+
 def dump_block(design):
     block = design.getBlock()
     dbu = block.getDbUnitsPerMicron()
@@ -122,6 +164,10 @@ def main(job):
         data["clocks"] = clocks
     if not data["instances"]:
         raise StepError("database %s holds no instances" % job["db"])
+    if job.get("placement"):
+        data["placement"] = placement_record(design.getBlock())
+        progress("%d rows, %d placed cells, %d of them off the site grid" % (
+            len(data["placement"]["rows"]), len(data["placement"]["boxes"]), data["placement"]["off_grid"]))
     with open(job["netlist"], "w") as stream:
         json.dump(data, stream)
     progress("dumped %d instances, %d ports, %d macros" % (
