@@ -274,7 +274,7 @@ class Flow:
             base = self.results("base")
             shutil.copyfile(base / "3_place.sdc", target / "3_place.sdc")
             return self.stitch_miskolc(base / "3_place.odb", target / "3_place.odb", log,
-                                       ["--remove-stock-chains"])
+                                       ["--remove-stock-chains", "--defer-latch-clocks"])
         if self.stitch == "stock":
             return self.stitch_stock(common / "3_3_place_gp.odb", target / "3_3_place_gp.odb", log)
         return self.stitch_miskolc(common / "3_3_place_gp.odb", target / "3_3_place_gp.odb", log)
