@@ -281,6 +281,17 @@ def place_latches(chains, elements, netlist, settings):
     return latches
 
 
+def _own_enable_buffer(netlist, net, scan_enable):
+    """True when net is a branch of the scan enable that feeds one pin alone."""
+    if not net or len(netlist.loads(net)) != 1:
+        return False
+    driver = netlist.driver(net)
+    if driver is None or driver[0] != INSTANCE or not kit.is_buffer(netlist.master_of(driver[1])):
+        return False
+    source = _through_buffers(netlist, net)
+    return source is not None and source[0] == PORT and source[1] == scan_enable
+
+
 def connection_edits(design, chains, elements, latches, netlist, chain_spec, step="stitch", scandef_name="scan.def",
                      stock=None, defer_latch_clocks=False):
     edits = EditList(design, step, scandef_name)
@@ -339,6 +350,8 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
         # A dont-touch load makes the resizer stop with RSZ-3006 when it
         # buffers the scan-enable net, so each dont-touch element gets its
         # own branch buffer beside it.
+        if elements[name].dont_touch and _own_enable_buffer(netlist, current, chain_spec.scan_enable):
+            continue
         if elements[name].dont_touch:
             buffer = _unique(_clean("%s_se_buf" % name), taken_instances)
             branch = _unique(_clean("%s_se" % name), taken_nets)
