@@ -40,6 +40,7 @@ e2e-base-cts:
 # both branches of the reduced block after the stitch and after the tree
 e2e-branch:
 	$(PYTHON) -m pytest -v tests/flow
+	$(PYTHON) flow/stage_timing.py --block image_pipeline_lite --stages place,cts --cores 2
 
 e2e-close:
 	$(MAKE) tool-close BLOCK=image_pipeline_lite
