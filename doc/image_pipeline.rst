@@ -707,9 +707,10 @@ cell on its hop, but records no count of the cells saved.
        or the tool (or a pin count in one of its items) is missing, so no bar
        is judged
 
-``make full BLOCK=image_pipeline`` runs the stages that both branches share
-(synthesis to global placement), and then two lines side by side: the
-baseline with its sign-off and scan checks, and the tool's branch with its
+``make full BLOCK=image_pipeline`` runs the baseline through detailed
+placement, where the tool's branch starts, and then two lines side by side:
+the rest of the baseline with its sign-off and scan checks, and the tool's
+branch with its
 close (on ``CLOSE_CORES`` threads, 8 by default), finish and sign-off. The
 empty-edit ECO and its sign-off wait for the baseline and the close, and run
 beside the finish. The comparison comes last. It runs no seed rerun. A

@@ -34,7 +34,8 @@ no output database is written.
    * - ``stitch``
      - placed database (``--db``), chain spec (``--chain-spec``), shift-mode
        SDC (``--sdc``), Liberty files (``--lib``, repeated), settings
-       (``--settings``, optional)
+       (``--settings``, optional), ``--remove-stock-chains`` and
+       ``--defer-latch-clocks`` (optional)
      - ``stitched.odb``, ``scan.def``, ``stitch_edits.json``,
        ``stitch_report.txt``
    * - ``reorder``
@@ -63,10 +64,54 @@ no output database is written.
      - final database or netlist, ``scan.def``, chain spec
      - the scan checks' reports (see Scan checks)
 
-Normal use is ``stitch`` on the globally placed database, the stock flow from
-there to a routed and extracted database, then ``close``, which runs
+Normal use is ``stitch --remove-stock-chains --defer-latch-clocks`` on the
+stock flow's database after detailed placement, the stock flow from the tree
+stage to a routed and extracted database, then ``close``, which runs
 ``reorder``, ``eco`` and the repair rounds described under ECO. The
-stitched database replaces the placed one at the flow's split point.
+stitched database replaces the placed one at the flow's split point, and
+both branches share everything before it.
+
+Stitch at the branch point
+--------------------------
+
+With ``--remove-stock-chains``, stitch takes the chains of the stock stitch
+apart before it cuts its own. The edits come first in the edit list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - part of a stock chain
+     - edit
+   * - SI pin driven, through buffers only, by a scan element, a scan-in port
+       or no driver
+     - disconnected
+   * - scan-out port driven by a scan element, with no buffer of its own
+     - disconnected
+   * - buffer whose every load is an SI pin, a scan-out port, the input of a
+       scan-out port's buffer, or another such buffer
+     - disconnected and removed
+   * - port buffer: the one buffer that a scan-in port's net feeds, or the one
+       buffer that drives a scan-out port's net alone
+     - kept, and the new chain starts or ends on it
+
+A chain that holds a latch, or an SI pin driven by other logic, is refused.
+No existing cell moves or changes master. When the database is legally
+placed (every placed standard cell on a row's site grid), each new cell goes
+to the free run of sites nearest its requested centre, within
+``site_search_um`` (Manhattan, centre to centre), in the row's orientation,
+without overlap with a placed cell or a hard placement blockage, and inside
+the core. The sites of removed cells are free. Stitch refuses when a cell
+finds no site, and OpenROAD's ``check_placement`` must pass before the
+database is written. On a database that is not legally placed, new cells are
+placed at their requested centres.
+
+With ``--defer-latch-clocks`` every lockup latch has its CLK pin left open and
+a ``defer_clock`` edit, which gives the latch the string property
+``lockup_clock:CLK`` holding the name of its launching element. The flow's
+tree stage connects the pin to the net on that element's CLK pin after the
+tree is built and before the timing repair, so the tree builder sees the
+baseline's sinks alone.
 
 Scan elements and clock trees
 -----------------------------
@@ -322,8 +367,10 @@ Stitch gives every dont-touch element a BUFx2 of its own beside it for SE,
 and another for SI unless the hop's driver is a dont-touch element or a
 lockup latch. Flows hold the nets that feed dont-touch cells, and the resizer
 stops (RSZ-3006, ODB-0372) when such a net also carries the scan-enable tree
-or functional loads. These buffers are made at stitch time, so the hold-cell
-count, which counts cells added after stitching, leaves them out.
+or functional loads. These buffers are made at stitch time. The hold-cell
+count of both branches starts from the baseline's stock-stitched database
+before its design repair, because the tool's branch takes that repair with
+the baseline's database, so an SI buffer counts when it is scan-only.
 
 Edit list
 ---------
@@ -380,6 +427,9 @@ Every edit has ``op``, ``reason`` (text) and, where it belongs to a hop,
    * - ``remove_net``
      - ``net``
      - the net exists and has no connection
+   * - ``defer_clock``
+     - ``inst``, ``pin``, ``launch``
+     - the instance has the pin and it is unconnected, and ``launch`` exists
 
 The edits of ``reorder`` are the difference between the routed netlist's hops
 and the final complete order, made once that order is fixed. They are never a
@@ -1015,8 +1065,12 @@ Refusals
        or a lockup latch master is in no Liberty file, or a lockup latch
        master is unknown to the database; the database holds no scan
        element; an element's clock cannot be traced to a tree; an SI pin is
-       already driven by an element (the database is stitched) or is driven
-       by a cell other than a tie cell; a clock-gating cell of a Liberty file
+       already driven by an element (the database is stitched) without
+       ``--remove-stock-chains``, or is driven by a cell other than a tie
+       cell; with ``--remove-stock-chains``, a latch drives an SI pin or a
+       scan-out port; on a legal placement, a new cell finds no free site
+       within ``site_search_um``, or ``check_placement`` fails after the
+       edits; a clock-gating cell of a Liberty file
        has no unconditional rising and falling arc from its clock pin to its
        output, or its groups cannot be parsed
    * - ``reorder``

@@ -3,9 +3,10 @@ miskolc-scan user guide
 
 miskolc-scan stitches the scan chains of an ASAP7 block of up to 55,000
 standard cells and closes their shift-mode hold after routing. You run it
-twice in your flow. At global placement, ``stitch`` cuts the scan flops into
-chains of the lengths in your chain spec, crosses clock trees only through
-lockup latches, and writes the stitched database with a SCANDEF. After
+twice in your flow. After detailed placement, ``stitch`` takes the stock
+chains out of your stock-stitched database, cuts the scan flops into chains
+of the lengths in your chain spec, crosses clock trees only through lockup
+latches, and writes the stitched database with a SCANDEF. After
 routing and extraction, ``close`` reorders the chains within the SCANDEF's
 freedoms, removes hold cells that the routed timing no longer needs, applies
 the edits by ECO routing, and fixes what remains in one local repair ECO
@@ -29,11 +30,18 @@ Your flow with miskolc-scan
    * - point in the flow
      - stock flow
      - with miskolc-scan
-   * - after global placement
-     - stock scan stitch
-     - ``miskolc-scan stitch``, whose ``stitched.odb`` replaces the placed
-       database
-   * - clock tree, repair, routing, fill
+   * - synthesis to detailed placement
+     - stock scan stitch, stock design repair and legalization
+     - the same database, shared with the stock flow
+   * - after detailed placement
+     - nothing
+     - ``miskolc-scan stitch --remove-stock-chains --defer-latch-clocks``,
+       whose ``stitched.odb`` replaces the placed database
+   * - clock tree
+     - stock tree and repair
+     - the same steps and settings, with the lockup latches joined to the
+       tree before the repair
+   * - repair, routing, fill
      - stock steps at both corners
      - the same steps and settings
    * - after routing and extraction
@@ -89,10 +97,15 @@ setup.
    * - command
      - runs
    * - ``make flow-common BLOCK=image_pipeline_lite FLOW_ARGS="--cores 2"``
-     - synthesis, floorplan and global placement, shared by both branches
+     - the baseline from synthesis through detailed placement, where the
+       tool branch starts
    * - ``make e2e-flow CORES=2``
-     - the tool branch through the stock flow, with ``stitch`` as its stitch
-       stage, to the final report
+     - the baseline through detailed placement, then the tool branch from
+       its ``stitch`` stage to the final report beside the baseline's tree
+       stage
+   * - ``make e2e-branch``
+     - the comparison of both branches after the stitch and after the tree,
+       and their functional WNS and TNS after both stages
    * - ``make e2e-close CORES=2``
      - ``close`` on the routed tool branch, the scan checks, and sign-off's
        constraint checks
@@ -106,7 +119,7 @@ The targets take their core count in three ways: ``flow-common`` through
 ``FLOW_ARGS="--cores N"``, ``tool-finish`` through ``FINISH_CORES=N``, and
 the ``e2e`` targets through ``CORES=N`` (4 when it is not given).
 ``flow-common`` and ``tool-finish`` ignore ``CORES``. ``make e2e-flow`` runs
-the shared stages of ``flow-common`` itself when they are not up to date.
+the baseline's stages of ``flow-common`` itself when they are not up to date.
 With two cores, ``make e2e-flow`` takes about 20 minutes from a clean
 checkout and the close about 16. With three cores, ``flow-common`` took 3.2
 minutes and ``e2e-flow`` after it 13.9 minutes. ``make test`` is the CI run,
@@ -124,9 +137,11 @@ What you provide
      - requirement
    * - placed database
      - ``stitch``, ``replay``
-     - globally placed, every flop already swapped to its scan twin (SDFH for
-       a rising-edge flop, SDFL for a falling-edge one), every SI pin tied or
-       unconnected
+     - detail-placed, every flop already swapped to its scan twin (SDFH for
+       a rising-edge flop, SDFL for a falling-edge one), every SI pin tied,
+       unconnected or on a stock chain (with ``--remove-stock-chains``); a
+       globally placed database is accepted too, and its new cells are left
+       for the flow's legalizer
    * - routed database
      - ``close``, ``reorder``, ``eco``
      - routed and filled, written before extraction (the flow's
@@ -316,6 +331,14 @@ The table holds every key that the tool accepts, by the stage that reads it.
      - ``DHLx1_ASAP7_75t_R``
      - cell name
      - Lockup latch after a falling-edge driver, with the same conditions.
+   * - ``site_search_um``
+     - stitch
+     - um
+     - 20.0
+     - number, at least 0
+     - On a legal placement, every new cell goes to the free site nearest
+       its nets' point, at most this far away (Manhattan, centre to
+       centre). Stitch refuses when a cell finds none.
    * - ``hold_cells``
      - reorder, close
      - cells
@@ -409,6 +432,39 @@ its driver is a dont-touch element or a latch, another for SI, because the
 stock resizer stops on a held net that also carries the scan-enable tree or
 functional loads.
 
+Where it goes in your flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run ``stitch`` after detailed placement, on the database that your stock
+flow built with its own stitch, design repair and legalization. Your
+baseline and your tool branch then share every cell up to that point, and
+the tree builder sees the same sinks on both. With
+``--remove-stock-chains`` the stitch first takes the stock chains apart. It
+disconnects every SI pin that a scan element or a scan-in port drives
+through buffers, and every scan-out port that an element drives, and removes
+every buffer whose loads are all SI pins, scan-out ports or other such
+buffers. The buffer next to each scan port stays as the port's own buffer,
+and the new chain starts or ends on it. Functional loads keep their nets,
+and no existing cell moves or changes master.
+
+On a legal placement, each new cell (lockup latch, SE or SI buffer) is
+placed in the free site nearest its nets' point, on the row's site grid and
+in the row's orientation, without overlap with any placed cell or hard
+blockage and inside the core. Sites of the buffers that the stitch removes
+count as free. OpenROAD's ``check_placement`` runs on the result before it is
+written. On a database that is not legally placed yet, such as a global
+placement, the new cells stay at their nets' point for your flow's
+legalizer, and the report says so.
+
+With ``--defer-latch-clocks`` each lockup latch is left with its CLK pin
+open and carries the string property ``lockup_clock:CLK``, whose value is the
+element that launches into it. Your tree stage must connect that pin to the
+net on the launching element's CLK pin after the tree is built and before
+the timing repair, and remove the property. The image pipeline's
+``flow/post_cts.tcl`` does this and stops with an error when the element or
+its clock net is gone. Without the option, the latch is clocked from the
+driver's clock net at once, which suits a flow with no such step.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 78
@@ -429,6 +485,11 @@ functional loads.
      - output folder, created when missing
    * - ``--threads``
      - threads of each OpenROAD session (default 4)
+   * - ``--remove-stock-chains``
+     - take the stock chains apart first; without it an SI pin that an
+       element drives is refused
+   * - ``--defer-latch-clocks``
+     - leave lockup latch clocks open for your tree stage
 
 .. list-table::
    :header-rows: 1
@@ -445,44 +506,64 @@ functional loads.
      - the edit list that made ``stitched.odb`` from the placed database
    * - ``stitch_report.txt``
      - elements per tree and edge, each chain's target, length, pieces,
-       latches and junctions, every lockup latch with its clock net and
-       location, every fixed segment, the edit counts, and the refusal if
+       latches and junctions, every lockup latch with its driver's clock net
+       and location, every fixed segment, the edit counts, and the refusal if
        there was one
    * - ``work/``
-     - the netlist dump and the OpenROAD logs and job files
+     - the netlist dump, ``check_placement.rpt``, and the OpenROAD logs and
+       job files
 
-Run ``stitch`` on the image pipeline's placed database after
+Run ``stitch`` on the reduced image pipeline's baseline after
 ``make flow-common BLOCK=image_pipeline_lite``:
 
 .. code-block:: sh
 
-   miskolc-scan stitch --db build/$BLOCK/common/results/asap7/$BLOCK/base/3_3_place_gp.odb \
+   miskolc-scan stitch --db build/$BLOCK/base/results/asap7/$BLOCK/base/3_place.odb \
        --chain-spec blocks/image_pipeline/chains_lite.yaml --sdc $FLOWDIR/shift.sdc \
        $(printf -- '--lib %s ' $SLOW_LIBS $FAST_LIBS) \
-       --settings blocks/image_pipeline/settings.yaml --threads 2 --out build/$BLOCK/manual/stitch
+       --settings blocks/image_pipeline/settings.yaml --threads 2 \
+       --remove-stock-chains --defer-latch-clocks --out build/$BLOCK/manual/stitch
 
-Give the stock flow ``stitched.odb`` in place of the placed database and
-keep ``scan.def`` for the close. Note that the stitch adds the latches and
-buffers before the stock repair runs, so the stock hold repair also sees the
-new scan hops.
+Give your tree stage ``stitched.odb`` in place of the placed database and
+keep ``scan.def`` for the close. Note that the new scan hops exist before the
+tree stage's repair runs, so the stock hold repair sees them.
 
 Stitch in the image pipeline's flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow driver (``flow/driver.py``) runs the stock flow in stages and splits
-it after the ``place_gp`` stage. Its ``stitch`` stage reads the shared
-``3_3_place_gp.odb`` of ``build/BLOCK/common``. On the tool branch it runs
-``miskolc-scan stitch`` on that database with the configuration's chain spec,
-the flow's SDC read with ``SIGNOFF_MODE=shift``, and the Liberty files of both
-corners, writes into ``build/BLOCK/tool/stitch/``, and copies
-``stitched.odb`` into the branch's results as ``3_3_place_gp.odb``. The
-``place`` stage and every later one then continue from it. The stage's stamp
-covers the tool's sources and the chain spec, so a change to either redoes
-the stitch and every stage after it. The driver gives ``stitch`` no settings
-file, so the stitch takes the default settings. The image pipeline's file
-holds the defaults of the three stitch keys, so the chains are the same as
-with the file. A stitch key that you change in a block's settings file does
-not reach the flow's stitch.
+The flow driver (``flow/driver.py``) runs the stock flow in stages. The
+baseline (branch ``base``) runs them all, from the shared ``synth``,
+``floorplan`` and ``place_gp`` stages through its stock ``stitch`` and
+``place`` to ``report``. The tool branch starts from the baseline's
+``3_place.odb`` and ``3_place.sdc``. Its ``stitch`` stage runs
+``miskolc-scan stitch --remove-stock-chains --defer-latch-clocks`` on them
+with the configuration's chain spec and settings file, the flow's SDC read
+with ``SIGNOFF_MODE=shift``, and the Liberty files of both corners, writes
+into ``build/BLOCK/tool/stitch/``, and copies ``stitched.odb`` into the
+branch's results as ``3_place.odb``. The ``cts`` stage and every later one
+then run the same ORFS targets and settings as the baseline's. A tool run
+first brings the baseline through ``place`` up to date, and stops when it
+cannot. The stage's stamp covers the baseline's placed database, the tool's
+sources, the settings file and the chain spec, so a change to any of them
+redoes the stitch and every stage after it. A ``--set`` setting or a
+``--chains`` spec given to a tool run never reaches the baseline's stages,
+because every tool branch shares the baseline's folder.
+
+You compare the two branches with ``flow/branch_diff.py --block BLOCK --stage
+STAGE`` (``stitch``, ``cts``, ``grt``, ``route`` or ``final``). It lists
+every cell of the baseline, apart from those that the tool's stitch added or
+removed, whose master, origin or orientation differs in the tool branch, and
+every register and macro clock pin whose driving leaf cell differs by name or
+location, with the clock cells of both trees and whether each lockup latch
+sits on its launching element's leaf net. It prints the counts and writes
+``build/BLOCK/branch_diff/STAGE.json``. ``flow/stage_timing.py --block
+BLOCK`` gives both branches' functional setup WNS and TNS at SS and hold WNS
+and TNS at FF after ``place``, ``cts``, ``grt``, ``route`` and ``final``,
+with placement parasitics through ``cts``, global-route parasitics from
+``route.guide`` at ``grt``, extracted ones at ``route`` and the flow's SPEF
+at ``final``. It stops with an error when a stage's database is missing.
+``make e2e-branch`` checks on the reduced block that the stitch moves no
+functional cell and that both trees are the same.
 
 Closing after extraction
 ------------------------
@@ -1269,16 +1350,17 @@ argument.
      - ``--db`` final database, ``--trace`` (the ``trace.json`` that
        ``trace`` wrote), ``--model`` SRAM model (optional), ``--out``
    * - ``count``
-     - ``--db`` final database, ``--stitched`` (the stitched database, the
-       flow's ``3_3_place_gp.odb`` of the tool branch or the stitch's
-       ``stitched.odb``), ``--chain-spec``, ``--out``
+     - ``--db`` final database, ``--stitched`` (the stock-stitched database
+       before the design repair, the baseline's ``3_3_place_gp.odb``, for
+       both branches), ``--chain-spec``, ``--out``
    * - ``all``
      - the options of ``trace`` and ``count``, and ``--model``
 
 .. code-block:: sh
 
    miskolc-scan trace all --db build/$BLOCK/manual/close/final.odb \
-       --stitched $RESULTS/3_3_place_gp.odb --chain-spec blocks/image_pipeline/chains_lite.yaml \
+       --stitched build/$BLOCK/base/results/asap7/$BLOCK/base/3_3_place_gp.odb \
+       --chain-spec blocks/image_pipeline/chains_lite.yaml \
        --scandef build/$BLOCK/manual/close/scan.def \
        --model blocks/image_pipeline/model/fakeram7_256x32.v --out build/$BLOCK/manual/checks
 
@@ -1550,9 +1632,26 @@ stitch
    * - ``the database holds no scan element``
      - no SDFH or SDFL in the block
      - check the scan swap
-   * - ``SI pin of X is already driven by Y (M), so the database is stitched``
+   * - ``SI pin of X is already driven by Y (M), so the database is stitched;
+       --remove-stock-chains takes the chains of the stock stitch apart``
      - the database was stitched already
-     - stitch the placed database
+     - give ``--remove-stock-chains`` when the stock stitch made the chains
+   * - ``SI pin of X is driven by latch Y (M); the stock stitch adds no
+       lockup latch, so this database holds chains of another stitch``,
+       ``scan-out port P is driven by latch Y; ...``
+     - with ``--remove-stock-chains``, a chain holds a latch
+     - stitch the stock flow's database, not a stitched result
+   * - ``SI pin of X is driven by Y (M); a scan element, a scan-in port, a
+       tie or no connection is expected``
+     - with ``--remove-stock-chains``, SI is driven by logic
+     - tie SI low or leave it open
+   * - ``no free site for X (M) within D um of (X, Y); the database is left
+       as it was``
+     - on a legal placement, no free run of sites near a new cell's nets
+     - free space near the chain's hop or raise ``site_search_um``
+   * - ``apply failed: ... DPL-0033 ...``
+     - ``check_placement`` found a violation after the edits
+     - read ``work/check_placement.rpt``
    * - ``SI pin of X is driven by Y (M); a tie or no connection is
        expected``
      - SI is driven by logic

@@ -19,10 +19,14 @@ You need OpenROAD (with `openroad -python`), OpenSTA, Yosys, Icarus Verilog,
 Verilator and OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`.
 `doc/user_guide.rst` takes a block owner through the inputs, the settings,
 both steps, the outputs and every refusal, on the reduced image pipeline.
+The stitch runs on your stock flow's database after detailed placement, takes
+the stock chains apart, and leaves each lockup latch for your tree stage to
+join to the tree once it is built.
 
 ```
-bin/miskolc-scan stitch --db 3_3_place_gp.odb --chain-spec chains.yaml \
-    --sdc shift.sdc --lib SEQ.lib ... --out build/stitch
+bin/miskolc-scan stitch --db 3_place.odb --chain-spec chains.yaml \
+    --sdc shift.sdc --lib SEQ.lib ... --remove-stock-chains --defer-latch-clocks \
+    --out build/stitch
 bin/miskolc-scan close --db 6_final.odb --scandef build/stitch/scan.def \
     --chain-spec chains.yaml --func-sdc func.sdc --shift-sdc shift.sdc \
     --spef slow=slow.spef --spef fast=fast.spef --lib slow=... --lib fast=... \
@@ -38,9 +42,10 @@ make test
 ```
 
 It checks the freeze manifests of both blocks' baselines, runs the unit and specification
-tests beside the stock flow of the reduced image pipeline's tool branch, and
-then runs `close`, the scan checks and sign-off's constraint checks on that
-branch beside the planted faults.
+tests beside the stock flow of the reduced image pipeline (its baseline through
+the tree stage and its tool branch to the end), and then runs `close`, the scan
+checks and sign-off's constraint checks on the tool branch beside the planted
+faults and the comparison of both branches' trees.
 
 `make full BLOCK=image_pipeline` builds the full-size baseline, its sign-off
 and scan checks, the tool's branch with its close, finish and sign-off, the
