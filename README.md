@@ -278,3 +278,12 @@ on scan paths, 9 of them port buffers.
     found no marker on that run, and its drc group passed on the 36 of 64
     windows that it samples; no full-die deck was run on it. The tool's own
     three ECOs on that block ended with none.
+26. The tool branch now starts from the baseline's placed database, and on
+    the reduced block its tree matched the baseline's on every functional
+    sink (`runs/image_pipeline_lite/branch_point.md`). Neither full-size
+    block has been run with it, so known issues 2 and 5 stay open. No design
+    repair runs between the stitch and the tree stage's timing repair, so
+    a long new scan hop is first repaired there. Stock chains with
+    inverters, and a netlist drop replayed at this branch point, are not
+    handled. Any change to `flow/post_cts.tcl` redoes the baseline from its
+    tree stage, and any change to `flow/driver.py` its report stage.
