@@ -92,6 +92,140 @@ def route_with_retries(route, nets_of_pins, destroy, attempts=ROUTE_ATTEMPTS, pr
                     % (attempts, pins[0]))
 
 
+# clock nets and changed wires
+
+def changed_nets(before, after):
+    """Nets whose wire shapes differ between two signature maps, each with how it changed."""
+    result = {}
+    for name in sorted(set(before) | set(after)):
+        if name in before and name in after and before[name] == after[name]:
+            continue
+        if name not in after:
+            kind = "removed"
+        elif name not in before:
+            kind = "new"
+        elif before[name] is None:
+            kind = "routed"
+        elif after[name] is None:
+            kind = "unrouted"
+        else:
+            kind = "rerouted"
+        result[name] = kind
+    return result
+
+
+def clock_record(clocks, held, changed, edited):
+    """What one ECO did to the block's clock nets."""
+    clocks = set(clocks)
+    moved = sorted(name for name in changed if name in clocks)
+    return {
+        "clock_nets": len(clocks),
+        "held": len(held),
+        "edited": sorted(clocks & set(edited)),
+        "changed": moved,
+        "changed_count": len(moved),
+        "changed_unedited": [name for name in moved if name not in edited],
+    }
+
+
+def clock_report_lines(record, limit=20):
+    lines = ["Clock nets"]
+    lines.append("  clock nets             %6d" % record["clock_nets"])
+    lines.append("  held through the route %6d" % record["held"])
+    lines.append("  named by the edits     %6d" % len(record["edited"]))
+    lines.append("  routing changed        %6d" % record["changed_count"])
+    lines.append("  changed, not edited    %6d" % len(record["changed_unedited"]))
+    for name in record["changed"][:limit]:
+        lines.append("    %s%s" % (name, "" if name in record["edited"] else " (no edit names it)"))
+    if record["changed_count"] > limit:
+        lines.append("    ... %d more in eco_clock.json" % (record["changed_count"] - limit))
+    return lines
+
+
+# placement clear of clock wires
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+class ShapeIndex:
+    """Boxes per layer in square bins, so that a cell is checked against its neighbourhood only."""
+
+    def __init__(self, shapes, size):
+        self.size = size
+        self.bins = {}
+        for layer, boxes in shapes.items():
+            for box in boxes:
+                for key in self._keys(layer, box):
+                    self.bins.setdefault(key, []).append(box)
+
+    def _keys(self, layer, box):
+        for column in range(box[0] // self.size, box[2] // self.size + 1):
+            for row in range(box[1] // self.size, box[3] // self.size + 1):
+                yield layer, column, row
+
+    def get(self, layer, box):
+        found = []
+        for key in self._keys(layer, box):
+            found += self.bins.get(key, ())
+        return found
+
+
+def clear_of(boxes, shapes):
+    """True when no (layer, box) of a cell overlaps a shape of that layer.
+
+    shapes maps a layer to its boxes, or is a ShapeIndex.
+    """
+    for layer, box in boxes:
+        others = shapes.get(layer, box) if isinstance(shapes, ShapeIndex) else shapes.get(layer, ())
+        for other in others:
+            if overlaps(box, other):
+                return False
+    return True
+
+
+def free_positions(x0, site_width, site_count, occupied, width):
+    """Site-aligned x of every place in a row where a cell of this width fits between occupied spans."""
+    sites = -(-width // site_width)
+    taken = [False] * site_count
+    for low, high in occupied:
+        first = max(0, (low - x0) // site_width)
+        last = min(site_count, -(-(high - x0) // site_width))
+        for index in range(first, last):
+            taken[index] = True
+    result = []
+    run = 0
+    for index in range(site_count):
+        run = 0 if taken[index] else run + 1
+        if run >= sites:
+            result.append(x0 + (index - sites + 1) * site_width)
+    return result
+
+
+def nearest_clear(target, rows, width, is_clear, limit):
+    """Nearest free, clear position (row, x) to target within limit (Manhattan, DBU), or None.
+
+    rows is a list of (y, x0, site_width, site_count, occupied) and
+    is_clear(row, x) says whether a cell placed there keeps off every
+    clock shape.
+    """
+    tx, ty = target
+    best, best_distance = None, None
+    for row in sorted(rows, key=lambda item: abs(item[0] - ty)):
+        dy = abs(row[0] - ty)
+        if dy > limit or (best_distance is not None and dy >= best_distance):
+            break
+        positions = free_positions(row[1], row[2], row[3], row[4], width)
+        for x in sorted(positions, key=lambda value: abs(value - tx)):
+            distance = dy + abs(x - tx)
+            if distance > limit or (best_distance is not None and distance >= best_distance):
+                break
+            if is_clear(row, x):
+                best, best_distance = (row, x), distance
+                break
+    return best
+
+
 # one round
 
 class RoundResult:
@@ -114,6 +248,14 @@ class RoundResult:
     def drc(self):
         return self.summary["drc_violations"]
 
+    @property
+    def changed_nets(self):
+        return self.summary["changed_nets"]
+
+    @property
+    def clock(self):
+        return self.summary["clock"]
+
 
 def run_round(db, edits, out, reroute_nets=(), threads=4, progress=say):
     """Apply an edit list, reroute, extract, and return a RoundResult."""
@@ -127,7 +269,8 @@ def run_round(db, edits, out, reroute_nets=(), threads=4, progress=say):
     report = os.path.join(out, "eco_report.txt")
     spefs = {corner: os.path.join(out, "%s.spef" % corner) for corner in CORNERS}
     summary_path = os.path.join(work, "eco_summary.json")
-    for path in [result, report, summary_path] + list(spefs.values()):
+    record = os.path.join(out, "eco_record.json")
+    for path in [result, report, summary_path, record] + list(spefs.values()):
         if os.path.exists(path):
             os.remove(path)
 
@@ -139,6 +282,7 @@ def run_round(db, edits, out, reroute_nets=(), threads=4, progress=say):
         "out": result,
         "report": report,
         "summary": summary_path,
+        "record": record,
         "threads": threads,
     }, work, threads, progress)
 
@@ -212,6 +356,7 @@ def main(argv):
 
     say("%d edits, %d extra nets to reroute" % (len(edit_list.edits), len(extra_nets)))
     outcome = run_round(args.db, args.edits, args.out, extra_nets, args.threads)
-    say("wrote %s, slow.spef and fast.spef in %.0f s (%d nets touched, %d rerouted, %d DRC violations)" % (
-        outcome.db, outcome.seconds, outcome.nets_touched, outcome.nets_rerouted, outcome.drc))
+    say("wrote %s, slow.spef and fast.spef in %.0f s (%d nets touched, %d rerouted, %d DRC violations, "
+        "%d clock nets changed their routing)" % (outcome.db, outcome.seconds, outcome.nets_touched,
+                                                  outcome.nets_rerouted, outcome.drc, outcome.clock["changed_count"]))
     return 0

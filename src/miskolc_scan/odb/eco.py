@@ -8,7 +8,10 @@ sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspa
 
 import odb  # noqa: E402
 
-from miskolc_scan.eco import DRC_ATTEMPTS, drc_nets, fill_masters, flavors_without_fill, route_with_retries  # noqa: E402
+from miskolc_scan.eco import (DRC_ATTEMPTS, ShapeIndex, changed_nets, clear_of, clock_record,  # noqa: E402
+                              clock_report_lines, drc_nets, fill_masters, flavors_without_fill, nearest_clear,
+                              route_with_retries)
+from miskolc_scan.odb import clockhold  # noqa: E402
 from miskolc_scan.edits import check_preconditions, describe_failure, load_edit_list  # noqa: E402
 from miskolc_scan.errors import ScanError  # noqa: E402
 from miskolc_scan.odb.apply import OdbView, apply_edit  # noqa: E402
@@ -18,6 +21,8 @@ SIGNAL_LAYERS = "M2-M7"
 CLOCK_LAYERS = "M4-M7"
 LAYER_ADJUSTMENT = 0.25
 OPS = ("create_net", "connect", "connect_port", "add_cell", "remove_cell", "swap_master", "remove_net")
+CLEAR_SEARCH_UM = 30.0
+SUPPLY = ("POWER", "GROUND")
 
 
 def routed_net_count(block):
@@ -80,6 +85,145 @@ def nets_of_pins(block, pins):
     return names
 
 
+# new cells clear of clock wires
+
+def checked_layers(master):
+    """Layers of a master's pins, with the routing layer above each, where their access vias land."""
+    layers = set()
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in SUPPLY:
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None:
+                    continue
+                layers.add(layer.getName())
+                cut = layer.getUpperLayer()
+                above = cut.getUpperLayer() if cut is not None else None
+                if above is not None:
+                    layers.add(above.getName())
+    return layers
+
+
+def placed_box(inst, box):
+    """A master box as placed with the instance, for the orientations of standard-cell rows."""
+    x, y = inst.getLocation()
+    master = inst.getMaster()
+    width, height = master.getWidth(), master.getHeight()
+    orient = inst.getOrient()
+    x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
+    if orient in ("MY", "R180"):
+        x1, x2 = width - x2, width - x1
+    if orient in ("MX", "R180"):
+        y1, y2 = height - y2, height - y1
+    if orient not in ("R0", "MX", "MY", "R180"):
+        raise StepError("instance %s has orientation %s, which no standard-cell row gives"
+                        % (inst.getName(), orient))
+    return (x + x1, y + y1, x + x2, y + y2)
+
+
+def cell_boxes(inst, layers):
+    """Pin and obstruction boxes of a placed instance on the checked layers, as (layer, box)."""
+    master = inst.getMaster()
+    pin_layers = set()
+    boxes = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in SUPPLY:
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                layer = box.getTechLayer()
+                if layer is None:
+                    continue
+                item = placed_box(inst, box)
+                pin_layers.add(layer.getName())
+                boxes.append((layer.getName(), item))
+                cut = layer.getUpperLayer()
+                above = cut.getUpperLayer() if cut is not None else None
+                if above is not None and above.getName() in layers:
+                    boxes.append((above.getName(), item))
+    for box in master.getObstructions():
+        layer = box.getTechLayer()
+        if layer is None or layer.getName() not in pin_layers:
+            continue
+        boxes.append((layer.getName(), placed_box(inst, box)))
+    return boxes
+
+
+def row_table(block, skip):
+    """Rows as (y, x0, site width, site count, occupied spans, row) with every placed cell but skip."""
+    rows = []
+    for row in block.getRows():
+        x0, y0 = row.getOrigin()
+        site = row.getSite()
+        rows.append([y0, x0, site.getWidth(), row.getSiteCount(), [], row, y0 + site.getHeight()])
+    for inst in block.getInsts():
+        if inst.getName() in skip or not inst.isPlaced():
+            continue
+        box = inst.getBBox()
+        for row in rows:
+            if box.yMin() < row[6] and row[0] < box.yMax():
+                row[4].append((box.xMin(), box.xMax()))
+    for blockage in block.getBlockages():
+        box = blockage.getBBox()
+        for row in rows:
+            if box.yMin() < row[6] and row[0] < box.yMax():
+                row[4].append((box.xMin(), box.xMax()))
+    return [tuple(row[:6]) for row in rows]
+
+
+def place_clear_of_clocks(block, names, shapes, limit_um=CLEAR_SEARCH_UM):
+    """Move each new cell whose pins would touch a clock wire to the nearest free site that keeps clear.
+
+    Returns (moved, stuck): moved as (name, from, to) in DBU, stuck as
+    the names for which no such site lies within limit_um.
+    """
+    moved, stuck = [], []
+    limit = int(limit_um * block.getDbUnitsPerMicron())
+    for name in sorted(names):
+        inst = block.findInst(name)
+        if inst is None or not inst.isPlaced():
+            continue
+        layers = checked_layers(inst.getMaster())
+        if clear_of(cell_boxes(inst, layers), shapes):
+            continue
+        start = inst.getLocation()
+        orient = inst.getOrient()
+        box = inst.getBBox()
+        rows = row_table(block, {name})
+
+        def is_clear(row, x):
+            inst.setOrient(row[5].getOrient())
+            inst.setLocation(x, row[0])
+            return clear_of(cell_boxes(inst, layers), shapes)
+
+        found = nearest_clear((box.xMin(), box.yMin()), rows, box.xMax() - box.xMin(), is_clear, limit)
+        if found is None:
+            inst.setOrient(orient)
+            inst.setLocation(*start)
+            stuck.append(name)
+            continue
+        row, x = found
+        inst.setOrient(row[5].getOrient())
+        inst.setLocation(x, row[0])
+        inst.setPlacementStatus("PLACED")
+        moved.append((name, tuple(start), (x, row[0])))
+    return moved, stuck
+
+
+def clock_shapes(block, names):
+    """Metal of the named nets per layer, in bins of about 2 um."""
+    shapes = {}
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            continue
+        for layer, boxes in clockhold.layer_boxes(net).items():
+            shapes.setdefault(layer, []).extend(boxes)
+    return ShapeIndex(shapes, 2 * block.getDbUnitsPerMicron())
+
+
 def detailed_route(design, drc_report):
     """Run detailed_route and return (ok, its messages)."""
     design.evalTclString("utl::teeStringBegin")
@@ -138,6 +282,13 @@ def main(job):
     if missing:
         raise StepError("net %s of the reroute list does not exist" % missing[0])
 
+    # record every wire and the clock nets
+    timer.start("recording wires and clock nets")
+    clocks = clockhold.clock_nets(block)
+    before = clockhold.signatures(block)
+    progress("%d clock nets, %d signal nets with a wire" % (len(clocks), sum(1 for value in before.values()
+                                                                              if value is not None)))
+
     # fill cells for every Vt flavor that the block will hold
     fills = fill_masters(lambda name: database.findMaster(name) is not None)
     masters = placed_masters(block)
@@ -180,6 +331,22 @@ def main(job):
     finally:
         for inst in locked:
             inst.setPlacementStatus("PLACED")
+
+    # move new cells off clock wires
+    moved, stuck = [], []
+    added = {edit["inst"] for edit in edit_list.edits if edit["op"] == "add_cell"} & created
+    if added:
+        timer.start("keeping %d new cells clear of clock wires" % len(added))
+        shapes = clock_shapes(block, clocks - edited_nets)
+        moved, stuck = place_clear_of_clocks(block, added, shapes)
+        for name, start, end in moved:
+            progress("moved %s from (%d, %d) to (%d, %d) to keep its pins off clock wires"
+                     % (name, start[0], start[1], end[0], end[1]))
+        for name in stuck:
+            progress("warning: no free site within %.0f um keeps %s off clock wires; it stays where "
+                     "detailed_placement put it" % (CLEAR_SEARCH_UM, name))
+        if moved:
+            tcl(design, "check_placement -verbose")
     for name in created:
         inst = block.findInst(name)
         if inst is None:
@@ -200,6 +367,13 @@ def main(job):
     timer.start("incremental global routing")
     tcl(design, "global_route -end_incremental")
 
+    # The router rips up and moves clock nets beside the ones it routes.
+    # Every clock net that no edit reroutes gets a FIXED first path, which
+    # is all that the router reads of a wire's type, so it keeps the net.
+    timer.start("fixing clock wires")
+    held = clockhold.fix(block, clocks - set(reroute))
+    progress("%d of %d clock nets fixed through detailed routing" % (len(held), len(clocks)))
+
     # An ECO route can stop with DRT-1231 on a pin of a net that it never
     # touched. Destroying that net's wire lets the router find a new access,
     # so the route is tried again a few times.
@@ -209,21 +383,23 @@ def main(job):
         retried = route_with_retries(
             lambda: detailed_route(design, drc_report),
             lambda pins: nets_of_pins(block, pins),
-            lambda names: reroute_window(design, block, names),
+            lambda names: reroute_window(design, block, clockhold.let_go(held, names)),
             progress=progress)
     except ScanError as error:
         raise StepError(str(error))
 
     # Violations that the router leaves often sit on nets beside the touched
-    # ones, clock nets among them. Their wires are destroyed and routed again.
+    # ones. Their wires are destroyed and routed again, except those of the
+    # fixed clock nets, so the other net of such a violation moves.
     drc_retried = []
+    fixed_names = {item.net.getName() for item in held}
     for attempt in range(1, DRC_ATTEMPTS + 1):
         if not drc_count(drc_report):
             break
         with open(drc_report) as stream:
             named = drc_nets(stream.read())
         nets = [name for name in named if block.findNet(name) is not None
-                and not block.findNet(name).isSpecial()]
+                and not block.findNet(name).isSpecial() and name not in fixed_names]
         timer.start("routing again the %d signal nets of %d DRC violations (attempt %d of %d)"
                     % (len(nets), drc_count(drc_report), attempt, DRC_ATTEMPTS))
         destroyed_again = reroute_window(design, block, nets)
@@ -235,6 +411,16 @@ def main(job):
             raise StepError("detailed_route failed while routing DRC nets again: %s"
                             % (text.strip().splitlines() or ["no message"])[-1])
         progress("%d DRC violations after routing %d nets again" % (drc_count(drc_report), len(destroyed_again)))
+
+    timer.start("giving %d fixed clock nets back their own wires" % len(held))
+    clockhold.unfix(held)
+
+    # compare every wire with its state before the ECO
+    timer.start("comparing wires")
+    changed = changed_nets(before, clockhold.signatures(block))
+    clock = clock_record(clocks, held, changed, set(reroute))
+    progress("%d nets changed their routing, %d of them clock nets (%d that no edit names)"
+             % (len(changed), clock["changed_count"], len(clock["changed_unedited"])))
 
     timer.start("fill and global connections")
     tcl(design, "filler_placement {%s}" % " ".join(fills))
@@ -262,6 +448,15 @@ def main(job):
     lines.append("  nets retried (DRT-1231) %5d" % len(retried))
     lines.append("  nets retried (DRC)     %6d" % len(drc_retried))
     lines.append("  DRC violations         %6s" % ("unknown" if violations is None else violations))
+    lines.append("  nets whose routing changed %2s%d" % ("", len(changed)))
+    lines.append("")
+    lines += clock_report_lines(clock)
+    lines.append("")
+    lines.append("New cells off clock wires")
+    lines.append("  moved                  %6d" % len(moved))
+    lines.append("  no clear site found    %6d" % len(stuck))
+    for name in stuck:
+        lines.append("    %s" % name)
     lines.append("")
     lines.append("Time per step (s)")
     for name, seconds in timer.steps:
@@ -272,6 +467,17 @@ def main(job):
     if violations is None:
         os.remove(job["out"])
         raise StepError("the router wrote no DRC report, so the DRC count is unknown")
+    record = {
+        "design": block.getName(),
+        "drc_violations": violations,
+        "clock": clock,
+        "changed_nets": changed,
+        "new_cells_moved": [{"inst": name, "from": list(start), "to": list(end)} for name, start, end in moved],
+        "new_cells_on_clock_wires": stuck,
+    }
+    if job.get("record"):
+        with open(job["record"], "w") as stream:
+            json.dump(record, stream, indent=1)
     if job.get("summary"):
         with open(job["summary"], "w") as stream:
             json.dump({
@@ -283,6 +489,10 @@ def main(job):
                 "nets_retried": retried,
                 "nets_retried_drc": drc_retried,
                 "drc_violations": violations,
+                "clock": clock,
+                "changed_nets": changed,
+                "new_cells_moved": record["new_cells_moved"],
+                "new_cells_on_clock_wires": stuck,
                 "fill_masters": fills,
                 "steps": [[name, seconds] for name, seconds in timer.steps],
             }, stream, indent=1)
