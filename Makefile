@@ -9,13 +9,14 @@ include mk/flow.mk
 include mk/freeze.mk
 include mk/entropy_coder.mk
 
-.PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close
+.PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close eco-clock
 
 # CI entry: unit tests and the entropy coder's bench beside the reduced block's
-# flow, then its close beside the planted faults
+# flow, then its close beside the planted faults, then the ECO's clock test
 test:
 	$(MAKE) -j3 unit e2e-flow entropy-smoke CORES=8
 	$(MAKE) -j2 e2e-close faults CORES=8
+	$(MAKE) eco-clock
 
 unit: freeze-check
 	$(PYTHON) -m pytest -v tests/unit tests/spec tests/checks
@@ -38,6 +39,10 @@ tool-e2e:
 tool-close:
 	$(PYTHON) flow/post_route.py --block $(BLOCK) --branch tool --cores $(CORES)
 	signoff run signoff/$(BLOCK).toml --only sdc,constrained,exceptions -D branch=tool --out build/$(BLOCK)/signoff/tool_constraints
+
+# A new cell placed on a clock wire of the routed reduced block, through the ECO
+eco-clock:
+	$(PYTHON) -m pytest -v -s tests/eco
 
 faults:
 	$(PYTHON) tests/faults/plant.py --catch tests/faults/catch.yaml --jobs 3 --skip-control
