@@ -170,9 +170,33 @@ def timing_summary(signoff, runs):
     return rows
 
 
+def noise_samples(work, runs):
+    """The runs that give the noise: the baseline, and every rerun whose router left no violation.
+
+    A rerun that ended with router violations is no sample of the noise,
+    because its spread would then include a layout that sign-off fails.
+    """
+    samples = []
+    for run in runs:
+        if run == "base":
+            samples.append(run)
+            continue
+        record = load(work / run / "noise.json")
+        count = field(record, "router_violations", f"{run}'s noise.json")
+        if isinstance(count, bool) or not isinstance(count, int):
+            raise Missing(f"{run}'s noise.json gives no whole number of router violations")
+        if count:
+            say(f"{run} ended with {count} router violations, so it is not a noise sample and gives no allowance")
+        else:
+            samples.append(run)
+    if samples == ["base"]:
+        say("no rerun is a noise sample, so every allowance is 0")
+    return samples
+
+
 def compare(work, signoff, noise_runs=NOISE_RUNS):
     rows = []
-    runs = ["base"] + [run for run in noise_runs if run != "base"]
+    runs = noise_samples(work, ["base"] + [run for run in noise_runs if run != "base"])
     say(f"noise from {', '.join(runs)}")
 
     # read every report first, so that a missing one stops the comparison

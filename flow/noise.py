@@ -262,7 +262,12 @@ def seed_run(driver, finish, block, seed, cores, recorded):
     # the record must say rather than count as a measured noise.
     routed = target / "5_2_route.odb"
     same = driver.file_digest(routed) == driver.file_digest(origin / "5_2_route.odb")
-    record = {"or_seed": seed, "route_sha256": driver.file_digest(routed), "same_route_as_baseline": same}
+    drc = flow.reports("branch") / "5_route_drc.rpt"
+    if not drc.is_file():
+        fail(f"seed {seed}: no {drc}, so its router violations are unknown")
+    violations = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type"))
+    record = {"or_seed": seed, "route_sha256": driver.file_digest(routed), "same_route_as_baseline": same,
+              "router_violations": violations}
     (flow.work_home("branch") / "noise.json").write_text(json.dumps(record, indent=1) + "\n")
     if same:
         say(f"seed {seed}: warning: 5_2_route.odb is identical to the baseline's, so OR_SEED={seed} "
@@ -331,6 +336,17 @@ def empty_eco(driver, finish, block, tool, cores, recorded):
     for line in (out / "eco_report.txt").read_text().splitlines():
         if re.match(r"^\s+(nets|wires|DRC)", line):
             say("  " + line.strip())
+
+    # Compare takes this run as a noise sample only when the router left it clean.
+    record_path = out / "eco_record.json"
+    if not record_path.is_file():
+        fail(f"the empty-edit ECO wrote no {record_path}")
+    record = json.loads(record_path.read_text())
+    noise = {"run": "eco0", "router_violations": record["drc_violations"],
+             "clock_nets_changed": record["clock"]["changed"], "record": str(record_path)}
+    (home / "noise.json").write_text(json.dumps(noise, indent=1) + "\n")
+    say(f"empty-edit ECO: {noise['router_violations']} router violations, "
+        f"{len(noise['clock_nets_changed'])} clock nets changed their routing")
 
     settings_list = [f"{name}={value}" for name, value in recorded.items()]
     finish.finish(block, "base", "eco0", out / "eco.odb", "base", cores, settings_list)

@@ -95,6 +95,7 @@ def inputs():
     flush = [{"chain": entry["name"], "elements": entry["length"], "depth": entry["length"],
               "parity": 1, "problem": None} for entry in chains]
     files = {f"signoff/{run}/report.json": report(run) for run in BASE_RUNS}
+    files.update({f"{run}/noise.json": {"router_violations": 0} for run in BASE_RUNS if run != "base"})
     files["signoff/tool-final/report.json"] = tool_report()
     files["base/checks/count.json"] = {"total": 15, "second_count": {"total": 10}}
     files["tool/checks/count.json"] = {"total": 9, "second_count": {"total": 7}}

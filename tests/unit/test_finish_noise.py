@@ -214,6 +214,7 @@ def test_noise_empty_edit_list(project, tmp_path):
             shutil.copyfile(command[command.index("--edits") + 1], {str(caught)!r})
             (out / "eco.odb").write_text("eco\\n")
             (out / "eco_report.txt").write_text("  nets 0\\n")
+            (out / "eco_record.json").write_text(json.dumps({{"drc_violations": 2, "clock": {{"changed": []}}}}))
             return subprocess.CompletedProcess(command, 0)
 
         noise.subprocess.run = fake_run
@@ -225,6 +226,8 @@ def test_noise_empty_edit_list(project, tmp_path):
     print(result.stdout + result.stderr)
     assert result.returncode == 0
     assert caught.is_file(), "the ECO was not given an edit list"
+    noise_record = json.loads((work / "base-eco0" / "noise.json").read_text())
+    assert noise_record["router_violations"] == 2, "compare cannot read the ECO's router violations"
 
     # check the format of the specification's edit list
     edits = json.loads(caught.read_text())
