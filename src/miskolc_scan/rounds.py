@@ -8,7 +8,7 @@ import shutil
 import time
 from types import SimpleNamespace
 
-from . import electrical, kit
+from . import disturbed, electrical, kit
 from .errors import ScanError
 
 CORNERS = ("slow", "fast")
@@ -362,6 +362,7 @@ class Record:
         self.order = []
         self.loops = []
         self.electrical = []
+        self.disturbed = []
 
     def step(self, name, seconds):
         self.steps.append((name, seconds))
@@ -458,7 +459,7 @@ def repair(args, state, settings, first, out, record):
     Returns the state that is judged, its snapshot, the plan made before the
     repair ECO, the snapshot it was made on, and round 1's guard error.
     """
-    from .edits import write_edit_list
+    from .edits import check_preconditions, describe_failure, write_edit_list
 
     snapshot, netlist = time_state(args, state, settings, record)
     record.electrical.append((state.label, electrical.counts(snapshot)))
@@ -474,21 +475,71 @@ def repair(args, state, settings, first, out, record):
                                         len(plan.guard_misses), len(plan.isolations)))
     say("%d electrical violations on %s: %d scan nets take a buffer, %d violations are out of reach"
         % (sum(electrical.counts(snapshot).values()), state.label, len(plan.slew), len(plan.slew_others)))
-    if not plan.repairs and not plan.isolations and not plan.slew:
+
+    # endpoints behind rerouted nets, against the close's input
+    endpoints = disturbed_repairs(args, state, netlist, snapshot, plan, settings, record)
+    if not plan.repairs and not plan.isolations and not plan.slew and not endpoints:
         return state, snapshot, plan, snapshot, measured
     label = "repair1"
     folder = os.path.join(out, label)
     os.makedirs(folder, exist_ok=True)
     edit_list = repair_edits(snapshot["design"], plan.repairs, netlist, plan.isolations)
     electrical.add_repair_edits(edit_list, plan.slew, settings.electrical_buffer, netlist)
+    disturbed.add_repair_edits(edit_list, endpoints, netlist)
+    failure = check_preconditions(edit_list, netlist)
+    if failure is not None:
+        raise ScanError("internal: endpoint repair edits fail their preconditions: %s" % describe_failure(failure))
     entry.update(edits=edit_list, next=label)
     edits_path = os.path.join(folder, "repair_edits.json")
     write_edit_list(edit_list, edits_path)
     result = run_eco(args, state, edits_path, folder, label, record)
     judged = State(label, folder, result.db, dict(result.spef), state.scandef)
-    final, _ = time_state(args, judged, settings, record)
+    final, final_netlist = time_state(args, judged, settings, record)
     record.electrical.append((judged.label, electrical.counts(final)))
+
+    # losses left after the last ECO, each with its reason
+    after = disturbed.check(args, judged, final_netlist, record.ecos, settings.guard_margin_ps, say)
+    fixed = {item.endpoint for item in endpoints}
+    for loss in after["losses"]:
+        if loss.endpoint in fixed:
+            reason = "the local repair ECO gave this endpoint a hold cell, and it is the last ECO"
+        else:
+            reason = "left after the local repair ECO, which is the last one"
+        after["left"].append((loss, reason))
+    record.disturbed.append(after)
     return judged, final, plan, snapshot, measured
+
+
+def disturbed_repairs(args, state, netlist, snapshot, plan, settings, record):
+    """Hold cells for endpoints whose slack a changed route lowered below the rule, before the repair ECO."""
+    from .predict import Predictor
+
+    found = disturbed.check(args, state, netlist, record.ecos, settings.guard_margin_ps, say)
+    predictor = Predictor(snapshot)
+    used = set(netlist.instances) | set(netlist.nets)
+    counter = [0]
+
+    def name_for():
+        while True:
+            inst = "miskolc_repair1_endpoint_%d" % counter[0]
+            counter[0] += 1
+            if inst not in used and inst + "_y" not in used:
+                used.update((inst, inst + "_y"))
+                return inst, inst + "_y"
+
+    def delays(master, corner):
+        return predictor.cell_delay(master, corner, "early"), predictor.cell_delay(master, corner, "late")
+
+    busy = {item.hop["load_pin"] for item in plan.repairs} | {item.first_pin for item in plan.isolations}
+    busy |= {item.far_pin for item in plan.slew}
+    floors = {"functional": settings.guard_margin_ps, "shift": settings.setup_margin_ps}
+    fixes, left = disturbed.plan(found["losses"], netlist, found["after"], delays, settings.hold_cells, floors,
+                                 busy, name_for)
+    found.update(repaired=len(fixes), left=left)
+    record.disturbed.append(found)
+    say("%d endpoints behind changed routes take a hold cell, %d losses have no order-keeping fix"
+        % (len(fixes), len(left)))
+    return fixes
 
 
 def leftover(plan, snapshot, repaired):
@@ -675,6 +726,7 @@ def report_text(design, record, first, final, unfixed, settings, total_seconds, 
         lines.append("Not measured, because round 1 made no edit that an ECO applied.")
     lines.append("")
     lines += electrical.report_lines(record.electrical)
+    lines += disturbed.report_lines(record.disturbed)
 
     lines += ["Timing against the first snapshot", ""]
     before, after = _figures(first), _figures(final)
@@ -718,7 +770,8 @@ def main(argv):
     out = os.path.abspath(args.out)
     work = os.path.join(out, "work")
     os.makedirs(work, exist_ok=True)
-    results = [os.path.join(out, name) for name in ("final.odb", "scan.def", "close_report.txt", "unfixed.json")]
+    results = [os.path.join(out, name) for name in ("final.odb", "scan.def", "close_report.txt", "unfixed.json",
+                                                    "disturbed.json")]
     for path in results:
         if os.path.exists(path) and os.path.samefile(path, args.db):
             raise ScanError("output %s would overwrite an input" % path)
@@ -757,6 +810,8 @@ def main(argv):
     unfixed = leftover(plan, snapshot, state.label == "repair1")
     unfixed += with_slacks(electrical.unfixed_records(snapshot), snapshot)
     unfixed_report.write_json(unfixed, os.path.join(out, "unfixed.json"))
+    with open(os.path.join(out, "disturbed.json"), "w") as stream:
+        json.dump(disturbed.records(record.disturbed), stream, indent=1)
 
     # results
     shutil.copyfile(state.db, os.path.join(out, "final.odb"))

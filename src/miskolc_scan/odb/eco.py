@@ -490,6 +490,7 @@ def main(job):
                 "nets_retried_drc": drc_retried,
                 "drc_violations": violations,
                 "clock": clock,
+                "clock_nets": sorted(clocks),
                 "changed_nets": changed,
                 "new_cells_moved": record["new_cells_moved"],
                 "new_cells_on_clock_wires": stuck,
