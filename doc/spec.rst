@@ -49,11 +49,13 @@ no output database is written.
    * - ``eco``
      - routed database before extraction, edit list, settings (checked, no
        key used), optionally a list of nets to reroute (``--reroute-nets``)
-     - ``eco.odb``, ``slow.spef``, ``fast.spef``, ``eco_report.txt``
+     - ``eco.odb``, ``slow.spef``, ``fast.spef``, ``eco_report.txt``,
+       ``eco_record.json``
    * - ``close``
      - the inputs of ``reorder``
      - ``round1/``, ``eco1/``, ``round2/``, ``eco2/``, ``repair1/``,
-       ``final.odb``, ``scan.def``, ``unfixed.json``, ``close_report.txt``
+       ``final.odb``, ``scan.def``, ``unfixed.json``, ``disturbed.json``,
+       ``close_report.txt``
    * - ``replay``
      - new placed database, old ``scan.def``, chain spec, shift-mode SDC,
        Liberty
@@ -716,9 +718,46 @@ exactly these fixes:
      - one ``electrical_buffer`` at the midpoint of the scan net's branch,
        as described under Electrical limits
      - the electrical checks ask for one
+   * - endpoint hold cell
+     - on the endpoint's pin alone, at the endpoint's cell or port
+     - the endpoint lies behind a rerouted net (see below) and has lost hold
+       there; the cell is the first buffer or HB delay cell of
+       ``hold_cells`` that brings every lost hold slack of the endpoint
+       back to its floor, or where none does the one that comes nearest,
+       and it must keep the endpoint's setup slack at or above the smaller
+       of its value and the mode's floor (``guard_margin_ps`` in functional
+       mode, ``setup_margin_ps`` in shift mode) in both modes at both
+       corners
 
 A hop that gets both a hold cell and an isolating buffer on one net has the
-hold cell connected behind the buffer. After the repair ECO the block is
+hold cell connected behind the buffer.
+
+Endpoints behind rerouted nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router can move nets that no edit names, so close judges every endpoint
+that a changed route can reach, in both modes. Before the repair ECO it takes
+every net whose routing changed in the ECOs so far (from each ECO's record,
+edited or not) and collects the endpoints behind it. A data input of a
+register or macro and an output port end a path, and so does the enable of a
+clock gate. A clock pin reached on a clock net makes every data input of that
+register an endpoint, for its capture, and the trace goes on from its outputs,
+for its launch. Every other cell passes the trace from each input to each
+output. These endpoints are timed in one session per mode and corner on the
+close's input database and on the state after the last reorder ECO, and each
+gets its worst setup and hold slack.
+
+An endpoint has lost a check when its slack after the ECOs is more than
+0.01 ps below the smaller of its slack in the close's input and
+``guard_margin_ps``, the rule of the functional guard. A hold loss gets an
+endpoint hold cell in the repair ECO. A setup loss gets no fix, because none
+of the fixes above mends one, and neither does an endpoint on a dont-touch
+cell, a clock-gate enable, or a pin whose net another fix of the same ECO
+changes. After the repair ECO the check runs again on the nets of every ECO,
+and each loss that is left is listed in ``close_report.txt`` and in
+``disturbed.json`` with its reason, including a loss whose endpoint took a
+hold cell. An endpoint with no slack in the close's input (a pin that an
+edit made) is counted in the report and not judged. After the repair ECO the block is
 extracted and timed whole, and that result is the one judged. No further ECO
 runs. Every hop that still misses shift hold is listed in ``unfixed.json``,
 with the reason found before the repair or ``after_final_eco``. Every driver
@@ -938,7 +977,8 @@ way: the wires of every signal net that the router's DRC report names as a
 source (``srcs: net:NAME``) are destroyed and routed again, up to two times,
 and the count that remains is reported. The block is then extracted with the
 platform's rules and written as one SPEF per corner, and timed whole, because
-the router can move nets that the edits never named. The second reorder round
+the router can move nets that the edits never named (see Clock nets and
+changed routes below). The second reorder round
 runs whenever the first made an edit, on the new parasitics, with the guard's
 measured error and its constraints (see Functional guard). It runs even when
 no hop misses after ECO 1, because it is the round that prices with the
@@ -949,6 +989,52 @@ one local repair ECO described under Functional guard, extracts and times the
 block, and reports that result. A hold cell of the repair is placed nine
 tenths of the way from the SI net's driver to the load, so that the driver
 keeps nearly its routed wire.
+
+Clock nets and changed routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ECO keeps the routing of the block's clock nets. A clock net is found
+in the database: every net on the way from a sink's clock pin (an LEF pin of
+use CLOCK) back through buffers, inverters and clock gates to the root of
+its tree, the nets into that root (the clock mux), and every net that the
+database types CLOCK. During detailed routing, each clock net that no edit
+names gets a one-point path of wire type FIXED in front of its own wire, and
+its own wire back afterwards. The router reads the wire type of a wire's
+first path only, takes such a net as fixed metal and writes no new wire for
+it, so it routes the other nets around the clock wires. A clock net with a
+pin that DRT-1231 names is let go and routed again with the others, and the
+violation retries reroute only the other nets of a violation.
+
+A new cell must not sit on a clock wire. After ``detailed_placement``, a new
+cell whose signal pins overlap a clock net's metal, on the pin's own layer or
+on the routing layer above it where the pin's vias land, is moved to the
+nearest free site in a row, within 30 um, where none of them does. A cell
+for which no such site exists stays where the legalizer put it and is named
+in the report.
+
+After routing, eco compares the wire shapes (segments and vias, in any order
+of storage) of every signal net with those it had before the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - content
+   * - ``eco_report.txt``
+     - the router's violation count, the count of nets whose routing
+       changed, and under Clock nets the clock nets found and fixed, and
+       every clock net whose routing changed, marked where no edit names it
+   * - ``eco_record.json``
+     - ``drc_violations``, ``clock`` (``clock_nets``, ``held``, ``edited``,
+       ``changed``, ``changed_count``, ``changed_unedited``),
+       ``changed_nets`` (each with ``rerouted``, ``routed``, ``unrouted``,
+       ``new`` or ``removed``), ``new_cells_moved`` and
+       ``new_cells_on_clock_wires``
+
+The empty-edit ECO of the baseline writes its violation count into the noise
+run's ``noise.json``, and compare takes a noise run that ended with router
+violations as no noise sample (see Bars).
 
 Replay
 ------
@@ -1130,8 +1216,13 @@ list that destroys and reroutes the same nets as the tool's round, and the
 baseline's detailed routing rerun with two other values of ``OR_SEED``. A
 rerun whose routed database is bit for bit the baseline's adds nothing to the
 spread, so the full-size run leaves such reruns out (see *Image pipeline test
-block*, Finished result and noise runs). The tool's result differs from the
-baseline from the stitch on, and that difference is judged, never allowed for.
+block*, Finished result and noise runs). A rerun that ended with router
+violations is no sample of the noise either, because its spread would
+include a layout that sign-off fails. Each rerun records its router's
+violation count in its own ``noise.json``, compare names every rerun that it
+leaves out, and a rerun without that count cannot be judged. The tool's
+result differs from the baseline from the stitch on, and that difference is
+judged, never allowed for.
 
 Test blocks
 -----------

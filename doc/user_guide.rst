@@ -637,9 +637,13 @@ tool-close-full BLOCK=image_pipeline`` does the same at full size.
    * - ``unfixed.json``
      - every hop left missing shift hold and every scan-net pin left over an
        electrical limit after the final ECO, with its reason
+   * - ``disturbed.json``
+     - every endpoint behind a rerouted net whose slack is still below its
+       rule after the final ECO, with its slacks and the reason it was left
    * - ``close_report.txt``
      - steps, edits, ECO times, the local repair, the guard's trials and
-       error, electrical violations and timing (see Close report)
+       error, electrical violations, endpoints behind changed routes and
+       timing (see Close report)
    * - ``work/``
      - the close's own scratch folder, empty after a run without error
 
@@ -994,6 +998,10 @@ Close report
    * - Electrical violations
      - for every timed state, the pins over a slew, capacitance and fanout
        limit in shift and functional mode at both corners
+   * - Endpoints behind changed routes
+     - before and after the repair ECO, the nets whose routing changed, the
+       endpoints behind them, their losses against the close's input, the
+       endpoint hold cells, and every loss left with its reason
    * - Timing against the first snapshot
      - worst shift hold at both corners, worst shift setup at slow, worst
        functional setup and hold at both corners through scan drivers, and
@@ -1184,7 +1192,13 @@ The step works as follows:
    * - ``eco_report.txt``
      - edits per op, nets touched, rerouted, taken from the list, wires
        destroyed, nets retried for DRT-1231 and for DRC, the router's DRC
-       count, time per step, and the SPEF files
+       count, the nets whose routing changed, the clock nets (found, fixed,
+       changed, and changed without an edit, each named), the new cells
+       moved off clock wires, time per step, and the SPEF files
+   * - ``eco_record.json``
+     - the router's DRC count, the clock nets that changed, every net whose
+       routing changed and how, and the new cells moved or left on a clock
+       wire
    * - ``work/``
      - ``eco_summary.json``, the router's ``eco_drc.rpt`` and the OpenROAD
        logs
