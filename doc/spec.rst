@@ -743,9 +743,12 @@ register or macro and an output port end a path, and so does the enable of a
 clock gate. A clock pin reached on a clock net makes every data input of that
 register an endpoint, for its capture, and the trace goes on from its outputs,
 for its launch. Every other cell passes the trace from each input to each
-output. These endpoints are timed in one session per mode and corner on the
-close's input database and on the state after the last reorder ECO, and each
-gets its worst setup and hold slack.
+output. The load pin of a hop that the close made (a new driver, or other
+cells between driver and load) is left out, because its first slack belongs
+to another path and the hop rules judge it. The other endpoints are timed in
+one session per mode and corner on the close's input database and on the
+state after the last reorder ECO, and each gets its worst setup and hold
+slack.
 
 An endpoint has lost a check when its slack after the ECOs is more than
 0.01 ps below the smaller of its slack in the close's input and

@@ -266,13 +266,16 @@ def report_lines(checks):
     if not checks:
         lines.append("No ECO ran, so no route changed.")
         return lines + [""]
-    header = "%-12s %12s %10s %8s %8s %12s %10s" % ("timed", "changed nets", "endpoints", "losses",
-                                                     "repaired", "not repaired", "no first")
+    header = "%-12s %12s %10s %9s %8s %8s %12s %10s" % ("timed", "changed nets", "endpoints", "new hops",
+                                                          "losses", "repaired", "not repaired", "no first")
     lines += [header, "-" * len(header)]
     for item in checks:
-        lines.append("%-12s %12d %10d %8d %8d %12d %10d" % (
-            item["timed"], item["nets"], item["endpoints"], len(item["losses"]), item["repaired"],
-            len(item["left"]), item["unmatched"]))
+        lines.append("%-12s %12d %10d %9d %8d %8d %12d %10d" % (
+            item["timed"], item["nets"], item["endpoints"], item["new_hops"], len(item["losses"]),
+            item["repaired"], len(item["left"]), item["unmatched"]))
+    lines.append("")
+    lines.append("New hops are the load pins of hops that the close made; the hop rules judge them, so they "
+                 "are left out here.")
     for item in checks:
         for loss, reason in item["left"]:
             lines.append("  %s: %s; %s" % (item["timed"], loss.text(), reason))
@@ -293,11 +296,24 @@ def records(checks):
 
 # one check
 
-def check(args, state, netlist, ecos, margin_ps, say):
+def new_hop_loads(first, snapshot):
+    """Load pins of the hops that the close made: a new driver, or other cells between driver and load.
+
+    Their shift timing is the tool's own decision, judged by the hop rules,
+    so their first slack belongs to another path.
+    """
+    def key(hop):
+        return hop["driver"], hop["load"], tuple(cell["inst"] for cell in hop["cells"])
+
+    before = {key(hop) for hop in first["hops"]}
+    return {hop["load_pin"] for hop in snapshot["hops"] if key(hop) not in before}
+
+
+def check(args, state, netlist, ecos, margin_ps, say, exclude=()):
     """Time every endpoint behind a net that the ECOs so far rerouted, in this state and in the close's input.
 
-    Returns a record with the endpoints, their slacks after the ECOs and
-    every loss against the input's slack.
+    Endpoints in exclude are left out. Returns a record with the endpoints,
+    their slacks after the ECOs and every loss against the input's slack.
     """
     import os
 
@@ -306,8 +322,10 @@ def check(args, state, netlist, ecos, margin_ps, say):
         changed.update(item["result"].changed_nets)
         clocks.update(item["result"].summary.get("clock_nets", []))
     behind = endpoints_behind(netlist, changed, clocks)
+    for endpoint in exclude:
+        behind.pop(endpoint, None)
     result = {"timed": state.label, "nets": len(changed), "endpoints": len(behind), "losses": [], "left": [],
-              "repaired": 0, "unmatched": 0, "after": {}}
+              "repaired": 0, "unmatched": 0, "after": {}, "new_hops": len(set(exclude))}
     say("%s: %d nets changed their routing in %d ECOs, %d endpoints behind them"
         % (state.label, len(changed), len(ecos), len(behind)))
     if not behind:

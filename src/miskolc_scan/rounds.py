@@ -477,7 +477,7 @@ def repair(args, state, settings, first, out, record):
         % (sum(electrical.counts(snapshot).values()), state.label, len(plan.slew), len(plan.slew_others)))
 
     # endpoints behind rerouted nets, against the close's input
-    endpoints = disturbed_repairs(args, state, netlist, snapshot, plan, settings, record)
+    endpoints = disturbed_repairs(args, state, netlist, snapshot, first, plan, settings, record)
     if not plan.repairs and not plan.isolations and not plan.slew and not endpoints:
         return state, snapshot, plan, snapshot, measured
     label = "repair1"
@@ -498,7 +498,8 @@ def repair(args, state, settings, first, out, record):
     record.electrical.append((judged.label, electrical.counts(final)))
 
     # losses left after the last ECO, each with its reason
-    after = disturbed.check(args, judged, final_netlist, record.ecos, settings.guard_margin_ps, say)
+    after = disturbed.check(args, judged, final_netlist, record.ecos, settings.guard_margin_ps, say,
+                            disturbed.new_hop_loads(first, final))
     fixed = {item.endpoint for item in endpoints}
     for loss in after["losses"]:
         if loss.endpoint in fixed:
@@ -510,11 +511,12 @@ def repair(args, state, settings, first, out, record):
     return judged, final, plan, snapshot, measured
 
 
-def disturbed_repairs(args, state, netlist, snapshot, plan, settings, record):
+def disturbed_repairs(args, state, netlist, snapshot, first, plan, settings, record):
     """Hold cells for endpoints whose slack a changed route lowered below the rule, before the repair ECO."""
     from .predict import Predictor
 
-    found = disturbed.check(args, state, netlist, record.ecos, settings.guard_margin_ps, say)
+    found = disturbed.check(args, state, netlist, record.ecos, settings.guard_margin_ps, say,
+                            disturbed.new_hop_loads(first, snapshot))
     predictor = Predictor(snapshot)
     used = set(netlist.instances) | set(netlist.nets)
     counter = [0]

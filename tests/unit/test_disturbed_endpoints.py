@@ -177,3 +177,15 @@ def test_the_repair_edits_put_the_cell_between_the_net_and_the_endpoint_alone():
              for edit in edits.edits if edit["op"] in ("connect", "connect_port") and edit["from_net"]]
     assert ("capture", "nand_y", "fix_1_y") in moves or ("capture", "nand_y", "fix_2_y") in moves
     assert any(item[0] == "scan_out" and item[1] == "q_launch" for item in moves)
+
+
+def test_the_loads_of_hops_that_the_close_made_are_left_out():
+    def hop(driver, load, cells=()):
+        return {"driver": driver, "load": load, "load_pin": load + "/SI", "cells": [{"inst": name} for name in cells]}
+
+    first = {"hops": [hop("a", "b"), hop("b", "c", ["hold_1"]), hop("c", "d")]}
+    after = {"hops": [hop("a", "c"), hop("c", "b"), hop("b", "d", ["hold_1"]), hop("a", "b")]}
+    assert disturbed.new_hop_loads(first, after) == {"c/SI", "b/SI", "d/SI"}
+    after = {"hops": [hop("a", "b"), hop("b", "c"), hop("c", "d")]}
+    # the hold cell between b and c was removed, so that hop is the close's own too
+    assert disturbed.new_hop_loads(first, after) == {"c/SI"}
