@@ -137,7 +137,11 @@ on scan paths, 9 of them port buffers.
    shift mode nor repairs a disturbed clock net. Functional setup at FF also
    misses (208.0 against 214.5 ps, from `bus_addr[0]`); the tool's routed
    branch read 208.9 ps before close, so the stock tree and port budget of
-   that branch set it, as in known issue 2.
+   that branch set it, as in known issue 2. Every ECO now holds the clock
+   nets through detailed routing, and close times the endpoints of both
+   modes behind every changed route and gives a hold loss a hold cell.
+   This has run on the reduced block only
+   (`runs/image_pipeline_lite/eco_clock_hold.md`), not at full size.
 2. Functional hold at SS misses at full size: +13.8 ps against F6's +25.3
    ps in release 1.0 (+13.7 against F5's +24.7 before), on the input path from `in_data[0]` to `u_pixel.stage_pixel[0]` in
    both. The tool never edits that path; the loss comes from the stock clock
@@ -272,4 +276,19 @@ on scan paths, 9 of them port buffers.
     afresh but holds nets with a non-default rule to the LEF's spacing,
     found no marker on that run, and its drc group passed on the 36 of 64
     windows that it samples; no full-die deck was run on it. The tool's own
-    three ECOs on that block ended with none.
+    three ECOs on that block ended with none. The ECO now keeps clock nets
+    as fixed metal, so the router must mend such a violation on the other
+    net; the empty-edit ECO has not been run again at full size. Compare
+    now takes a noise run that ended with router violations as no noise
+    sample.
+26. The ECO's and close's clock and endpoint checks have open points. A new
+    cell is kept off clock metal on its pins' own layer and the routing
+    layer above only, and within 30 um; one with no clear site stays on the
+    wire and is only reported. The endpoint hold cell's delay comes from
+    the snapshot's cell model at its default load, not at the endpoint
+    pin's capacitance. A setup loss behind a changed route gets no fix. A
+    rerouted net's noise of a few hundredths of a ps is enough to make an
+    endpoint near its floor a loss, and every endpoint hold cell counts in
+    the second hold-cell count. The directed test's two-net ECO moves no
+    clock net even without the hold, so the test shows the placement rule
+    but not the hold itself.
