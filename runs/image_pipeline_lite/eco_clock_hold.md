@@ -74,6 +74,18 @@ placement rule failing but not the hold: an ECO of 2 nets does not move a
 clock net here even without the hold. Only the 744-net runs above show the
 hold at work.
 
+## The close with the hold
+
+`make e2e-close CORES=4` at commit d4c28eb took 17.5 minutes under a load of
+about 25 on 15 cores. Its three ECOs changed the routing of 174, 27 and 2
+nets, no clock net among them, and each ended with 0 router violations. The
+scan checks passed with 10 hold cells on scan paths (9 port buffers), and
+sign-off's constraint checks passed. The endpoint check timed 694 endpoints
+behind the changed routes and took one for a loss: the SI pin of a hop that
+round 1 had given a new driver, timed at 5.0 ps against 42.7 ps on its old
+one. It added a hold cell there. Commit 407446b leaves such hops to the hop
+rules, and the close has not been run again since.
+
 ## Not run
 
 No full-size ECO has run with the hold, so known issues 1 and 25 are not
