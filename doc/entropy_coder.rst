@@ -389,12 +389,44 @@ image pipeline's, with these differences:
 - Apart from the hold checks into SI pins, no multicycle path and no false
   path lies inside one clock.
 
-With both corners loaded in one session, as in the flow, OpenSTA gives a
-divided clock the slow corner's latency up to its divider at the fast corner
-too. The flow's hold repair may therefore add cells on the paths from the
-coder tree into the half-rate tree (the output FIFO's published pointer,
-published reset and entries) that sign-off, which loads one corner at a time,
-does not need. This has not been measured on this block yet.
+With both corners in one timing mode, OpenSTA takes a generated clock's
+source path from the first corner alone, so a divided clock gets the slow
+corner's latency up to its divider at the fast corner too. On E10, the
+baseline before this change, the flow's hold repair therefore padded the
+paths from the coder tree into the half-rate tree, and its report read
+functional hold at FF of -215.1 ps where sign-off read -8.0 ps.
+
+The flow therefore times the tree stage, the routing stage and the report
+with a mode for each corner (``corner_modes`` in
+``blocks/entropy_coder/flow/block.yaml``). The flow driver loads those
+stages without ``define_corners`` and with both corners' Liberty in
+``LIB_FILES``, and ``flow/corner_modes.tcl``, sourced at the start of each
+session, reads every constraint file into a mode of each corner and defines
+one scene for each. The repair then sees both corners at once, so a hold cell
+added at FF must still leave setup at SS met, and each corner times the
+divided clock as a session of that corner alone does. The report stage loads
+one corner a session instead.
+
+OpenSTA times a generated clock in every mode only if the clock exists when
+the scenes are defined. A clock that a later constraint file creates gets no
+source path in every mode but the last one read, and
+``corner_modes_report_generated`` stops the flow (FLW-0942) when a mode times
+no path into a generated clock. Because ``half_clk`` is created only once
+the tree is built, the post-tree timing repair does not run in the tree
+stage's session. It runs at the start of the routing stage
+(``flow/pre_grt.tcl``), whose session reads the post-tree constraints at
+load, on the same placement parasitics, before global routing. That hook
+prints each corner's worst hold into ``half_clk`` before and after the
+repair and writes the database before the repair as
+``5_0_before_repair.odb``, so that ``flow/corner_check.tcl`` can time it with
+one corner loaded. The directed test ``tests/unit/test_corner_modes.py``
+shows both behaviours on a three-flop case.
+
+Note that placement's timing-driven weights and the stock final report are
+still timed with both corners in one mode. Neither repairs timing, and the
+block's own figures come from the report stage and from sign-off. The
+stock metrics report is skipped in the stages with corner modes, because its
+power report names no scene, which OpenSTA refuses with several scenes.
 
 The generated clock is not made ``-combinational`` on the mux output, as it
 would be where a clock enable register sits beside the clock at a gate: the

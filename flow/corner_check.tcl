@@ -10,10 +10,13 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(CHECK_ODB)
 
+# Estimate the wires first, as the tree stage does before it reads the
+# constraints again, so that the port budgets take the same reference pins.
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 set found 0

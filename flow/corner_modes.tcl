@@ -16,16 +16,20 @@ if { [info exists ::env(CORNER_MODES_PLATFORM_TCL)] && $::env(CORNER_MODES_PLATF
   source $::env(CORNER_MODES_PLATFORM_TCL)
 }
 
+# Make a corner's mode the one that commands act on. Once the scenes exist,
+# set_mode and read_sdc -mode both land in the mode of the last scene
+# defined, so the command scene is switched instead.
+proc corner_modes_use { corner } {
+  if { [info exists ::corner_modes_defined] } {
+    sta::set_cmd_scene [sta::find_scene $corner]
+  }
+}
+
 # Read a constraint file into every corner's mode, and define the scenes on
 # the first call, which is load_design's own read_sdc.
 proc corner_modes_read { args } {
-  # Keep the session's first mode out of timing. A generated clock created in
-  # it after its scene is defined gets no source path there, and the post-tree
-  # constraints create the divided clock.
-  if { ![info exists ::corner_modes_defined] } {
-    ::corner_modes_plain_read_sdc -mode load {*}$args
-  }
   foreach corner $::env(CORNER_MODES) {
+    corner_modes_use $corner
     ::corner_modes_plain_read_sdc -mode $corner {*}$args
   }
   if { ![info exists ::corner_modes_defined] } {
@@ -34,46 +38,67 @@ proc corner_modes_read { args } {
       define_scene $corner -mode $corner -liberty $libs
     }
     set ::corner_modes_defined 1
-    utl::info FLW 941 "corner_modes: scenes [get_scenes *] in modes [get_modes *]"
+    utl::info FLW 951 "corner_modes: scenes [get_scenes *] in modes [get_modes *]"
   }
-  set_mode [lindex $::env(CORNER_MODES) 0]
+  corner_modes_check
+  corner_modes_use [lindex $::env(CORNER_MODES) 0]
 }
 
-# Read a constraint script again in every corner's mode. Sourced under
-# set_mode instead, a generated clock that the script creates gets no source
-# path in the first mode, which then times none of its registers.
+# Source a constraint script again in every corner's mode.
 proc corner_modes_source { sdc } {
   foreach corner $::env(CORNER_MODES) {
-    ::corner_modes_plain_read_sdc -mode $corner $sdc
-    set_mode $corner
+    corner_modes_use $corner
+    uplevel #0 [list source $sdc]
     set_propagated_clock [all_clocks]
   }
-  set_mode [lindex $::env(CORNER_MODES) 0]
+  corner_modes_check
+  corner_modes_use [lindex $::env(CORNER_MODES) 0]
+}
+
+# Stop unless every mode holds the same constraints.
+proc corner_modes_check { } {
+  set first ""
+  foreach corner $::env(CORNER_MODES) {
+    corner_modes_use $corner
+    set file [file join [pwd] "corner_modes_[pid]_$corner.sdc"]
+    write_sdc $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    file delete $file
+    if { $first eq "" } {
+      set first $text
+      set first_corner $corner
+    } elseif { $text ne $first } {
+      utl::error FLW 954 "corner_modes: the constraints of $corner differ from those of $first_corner"
+    }
+  }
 }
 
 # Print each corner's worst hold into every generated clock, so that the run
 # record can set it against a session of that corner alone.
 proc corner_modes_report_generated { label } {
   foreach corner $::env(CORNER_MODES) {
-    set_mode $corner
+    corner_modes_use $corner
     foreach clock [all_clocks] {
       if { ![get_property $clock is_generated] } {
         continue
       }
       set name [get_property $clock full_name]
       set paths [find_timing_paths -path_delay min -to [get_clocks $name] -scenes $corner]
+
       # A mode that times no path into a generated clock has lost its source
       # path, and a repair in it would leave that clock's registers alone.
       if { [llength $paths] == 0 } {
-        utl::error FLW 942 "corner_modes: $label $corner times no hold path into $name"
+        utl::error FLW 952 "corner_modes: $label $corner times no hold path into $name"
       }
       set path [lindex $paths 0]
-      utl::info FLW 943 [format "corner_modes: %s %s hold WNS into %s %.1f ps at %s" \
+      utl::info FLW 953 [format "corner_modes: %s %s hold WNS into %s %.1f ps at %s" \
         $label $corner $name [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
     }
   }
-  set_mode [lindex $::env(CORNER_MODES) 0]
+  corner_modes_use [lindex $::env(CORNER_MODES) 0]
 }
 
 # Reroute load_design's read_sdc through the modes.

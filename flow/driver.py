@@ -20,6 +20,11 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 
 # Settings sections of a block's config.mk, in flow order. A stage depends on
 # its own section and every earlier one.
+# Largest difference between a corner mode's hold reading and that of a
+# session of the corner alone. The modes link every cell to the slow
+# Liberty, which drops the few arcs that only the fast one has (STA-1111).
+CORNER_CHECK_PS = 2.0
+
 SECTIONS = ["synthesis", "floorplan", "placement", "clock tree", "routing", "finishing"]
 
 
@@ -406,6 +411,52 @@ class Flow:
             shutil.copyfile(out / "stitched.odb", target)
         return code
 
+    def check_corner_modes(self, stage, log):
+        """Set the tree stage's hold into each generated clock, read in its corner modes before the
+        repair, against a session of each corner alone on the same database."""
+        values = self.resolve()
+        pattern = r"corner_modes: before repair (\w+) hold WNS into (\S+) (-?[\d.]+) ps at (\S+)"
+        modes = {(corner, clock): float(slack)
+                 for corner, clock, slack, _ in re.findall(pattern, (self.logs(stage.branch) / "4_1_cts.log").read_text())}
+        if not modes:
+            say("  the tree stage's log holds no hold reading of its corner modes")
+            return 1
+        alone = {}
+        with open(log, "w") as handle:
+            for corner in ["slow", "fast"]:
+                env = self.environment()
+                env.update({name: values[name] for name in
+                            ["SLOW_LIB_FILES", "FAST_LIB_FILES", "FLOW_SDC", "LAYER_PARASITICS_FILE", "PLATFORM_DIR"]})
+                env.update({"CHECK_CORNER": corner,
+                            "CHECK_ODB": str(self.results(stage.branch) / "4_1_cts_before_repair.odb")})
+                command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(self.cores),
+                           str(PROJECT / "flow" / "corner_check.tcl")]
+                result = subprocess.run(command, capture_output=True, text=True, env=env)
+                handle.write(result.stdout + result.stderr)
+                if result.returncode != 0:
+                    say(f"  corner_check.tcl failed at {corner}")
+                    return 1
+                for found, clock, slack, _ in re.findall(
+                        r"corner_check: alone (\w+) hold WNS into (\S+) (-?[\d.]+) ps at (\S+)", result.stdout):
+                    alone[(found, clock)] = float(slack)
+        rows = []
+        status = 0
+        for key in sorted(set(modes) | set(alone)):
+            if key not in modes or key not in alone:
+                say(f"  {key[0]} {key[1]}: read in only one of the two sessions")
+                status = 1
+                continue
+            difference = modes[key] - alone[key]
+            rows.append({"corner": key[0], "clock": key[1], "modes_ps": modes[key], "alone_ps": alone[key]})
+            say(f"  {key[0]} hold into {key[1]} before the repair: {modes[key]:.1f} ps in the corner modes, "
+                f"{alone[key]:.1f} ps with the corner alone")
+            if abs(difference) > CORNER_CHECK_PS:
+                status = 1
+        reports = self.reports(stage.branch)
+        reports.mkdir(parents=True, exist_ok=True)
+        (reports / "corner_check.json").write_text(json.dumps(rows, indent=2) + "\n")
+        return status
+
     def run_report(self, stage, log):
         values = self.resolve()
         reports = self.reports(stage.branch)
@@ -556,6 +607,11 @@ class Flow:
                        if not (self.output_folder(stage) / name).exists()]
             if missing:
                 fail(f"{prefix}{stage.name} wrote no {', '.join(missing)}")
+
+            if stage.name == "cts" and "cts" in self.entry.get("corner_modes", []):
+                if self.check_corner_modes(stage, log.parent / "corner_check.log") != 0:
+                    fail(f"{prefix}the corner modes of {stage.name} disagree with a session of each corner "
+                         f"alone, see {log.parent / 'corner_check.log'}")
 
             # An input edited while the stage ran leaves it without a stamp.
             self.values = None

@@ -179,15 +179,19 @@ if { $::env(HOLD_FREE_DELAY_CELLS) } {
   unset_dont_use [get_lib_cells */HB*]
 }
 
-# With corner modes the repair waits for the routing stage's session, since
-# the divided clock created here is timed in one mode only (flow/pre_grt.tcl).
-if { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" } {
-  utl::info FLW 928 "post_cts: timing repair left to the routing stage"
-  return
+# Keep the database before the repair, so that the driver can time it with
+# one corner loaded against the modes' own reading.
+set corner_modes [expr { [info exists ::env(CORNER_MODES)] && $::env(CORNER_MODES) ne "" }]
+if { $corner_modes } {
+  corner_modes_report_generated "before repair"
+  write_db $::env(RESULTS_DIR)/4_1_cts_before_repair.odb
 }
 
 # repair setup and hold
 repair_timing_helper
+if { $corner_modes } {
+  corner_modes_report_generated "after repair"
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

@@ -62,15 +62,20 @@ def time_stage(flow, branch, stage, database, parasitics, tree, out, cores):
     for needed in [env["FUNC_SDC"]] + ([env["STAGE_GUIDES"]] if parasitics == "global_routing" else []):
         if not Path(needed).is_file():
             fail(f"{branch} {stage}: {needed} is missing")
-    log = out / f"{branch}_{stage}.log"
-    Path(env["STAGE_OUT"]).unlink(missing_ok=True)
-    command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(cores),
-               str(Path(__file__).resolve().parent / "stage_timing.tcl")]
-    with open(log, "w") as handle:
-        code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
-    if code != 0 or not Path(env["STAGE_OUT"]).is_file():
-        fail(f"{branch} {stage}: timing failed with exit code {code}, see {log}")
-    return json.loads(Path(env["STAGE_OUT"]).read_text())
+    figures = {}
+    for corner in ["slow", "fast"]:
+        log = out / f"{branch}_{stage}_{corner}.log"
+        env["STAGE_CORNER"] = corner
+        env["STAGE_OUT"] = str(out / f"{branch}_{stage}_{corner}.json")
+        Path(env["STAGE_OUT"]).unlink(missing_ok=True)
+        command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(cores),
+                   str(Path(__file__).resolve().parent / "stage_timing.tcl")]
+        with open(log, "w") as handle:
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
+        if code != 0 or not Path(env["STAGE_OUT"]).is_file():
+            fail(f"{branch} {stage}: timing at {corner} failed with exit code {code}, see {log}")
+        figures.update(json.loads(Path(env["STAGE_OUT"]).read_text()))
+    return figures
 
 
 def main():

@@ -1,11 +1,10 @@
 # Functional timing of one stage database
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(FAST_LIBS) {
-  read_liberty -corner fast $lib
+# One corner a session, as sign-off times, because with both corners loaded
+# a divided clock gets the slow latency up to its divider at the fast corner.
+set corner $::env(STAGE_CORNER)
+foreach lib $::env([string toupper $corner]_LIBS) {
+  read_liberty $lib
 }
 read_db $::env(STAGE_ODB)
 source $::env(LAYER_PARASITICS_FILE)
@@ -21,13 +20,9 @@ if { $parasitics eq "placement" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(STAGE_SPEF)
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(STAGE_SPEF)
-  }
+  read_spef $::env(STAGE_SPEF)
 } else {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $parasitics
-  }
+  read_spef $parasitics
 }
 
 # Before the tree the clocks stay ideal, as the flow's own placement timing
@@ -40,11 +35,17 @@ if { $::env(STAGE_TREE) } {
   set_propagated_clock [all_clocks]
 }
 
-set setup_wns [sta::worst_slack -corner slow -max]
-set setup_tns [sta::total_negative_slack -corner slow -max]
-set hold_wns [sta::worst_slack -corner fast -min]
-set hold_tns [sta::total_negative_slack -corner fast -min]
-puts "stage_timing: setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns"
+# setup at the slow corner, hold at the fast one
+if { $corner eq "slow" } {
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  set names {setup_wns setup_tns}
+} else {
+  set wns [sta::worst_slack -min]
+  set tns [sta::total_negative_slack -min]
+  set names {hold_wns hold_tns}
+}
+puts "stage_timing: $corner [lindex $names 0] $wns [lindex $names 1] $tns"
 set out [open $::env(STAGE_OUT) w]
-puts $out "\{\"setup_wns\": $setup_wns, \"setup_tns\": $setup_tns, \"hold_wns\": $hold_wns, \"hold_tns\": $hold_tns\}"
+puts $out "\{\"[lindex $names 0]\": $wns, \"[lindex $names 1]\": $tns\}"
 close $out

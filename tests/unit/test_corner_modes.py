@@ -55,19 +55,39 @@ def test_corner_modes_time_each_corner_as_alone(tmp_path, alone):
     assert result.returncode == 0, result.stdout + result.stderr
     print("corner modes:", slacks)
     for corner in ("slow", "fast"):
-        assert abs(slacks[corner] - alone[corner]) < 5.0
+        assert abs(slacks[corner] - alone[corner]) < 0.5
     assert "hold WNS into half_clk" in result.stdout
 
 
-def test_corner_modes_keep_the_divided_clock_when_read_again(tmp_path, alone):
-    result, slacks = session(tmp_path, "modes", CASE_READ_AGAIN="1")
+def test_changed_constraints_read_again_reach_both_modes(tmp_path, alone):
+    result, slacks = session(tmp_path, "modes", CASE_READ_AGAIN="1", CASE_AGAIN_UNCERTAINTY="40")
     assert result.returncode == 0, result.stdout + result.stderr
+    print("read again with 40 ps more hold uncertainty:", slacks)
     for corner in ("slow", "fast"):
-        assert abs(slacks[corner] - alone[corner]) < 5.0
+        assert abs(slacks[corner] - (alone[corner] - 40.0)) < 0.5
 
 
-def test_divided_clock_created_after_the_scenes_is_caught(tmp_path):
+def test_divided_clock_created_after_the_scenes_is_timed_in_both_modes(tmp_path, alone):
     result, slacks = session(tmp_path, "modes", CASE_FIRST_SDC="1", CASE_READ_AGAIN="1", CASE_REPORT="1")
+    assert result.returncode == 0, result.stdout + result.stderr
     print("created after the scenes:", slacks)
-    assert slacks["slow"] is None
-    assert result.returncode != 0 and "FLW-0942" in result.stdout + result.stderr
+    for corner in ("slow", "fast"):
+        assert abs(slacks[corner] - alone[corner]) < 0.5
+
+
+def test_a_mode_left_without_the_divided_clock_stops_the_session(tmp_path):
+    result, slacks = session(tmp_path, "modes", CASE_FIRST_SDC="1", CASE_READ_AGAIN="1", CASE_SET_MODE="1")
+    print("read again under set_mode:", result.returncode, slacks)
+    assert result.returncode != 0 and "FLW-0954" in result.stdout + result.stderr
+
+
+def test_hold_repair_in_modes_pads_less_than_with_define_corners(tmp_path, alone):
+    found = {}
+    for kind in ("modes", "corners"):
+        folder = tmp_path / kind
+        folder.mkdir()
+        result, found[kind] = session(folder, kind, CASE_REPAIR="1")
+        assert result.returncode == 0, result.stdout + result.stderr
+    print("repair in modes:", found["modes"], "with define_corners:", found["corners"])
+    assert found["modes"]["slow"] >= 0 and found["modes"]["fast"] >= 0
+    assert found["modes"]["added"] < found["corners"]["added"]

@@ -69,9 +69,6 @@ export HOLD_SLACK_MARGIN = 5
 export HOLD_FREE_DELAY_CELLS = 1
 # routing
 export MAX_ROUTING_LAYER = M7
-# The post-tree timing repair runs at the start of this stage, whose session
-# times the divided clock at both corners (corner_modes in block.yaml).
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/pre_grt.tcl
 # The stock design repair again after the global-route timing repair, as on
 # the first block.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_FLOW_DIR)/post_grt.tcl

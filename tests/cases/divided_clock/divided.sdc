@@ -13,3 +13,8 @@ if { ![info exists ::env(CASE_NO_HALF_CLOCK)] } {
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock coder_clk [get_ports d]
+
+# extra hold uncertainty, to tell a constraint file read again
+if { [info exists ::env(CASE_HOLD_UNCERTAINTY)] } {
+  set_clock_uncertainty -hold $::env(CASE_HOLD_UNCERTAINTY) [all_clocks]
+}

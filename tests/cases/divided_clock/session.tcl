@@ -60,7 +60,17 @@ estimate_parasitics -placement
 
 # constraints read again, as after the tree
 if { [info exists ::env(CASE_READ_AGAIN)] } {
-  if { $session eq "modes" } {
+  if { [info exists ::env(CASE_AGAIN_UNCERTAINTY)] } {
+    set ::env(CASE_HOLD_UNCERTAINTY) $::env(CASE_AGAIN_UNCERTAINTY)
+  }
+  if { $session eq "modes" && [info exists ::env(CASE_SET_MODE)] } {
+    # read again the way that lands every read in the last scene's mode
+    foreach corner $corners {
+      set_mode $corner
+      source $::env(CASE_SDC)
+    }
+    corner_modes_check
+  } elseif { $session eq "modes" } {
     corner_modes_source $::env(CASE_SDC)
   } else {
     source $::env(CASE_SDC)
@@ -68,10 +78,22 @@ if { [info exists ::env(CASE_READ_AGAIN)] } {
   estimate_parasitics -placement
 }
 
+# hold repair
+if { [info exists ::env(CASE_REPAIR)] } {
+  repair_timing -hold -hold_margin 0
+  set added 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match hold* [$inst getName]] } {
+      incr added
+    }
+  }
+  puts "case: added $added"
+}
+
 # hold into the divided clock
 foreach corner $corners {
   if { $session eq "modes" } {
-    set_mode $corner
+    corner_modes_use $corner
   }
   set scene [expr { $session eq "single" ? {} : [list -scenes $corner] }]
   set paths [find_timing_paths -path_delay min -to [get_pins u_capture/D] {*}$scene]
