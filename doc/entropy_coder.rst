@@ -397,7 +397,7 @@ paths from the coder tree into the half-rate tree, and its report read
 functional hold at FF of -215.1 ps where sign-off read -8.0 ps.
 
 The flow therefore times the tree stage, the routing stage and the report
-with a mode for each corner (``corner_modes`` in
+stage with a mode for each corner (``corner_modes`` in
 ``blocks/entropy_coder/flow/block.yaml``). The flow driver loads those
 stages without ``define_corners`` and with both corners' Liberty in
 ``LIB_FILES``, and ``flow/corner_modes.tcl``, sourced at the start of each
@@ -407,20 +407,22 @@ added at FF must still leave setup at SS met, and each corner times the
 divided clock as a session of that corner alone does. The report stage loads
 one corner a session instead.
 
-OpenSTA times a generated clock in every mode only if the clock exists when
-the scenes are defined. A clock that a later constraint file creates gets no
-source path in every mode but the last one read, and
-``corner_modes_report_generated`` stops the flow (FLW-0942) when a mode times
-no path into a generated clock. Because ``half_clk`` is created only once
-the tree is built, the post-tree timing repair does not run in the tree
-stage's session. It runs at the start of the routing stage
-(``flow/pre_grt.tcl``), whose session reads the post-tree constraints at
-load, on the same placement parasitics, before global routing. That hook
-prints each corner's worst hold into ``half_clk`` before and after the
-repair and writes the database before the repair as
-``5_0_before_repair.odb``, so that ``flow/corner_check.tcl`` can time it with
-one corner loaded. The directed test ``tests/unit/test_corner_modes.py``
-shows both behaviours on a three-flop case.
+Once the scenes exist, ``set_mode`` and ``read_sdc -mode`` both act on the
+mode of the last scene defined, so ``corner_modes.tcl`` switches the command
+scene (``sta::set_cmd_scene``) before it reads a file into a mode. After each
+read it writes every mode's constraints and stops the flow (FLW-0954) unless
+they are the same, and it stops the flow (FLW-0952) when a mode times no path
+into a generated clock. Before the tree stage's repair, the hook prints each
+corner's worst hold into ``half_clk`` and writes the database as
+``4_1_cts_before_repair.odb``. The flow driver then times that database with
+each corner loaded alone (``flow/corner_check.tcl``), writes both readings
+to ``corner_check.json`` in the branch's reports, and stops when they differ
+by more than 2 ps. The modes link every cell to its slow Liberty, which drops
+the few arcs that only the fast one has (STA-1111), and this is the reason
+for the tolerance. The directed test ``tests/unit/test_corner_modes.py``
+shows, on a three-flop case, that the modes read each corner as a session of
+that corner alone does, that ``define_corners`` does not, and that a hold
+repair in the modes adds fewer cells.
 
 Note that placement's timing-driven weights and the stock final report are
 still timed with both corners in one mode. Neither repairs timing, and the

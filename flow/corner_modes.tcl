@@ -44,11 +44,21 @@ proc corner_modes_read { args } {
   corner_modes_use [lindex $::env(CORNER_MODES) 0]
 }
 
-# Source a constraint script again in every corner's mode.
+# Source a constraint script again in every corner's mode. Sign-off's port
+# budget script refuses a second input delay with a reference pin on a port,
+# and it cannot tell another mode's clock from a replaced one, so its record
+# of such delays is kept for each mode apart.
 proc corner_modes_source { sdc } {
   foreach corner $::env(CORNER_MODES) {
     corner_modes_use $corner
+    if { [info exists ::clock_arrival::referenced] } {
+      set ::clock_arrival::referenced [expr { [info exists ::corner_modes_referenced($corner)]
+                                              ? $::corner_modes_referenced($corner) : {} }]
+    }
     uplevel #0 [list source $sdc]
+    if { [info exists ::clock_arrival::referenced] } {
+      set ::corner_modes_referenced($corner) $::clock_arrival::referenced
+    }
     set_propagated_clock [all_clocks]
   }
   corner_modes_check

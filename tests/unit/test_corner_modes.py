@@ -67,6 +67,14 @@ def test_changed_constraints_read_again_reach_both_modes(tmp_path, alone):
         assert abs(slacks[corner] - (alone[corner] - 40.0)) < 0.5
 
 
+def test_port_budgets_with_a_reference_pin_read_into_both_modes(tmp_path, alone):
+    result, slacks = session(tmp_path, "modes", CASE_READ_AGAIN="1", CASE_BUDGET="1")
+    assert result.returncode == 0, result.stdout + result.stderr
+    print("budget against the mean arrival in both modes:", slacks)
+    assert "reference pin" not in result.stdout + result.stderr
+    assert slacks["slow"] is not None and slacks["fast"] is not None
+
+
 def test_divided_clock_created_after_the_scenes_is_timed_in_both_modes(tmp_path, alone):
     result, slacks = session(tmp_path, "modes", CASE_FIRST_SDC="1", CASE_READ_AGAIN="1", CASE_REPORT="1")
     assert result.returncode == 0, result.stdout + result.stderr

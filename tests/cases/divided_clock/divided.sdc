@@ -12,7 +12,14 @@ if { ![info exists ::env(CASE_NO_HALF_CLOCK)] } {
 # Functional mode selects the divided clock.
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
-set_input_delay 0 -clock coder_clk [get_ports d]
+# input budget, against the mean clock arrival once the tree is built
+if { [info exists ::env(CASE_BUDGET)] } {
+  source /opt/signoff/sdc.tcl
+  set ::clock_tree_built 1
+  set_input_delay 0 {*}[at_mean_arrival coder_clk] [get_ports d]
+} else {
+  set_input_delay 0 -clock coder_clk [get_ports d]
+}
 
 # extra hold uncertainty, to tell a constraint file read again
 if { [info exists ::env(CASE_HOLD_UNCERTAINTY)] } {
