@@ -76,11 +76,21 @@ proc corner_modes_check { } {
     set text [read $stream]
     close $stream
     file delete $file
+    # Each corner picks its own reference pin for the port budgets, as a
+    # session of that corner alone does, so those pins are left out.
+    regsub -all -- {-reference_pin \{[^\}]*\}|-reference_pin \S+} $text {-reference_pin PIN} text
     if { $first eq "" } {
       set first $text
       set first_corner $corner
     } elseif { $text ne $first } {
-      utl::error FLW 954 "corner_modes: the constraints of $corner differ from those of $first_corner"
+      set lines [split $text "\n"]
+      set first_lines [split $first "\n"]
+      set index 0
+      while { [lindex $lines $index] eq [lindex $first_lines $index] } {
+        incr index
+      }
+      utl::error FLW 954 "corner_modes: the constraints of $corner differ from those of $first_corner:\
+        '[lindex $first_lines $index]' against '[lindex $lines $index]'"
     }
   }
 }
