@@ -78,7 +78,7 @@ proc corner_modes_check { } {
     file delete $file
     # Each corner picks its own reference pin for the port budgets, as a
     # session of that corner alone does, so those pins are left out.
-    regsub -all -- {-reference_pin \{[^\}]*\}|-reference_pin \S+} $text {-reference_pin PIN} text
+    regsub -all -- {-reference_pin \[get_pins (\{[^\}]*\}|[^\]\{]*)\]} $text {-reference_pin PIN} text
     if { $first eq "" } {
       set first $text
       set first_corner $corner
