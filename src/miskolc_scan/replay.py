@@ -9,7 +9,7 @@ from .errors import ScanError
 from .model import FALL, RISE
 from .order import manhattan, order_nodes
 from .scandef import group_chains, read_scandef
-from .segments import element_node, segment_node
+from .segments import add_dont_touch, element_node, segment_node
 from .stitch import (StitchResult, assemble_chain, check_cells, check_ports, check_unstitched,
                      connection_edits, extract_elements, place_latches, scan_flops)
 from .trees import first_stages, synchronizer_segments
@@ -238,18 +238,21 @@ def segment_kind(members, recorded, elements, sync_of, starts):
         return "dont_touch"
     if any(name in sync_of or name in starts for name in surviving):
         return "synchronizer"
-    if len(surviving) == len(members):
-        return "macro"
 
-    # Without a record, a segment that lost a member is taken as macro-adjacent
-    # only when the new placement puts every survivor beside one macro, since
-    # a dont-touch segment whose dont-touch element was removed looks the same.
+    # Without a record, a segment is taken as macro-adjacent only when the new
+    # placement puts every survivor beside one macro. A dont-touch segment that
+    # lost its flag or its dont-touch element, or a synchronizer whose stages
+    # stopped being stages, looks the same otherwise.
     beside = {elements[name].macro_adjacent for name in surviving}
     if len(beside) == 1 and None not in beside:
         return "macro"
-    lost = [name for name in members if name not in elements][0]
-    raise ScanError("fixed segment of %s has lost member %s, and the SCANDEF records no kind for it, so it "
-                    "may be a dont-touch segment" % (_listed(members), lost))
+    lost = [name for name in members if name not in elements]
+    if lost:
+        raise ScanError("fixed segment of %s has lost member %s, and the SCANDEF records no kind for it, so it "
+                        "may be a dont-touch segment" % (_listed(members), lost[0]))
+    raise ScanError("fixed segment of %s has no kind in the SCANDEF and, in the new drop, neither a dont-touch "
+                    "element, a synchronizer stage nor every member beside one macro, so it may be a dont-touch or "
+                    "synchronizer segment that the drop changed" % _listed(members))
 
 
 def _neighbour(order, members, elements, step):
@@ -295,17 +298,39 @@ def check_segment(kind, members, piece, elements, sync_of):
                             % (_listed(members), _listed(found[0])))
         return
 
-    # A stitch joins the neighbours of a dont-touch element to its segment,
-    # so a dont-touch element at an end with a neighbour in the piece means
-    # that the segment would now take that neighbour too.
     if not any(elements[name].dont_touch for name in members):
         raise ScanError("dont-touch segment of %s holds no dont-touch element in the new drop" % _listed(members))
+
+    # Group the members as a stitch of the new drop would, with its
+    # synchronizers whole, and join the neighbours of each dont-touch node.
+    nodes = []
+    for index, name in enumerate(members):
+        segment = sync_of.get(name)
+        if segment is None:
+            nodes.append(element_node(elements[name]))
+        elif name == segment.members[0]:
+            if members[index:index + len(segment.members)] != segment.members:
+                raise ScanError("dont-touch segment of %s splits synchronizer %s of the new drop"
+                                % (_listed(members), _listed(segment.members)))
+            nodes.append(segment_node(segment.members, elements))
+    joined = add_dont_touch(nodes, elements, {})
+    if len(joined) > 1:
+        first = next(name for name in members if elements[name].dont_touch)
+        anchor = next(node for node in joined if first in node.members)
+        lost = [name for name in members if name not in anchor.members]
+        raise ScanError("dont-touch segment of %s has lost member %s, which no dont-touch element of the new "
+                        "drop holds" % (_listed(members), lost[0]))
+
+    # A stitch joins the neighbours of a dont-touch node to its segment, so
+    # a dont-touch member in the node at either end, with a neighbour in the
+    # piece, means that the segment would now take that neighbour too.
     order = piece.order
-    for end, step in ((members[0], -1), (members[-1], 1)):
+    for edge, step in ((nodes[0], -1), (nodes[-1], 1)):
+        marked = [name for name in edge.members if elements[name].dont_touch]
         neighbour = _neighbour(order, members, elements, step)
-        if elements[end].dont_touch and neighbour is not None:
+        if marked and neighbour is not None:
             raise ScanError("dont-touch segment of %s has gained member %s beside dont-touch element %s"
-                            % (_listed(members), neighbour, end))
+                            % (_listed(members), neighbour, marked[0]))
 
 
 def check_kept(kept_segments, segments):
