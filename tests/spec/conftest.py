@@ -244,6 +244,7 @@ STITCHES = {
     "fall_rise": ("fall_rise", "fall_rise_chains.yaml"),
     "sync": ("sync", "sync_chains.yaml"),
     "dont_touch": ("dont_touch", "dont_touch_chains.yaml"),
+    "macro": ("macro", "macro_chains.yaml"),
     "refuse_count": ("two_trees", "too_long_chains.yaml"),
     "refuse_port": ("two_trees", "missing_port_chains.yaml"),
     "refuse_non_scan": ("non_scan", "small_chains.yaml"),
@@ -252,10 +253,12 @@ STITCHES = {
 }
 
 
-def stitch_command(db, chains, out):
+def stitch_command(db, chains, out, macros=False):
     command = ["stitch", "--db", db, "--chain-spec", chains, "--sdc", case("shift.sdc")]
     for path in liberty("SS", groups=("SEQ",)):
         command += ["--lib", path]
+    if macros:
+        command += ["--lib", platform("lib", "NLDM", "fakeram7_256x32.lib")]
     return tool(*command, "--out", out, "--threads", "1")
 
 
@@ -270,7 +273,7 @@ def stitch(jobs, name):
         db = jobs.get("place:" + netlist)
         chains = case(chains)
     out = os.path.join(BUILD, "stitch", label)
-    return jobs.run(name, stitch_command(db, chains, out), out, watched=[db, chains])
+    return jobs.run(name, stitch_command(db, chains, out, label == "macro"), out, watched=[db, chains])
 
 
 @JOBS.recipe("stitched_netlist:*")
@@ -364,28 +367,76 @@ def eco(jobs, name):
     return jobs.run(name, command, out, watched=[routed["odb"], edits])
 
 
-# new netlist, chain spec, and the stitch that gives the old SCANDEF
+# new netlist, chain spec, the stitch that gives the old SCANDEF, and a
+# shift-mode SDC other than shift.sdc where the drop needs one
 REPLAYS = {
     "same": ("sync", "sync_chains.yaml", "sync"),
     "changed_spec": ("sync", "sync_changed_chains.yaml", "sync"),
+    "changed_port": ("sync_port", "sync_chains.yaml", "sync", "shift_port.sdc"),
     "lost_member": ("sync_drop", "sync_chains.yaml", "sync"),
+    "gained_member": ("sync_gain", "sync_chains.yaml", "sync"),
     "dont_touch_removed": ("dont_touch_drop", "dont_touch_chains.yaml", "dont_touch"),
+    "dont_touch_gained": ("dont_touch_gain", "dont_touch_chains.yaml", "dont_touch"),
+    "count": ("sync_surplus", "sync_chains.yaml", "sync"),
+    "macro": ("macro_drop", "macro_chains.yaml", "macro"),
 }
+
+
+def dont_touch_segment(scandef):
+    """Members of the one dont-touch segment of a SCANDEF, and the order of its piece"""
+    with open(scandef) as handle:
+        lines = handle.read().splitlines()
+    marked = [index for index, line in enumerate(lines) if line.strip() == "+ ORDERED # segment dont_touch"]
+    if len(marked) != 1:
+        raise RuntimeError("%s holds %d dont-touch segments, not one" % (scandef, len(marked)))
+    members = []
+    for line in lines[marked[0] + 1:]:
+        if line.strip().startswith("+"):
+            break
+        members.append(line.split()[0])
+    _, pieces = scanview.read_scandef(scandef)
+    order = next(scanview.piece_members(piece) for piece in pieces if members[0] in scanview.piece_members(piece))
+    return members, order
+
+
+# the dont-touch netlist again, with the segment's end member that has a
+# neighbour in its piece marked dont-touch too, so that the segment would
+# take that neighbour
+@JOBS.recipe("place:dont_touch_gain")
+def place_dont_touch_gain(jobs, name):
+    old = jobs.get("stitch:dont_touch")
+    if old.code != 0:
+        raise RuntimeError(old.describe())
+    members, order = dont_touch_segment(old.path("scan.def"))
+    inner = [end for end, step in ((members[0], -1), (members[-1], 1))
+             if 0 <= order.index(end) + step < len(order)]
+    if not inner:
+        raise RuntimeError("the dont-touch segment %s fills its piece" % members)
+    out = os.path.join(BUILD, "dont_touch_gain")
+    odb = os.path.join(out, "placed.odb")
+    run = jobs.run(name, openroad(case("place.py"), "dont_touch", odb, inner[0]), out)
+    if run.code != 0 or not os.path.exists(odb):
+        raise RuntimeError(run.describe())
+    say("dont_touch_gain: segment %s, %s marked dont-touch" % (" ".join(members), inner[0]))
+    return odb
 
 
 @JOBS.recipe("replay:*")
 def replay(jobs, name):
     label = name.split(":", 1)[1]
-    netlist, chains, earlier = REPLAYS[label]
+    netlist, chains, earlier = REPLAYS[label][:3]
+    sdc = case(REPLAYS[label][3] if len(REPLAYS[label]) > 3 else "shift.sdc")
     db = jobs.get("place:" + netlist)
     old = jobs.get("stitch:" + earlier)
     if old.code != 0:
         raise RuntimeError(old.describe())
     scandef = old.path("scan.def")
     chains = case(chains)
-    command = ["replay", "--db", db, "--scandef", scandef, "--chain-spec", chains, "--sdc", case("shift.sdc")]
+    command = ["replay", "--db", db, "--scandef", scandef, "--chain-spec", chains, "--sdc", sdc]
     for path in liberty("SS", groups=("SEQ",)):
         command += ["--lib", path]
+    if netlist.startswith("macro"):
+        command += ["--lib", platform("lib", "NLDM", "fakeram7_256x32.lib")]
     out = os.path.join(BUILD, "replay", label)
     return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=[db, scandef, chains])
 

@@ -42,8 +42,12 @@ ECO_REFUSALS = {
 
 REPLAY_REFUSALS = {
     "changed_spec": ["chain0"],
+    "changed_port": ["port scan_out[0] of the chain spec is missing"],
     "lost_member": ["sync_1"],
+    "gained_member": ["synchronizer segment of sync_1 and sync_2 has gained member sync_3"],
     "dont_touch_removed": ["dont-touch segment", "lost member keep_reg"],
+    "dont_touch_gained": ["dont-touch segment", "keep_reg", "has gained member"],
+    "count": ["no legal balance exists: 13 scan elements for chain targets that hold 10 to 12"],
 }
 
 pytestmark = pytest.mark.runs(
@@ -51,7 +55,7 @@ pytestmark = pytest.mark.runs(
     *["reorder:" + label for label in REORDER_REFUSALS],
     *["eco:" + label for label in ECO_REFUSALS],
     *["replay:" + label for label in REPLAY_REFUSALS],
-    "replay:same", "eco:valid")
+    "replay:same", "replay:macro", "eco:valid")
 
 
 def names_case(line, names):
@@ -102,7 +106,15 @@ def test_eco_accepts_a_list_whose_preconditions_hold(jobs, report):
 @pytest.mark.parametrize("label", sorted(REPLAY_REFUSALS))
 def test_replay_refuses_changed_spec_or_segment(label, jobs, report):
     report("replay %s must be refused naming %s" % (label, REPLAY_REFUSALS[label]))
-    check_refused(jobs.get("replay:" + label), REPLAY_REFUSALS[label], report)
+    run = jobs.get("replay:" + label)
+    check_refused(run, REPLAY_REFUSALS[label], report)
+
+    # the report holds the refusal and says that no database was written
+    with open(run.path("replay_report.txt")) as handle:
+        text = handle.read()
+    report("replay_report.txt: %s" % " / ".join(line.strip() for line in text.splitlines() if line.strip()))
+    assert "Refusals" in text and "No database was written." in text
+    assert any(names_case(line, REPLAY_REFUSALS[label]) for line in text.splitlines())
 
 
 @pytest.mark.runs("stitch:dont_touch")
@@ -130,3 +142,43 @@ def test_replay_of_an_unchanged_drop_succeeds(jobs, report):
     for name in ("stitched.odb", "scan.def", "stitch_edits.json", "replay_report.txt"):
         assert os.path.exists(run.path(name)), "replay wrote no %s" % name
     assert run.changed_inputs() == []
+
+
+
+def macro_segments(path):
+    """Members of every ORDERED statement marked macro in a SCANDEF"""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    segments, current = [], None
+    for line in lines:
+        words = line.split()
+        if line.strip().startswith("+"):
+            current = [] if line.strip() == "+ ORDERED # segment macro" else None
+            if current is not None:
+                segments.append(current)
+        elif current is not None and words:
+            current.append(words[0])
+    return segments
+
+
+def test_replay_rebuilds_the_macro_segment_around_a_flop_added_beside_the_sram(jobs, report):
+    report("replay of the SRAM block onto a drop that adds wd_reg_0 beside the SRAM must succeed")
+    run = jobs.get("replay:macro")
+    assert run.code == 0, run.describe()
+    assert run.changed_inputs() == []
+    with open(run.path("replay_report.txt")) as handle:
+        text = handle.read()
+    counts = dict((line[:34].strip(), line[34:].strip()) for line in text.splitlines() if line.startswith("  "))
+    report("kept %s, added %s, macro-adjacent segments rebuilt %s"
+           % (counts.get("elements kept in their chain"), counts.get("elements added"),
+              counts.get("macro-adjacent segments rebuilt")))
+    assert "wd_reg_0 into chain0" in text
+    assert int(counts["macro-adjacent segments rebuilt"]) >= 1
+
+    # the stitch's segment of the six pin registers takes the added flop
+    before = macro_segments(jobs.get("stitch:macro").path("scan.def"))
+    after = macro_segments(run.path("scan.def"))
+    report("macro-adjacent segments before %s, after %s" % (before, after))
+    assert [len(members) for members in before] == [6] and "wd_reg_0" not in before[0]
+    assert [len(members) for members in after] == [7] and "wd_reg_0" in after[0]
+    assert [name for name in after[0] if name != "wd_reg_0"] == before[0]

@@ -1,7 +1,8 @@
 """Place a small test netlist"""
 
-# Run with: openroad -python -exit place.py CASE OUT.odb
-# The kit's LEF files are read from $FLOW_HOME at run time.
+# Run with: openroad -python -exit place.py CASE OUT.odb [DONT_TOUCH ...]
+# The kit's LEF files are read from $FLOW_HOME at run time. Names after the
+# output are marked dont-touch beside those of the case.
 
 import os
 import sys
@@ -10,7 +11,7 @@ import yaml
 from openroad import Design, Tech
 
 here = os.path.dirname(os.path.abspath(__file__))
-case, out = sys.argv[1], sys.argv[2]
+case, out, extra_dont_touch = sys.argv[1], sys.argv[2], sys.argv[3:]
 with open(os.path.join(here, "cases.yaml")) as handle:
     setup = yaml.safe_load(handle)[case]
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -20,6 +21,8 @@ tech = Tech()
 tech.readLef(os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"))
 for flavour in ("R", "L", "SL"):
     tech.readLef(os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour))
+if setup.get("macros"):
+    tech.readLef(os.path.join(platform, "lef", "fakeram7_256x32.lef"))
 design = Design(tech)
 design.readVerilog(os.path.join(here, case + ".v"))
 design.link(setup.get("top", case))
@@ -33,15 +36,22 @@ design.evalTclString("initialize_floorplan -die_area {0 0 %d %d} -core_area {2 2
                      % (side, side, side - 2, side - 2))
 design.evalTclString("source %s" % os.path.join(platform, "openRoad", "make_tracks.tcl"))
 design.evalTclString("place_pins -hor_layers M4 -ver_layers M5")
-design.evalTclString("global_placement -skip_io -density 0.6")
 
 
-def move(name, x_um, y_um):
+def move(name, x_um, y_um, status="PLACED"):
     inst = block.findInst(name)
     if inst is None:
         sys.exit("place %s: no instance %s" % (case, name))
     inst.setLocation(int(x_um * dbu), int(y_um * dbu))
-    inst.setPlacementStatus("PLACED")
+    inst.setPlacementStatus(status)
+
+
+# fix the macros before the cells are placed around them
+for name, (x_um, y_um) in setup.get("macros", {}).items():
+    move(name, x_um, y_um, "FIRM")
+if setup.get("macros"):
+    design.evalTclString("cut_rows")
+design.evalTclString("global_placement -skip_io -density 0.6")
 
 
 # pin chosen cells by hand
@@ -60,7 +70,7 @@ design.evalTclString("detailed_placement")
 design.evalTclString("check_placement")
 
 # mark the dont-touch cells
-for name in setup.get("dont_touch", []):
+for name in setup.get("dont_touch", []) + extra_dont_touch:
     inst = block.findInst(name)
     if inst is None:
         sys.exit("place %s: no instance %s" % (case, name))
