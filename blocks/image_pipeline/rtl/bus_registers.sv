@@ -8,6 +8,7 @@ module bus_registers #(
     parameter int SIZE_BITS  = 10,
     parameter int SHIFT_BITS = 5,
     parameter int COUNT_BITS = 16,
+    parameter int DROP       = 0,
     localparam int TAPS       = PLANES * KERNEL * KERNEL,
     localparam int CONFIG_BITS = 1 + SHIFT_BITS + 2 * SIZE_BITS + TAPS * COEF_BITS,
     localparam int STATUS_BITS = 3 + COUNT_BITS
@@ -39,6 +40,7 @@ module bus_registers #(
     localparam logic [7:0] ADDR_STATUS      = 8'h05;
     localparam logic [7:0] ADDR_FRAME_COUNT = 8'h06;
     localparam logic [7:0] ADDR_INFO        = 8'h07;
+    localparam logic [7:0] ADDR_SCRATCH     = 8'h08;
 
     logic                                 enable;
     logic [SIZE_BITS-1:0]                 width;
@@ -150,11 +152,31 @@ module bus_registers #(
             endcase
     end
 
-    always_ff @(negedge clk) begin
-        if (rst)
-            bus_rdata <= '0;
-        else if (read)
-            bus_rdata <= read_value;
+    // The drop adds SCRATCH and ORs it into the read data. The default keeps
+    // the read register of the first release as it was.
+    if (DROP != 0) begin : g_drop
+        logic [31:0] scratch;
+
+        always_ff @(posedge clk) begin
+            if (rst)
+                scratch <= '0;
+            else if (write && bus_addr == ADDR_SCRATCH)
+                scratch <= bus_wdata;
+        end
+
+        always_ff @(negedge clk) begin
+            if (rst)
+                bus_rdata <= '0;
+            else if (read)
+                bus_rdata <= read_value | ((bus_addr == ADDR_SCRATCH) ? scratch : '0);
+        end
+    end else begin : g_base
+        always_ff @(negedge clk) begin
+            if (rst)
+                bus_rdata <= '0;
+            else if (read)
+                bus_rdata <= read_value;
+        end
     end
 
 endmodule

@@ -1,12 +1,20 @@
 // Image pipeline
 
+// DROP selects the later netlist drop. Its default comes from this macro, so
+// that a bench or a sign-off run can build the drop without overriding a
+// parameter of the top.
+`ifndef IMAGE_PIPELINE_DROP
+`define IMAGE_PIPELINE_DROP 0
+`endif
+
 module image_pipeline #(
     parameter int PLANES      = 3,
     parameter int KERNEL      = 5,
     parameter int PIXEL_BITS  = 8,
     parameter int COEF_BITS   = 6,
     parameter int LINE_WORDS  = 256,
-    parameter int SCAN_CHAINS = 24
+    parameter int SCAN_CHAINS = 24,
+    parameter int DROP        = `IMAGE_PIPELINE_DROP
 ) (
     input  logic                         pix_clk,
     input  logic                         pix_rst_n,
@@ -39,7 +47,7 @@ module image_pipeline #(
 
     localparam int SIZE_BITS   = $clog2(2 * LINE_WORDS) + 1;
     localparam int SHIFT_BITS  = 5;
-    localparam int COUNT_BITS  = 32;
+    localparam int COUNT_BITS  = (DROP != 0) ? 24 : 32;
     localparam int TAPS        = PLANES * KERNEL * KERNEL;
     localparam int CONFIG_BITS = 1 + SHIFT_BITS + 2 * SIZE_BITS + TAPS * COEF_BITS;
     localparam int STATUS_BITS = 3 + COUNT_BITS;
@@ -129,7 +137,8 @@ module image_pipeline #(
         .COEF_BITS  (COEF_BITS),
         .SIZE_BITS  (SIZE_BITS),
         .SHIFT_BITS (SHIFT_BITS),
-        .COUNT_BITS (COUNT_BITS)
+        .COUNT_BITS (COUNT_BITS),
+        .DROP       (DROP)
     ) u_bus (
         .clk          (bus_gclk),
         .rst          (bus_rst),
@@ -156,7 +165,8 @@ module image_pipeline #(
         .LINE_WORDS (LINE_WORDS),
         .SIZE_BITS  (SIZE_BITS),
         .SHIFT_BITS (SHIFT_BITS),
-        .COUNT_BITS (COUNT_BITS)
+        .COUNT_BITS (COUNT_BITS),
+        .DROP       (DROP)
     ) u_pixel (
         .clk          (pix_gclk),
         .rst          (pix_rst),

@@ -4,6 +4,7 @@ module line_window #(
     parameter int KERNEL     = 5,
     parameter int PIXEL_BITS = 8,
     parameter int ADDR_BITS  = 8,
+    parameter int DROP       = 0,
     localparam int LINES     = KERNEL - 1,
     localparam int SLOT_BITS = (LINES > 1) ? $clog2(LINES) : 1
 ) (
@@ -62,9 +63,14 @@ module line_window #(
             end
         end
 
-        always_ff @(posedge clk)
+        // The drop loads the even pixel of a pair straight into the low half
+        // of the write word, so it needs no register of its own.
+        always_ff @(posedge clk) begin
             if (selected)
-                ram_wdata <= 32'({pixel, even_pixel});
+                ram_wdata <= 32'({pixel, (DROP != 0) ? ram_wdata[PIXEL_BITS-1:0] : even_pixel});
+            else if (DROP != 0 && read_cmd && write_slot == SLOT_BITS'(line))
+                ram_wdata[PIXEL_BITS-1:0] <= pixel;
+        end
 
         fakeram7_256x32 u_ram (
             .clk     (clk),
@@ -75,10 +81,23 @@ module line_window #(
             .rd_out  (ram_rdata)
         );
 
-        // Capture read data in the cycle after the read
-        always_ff @(posedge clk)
-            if (read_done)
-                read_data[line] <= ram_rdata[2*PIXEL_BITS-1:0];
+        // Capture read data in the cycle after the read. The drop takes the
+        // capture enable from this macro's own pin registers, one flop beside
+        // each macro, instead of the read_done that every line buffer shares.
+        if (DROP != 0) begin : g_local_capture
+            logic read_capture;
+
+            always_ff @(posedge clk)
+                read_capture <= ram_ce && !ram_we;
+
+            always_ff @(posedge clk)
+                if (read_capture)
+                    read_data[line] <= ram_rdata[2*PIXEL_BITS-1:0];
+        end else begin : g_shared_capture
+            always_ff @(posedge clk)
+                if (read_done)
+                    read_data[line] <= ram_rdata[2*PIXEL_BITS-1:0];
+        end
     end
 
     // Assemble the column, oldest row first

@@ -9,6 +9,7 @@ module pixel_pipeline #(
     parameter int SIZE_BITS  = 10,
     parameter int SHIFT_BITS = 5,
     parameter int COUNT_BITS = 16,
+    parameter int DROP       = 0,
     localparam int TAPS        = PLANES * KERNEL * KERNEL,
     localparam int PLANE_TAPS  = KERNEL * KERNEL,
     localparam int CONFIG_BITS = 1 + SHIFT_BITS + 2 * SIZE_BITS + TAPS * COEF_BITS,
@@ -142,7 +143,8 @@ module pixel_pipeline #(
         line_window #(
             .KERNEL     (KERNEL),
             .PIXEL_BITS (PIXEL_BITS),
-            .ADDR_BITS  (ADDR_BITS)
+            .ADDR_BITS  (ADDR_BITS),
+            .DROP       (DROP)
         ) u_lines (
             .clk          (clk),
             .rst          (rst),
