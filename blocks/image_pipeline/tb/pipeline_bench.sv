@@ -48,6 +48,7 @@ module pipeline_bench #(
     localparam logic [7:0] ADDR_STATUS      = 8'h05;
     localparam logic [7:0] ADDR_FRAME_COUNT = 8'h06;
     localparam logic [7:0] ADDR_INFO        = 8'h07;
+    localparam logic [7:0] ADDR_SCRATCH     = 8'h08;
     localparam logic [7:0] ADDR_COEF        = 8'h80;
 
     localparam int MAX_WIDTH  = 20;
@@ -374,6 +375,8 @@ module pipeline_bench #(
         $display("[%0t] bus reset released", $realtime);
 
         // Write and read from the first cycle after the reset
+        if (test_name == "scratch")
+            bus_expect(ADDR_SCRATCH, 32'hffff_ffff, 0);
         bus_write_word(ADDR_SHIFT, shift_next);
         bus_expect(ADDR_SHIFT, 32'hffff_ffff, shift_next);
         bus_expect(ADDR_CONTROL, 32'hffff_ffff, 0);
@@ -544,6 +547,23 @@ module pipeline_bench #(
                     for (int count = 0; count < frames; count++)
                         send_frame(-1, -1, -1, aborted);
                     bus_reset();
+                join
+        end else if (test_name == "scratch") begin
+                // Netlist drop: SCRATCH, then a bus reset in mid-traffic
+                bus_expect(ADDR_SCRATCH, 32'hffff_ffff, 0);
+                for (int count = 0; count < 8; count++) begin
+                    value = $urandom;
+                    bus_write_word(ADDR_SCRATCH, value);
+                    bus_expect(ADDR_SCRATCH, 32'hffff_ffff, value);
+                end
+                fork
+                    for (int count = 0; count < frames; count++)
+                        send_frame(-1, -1, -1, aborted);
+                    begin
+                        bus_reset();
+                        bus_write_word(ADDR_SCRATCH, 32'h5a5a_a5a5);
+                        bus_expect(ADDR_SCRATCH, 32'hffff_ffff, 32'h5a5a_a5a5);
+                    end
                 join
         end else begin
             fail({"unknown test ", test_name});

@@ -7,55 +7,74 @@ root=$(git -C "$(dirname "$0")" rev-parse --show-toplevel)
 cd "$root"
 
 block=blocks/image_pipeline
-out=build/rtl/bench
+out=${BENCH_OUT:-build/rtl/bench}
 cells=${FLOW_HOME:?FLOW_HOME must point at OpenROAD-flow-scripts}/platforms/asap7/verilog/stdcell
 simulators=${SIMULATORS:-verilator icarus}
 mkdir -p "$out"
 
-rtl=$(ls $block/rtl/*.sv)
+rtl=$(ls ${BENCH_RTL:-$block/rtl}/*.sv)
 models="$block/model/fakeram7_256x32.v $cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
 
-# Take the runs from the design files, so that both lists stay the same
-runs_of() {
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$1"
-}
-mapfile -t full_runs < <(runs_of $block/design.json)
-mapfile -t lite_runs < <(runs_of $block/design_lite.json)
-[ ${#full_runs[@]} -gt 0 ] && [ ${#lite_runs[@]} -gt 0 ] || { echo "no bench runs found in the design files"; exit 1; }
+# One bench build for each design file: the full top, the reduced top and
+# the netlist drop, which is the full top with the design file's defines
+configurations=${BENCH_CONFIGURATIONS:-image_pipeline:design image_pipeline_lite:design_lite image_pipeline_drop:design_drop}
 
-# The first clock's period is added last, as the sign-off bench does
-period_of() {
-    python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$1"
+# Take the runs, the bench top and the defines from the design file
+design_field() {
+    python3 - "$1" "$2" <<'PY'
+import json, sys
+design = json.load(open(sys.argv[1]))
+field = sys.argv[2]
+if field == "runs":
+    print("\n".join(design["bench"]["plusargs"]))
+elif field == "top":
+    print(design["bench"]["top"])
+elif field == "defines":
+    print(" ".join("%s=%s" % item for item in (design.get("defines") or {}).items()))
+elif field == "period":
+    # The first clock's period is added last, as the sign-off bench does
+    print(design["clocks"][0]["period_ns"])
+PY
 }
 
 failed=0
 
 build() {
-    local simulator=$1 top=$2
-    echo "== build $top with $simulator"
+    local simulator=$1 name=$2 top=$3 defines=$4 flags=() define
+    echo "== build $name with $simulator${defines:+ ($defines)}"
+    for define in $defines; do
+        case $simulator in
+            verilator) flags+=("+define+$define") ;;
+            icarus)    flags+=("-D$define") ;;
+        esac
+    done
     case $simulator in
         verilator)
             verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-                -O2 --top-module "$top" --Mdir "$out/$top.verilator" -o "$top" \
-                $rtl $models $block/tb/pipeline_bench.sv $block/tb/$top.sv >"$out/$top.verilator.log" 2>&1
+                -O2 --top-module "$top" --Mdir "$out/$name.verilator" -o "$top" "${flags[@]}" \
+                $rtl $models $block/tb/pipeline_bench.sv $block/tb/$top.sv >"$out/$name.verilator.log" 2>&1
             ;;
         icarus)
-            iverilog -g2012 -o "$out/$top.vvp" -s "$top" \
-                $rtl $models $block/tb/pipeline_bench.sv $block/tb/$top.sv >"$out/$top.icarus.log" 2>&1
+            iverilog -g2012 -o "$out/$name.vvp" -s "$top" "${flags[@]}" \
+                $rtl $models $block/tb/pipeline_bench.sv $block/tb/$top.sv >"$out/$name.icarus.log" 2>&1
             ;;
-    esac || { echo "   build failed, see $out/$top.$simulator.log"; failed=1; return 1; }
+        *)
+            echo "   unknown simulator $simulator" >"$out/$name.$simulator.log"
+            false
+            ;;
+    esac || { echo "   build failed, see $out/$name.$simulator.log"; failed=1; return 1; }
 }
 
 run() {
-    local simulator=$1 top=$2 args=$3 period=$4 log last start
-    log="$out/$top.$simulator.$(echo "$args" | tr -d '+' | tr ' =' '_-').log"
+    local simulator=$1 name=$2 top=$3 args=$4 period=$5 log last start
+    log="$out/$name.$simulator.$(echo "$args" | tr -d '+' | tr ' =' '_-').log"
     start=$EPOCHREALTIME
     case $simulator in
-        verilator) timeout 300 "$out/$top.verilator/$top" $args +period_ns=$period >"$log" 2>&1 ;;
-        icarus)    timeout 300 vvp -n "$out/$top.vvp" $args +period_ns=$period >"$log" 2>&1 ;;
+        verilator) timeout 300 "$out/$name.verilator/$top" $args +period_ns=$period >"$log" 2>&1 ;;
+        icarus)    timeout 300 vvp -n "$out/$name.vvp" $args +period_ns=$period >"$log" 2>&1 ;;
     esac
     last=$(grep -v '^\s*$' "$log" | grep -v '^- ' | grep -v '\$finish' | tail -1)
-    printf '   %-9s %-20s %-45s %5.1f s  %s\n' "$simulator" "$top" "$args" \
+    printf '   %-9s %-20s %-45s %5.1f s  %s\n' "$simulator" "$name" "$args" \
         "$(python3 -c "print($EPOCHREALTIME - $start)")" "$last"
     if [ "$last" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
         failed=1
@@ -63,23 +82,27 @@ run() {
 }
 
 for simulator in $simulators; do
-    for top in image_pipeline_tb image_pipeline_lite_tb; do
-        build "$simulator" "$top" || continue
-        if [ "$top" = image_pipeline_tb ]; then
-            runs=("${full_runs[@]}")
-            period=$(period_of $block/design.json)
-        else
-            runs=("${lite_runs[@]}")
-            period=$(period_of $block/design_lite.json)
+    for configuration in $configurations; do
+        name=${configuration%%:*}
+        design=$block/${configuration#*:}.json
+        top=$(design_field "$design" top)
+        defines=$(design_field "$design" defines)
+        period=$(design_field "$design" period)
+        mapfile -t runs < <(design_field "$design" runs)
+        if [ -z "$top" ] || [ -z "$period" ] || [ ${#runs[@]} -eq 0 ] || [ -z "${runs[0]}" ]; then
+            echo "== $name: no bench top, clock or runs in $design"
+            failed=1
+            continue
         fi
+        build "$simulator" "$name" "$top" "$defines" || continue
         for args in "${runs[@]}"; do
-            run "$simulator" "$top" "$args" "$period"
+            run "$simulator" "$name" "$top" "$args" "$period"
         done
     done
 done
 
 if [ "$failed" -ne 0 ]; then
-    echo "bench runs FAILED"
+    echo "image pipeline bench runs FAILED"
     exit 1
 fi
-echo "bench runs passed"
+echo "image pipeline bench runs passed"
