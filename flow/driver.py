@@ -148,10 +148,13 @@ class Flow:
 
     # make
     def make_args(self, branch):
+        # A configuration with a top of its own, such as a netlist drop,
+        # synthesizes that top under the configuration's name.
         args = ["make", "--no-print-directory", "-C", str(FLOW_HOME),
                 f"DESIGN_CONFIG={self.config}",
                 f"WORK_HOME={self.work_home(branch)}",
-                f"DESIGN_NAME={self.block}",
+                f"DESIGN_NAME={self.entry.get('top', self.block)}",
+                f"DESIGN_NICKNAME={self.block}",
                 f"NUM_CORES={self.cores}"]
         args += [f"{name}={value}" for name, value in self.overrides.items()]
         return args
@@ -337,9 +340,15 @@ class Flow:
             say(f"  chains mixing trees or edges: {', '.join(bad)}")
             return 1
         # The chain spec counts every scan flop, and the stock stitch leaves the
-        # dont-touch ones off its chains.
+        # dont-touch ones off its chains. A drop that keeps another top's chain
+        # spec gives its own count, which every chain must take within one.
         stitched = sum(len(chain["elements"]) for chain in data["chains"]) + len(data["unstitched"])
-        planned = sum(chain["length"] for chain in self.chain_spec()["chains"])
+        lengths = [chain["length"] for chain in self.chain_spec()["chains"]]
+        planned = int(self.entry.get("scan_flops", sum(lengths)))
+        if not sum(lengths) - len(lengths) <= planned <= sum(lengths) + len(lengths):
+            say(f"  the chain spec holds {sum(lengths)} flops in {len(lengths)} chains, "
+                f"which cannot take the {planned} of block.yaml within one flop a chain")
+            return 1
         if stitched != planned:
             say(f"  the chain spec holds {planned} flops, the block {stitched} scan flops")
             return 1

@@ -71,3 +71,54 @@ def test_a_flop_count_other_than_the_spec_fails(tmp_path, missing):
     data["chains"][-1]["elements"] = data["chains"][-1]["elements"][:-missing]
     path.write_text(json.dumps(data))
     assert flow().check_partition(path) == 1
+
+
+# The drop keeps image_pipeline's chain spec and gives its own scan flop count.
+def drop_flow(entry=None):
+    flow = driver.Flow(argparse.Namespace(
+        block="image_pipeline_drop", chains=None, cores=1, branch="base", variant=None,
+        stitch=None, work=None, set=[]))
+    if entry:
+        flow.entry.update(entry)
+    return flow
+
+
+def drop_report(tmp_path, count):
+    spec = drop_flow().chain_spec()
+    names = [f"flop_{index}" for index in range(count)]
+    chains, start = [], 0
+    for chain in spec["chains"]:
+        length = min(chain["length"] - 1, len(names) - start)
+        chains.append({"scan_in": chain["scan_in"], "scan_out": chain["scan_out"],
+                       "elements": [{"name": name, "tree": "clk", "edge": "rise"}
+                                    for name in names[start:start + length]]})
+        start += length
+    chains[-1]["elements"] += [{"name": name, "tree": "clk", "edge": "rise"} for name in names[start:]]
+    path = tmp_path / "stitch.json"
+    path.write_text(json.dumps({"chains": chains, "unstitched": []}))
+    return path
+
+
+def test_the_drop_uses_the_full_top_and_chain_spec_with_its_own_count(tmp_path, capsys):
+    flow = drop_flow()
+    full = driver.find_block("image_pipeline")
+    print("drop entry:", flow.entry)
+    assert flow.entry["chains"] == full["chains"]
+    assert "DESIGN_NAME=image_pipeline" in flow.make_args("common")
+    assert "DESIGN_NICKNAME=image_pipeline_drop" in flow.make_args("common")
+    lengths = [chain["length"] for chain in flow.chain_spec()["chains"]]
+    count = int(flow.entry["scan_flops"])
+    print(f"{count} scan flops for {len(lengths)} chains of {sum(lengths)} in all")
+    assert abs(count - sum(lengths)) <= len(lengths)
+
+    assert flow.check_partition(drop_report(tmp_path, count)) == 0
+    assert flow.check_partition(drop_report(tmp_path, sum(lengths))) == 1
+    assert f"the chain spec holds {count} flops" in capsys.readouterr().out
+
+
+def test_a_drop_count_the_chain_lengths_cannot_take_fails(tmp_path, capsys):
+    lengths = [chain["length"] for chain in drop_flow().chain_spec()["chains"]]
+    count = sum(lengths) - len(lengths) - 1
+    flow = drop_flow({"scan_flops": str(count)})
+    assert flow.check_partition(drop_report(tmp_path, count)) == 1
+    assert "cannot take the %d of block.yaml" % count in capsys.readouterr().out

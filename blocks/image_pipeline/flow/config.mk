@@ -32,6 +32,12 @@ export VERILOG_FILES = $(sort $(wildcard $(BLOCK_DIR)/rtl/*.sv $(BLOCK_DIR)/rtl/
 export SDC_FILE = $(FLOW_SDC)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_FLOW_DIR)/synth_keep.tcl
+# The netlist drop is the full top with DROP at 1. The driver names it by
+# DESIGN_NICKNAME and keeps DESIGN_NAME at the full top, so that its
+# instances keep the full top's names and its SDC the full top's period.
+ifeq ($(DESIGN_NICKNAME),image_pipeline_drop)
+export VERILOG_TOP_PARAMS = DROP 1
+endif
 export CORNER = WC
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = $(if $(PIX_PERIOD),$(PIX_PERIOD),$(shell sed -nE 's/^set pix_period_$(DESIGN_NAME) ([0-9.]+).*/\1/p' $(FLOW_SDC)))
