@@ -9,12 +9,12 @@ include mk/flow.mk
 include mk/freeze.mk
 include mk/entropy_coder.mk
 
-.PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close
+.PHONY: test unit e2e e2e-flow e2e-close faults tool-e2e tool-close image-smoke
 
-# CI entry: unit tests and the entropy coder's bench beside the reduced block's
+# CI entry: unit tests and both blocks' benches beside the reduced block's
 # flow, then its close beside the planted faults
 test:
-	$(MAKE) -j3 unit e2e-flow entropy-smoke CORES=8
+	$(MAKE) -j3 unit e2e-flow entropy-smoke image-smoke CORES=8
 	$(MAKE) -j2 e2e-close faults CORES=8
 
 unit: freeze-check
@@ -22,6 +22,10 @@ unit: freeze-check
 
 e2e:
 	$(MAKE) tool-e2e BLOCK=image_pipeline_lite
+
+# bench runs of the image pipeline's three design files in Verilator and Icarus
+image-smoke:
+	blocks/image_pipeline/tb/run.sh
 
 # The faults read only the routed tool branch, so they run beside its close.
 e2e-flow:

@@ -8,7 +8,8 @@ of the plan added rows 14 to 19, and a reading of the changes after the first
 full-size closes added rows 20 to 24. Rows 25 to 38 come from a reading of
 the guard as built and rows 40 to 51 from a reading of the electrical checks
 as built, each by an engineer who had no part in them, and row 39 from the
-first full-size trial of the guard. A row whose
+first full-size trial of the guard. Row 52 comes from the review of the
+changes for the second release. A row whose
 test or run does not exist yet says so, and a row left open is also a known
 issue in the README.
 
@@ -136,7 +137,10 @@ issue in the README.
        afresh after routing.
      - ``tests/unit/test_dev_replay.py``:
        ``test_drop_with_removed_and_added_registers_rebalances`` on a
-       synthetic drop; a drop of the image pipeline is not made yet
+       synthetic drop; ``tests/unit/test_replay_drop.py``:
+       ``test_register_counts_the_fixed_lengths_cannot_take_are_refused``;
+       the image pipeline's netlist drop is built (4,927 scan flops against
+       targets that take 4,907 to 4,955), its replay is not run yet
    * - 10
      - One full evaluation came to about 6.5 hours against a six-hour
        landing.
@@ -531,3 +535,18 @@ issue in the README.
      - low
      - Open: time TT in close, or report sign-off's count beside close's.
      - not yet
+   * - 52
+     - The drop adds a flop in front of a line buffer's data input. Replay
+       recomputed macro adjacency and then refused every fixed segment that
+       gained or lost a member, so the macro-adjacent segment refused the
+       drop, and after the drop's own placement flops near the 12 SRAMs that
+       did not change cross the distance limit too.
+     - high
+     - Macro-adjacent segments are rebuilt from the drop's own placement and
+       ordered again. Only dont-touch and synchronizer segments refuse when
+       their members change.
+     - ``tests/spec/test_spec_refusals.py``:
+       ``test_replay_rebuilds_the_macro_segment_around_a_flop_added_beside_the_sram``;
+       ``tests/unit/test_replay_cases.py``:
+       ``test_flop_leaving_the_macro_distance_is_no_refusal``; the full-size
+       drop run is not made yet

@@ -390,6 +390,11 @@ Parameters
      - 24
      - 5
      - scan ports, about 205 and 149 flops a chain
+   * - ``DROP``
+     - 0
+     - 0
+     - 1 selects the netlist drop (see Netlist drop), default from the macro
+       ``IMAGE_PIPELINE_DROP``
 
 Size
 ----
@@ -422,12 +427,89 @@ You can repeat the count from the repository root with
 ``blocks/image_pipeline/tb/size.sh``, which uses 4 cores and writes under
 ``build/rtl/size/``.
 
+Netlist drop
+------------
+
+The netlist drop is a later version of the full top, of the kind that a block
+owner receives after the chains of the first release have been stitched and
+closed. You build it with the top parameter ``DROP`` at 1. The parameter's
+default comes from the macro ``IMAGE_PIPELINE_DROP`` (0 unless defined), so
+that a bench or a sign-off run can select the drop through a define instead
+of a parameter override. With ``DROP`` at 0 the RTL is the first release's.
+
+Such a drop is routine late in a project. Software asks for a register of
+its own, a counter turns out wider than any use needs, and a timing fix adds
+registers beside the macros and folds away another. None of it touches the
+chain spec, because the tester program is fixed, but the chains must take
+the new register count, and flops beside the SRAMs change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+     - Flops
+     - Tree
+   * - ``u_bus``
+     - ``SCRATCH`` register at 0x08 (``g_drop.scratch``)
+     - +32
+     - bus
+   * - ``u_bus``, ``u_pixel``, ``u_status_handshake``
+     - frame counter, its copy in the bus domain and the status word narrowed
+       from 32 to 24 bits, so the three status flags of the held word move
+       from ``dst_data[34:32]`` to ``dst_data[26:24]``
+     - -8, -8, -11 and +3
+     - bus, pixel, pixel
+   * - ``u_pixel.g_plane[p].u_lines``
+     - each line buffer takes its read capture enable from its own pin
+       registers (``g_line[l].g_local_capture.read_capture``) instead of the
+       shared ``read_done``
+     - +12, beside the SRAMs
+     - pixel
+   * - ``u_pixel.g_plane[p].u_lines``
+     - the even pixel of a pair is loaded straight into the low half of
+       ``ram_wdata``, and ``even_pixel`` is removed
+     - -24, beside the SRAMs
+     - pixel
+
+In the drop ``FRAME_COUNT`` holds bits 23:0, and ``SCRATCH`` (RW, reset 0) is
+read and written as a whole word. Every other register, port and timing is the
+first release's.
+
+The flow's synthesis of the drop gives 4,927 scan flops (4,895 rising and 32
+falling): 47 added and 51 removed against the first release's 4,931. The
+drop keeps the full top's chain spec, 11 chains of 206 and 13 of 205 flops,
+which counts every scan flop, synchronizer stages included. Every chain must
+end within one flop of its target, so the spec takes 4,907 to 4,955 flops, and
+the drop lies 4 below its targets' sum. A replay of the first release's
+SCANDEF must move elements between chains, because the bus tree gains 24
+flops and the pixel tree loses 28.
+
+The flow configuration ``image_pipeline_drop`` in
+``blocks/image_pipeline/flow/block.yaml`` names ``image_pipeline`` as its top,
+so the driver synthesizes that top under the configuration's name and
+``config.mk`` sets ``VERILOG_TOP_PARAMS`` to ``DROP 1``. The drop keeps the
+full top's instance names, SDC and period (780 ps), and gives its scan flop
+count in ``block.yaml`` for the stock stitch's count check. Its design file is
+``design_drop.json`` and its sign-off configuration
+``signoff/image_pipeline_drop.toml``. You run it as any configuration:
+
+.. code-block:: sh
+
+   python3 flow/driver.py --block image_pipeline_drop --branch base --cores 4
+
+So far only its synthesis has been run (2.7 minutes on 4 cores). Floorplan,
+placement, routing and sign-off of the drop have not been run.
+
 Testbench
 ---------
 
-``blocks/image_pipeline/tb/run.sh`` builds the bench of each top in Verilator
-and Icarus and runs every run listed in the design files, printing one line a
-run and exiting non-zero on any failure. The bench programs a random
+``blocks/image_pipeline/tb/run.sh`` (``make image-smoke``, part of ``make
+test``) builds the bench of each design file (``design.json``,
+``design_lite.json`` and ``design_drop.json``, the last with its define) in
+Verilator and Icarus and runs every run that the file lists, printing one line
+a run and exiting non-zero on any failure. The drop's file lists the nine runs
+of the full top and ``scratch``. The bench programs a random
 configuration over the bus, sends frames of 12 to 20 by 4 to 8 pixels and
 compares every output pixel and marker with a reference model inside the
 bench.
@@ -453,6 +535,9 @@ bench.
      - bus domain reset during register traffic, then in the first cycle after
        it a bus write and reads and both pixel ports in use, while frames keep
        streaming
+   * - ``scratch``
+     - netlist drop only: ``SCRATCH`` reads 0 after power-up, holds random
+       words, and reads 0 in the first cycle after a bus reset in mid-traffic
 
 Every run ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog fails any
 run that has not finished after 200 us of simulated time.
@@ -489,7 +574,7 @@ Paths are taken relative to the repository root.
 A path under ``build/`` or ``src/``, and ``blocks/image_pipeline/settings.yaml``,
 is never selected, because the tool and its settings are what gets tuned.
 The testbench and this document are not selected either, since the baseline
-does not read them. The rule selects 37 files, the global-route hook
+does not read them. The rule selects 39 files, the global-route hook
 ``flow/post_grt.tcl`` among them. The kit, the installed tools
 and the sign-off tool's own SDC procedures are outside the repository and
 outside the manifest.

@@ -968,10 +968,13 @@ routing, because hold cells and placement are new.
 Every fixed segment of the old SCANDEF is checked against the new drop before
 any element is placed. Its kind is the one that the SCANDEF records. Without a
 record, the kind is taken from the new drop: dont-touch when a member is still
-dont-touch, synchronizer when a member is a synchronizer stage, and otherwise
-macro-adjacent. A segment is refused when the new drop changes its members in
-one of the following ways. The message names the segment by its members and
-the member lost or gained.
+dont-touch, synchronizer when a member is a synchronizer stage, and
+macro-adjacent when every member left lies beside one macro. Any other
+segment without a record is refused, because a dont-touch segment that lost
+its dont-touch element or flag, or a synchronizer whose stages stopped being
+stages, looks the same. A segment is refused when the new drop changes its
+members in one of the following ways. The message names the segment by its
+members and the member lost or gained.
 
 .. list-table::
    :header-rows: 1
@@ -985,19 +988,27 @@ the member lost or gained.
        has a stage that the segment lacks
    * - dont-touch
      - a member is removed or has moved to another partition, no member is
-       dont-touch any more, a dont-touch member at either end of the segment
-       has a neighbour in its piece, or an element next to the segment is
-       dont-touch in the new drop
+       dont-touch any more, a member is no longer held by a dont-touch node
+       (for example a stage that stopped being one), it splits a synchronizer
+       of the new drop, a dont-touch element in the node at either end has a
+       neighbour in its piece (also when that element sits inside a
+       synchronizer), or an element next to the segment is dont-touch in the
+       new drop
    * - no recorded kind, no member dont-touch or a synchronizer stage
-     - a member is removed and the members left are not all beside one macro,
-       because a dont-touch segment whose dont-touch element was removed looks
-       the same
+     - the members left are not all beside one macro in the new placement
 
 The last two dont-touch cases are gains: at a fresh stitch the segment would
 take that neighbour as well. Replay itself places no added or balancing
 element next to a kept segment where it would join the segment, or at the
 dont-touch end of a kept dont-touch segment. A macro-adjacent segment is
 rebuilt whatever it has lost or gained.
+
+A dont-touch segment is checked as a stitch of the new drop would build it.
+Its members are grouped into nodes, each synchronizer of the new drop whole,
+and the neighbours of every node that holds a dont-touch element are joined
+to it. The segment is kept only if this gives one node of exactly its
+members, and no node at either end holds a dont-touch element that has a
+neighbour in the piece.
 
 Refusals
 --------
@@ -1037,9 +1048,10 @@ Refusals
    * - ``replay``
      - the chain spec or a port has changed; a synchronizer or dont-touch
        segment has lost or gained a member, as listed under Replay; a segment
-       without a recorded kind has lost a member and may be a dont-touch
-       segment; no legal balance exists; a clock-gating cell of a Liberty file
-       cannot be copied, as for ``stitch``
+       without a recorded kind may be a dont-touch or synchronizer segment;
+       the scan element count cannot give every chain a length within one of
+       its target, or no legal balance exists; a clock-gating cell of a
+       Liberty file cannot be copied, as for ``stitch``
 
 The message names the first failing case. In every case no database is
 written.

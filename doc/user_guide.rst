@@ -1243,7 +1243,9 @@ it keeps every element, writes a ``scan.def`` equal to the stitch's, and its
 report names no element. A replay that is refused still writes
 ``replay_report.txt`` with the refusal, but no database. A real drop comes
 with a new placed database of the same block. The chain spec must stay the
-same, because the tester program depends on it.
+same, because the tester program depends on it. The image pipeline's
+netlist drop (configuration ``image_pipeline_drop``, described in *Image
+pipeline*, section Netlist drop) is such a drop of the full top.
 
 Checking the result
 -------------------
@@ -1774,7 +1776,11 @@ empty list are found before the session starts.
 replay
 ~~~~~~
 
-``replay`` gives every refusal of ``stitch`` and these of its own.
+``replay`` gives every refusal of ``stitch`` and these of its own, checked in
+this order: the SCANDEF and the chain spec, the ports and cells, each fixed
+segment of the old SCANDEF in chain and piece order, and the balance. The
+message names the first case found, so a drop with several changes is refused
+for the first of them.
 
 .. list-table::
    :header-rows: 1
@@ -1786,25 +1792,85 @@ replay
    * - ``SCANDEF is for design X, the database holds Y``
      - the old SCANDEF belongs to another block
      - give this block's SCANDEF
+   * - ``the shift-mode SDC S defines no clock on test clock port P``
+     - no test clock in the shift-mode SDC
+     - add the ``create_clock``
    * - ``the chain spec has changed: chain C is in only one of the SCANDEF
        and the chain spec``, ``... chain C ran from A to B and now from X to
        Y``, ``... chain C had a target of N and now has M``
      - the chain spec differs from the old result's
      - keep the chain spec, or stitch afresh
-   * - ``dont_touch segment of X has lost member Y``, ``synchronizer segment
+   * - ``port P of the chain spec is missing from the database`` (a refusal
+       of ``stitch``)
+     - the drop renamed or removed a scan port
+     - keep the ports, which the tester program depends on
+   * - ``lockup latch master M is unknown to the database``
+     - the new database lacks the latch cell of the settings
+     - read the kit's LEF of that flavor in the flow
+   * - ``synchronizer segment of X has lost member Y``, ``dont-touch segment
        of X has lost member Y``
      - the drop removed a member of a fixed segment
+     - stitch afresh
+   * - ``dont-touch segment of X has lost member Y, and no member left is
+       dont-touch``
+     - the drop removed the segment's dont-touch element
      - stitch afresh
    * - ``KIND segment of X no longer lies in one partition``
      - a member of a fixed segment moved to another tree or edge
      - stitch afresh
+   * - ``synchronizer segment of X has lost member Y, which is no
+       synchronizer stage in the new drop``, ``synchronizer segment of X is
+       the synchronizer of Z in the new drop``
+     - a stage stopped being one, or the drop regrouped the stages
+     - stitch afresh
    * - ``synchronizer segment of X has gained member Y``
      - the drop added a stage to a synchronizer
      - stitch afresh
-   * - ``no legal balance exists: ...``
-     - the new element count does not fit the targets, or no chain that
-       shares a partition can take or give an element
-     - stitch afresh or change the chain spec
+   * - ``dont-touch segment of X holds no dont-touch element in the new
+       drop``
+     - the drop cleared the dont-touch flag of the segment's element
+     - stitch afresh
+   * - ``dont-touch segment of X has lost member Y, which no dont-touch
+       element of the new drop holds``
+     - Y sits beside no dont-touch node any more, for example because the
+       synchronizer that joined it to one lost a stage
+     - stitch afresh
+   * - ``dont-touch segment of X splits synchronizer Z of the new drop``
+     - the drop made a synchronizer of elements that the segment keeps apart
+     - stitch afresh
+   * - ``dont-touch segment of X has gained member Y beside dont-touch element
+       Z``
+     - Z, in the node at one end of the segment, is dont-touch in the new
+       drop and has the neighbour Y in its piece
+     - stitch afresh
+   * - ``KIND segment of X has gained member Y`` (or ``members Y, ...``)
+     - an element next to the segment is dont-touch in the new drop
+     - stitch afresh
+   * - ``fixed segment of X has lost member Y, and the SCANDEF records no kind
+       for it, so it may be a dont-touch segment``, ``fixed segment of X has
+       no kind in the SCANDEF and, in the new drop, neither a dont-touch
+       element, a synchronizer stage nor every member beside one macro, so it
+       may be a dont-touch or synchronizer segment that the drop changed``
+     - the SCANDEF was written without segment kinds, and the new drop does
+       not show the segment's kind
+     - give the SCANDEF that this version's ``stitch`` or ``close`` wrote
+   * - ``no legal balance exists: N scan elements for chain targets that hold
+       L to H``
+     - the drop's register count is outside what the fixed lengths can take
+       within one element each
+     - change the drop's register count, or the chain spec and the tester
+       program
+   * - ``no legal balance exists: chain C has N elements against a target of
+       T and no chain that shares a partition with it can take one`` (or
+       ``give one``), ``no legal balance exists: chain C came out with N
+       elements against T``, ``no legal balance exists: balancing did not
+       settle``
+     - the count fits, but the partitions do not let elements move to where
+       they are needed
+     - stitch afresh
+   * - ``internal: KIND segment of X came out of assembly as ...``
+     - a fault of the tool
+     - report it with the inputs
 
 Limits
 ------
@@ -1843,9 +1909,10 @@ known issues with the figures of each run.
 * The synchronizer rule also takes a registered input pipeline (a port
   feeding a flop that alone feeds the next) as a synchronizer, which fixes
   more of the order than needed.
-* Replay is tested on synthetic drops only. A removed dont-touch element
-  that is not in a synchronizer lets its segment be rebuilt instead of
-  refused.
+* Replay is tested on synthetic drops and on small placed netlists, not yet
+  on the image pipeline's netlist drop. A SCANDEF without segment kinds is
+  read by the rules under Replay of the specification, which refuse a
+  segment whose kind the new drop does not show.
 * The flush simulation gives every flop and latch 0.1 ns of clock to output
   and no clock skew, so it cannot show a hold or lockup race. Timing and
   the trace's rules judge those.

@@ -108,3 +108,44 @@ def test_the_reader_refuses_a_wrong_or_unreadable_default():
         parse_default("DLLx1_ASAP7_75t_R", str)
     assert parse_default("``[A, B]``", list) == ["A", "B"]
     assert parse_default("0.05", float) == 0.05
+
+
+def replay_messages():
+    """Fixed text of every ScanError message that replay.py raises, split at its placeholders."""
+    import ast
+
+    path = os.path.join(ROOT, "src", "miskolc_scan", "replay.py")
+    with open(path) as stream:
+        tree = ast.parse(stream.read())
+    messages = []
+    for node in ast.walk(tree):
+        if not (isinstance(node, ast.Raise) and isinstance(node.exc, ast.Call)
+                and getattr(node.exc.func, "id", None) == "ScanError"):
+            continue
+        text = node.exc.args[0]
+        if isinstance(text, ast.BinOp):
+            text = text.left
+        assert isinstance(text, ast.Constant), "replay.py:%d raises a message that is no string" % node.lineno
+        messages.append((node.lineno, text.value))
+    assert messages, "replay.py raises no ScanError"
+    return messages
+
+
+def test_every_replay_refusal_is_in_the_user_guide():
+    with open(GUIDE) as stream:
+        lines = stream.read().splitlines()
+    heading = [index for index in range(len(lines) - 1)
+               if lines[index] == "replay" and re.fullmatch(r"~{6,}", lines[index + 1])]
+    assert heading, "the user guide has no replay heading under Refusals"
+    end = next((index for index in range(heading[0] + 2, len(lines) - 1)
+                if re.fullmatch(r"[~=^-]{4,}", lines[index + 1])), len(lines))
+    section = re.sub(r"\s+", " ", " ".join(lines[heading[0]:end]).replace("``", ""))
+
+    missing = []
+    for number, message in replay_messages():
+        fragments = [part.strip() for part in re.split(r"%[sdr]", message)]
+        absent = [part for part in fragments if len(part) >= 4 and part not in section]
+        print("replay.py:%d %s" % (number, "listed" if not absent else "missing %r" % absent[0]))
+        if absent:
+            missing.append("replay.py:%d %r" % (number, message))
+    assert not missing, "refusals missing from the user guide's replay table:\n" + "\n".join(missing)

@@ -38,9 +38,10 @@ make test
 ```
 
 It checks the freeze manifests of both blocks' baselines, runs the unit and specification
-tests beside the stock flow of the reduced image pipeline's tool branch, and
-then runs `close`, the scan checks and sign-off's constraint checks on that
-branch beside the planted faults.
+tests and both blocks' benches (the image pipeline's for its full top, its
+reduced top and its netlist drop) beside the stock flow of the reduced image
+pipeline's tool branch, and then runs `close`, the scan checks and sign-off's
+constraint checks on that branch beside the planted faults.
 
 `make full BLOCK=image_pipeline` builds the full-size baseline, its sign-off
 and scan checks, the tool's branch with its close, finish and sign-off, the
@@ -213,11 +214,11 @@ on scan paths, 9 of them port buffers.
 14. The ASAP7 extraction rules hold one RC model, so the slow and fast SPEF
     files have the same content, and the per-corner SPEF check can only see
     that two files were named.
-15. Replay is tested on synthetic drops only. A SCANDEF written before the
-    segment kinds were recorded makes replay guess a segment's kind from the
-    new drop; a dont-touch segment that holds a synchronizer is not checked
-    for a stage that stopped being one; a member that turned dont-touch
-    inside a group at a segment's edge is not caught.
+15. Replay is tested on synthetic drops and small placed netlists, not on
+    the image pipeline's netlist drop. With a SCANDEF that records no
+    segment kinds, a dont-touch segment whose flag was dropped and whose
+    members all lie beside one macro is taken as macro-adjacent and rebuilt,
+    because nothing in the new drop tells the two apart.
 16. The flow's report stage, the stock stitch and the disturbance record
     read the kit's clock-gate Liberty unchanged, so their shift figures
     leave the registers behind a test-enabled gate untimed (426 on the
@@ -248,7 +249,13 @@ on scan paths, 9 of them port buffers.
     The excess lies on functional nets, where the stock hold repair of the
     tool's branch put 657 cells on paths into the half-rate register group
     against 480 on the baseline (known issue 23).
-22. The netlist drop of the image pipeline (second release) is not built.
+22. The image pipeline's netlist drop (configuration `image_pipeline_drop`)
+    is built and synthesized, and its bench passes, but its baseline, the
+    replay of release 1.0's SCANDEF onto it, its close and their sign-off
+    have not been run. Its RTL and flow changes are frozen files of both
+    blocks, so both freeze manifests fail until they are written again. With
+    `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
+    line, as `runs/image_pipeline/drop_synthesis.md` records.
 23. The stock flow times both corners in one session, where a divided clock
     gets the slow corner's latency up to its divider at the fast corner
     too. Its hold repair then pads paths into the entropy coder's half-rate
