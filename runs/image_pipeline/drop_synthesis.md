@@ -44,7 +44,10 @@ conditions that the frontend folds.
 
 With `DROP` at 0 both tops' `1_2_yosys.v` equal the first release's once the
 `src` attributes (paths and line numbers) are stripped: every instance has the
-same name, master and connections, and `1_synth.sdc` is the same file. A
+same name, master and connections. `1_synth.odb`, which floorplanning reads,
+and `1_synth.sdc` are the first release's byte for byte (the full top's
+`1_synth.odb` has SHA-256 `09763b94360994549de3...` in both, the reduced
+top's `9efa538d3280480e1c09...`). A
 Yosys equivalence check of the two full-size netlists, with the kit's Liberty
 functions, the numbered wires hidden so that only flops, SRAM pins and ports
 are matched, proved all 21,084 `$equiv` cells in 7 minutes. The same check
@@ -76,7 +79,11 @@ and `flow/driver.py` as changed, and `design_drop.json` and
 `flow/driver.py`. The driver passes `DESIGN_NICKNAME` beside `DESIGN_NAME`,
 which for every earlier configuration is the value that `config.mk` gave it,
 and it reads a scan flop count only where `block.yaml` gives one. The
-manifests have not been written again.
+manifests have not been written again. The driver's stamps of an existing
+baseline also go out of date, because the synthesis stage now records
+`VERILOG_TOP_PARAMS` (empty for every earlier configuration) and later stages
+record the bytes of `1_2_yosys.v`, so a later run of the baseline stages
+repeats them from the same `1_synth.odb`.
 
 ## Not run
 
