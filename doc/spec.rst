@@ -1004,11 +1004,14 @@ dont-touch end of a kept dont-touch segment. A macro-adjacent segment is
 rebuilt whatever it has lost or gained.
 
 A dont-touch segment is checked as a stitch of the new drop would build it.
-Its members are grouped into nodes, each synchronizer of the new drop whole,
-and the neighbours of every node that holds a dont-touch element are joined
-to it. The segment is kept only if this gives one node of exactly its
-members, and no node at either end holds a dont-touch element that has a
-neighbour in the piece.
+Its members are grouped into nodes, each synchronizer of the new drop whole
+and each run of members beside one macro in the new placement joined, and the
+neighbours of every node that holds a dont-touch element are joined to it.
+The segment is kept only if this gives one node of exactly its members, and
+no node at either end holds a dont-touch element that has a neighbour in the
+piece. A segment that took a macro-adjacent run at stitch is therefore
+refused when the new placement moves a member of that run away from the
+macro and no dont-touch node holds it otherwise.
 
 Refusals
 --------

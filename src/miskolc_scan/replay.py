@@ -9,7 +9,7 @@ from .errors import ScanError
 from .model import FALL, RISE
 from .order import manhattan, order_nodes
 from .scandef import group_chains, read_scandef
-from .segments import add_dont_touch, element_node, segment_node
+from .segments import add_dont_touch, add_macro_runs, element_node, segment_node
 from .stitch import (StitchResult, assemble_chain, check_cells, check_ports, check_unstitched,
                      connection_edits, extract_elements, place_latches, scan_flops)
 from .trees import first_stages, synchronizer_segments
@@ -302,7 +302,8 @@ def check_segment(kind, members, piece, elements, sync_of):
         raise ScanError("dont-touch segment of %s holds no dont-touch element in the new drop" % _listed(members))
 
     # Group the members as a stitch of the new drop would, with its
-    # synchronizers whole, and join the neighbours of each dont-touch node.
+    # synchronizers whole and its macro-adjacent runs, and join the
+    # neighbours of each dont-touch node.
     nodes = []
     for index, name in enumerate(members):
         segment = sync_of.get(name)
@@ -313,6 +314,7 @@ def check_segment(kind, members, piece, elements, sync_of):
                 raise ScanError("dont-touch segment of %s splits synchronizer %s of the new drop"
                                 % (_listed(members), _listed(segment.members)))
             nodes.append(segment_node(segment.members, elements))
+    nodes = add_macro_runs(nodes, elements, {})
     joined = add_dont_touch(nodes, elements, {})
     if len(joined) > 1:
         first = next(name for name in members if elements[name].dont_touch)

@@ -218,7 +218,10 @@ on scan paths, 9 of them port buffers.
     the image pipeline's netlist drop. With a SCANDEF that records no
     segment kinds, a dont-touch segment whose flag was dropped and whose
     members all lie beside one macro is taken as macro-adjacent and rebuilt,
-    because nothing in the new drop tells the two apart.
+    because nothing in the new drop tells the two apart. A dont-touch
+    segment that took a run of macro-adjacent flops at stitch is refused
+    when the drop's placement moves a member of that run out of the macro
+    distance, although only the placement changed.
 16. The flow's report stage, the stock stitch and the disturbance record
     read the kit's clock-gate Liberty unchanged, so their shift figures
     leave the registers behind a test-enabled gate untimed (426 on the
