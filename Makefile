@@ -9,13 +9,13 @@ include mk/flow.mk
 include mk/freeze.mk
 include mk/entropy_coder.mk
 
-.PHONY: test unit e2e e2e-flow e2e-close e2e-branch faults tool-e2e tool-close eco-clock
+.PHONY: test unit e2e e2e-flow e2e-close e2e-branch faults tool-e2e tool-close eco-clock image-smoke
 .PHONY: e2e-tool-flow e2e-base-cts
 
-# CI entry: unit tests and the entropy coder's bench beside the reduced block's
+# CI entry: unit tests and both blocks' benches beside the reduced block's
 # flow, then its close beside the planted faults, then the ECO's clock test
 test:
-	$(MAKE) -j3 unit e2e-flow entropy-smoke CORES=8
+	$(MAKE) -j3 unit e2e-flow entropy-smoke image-smoke CORES=8
 	$(MAKE) -j3 e2e-close faults e2e-branch CORES=8
 	$(MAKE) eco-clock
 
@@ -24,6 +24,10 @@ unit: freeze-check
 
 e2e:
 	$(MAKE) tool-e2e BLOCK=image_pipeline_lite
+
+# bench runs of the image pipeline's three design files in Verilator and Icarus
+image-smoke:
+	blocks/image_pipeline/tb/run.sh
 
 # The tool branch starts from the baseline's place stage, and the baseline's
 # tree stage runs beside it for the comparison of the two trees. The faults
