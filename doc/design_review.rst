@@ -8,8 +8,10 @@ of the plan added rows 14 to 19, and a reading of the changes after the first
 full-size closes added rows 20 to 24. Rows 25 to 38 come from a reading of
 the guard as built and rows 40 to 51 from a reading of the electrical checks
 as built, each by an engineer who had no part in them, and row 39 from the
-first full-size trial of the guard. Row 52 comes from the review of the
-changes for the second release. A row whose
+first full-size trial of the guard. Rows 52 to 56 come from the review of the
+changes for the second release, and rows 57 to 65 from a reading of the
+per-corner timing modes as built, by an engineer who had no part in them. A
+row whose
 test or run does not exist yet says so, and a row left open is also a known
 issue in the README.
 
@@ -550,3 +552,132 @@ issue in the README.
        ``tests/unit/test_replay_cases.py``:
        ``test_flop_leaving_the_macro_distance_is_no_refusal``; the full-size
        drop run is not made yet
+   * - 53
+     - With the tool's branch leaving the flow after detailed placement, each
+       lockup latch would be a new sink at a new site, a larger change for the
+       tree builder than the 1.9 um moves that hung a capture leaf 42 um from
+       another parent, and no noise run rebuilds the tree.
+     - high
+     - The stitch leaves each latch's clock pin open and records its
+       launching element. The tree stage joins the pin to that element's leaf
+       net once the tree is built, so the tree builder sees exactly the
+       baseline's sinks. The run records count the functional sinks whose leaf
+       driver differs between the branches and give both branches' WNS and
+       TNS after each stage.
+     - ``tests/flow/test_branch_point_lite.py``; ``tests/unit/test_dev_branch_odb.py``;
+       ``runs/image_pipeline_lite/branch_point.md`` (0 of 746 sinks changed);
+       the full-size records are not made yet
+   * - 54
+     - Repairing one corner per session: a hold cell added at FF on an
+       endpoint that also ends a path critical at SS delays both, and an
+       FF-only session does not see the SS loss. A rebuilt entropy baseline
+       kept at the old period could also leave the 5 to 10% window.
+     - high
+     - The repair keeps both corners in one session, with a timing mode for
+       each corner so that the divided clock is timed at each corner as a
+       session of that corner alone times it. The driver sets the modes' hold
+       reading into the divided clock before the repair against such a
+       session. The period is read again if the rebuilt baseline leaves the
+       window.
+     - ``tests/unit/test_corner_modes.py``; the rebuilt entropy baseline's
+       record (``runs/entropy_coder/baseline_e11.md``)
+   * - 55
+     - The budget line for ``make full`` adds to about 5.4 hours, and two
+       image-pipeline evaluations side by side put four detailed routes on 15
+       cores in their ECO phases.
+     - medium
+     - The budget follows the measured runs (3 h 47 min and 3 h 13 min). An
+       image-pipeline evaluation runs beside an entropy-coder one at most, and
+       each new baseline is built and frozen in a run of its own.
+     - the run records give each evaluation's time; the second release's
+       evaluations are not run yet
+   * - 56
+     - The clock divider's flop is scan-replaced, so in shift mode the
+       half-rate tree would be clocked by scan data and every chain with
+       half-rate elements would fail the flush.
+     - medium
+     - Not taken. The entropy coder has a kit-cell mux in front of the
+       half-rate tree that selects the test clock in shift mode, and its 18
+       chains passed trace and flush at full size in the tool's first run.
+     - ``runs/entropy_coder/tool_first_run.md`` (scan checks)
+   * - 57
+     - Once the scenes exist, ``set_mode`` and ``read_sdc -mode`` both act on
+       the mode of the last scene defined. Constraints read after the tree
+       therefore reached the fast mode twice and the slow mode never, which
+       had been taken for a lost source path of a clock created late.
+     - high
+     - The command scene is switched with ``sta::set_cmd_scene`` before each
+       read, and the post-tree repair stays in the tree stage.
+     - ``tests/unit/test_corner_modes.py``:
+       ``test_changed_constraints_read_again_reach_both_modes``,
+       ``test_divided_clock_created_after_the_scenes_is_timed_in_both_modes``
+   * - 58
+     - A repair moved to the start of the routing stage ran before that
+       stage's script applies the dont-use list, which the database does not
+       keep, so it sized a scan flop from SDFHx1 to SDFHx4.
+     - high
+     - The repair runs in the tree stage again, where the list is applied.
+     - ``runs/entropy_coder/baseline_e11.md`` (masters of the rebuilt
+       baseline)
+   * - 59
+     - The check that a mode times the divided clock failed only when a mode
+       timed no path at all. A mode holding older constraints (40 ps less hold
+       uncertainty) passed, and nothing set the modes' reading against a
+       session of one corner.
+     - medium
+     - Every mode's written constraints must be the same, reference pins of
+       the port budgets aside (FLW-0954), and the driver stops when the modes'
+       hold into a generated clock before the repair differs by more than 2 ps
+       from that of each corner alone.
+     - ``tests/unit/test_corner_modes.py``:
+       ``test_a_mode_left_without_the_divided_clock_stops_the_session``;
+       ``corner_check.json`` of the rebuilt entropy baseline
+   * - 60
+     - The tests read the same constraints again, so they passed although the
+       slow mode never got the second read, and no test ran a repair in the
+       modes.
+     - medium
+     - The tests read changed constraints and budgets against the mean clock
+       arrival into both modes, and compare a hold repair in the modes with
+       one under ``define_corners``.
+     - ``tests/unit/test_corner_modes.py``:
+       ``test_port_budgets_with_a_reference_pin_read_into_both_modes``,
+       ``test_hold_repair_in_modes_pads_less_than_with_define_corners``
+   * - 61
+     - The per-stage timing of both branches loaded both corners with
+       ``define_corners``, the session that the directed test shows 104 ps off
+       at FF on a divided clock.
+     - medium
+     - Each stage is timed one corner a session.
+     - ``flow/stage_timing.py``; the full-size records
+   * - 62
+     - The stock repair on every endpoint was not budgeted, and the tree
+       stage's setup repair had run for hours on earlier attempts.
+     - medium
+     - The tree stage's time with the stock repair is measured on the rebuilt
+       baseline, and the reduced repair is kept if it does not end in about an
+       hour.
+     - ``runs/entropy_coder/baseline_e11.md``
+   * - 63
+     - The modes link every cell to its slow Liberty, so the fast Liberty's
+       extra arcs on XOR2, XNOR2 and HAxp5 are dropped (STA-1111). On a path
+       through two XOR gates the modes read 30.63 ps of FF hold where the fast
+       corner alone reads 29.33 ps.
+     - low
+     - Open: within the repair's hold margin, and the 2 ps tolerance of the
+       driver's check is set by it.
+     - not yet
+   * - 64
+     - The session's first mode, kept out of timing, raised a warning on the
+       divided clock in every session that read like the failure the check
+       guards against, and message FLW-0941 was already taken.
+     - low
+     - The extra mode is gone, and the modes' messages are FLW-0951 to 0954.
+     - ``tests/unit/test_corner_modes.py``
+   * - 65
+     - The routing-stage repair hook was set in the block's settings for
+       every routing stage, while the modes come from the driver, so a stage
+       run without modes would stop on an undefined procedure.
+     - low
+     - The hook is gone with the move of the repair back to the tree stage.
+     - ``blocks/entropy_coder/flow/config.mk``

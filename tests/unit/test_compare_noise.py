@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from test_compare import SLACKS, expect, expect_unjudged, inputs, run_compare  # noqa: E402
+from test_compare import SLACKS, expect, expect_unjudged, inputs, run_compare, set_slack  # noqa: E402
 
 LATE = SLACKS["setup_slack_func_SS_ns"] - 0.0025
 
@@ -14,7 +14,7 @@ def test_a_rerun_with_router_violations_gives_no_allowance(tmp_path):
     files = inputs()
     # base-eco0 alone reads 0.003 ns more functional setup at SS than the baseline
     files["base-eco0/noise.json"] = {"router_violations": 81}
-    files["signoff/tool-final/report.json"]["figures"]["setup_slack_func_SS_ns"] = LATE
+    set_slack(files, "tool-final", "setup_slack_func_SS_ns", LATE)
     result, out = run_compare(tmp_path, files, noise_runs="base-eco0")
     print(result.stdout)
     assert "base-eco0 ended with 81 router violations, so it is not a noise sample" in result.stdout
@@ -25,7 +25,7 @@ def test_a_rerun_with_router_violations_gives_no_allowance(tmp_path):
 
 def test_the_same_rerun_without_violations_gives_its_allowance(tmp_path):
     files = inputs()
-    files["signoff/tool-final/report.json"]["figures"]["setup_slack_func_SS_ns"] = LATE
+    set_slack(files, "tool-final", "setup_slack_func_SS_ns", LATE)
     result, out = run_compare(tmp_path, files, noise_runs="base-eco0")
     assert "noise from base, base-eco0" in result.stdout
     assert "not a noise sample" not in result.stdout
