@@ -580,7 +580,7 @@ issue in the README.
        session. The period is read again if the rebuilt baseline leaves the
        window.
      - ``tests/unit/test_corner_modes.py``; the rebuilt entropy baseline's
-       record (``runs/entropy_coder/baseline_e11.md``)
+       record (``runs/entropy_coder/baseline_e13.md``)
    * - 55
      - The budget line for ``make full`` adds to about 5.4 hours, and two
        image-pipeline evaluations side by side put four detailed routes on 15
@@ -617,7 +617,7 @@ issue in the README.
        keep, so it sized a scan flop from SDFHx1 to SDFHx4.
      - high
      - The repair runs in the tree stage again, where the list is applied.
-     - ``runs/entropy_coder/baseline_e11.md`` (masters of the rebuilt
+     - ``runs/entropy_coder/baseline_e13.md`` (masters of the rebuilt
        baseline)
    * - 59
      - The check that a mode times the divided clock failed only when a mode
@@ -657,7 +657,7 @@ issue in the README.
      - The tree stage's time with the stock repair is measured on the rebuilt
        baseline, and the reduced repair is kept if it does not end in about an
        hour.
-     - ``runs/entropy_coder/baseline_e11.md``
+     - ``runs/entropy_coder/baseline_e13.md``
    * - 63
      - The modes link every cell to its slow Liberty, so the fast Liberty's
        extra arcs on XOR2, XNOR2 and HAxp5 are dropped (STA-1111). On a path

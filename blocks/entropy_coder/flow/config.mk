@@ -67,6 +67,15 @@ export HOLD_SLACK_MARGIN = 5
 # The tree stage's hold repair may use the HB delay cells, which need fewer
 # cells on scan paths than the buffers that the platform leaves it.
 export HOLD_FREE_DELAY_CELLS = 1
+# The stock repair works on the worst failing endpoint alone, following the
+# worst path from pass to pass until it stops improving, and skips its
+# last-gasp phase. With every endpoint (the default) the tree stage's setup
+# repair had not ended after an hour on E12, with the divided clock timed at
+# each corner, nor after 98 minutes and after three hours on earlier
+# attempts, and its worst slack came near its best within the first few
+# hundred iterations (record "Entropy coder baseline attempts").
+export TNS_END_PERCENT = 0
+export SKIP_LAST_GASP = 1
 # routing
 export MAX_ROUTING_LAYER = M7
 # The stock design repair again after the global-route timing repair, as on

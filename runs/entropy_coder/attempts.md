@@ -375,6 +375,28 @@ enable is held at 1, so the 426 registers behind the clock gate get no shift
 arrival. The tool after release 1.0 reads a Liberty copy that keeps the arc
 (directed tests in `tests/unit/test_dev_clock_gate.py`).
 
+## E12 and E13, 814 ps, the divided clock timed at each corner
+
+The flow's repair sessions now give each corner a timing mode of its own,
+so that the half-rate clock is timed at each corner as a session of that
+corner alone times it (`doc/entropy_coder.rst`, Constraints). Synthesis,
+floorplan, global placement, the stock stitch and detailed placement are
+those of E10, rebuilt on a clean machine from the same settings. Before the
+tree stage's repair, the modes read hold into `half_clk` of -156.1 ps at SS
+and -87.2 ps at FF (`u_output.half_rst`), and a session of each corner alone
+read the same figures on the same database.
+
+E12 ran the stock repair as the image pipeline runs it, on every endpoint
+and with its last-gasp phase. The tree stage's setup repair started at a
+worst slack of -123.1 ps on 2,375 failing endpoints and was at iteration 810
+and -43.0 ps after 61 minutes, with every endpoint still on its list, so E12
+was stopped there: the repair had not ended in about an hour.
+
+E13 ran beside it with the repair of E9 and E10, on the worst endpoint and
+without the last-gasp phase. Its tree stage took 19.9 minutes, and the
+repair ended at -41.2 ps with 244 hold buffers. E13 is the baseline; its
+figures are in `baseline_e13.md`.
+
 ## Problems
 
 - E2 did not finish: the tree stage's setup repair ran for more than 98
