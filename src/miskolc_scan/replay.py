@@ -1,5 +1,6 @@
 """Replay on a new netlist drop"""
 
+import bisect
 import json
 import os
 from dataclasses import dataclass, field
@@ -10,8 +11,9 @@ from .model import FALL, RISE
 from .order import manhattan, order_nodes
 from .scandef import group_chains, read_scandef
 from .segments import add_dont_touch, add_macro_runs, element_node, segment_node
-from .stitch import (StitchResult, assemble_chain, check_cells, check_ports, check_unstitched,
-                     connection_edits, extract_elements, place_latches, scan_flops)
+from .stitch import (StitchResult, assemble_chain, check_cells, check_latch_masters, check_ports,
+                     check_unstitched, connection_edits, extract_elements, place_in_sites, place_latches,
+                     scan_flops, take_stock_chains)
 from .trees import first_stages, synchronizer_segments
 
 
@@ -24,7 +26,10 @@ class ReplayLog:
     moved: List[tuple] = field(default_factory=list)
     kept_segments: List[tuple] = field(default_factory=list)
     rebuilt_segments: int = 0
+    old_macro_segments: int = 0
     dropped_latches: List[str] = field(default_factory=list)
+    old_chains: list = field(default_factory=list)
+    stock: object = None
 
 
 def old_target(chain):
@@ -350,15 +355,18 @@ def check_kept(kept_segments, segments):
                             % (label, _listed(members), segment.members if segment else "no segment"))
 
 
-def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_cells=None, progress=print):
+def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_cells=None, progress=print,
+           remove_stock_chains=False, defer_latch_clocks=False, placement=None):
     log = ReplayLog()
     old_chains = group_chains(old_scandef, chain_spec)
+    log.old_chains = old_chains
     check_spec_unchanged(old_chains, chain_spec, netlist)
-    check_unstitched(netlist, scan_flops(netlist))
+    if remove_stock_chains:
+        log.stock = take_stock_chains(netlist, chain_spec, progress)
+    else:
+        check_unstitched(netlist, scan_flops(netlist))
     check_cells(netlist, liberty_cells)
-    for master in (settings.lockup_rise, settings.lockup_fall):
-        if master not in netlist.masters:
-            raise ScanError("lockup latch master %s is unknown to the database" % master)
+    check_latch_masters(netlist, settings, liberty_cells)
     elements = extract_elements(netlist, settings)
     clock_ports = set(clock_ports) | {chain_spec.test_clock}
     clock_ports |= {e.tree for e in elements.values() if e.tree in netlist.ports}
@@ -382,7 +390,7 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
             for members in piece.segments():
                 kind = segment_kind(members, old_scandef.kinds.get(members[0]), elements, sync_of, starts)
                 if kind == "macro":
-                    log.rebuilt_segments += 1
+                    log.old_macro_segments += 1
                     continue
                 check_segment(kind, members, piece, elements, sync_of)
                 node = segment_node(members, elements)
@@ -461,7 +469,7 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
             continue
         _, carried, index = best
         carried.piece_of(partition).insert(index, node)
-        log.added.append((node.members[0], carried.target.name))
+        log.added.extend((member, carried.target.name) for member in node.members)
 
     # a new tree or edge gets a piece in the cheapest chain
     for partition in sorted(new_partitions, key=lambda p: (0 if p.edge == FALL else 1, p.tree)):
@@ -489,7 +497,7 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
         carried.pieces.insert(position, (partition, [nodes[i] for i in order]))
         log.new_pieces.append((partition.name, carried.target.name, count))
         for node in nodes:
-            log.added.append((node.members[0], carried.target.name))
+            log.added.extend((member, carried.target.name) for member in node.members)
 
     # balance, then rebuild pieces, latches and edits
     total = len(elements)
@@ -514,34 +522,172 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
             raise ScanError("no legal balance exists: chain %s came out with %d elements against %d"
                             % (chain.name, chain.length, chain.target))
     latches = place_latches(chains, elements, netlist, settings)
-    edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec)
-    result = StitchResult(netlist.design, elements, chains, segments, edits, latches)
+    edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec,
+                             stock=log.stock, defer_latch_clocks=defer_latch_clocks)
+    notes = place_in_sites(edits, latches, placement, netlist, settings, progress)
+    result = StitchResult(netlist.design, elements, chains, segments, edits, latches, notes)
     log.rebuilt_segments = sum(1 for s in segments if s.kind == "macro")
     return result, log
 
 
-def report_text(result, log, netlist):
+def _common_order(first, second):
+    """Length of the longest common subsequence of two name lists."""
+    position = {name: index for index, name in enumerate(second)}
+    indices = [position[name] for name in first if name in position]
+
+    # longest increasing run of positions, by patience sorting
+    tails = []
+    for index in indices:
+        slot = bisect.bisect_left(tails, index)
+        if slot == len(tails):
+            tails.append(index)
+        else:
+            tails[slot] = index
+    return len(tails)
+
+
+def _crossings(chain):
+    """(partition before, partition after) of every lockup latch of a chain."""
+    return [(chain.pieces[index].partition, chain.pieces[index + 1].partition)
+            for index, boundary in enumerate(chain.boundaries) if boundary.kind == "latch"]
+
+
+def replay_record(result, log):
+    """What the replay kept, changed and built, as written to replay_record.json.
+
+    Every element of the new chains falls in exactly one class: added (not in
+    the old SCANDEF), placed anew (in it, but its partition or synchronizer
+    changed), moved (between chains by the balance), kept in place (same
+    chain, and in the old relative order) or reordered (same chain, out of
+    that order).
+    """
+    old_of = {name: chain.name for chain in log.old_chains for name in chain.elements}
+    new_of = {name: chain.name for chain in result.chains for name in chain.elements}
+    moved = {name for name, _, _ in log.moved}
+    placed_anew = {name for name, _ in log.added if name in old_of}
+    added = {name for name, _ in log.added if name not in old_of}
+    old_by_name = {chain.name: chain for chain in log.old_chains}
+
+    chains = []
+    totals = {"kept_in_place": 0, "reordered": 0, "moved": 0, "added": 0, "placed_anew": 0}
+    latch_changes = {"kept": 0, "added": [], "removed": []}
+    for chain in result.chains:
+        old = old_by_name[chain.name]
+        settled = [name for name in chain.elements if name not in added and name not in placed_anew]
+        moved_here = [name for name in settled if name in moved or old_of.get(name) != chain.name]
+        same = set(settled) - set(moved_here)
+        kept = _common_order([name for name in old.elements if name in same],
+                             [name for name in chain.elements if name in same])
+        entry = {
+            "name": chain.name,
+            "target": chain.target,
+            "old_length": old.length,
+            "length": chain.length,
+            "off_target": chain.length - chain.target,
+            "kept_in_place": kept,
+            "reordered": len(same) - kept,
+            "moved_in": sum(1 for _, _, sink in log.moved if sink == chain.name),
+            "moved_out": sum(1 for _, source, _ in log.moved if source == chain.name),
+            "added": sum(1 for name in chain.elements if name in added),
+            "placed_anew": sum(1 for name in chain.elements if name in placed_anew),
+            "removed": sum(1 for name in log.removed if old_of.get(name) == chain.name),
+            "latches_before": len(old.latches),
+            "latches_after": len(chain.latches),
+        }
+        chains.append(entry)
+        totals["kept_in_place"] += kept
+        totals["reordered"] += len(same) - kept
+        totals["moved"] += len(moved_here)
+        totals["added"] += entry["added"]
+        totals["placed_anew"] += entry["placed_anew"]
+
+        # latches by the partitions that they join
+        before, after = _crossings(old), _crossings(chain)
+        for crossing in before:
+            if crossing in after:
+                after.remove(crossing)
+                latch_changes["kept"] += 1
+            else:
+                latch_changes["removed"].append({"chain": chain.name, "from": crossing[0], "to": crossing[1]})
+        latch_changes["added"].extend({"chain": chain.name, "from": crossing[0], "to": crossing[1]}
+                                      for crossing in after)
+
+    record = {
+        "design": result.design,
+        "elements": dict(totals, removed=len(log.removed), total=len(result.elements)),
+        "segments": {"kept": len(log.kept_segments), "old_macro_adjacent": log.old_macro_segments,
+                     "macro_adjacent_rebuilt": log.rebuilt_segments},
+        "latches": {"old": sum(len(chain.latches) for chain in log.old_chains), "new": len(result.latches),
+                    "kept": latch_changes["kept"], "added": len(latch_changes["added"]),
+                    "removed": len(latch_changes["removed"]),
+                    "added_at": latch_changes["added"], "removed_at": latch_changes["removed"]},
+        "chains": chains,
+        "removed": list(log.removed),
+        "placed_anew": sorted(placed_anew),
+        "added": [{"element": name, "chain": chain} for name, chain in log.added if name in added],
+        "moved": [{"element": name, "from": source, "to": sink} for name, source, sink in log.moved],
+        "new_pieces": [{"partition": partition, "chain": chain, "elements": count}
+                       for partition, chain, count in log.new_pieces],
+        "notes": list(result.notes),
+    }
+    if log.stock is not None:
+        record["stock_chains"] = {"si_pins": len(log.stock.si_pins), "scan_out_ports": len(log.stock.ports),
+                                  "buffers_removed": len(log.stock.buffers),
+                                  "port_buffers_kept": len(log.stock.port_buffers)}
+    new_cells = [edit for edit in result.edits.edits if edit["op"] == "add_cell"]
+    record["new_cells"] = len(new_cells)
+    return record
+
+
+def report_text(result, log, netlist, record=None):
     from .stitch import report_text as stitch_report
 
+    record = record or replay_record(result, log)
+    elements, latches = record["elements"], record["latches"]
     lines = ["Replay report for %s" % result.design, ""]
     lines.append("Carried over")
-    lines.append("  elements kept in their chain     %6d" % (len(result.elements) - len(log.added)))
-    lines.append("  elements removed                 %6d" % len(log.removed))
-    lines.append("  elements whose partition changed %6d" % len(log.repartitioned))
-    lines.append("  elements added                   %6d" % len(log.added))
-    lines.append("  elements moved to balance        %6d" % len(log.moved))
-    lines.append("  fixed segments kept              %6d" % len(log.kept_segments))
-    lines.append("  macro-adjacent segments rebuilt  %6d" % log.rebuilt_segments)
-    lines.append("  old lockup latches dropped       %6d" % len(log.dropped_latches))
+    for label, value in (
+            ("elements kept in place", elements["kept_in_place"]),
+            ("elements reordered in chain", elements["reordered"]),
+            ("elements moved to balance", elements["moved"]),
+            ("elements removed", elements["removed"]),
+            ("elements placed anew", elements["placed_anew"]),
+            ("elements added", elements["added"]),
+            ("fixed segments kept", record["segments"]["kept"]),
+            ("macro-adjacent segments rebuilt", record["segments"]["macro_adjacent_rebuilt"]),
+            ("lockup latches kept", latches["kept"]),
+            ("lockup latches added", latches["added"]),
+            ("lockup latches removed", latches["removed"])):
+        lines.append("  %-32s %6d" % (label, value))
     lines.append("")
-    for title, items in (("Removed", log.removed), ("Partition changed", log.repartitioned)):
+
+    lines.append("Chains against their targets")
+    lines.append("  %-12s %6s %6s %6s %5s %5s %5s %5s %5s %5s %7s" % (
+        "chain", "target", "before", "after", "kept", "reord", "moved", "added", "anew", "lost", "latches"))
+    for entry in record["chains"]:
+        lines.append("  %-12s %6d %6d %6d %5d %5d %+5d %5d %5d %5d %7s" % (
+            entry["name"], entry["target"], entry["old_length"], entry["length"], entry["kept_in_place"],
+            entry["reordered"], entry["moved_in"] - entry["moved_out"], entry["added"], entry["placed_anew"],
+            entry["removed"], "%d to %d" % (entry["latches_before"], entry["latches_after"])))
+    worst = max((abs(entry["off_target"]) for entry in record["chains"]), default=0)
+    lines.append("  largest difference from a target: %d" % worst)
+    lines.append("")
+
+    if "stock_chains" in record:
+        stock = record["stock_chains"]
+        lines.append("Stock chains taken apart")
+        lines.append("  %d SI pins and %d scan-out ports disconnected, %d scan-only buffers removed, "
+                     "%d port buffers kept" % (stock["si_pins"], stock["scan_out_ports"],
+                                               stock["buffers_removed"], stock["port_buffers_kept"]))
+        lines.append("")
+    for title, items in (("Removed", log.removed), ("Placed anew", record["placed_anew"])):
         if items:
             lines.append(title)
             lines.extend("  %s" % name for name in items)
             lines.append("")
-    if log.added:
+    if record["added"]:
         lines.append("Added")
-        lines.extend("  %s into %s" % item for item in log.added)
+        lines.extend("  %s into %s" % (item["element"], item["chain"]) for item in record["added"])
         lines.append("")
     if log.new_pieces:
         lines.append("New pieces")
@@ -551,6 +697,11 @@ def report_text(result, log, netlist):
         lines.append("Moved")
         lines.extend("  %s from %s to %s" % item for item in log.moved)
         lines.append("")
+    for title, key in (("Lockup latches added", "added_at"), ("Lockup latches removed", "removed_at")):
+        if latches[key]:
+            lines.append(title)
+            lines.extend("  %s from %s to %s" % (item["chain"], item["from"], item["to"]) for item in latches[key])
+            lines.append("")
     return "\n".join(lines) + "\n" + stitch_report(result, netlist)
 
 
@@ -572,6 +723,10 @@ def main(argv):
     parser.add_argument("--settings")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--remove-stock-chains", action="store_true",
+                        help="take the chains of the stock stitch apart before replaying")
+    parser.add_argument("--defer-latch-clocks", action="store_true",
+                        help="leave lockup latch clocks open for the flow's tree stage to join")
     args = parser.parse_args(argv)
 
     db = _existing(args.db, "database")
@@ -584,14 +739,19 @@ def main(argv):
     stitched = os.path.join(out, "stitched.odb")
     _not_input(stitched, [db])
     report = os.path.join(out, "replay_report.txt")
-    _remove_stale([stitched, report, os.path.join(out, "scan.def"), os.path.join(out, "stitch_edits.json")])
+    record_path = os.path.join(out, "replay_record.json")
+    edits_path = os.path.join(out, "stitch_edits.json")
+    scandef_path = os.path.join(out, "scan.def")
+    _remove_stale([stitched, report, record_path, scandef_path, edits_path])
 
     say("reading the new placed database")
     netlist_path = os.path.join(work, "placed_netlist.json")
-    run_odb("dump.py", {"db": db, "netlist": netlist_path, "sdc": sdc, "libs": libs}, work, args.threads, say)
+    run_odb("dump.py", {"db": db, "netlist": netlist_path, "sdc": sdc, "libs": libs, "placement": True},
+            work, args.threads, say)
     with open(netlist_path) as stream:
         data = json.load(stream)
     netlist = Netlist.from_dict(data)
+    placement = data.get("placement")
     if old.design != netlist.design:
         raise ScanError("SCANDEF is for design %s, the database holds %s" % (old.design, netlist.design))
 
@@ -601,20 +761,37 @@ def main(argv):
             raise ScanError("the shift-mode SDC %s defines no clock on test clock port %s"
                             % (args.sdc, chain_spec.test_clock))
         result, log = replay(netlist, old, chain_spec, settings, clock_ports,
-                             set(data.get("liberty_cells", [])), say)
+                             set(data.get("liberty_cells", [])), say,
+                             remove_stock_chains=args.remove_stock_chains,
+                             defer_latch_clocks=args.defer_latch_clocks, placement=placement)
     except ScanError as error:
         _write_text(report, "Replay report for %s\n\nRefusals\n  %s\n\nNo database was written.\n"
                     % (netlist.design, error))
         raise
 
-    write_scandef(result.scandef(), os.path.join(out, "scan.def"))
-    edits_path = os.path.join(out, "stitch_edits.json")
+    write_scandef(result.scandef(), scandef_path)
     write_edit_list(result.edits, edits_path)
-    _write_text(report, report_text(result, log, netlist))
-    say("kept %d elements, removed %d, added %d, moved %d" % (
-        len(result.elements) - len(log.added), len(log.removed), len(log.added), len(log.moved)))
+    record = replay_record(result, log)
+    record["inputs"] = {"db": db, "scandef": os.path.abspath(args.scandef)}
+    _write_text(record_path, json.dumps(record, indent=1) + "\n")
+    _write_text(report, report_text(result, log, netlist, record))
+    elements = record["elements"]
+    say("kept %d elements in place, reordered %d, moved %d, removed %d, placed %d anew, added %d; "
+        "lockup latches kept %d, added %d, removed %d" % (
+            elements["kept_in_place"], elements["reordered"], elements["moved"], elements["removed"],
+            elements["placed_anew"], elements["added"], record["latches"]["kept"], record["latches"]["added"],
+            record["latches"]["removed"]))
 
     say("applying the edits")
-    run_odb("apply.py", {"db": db, "edits": edits_path, "out": stitched}, work, args.threads, say)
+    job = {"db": db, "edits": edits_path, "out": stitched}
+    if placement is not None and placement.get("legal"):
+        job["check_placement"] = os.path.join(work, "check_placement.rpt")
+    try:
+        run_odb("apply.py", job, work, args.threads, say)
+    except ScanError as error:
+        _remove_stale([stitched, scandef_path, edits_path, record_path])
+        _write_text(report, "Replay report for %s\n\nRefusals\n  %s\n\nNo database was written.\n"
+                    % (netlist.design, error))
+        raise
     say("wrote %s" % stitched)
     return 0

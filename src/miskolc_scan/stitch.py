@@ -475,18 +475,11 @@ def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, pr
     check_ports(netlist, chain_spec)
     stock = None
     if remove_stock_chains:
-        stock = find_stock_chains(netlist, chain_spec, scan_flops(netlist))
-        progress("stock chains: %d SI pins, %d scan-out ports and %d scan-only buffers to take away, "
-                 "%d port buffers kept" % (len(stock.si_pins), len(stock.ports), len(stock.buffers),
-                                           len(stock.port_buffers)))
+        stock = take_stock_chains(netlist, chain_spec, progress)
     else:
         check_unstitched(netlist, scan_flops(netlist))
     check_cells(netlist, liberty_cells)
-    for master in (settings.lockup_rise, settings.lockup_fall):
-        if master not in netlist.masters:
-            raise ScanError("lockup latch master %s is unknown to the database" % master)
-        if liberty_cells is not None and master not in liberty_cells:
-            raise ScanError("lockup latch master %s is in no Liberty file" % master)
+    check_latch_masters(netlist, settings, liberty_cells)
 
     elements = extract_elements(netlist, settings)
     progress("%d scan elements on %d trees" % (len(elements), len({e.tree for e in elements.values()})))
@@ -563,9 +556,30 @@ def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, pr
     latches = place_latches(chains, elements, netlist, settings)
     edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec,
                              stock=stock, defer_latch_clocks=defer_latch_clocks)
-    notes = []
+    notes = place_in_sites(edits, latches, placement, netlist, settings, progress)
+    progress("%d edits, %d lockup latches" % (len(edits.edits), len(latches)))
+    return StitchResult(netlist.design, elements, chains, segments, edits, latches, notes)
 
-    # legal sites for the new cells
+
+def take_stock_chains(netlist, chain_spec, progress=print):
+    stock = find_stock_chains(netlist, chain_spec, scan_flops(netlist))
+    progress("stock chains: %d SI pins, %d scan-out ports and %d scan-only buffers to take away, "
+             "%d port buffers kept" % (len(stock.si_pins), len(stock.ports), len(stock.buffers),
+                                       len(stock.port_buffers)))
+    return stock
+
+
+def check_latch_masters(netlist, settings, liberty_cells=None):
+    for master in (settings.lockup_rise, settings.lockup_fall):
+        if master not in netlist.masters:
+            raise ScanError("lockup latch master %s is unknown to the database" % master)
+        if liberty_cells is not None and master not in liberty_cells:
+            raise ScanError("lockup latch master %s is in no Liberty file" % master)
+
+
+def place_in_sites(edits, latches, placement, netlist, settings, progress=print):
+    """Put every new cell in a free legal site, and return the notes for the report."""
+    notes = []
     if placement is not None and placement.get("legal"):
         place_new_cells(edits, placement, netlist.masters, settings.site_search_um, progress)
         for edit in edits.edits:
@@ -576,8 +590,7 @@ def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, pr
         notes.append("the database is not legally placed (%d cells off the site grid), so new cells sit at "
                      "their nets' point until the flow legalizes them" % placement.get("off_grid", 0))
         progress(notes[-1])
-    progress("%d edits, %d lockup latches" % (len(edits.edits), len(latches)))
-    return StitchResult(netlist.design, elements, chains, segments, edits, latches, notes)
+    return notes
 
 
 # report
