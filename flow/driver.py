@@ -260,6 +260,11 @@ class Flow:
                               if path.is_file() and path.suffix in (".py", ".tcl"))
                 record["tool"] = {str(path.relative_to(PROJECT)): file_digest(path) for path in tool}
                 record["tool settings"] = file_digest(PROJECT / self.entry["settings"])
+            source = self.replay_source()
+            if source is not None and self.branch == "tool":
+                scandef = source[1]
+                record["replay"] = {"source": source[0],
+                                    "scandef": file_digest(scandef) if scandef.is_file() else None}
         modes = self.corner_mode_settings(stage)
         if modes:
             record["corner modes"] = modes
@@ -307,8 +312,10 @@ class Flow:
         if self.branch == "tool":
             base = self.results("base")
             shutil.copyfile(base / "3_place.sdc", target / "3_place.sdc")
-            return self.stitch_miskolc(base / "3_place.odb", target / "3_place.odb", log,
-                                       ["--remove-stock-chains", "--defer-latch-clocks"])
+            options = ["--remove-stock-chains", "--defer-latch-clocks"]
+            if self.replay_source() is not None:
+                return self.replay_miskolc(base / "3_place.odb", target / "3_place.odb", log, options)
+            return self.stitch_miskolc(base / "3_place.odb", target / "3_place.odb", log, options)
         if self.stitch == "stock":
             return self.stitch_stock(common / "3_3_place_gp.odb", target / "3_3_place_gp.odb", log)
         return self.stitch_miskolc(common / "3_3_place_gp.odb", target / "3_3_place_gp.odb", log)
@@ -419,6 +426,54 @@ class Flow:
         if code == 0:
             shutil.copyfile(out / "stitched.odb", target)
         return code
+
+    def replay_source(self):
+        """(configuration, SCANDEF) of the closed result that a netlist drop replays, or None."""
+        name = self.entry.get("replay")
+        if not name:
+            return None
+        return name, self.work.parent / name / "tool" / "close" / "scan.def"
+
+    def replay_miskolc(self, source, target, log, options=()):
+        tool = shutil.which("miskolc-scan")
+        if tool is None:
+            fail("miskolc-scan is not installed, so the drop cannot be replayed")
+        name, scandef = self.replay_source()
+        if not scandef.is_file():
+            fail(f"no {scandef}, the SCANDEF of {name}'s close; make full-tool-closed BLOCK={name} writes it")
+        values = self.resolve()
+        out = self.work_home("branch") / "stitch"
+        command = [tool, "replay", "--db", str(source), "--scandef", str(scandef),
+                   "--chain-spec", str(PROJECT / self.entry["chains"]),
+                   "--sdc", values["FLOW_SDC"], "--settings", str(PROJECT / self.entry["settings"]),
+                   "--out", str(out), *options]
+        for lib in values["SLOW_LIB_FILES"].split() + values["FAST_LIB_FILES"].split():
+            command += ["--lib", lib]
+        env = self.environment()
+        env["SIGNOFF_MODE"] = "shift"
+        say(f"  replaying {scandef}")
+        with open(log, "w") as handle:
+            code = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, env=env).returncode
+
+        # The record goes beside the branch's reports, a refusal's report too.
+        reports = self.reports("branch")
+        reports.mkdir(parents=True, exist_ok=True)
+        for name in ["replay_report.txt", "replay_record.json"]:
+            if (out / name).is_file():
+                shutil.copyfile(out / name, reports / name)
+        if code != 0:
+            return code
+        record = json.loads((out / "replay_record.json").read_text())
+        elements, latches = record["elements"], record["latches"]
+        say(f"  {elements['kept_in_place']} elements kept in place, {elements['reordered']} reordered, "
+            f"{elements['moved']} moved to balance, {elements['removed']} removed, "
+            f"{elements['placed_anew']} placed anew, {elements['added']} added")
+        say(f"  {record['segments']['macro_adjacent_rebuilt']} macro-adjacent segments rebuilt; lockup latches "
+            f"{latches['kept']} kept, {latches['added']} added, {latches['removed']} removed")
+        worst = max(abs(chain["off_target"]) for chain in record["chains"])
+        say(f"  {len(record['chains'])} chains, largest difference from a target {worst}")
+        shutil.copyfile(out / "stitched.odb", target)
+        return 0
 
     def check_corner_modes(self, stage, log):
         """Set the tree stage's hold into each generated clock, read in its corner modes before the
@@ -610,6 +665,11 @@ class Flow:
             else:
                 code = self.run_make(stage, log)
             elapsed = time.time() - start
+            if code != 0 and stage.runner == "stitch":
+                refusals = [line.strip() for line in log.read_text(errors="replace").splitlines()
+                            if line.startswith("miskolc-scan: error:")]
+                if refusals:
+                    fail(f"{prefix}{stage.name} was refused after {elapsed / 60:.1f} min: {refusals[-1]} (log {log})")
             if code != 0:
                 fail(f"{prefix}{stage.name} failed after {elapsed / 60:.1f} min, see {log}")
             missing = [name for name in stage.outputs
@@ -658,9 +718,16 @@ def main():
                         help="flow setting for this run, also seen by the SDC")
     parser.add_argument("--chains", help="chain spec in place of the configuration's")
     parser.add_argument("--status", action="store_true", help="show which stages would run")
+    parser.add_argument("--replay-source", action="store_true",
+                        help="print the configuration and SCANDEF that the tool branch replays, if any")
     args = parser.parse_args()
 
     flow = Flow(args)
+    if args.replay_source:
+        source = flow.replay_source()
+        if source is not None:
+            print(source[0], source[1])
+        return
     if args.status:
         flow.status()
     else:
