@@ -112,9 +112,11 @@ def finish(block, branch, variant, database, source, cores, settings=None):
     missing = [name for name in SDC_FILES if not (origin / name).is_file()]
     if missing:
         fail(f"{origin} holds no {', '.join(missing)}; finish the {source} branch first")
+    # A netlist drop keeps the top's name under a configuration of its own.
     name = database_block(database)
-    if name != block:
-        fail(f"{database} holds block {name or 'none'}, not {block}")
+    top = flow.entry.get("top", block)
+    if name != top:
+        fail(f"{database} holds block {name or 'none'}, not {top}")
 
     # import the database and the source branch's constraints
     changed = copy_if_changed(database, target / "6_1_fill.odb")

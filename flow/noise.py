@@ -296,10 +296,11 @@ def empty_eco(driver, finish, block, tool, cores, recorded):
         fail(f"net selection failed:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
 
     # write the empty edit list
-    edits = out / "empty_edits.json"
-    edits.write_text(json.dumps({"format": "miskolc-scan-edits", "version": 1, "design": block,
-                                 "step": "reorder", "scandef": None, "edits": []}, indent=1) + "\n")
     flow = finish.make_flow(block, "base", "eco0", cores)
+    edits = out / "empty_edits.json"
+    design = flow.entry.get("top", block)
+    edits.write_text(json.dumps({"format": "miskolc-scan-edits", "version": 1, "design": design,
+                                 "step": "reorder", "scandef": None, "edits": []}, indent=1) + "\n")
     settings = PROJECT / Path(flow.entry["chains"]).parent / "settings.yaml"
     tool_files = sorted(path for path in (PROJECT / "src" / "miskolc_scan").rglob("*")
                         if path.is_file() and path.suffix in (".py", ".tcl"))

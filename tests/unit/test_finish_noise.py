@@ -17,8 +17,8 @@ EDIT_KEYS = {"format", "version", "design", "step", "scandef", "edits"}
 EDIT_STEPS = {"stitch", "reorder", "repair"}
 
 
-def base_folder(project, kind, branch="base"):
-    return project / "build" / BLOCK / branch / kind / "asap7" / BLOCK / "base"
+def base_folder(project, kind, branch="base", block=BLOCK):
+    return project / "build" / block / branch / kind / "asap7" / block / "base"
 
 
 @pytest.fixture
@@ -71,12 +71,12 @@ def write_database(path, top):
     return path
 
 
-def finished_source(project, branch="tool", overrides=None):
+def finished_source(project, branch="tool", overrides=None, block=BLOCK):
     """A source branch that has passed its fill and report stages, as far as finish.py reads it."""
-    reports = base_folder(project, "reports", branch)
+    reports = base_folder(project, "reports", branch, block)
     reports.mkdir(parents=True)
     (reports / "flow_summary.json").write_text(json.dumps({"overrides": overrides or {}}) + "\n")
-    results = base_folder(project, "results", branch)
+    results = base_folder(project, "results", branch, block)
     results.mkdir(parents=True)
     for name in ["6_1_fill.sdc", "6_final.sdc"]:
         (results / name).write_text("create_clock -name clk -period 1000 [get_ports clk]\n")
@@ -111,6 +111,21 @@ def test_finish_refuses_other_top_block(project, tmp_path):
     assert result.returncode == 1
     assert f"holds block other_top, not {BLOCK}" in result.stderr
     assert imported(project) == []
+
+
+def test_finish_takes_a_drop_under_the_name_of_its_top(project, tmp_path):
+    drop = "image_pipeline_drop"
+    finished_source(project, block=drop)
+    named = write_database(tmp_path / "named.odb", drop)
+    result = run_script(project, "finish.py", "--block", drop, "--db", str(named))
+    assert result.returncode == 1
+    assert f"holds block {drop}, not image_pipeline" in result.stderr
+
+    # The top's name passes the check, and the final stage then fails on the stand-in tools.
+    top = write_database(tmp_path / "top.odb", "image_pipeline")
+    result = run_script(project, "finish.py", "--block", drop, "--db", str(top))
+    assert "holds block" not in result.stderr
+    assert (project / "build" / drop / "tool-final" / "finish.json").is_file(), "the database was not imported"
 
 
 # noise.py
@@ -189,13 +204,13 @@ def test_noise_takes_a_stale_baseline_as_built_only_when_asked(project):
     assert "stages final, gds, report are out of date with the flow, and are taken as built" in result.stdout
 
 
-def test_noise_empty_edit_list(project, tmp_path):
+def empty_edit_list(project, tmp_path, block):
     """The empty-edit ECO's edit list, caught before the ECO and the finish would run."""
-    work = project / "build" / BLOCK
+    work = project / "build" / block
     (work / "tool" / "close").mkdir(parents=True)
     (work / "tool" / "close" / "final.odb").write_text("tool database\n")
-    base_folder(project, "results").mkdir(parents=True)
-    (base_folder(project, "results") / "6_final.odb").write_text("baseline database\n")
+    base_folder(project, "results", block=block).mkdir(parents=True)
+    (base_folder(project, "results", block=block) / "6_final.odb").write_text("baseline database\n")
     caught = tmp_path / "edits_seen.json"
 
     # Stand in for net selection and the ECO, and copy the edit list that the ECO is given.
@@ -219,7 +234,7 @@ def test_noise_empty_edit_list(project, tmp_path):
 
         noise.subprocess.run = fake_run
         finish.finish = lambda *arguments, **options: None
-        noise.empty_eco(driver, finish, {BLOCK!r}, "tool", 1, {{}})
+        noise.empty_eco(driver, finish, {block!r}, "tool", 1, {{}})
         """)
     result = subprocess.run([sys.executable, "-c", script], cwd=project, capture_output=True, text=True,
                             env=guarded_environment(), timeout=120)
@@ -228,6 +243,11 @@ def test_noise_empty_edit_list(project, tmp_path):
     assert caught.is_file(), "the ECO was not given an edit list"
     noise_record = json.loads((work / "base-eco0" / "noise.json").read_text())
     assert noise_record["router_violations"] == 2, "compare cannot read the ECO's router violations"
+    return caught
+
+
+def test_noise_empty_edit_list(project, tmp_path):
+    caught = empty_edit_list(project, tmp_path, BLOCK)
 
     # check the format of the specification's edit list
     edits = json.loads(caught.read_text())
@@ -246,6 +266,13 @@ def test_noise_empty_edit_list(project, tmp_path):
     finally:
         sys.path.remove(str(REPO / "src"))
     assert edit_list.design == BLOCK and edit_list.edits == []
+
+
+def test_noise_empty_edit_list_of_a_drop_names_its_top(project, tmp_path):
+    caught = empty_edit_list(project, tmp_path, "image_pipeline_drop")
+    edits = json.loads(caught.read_text())
+    print("design", edits["design"])
+    assert edits["design"] == "image_pipeline", "eco refuses an edit list for another design than the database's"
 
 
 # net selection of the empty-edit ECO
