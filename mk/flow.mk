@@ -14,7 +14,7 @@ FLOW_DRIVER = $(PYTHON) flow/driver.py --block $(BLOCK) $(FLOW_ARGS)
 
 .PHONY: baseline flow-common tool-flow flow-status baseline-signoff
 .PHONY: tool-finish noise noise-seeds tool-signoff noise-signoff base-checks tool-close-full compare full
-.PHONY: full-parallel full-base full-tool-closed full-tool-finish full-noise
+.PHONY: full-parallel full-base full-tool-closed full-tool-finish full-noise replay-source
 
 # stock flow with the stock stitch, to the final report and GDS
 baseline:
@@ -80,7 +80,8 @@ compare:
 # beside the tool branch's finish. Sign-off verdicts and the baseline's trace
 # do not stop the run, because the baseline misses setup by design and its
 # stock chains leave the synchronizers out; compare judges the figures. The
-# noise is that of the empty-edit ECO alone (see noise-seeds).
+# noise is that of the empty-edit ECO alone (see noise-seeds). A netlist
+# drop's tool branch waits for replay-source, which runs beside its baseline.
 full:
 	$(MAKE) flow-common
 	$(MAKE) -j4 full-parallel
@@ -93,7 +94,7 @@ full-base:
 	-$(MAKE) baseline-signoff
 	-$(MAKE) base-checks
 
-full-tool-closed:
+full-tool-closed: replay-source
 	$(MAKE) tool-flow
 	$(MAKE) tool-close-full FINISH_CORES=$(CLOSE_CORES)
 
@@ -104,3 +105,15 @@ full-tool-finish: full-tool-closed
 full-noise: full-base full-tool-closed
 	$(MAKE) noise
 	-$(MAKE) noise-signoff
+
+# A netlist drop replays the SCANDEF of another configuration's close. No
+# SCANDEF of a result is committed, so that configuration's tool branch is
+# closed first when build/ lacks it; its baseline runs only through the
+# place stage, where its tool branch starts.
+replay-source:
+	@source="$$($(FLOW_DRIVER) --replay-source)" || exit 1; \
+	set -- $$source; \
+	if [ $$# -eq 0 ]; then exit 0; fi; \
+	if [ -f "$$2" ]; then echo "[flow] $(BLOCK) replays $$2"; exit 0; fi; \
+	echo "[flow] $(BLOCK) replays $$2, which is missing, so the tool branch of $$1 is closed first"; \
+	$(MAKE) full-tool-closed BLOCK=$$1
