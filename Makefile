@@ -9,15 +9,16 @@ include mk/flow.mk
 include mk/freeze.mk
 include mk/entropy_coder.mk
 
-.PHONY: test unit e2e e2e-flow e2e-close e2e-branch faults tool-e2e tool-close eco-clock image-smoke
+.PHONY: test unit e2e e2e-flow e2e-close e2e-branch e2e-replay faults tool-e2e tool-close eco-clock image-smoke
 .PHONY: e2e-tool-flow e2e-base-cts
 
 # CI entry: unit tests and both blocks' benches beside the reduced block's
 # flow, then its close beside the planted faults, then the ECO's clock test
+# beside the replay of the close
 test:
 	$(MAKE) -j3 unit e2e-flow entropy-smoke image-smoke CORES=8
 	$(MAKE) -j3 e2e-close faults e2e-branch CORES=8
-	$(MAKE) eco-clock
+	$(MAKE) -j2 eco-clock e2e-replay
 
 unit: freeze-check
 	$(PYTHON) -m pytest -v tests/unit tests/spec tests/checks
@@ -44,7 +45,7 @@ e2e-base-cts:
 
 # both branches of the reduced block after the stitch and after the tree
 e2e-branch:
-	$(PYTHON) -m pytest -v tests/flow
+	$(PYTHON) -m pytest -v tests/flow/test_branch_point_lite.py
 	$(PYTHON) flow/stage_timing.py --block image_pipeline_lite --stages place,cts --cores 2
 
 e2e-close:
@@ -58,6 +59,10 @@ tool-e2e:
 tool-close:
 	$(PYTHON) flow/post_route.py --block $(BLOCK) --branch tool --cores $(CORES)
 	signoff run signoff/$(BLOCK).toml --only sdc,constrained,exceptions -D branch=tool --out build/$(BLOCK)/signoff/tool_constraints
+
+# the reduced block's close SCANDEF replayed onto its own placed baseline
+e2e-replay:
+	$(PYTHON) -m pytest -v tests/flow/test_replay_lite.py
 
 # A new cell placed on a clock wire of the routed reduced block, through the ECO
 eco-clock:
