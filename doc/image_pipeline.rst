@@ -491,15 +491,23 @@ so the driver synthesizes that top under the configuration's name and
 ``config.mk`` sets ``VERILOG_TOP_PARAMS`` to ``DROP 1``. The drop keeps the
 full top's instance names, SDC and period (780 ps), and gives its scan flop
 count in ``block.yaml`` for the stock stitch's count check. Its design file is
-``design_drop.json`` and its sign-off configuration
-``signoff/image_pipeline_drop.toml``. You run it as any configuration:
+``design_drop.json`` and its sign-off configurations are
+``signoff/image_pipeline_drop.toml`` and, for the tool's result,
+``signoff/image_pipeline_drop_tool.toml``. Its entry also names
+``replay: image_pipeline``, so its tool branch replays the SCANDEF of the
+full top's close onto the drop's placed baseline instead of stitching afresh
+(see the *miskolc-scan user guide*, section Replay on a netlist drop). You
+run the baseline as any configuration, and the whole evaluation with one
+target, which first closes the full top's tool branch when ``build/`` lacks
+that close:
 
 .. code-block:: sh
 
    python3 flow/driver.py --block image_pipeline_drop --branch base --cores 4
+   make full BLOCK=image_pipeline_drop
 
 So far only its synthesis has been run (2.7 minutes on 4 cores). Floorplan,
-placement, routing and sign-off of the drop have not been run.
+placement, the replay, routing and sign-off of the drop have not been run.
 
 Testbench
 ---------

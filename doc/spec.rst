@@ -59,9 +59,10 @@ no output database is written.
        ``close_report.txt``
    * - ``replay``
      - new placed database, old ``scan.def``, chain spec, shift-mode SDC,
-       Liberty
+       Liberty, settings (optional), ``--remove-stock-chains`` and
+       ``--defer-latch-clocks`` (optional)
      - ``stitched.odb``, ``scan.def``, ``stitch_edits.json``,
-       ``replay_report.txt``
+       ``replay_record.json``, ``replay_report.txt``
    * - ``trace``
      - final database or netlist, ``scan.def``, chain spec
      - the scan checks' reports (see Scan checks)
@@ -71,7 +72,9 @@ stock flow's database after detailed placement, the stock flow from the tree
 stage to a routed and extracted database, then ``close``, which runs
 ``reorder``, ``eco`` and the repair rounds described under ECO. The
 stitched database replaces the placed one at the flow's split point, and
-both branches share everything before it.
+both branches share everything before it. After a netlist drop, ``replay``
+with the same two options and the close's ``scan.def`` takes the place of
+``stitch``.
 
 Stitch at the branch point
 --------------------------
@@ -1193,6 +1196,43 @@ until every chain is within one element of its target. Macro-adjacent
 segments are rebuilt from the new placement. Reorder runs afresh after the new
 routing, because hold cells and placement are new.
 
+``--remove-stock-chains`` and ``--defer-latch-clocks`` act as for ``stitch``
+(see Stitch at the branch point). The stock chains of the new database are
+taken apart first, every new cell goes to a free site on a legal placement
+with no existing cell moved, ``check_placement`` must pass, and every lockup
+latch gets a ``defer_clock`` edit.
+
+``replay_record.json`` puts every element of the new chains in exactly one
+class, and ``replay_report.txt`` gives the same figures as text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - class
+     - element
+   * - added
+     - not in the old SCANDEF
+   * - placed anew
+     - in the old SCANDEF, but handled as added because its partition
+       changed or it joined a synchronizer of the new drop
+   * - moved
+     - neither of the above, and in another chain than before
+   * - kept in place
+     - in the same chain, and in the longest subsequence of that chain's
+       remaining elements that keeps the old order
+   * - reordered
+     - in the same chain, outside that subsequence
+
+The record also counts the removed elements, the fixed segments kept and the
+macro-adjacent segments of the new chains. Lockup latches are matched per
+chain by the partitions before and after them: a pair in both the old and the
+new chain is a latch kept, one only in the new chain a latch added, and one
+only in the old chain a latch removed. For every chain it gives the target,
+the length before and after and their difference from the target, and the
+per-chain counts of each class, of moves in and out, of removed elements and
+of latches.
+
 Every fixed segment of the old SCANDEF is checked against the new drop before
 any element is placed. Its kind is the one that the SCANDEF records. Without a
 record, the kind is taken from the new drop: dont-touch when a member is still
@@ -1285,8 +1325,17 @@ Refusals
        segment has lost or gained a member, as listed under Replay; a segment
        without a recorded kind may be a dont-touch or synchronizer segment;
        the scan element count cannot give every chain a length within one of
-       its target, or no legal balance exists; a clock-gating cell of a
-       Liberty file cannot be copied, as for ``stitch``
+       its target, or no legal balance exists; the SCANDEF is for another
+       design; as for ``stitch``, the database holds no scan element, an
+       element's clock cannot be traced to a tree, a sequential cell is no
+       scan element of the kit, the shift-mode SDC defines no clock on the test clock port, a
+       scan element's master or a lockup latch master is in no Liberty file
+       or a lockup latch master is unknown to the database, an SI pin is
+       already driven by an element without ``--remove-stock-chains``, with
+       it a latch drives an SI pin or a scan-out port, on a legal placement a
+       new cell finds no free site within ``site_search_um`` or
+       ``check_placement`` fails after the edits, or a clock-gating cell of a
+       Liberty file cannot be copied
 
 The message names the first failing case. In every case no database is
 written.

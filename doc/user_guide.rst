@@ -51,6 +51,9 @@ Your flow with miskolc-scan
      - final database
      - ``final.odb`` and ``scan.def`` of the close
 
+After a netlist drop, ``replay`` takes the place of ``stitch``, as described
+under Replay on a netlist drop.
+
 Every command writes into the folder given by ``--out`` and never writes its
 input database. Bad or unsupported input stops a command with a message that
 begins with ``miskolc-scan: error:`` and exit code 1, and no output database
@@ -1308,48 +1311,162 @@ edit list names in ``scandef``, found beside the edit list (in the example,
 Replay on a netlist drop
 ------------------------
 
-``replay`` carries an earlier stitch over to a new netlist drop at the stitch
-point, so that the chains of the new drop keep as much of the old order as
-its registers allow. You give it the new placed database and the old
-SCANDEF, either the stitch's or the close's. Replay carries only chain
-membership and order. No hold cell carries over and the lockup latches are
-placed again, because placement and hold timing are new, and ``close`` runs
-afresh after the new routing.
+A netlist drop is a later version of your block's netlist that arrives after
+its chains were stitched and closed. The tester program still holds your
+chain spec, so the drop keeps it, and ``replay`` carries the earlier result's
+chains over to the drop in place of a fresh stitch. The chains of the drop
+then keep as much of the old order as its registers allow. Your flow after a
+drop changes in one step:
 
-Elements that still exist keep their chain and their order. Removed elements
-are dropped and their neighbours joined. An element whose tree or edge has
-changed is handled as removed and added anew. Added elements go into the
-cheapest position of a piece of their partition, and a new tree or edge gets
-a piece of its own in the cheapest chain. Elements at piece ends then move
-between pieces of one partition until every chain is within one element of
-its target. Lockup latches are placed again by the lockup rules, and
-macro-adjacent segments are rebuilt from the new placement. Synchronizer and
-dont-touch segments must keep exactly their members.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
 
-The options are those of ``stitch``, with ``--scandef`` for the old SCANDEF.
-The outputs are ``stitched.odb``, ``scan.def`` and ``stitch_edits.json`` as
-from a stitch, and ``replay_report.txt``, which counts the elements kept,
-removed, repartitioned, added and moved, the fixed segments kept, the
-macro-adjacent segments rebuilt and the old latches dropped, lists by name
-the elements removed, repartitioned, added (with where each went)
-and moved (from where to where), and any new piece, and ends with the
-stitch report of the new chains. Kept elements are not listed.
+   * - point in the flow
+     - after a netlist drop
+   * - synthesis to detailed placement
+     - your stock flow on the drop, with its own stitch, design repair and
+       legalization, shared with the drop's baseline
+   * - after detailed placement
+     - ``miskolc-scan replay --remove-stock-chains --defer-latch-clocks``
+       with the ``scan.def`` that ``close`` wrote on your earlier result,
+       in place of ``stitch``, whose ``stitched.odb`` replaces the drop's
+       placed database
+   * - clock tree to hand-off
+     - as without a drop: your tree stage joins the latches, the stock flow
+       routes, and ``close`` runs afresh on the new routing
+
+Replay carries only chain membership and order. No hold cell carries over
+and the lockup latches are placed again, because placement and hold timing
+are new. Elements that still exist keep their chain and their order. Removed
+elements are dropped and their neighbours joined. An element whose tree or
+edge has changed is placed anew as if it were added. Added elements go into
+the cheapest position of a piece of their partition, and a new tree or edge
+gets a piece of its own in the cheapest chain. Elements at piece ends then
+move between pieces of one partition until every chain is within one
+element of its target. Lockup latches are placed again by the lockup rules,
+and macro-adjacent segments are rebuilt from the drop's placement.
+Synchronizer and dont-touch segments must keep exactly their members.
+
+With ``--remove-stock-chains`` and ``--defer-latch-clocks``, replay treats
+the drop's placed database exactly as ``stitch`` does at the branch point
+(see Where it goes in your flow). It takes the stock chains apart, places
+every new cell in a free site without moving an existing cell, runs
+``check_placement``, and leaves each lockup latch clock for your tree stage.
+The other options are those of ``stitch``, with ``--scandef`` for the old
+SCANDEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - output
+     - content
+   * - ``stitched.odb``, ``scan.def``, ``stitch_edits.json``
+     - as from ``stitch``
+   * - ``replay_record.json``
+     - the figures of the table below, for the whole block and for each
+       chain, with the elements removed, placed anew, added and moved by
+       name, the latches added and removed by chain and partition, the new
+       pieces, and the stock chains taken apart
+   * - ``replay_report.txt``
+     - the same figures as text, a row a chain, followed by the stitch
+       report of the new chains, or the refusal
+   * - ``work/``
+     - the netlist dump, ``check_placement.rpt``, and the OpenROAD logs
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - meaning
+   * - kept in place
+     - in the same chain as before, and in the old order relative to the
+       other elements kept there
+   * - reordered in chain
+     - in the same chain, out of that order (for example a chain end moved
+       off a synchronizer's first stage)
+   * - moved to balance
+     - an old element that the balance moved to another chain
+   * - placed anew
+     - in the old SCANDEF, but its tree, edge or synchronizer changed
+   * - added
+     - new in the drop (an added element that the balance moved counts here)
+   * - removed
+     - in the old SCANDEF and gone from the drop
+   * - macro-adjacent segments rebuilt
+     - macro-adjacent segments of the new chains
+   * - lockup latches kept, added, removed
+     - the latches of each chain matched by the two partitions that they
+       join, so a kept latch is a new cell at the old crossing
+   * - per chain
+     - target, length before and after, and the counts above
+
+Every element of the new chains counts in exactly one of kept in place,
+reordered, moved, placed anew and added. The report's last line of the chain
+table gives the largest difference of a chain from its target, which must be
+at most one.
+
+You can try it on the reduced image pipeline once ``make e2e-flow
+e2e-close`` has closed its tool branch:
 
 .. code-block:: sh
 
-   miskolc-scan replay --db build/$BLOCK/common/results/asap7/$BLOCK/base/3_3_place_gp.odb \
-       --scandef build/$BLOCK/tool/stitch/scan.def \
+   miskolc-scan replay --db build/$BLOCK/base/results/asap7/$BLOCK/base/3_place.odb \
+       --scandef build/$BLOCK/tool/close/scan.def \
        --chain-spec blocks/image_pipeline/chains_lite.yaml --sdc $FLOWDIR/shift.sdc \
-       $(printf -- '--lib %s ' $SLOW_LIBS $FAST_LIBS) --threads 2 --out build/$BLOCK/manual/replay
+       $(printf -- '--lib %s ' $SLOW_LIBS $FAST_LIBS) \
+       --settings blocks/image_pipeline/settings.yaml --threads 2 \
+       --remove-stock-chains --defer-latch-clocks --out build/$BLOCK/manual/replay
 
-The example replays the block's own stitch onto the same placed database, so
-it keeps every element, writes a ``scan.def`` equal to the stitch's, and its
-report names no element. A replay that is refused still writes
-``replay_report.txt`` with the refusal, but no database. A real drop comes
-with a new placed database of the same block. The chain spec must stay the
-same, because the tester program depends on it. The image pipeline's
-netlist drop (configuration ``image_pipeline_drop``, described in *Image
-pipeline*, section Netlist drop) is such a drop of the full top.
+The example replays the close's SCANDEF onto the placed database that the
+close's branch started from, so every element is kept in place and the
+chains take the close's order. ``make e2e-replay``, part of ``make test``,
+runs the same replay through ``flow/replay_check.py`` and fails unless every
+element is kept in place with every latch, the new SCANDEF gives the old
+chain orders, the replayed database differs from the placed one in scan
+connections alone, and its chains trace against the new SCANDEF with the
+latch clocks joined as the tree stage joins them. Scan connections here are
+the SI and SE pins of scan elements, the scan-out ports and the input of a
+scan-out port's buffer, and the only cells that may go are buffers and tie
+cells whose every load is such a pin. The check takes under a minute on the
+reduced block. A replay that is refused still writes
+``replay_report.txt`` with the refusal, but no database.
+
+Netlist drop in the image pipeline's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The image pipeline's netlist drop is configuration ``image_pipeline_drop``
+(described in *Image pipeline test block*, section Netlist drop). Its entry in
+``blocks/image_pipeline/flow/block.yaml`` names ``replay: image_pipeline``,
+so the driver's ``stitch`` stage of its tool branch runs ``miskolc-scan
+replay --remove-stock-chains --defer-latch-clocks`` on the drop baseline's
+``3_place.odb`` with ``build/image_pipeline/tool/close/scan.def``, the
+SCANDEF of the full top's close, in place of ``stitch``. Replay writes into
+``build/image_pipeline_drop/tool/stitch/``, and the driver copies
+``replay_record.json`` and ``replay_report.txt`` beside the branch's reports
+(``build/image_pipeline_drop/tool/reports/asap7/image_pipeline_drop/base/``)
+and prints the main figures. The stage's stamp also covers that SCANDEF, so
+a new close of the full top redoes the drop's tool branch. A refusal stops
+the stage with replay's message, and its report is copied all the same.
+
+You run the whole drop at full size with
+
+.. code-block:: sh
+
+   make full BLOCK=image_pipeline_drop
+
+as for the other blocks: the drop's baseline with its sign-off and scan
+checks, the tool branch from the replay with its close, finish and sign-off
+(``signoff/image_pipeline_drop_tool.toml``, which allows the lockup
+latches), the baseline's empty-edit ECO on the nets of that close with its
+sign-off, and ``make compare``. No SCANDEF of a result is committed, so when
+``build/image_pipeline/tool/close/scan.def`` is missing, the target first
+runs ``make full-tool-closed BLOCK=image_pipeline`` (the full top's baseline
+through ``place`` and its tool branch through the close) beside the drop's
+baseline, and the drop's tool branch waits for it. When the file exists it
+is taken as it is, whatever the state of the full top's stages.
 
 Checking the result
 -------------------
@@ -2032,10 +2149,13 @@ known issues with the figures of each run.
 * The synchronizer rule also takes a registered input pipeline (a port
   feeding a flop that alone feeds the next) as a synchronizer, which fixes
   more of the order than needed.
-* Replay is tested on synthetic drops and on small placed netlists, not yet
-  on the image pipeline's netlist drop. A SCANDEF without segment kinds is
-  read by the rules under Replay of the specification, which refuse a
-  segment whose kind the new drop does not show.
+* Replay is tested on synthetic drops, on small placed netlists, and on the
+  reduced image pipeline's own close replayed onto its placed baseline,
+  which changes no register. ``make full BLOCK=image_pipeline_drop`` has not
+  been run, so replay has not met the image pipeline's netlist drop. A
+  SCANDEF without segment kinds is read by the rules under Replay of the
+  specification, which refuse a segment whose kind the new drop does not
+  show.
 * The flush simulation gives every flop and latch 0.1 ns of clock to output
   and no clock skew, so it cannot show a hold or lockup race. Timing and
   the trace's rules judge those.

@@ -46,8 +46,9 @@ tests and both blocks' benches (the image pipeline's for its full top, its
 reduced top and its netlist drop) beside the stock flow of the reduced image
 pipeline (its baseline through the tree stage and its tool branch to the
 end), and then runs `close`, the scan checks and sign-off's constraint checks
-on the tool branch beside the planted faults, the comparison of both
-branches' trees and the ECO's clock-wire test.
+on the tool branch beside the planted faults and the comparison of both
+branches' trees, and last the ECO's clock-wire test beside the replay of the
+tool branch's close onto the baseline's placed database.
 
 `make full BLOCK=image_pipeline` builds the full-size baseline, its sign-off
 and scan checks, the tool's branch with its close, finish and sign-off, the
@@ -55,7 +56,11 @@ baseline's empty-edit ECO and its sign-off, and then compares them (`make
 compare`). Each flow stage is redone only when the content of its inputs
 changes. It runs outside CI. Release 1.0's run took 3 h 47 min in one piece
 from a clean clone. `make full BLOCK=entropy_coder` does the same for the
-second block.
+second block. `make full BLOCK=image_pipeline_drop` does the same for the
+image pipeline's netlist drop, whose tool branch replays the SCANDEF of the
+full top's close (`build/image_pipeline/tool/close/scan.def`) instead of
+stitching afresh, and first closes the full top's tool branch when that file
+is missing.
 
 ## Status
 
@@ -235,8 +240,9 @@ on scan paths, 9 of them port buffers.
 14. The ASAP7 extraction rules hold one RC model, so the slow and fast SPEF
     files have the same content, and the per-corner SPEF check can only see
     that two files were named.
-15. Replay is tested on synthetic drops and small placed netlists, not on
-    the image pipeline's netlist drop. With a SCANDEF that records no
+15. Replay is tested on synthetic drops, small placed netlists and the
+    reduced image pipeline's own close replayed onto its placed baseline
+    (`make e2e-replay`), not on the image pipeline's netlist drop. With a SCANDEF that records no
     segment kinds, a dont-touch segment whose flag was dropped and whose
     members all lie beside one macro is taken as macro-adjacent and rebuilt,
     because nothing in the new drop tells the two apart. A dont-touch
@@ -275,8 +281,9 @@ on scan paths, 9 of them port buffers.
     against 480 on the baseline (known issue 23).
 22. The image pipeline's netlist drop (configuration `image_pipeline_drop`)
     is built and synthesized, and its bench passes, but its baseline, the
-    replay of release 1.0's SCANDEF onto it, its close and their sign-off
-    have not been run. Its RTL and flow changes are frozen files of both
+    replay of the full top's close SCANDEF onto it, its close and their
+    sign-off have not been run. `make full BLOCK=image_pipeline_drop` runs
+    them all, and its replay step has run at reduced size only. Its RTL and flow changes are frozen files of both
     blocks, so both freeze manifests fail until they are written again. With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.
@@ -314,8 +321,8 @@ on scan paths, 9 of them port buffers.
     block has been run with it, so known issues 2 and 5 stay open. No design
     repair runs between the stitch and the tree stage's timing repair, so
     a long new scan hop is first repaired there. Stock chains with
-    inverters, and a netlist drop replayed at this branch point, are not
-    handled. Any change to `flow/post_cts.tcl` redoes the baseline from its
+    inverters are not handled. Replay at this branch point takes the stock
+    chains apart as the stitch does, and has run on the reduced block only. Any change to `flow/post_cts.tcl` redoes the baseline from its
     tree stage, and any change to `flow/driver.py` its report stage.
 27. The ECO's and close's clock and endpoint checks have open points. A new
     cell is kept off clock metal on its pins' own layer and the routing
