@@ -557,13 +557,11 @@ def replay_record(result, log):
 
     Every element of the new chains falls in exactly one class: added (not in
     the old SCANDEF), placed anew (in it, but its partition or synchronizer
-    changed), moved (between chains by the balance), kept in place (same
+    changed), moved (to another chain by the balance), kept in place (same
     chain, and in the old relative order) or reordered (same chain, out of
     that order).
     """
     old_of = {name: chain.name for chain in log.old_chains for name in chain.elements}
-    new_of = {name: chain.name for chain in result.chains for name in chain.elements}
-    moved = {name for name, _, _ in log.moved}
     placed_anew = {name for name, _ in log.added if name in old_of}
     added = {name for name, _ in log.added if name not in old_of}
     old_by_name = {chain.name: chain for chain in log.old_chains}
@@ -574,7 +572,7 @@ def replay_record(result, log):
     for chain in result.chains:
         old = old_by_name[chain.name]
         settled = [name for name in chain.elements if name not in added and name not in placed_anew]
-        moved_here = [name for name in settled if name in moved or old_of.get(name) != chain.name]
+        moved_here = [name for name in settled if old_of.get(name) != chain.name]
         same = set(settled) - set(moved_here)
         kept = _common_order([name for name in old.elements if name in same],
                              [name for name in chain.elements if name in same])
