@@ -458,9 +458,9 @@ class Flow:
         # The record goes beside the branch's reports, a refusal's report too.
         reports = self.reports("branch")
         reports.mkdir(parents=True, exist_ok=True)
-        for name in ["replay_report.txt", "replay_record.json"]:
-            if (out / name).is_file():
-                shutil.copyfile(out / name, reports / name)
+        for written in ["replay_report.txt", "replay_record.json"]:
+            if (out / written).is_file():
+                shutil.copyfile(out / written, reports / written)
         if code != 0:
             return code
         record = json.loads((out / "replay_record.json").read_text())
