@@ -1368,7 +1368,8 @@ SCANDEF.
      - the figures of the table below, for the whole block and for each
        chain, with the elements removed, placed anew, added and moved by
        name, the latches added and removed by chain and partition, the new
-       pieces, and the stock chains taken apart
+       pieces, the stock chains taken apart, and the counts of new and
+       removed cells
    * - ``replay_report.txt``
      - the same figures as text, a row a chain, followed by the stitch
        report of the new chains, or the refusal

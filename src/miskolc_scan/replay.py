@@ -632,8 +632,8 @@ def replay_record(result, log):
         record["stock_chains"] = {"si_pins": len(log.stock.si_pins), "scan_out_ports": len(log.stock.ports),
                                   "buffers_removed": len(log.stock.buffers),
                                   "port_buffers_kept": len(log.stock.port_buffers)}
-    new_cells = [edit for edit in result.edits.edits if edit["op"] == "add_cell"]
-    record["new_cells"] = len(new_cells)
+    record["new_cells"] = result.edits.count("add_cell")
+    record["removed_cells"] = result.edits.count("remove_cell")
     return record
 
 
@@ -678,6 +678,10 @@ def report_text(result, log, netlist, record=None):
                      "%d port buffers kept" % (stock["si_pins"], stock["scan_out_ports"],
                                                stock["buffers_removed"], stock["port_buffers_kept"]))
         lines.append("")
+    lines.append("Cells")
+    lines.append("  %d new cells, %d cells removed (tie cells left without loads included)"
+                 % (record["new_cells"], record["removed_cells"]))
+    lines.append("")
     for title, items in (("Removed", log.removed), ("Placed anew", record["placed_anew"])):
         if items:
             lines.append(title)

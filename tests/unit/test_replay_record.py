@@ -150,6 +150,7 @@ def test_replay_at_the_branch_point_repeats_the_stitch():
     assert check_preconditions(result.edits, netlist) is None
     assert result.edits.edits == first.edits.edits
     assert record["stock_chains"]["buffers_removed"] == 3
+    assert record["removed_cells"] == 3 and record["new_cells"] == result.edits.count("add_cell") > 0
     assert record["latches"]["kept"] == 1
     assert any(edit["op"] == "defer_clock" for edit in result.edits.edits)
 
