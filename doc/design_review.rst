@@ -141,8 +141,12 @@ issue in the README.
        ``test_drop_with_removed_and_added_registers_rebalances`` on a
        synthetic drop; ``tests/unit/test_replay_drop.py``:
        ``test_register_counts_the_fixed_lengths_cannot_take_are_refused``;
-       the image pipeline's netlist drop is built (4,927 scan flops against
-       targets that take 4,907 to 4,955), its replay is not run yet
+       ``tests/unit/test_replay_record.py``:
+       ``test_drop_with_removed_and_added_registers``;
+       ``tests/flow/test_replay_lite.py`` at the branch point with no
+       register changed; the image pipeline's netlist drop is built (4,927
+       scan flops against targets that take 4,907 to 4,955), and ``make full
+       BLOCK=image_pipeline_drop`` replays it, not run yet
    * - 10
      - One full evaluation came to about 6.5 hours against a six-hour
        landing.
