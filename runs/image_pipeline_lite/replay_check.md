@@ -52,6 +52,27 @@ one functional D pin, the check failed as it should
 (`changed pins: 1, such as u_core.u_bus.bus_rdata\[0\]$_SDFFE_NN0P_/D:
 driven by _6423_/Y, now by None`). The plant was not committed.
 
+## Driver stage
+
+The driver's replay stage was run once on the reduced block, with
+`replay: image_pipeline_lite` added to its entry in `block.yaml` for the run
+alone (`flow/driver.py --block image_pipeline_lite --branch tool --until
+stitch --cores 3`, 0.3 minutes). It printed the record and copied it beside
+the branch's reports:
+
+```
+[flow]   744 elements kept in place, 0 reordered, 0 moved to balance, 0 removed, 0 placed anew, 0 added
+[flow]   22 macro-adjacent segments rebuilt; lockup latches 1 kept, 0 added, 0 removed
+[flow]   5 chains, largest difference from a target 1
+```
+
+With a chain spec whose first two targets were moved by one (`--chains`),
+the stage stopped with replay's message:
+
+```
+[flow] error: stitch was refused after 0.3 min: miskolc-scan: error: the chain spec has changed: chain chain0 had a target of 149 and now has 150 (log .../tool/stamps/stitch.log)
+```
+
 ## Not run
 
 The replayed database was not taken through the tree stage, routing or a
