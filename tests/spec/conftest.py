@@ -285,6 +285,52 @@ def stitched_netlist(jobs, name):
     return dump(jobs, run.path("stitched.odb"), "stitched_" + label)
 
 
+# stitch the stock flow's chains again at the branch point
+@JOBS.recipe("branch:*")
+def branch_stitch(jobs, name):
+    label = name.split(":", 1)[1]
+    db = jobs.get("place:" + label)
+    chains = case("stock_chains.yaml")
+    out = os.path.join(BUILD, "branch", label)
+    command = stitch_command(db, chains, out) + ["--remove-stock-chains", "--defer-latch-clocks"]
+    return jobs.run(name, command, out, watched=[db, chains])
+
+
+@JOBS.recipe("placed_netlist:*")
+def placed_netlist(jobs, name):
+    label = name.split(":", 1)[1]
+    return dump(jobs, jobs.get("place:" + label), "placed_" + label)
+
+
+@JOBS.recipe("branch_netlist:*")
+def branch_netlist(jobs, name):
+    label = name.split(":", 1)[1]
+    run = jobs.get("branch:" + label)
+    if run.code != 0:
+        raise RuntimeError(run.describe())
+    return dump(jobs, run.path("stitched.odb"), "branch_" + label)
+
+
+# rows, cell boxes and check_placement of a placed or stitched database
+@JOBS.recipe("sites:*")
+def sites(jobs, name):
+    source = name.split(":", 1)[1]
+    if source.startswith("place:"):
+        odb = jobs.get(source)
+    else:
+        run = jobs.get(source)
+        if run.code != 0:
+            raise RuntimeError(run.describe())
+        odb = run.path("stitched.odb")
+    target = os.path.splitext(odb)[0] + "_sites.json"
+    out = os.path.join(os.path.dirname(odb), "sites_" + source.replace(":", "_"))
+    run = jobs.run(name, openroad(case("sites.py"), odb, target), out)
+    if run.code != 0:
+        raise RuntimeError(run.describe())
+    with open(target) as handle:
+        return json.load(handle)
+
+
 @JOBS.recipe("routed_netlist:prestitched")
 def routed_netlist(jobs, name):
     return dump(jobs, jobs.get("route:prestitched")["odb"], "routed")

@@ -24,7 +24,7 @@ for flavour in ("R", "L", "SL"):
 if setup.get("macros"):
     tech.readLef(os.path.join(platform, "lef", "fakeram7_256x32.lef"))
 design = Design(tech)
-design.readVerilog(os.path.join(here, case + ".v"))
+design.readVerilog(os.path.join(here, setup.get("netlist", case) + ".v"))
 design.link(setup.get("top", case))
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
@@ -68,6 +68,10 @@ for name, port in setup.get("near_port", {}).items():
 # legalize
 design.evalTclString("detailed_placement")
 design.evalTclString("check_placement")
+
+# fill every free site
+if setup.get("fill"):
+    design.evalTclString("filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R}")
 
 # mark the dont-touch cells
 for name in setup.get("dont_touch", []) + extra_dont_touch:
