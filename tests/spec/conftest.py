@@ -413,6 +413,53 @@ def eco(jobs, name):
     return jobs.run(name, command, out, watched=[routed["odb"], edits])
 
 
+# route the block whose synchronizer hop holds two SLVT hold cells
+@JOBS.recipe("route:vt_swap")
+def route_vt_swap(jobs, name):
+    placed = jobs.get("place:vt_swap")
+    out = os.path.join(BUILD, "vt_swap", "routed")
+    run = jobs.run(name, openroad(case("route.py"), placed, out), out)
+    if run.code != 0:
+        raise RuntimeError(run.describe())
+    return {"odb": run.path("routed.odb"), "slow": run.path("slow.spef"), "fast": run.path("fast.spef")}
+
+
+@JOBS.recipe("routed_netlist:vt_swap")
+def routed_netlist_vt_swap(jobs, name):
+    return dump(jobs, jobs.get("route:vt_swap")["odb"], "routed_vt_swap")
+
+
+# Margins around the routed hold slack of the synchronizer hop, which is about
+# 46 ps at the fast corner with both cells. One SLVT cell closes it at 30 ps,
+# one RVT cell at 37 ps, and at 50 ps only two RVT cells do when the hold
+# cells of the settings are SLVT.
+VT_SETTINGS = {
+    "one_kept": {"hold_margin_ps": 30},
+    "routed_kept": {"hold_margin_ps": 37},
+    "cell_saved": {"hold_margin_ps": 50, "hold_cells": ["HB1xp67_ASAP7_75t_SL"]},
+}
+
+
+@JOBS.recipe("reorder_vt:*")
+def reorder_vt(jobs, name):
+    label = name.split(":", 1)[1]
+    routed = jobs.get("route:vt_swap")
+    out = os.path.join(BUILD, "reorder_vt", label)
+    os.makedirs(os.path.dirname(out), exist_ok=True)
+    settings = os.path.join(os.path.dirname(out), label + ".yaml")
+    with open(settings, "w") as handle:
+        yaml.safe_dump(VT_SETTINGS[label], handle)
+    scandef, chains = case("vt_swap.def"), case("vt_swap_chains.yaml")
+    command = ["reorder", "--db", routed["odb"], "--scandef", scandef, "--chain-spec", chains,
+               "--func-sdc", case("func.sdc"), "--shift-sdc", case("shift.sdc"),
+               "--spef", "slow=%s" % routed["slow"], "--spef", "fast=%s" % routed["fast"], "--settings", settings]
+    for corner, kit_corner in (("slow", "SS"), ("fast", "FF")):
+        for path in liberty(kit_corner, vts=("R", "L", "SL"), groups=("AO", "INVBUF", "SIMPLE", "SEQ")):
+            command += ["--lib", "%s=%s" % (corner, path)]
+    watched = [routed["odb"], routed["slow"], routed["fast"], scandef, chains]
+    return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=watched)
+
+
 # new netlist, chain spec, the stitch that gives the old SCANDEF, and a
 # shift-mode SDC other than shift.sdc where the drop needs one
 REPLAYS = {

@@ -28,7 +28,12 @@ run("set_global_routing_layer_adjustment M2-M7 0.25")
 run("global_route")
 print("route: detailed routing", flush=True)
 run("detailed_route -droute_end_iter 10 -verbose 0")
-run("filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R}")
+# fill with the cells of every Vt flavour that the block uses
+flavours = sorted({inst.getMaster().getName().rsplit("_", 1)[1] for inst in design.getBlock().getInsts()
+                   if "_ASAP7_75t_" in inst.getMaster().getName()})
+fillers = " ".join("FILLERxp5_ASAP7_75t_%s FILLER_ASAP7_75t_%s DECAPx1_ASAP7_75t_%s" % (flavour, flavour, flavour)
+                   for flavour in flavours)
+run("filler_placement {%s}" % fillers)
 
 # Write the database before extraction, because the RC data that extract_parasitics leaves in it
 # breaks the connectivity check of a later incremental detailed_route.
