@@ -4,6 +4,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -532,6 +533,59 @@ def replay(jobs, name):
         command += ["--lib", platform("lib", "NLDM", "fakeram7_256x32.lib")]
     out = os.path.join(BUILD, "replay", label)
     return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=[db, scandef, chains])
+
+
+# replays that the specification refuses: the new netlist, the chain spec, the
+# stitch whose SCANDEF is replayed, and what else the case changes
+DROPS = {
+    "wrong_design": {"netlist": "sync", "chains": "sync_chains.yaml", "earlier": "two_trees"},
+    "no_test_clock": {"netlist": "sync", "chains": "sync_chains.yaml", "earlier": "sync",
+                      "sdc": "shift_no_test_clock.sdc"},
+    "latch_master": {"netlist": "sync", "chains": "sync_chains.yaml", "earlier": "sync",
+                     "settings": {"lockup_rise": "DLLx9_ASAP7_75t_R"}},
+    "repartition": {"netlist": "sync_repartition", "chains": "sync_chains.yaml", "earlier": "sync"},
+    "dont_touch_cleared": {"netlist": "dont_touch_cleared", "chains": "dont_touch_chains.yaml",
+                           "earlier": "dont_touch"},
+    "kindless_synchronizer": {"netlist": "sync_drop", "chains": "sync_chains.yaml", "earlier": "sync",
+                              "kindless": True},
+    "kindless_dont_touch": {"netlist": "dont_touch_drop", "chains": "dont_touch_chains.yaml",
+                            "earlier": "dont_touch", "kindless": True},
+    "spec_before_segment": {"netlist": "sync_drop", "chains": "sync_changed_chains.yaml", "earlier": "sync"},
+    "segment_before_balance": {"netlist": "sync_drop_surplus", "chains": "sync_chains.yaml", "earlier": "sync"},
+}
+
+
+@JOBS.recipe("drop:*")
+def drop(jobs, name):
+    label = name.split(":", 1)[1]
+    variant = DROPS[label]
+    db = jobs.get("place:" + variant["netlist"])
+    old = jobs.get("stitch:" + variant["earlier"])
+    if old.code != 0:
+        raise RuntimeError(old.describe())
+    out = os.path.join(BUILD, "drop", label)
+    inputs = os.path.join(BUILD, "drop", label + "_inputs")
+    os.makedirs(inputs, exist_ok=True)
+    scandef = old.path("scan.def")
+
+    # drop the segment kinds, as a SCANDEF of another writer would
+    if variant.get("kindless"):
+        with open(scandef) as handle:
+            text = handle.read()
+        scandef = os.path.join(inputs, "scan.def")
+        with open(scandef, "w") as handle:
+            handle.write(re.sub(r"[ \t]*# segment \w+", "", text))
+    command = ["replay", "--db", db, "--scandef", scandef, "--chain-spec", case(variant["chains"]),
+               "--sdc", case(variant.get("sdc", "shift.sdc"))]
+    for path in liberty("SS", groups=("SEQ",)):
+        command += ["--lib", path]
+    if "settings" in variant:
+        settings = os.path.join(inputs, "settings.yaml")
+        with open(settings, "w") as handle:
+            yaml.safe_dump(variant["settings"], handle)
+        command += ["--settings", settings]
+    watched = [db, scandef, case(variant["chains"])]
+    return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=watched)
 
 
 def pytest_configure(config):
