@@ -4,6 +4,7 @@ import glob
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -285,6 +286,52 @@ def stitched_netlist(jobs, name):
     return dump(jobs, run.path("stitched.odb"), "stitched_" + label)
 
 
+# stitch the stock flow's chains again at the branch point
+@JOBS.recipe("branch:*")
+def branch_stitch(jobs, name):
+    label = name.split(":", 1)[1]
+    db = jobs.get("place:" + label)
+    chains = case("stock_chains.yaml")
+    out = os.path.join(BUILD, "branch", label)
+    command = stitch_command(db, chains, out) + ["--remove-stock-chains", "--defer-latch-clocks"]
+    return jobs.run(name, command, out, watched=[db, chains])
+
+
+@JOBS.recipe("placed_netlist:*")
+def placed_netlist(jobs, name):
+    label = name.split(":", 1)[1]
+    return dump(jobs, jobs.get("place:" + label), "placed_" + label)
+
+
+@JOBS.recipe("branch_netlist:*")
+def branch_netlist(jobs, name):
+    label = name.split(":", 1)[1]
+    run = jobs.get("branch:" + label)
+    if run.code != 0:
+        raise RuntimeError(run.describe())
+    return dump(jobs, run.path("stitched.odb"), "branch_" + label)
+
+
+# rows, cell boxes and check_placement of a placed or stitched database
+@JOBS.recipe("sites:*")
+def sites(jobs, name):
+    source = name.split(":", 1)[1]
+    if source.startswith("place:"):
+        odb = jobs.get(source)
+    else:
+        run = jobs.get(source)
+        if run.code != 0:
+            raise RuntimeError(run.describe())
+        odb = run.path("stitched.odb")
+    target = os.path.splitext(odb)[0] + "_sites.json"
+    out = os.path.join(os.path.dirname(odb), "sites_" + source.replace(":", "_"))
+    run = jobs.run(name, openroad(case("sites.py"), odb, target), out)
+    if run.code != 0:
+        raise RuntimeError(run.describe())
+    with open(target) as handle:
+        return json.load(handle)
+
+
 @JOBS.recipe("routed_netlist:prestitched")
 def routed_netlist(jobs, name):
     return dump(jobs, jobs.get("route:prestitched")["odb"], "routed")
@@ -367,6 +414,53 @@ def eco(jobs, name):
     return jobs.run(name, command, out, watched=[routed["odb"], edits])
 
 
+# route the block whose synchronizer hop holds two SLVT hold cells
+@JOBS.recipe("route:vt_swap")
+def route_vt_swap(jobs, name):
+    placed = jobs.get("place:vt_swap")
+    out = os.path.join(BUILD, "vt_swap", "routed")
+    run = jobs.run(name, openroad(case("route.py"), placed, out), out)
+    if run.code != 0:
+        raise RuntimeError(run.describe())
+    return {"odb": run.path("routed.odb"), "slow": run.path("slow.spef"), "fast": run.path("fast.spef")}
+
+
+@JOBS.recipe("routed_netlist:vt_swap")
+def routed_netlist_vt_swap(jobs, name):
+    return dump(jobs, jobs.get("route:vt_swap")["odb"], "routed_vt_swap")
+
+
+# Margins around the routed hold slack of the synchronizer hop, which is about
+# 46 ps at the fast corner with both cells. One SLVT cell closes it at 30 ps,
+# one RVT cell at 37 ps, and at 50 ps only two RVT cells do when the hold
+# cells of the settings are SLVT.
+VT_SETTINGS = {
+    "one_kept": {"hold_margin_ps": 30},
+    "routed_kept": {"hold_margin_ps": 37},
+    "cell_saved": {"hold_margin_ps": 50, "hold_cells": ["HB1xp67_ASAP7_75t_SL"]},
+}
+
+
+@JOBS.recipe("reorder_vt:*")
+def reorder_vt(jobs, name):
+    label = name.split(":", 1)[1]
+    routed = jobs.get("route:vt_swap")
+    out = os.path.join(BUILD, "reorder_vt", label)
+    os.makedirs(os.path.dirname(out), exist_ok=True)
+    settings = os.path.join(os.path.dirname(out), label + ".yaml")
+    with open(settings, "w") as handle:
+        yaml.safe_dump(VT_SETTINGS[label], handle)
+    scandef, chains = case("vt_swap.def"), case("vt_swap_chains.yaml")
+    command = ["reorder", "--db", routed["odb"], "--scandef", scandef, "--chain-spec", chains,
+               "--func-sdc", case("func.sdc"), "--shift-sdc", case("shift.sdc"),
+               "--spef", "slow=%s" % routed["slow"], "--spef", "fast=%s" % routed["fast"], "--settings", settings]
+    for corner, kit_corner in (("slow", "SS"), ("fast", "FF")):
+        for path in liberty(kit_corner, vts=("R", "L", "SL"), groups=("AO", "INVBUF", "SIMPLE", "SEQ")):
+            command += ["--lib", "%s=%s" % (corner, path)]
+    watched = [routed["odb"], routed["slow"], routed["fast"], scandef, chains]
+    return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=watched)
+
+
 # new netlist, chain spec, the stitch that gives the old SCANDEF, and a
 # shift-mode SDC other than shift.sdc where the drop needs one
 REPLAYS = {
@@ -439,6 +533,59 @@ def replay(jobs, name):
         command += ["--lib", platform("lib", "NLDM", "fakeram7_256x32.lib")]
     out = os.path.join(BUILD, "replay", label)
     return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=[db, scandef, chains])
+
+
+# replays that the specification refuses: the new netlist, the chain spec, the
+# stitch whose SCANDEF is replayed, and what else the case changes
+DROPS = {
+    "wrong_design": {"netlist": "sync", "chains": "sync_chains.yaml", "earlier": "two_trees"},
+    "no_test_clock": {"netlist": "sync", "chains": "sync_chains.yaml", "earlier": "sync",
+                      "sdc": "shift_no_test_clock.sdc"},
+    "latch_master": {"netlist": "sync", "chains": "sync_chains.yaml", "earlier": "sync",
+                     "settings": {"lockup_rise": "DLLx9_ASAP7_75t_R"}},
+    "repartition": {"netlist": "sync_repartition", "chains": "sync_chains.yaml", "earlier": "sync"},
+    "dont_touch_cleared": {"netlist": "dont_touch_cleared", "chains": "dont_touch_chains.yaml",
+                           "earlier": "dont_touch"},
+    "kindless_synchronizer": {"netlist": "sync_drop", "chains": "sync_chains.yaml", "earlier": "sync",
+                              "kindless": True},
+    "kindless_dont_touch": {"netlist": "dont_touch_drop", "chains": "dont_touch_chains.yaml",
+                            "earlier": "dont_touch", "kindless": True},
+    "spec_before_segment": {"netlist": "sync_drop", "chains": "sync_changed_chains.yaml", "earlier": "sync"},
+    "segment_before_balance": {"netlist": "sync_drop_surplus", "chains": "sync_chains.yaml", "earlier": "sync"},
+}
+
+
+@JOBS.recipe("drop:*")
+def drop(jobs, name):
+    label = name.split(":", 1)[1]
+    variant = DROPS[label]
+    db = jobs.get("place:" + variant["netlist"])
+    old = jobs.get("stitch:" + variant["earlier"])
+    if old.code != 0:
+        raise RuntimeError(old.describe())
+    out = os.path.join(BUILD, "drop", label)
+    inputs = os.path.join(BUILD, "drop", label + "_inputs")
+    os.makedirs(inputs, exist_ok=True)
+    scandef = old.path("scan.def")
+
+    # drop the segment kinds, as a SCANDEF of another writer would
+    if variant.get("kindless"):
+        with open(scandef) as handle:
+            text = handle.read()
+        scandef = os.path.join(inputs, "scan.def")
+        with open(scandef, "w") as handle:
+            handle.write(re.sub(r"[ \t]*# segment \w+", "", text))
+    command = ["replay", "--db", db, "--scandef", scandef, "--chain-spec", case(variant["chains"]),
+               "--sdc", case(variant.get("sdc", "shift.sdc"))]
+    for path in liberty("SS", groups=("SEQ",)):
+        command += ["--lib", path]
+    if "settings" in variant:
+        settings = os.path.join(inputs, "settings.yaml")
+        with open(settings, "w") as handle:
+            yaml.safe_dump(variant["settings"], handle)
+        command += ["--settings", settings]
+    watched = [db, scandef, case(variant["chains"])]
+    return jobs.run(name, tool(*command, "--out", out, "--threads", "1"), out, watched=watched)
 
 
 def pytest_configure(config):
