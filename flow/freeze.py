@@ -59,7 +59,9 @@ def read_block_yaml(path):
             continue
         indent = len(text) - len(text.lstrip(" "))
         match = re.fullmatch(r"([A-Za-z0-9_.-]+):(?:\s+(.*))?", text.strip())
-        if match is None or (match.group(2) or "").startswith(("[", "{", "|", ">", "&", "*", "-")):
+        value = (match.group(2) or "") if match else ""
+        words = re.fullmatch(r"\[([A-Za-z0-9_., -]*)\]", value)
+        if match is None or (value.startswith(("[", "{", "|", ">", "&", "*", "-")) and words is None):
             raise CannotCheck(f"{path}:{number}: unsupported YAML: {line.strip()}")
         while indent <= stack[-1][0]:
             stack.pop()
@@ -67,6 +69,8 @@ def read_block_yaml(path):
         if match.group(2) is None:
             parent[match.group(1)] = {}
             stack.append((indent, parent[match.group(1)]))
+        elif words is not None:
+            parent[match.group(1)] = [word.strip() for word in words.group(1).split(",") if word.strip()]
         else:
             parent[match.group(1)] = match.group(2).strip().strip("'\"")
     return root

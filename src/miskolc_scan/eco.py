@@ -121,6 +121,7 @@ def clock_record(clocks, held, changed, edited):
     return {
         "clock_nets": len(clocks),
         "held": len(held),
+        "held_nets": sorted(held),
         "edited": sorted(clocks & set(edited)),
         "changed": moved,
         "changed_count": len(moved),
@@ -139,6 +140,9 @@ def clock_report_lines(record, limit=20):
         lines.append("    %s%s" % (name, "" if name in record["edited"] else " (no edit names it)"))
     if record["changed_count"] > limit:
         lines.append("    ... %d more in eco_clock.json" % (record["changed_count"] - limit))
+    lines.append("  held:")
+    for name in record.get("held_nets", []):
+        lines.append("    %s" % name)
     return lines
 
 

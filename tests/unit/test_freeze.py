@@ -188,3 +188,18 @@ def test_edit_of_tuned_file_passes(tree, area):
     result = run_check(tree)
     assert result.returncode == 0, f"editing {path} must not fail the check:\n{result.stdout}"
     assert verdict(result).startswith("[freeze] PASS"), f"editing {path} must keep a PASS verdict"
+
+
+def test_block_yaml_list_of_words_is_read_and_other_flow_forms_refused(tmp_path):
+    sys.path.insert(0, str(REPO / "flow"))
+    import freeze
+
+    path = tmp_path / "block.yaml"
+    path.write_text("configurations:\n  block:\n    corner_modes: [cts, grt, report]\n")
+    print("reading a list of words")
+    assert freeze.read_block_yaml(path)["configurations"]["block"]["corner_modes"] == ["cts", "grt", "report"]
+    for value in ["[cts, [grt]]", "{a: b}", "- cts"]:
+        path.write_text(f"configurations:\n  block:\n    corner_modes: {value}\n")
+        print("refusing", value)
+        with pytest.raises(freeze.CannotCheck):
+            freeze.read_block_yaml(path)

@@ -418,7 +418,7 @@ def main(job):
     # compare every wire with its state before the ECO
     timer.start("comparing wires")
     changed = changed_nets(before, clockhold.signatures(block))
-    clock = clock_record(clocks, held, changed, set(reroute))
+    clock = clock_record(clocks, sorted(fixed_names), changed, set(reroute))
     progress("%d nets changed their routing, %d of them clock nets (%d that no edit names)"
              % (len(changed), clock["changed_count"], len(clock["changed_unedited"])))
 
