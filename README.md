@@ -133,6 +133,44 @@ to its frozen figures, and met 12 of the 16 bars:
 The hold cells on scan paths fell by 57% and 77%. The misses are known
 issue 21; both runs are recorded in `runs/entropy_coder/tool_first_run.md`.
 
+### Second release
+
+The second release changes the flow around the tool and is judged again on
+both blocks at full size. The parts below are built and tested at reduced
+size or on directed cases; neither block's `make full` has run with them
+yet, so the tables above are still the latest judged results.
+
+| part | built | shown by |
+|---|---|---|
+| tool's branch from the baseline's database after detailed placement, lockup latches joined to the tree after it is built | yes | `tests/flow/test_branch_point_lite.py`, `runs/image_pipeline_lite/branch_point.md`; a full-size trial, below |
+| each corner timed in a mode of its own in the flow's repair and report stages, checked against each corner alone | yes, entropy coder | `tests/unit/test_corner_modes.py`, `runs/entropy_coder/baseline_e13.md` |
+| shift hold read on scan-path endpoints, with every other shift-mode endpoint in a row of its own | yes | `tests/unit/test_compare.py`, `tests/spec/test_spec_compare_rows.py` |
+| clock nets held through every ECO, endpoints behind changed routes timed and repaired | yes | `tests/unit/test_eco_clock.py`, `make eco-clock`, `runs/image_pipeline_lite/eco_clock_hold.md` |
+| Vt swaps taken where they save a cell, and recorded | yes | `tests/unit/test_vt_swaps.py`, `tests/spec/test_spec_vt_swaps.py` |
+| the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py` |
+
+The entropy coder's baseline is now E13, E10's flow with each corner timed
+in a mode of its own, frozen at the commit that adds
+`runs/entropy_coder/baseline_e13.md`. Sign-off reads functional setup at SS
+of -66.4 ps (8.2% of 814 ps, TNS -76.6 ns on 2,161 endpoints), functional
+hold of +27.7, +16.8 and +3.0 ps at SS, TT and FF (E10: -3.4, -3.6, -8.0),
+22,517 cells, 3,205.7 um2, 98,146 um of wire, no DRC violation, the
+electrical check passed and 107 and 43 hold cells on scan paths, which keeps
+the hold-cell bars at 74 and 30. The stock setup repair on every endpoint
+had not ended after an hour in its tree stage (E12), so the block keeps the
+repair on the worst endpoint (`runs/entropy_coder/attempts.md`).
+
+A trial of the new branch point on the full image pipeline (tool's branch
+at commit c1dd17a, from a baseline rebuilt with release 1.0's settings)
+kept the baseline's tree on 4,935 of 4,943 functional sinks; the other 8
+are the sinks of one leaf buffer that legalization put 1.3 um away beside
+the stitch's new cells, and an SRAM whose clock pin the tree stage then hung
+on that buffer. Before its close, that branch's flow report read functional
+hold of +24.8 ps at SS and +0.7 ps at FF against the baseline's +24.7 and
++0.7, and setup of +227.4 ps at FF against +215.4, which are the two
+functional misses of release 1.0 gone; but it read setup at SS of -66.5 ps
+against the baseline's -58.9 (known issue 28).
+
 On the reduced block, `.ci/run` on a clean clone of commit 89eb52f passed in
 25 minutes beside full-size runs (577 tests, the flow, the close, the scan
 checks, sign-off's constraint checks and 4 of 4 planted faults caught), as
@@ -278,13 +316,15 @@ on scan paths, 9 of them port buffers.
     the wire on nets that reach an SI pin is shorter than the baseline's.
     The excess lies on functional nets, where the stock hold repair of the
     tool's branch put 657 cells on paths into the half-rate register group
-    against 480 on the baseline (known issue 23).
+    against 480 on the baseline (known issue 23). The bars of that run are
+    against E10; the block is judged against E13 from the second release on,
+    and the fixes of the second release have not run on it at full size.
 22. The image pipeline's netlist drop (configuration `image_pipeline_drop`)
-    is built and synthesized, and its bench passes, but its baseline, the
-    replay of the full top's close SCANDEF onto it, its close and their
+    is built and synthesized, and its bench passes, but its frozen baseline,
+    the replay of the full top's close SCANDEF onto it, its close and their
     sign-off have not been run. `make full BLOCK=image_pipeline_drop` runs
     them all, and its replay step has run at reduced size only. Its RTL and flow changes are frozen files of both
-    blocks, so both freeze manifests fail until they are written again. With
+    blocks, so both manifests were written again (known issue 29). With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.
 23. The stock flow times both corners in one session, where a divided clock
@@ -294,13 +334,26 @@ on scan paths, 9 of them port buffers.
     reads hold at FF of -215.1 ps (baseline) and -247.3 ps (tool's branch)
     where sign-off reads -8.0 and -22.4 ps. The tool's branch's report read
     functional setup at SS of -95.0 ps on a half-rate path where sign-off
-    reads -41.5 ps. The baseline is frozen with this flow, so it stays.
-24. The entropy coder's baseline E10 fails sign-off by more than its
-    setup miss: functional hold at every corner (-3.4, -3.6 and -8.0 ps on
-    one endpoint), shift hold at FF (-3.1 ps on 15 D paths of the status
-    crossing in shift mode) and the test clock's port skew at SS (84.6 ps
-    against a limit of 81.4 ps). The stock flow left them; the tool's
-    result passes the port skew (79.6 ps).
+    reads -41.5 ps. The entropy coder's tree, routing and report stages now
+    time each corner in a mode of its own, and its baseline is E13
+    (`runs/entropy_coder/baseline_e13.md`), whose modes read the same hold
+    into the half-rate clock before the repair as each corner alone. Global
+    placement's timing-driven weights and the stock final report still time
+    both corners in one mode. The modes link every cell to its slow Liberty,
+    which drops the fast Liberty's extra arcs on XOR2, XNOR2 and HAxp5
+    (STA-1111, about 1.3 ps of FF hold on a path through two XOR gates),
+    and the driver's check of the modes against each corner alone allows
+    2 ps for it. The installed OpenROAD also limits how the modes can be
+    set up: scenes added after the wire parasitics are set stop the
+    estimator, a scene beside those of `define_corners` stops the hold
+    repair, and the stock metrics report refuses several scenes, so those
+    stages load without `define_corners` and skip the metrics report.
+24. The entropy coder's baseline E13 fails sign-off by more than its
+    setup miss: shift hold at FF (-1.9 ps on 7 D paths of the status
+    crossing in shift mode, against E10's -3.1 ps on 15) and the test
+    clock's port skew at SS (83.9 ps against a limit of 81.4 ps, E10 84.6).
+    The stock flow left them. Functional hold, which E10 failed at every
+    corner, passes on E13.
 25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
     violations on M1 to M3 (spacing and shorts), 50 of them between clock
     nets, which carry the tree's non-default rule, and a supply rail or
@@ -318,7 +371,10 @@ on scan paths, 9 of them port buffers.
 26. The tool branch now starts from the baseline's placed database, and on
     the reduced block its tree matched the baseline's on every functional
     sink (`runs/image_pipeline_lite/branch_point.md`). Neither full-size
-    block has been run with it, so known issues 2 and 5 stay open. No design
+    block has been judged with it, so known issues 2 and 5 stay open; the
+    full-size trial in the status above changed the leaf of 8 of 4,943
+    sinks, because legalization of the tree moved one leaf buffer beside the
+    stitch's new cells. No design
     repair runs between the stitch and the tree stage's timing repair, so
     a long new scan hop is first repaired there. Stock chains with
     inverters are not handled. Replay at this branch point takes the stock
@@ -335,3 +391,28 @@ on scan paths, 9 of them port buffers.
     the second hold-cell count. The directed test's two-net ECO moves no
     clock net even without the hold, so the test shows the placement rule
     but not the hold itself.
+28. In the full-size trial of the new branch point, the image pipeline's
+    tool branch read functional setup at SS of -66.5 ps in the flow's report
+    before its close, against the baseline's -58.9 ps, and TNS of -2.52 ns
+    against -0.47 ns after the tree stage's repair. The stock repair works
+    on the loads of the restitched SI nets, which hang on the functional QN
+    outputs, so its outcome differs; the close only guards against a loss
+    from its own edits. If the full-size run confirms it, functional setup
+    at SS misses on that block.
+29. Both freeze manifests were written again for the second release: the
+    entropy coder's for E13, the image pipeline's because the netlist drop's
+    parameter, its configuration, the corner modes, the branch point and the
+    replay stage changed frozen files (RTL, `block.yaml`, `config.mk`,
+    `flow/driver.py`, `flow/post_cts.tcl`, `flow/report_timing.tcl`). With
+    `DROP` at 0 synthesis gives release 1.0's netlist, and F6 was rebuilt
+    with the changed files to check that its figures stand
+    (`runs/image_pipeline/f6_check.md`).
+30. Replay of a SCANDEF that records no segment kinds takes the lone first
+    stage left of a synchronizer segment for a stage, so it refuses that
+    drop naming the lost member rather than the missing kind. The refusal
+    still leaves the design untouched. The spec test stays in as an expected
+    failure (`tests/spec/test_spec_replay_drop.py`, `kindless_synchronizer`).
+31. `make test` now also builds the reduced block's baseline through the
+    tree stage and runs both blocks' benches, the replay check and the ECO's
+    clock test, which takes it past the budget of about 20 minutes (see
+    Tests).
