@@ -160,6 +160,10 @@ the hold-cell bars at 74 and 30. The stock setup repair on every endpoint
 had not ended after an hour in its tree stage (E12), so the block keeps the
 repair on the worst endpoint (`runs/entropy_coder/attempts.md`).
 
+The image pipeline's baseline stays F6. Rebuilt with the second release's
+flow files, it gave the same instances, wires and sign-off figures as a
+rebuild with release 1.0's (`runs/image_pipeline/f6_check.md`).
+
 A trial of the new branch point on the full image pipeline (tool's branch
 at commit c1dd17a, from a baseline rebuilt with release 1.0's settings)
 kept the baseline's tree on 4,935 of 4,943 functional sinks; the other 8
@@ -406,7 +410,8 @@ on scan paths, 9 of them port buffers.
     `flow/driver.py`, `flow/post_cts.tcl`, `flow/report_timing.tcl`). With
     `DROP` at 0 synthesis gives release 1.0's netlist, and F6 was rebuilt
     with the changed files to check that its figures stand
-    (`runs/image_pipeline/f6_check.md`).
+    (`runs/image_pipeline/f6_check.md`). The drop has no manifest of its
+    own yet; the image pipeline's covers its configuration files.
 30. Replay of a SCANDEF that records no segment kinds takes the lone first
     stage left of a synchronizer segment for a stage, so it refuses that
     drop naming the lost member rather than the missing kind. The refusal
