@@ -329,8 +329,10 @@ on scan paths, 9 of them port buffers.
     against E10; the block is judged against E13 from the second release on,
     and the fixes of the second release have not run on it at full size.
 22. The image pipeline's netlist drop (configuration `image_pipeline_drop`)
-    is built and synthesized, and its bench passes, but its frozen baseline,
-    the replay of the full top's close SCANDEF onto it, its close and their
+    is built and synthesized, and its bench passes. Its baseline D1 is built
+    (`runs/image_pipeline/drop_baseline.md`: functional setup at SS -54.6
+    ps, 7.0% of 780 ps, and 650 and 176 hold cells on scan paths), but the
+    replay of the full top's close SCANDEF onto it, its close and their
     sign-off have not been run. `make full BLOCK=image_pipeline_drop` runs
     them all, and its replay step has run at reduced size only. Its RTL and flow changes are frozen files of both
     blocks, so both manifests were written again (known issue 29). With
