@@ -178,7 +178,15 @@ on that buffer. Before its close, that branch's flow report read functional
 hold of +24.8 ps at SS and +0.7 ps at FF against the baseline's +24.7 and
 +0.7, and setup of +227.4 ps at FF against +215.4, which are the two
 functional misses of release 1.0 gone; but it read setup at SS of -66.5 ps
-against the baseline's -58.9 (known issue 28).
+against the baseline's -58.9 (known issue 28). Its close ran in 70.8 min
+with 3 ECOs: each ECO held all 563 clock nets through detailed routing with
+no clock net rerouted and no router violation, no hop was left missing shift
+hold, and the scan checks passed with 113 and 42 hold cells on scan paths
+against F6's 585 and 190. Reorder tried a Vt swap on 277 hops and took none,
+because no swap saved a cell or the cell had no slower flavor. Four
+endpoints behind changed routes lost at most 0.3 ps of setup at SS, which
+no order-keeping fix mends. That result was neither finished nor signed
+off, so none of its figures is a judged bar.
 
 On the reduced block, `.ci/run` on a clean clone of commit 89eb52f passed in
 25 minutes beside full-size runs (577 tests, the flow, the close, the scan
