@@ -152,11 +152,11 @@ yet, so the tables above are still the latest judged results.
 | shift hold read on scan-path endpoints, with every other shift-mode endpoint in a row of its own | yes | `tests/unit/test_compare.py`, `tests/spec/test_spec_compare_rows.py` |
 | clock nets held through every ECO, endpoints behind changed routes timed and repaired | yes | `tests/unit/test_eco_clock.py`, `make eco-clock`, `runs/image_pipeline_lite/eco_clock_hold.md` |
 | Vt swaps taken where they save a cell, and recorded | yes | `tests/unit/test_vt_swaps.py`, `tests/spec/test_spec_vt_swaps.py` |
-| the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py` |
+| the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py`; its baseline D1 in `runs/image_pipeline/drop_baseline.md` |
 
 The entropy coder's baseline is now E13, E10's flow with each corner timed
-in a mode of its own, frozen at the commit that adds
-`runs/entropy_coder/baseline_e13.md`. Sign-off reads functional setup at SS
+in a mode of its own, frozen at commit 37e9fa4
+(`runs/entropy_coder/baseline_e13.md`). Sign-off reads functional setup at SS
 of -66.4 ps (8.2% of 814 ps, TNS -76.6 ns on 2,161 endpoints), functional
 hold of +27.7, +16.8 and +3.0 ps at SS, TT and FF (E10: -3.4, -3.6, -8.0),
 22,517 cells, 3,205.7 um2, 98,146 um of wire, no DRC violation, the
@@ -176,8 +176,8 @@ are the sinks of one leaf buffer that legalization put 1.3 um away beside
 the stitch's new cells, and an SRAM whose clock pin the tree stage then hung
 on that buffer. Before its close, that branch's flow report read functional
 hold of +24.8 ps at SS and +0.7 ps at FF against the baseline's +24.7 and
-+0.7, and setup of +227.4 ps at FF against +215.4, which are the two
-functional misses of release 1.0 gone; but it read setup at SS of -66.5 ps
++0.7, and setup of +227.4 ps at FF against +215.4, so the two functional
+bars that release 1.0 missed read as met there; but it read setup at SS of -66.5 ps
 against the baseline's -58.9 (known issue 28). Its close ran in 70.8 min
 with 3 ECOs: each ECO held all 563 clock nets through detailed routing with
 no clock net rerouted and no router violation, no hop was left missing shift
