@@ -49,11 +49,12 @@ end), and then runs `close`, the scan checks and sign-off's constraint checks
 on the tool branch beside the planted faults and the comparison of both
 branches' trees, and last the ECO's clock-wire test beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit 37e9fa4 with an empty HOME passed in 31 min 45 s
-beside three full-size flows on the same 15 cores (858 tests passed and 2
-expected failures, the flow, the close, the scan checks, sign-off's
-constraint checks, 4 of 4 planted faults caught, the tree comparison, the
-replay check and the ECO's clock test).
+clean clone of commit 1b147cf with an empty HOME passed in 21 min 32 s on
+an otherwise idle machine (858 tests passed and 2 expected failures, the
+flow, the close, the scan checks, sign-off's constraint checks, 4 of 4
+planted faults caught, the tree comparison, the replay check and the ECO's
+clock test), and on commit 37e9fa4 in 31 min 45 s beside three full-size
+flows on the same 15 cores.
 
 `make full BLOCK=image_pipeline` builds the full-size baseline, its sign-off
 and scan checks, the tool's branch with its close, finish and sign-off, the
