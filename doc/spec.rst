@@ -368,6 +368,20 @@ the ordering, and a reversal never reverses its inner order.
 A chain never ends on a synchronizer's first stage, because the segment keeps
 the first stage ahead of the next.
 
+A new scan wire on an element output that also has functional loads
+(the QN net of an element that is not dont-touch) goes through a BUFx2
+beside the element when the Manhattan distance from the element to the
+hop's first scan load (its lockup latch, the next element's SI pin, the
+scan-out port's buffer or the port) exceeds ``isolate_scan_wire_um``
+(default 30 um). At the branch point no design repair runs between the
+stitch and the tree stage, so without it a chain's last element could carry
+a wire of a few hundred um to its scan-out port on its functional paths
+into the tree stage's timing repair. The buffer's name is ``miskolc_iso_``
+followed by the element's name, and it is a scan-only cell, so both
+hold-cell counts take it when the close keeps it (the first count takes the
+stock flow's buffers on the baseline's long scan wires alike); the close may
+remove it as any other scan-only buffer.
+
 Stitch gives every dont-touch element a BUFx2 of its own beside it for SE,
 and another for SI unless the hop's driver is a dont-touch element or a
 lockup latch. Flows hold the nets that feed dont-touch cells, and the resizer

@@ -342,6 +342,16 @@ The table holds every key that the tool accepts, by the stage that reads it.
      - On a legal placement, every new cell goes to the free site nearest
        its nets' point, at most this far away (Manhattan, centre to
        centre). Stitch refuses when a cell finds none.
+   * - ``isolate_scan_wire_um``
+     - stitch
+     - um
+     - 30.0
+     - number, at least 0
+     - A new scan wire longer than this (Manhattan, from the driving
+       element to its latch, SI pin, scan-out port buffer or port) on an
+       element output that also has functional loads goes through a BUFx2
+       placed beside the element, so that the functional paths do not carry
+       the scan wire into the tree stage.
    * - ``hold_cells``
      - reorder, close
      - cells

@@ -523,7 +523,8 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
                             % (chain.name, chain.length, chain.target))
     latches = place_latches(chains, elements, netlist, settings)
     edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec,
-                             stock=log.stock, defer_latch_clocks=defer_latch_clocks)
+                             stock=log.stock, defer_latch_clocks=defer_latch_clocks,
+                             isolate_um=settings.isolate_scan_wire_um)
     notes = place_in_sites(edits, latches, placement, netlist, settings, progress)
     result = StitchResult(netlist.design, elements, chains, segments, edits, latches, notes)
     log.rebuilt_segments = sum(1 for s in segments if s.kind == "macro")

@@ -22,13 +22,14 @@ class Settings:
     electrical_buffer: str = "BUFx2_ASAP7_75t_R"
     electrical_margin_floor: float = 0.05
     site_search_um: float = 20.0
+    isolate_scan_wire_um: float = 30.0
 
     def as_dict(self):
         return {item.name: getattr(self, item.name) for item in fields(self)}
 
 
 _NUMBERS = {"macro_distance_um", "hold_margin_ps", "setup_margin_ps", "guard_margin_ps", "electrical_margin_floor",
-            "site_search_um"}
+            "site_search_um", "isolate_scan_wire_um"}
 _COUNTS = {"max_rounds", "trial_pairs"}
 _MASTERS = {"lockup_rise", "lockup_fall", "electrical_buffer"}
 

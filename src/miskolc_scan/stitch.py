@@ -292,8 +292,21 @@ def _own_enable_buffer(netlist, net, scan_enable):
     return source is not None and source[0] == PORT and source[1] == scan_enable
 
 
+def _scan_load_point(hop, elements, latches, netlist, port_buffers):
+    """Where the first scan load of a hop sits: its latch, SI pin, port buffer or port."""
+    if hop.latch:
+        latch = latches[hop.latch]
+        return (latch["x_um"], latch["y_um"])
+    if hop.load is not None:
+        return (elements[hop.load].x_um, elements[hop.load].y_um)
+    if hop.load_port in port_buffers:
+        buffer = netlist.instances[port_buffers[hop.load_port][0]]
+        return (buffer.x_um, buffer.y_um)
+    return _port_point(netlist, hop.load_port)
+
+
 def connection_edits(design, chains, elements, latches, netlist, chain_spec, step="stitch", scandef_name="scan.def",
-                     stock=None, defer_latch_clocks=False):
+                     stock=None, defer_latch_clocks=False, isolate_um=None):
     edits = EditList(design, step, scandef_name)
     taken_nets = set(netlist.nets)
     view = Overlay(netlist)
@@ -392,6 +405,24 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
                         port=hop.driver_port, from_net=None, to_net=net)
             else:
                 net = output_net(hop.driver, kit.SCAN_OUT_PIN, record)
+                # A long new scan wire on a driver with functional loads would
+                # slow those paths until the tree stage's repair, so it hangs
+                # on a buffer beside the driver instead.
+                driver = elements[hop.driver]
+                point = _scan_load_point(hop, elements, latches, netlist, port_buffers)
+                length = manhattan((driver.x_um, driver.y_um), point)
+                if (isolate_um is not None and not driver.dont_touch and view.connection_count(net) > 1
+                        and length > isolate_um):
+                    buffer = _unique(_clean("miskolc_iso_%s" % hop.driver), taken_instances)
+                    branch = _unique(_clean("%s_scan" % hop.driver), taken_nets)
+                    reason = ("scan wire of %.1f um from %s, which has functional loads, through a buffer "
+                              "beside it" % (length, hop.driver))
+                    add("add_cell", reason, record, inst=buffer, master=kit.ISOLATION_BUFFER,
+                        x_um=round(driver.x_um, 4), y_um=round(driver.y_um, 4))
+                    add("create_net", reason, record, net=branch)
+                    add("connect", reason, record, inst=buffer, pin=kit.BUFFER_IN_PIN, from_net=None, to_net=net)
+                    add("connect", reason, record, inst=buffer, pin=kit.BUFFER_OUT_PIN, from_net=None, to_net=branch)
+                    net = branch
             if hop.latch:
                 latch = latches[hop.latch]
                 add("add_cell", "lockup latch between clock trees", record,
@@ -555,7 +586,8 @@ def stitch(netlist, chain_spec, settings, clock_ports=(), liberty_cells=None, pr
 
     latches = place_latches(chains, elements, netlist, settings)
     edits = connection_edits(netlist.design, chains, elements, latches, netlist, chain_spec,
-                             stock=stock, defer_latch_clocks=defer_latch_clocks)
+                             stock=stock, defer_latch_clocks=defer_latch_clocks,
+                             isolate_um=settings.isolate_scan_wire_um)
     notes = place_in_sites(edits, latches, placement, netlist, settings, progress)
     progress("%d edits, %d lockup latches" % (len(edits.edits), len(latches)))
     return StitchResult(netlist.design, elements, chains, segments, edits, latches, notes)

@@ -64,10 +64,10 @@ def applied(netlist, edits):
 
 
 def trace(view, netlist, scan_in, elements):
-    """Elements in shift order from a scan-in port, through buffers"""
+    """Elements in shift order from a scan-in port, through buffers, the stitch's own included"""
     order = []
     net = view.port_net(scan_in)
-    instances = set(netlist.instances)
+    instances = set(netlist.instances) | set(getattr(view, "masters", {}))
     while True:
         loads = []
         for name in sorted(instances):
