@@ -623,6 +623,9 @@ finding, then a verdict line that begins with ``[freeze] PASS`` or
      - the stored rule differs from the rule of ``flow/freeze.py``
    * - ``block``
      - the manifest was written for another block
+   * - ``scope``
+     - the manifest was written for another configuration, or for every
+       configuration where the check names one (or the other way round)
 
 .. list-table::
    :header-rows: 1
@@ -648,6 +651,23 @@ finding, then a verdict line that begins with ``[freeze] PASS`` or
 
 A change to any listed file changes the baseline, so the baseline must be
 built again before the manifest is rewritten.
+
+The netlist drop's baseline D1 has a manifest of its own,
+``blocks/image_pipeline/freeze_image_pipeline_drop.json``, which
+``python3 flow/freeze.py write --block image_pipeline --configuration
+image_pipeline_drop`` writes. With ``--configuration NAME`` the rule above is
+applied to the configuration ``NAME`` of ``block.yaml`` alone (its design and
+chains files, ``config.mk`` evaluated with ``DESIGN_NAME`` set to ``NAME``, and
+``signoff/NAME.toml``), the default manifest is
+``blocks/BLOCK/freeze_NAME.json``, and the manifest stores a ``scope`` line
+that names the configuration. A check with or without ``--configuration``
+against a manifest written the other way, or for another configuration,
+gives the finding ``scope``; a configuration that ``block.yaml`` does not name
+makes the check exit with 2. ``make freeze-check`` checks every manifest of
+``FREEZE_BLOCKS`` and every ``BLOCK:CONFIGURATION`` of
+``FREEZE_CONFIGURATIONS`` (default ``image_pipeline:image_pipeline_drop``),
+and ``make test`` runs it first. The full top's manifest still covers the
+drop's files too, since its configurations include the drop.
 
 Finished result and noise runs
 ------------------------------

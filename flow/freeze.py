@@ -31,6 +31,8 @@ RULE = [
 ]
 EXCLUDED = ["build/", "src/", "blocks/{block}/settings.yaml"]
 COMMAND = "python3 flow/freeze.py write --block {block}"
+# A configuration's own manifest applies the rule to that configuration alone.
+SCOPE = "configuration {configuration} alone: 'each configuration' in the rule means this one"
 
 
 class CannotCheck(Exception):
@@ -157,7 +159,7 @@ def toml_strings(value):
             yield from toml_strings(item)
 
 
-def select(root, block):
+def select(root, block, configuration=None):
     selection = Selection(root, block)
     block_flow = root / "blocks" / block / "flow"
     settings = block_flow / "block.yaml"
@@ -173,6 +175,10 @@ def select(root, block):
     configurations = data.get("configurations")
     if not isinstance(configurations, dict) or not configurations or "config" not in data:
         raise CannotCheck(f"{settings.relative_to(root)} names no config or no configurations")
+    if configuration is not None:
+        if configuration not in configurations:
+            raise CannotCheck(f"{settings.relative_to(root)} has no configuration {configuration}")
+        configurations = {configuration: configurations[configuration]}
     designs = []
     for name, entry in configurations.items():
         for key in ("design", "chains"):
@@ -248,15 +254,19 @@ def select(root, block):
 def manifest_path(args, root):
     if args.manifest:
         return Path(args.manifest).resolve()
+    if args.configuration:
+        return root / "blocks" / args.block / f"freeze_{args.configuration}.json"
     return root / "blocks" / args.block / "freeze.json"
 
 
 def write(args, root):
-    configurations, paths = select(root, args.block)
+    configurations, paths = select(root, args.block, args.configuration)
     absent = [name for name in paths if not (root / name).is_file()]
     if absent:
         raise CannotCheck("selected files do not exist: " + ", ".join(sorted(absent)))
     command = COMMAND.format(block=args.block)
+    if args.configuration:
+        command += f" --configuration {args.configuration}"
     manifest = {
         "generated": f"by flow/freeze.py, with '{command}' from the repository root; do not edit",
         "block": args.block,
@@ -265,6 +275,8 @@ def write(args, root):
         "excluded": [item.format(block=args.block) for item in EXCLUDED],
         "files": [{"path": name, "sha256": digest(root / name)} for name in sorted(paths)],
     }
+    if args.configuration:
+        manifest["scope"] = SCOPE.format(configuration=args.configuration)
     target = manifest_path(args, root)
     target.write_text(json.dumps(manifest, indent=2) + "\n")
     say(f"PASS: wrote {len(paths)} files to {target}")
@@ -287,8 +299,12 @@ def check(args, root):
         problems.append(f"block: manifest is for {manifest.get('block')}, not {args.block}")
     if manifest.get("rule") != RULE:
         problems.append("rule: the manifest was written under another selection rule")
+    scope = SCOPE.format(configuration=args.configuration) if args.configuration else None
+    if manifest.get("scope") != scope:
+        problems.append(f"scope: the manifest covers {manifest.get('scope') or 'every configuration'}, "
+                        f"the check {scope or 'every configuration'}")
 
-    _, paths = select(root, args.block)
+    _, paths = select(root, args.block, args.configuration)
     for name in sorted(set(paths) | set(frozen)):
         present = (root / name).is_file()
         if not present:
@@ -314,12 +330,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("action", choices=["write", "check"])
     parser.add_argument("--block", required=True, help="folder under blocks/, such as image_pipeline")
+    parser.add_argument("--configuration",
+                        help="one configuration of block.yaml alone, manifest default blocks/BLOCK/freeze_NAME.json")
     parser.add_argument("--manifest", help="manifest path, default blocks/BLOCK/freeze.json")
     parser.add_argument("--root", help="repository to read, default the one holding this script")
     args = parser.parse_args()
 
     root = Path(args.root).resolve() if args.root else PROJECT
-    say(f"{args.action} {args.block} in {root}")
+    say(f"{args.action} {args.block}{' configuration ' + args.configuration if args.configuration else ''} in {root}")
     try:
         code = write(args, root) if args.action == "write" else check(args, root)
     except (CannotCheck, OSError) as error:
