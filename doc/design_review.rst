@@ -10,7 +10,9 @@ the guard as built and rows 40 to 51 from a reading of the electrical checks
 as built, each by an engineer who had no part in them, and row 39 from the
 first full-size trial of the guard. Rows 52 to 56 come from the review of the
 changes for the second release, and rows 57 to 65 from a reading of the
-per-corner timing modes as built, by an engineer who had no part in them. A
+per-corner timing modes as built, by an engineer who had no part in them.
+Rows 66 to 73 come from a reading of the stitch's isolating buffers on long
+scan wires, by an engineer who had no part in them. A
 row whose
 test or run does not exist yet says so, and a row left open is also a known
 issue in the README.
@@ -685,3 +687,65 @@ issue in the README.
      - low
      - The hook is gone with the move of the repair back to the tree stage.
      - ``blocks/entropy_coder/flow/config.mk``
+   * - 66
+     - The isolating buffers on long scan wires had no test of their own:
+       the threshold, the dont-touch and unconnected-output cases, the name,
+       latch hops and replay were unchecked.
+     - high
+     - Tests written from the specification by an engineer who did not write
+       the code.
+     - ``tests/spec/test_spec_scan_wire_isolation.py``
+   * - 67
+     - A long hop into a dont-touch element gets both the isolating buffer
+       and the element's own SI buffer in series, although the isolating
+       buffer's output carries no functional load. Reorder keeps a hop with
+       a dont-touch end as routed, so both stay and both are counted.
+     - medium
+     - Open: the SI buffer can be left out when the hop is already isolated.
+       Neither full-size stitch of commit 968fe11 has such a hop, which the
+       edit lists show.
+     - not yet
+   * - 68
+     - With no port buffer on a scan-out port, the isolating buffer drives the
+       port net, so the close takes it for the port's buffer and never
+       removes it, where the specification said the close may remove it.
+     - low
+     - The specification now says so. Both blocks have a buffer on every
+       scan-out port, so it does not arise there.
+     - ``doc/spec.rst``, section Stitch at the branch point
+   * - 69
+     - The close may remove an isolating buffer and hang up to 35 fF back on a
+       functional output, and the guard prices that by scaling a 2 fF trial.
+       A driver without guard figures passes.
+     - medium
+     - Open, as for the guard's flat error tail (row 29). The full-size
+       records give the isolating buffers that each close removed.
+     - the full-size records
+   * - 70
+     - A kept isolating buffer moves with its load to another hop but stays
+       beside its first driver, and the order search's cost does not see it.
+     - low
+     - Open: the guard prices the new branch once the order is fixed.
+     - not yet
+   * - 71
+     - The 30 um threshold was neither derived nor recorded, and the only
+       evidence was the placed database's setup slack.
+     - medium
+     - The specification derives it from the extracted wire capacitance and
+       the flop's delay slope, and the full-size records give the tree
+       stage's and the final setup with the buffers.
+     - ``doc/spec.rst``; the full-size records
+   * - 72
+     - The rule also runs on a stitch at global placement, where design
+       repair follows, and in replay, which puts back buffers that the
+       source's close removed. Dont-touch drivers keep long wires.
+     - low
+     - Open and listed.
+     - not yet
+   * - 73
+     - A latch hop is measured to the latch's point before legalization,
+       which can move it by up to ``site_search_um``. The stitch report does
+       not count the buffers.
+     - low
+     - Open and listed.
+     - not yet

@@ -376,11 +376,18 @@ scan-out port's buffer or the port) exceeds ``isolate_scan_wire_um``
 (default 30 um). At the branch point no design repair runs between the
 stitch and the tree stage, so without it a chain's last element could carry
 a wire of a few hundred um to its scan-out port on its functional paths
-into the tree stage's timing repair. The buffer's name is ``miskolc_iso_``
+into the tree stage's timing repair. On the image pipeline's placed
+database a 171 um tail took a QN from 7.7 to 35.0 fF (0.16 fF/um), and the
+flop's delay at SS from 98 to 222 ps, about 4.5 ps/fF with placement
+parasitics. The default of 30 um therefore bounds the loss on a functional
+path to about 22 ps before the tree stage's repair, while the buffer's input adds about
+0.5 fF. The stitch's own hops are far shorter (a median of 1.4 um there).
+A buffer that drives a scan-out port with no port buffer of its own becomes
+that port's buffer, which the close keeps. The buffer's name is ``miskolc_iso_``
 followed by the element's name, and it is a scan-only cell, so both
 hold-cell counts take it when the close keeps it (the first count takes the
 stock flow's buffers on the baseline's long scan wires alike); the close may
-remove it as any other scan-only buffer.
+remove it as any other scan-only buffer that does not drive a port.
 
 Stitch gives every dont-touch element a BUFx2 of its own beside it for SE,
 and another for SI unless the hop's driver is a dont-touch element or a
