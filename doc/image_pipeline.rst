@@ -582,7 +582,7 @@ Paths are taken relative to the repository root.
 A path under ``build/`` or ``src/``, and ``blocks/image_pipeline/settings.yaml``,
 is never selected, because the tool and its settings are what gets tuned.
 The testbench and this document are not selected either, since the baseline
-does not read them. The rule selects 39 files, the global-route hook
+does not read them. The rule selects 41 files, the global-route hook
 ``flow/post_grt.tcl`` among them. The kit, the installed tools
 and the sign-off tool's own SDC procedures are outside the repository and
 outside the manifest.

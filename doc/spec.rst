@@ -384,7 +384,9 @@ path to about 22 ps before the tree stage's repair, while the buffer's input add
 0.5 fF. The stitch's own hops are far shorter (a median of 1.4 um there).
 A buffer that drives a scan-out port with no port buffer of its own becomes
 that port's buffer, which the close keeps. The buffer's name is ``miskolc_iso_``
-followed by the element's name, and it is a scan-only cell, so both
+followed by the element's name with every character other than a letter,
+digit or underscore replaced by an underscore (and ``_N`` appended when the
+name is taken), and it is a scan-only cell, so both
 hold-cell counts take it when the close keeps it (the first count takes the
 stock flow's buffers on the baseline's long scan wires alike); the close may
 remove it as any other scan-only buffer that does not drive a port.

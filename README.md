@@ -437,3 +437,21 @@ on scan paths, 9 of them port buffers.
     tree stage and runs both blocks' benches, the replay check and the ECO's
     clock test, which takes it past the budget of about 20 minutes (see
     Tests).
+32. The stitch's isolating buffers on long scan wires (`doc/spec.rst`,
+    section Stitch at the branch point) have open points. An element whose
+    QN has no functional load but still holds the kept scan-out port
+    buffer gets a buffer too, because the port buffer is taken for a
+    functional load (expected failure
+    `test_chain_tail_without_functional_load_is_not_isolated` in
+    `tests/spec/test_spec_scan_wire_isolation.py`). A long hop into a
+    dont-touch element gets that element's SI buffer in series with the
+    isolating buffer. The close can remove an isolating buffer and hang the
+    wire back on the functional output, which the guard prices by scaling
+    a 2 fF trial; a kept buffer that moves to another hop stays beside its
+    first driver. The rule also runs on a stitch at global placement and in
+    replay, leaves dont-touch drivers out, and measures a latch hop to the
+    latch's point before legalization. Design review rows 66 to 73 hold
+    these findings. None of these cases arose in the full-size stitches of
+    commit 968fe11: each of the 27 buffers on the image pipeline and 16 on
+    the entropy coder hangs on a QN with functional loads, none sits in
+    series with an SI buffer, and none drives a port.
