@@ -142,9 +142,48 @@ issue 21; both runs are recorded in `runs/entropy_coder/tool_first_run.md`.
 ### Second release
 
 The second release changes the flow around the tool and is judged again on
-both blocks at full size. The parts below are built and tested at reduced
-size or on directed cases; neither block's `make full` has run with them
-yet, so the tables above are still the latest judged results.
+both blocks at full size. `make full BLOCK=entropy_coder` ran with it in one
+piece from a clean clone of commit 968fe11 in 2 h 14 min, rebuilt E13 to its
+frozen figures, and met 15 of the 18 bars
+(`runs/entropy_coder/second_release.md`). Compare now judges shift hold on
+scan-path endpoints and on every other shift-mode endpoint in rows of their
+own, and gives WNS, TNS and violating endpoints for every timing bar.
+
+| bar | tool result | pass when | met |
+|---|---|---|---|
+| shift hold on scan paths, SS (ps) | WNS 16.9, 0 violating | at least 0 | yes |
+| shift hold on scan paths, FF (ps) | WNS 4.0, 0 violating | at least 0 | yes |
+| shift hold, other shift-mode endpoints, SS (ps) | WNS 26.7, 0 violating | at least 27.7 | no |
+| shift hold, other shift-mode endpoints, FF (ps) | WNS -3.0, TNS -18.3, 12 violating | at least -1.9 (E13: TNS -5.2, 7 violating) | no |
+| hold cells on scan paths, every added scan-only cell | 55 against 107 | at most 74 | yes |
+| hold cells on scan paths, hold repair and tool cells | 15 against 43 | at most 30 | yes |
+| functional setup, SS (ps) | WNS -62.7, TNS -78,385, 2,170 violating | at least -66.4 (E13: TNS -76,599, 2,161 violating) | yes |
+| functional setup, FF (ps) | WNS 248.8, 0 violating | at least 234.4 | yes |
+| functional hold, SS (ps) | WNS 26.7, 0 violating | at least 27.7 | no |
+| functional hold, FF (ps) | WNS 4.8, 0 violating | at least 3.0 | yes |
+| shift setup, SS (ps) | WNS 278.7, 0 violating | at least 219.9 | yes |
+| shift setup, FF (ps) | WNS 441.9, 0 violating | at least 348.3 | yes |
+| DRC violations | 0 | at most 0 | yes |
+| electrical violations (distinct pins) | 0 | at most 0 | yes |
+| total wirelength (um) | 96,690 | at most 98,162 | yes |
+| standard cell area (um2) | 3,203.0 | at most 3,269.8 | yes |
+| chains trace, flush, length | 18 chains, largest length error 1 | all pass | yes |
+| logic equivalence | pass | pass | yes |
+
+The three bars that the first run on this block missed for reasons of the
+flow (functional hold at FF, shift hold at FF on scan paths, wirelength)
+are met. The misses are about 1 ps each and are known issue 33. No functional
+sink changed its leaf buffer between the branches after the tree stage.
+
+The image pipeline's run of the same commit did not finish (known issue 34):
+the out-of-memory killer stopped the baseline's detailed route while the
+test command ran beside both flows, and the tool's close ended its second ECO
+with 3,776 router violations, nearly all beside held clock nets, after the
+router's retry on a pin without access. Its record is
+`runs/image_pipeline/second_release_attempt.md`, so the image pipeline's
+judged bars are still those of release 1.0 above.
+
+The parts of the second release:
 
 | part | built | shown by |
 |---|---|---|
@@ -154,6 +193,8 @@ yet, so the tables above are still the latest judged results.
 | clock nets held through every ECO, endpoints behind changed routes timed and repaired | yes | `tests/unit/test_eco_clock.py`, `make eco-clock`, `runs/image_pipeline_lite/eco_clock_hold.md` |
 | Vt swaps taken where they save a cell, and recorded | yes | `tests/unit/test_vt_swaps.py`, `tests/spec/test_spec_vt_swaps.py` |
 | the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py`; its baseline D1 in `runs/image_pipeline/drop_baseline.md` |
+| long new scan wires on elements with functional loads buffered at stitch | yes | `tests/spec/test_spec_scan_wire_isolation.py`; both full-size stitches of commit 968fe11 |
+| the netlist drop's baseline D1 frozen in a manifest of its own, checked by `make test` | yes | `blocks/image_pipeline/freeze_image_pipeline_drop.json`, `tests/unit/test_freeze.py` |
 
 The entropy coder's baseline is now E13, E10's flow with each corner timed
 in a mode of its own, frozen at commit 37e9fa4
@@ -342,8 +383,9 @@ on scan paths, 9 of them port buffers.
     (`runs/image_pipeline/drop_baseline.md`: functional setup at SS -54.6
     ps, 7.0% of 780 ps, and 650 and 176 hold cells on scan paths), but the
     replay of the full top's close SCANDEF onto it, its close and their
-    sign-off have not been run. `make full BLOCK=image_pipeline_drop` runs
-    them all, and its replay step has run at reduced size only. Its RTL and flow changes are frozen files of both
+    sign-off and D1's noise run have not been run. `make full
+    BLOCK=image_pipeline_drop` runs them all, and its replay step has run
+    at reduced size only. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
     blocks, so both manifests were written again (known issue 29). With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.
@@ -385,9 +427,10 @@ on scan paths, 9 of them port buffers.
     windows that it samples; no full-die deck was run on it. The tool's own
     three ECOs on that block ended with none. The ECO now keeps clock nets
     as fixed metal, so the router must mend such a violation on the other
-    net; the empty-edit ECO has not been run again at full size. Compare
-    now takes a noise run that ended with router violations as no noise
-    sample.
+    net. In the second release's run (commit 968fe11) the baseline's
+    empty-edit ECO ended with no router violation and served as the noise
+    sample. Compare takes a noise run that ended with router violations as
+    no noise sample.
 26. The tool branch now starts from the baseline's placed database, and on
     the reduced block its tree matched the baseline's on every functional
     sink (`runs/image_pipeline_lite/branch_point.md`). Neither full-size
@@ -417,8 +460,15 @@ on scan paths, 9 of them port buffers.
     against -0.47 ns after the tree stage's repair. The stock repair works
     on the loads of the restitched SI nets, which hang on the functional QN
     outputs, so its outcome differs; the close only guards against a loss
-    from its own edits. If the full-size run confirms it, functional setup
-    at SS misses on that block.
+    from its own edits. Part of the cause was the chain tails: 24 of them
+    hung 11 to 231 um of wire on functional QN outputs, which the stitch
+    now puts behind a buffer (known issue 32); the stitched placed
+    database's setup WNS at SS then equals the baseline's. In the second
+    release's run the image pipeline's tree stage still ended at TNS -2.37
+    ns against -0.47 ns, its repair starting from 2,035 violating endpoints
+    against 1,832 and stopping after about half the baseline's passes, and
+    the global-route stage read -30.1 against -26.1 ps. On the entropy coder
+    the tool's branch read -63.0 ps before its close against E13's -66.4 ps.
 29. Both freeze manifests were written again for the second release: the
     entropy coder's for E13, the image pipeline's because the netlist drop's
     parameter, its configuration, the corner modes, the branch point and the
@@ -426,8 +476,12 @@ on scan paths, 9 of them port buffers.
     `flow/driver.py`, `flow/post_cts.tcl`, `flow/report_timing.tcl`). With
     `DROP` at 0 synthesis gives release 1.0's netlist, and F6 was rebuilt
     with the changed files to check that its figures stand
-    (`runs/image_pipeline/f6_check.md`). The drop has no manifest of its
-    own yet; the image pipeline's covers its configuration files.
+    (`runs/image_pipeline/f6_check.md`). The drop's baseline D1 has its own
+    manifest (`blocks/image_pipeline/freeze_image_pipeline_drop.json`),
+    written at commit d27432f; of its 35 files only `block.yaml`'s replay
+    key and `flow/driver.py`'s replay stage differ from the commit that
+    built D1 (debf218), and with them the driver redid D1's report stage
+    alone, which ended without error.
 30. Replay of a SCANDEF that records no segment kinds takes the lone first
     stage left of a synchronizer segment for a stage, so it refuses that
     drop naming the lost member rather than the missing kind. The refusal
@@ -455,3 +509,35 @@ on scan paths, 9 of them port buffers.
     commit 968fe11: each of the 27 buffers on the image pipeline and 16 on
     the entropy coder hangs on a QN with functional loads, none sits in
     series with an SI buffer, and none drives a port.
+33. The entropy coder's second-release run (commit 968fe11) misses three
+    bars by about 1 ps each. Functional hold at SS reads +26.7 ps against
+    E13's +27.7 ps, on `u_core.stage_extra[7]` to `u_core.extra_code[0]`,
+    whose launching QN carries 1.04 fF in the tool's result and 1.23 fF in
+    E13 because the tool's SI hop from it is shorter; the close read +26.4
+    ps there in its first snapshot, so the loss came with the stitch's
+    order, and the guard holds only slacks below 5 ps. The same endpoint
+    sets the shift-mode row at SS. Shift hold at FF on other shift-mode
+    endpoints reads -3.0 ps (12 endpoints) against -1.9 ps (7), on the D
+    paths of the status and command crossings in shift mode, which are the
+    same cells as in E13 and which no changed route reaches; the loss is
+    spread over the tree's and the nets' extraction. The empty-edit ECO
+    gives no allowance for either (0.0 ps), as known issue 5 says. This is
+    the first attempt at these bars with the second release.
+34. The image pipeline's second-release run (commit 968fe11) did not end.
+    The out-of-memory killer stopped the baseline's detailed route (14 GB)
+    while the test command and both blocks' flows shared the machine's 47
+    GB, so `make full` stopped after the tool's close; the remaining
+    targets were run by hand afterwards (`runs/image_pipeline/second_release_attempt.md`).
+    The close's first ECO met DRT-1231 on one pin, and the retry in the
+    same OpenROAD session routed 31,903 nets again and ended with 17
+    router violations. The second ECO met DRT-1231 too, and its first
+    router pass already read 4,241 violations, 3,727 of the 3,776 left at
+    its end beside held clock nets, which two rounds of routing the signal
+    nets again left unchanged. The cause in the router is not found. The
+    retry is to be moved to a fresh OpenROAD session with the database
+    written after the wires are destroyed. The stitch also hung the SE
+    buffers of the dont-touch synchronizers on the scan-enable port's own
+    net (12 on the image pipeline, 18 on the entropy coder), 150 to 190 um
+    from the port buffer, where the baseline's port net had one load; a fix
+    that joins them to the nearest branch of the enable tree is built and
+    tested but has not run at full size.

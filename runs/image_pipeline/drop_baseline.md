@@ -20,7 +20,14 @@ The image pipeline's manifest, written again at commit 37e9fa4, covers the
 drop's configuration files. Against it, the clone that built D1 differs in
 `block.yaml` and `flow/driver.py` only, by the drop's `replay` entry and the
 replay stage that reads it, both of which act on the drop's tool branch
-alone. The drop has no manifest of its own.
+alone. D1 was then frozen in a manifest of its own,
+`blocks/image_pipeline/freeze_image_pipeline_drop.json` (35 files, written
+at commit d27432f with `flow/freeze.py write --block image_pipeline
+--configuration image_pipeline_drop`). With the clone brought to that
+commit, the driver found every stage of D1 up to date except the report
+stage, which it ran again in 1.6 min without error. D1's noise run is the
+empty-edit ECO on the nets of the drop's close, which `make full
+BLOCK=image_pipeline_drop` makes and which has not run yet.
 
 ## Figures
 
