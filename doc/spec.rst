@@ -393,7 +393,14 @@ remove it as any other scan-only buffer that does not drive a port.
 
 Stitch gives every dont-touch element a BUFx2 of its own beside it for SE,
 and another for SI unless the hop's driver is a dont-touch element or a
-lockup latch. Flows hold the nets that feed dont-touch cells, and the resizer
+lockup latch. That SE buffer's input, and the SE pin of any other element
+that is not yet on the scan-enable tree, joins the branch of the nearest
+element (Manhattan, centre to centre, ties by name) whose SE net reaches the
+scan-enable port through buffers and inverters only and is not the port's
+own net. Only when no element is on such a branch does it join the port's
+net. On the image pipeline's placed database the 12 SE buffers of its
+dont-touch synchronizers had hung on the port's own net, up to about 190 um
+from its buffer, which slowed every SE pin. Flows hold the nets that feed dont-touch cells, and the resizer
 stops (RSZ-3006, ODB-0372) when such a net also carries the scan-enable tree
 or functional loads. These buffers are made at stitch time. The hold-cell
 count of both branches starts from the baseline's stock-stitched database

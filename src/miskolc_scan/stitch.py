@@ -357,6 +357,27 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
         add("connect_port", "scan-enable port has no net", None,
             port=chain_spec.scan_enable, from_net=None, to_net=enable_net)
     taken_instances = set(netlist.instances) | set(latches)
+
+    # Branches of the enable tree that already reach an element. A new load
+    # joins the branch of its nearest element, because on a placed database
+    # no repair follows the stitch, and loads hung on the port's own net
+    # slowed every enable pin of the image pipeline by about 80 ps.
+    branches = []
+    for name in sorted(elements):
+        if elements[name].dont_touch:
+            continue
+        net = view.pin_net(name, kit.SCAN_ENABLE_PIN)
+        if net and net != enable_net:
+            source = _through_buffers(netlist, net)
+            if source is not None and source[0] == PORT and source[1] == chain_spec.scan_enable:
+                branches.append((elements[name].x_um, elements[name].y_um, name, net))
+
+    def enable_branch(name):
+        if not branches:
+            return enable_net
+        point = (elements[name].x_um, elements[name].y_um)
+        return min(branches, key=lambda entry: (manhattan(point, entry[:2]), entry[2]))[3]
+
     for name in sorted(elements):
         current = view.pin_net(name, kit.SCAN_ENABLE_PIN)
 
@@ -372,7 +393,8 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
             add("add_cell", reason, None, inst=buffer, master=kit.ISOLATION_BUFFER,
                 x_um=round(elements[name].x_um, 4), y_um=round(elements[name].y_um, 4))
             add("create_net", reason, None, net=branch)
-            add("connect", reason, None, inst=buffer, pin=kit.BUFFER_IN_PIN, from_net=None, to_net=enable_net)
+            add("connect", reason, None, inst=buffer, pin=kit.BUFFER_IN_PIN, from_net=None,
+                to_net=enable_branch(name))
             add("connect", reason, None, inst=buffer, pin=kit.BUFFER_OUT_PIN, from_net=None, to_net=branch)
             if current:
                 touched.add(current)
@@ -387,7 +409,7 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
                 continue
             touched.add(current)
         add("connect", "scan enable from %s" % chain_spec.scan_enable, None,
-            inst=name, pin=kit.SCAN_ENABLE_PIN, from_net=current, to_net=enable_net)
+            inst=name, pin=kit.SCAN_ENABLE_PIN, from_net=current, to_net=enable_branch(name))
 
     # hops
     for chain in chains:
