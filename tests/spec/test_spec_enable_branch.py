@@ -353,6 +353,33 @@ def test_tie_goes_by_element_name(west_name, east_name, branch, report):
     check_enable_tree(view, report)
 
 
+FLOAT_TIE = pytest.mark.xfail(strict=True, reason="stitch compares distances in floating-point um, so two "
+                                                  "distances that are equal on the 1 nm grid differ in the last "
+                                                  "bit and the nearer one by rounding wins over the lower name")
+
+
+@pytest.mark.parametrize("west_name, east_name, branch", [
+    ("u_tie_a", "u_tie_b", "se_west"),
+    pytest.param("u_tie_b", "u_tie_a", "se_east", marks=FLOAT_TIE)])
+def test_tie_on_the_database_grid_goes_by_element_name(west_name, east_name, branch, report):
+    # Both distances are 10.1 um on the 1 nm grid, while 60.3 - 50.2 and
+    # 70.4 - 60.3 differ in floating point.
+    block = Block()
+    block.port_buffer()
+    west = block.branch("west", 45.0, 25.0)
+    east = block.branch("east", 75.0, 25.0)
+    block.element(west_name, 50.2, 20.0, west)
+    block.element(east_name, 70.4, 20.0, east)
+    block.element("u_open", 60.3, 20.0, None)
+    block.fresh_chain((0.0, 20.0), (130.0, 20.0))
+    view = Stitched(block)
+    report("u_open at (60.3, 20) lies 10.1 um from %s on se_west and from %s on se_east" % (west_name, east_name))
+    joined = view.after.net("u_open", "SE")
+    report("u_open joins %s, the lower name gives %s" % (joined, branch))
+    assert joined == branch
+    check_enable_tree(view, report)
+
+
 @pytest.mark.parametrize("stock", [False, True], ids=["fresh", "stock"])
 def test_open_se_pin_joins_the_nearest_branch(stock, report):
     block = two_branch_block(stock)
@@ -440,6 +467,43 @@ def test_net_from_another_port_or_through_logic_is_no_branch(kind, report):
     assert check_dont_touch_buffer(view, "u_sync", report) == "se_west"
     for index in range(2):
         assert check_joined(view, "u_decoy_%d" % index, report) == "se_west"
+    assert port_loads(view) == [("u_se_port_buf", "A")]
+    check_enable_tree(view, report)
+
+
+def test_net_of_a_dont_touch_buffer_takes_no_other_load(report):
+    # u_sync already has a buffer of its own on se_dt, the branch nearest
+    # u_open. The text would have u_open join se_dt, which would then no
+    # longer feed u_sync alone, so the buffer of its own wins here.
+    block = two_branch_block(False, dont_touch_at=(60.0, 85.0))
+    block.cell("BUFx2", "u_dt_se_buf", 60.0, 84.0, A="se_root", Y="se_dt")
+    block.instances["u_sync"].pins["SE"] = "se_dt"
+    block.element("u_open", 62.0, 80.0, None)
+    view = Stitched(block)
+    net = view.after.net("u_sync", "SE")
+    loads = view.after.loads.get(net, [])
+    driver = view.after.drivers[net][0][0]
+    report("u_sync SE on %s from %s, loads %s; u_open joins %s"
+           % (net, driver, loads, view.after.net("u_open", "SE")))
+    assert loads == [("u_sync", "SE")]
+    assert base(view.after.master(driver)) == "BUFx2"
+    assert view.after.net("u_open", "SE") in ("se_west", "se_east")
+    check_enable_tree(view, report)
+
+
+@pytest.mark.xfail(strict=True, reason="stitch keeps a dont-touch element's own SE buffer where it finds it, "
+                                        "so a buffer already on the port's net stays there beside the branches")
+@pytest.mark.parametrize("stock", [False, True], ids=["fresh", "stock"])
+def test_own_buffer_found_on_the_port_net_joins_the_nearest_branch(stock, report):
+    block = two_branch_block(stock)
+    block.cell("BUFx2", "u_dt_se_buf", 125.0, 84.0, A=PORT, Y="se_dt")
+    block.instances["u_sync"].pins["SE"] = "se_dt"
+    view = Stitched(block)
+    buffer = view.after.drivers[view.after.net("u_sync", "SE")][0][0]
+    report("u_sync SE from %s, whose input is on %s; loads of the port's net %s"
+           % (buffer, view.after.net(buffer, "A"), port_loads(view)))
+    assert view.after.loads.get(view.after.net("u_sync", "SE"), []) == [("u_sync", "SE")]
+    assert view.after.net(buffer, "A") == "se_east"
     assert port_loads(view) == [("u_se_port_buf", "A")]
     check_enable_tree(view, report)
 
