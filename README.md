@@ -538,6 +538,12 @@ on scan paths, 9 of them port buffers.
     written after the wires are destroyed. The stitch also hung the SE
     buffers of the dont-touch synchronizers on the scan-enable port's own
     net (12 on the image pipeline, 18 on the entropy coder), 150 to 190 um
-    from the port buffer, where the baseline's port net had one load; a fix
-    that joins them to the nearest branch of the enable tree is built and
-    tested but has not run at full size.
+    from the port buffer, where the baseline's port net had one load. The
+    stitch now joins every new SE load to the enable tree's branch of the
+    nearest element (`doc/spec.rst`, section Scan elements and clock
+    trees), tested in `tests/spec/test_spec_enable_branch.py`, which keeps
+    two known misses as expected failures: a tie on the database grid is
+    not broken by name, because distances are compared as floats in um, and
+    a dont-touch element's own SE buffer that already hangs on the port's
+    net stays there. This fix has not run at full size, and no engineer
+    outside it has read its design.
