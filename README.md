@@ -527,7 +527,12 @@ on scan paths, 9 of them port buffers.
     The out-of-memory killer stopped the baseline's detailed route (14 GB)
     while the test command and both blocks' flows shared the machine's 47
     GB, so `make full` stopped after the tool's close; the remaining
-    targets were run by hand afterwards (`runs/image_pipeline/second_release_attempt.md`).
+    targets except the noise run were run by hand afterwards
+    (`runs/image_pipeline/second_release_attempt.md`). The rebuilt baseline
+    gave F6's figures again. The tool's result reads functional setup at SS
+    of -63.1 ps against F6's -58.9 ps, 181,660 um of wire, 6,457.2 um2, 117
+    and 51 hold cells on scan paths against 585 and 190, and fails sign-off's
+    routing and drc groups and the slew limit on 55 SE pins.
     The close's first ECO met DRT-1231 on one pin, and the retry in the
     same OpenROAD session routed 31,903 nets again and ended with 17
     router violations. The second ECO met DRT-1231 too, and its first
