@@ -41,7 +41,8 @@ The test command, which `.ci/run` calls, is
 make test
 ```
 
-It checks the freeze manifests of both blocks' baselines, runs the unit and specification
+It checks the freeze manifests of the three baselines (both blocks and the
+netlist drop), runs the unit and specification
 tests and both blocks' benches (the image pipeline's for its full top, its
 reduced top and its netlist drop) beside the stock flow of the reduced image
 pipeline (its baseline through the tree stage and its tool branch to the
@@ -49,12 +50,12 @@ end), and then runs `close`, the scan checks and sign-off's constraint checks
 on the tool branch beside the planted faults and the comparison of both
 branches' trees, and last the ECO's clock-wire test beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit 1b147cf with an empty HOME passed in 21 min 32 s on
-an otherwise idle machine (858 tests passed and 2 expected failures, the
-flow, the close, the scan checks, sign-off's constraint checks, 4 of 4
-planted faults caught, the tree comparison, the replay check and the ECO's
-clock test), and on commit 37e9fa4 in 31 min 45 s beside three full-size
-flows on the same 15 cores.
+clean clone of commit febb3e1 with an empty HOME passed in 18 min 40 s
+with no full-size flow beside it (923 tests passed and 6 expected
+failures, the flow, the close, the scan checks, sign-off's constraint
+checks, 4 of 4 planted faults caught, the tree comparison, the replay check
+and the ECO's clock test). On commit 37e9fa4 it took 31 min 45 s beside
+three full-size flows on the same 15 cores.
 
 `make full BLOCK=image_pipeline` builds the full-size baseline, its sign-off
 and scan checks, the tool's branch with its close, finish and sign-off, the
@@ -489,8 +490,8 @@ on scan paths, 9 of them port buffers.
     failure (`tests/spec/test_spec_replay_drop.py`, `kindless_synchronizer`).
 31. `make test` now also builds the reduced block's baseline through the
     tree stage and runs both blocks' benches, the replay check and the ECO's
-    clock test, which takes it past the budget of about 20 minutes (see
-    Tests).
+    clock test. On an idle machine it now takes about 19 minutes, and
+    beside full-size flows past the budget of about 20 minutes (see Tests).
 32. The stitch's isolating buffers on long scan wires (`doc/spec.rst`,
     section Stitch at the branch point) have open points. An element whose
     QN has no functional load but still holds the kept scan-out port
