@@ -1146,8 +1146,12 @@ net whose pins changed gets ``dbWire_destroy``, and the round closes with
 incremental global routing, ``detailed_route``, fill and ``global_connect``.
 The fill and decap cells of every Vt flavor present are offered to the filler.
 A net that stops the router with DRT-1231 gets its wires destroyed too, and
-the route runs again, three times in all at most, since each attempt is a
-whole detailed route. Violations that the router leaves are handled the same
+the whole ECO runs again from the database before it, in a new OpenROAD
+session, three times in all at most, since each attempt is a whole detailed
+route. The session in which the router stopped is not used again: a second
+``detailed_route`` in it rerouted most of the block and left thousands of
+violations beside the held clock nets. A stop with DRT-1231 while the
+violation nets are routed again starts the ECO again the same way. Violations that the router leaves are handled the same
 way: the wires of every signal net that the router's DRC report names as a
 source (``srcs: net:NAME``) are destroyed and routed again, up to two times,
 and the count that remains is reported. The block is then extracted with the
@@ -1177,8 +1181,9 @@ names gets a one-point path of wire type FIXED in front of its own wire, and
 its own wire back afterwards. The router reads the wire type of a wire's
 first path only, takes such a net as fixed metal and writes no new wire for
 it, so it routes the other nets around the clock wires. A clock net with a
-pin that DRT-1231 names is let go and routed again with the others, and the
-violation retries reroute only the other nets of a violation.
+pin that DRT-1231 names is rerouted in the next attempt like any other net
+of such a pin, and is named in the record, and the violation retries reroute
+only the other nets of a violation.
 
 A new cell must not sit on a clock wire. After ``detailed_placement``, a new
 cell whose signal pins overlap a clock net's metal, on the pin's own layer or

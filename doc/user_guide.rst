@@ -1246,8 +1246,10 @@ The step works as follows:
    legalized by ``detailed_placement`` with every other cell locked.
 4. It destroys the wires of every net whose pins changed and of every listed
    net, closes the incremental global route, and runs ``detailed_route``.
-5. When the router stops with DRT-1231 on a pin, the wire of that pin's net
-   is destroyed and the route runs again, three times in all at most. When
+5. When the router stops with DRT-1231 on a pin, eco starts again from
+   step 1 in a new OpenROAD session, with the wire of that pin's net
+   destroyed as well, three times in all at most. The log of each stopped
+   attempt is kept as ``work/openroad_eco_attemptN.log``. When
    the router leaves violations, the signal nets that its DRC report names
    as sources (``srcs: net:NAME``) are destroyed and routed again, up to two
    times, and the count that remains is reported.
@@ -2007,7 +2009,7 @@ empty list are found before the session starts.
      - the router stopped for a reason other than pin access
      - read the router's message in the log
    * - ``detailed_route found no access point for PIN, and its net has been
-       rerouted already``, ``detailed_route still found pins without access
+       rerouted already or is a supply net``, ``detailed_route still found pins without access
        point after 3 attempts (first PIN)``
      - a pin stays without access after its net was rerouted
      - move the cell or the edit near that pin

@@ -61,35 +61,54 @@ def drc_nets(text):
     return found
 
 
-def route_with_retries(route, nets_of_pins, destroy, attempts=ROUTE_ATTEMPTS, progress=say):
-    """Run detailed routing, destroying the wires of nets whose pins lost access, and try again.
+class NoAccess(Exception):
+    """A routing session that stopped on pins without access point, with the nets of those pins."""
 
-    route() returns a flag and the router's messages. nets_of_pins(pins)
-    gives the nets of those pins, and destroy(nets) returns the nets whose
-    wires it destroyed. The nets retried are returned. ScanError is raised
-    when the attempts are used up or an attempt fails for another reason.
+    def __init__(self, pins, nets):
+        Exception.__init__(self, "detailed_route found no access point for %d pins (first %s)"
+                           % (len(pins), pins[0] if pins else "none named"))
+        self.pins = list(pins)
+        self.nets = list(nets)
+
+
+def route_failure(text):
+    """The error message for a detailed route that stopped, from its messages."""
+    pins = pins_without_access(text)
+    if pins:
+        return "detailed_route found no access point for %d pins (first %s)" % (len(pins), pins[0])
+    errors = [line for line in text.splitlines() if line.startswith("[ERROR")]
+    return "detailed_route failed: %s" % (errors or text.strip().splitlines() or ["no message"])[-1]
+
+
+def route_with_retries(route, attempts=ROUTE_ATTEMPTS, progress=say):
+    """Run an ECO's routing session, and run it again from the start after pins without access point.
+
+    route(retried) runs one whole session in a new OpenROAD process, from
+    the database before the ECO, with the wires of the retried nets
+    destroyed as well. It raises NoAccess when the router stops with
+    DRT-1231. A session after such a stop is never reused, since a second
+    detailed_route in it rerouted most of the block. The nets retried are
+    returned. ScanError is raised when the attempts are used up or a pin's
+    nets have been retried already.
     """
     retried = []
     for attempt in range(1, attempts + 1):
-        ok, text = route()
-        if ok:
+        try:
+            route(list(retried))
             return retried
-        pins = pins_without_access(text)
-        if not pins:
-            errors = [line for line in text.splitlines() if line.startswith("[ERROR")]
-            raise ScanError("detailed_route failed: %s" % (errors or text.strip().splitlines() or ["no message"])[-1])
+        except NoAccess as failure:
+            pins = failure.pins
+            nets = [net for net in failure.nets if net not in retried]
         if attempt == attempts:
             break
-        nets = [net for net in nets_of_pins(pins) if net not in retried]
-        destroyed = destroy(nets)
-        if not destroyed:
+        if not nets:
             raise ScanError("detailed_route found no access point for %s, and its net has been rerouted "
-                            "already" % pins[0])
-        retried += destroyed
-        progress("DRT-1231 on %d pins; destroyed the wires of %d nets and routing again (attempt %d of %d)"
-                 % (len(pins), len(destroyed), attempt + 1, attempts))
+                            "already or is a supply net" % (pins[0] if pins else "a pin it did not name"))
+        retried += nets
+        progress("DRT-1231 on %d pins; routing again from the start in a new session with the wires of "
+                 "%d more nets destroyed (attempt %d of %d)" % (len(pins), len(nets), attempt + 1, attempts))
     raise ScanError("detailed_route still found pins without access point after %d attempts (first %s)"
-                    % (attempts, pins[0]))
+                    % (attempts, pins[0] if pins else "not named"))
 
 
 # clock nets and changed wires
@@ -278,17 +297,38 @@ def run_round(db, edits, out, reroute_nets=(), threads=4, progress=say):
         if os.path.exists(path):
             os.remove(path)
 
-    # apply and reroute
-    run_odb("eco.py", {
-        "db": os.path.abspath(db),
-        "edits": os.path.abspath(edits),
-        "reroute_nets": list(reroute_nets),
-        "out": result,
-        "report": report,
-        "summary": summary_path,
-        "record": record,
-        "threads": threads,
-    }, work, threads, progress)
+    # apply and reroute, in a new session for each attempt
+    no_access = os.path.join(work, "eco_no_access.json")
+    attempts = []
+
+    def route(retried):
+        attempts.append(retried)
+        if os.path.exists(no_access):
+            os.remove(no_access)
+        try:
+            run_odb("eco.py", {
+                "db": os.path.abspath(db),
+                "edits": os.path.abspath(edits),
+                "reroute_nets": list(reroute_nets),
+                "retried_nets": list(retried),
+                "no_access": no_access,
+                "out": result,
+                "report": report,
+                "summary": summary_path,
+                "record": record,
+                "threads": threads,
+            }, work, threads, progress)
+        except ScanError:
+            if not os.path.isfile(no_access):
+                raise
+            with open(no_access) as stream:
+                found = json.load(stream)
+            log = os.path.join(work, "openroad_eco.log")
+            if os.path.isfile(log):
+                os.replace(log, os.path.join(work, "openroad_eco_attempt%d.log" % len(attempts)))
+            raise NoAccess(found["pins"], found["nets"])
+
+    route_with_retries(route, progress=progress)
 
     # extract the result
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")

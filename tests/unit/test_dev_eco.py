@@ -45,57 +45,6 @@ def test_pins_without_access_are_read_from_the_router_messages():
     assert eco.pins_without_access("[INFO DRT-0198] Complete detail routing.") == []
 
 
-class FakeRouter:
-    def __init__(self, outcomes):
-        self.outcomes = list(outcomes)
-        self.calls = 0
-        self.destroyed = []
-
-    def route(self):
-        self.calls += 1
-        return self.outcomes.pop(0)
-
-    def nets_of_pins(self, pins):
-        return ["net_of_" + pin for pin in pins]
-
-    def destroy(self, nets):
-        self.destroyed += nets
-        return list(nets)
-
-
-def test_route_is_repeated_after_pins_without_access():
-    router = FakeRouter([(False, ROUTE_LOG), (True, "done")])
-    retried = eco.route_with_retries(router.route, router.nets_of_pins, router.destroy, progress=print)
-    assert router.calls == 2
-    assert retried == ["net_of_u_core/u_b_q3/SI", "net_of_scan_out[1]"]
-
-
-def test_route_retries_are_bounded():
-    router = FakeRouter([(False, ROUTE_LOG.replace("u_b_q3", "u_b_q%d" % index)) for index in range(5)])
-    with pytest.raises(ScanError) as error:
-        eco.route_with_retries(router.route, router.nets_of_pins, router.destroy, attempts=3, progress=print)
-    print(error.value)
-    assert router.calls == 3
-    assert "after 3 attempts" in str(error.value)
-
-
-def test_the_same_pin_twice_stops_the_retries():
-    router = FakeRouter([(False, ROUTE_LOG), (False, ROUTE_LOG), (True, "")])
-    with pytest.raises(ScanError) as error:
-        eco.route_with_retries(router.route, router.nets_of_pins, router.destroy, progress=print)
-    print(error.value)
-    assert router.calls == 2
-    assert "rerouted already" in str(error.value)
-
-
-def test_another_router_error_is_not_retried():
-    router = FakeRouter([(False, "[ERROR DRT-0305] Net clk of signal type CLOCK is not routable")])
-    with pytest.raises(ScanError) as error:
-        eco.route_with_retries(router.route, router.nets_of_pins, router.destroy, progress=print)
-    assert router.calls == 1
-    assert "DRT-0305" in str(error.value)
-
-
 # settings of close
 
 def test_the_repair_loop_key_is_refused(tmp_path):

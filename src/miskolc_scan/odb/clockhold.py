@@ -188,12 +188,3 @@ def unfix(fixed):
     """Give each fixed net back its own wire."""
     for item in fixed:
         item.original.attach(item.net)
-
-
-def let_go(fixed, names):
-    """Drop the named nets from the fixed list, so that the router may route them again; returns names."""
-    wanted = set(names)
-    for item in [item for item in fixed if item.net.getName() in wanted]:
-        odb.dbWire_destroy(item.original)
-        fixed.remove(item)
-    return names

@@ -10,7 +10,7 @@ import odb  # noqa: E402
 
 from miskolc_scan.eco import (DRC_ATTEMPTS, ShapeIndex, changed_nets, clear_of, clock_record,  # noqa: E402
                               clock_report_lines, drc_nets, fill_masters, flavors_without_fill, nearest_clear,
-                              route_with_retries)
+                              pins_without_access, route_failure)
 from miskolc_scan.odb import clockhold  # noqa: E402
 from miskolc_scan.edits import check_preconditions, describe_failure, load_edit_list  # noqa: E402
 from miskolc_scan.errors import ScanError  # noqa: E402
@@ -235,6 +235,23 @@ def detailed_route(design, drc_report):
     return ok, design.evalTclString("utl::teeStringEnd")
 
 
+def route_or_stop(design, block, drc_report, no_access, when=""):
+    """Run detailed_route, or end the session with StepError when it stops.
+
+    On a stop with DRT-1231 the pins and their nets are written to the file
+    no_access first, for the caller that starts the ECO again.
+    """
+    ok, text = detailed_route(design, drc_report)
+    if ok:
+        return
+    pins = pins_without_access(text)
+    if pins and no_access:
+        with open(no_access, "w") as stream:
+            json.dump({"pins": pins, "nets": nets_of_pins(block, pins)}, stream, indent=1)
+    message = route_failure(text)
+    raise StepError(message.replace("detailed_route failed", "detailed_route failed " + when, 1) if when else message)
+
+
 def reroute_window(design, block, names):
     """Destroy the wires of names inside an incremental global routing window."""
     tcl(design, "global_route -start_incremental")
@@ -281,6 +298,10 @@ def main(job):
     missing = [name for name in job.get("reroute_nets", []) if block.findNet(name) is None]
     if missing:
         raise StepError("net %s of the reroute list does not exist" % missing[0])
+    retried = list(job.get("retried_nets", []))
+    missing = [name for name in retried if block.findNet(name) is None]
+    if missing:
+        raise StepError("net %s, retried after DRT-1231, does not exist" % missing[0])
 
     # record every wire and the clock nets
     timer.start("recording wires and clock nets")
@@ -359,7 +380,7 @@ def main(job):
 
     # wires of touched and listed nets
     timer.start("destroying wires")
-    reroute = sorted(touched | set(job.get("reroute_nets", [])))
+    reroute = sorted(touched | set(job.get("reroute_nets", [])) | set(retried))
     destroyed = sum(1 for name in reroute if destroy_wire(block, name))
     progress("%d nets touched by the edits, %d to reroute, %d wires destroyed"
              % (len(edited_nets), len(reroute), destroyed))
@@ -375,18 +396,13 @@ def main(job):
     progress("%d of %d clock nets fixed through detailed routing" % (len(held), len(clocks)))
 
     # An ECO route can stop with DRT-1231 on a pin of a net that it never
-    # touched. Destroying that net's wire lets the router find a new access,
-    # so the route is tried again a few times.
+    # touched. A second detailed_route in the same session then reroutes
+    # most of the block, so the stop ends this session: the pins' nets go
+    # to the caller, which runs the whole ECO again in a new one with their
+    # wires destroyed as well.
     drc_report = os.path.join(os.path.dirname(job["report"]), "work", "eco_drc.rpt")
     timer.start("detailed routing")
-    try:
-        retried = route_with_retries(
-            lambda: detailed_route(design, drc_report),
-            lambda pins: nets_of_pins(block, pins),
-            lambda names: reroute_window(design, block, clockhold.let_go(held, names)),
-            progress=progress)
-    except ScanError as error:
-        raise StepError(str(error))
+    route_or_stop(design, block, drc_report, job.get("no_access"))
 
     # Violations that the router leaves often sit on nets beside the touched
     # ones. Their wires are destroyed and routed again, except those of the
@@ -406,10 +422,7 @@ def main(job):
         if not destroyed_again:
             break
         drc_retried += destroyed_again
-        ok, text = detailed_route(design, drc_report)
-        if not ok:
-            raise StepError("detailed_route failed while routing DRC nets again: %s"
-                            % (text.strip().splitlines() or ["no message"])[-1])
+        route_or_stop(design, block, drc_report, job.get("no_access"), "while routing DRC nets again")
         progress("%d DRC violations after routing %d nets again" % (drc_count(drc_report), len(destroyed_again)))
 
     timer.start("giving %d fixed clock nets back their own wires" % len(held))
@@ -497,7 +510,7 @@ def main(job):
                 "fill_masters": fills,
                 "steps": [[name, seconds] for name, seconds in timer.steps],
             }, stream, indent=1)
-    progress("rerouted %d nets, %d DRC violations" % (len(reroute) + len(retried) + len(drc_retried), violations))
+    progress("rerouted %d nets, %d DRC violations" % (len(reroute) + len(drc_retried), violations))
 
 
 if __name__ == "__main__":
