@@ -369,7 +369,8 @@ A chain never ends on a synchronizer's first stage, because the segment keeps
 the first stage ahead of the next.
 
 A new scan wire on an element output that also has functional loads
-(the QN net of an element that is not dont-touch) goes through a BUFx2
+(the QN net of an element that is not dont-touch, with pins on it other
+than the element's own and the hop's first scan load) goes through a BUFx2
 beside the element when the Manhattan distance from the element to the
 hop's first scan load (its lockup latch, the next element's SI pin, the
 scan-out port's buffer or the port) exceeds ``isolate_scan_wire_um``
@@ -395,10 +396,12 @@ Stitch gives every dont-touch element a BUFx2 of its own beside it for SE,
 and another for SI unless the hop's driver is a dont-touch element or a
 lockup latch. That SE buffer's input, and the SE pin of any other element
 that is not yet on the scan-enable tree, joins the branch of the nearest
-element (Manhattan, centre to centre, ties by name) whose SE net reaches the
-scan-enable port through buffers and inverters only and is not the port's
-own net. Only when no element is on such a branch does it join the port's
-net. On the image pipeline's placed database the 12 SE buffers of its
+element (Manhattan, centre to centre, in whole nanometres, ties by name)
+whose SE net reaches the scan-enable port through buffers and inverters only
+and is not the port's own net. A dont-touch element's own SE buffer that
+the database already holds is kept, and its input moves to that branch when
+it sits on the port's own net. Only when no element is on such a branch
+does a load join the port's net. On the image pipeline's placed database the 12 SE buffers of its
 dont-touch synchronizers had hung on the port's own net, up to about 190 um
 from its buffer, which slowed every SE pin. Flows hold the nets that feed dont-touch cells, and the resizer
 stops (RSZ-3006, ODB-0372) when such a net also carries the scan-enable tree

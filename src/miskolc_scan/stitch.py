@@ -305,6 +305,18 @@ def _scan_load_point(hop, elements, latches, netlist, port_buffers):
     return _port_point(netlist, hop.load_port)
 
 
+def _functional_loads(view, net, hop, port_buffers):
+    """Connections on a scan driver's net other than the driver and the hop's own load."""
+    count = view.connection_count(net) - 1
+    if hop.load is not None and view.pin_net(hop.load, kit.SCAN_IN_PIN) == net:
+        count -= 1
+    elif hop.load is None and hop.load_port in port_buffers:
+        buffer, in_pin, _ = port_buffers[hop.load_port]
+        if view.pin_net(buffer, in_pin) == net:
+            count -= 1
+    return count
+
+
 def connection_edits(design, chains, elements, latches, netlist, chain_spec, step="stitch", scandef_name="scan.def",
                      stock=None, defer_latch_clocks=False, isolate_um=None):
     edits = EditList(design, step, scandef_name)
@@ -372,11 +384,16 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
             if source is not None and source[0] == PORT and source[1] == chain_spec.scan_enable:
                 branches.append((elements[name].x_um, elements[name].y_um, name, net))
 
+    # Compare distances in whole nanometres, so that a tie on the
+    # database grid goes to the lower element name and not to a rounding bit.
+    def grid_distance(first, second):
+        return sum(abs(round(a * 1000.0) - round(b * 1000.0)) for a, b in zip(first, second))
+
     def enable_branch(name):
         if not branches:
             return enable_net
         point = (elements[name].x_um, elements[name].y_um)
-        return min(branches, key=lambda entry: (manhattan(point, entry[:2]), entry[2]))[3]
+        return min(branches, key=lambda entry: (grid_distance(point, entry[:2]), entry[2]))[3]
 
     for name in sorted(elements):
         current = view.pin_net(name, kit.SCAN_ENABLE_PIN)
@@ -385,6 +402,13 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
         # buffers the scan-enable net, so each dont-touch element gets its
         # own branch buffer beside it.
         if elements[name].dont_touch and _own_enable_buffer(netlist, current, chain_spec.scan_enable):
+            buffer = netlist.driver(current)[1]
+            source = view.pin_net(buffer, kit.BUFFER_IN_PIN)
+            branch = enable_branch(name)
+            if source == enable_net and branch != enable_net:
+                touched.add(source)
+                add("connect", "own scan-enable buffer of dont-touch element %s to the nearest enable branch" % name,
+                    None, inst=buffer, pin=kit.BUFFER_IN_PIN, from_net=source, to_net=branch)
             continue
         if elements[name].dont_touch:
             buffer = _unique(_clean("%s_se_buf" % name), taken_instances)
@@ -433,8 +457,8 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
                 driver = elements[hop.driver]
                 point = _scan_load_point(hop, elements, latches, netlist, port_buffers)
                 length = manhattan((driver.x_um, driver.y_um), point)
-                if (isolate_um is not None and not driver.dont_touch and view.connection_count(net) > 1
-                        and length > isolate_um):
+                if (isolate_um is not None and not driver.dont_touch and length > isolate_um
+                        and _functional_loads(view, net, hop, port_buffers) > 0):
                     buffer = _unique(_clean("miskolc_iso_%s" % hop.driver), taken_instances)
                     branch = _unique(_clean("%s_scan" % hop.driver), taken_nets)
                     reason = ("scan wire of %.1f um from %s, which has functional loads, through a buffer "

@@ -360,7 +360,7 @@ FLOAT_TIE = pytest.mark.xfail(strict=True, reason="stitch compares distances in 
 
 @pytest.mark.parametrize("west_name, east_name, branch", [
     ("u_tie_a", "u_tie_b", "se_west"),
-    pytest.param("u_tie_b", "u_tie_a", "se_east", marks=FLOAT_TIE)])
+    ("u_tie_b", "u_tie_a", "se_east")])
 def test_tie_on_the_database_grid_goes_by_element_name(west_name, east_name, branch, report):
     # Both distances are 10.1 um on the 1 nm grid, while 60.3 - 50.2 and
     # 70.4 - 60.3 differ in floating point.
@@ -491,8 +491,6 @@ def test_net_of_a_dont_touch_buffer_takes_no_other_load(report):
     check_enable_tree(view, report)
 
 
-@pytest.mark.xfail(strict=True, reason="stitch keeps a dont-touch element's own SE buffer where it finds it, "
-                                        "so a buffer already on the port's net stays there beside the branches")
 @pytest.mark.parametrize("stock", [False, True], ids=["fresh", "stock"])
 def test_own_buffer_found_on_the_port_net_joins_the_nearest_branch(stock, report):
     block = two_branch_block(stock)

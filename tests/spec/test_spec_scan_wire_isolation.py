@@ -349,8 +349,6 @@ def test_chain_tail_far_from_its_port_buffer_is_isolated(tmp_path, report):
     assert listed == [name for kind, name in stages if kind == "element"]
 
 
-@pytest.mark.xfail(strict=True, reason="stitch takes the kept scan-out port buffer on the tail's own QN net "
-                                        "for a functional load and isolates the tail")
 def test_chain_tail_without_functional_load_is_not_isolated(report):
     view = Stitched(tail_block(last_functional=False), remove_stock_chains=True)
     check_isolation(view, report)
