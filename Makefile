@@ -64,7 +64,8 @@ tool-close:
 e2e-replay:
 	$(PYTHON) -m pytest -v tests/flow/test_replay_lite.py
 
-# A new cell placed on a clock wire of the routed reduced block, through the ECO
+# ECO tests on the routed reduced block: a new cell on a clock wire, and a net
+# retried after DRT-1231
 eco-clock:
 	$(PYTHON) -m pytest -v -s tests/eco
 
