@@ -856,10 +856,11 @@ A changed net is sorted into one of three groups.
      - named by an edit of the ECO (``net``, ``from_net``, ``to_net``), or on
        a pin of a cell that the ECO adds or swaps
    * - rerouted by the step
-     - not named, but on the ECO's reroute list or rerouted after a
-       DRT-1231 or DRC retry (``work/eco_summary.json``)
+     - not named, but on the ECO's reroute list (``work/job_eco.json``)
    * - disturbed
-     - every other net whose wire changed
+     - every other net whose wire changed, the nets rerouted after a
+       DRT-1231 or DRC retry included (``work/eco_summary.json``), because no
+       edit names them
 
 Nets that exist in only one of the two databases are counted apart. For
 each disturbed net the report also says whether its segments and vias

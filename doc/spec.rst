@@ -370,7 +370,8 @@ the first stage ahead of the next.
 
 A new scan wire on an element output that also has functional loads
 (the QN net of an element that is not dont-touch, with pins on it other
-than the element's own and the hop's first scan load) goes through a BUFx2
+than the element's own, the hop's first scan load and the inputs of kept
+scan-out port buffers, which their own hops move) goes through a BUFx2
 beside the element when the Manhattan distance from the element to the
 hop's first scan load (its lockup latch, the next element's SI pin, the
 scan-out port's buffer or the port) exceeds ``isolate_scan_wire_um``
@@ -397,8 +398,8 @@ and another for SI unless the hop's driver is a dont-touch element or a
 lockup latch. That SE buffer's input, and the SE pin of any other element
 that is not yet on the scan-enable tree, joins the branch of the nearest
 element (Manhattan, centre to centre, in whole nanometres, ties by name)
-whose SE net reaches the scan-enable port through buffers and inverters only
-and is not the port's own net. A dont-touch element's own SE buffer that
+whose SE net reaches the scan-enable port through buffers and an even number
+of inverters only and is not the port's own net. A dont-touch element's own SE buffer that
 the database already holds is kept, and its input moves to that branch when
 it sits on the port's own net. Only when no element is on such a branch
 does a load join the port's net. On the image pipeline's placed database the 12 SE buffers of its
@@ -1154,7 +1155,10 @@ session, three times in all at most, since each attempt is a whole detailed
 route. The session in which the router stopped is not used again: a second
 ``detailed_route`` in it rerouted most of the block and left thousands of
 violations beside the held clock nets. A stop with DRT-1231 while the
-violation nets are routed again starts the ECO again the same way. Violations that the router leaves are handled the same
+violation nets are routed again starts the ECO again the same way. A pin
+whose nets the stopped attempt had rerouted already ends the ECO at once,
+because a new attempt with the same inputs would stop on the same pin. The
+nets of pins on new cells are looked up once the edits have made them. Violations that the router leaves are handled the same
 way: the wires of every signal net that the router's DRC report names as a
 source (``srcs: net:NAME``) are destroyed and routed again, up to two times,
 and the count that remains is reported. The block is then extracted with the
@@ -1185,7 +1189,7 @@ its own wire back afterwards. The router reads the wire type of a wire's
 first path only, takes such a net as fixed metal and writes no new wire for
 it, so it routes the other nets around the clock wires. A clock net with a
 pin that DRT-1231 names is rerouted in the next attempt like any other net
-of such a pin, and is named in the record, and the violation retries reroute
+of such a pin, and the record lists it as changed with no edit naming it, and the violation retries reroute
 only the other nets of a violation.
 
 A new cell must not sit on a clock wire. After ``detailed_placement``, a new

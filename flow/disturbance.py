@@ -272,7 +272,8 @@ def measure(args):
         edits = load(eco["edits"], "edit list")["edits"]
         instance_nets = {**before["instances"], **after["instances"]}
         named = named_nets(edits, instance_nets)
-        eco["nets"] = classify(before["nets"], after["nets"], named, set(eco["reroute_nets"]) | set(eco["retried"]))
+        # Nets retried after a router stop or violation are named by no edit, so they are timed as disturbed.
+        eco["nets"] = classify(before["nets"], after["nets"], named, set(eco["reroute_nets"]))
         eco["edits_count"] = len(edits)
         eco["named_count"] = len(named)
         say(f"{eco['name']}: {eco['nets']['changed']} of {eco['nets']['compared']} nets changed, "

@@ -73,7 +73,7 @@ def eco_nets(odb, job):
                     touched.append(net.getName())
         elif edit["op"] == "remove_net":
             removed.add(edit["net"])
-    for name in job.get("reroute_nets", []):
+    for name in job.get("reroute_nets", []) + job.get("retried_nets", []):
         if name not in touched:
             touched.append(name)
 

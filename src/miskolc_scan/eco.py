@@ -300,6 +300,9 @@ def run_round(db, edits, out, reroute_nets=(), threads=4, progress=say):
     # apply and reroute, in a new session for each attempt
     no_access = os.path.join(work, "eco_no_access.json")
     attempts = []
+    for name in os.listdir(work):
+        if name.startswith("openroad_eco_attempt"):
+            os.remove(os.path.join(work, name))
 
     def route(retried):
         attempts.append(retried)
@@ -311,6 +314,7 @@ def run_round(db, edits, out, reroute_nets=(), threads=4, progress=say):
                 "edits": os.path.abspath(edits),
                 "reroute_nets": list(reroute_nets),
                 "retried_nets": list(retried),
+                "attempt": len(attempts),
                 "no_access": no_access,
                 "out": result,
                 "report": report,

@@ -306,12 +306,14 @@ def _scan_load_point(hop, elements, latches, netlist, port_buffers):
 
 
 def _functional_loads(view, net, hop, port_buffers):
-    """Connections on a scan driver's net other than the driver and the hop's own load."""
+    """Connections on a scan driver's net other than the driver, the hop's own load and port buffers."""
     count = view.connection_count(net) - 1
     if hop.load is not None and view.pin_net(hop.load, kit.SCAN_IN_PIN) == net:
         count -= 1
-    elif hop.load is None and hop.load_port in port_buffers:
-        buffer, in_pin, _ = port_buffers[hop.load_port]
+
+    # Kept scan-out port buffers still hang on the old tails until their
+    # own hop moves them, so none of them is a functional load.
+    for buffer, in_pin, _ in port_buffers.values():
         if view.pin_net(buffer, in_pin) == net:
             count -= 1
     return count
@@ -380,8 +382,10 @@ def connection_edits(design, chains, elements, latches, netlist, chain_spec, ste
             continue
         net = view.pin_net(name, kit.SCAN_ENABLE_PIN)
         if net and net != enable_net:
-            source = _through_buffers(netlist, net)
-            if source is not None and source[0] == PORT and source[1] == chain_spec.scan_enable:
+            source, cells = netlist.source_through(net, lambda master: kit.is_buffer(master) or kit.is_inverter(master))
+            inversions = sum(1 for cell in cells if kit.is_inverter(netlist.master_of(cell)))
+            if (source is not None and source[0] == PORT and source[1] == chain_spec.scan_enable
+                    and inversions % 2 == 0):
                 branches.append((elements[name].x_um, elements[name].y_um, name, net))
 
     # Compare distances in whole nanometres, so that a tie on the

@@ -235,19 +235,23 @@ def detailed_route(design, drc_report):
     return ok, design.evalTclString("utl::teeStringEnd")
 
 
-def route_or_stop(design, block, drc_report, no_access, when=""):
+def route_or_stop(design, block, drc_report, no_access, when="", rerouted=()):
     """Run detailed_route, or end the session with StepError when it stops.
 
-    On a stop with DRT-1231 the pins and their nets are written to the file
-    no_access first, for the caller that starts the ECO again.
+    On a stop with DRT-1231 the pins and those of their nets that this
+    attempt did not reroute already are written to the file no_access
+    first, for the caller that starts the ECO again. A net rerouted already
+    is left out, because a new attempt with the same inputs would stop on
+    the same pin.
     """
     ok, text = detailed_route(design, drc_report)
     if ok:
         return
     pins = pins_without_access(text)
     if pins and no_access:
+        nets = [name for name in nets_of_pins(block, pins) if name not in set(rerouted)]
         with open(no_access, "w") as stream:
-            json.dump({"pins": pins, "nets": nets_of_pins(block, pins)}, stream, indent=1)
+            json.dump({"pins": pins, "nets": nets}, stream, indent=1)
     message = route_failure(text)
     raise StepError(message.replace("detailed_route failed", "detailed_route failed " + when, 1) if when else message)
 
@@ -299,9 +303,6 @@ def main(job):
     if missing:
         raise StepError("net %s of the reroute list does not exist" % missing[0])
     retried = list(job.get("retried_nets", []))
-    missing = [name for name in retried if block.findNet(name) is None]
-    if missing:
-        raise StepError("net %s, retried after DRT-1231, does not exist" % missing[0])
 
     # record every wire and the clock nets
     timer.start("recording wires and clock nets")
@@ -338,6 +339,11 @@ def main(job):
     for edit in edit_list.edits:
         apply_edit(block, edit, touched, created)
     edited_nets = set(touched)
+
+    # check retried nets once the edits have made theirs
+    missing = [name for name in retried if block.findNet(name) is None]
+    if missing:
+        raise StepError("net %s, retried after DRT-1231, does not exist" % missing[0])
 
     # legalize new cells with every other cell locked
     timer.start("legalizing %d new or changed cells" % len(created))
@@ -402,7 +408,9 @@ def main(job):
     # wires destroyed as well.
     drc_report = os.path.join(os.path.dirname(job["report"]), "work", "eco_drc.rpt")
     timer.start("detailed routing")
-    route_or_stop(design, block, drc_report, job.get("no_access"))
+    if os.path.exists(drc_report):
+        os.remove(drc_report)
+    route_or_stop(design, block, drc_report, job.get("no_access"), rerouted=reroute)
 
     # Violations that the router leaves often sit on nets beside the touched
     # ones. Their wires are destroyed and routed again, except those of the
@@ -422,7 +430,7 @@ def main(job):
         if not destroyed_again:
             break
         drc_retried += destroyed_again
-        route_or_stop(design, block, drc_report, job.get("no_access"), "while routing DRC nets again")
+        route_or_stop(design, block, drc_report, job.get("no_access"), "while routing DRC nets again", reroute)
         progress("%d DRC violations after routing %d nets again" % (drc_count(drc_report), len(destroyed_again)))
 
     timer.start("giving %d fixed clock nets back their own wires" % len(held))
@@ -431,7 +439,8 @@ def main(job):
     # compare every wire with its state before the ECO
     timer.start("comparing wires")
     changed = changed_nets(before, clockhold.signatures(block))
-    clock = clock_record(clocks, sorted(fixed_names), changed, set(reroute))
+    # A retried clock net is named by no edit, so the record lists it as changed without one.
+    clock = clock_record(clocks, sorted(fixed_names), changed, touched | set(job.get("reroute_nets", [])))
     progress("%d nets changed their routing, %d of them clock nets (%d that no edit names)"
              % (len(changed), clock["changed_count"], len(clock["changed_unedited"])))
 
@@ -499,6 +508,7 @@ def main(job):
                 "nets_touched": len(edited_nets),
                 "nets_rerouted": len(reroute),
                 "wires_destroyed": destroyed,
+                "attempt": job.get("attempt", 1),
                 "nets_retried": retried,
                 "nets_retried_drc": drc_retried,
                 "drc_violations": violations,
