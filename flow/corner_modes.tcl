@@ -76,6 +76,9 @@ proc corner_modes_check { } {
     set text [read $stream]
     close $stream
     file delete $file
+    # Leave out write_sdc's header, whose time stamp can differ by a second
+    # between the modes.
+    regsub -all -line -- {^#.*$} $text {} text
     # Each corner picks its own reference pin for the port budgets, as a
     # session of that corner alone does, so those pins are left out.
     regsub -all -- {-reference_pin \[get_pins (\{[^\}]*\}|[^\]\{]*)\]} $text {-reference_pin PIN} text
