@@ -12,7 +12,9 @@ first full-size trial of the guard. Rows 52 to 56 come from the review of the
 changes for the second release, and rows 57 to 65 from a reading of the
 per-corner timing modes as built, by an engineer who had no part in them.
 Rows 66 to 73 come from a reading of the stitch's isolating buffers on long
-scan wires, by an engineer who had no part in them. A
+scan wires, and rows 74 to 83 from a reading of the scan-enable branches,
+the isolation count and the ECO's new session after DRT-1231, each by an
+engineer who had no part in them. A
 row whose
 test or run does not exist yet says so, and a row left open is also a known
 issue in the README.
@@ -749,3 +751,79 @@ issue in the README.
      - low
      - Open and listed.
      - not yet
+   * - 74
+     - An SE net one inverter below the port buffer was taken for a branch,
+       so a new SE load and a dont-touch element's own SE buffer joined it
+       with the wrong polarity, which only the flush would show.
+     - medium
+     - A branch must reach the port through buffers and an even number of
+       inverters.
+     - ``tests/spec/test_spec_enable_branch.py``
+   * - 75
+     - A block whose every SE pin comes through a gate (SE NAND test mode)
+       has no branch, so every SE pin is moved onto the port's own net and
+       the gate is left driving nothing, with no refusal.
+     - high
+     - Open: stitch should refuse an enable tree with logic other than
+       buffers and inverters.
+     - not yet
+   * - 76
+     - A dont-touch element's own SE buffer found on the port's net that is
+       itself dont-touch moves onto a branch, which flows then hold as a net
+       feeding a dont-touch cell (RSZ-3006 when the resizer buffers it).
+     - medium
+     - Open and listed.
+     - not yet
+   * - 77
+     - A load joins the nearest element's branch whatever that branch's
+       load and slew, and a hold delay cell counts as a buffer on the way.
+     - low
+     - Open and listed: the tree stage's design repair sees the branch.
+     - not yet
+   * - 78
+     - Another chain's kept scan-out port buffer that still hangs on an old
+       stock tail was counted as a functional load of that tail, so an
+       element with no functional load got an isolating buffer (182 needless
+       buffers in 400 random two-chain stock blocks).
+     - medium
+     - Inputs of kept scan-out port buffers are never functional loads.
+     - ``tests/spec/test_spec_scan_wire_isolation.py``
+   * - 79
+     - After DRT-1231 on a pin of a cell that the edits add, the next
+       attempt looked up the retried net before applying the edits and
+       stopped with a missing net.
+     - high
+     - The retried nets are checked once the edits are applied.
+     - ``tests/unit/test_eco_retry.py``; no run of the real step on such a
+       pin
+   * - 80
+     - A pin on a net that the attempt had rerouted already was retried,
+       which repeats a whole ECO of 20 to 60 minutes with the same inputs
+       before it stops.
+     - medium
+     - Such a net is left out of the retried nets, so the ECO ends at once.
+     - ``tests/unit/test_eco_retry.py``
+   * - 81
+     - A retried clock net was recorded as edited, and the disturbance
+       record filed retried nets as rerouted by the step and never timed
+       them; the noise run did not reroute them.
+     - medium
+     - The clock record lists a retried clock net as changed without an
+       edit, the disturbance record times retried nets, and the noise run
+       reroutes them.
+     - ``tests/unit/test_disturbance.py``, ``tests/unit/test_finish_noise.py``
+   * - 82
+     - The reroute of violation nets still runs a second ``detailed_route``
+       in the same session, the hazard that the new session avoids after a
+       stop, and nothing bounds the nets it changes.
+     - medium
+     - Open and listed.
+     - not yet
+   * - 83
+     - Each attempt is a whole ECO with no cap against the round's time,
+       the summary gives the last attempt's steps only, and a router DRC
+       report left from an earlier attempt could be read as current.
+     - low
+     - The DRC report is removed before each route and the summary gives
+       the attempt number; the time cap is open.
+     - ``tests/unit/test_eco_retry.py``

@@ -494,12 +494,7 @@ on scan paths, 9 of them port buffers.
     clock test. On an idle machine it now takes about 19 minutes, and
     beside full-size flows past the budget of about 20 minutes (see Tests).
 32. The stitch's isolating buffers on long scan wires (`doc/spec.rst`,
-    section Stitch at the branch point) have open points. An element whose
-    QN has no functional load but still holds the kept scan-out port
-    buffer gets a buffer too, because the port buffer is taken for a
-    functional load (expected failure
-    `test_chain_tail_without_functional_load_is_not_isolated` in
-    `tests/spec/test_spec_scan_wire_isolation.py`). A long hop into a
+    section Stitch at the branch point) have open points. A long hop into a
     dont-touch element gets that element's SI buffer in series with the
     isolating buffer. The close can remove an isolating buffer and hang the
     wire back on the functional output, which the guard prices by scaling
@@ -507,10 +502,11 @@ on scan paths, 9 of them port buffers.
     first driver. The rule also runs on a stitch at global placement and in
     replay, leaves dont-touch drivers out, and measures a latch hop to the
     latch's point before legalization. Design review rows 66 to 73 hold
-    these findings. None of these cases arose in the full-size stitches of
-    commit 968fe11: each of the 27 buffers on the image pipeline and 16 on
-    the entropy coder hangs on a QN with functional loads, none sits in
-    series with an SI buffer, and none drives a port.
+    these findings. Kept scan-out port buffers on a QN net were counted as
+    functional loads until commit 3c24308 (the tail of a chain, and an old
+    stock tail that still held another chain's port buffer, got a needless
+    buffer), so the full-size runs of commit 31cef77 still count another
+    chain's port buffer; their own tails no longer get one.
 33. The entropy coder's second-release run (commit 968fe11) misses three
     bars by about 1 ps each. Functional hold at SS reads +26.7 ps against
     E13's +27.7 ps, on `u_core.stage_extra[7]` to `u_core.extra_code[0]`,
