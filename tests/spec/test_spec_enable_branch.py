@@ -156,11 +156,13 @@ def enable_source(netlist, net):
 
 
 def on_branch(netlist, element):
-    """True when the element's SE net reaches the port through buffers and inverters and is not its net"""
+    """True when the element's SE net reaches the port through buffers and an even number of inverters
+    and is not its net"""
     net = netlist.net(element, "SE")
     if net is None or net == netlist.ports[PORT]["net"]:
         return False
-    return enable_source(netlist, net)[:2] == ("port", PORT)
+    source = enable_source(netlist, net)
+    return source[:2] == ("port", PORT) and source[2] % 2 == 0
 
 
 def on_tree(netlist, element):
@@ -240,11 +242,12 @@ def check_enable_tree(view, report):
     for name in view.after.elements():
         source = enable_source(view.after, view.after.net(name, "SE"))
         assert source[:2] == ("port", PORT), "SE of %s traces to %s" % (name, source)
-        assert source[2] % 2 == 0, "SE of %s passes %d inverters" % (name, source[2])
         kept = name in view.before.instances and not view.data["instances"][name]["dont_touch"]
         if kept and on_tree(view.before, name):
             assert view.after.net(name, "SE") == view.before.net(name, "SE"), \
                 "%s was on the tree and moved from %s" % (name, view.before.net(name, "SE"))
+        else:
+            assert source[2] % 2 == 0, "SE of %s passes %d inverters" % (name, source[2])
     failure = check_preconditions(view.result.edits, view.netlist_in)
     report("SE pins of %d elements reach %s; preconditions %s"
            % (len(view.after.elements()), PORT, "all hold" if failure is None else describe_failure(failure)))
@@ -435,6 +438,122 @@ def test_branch_through_an_inverter_pair_counts(report):
     assert check_joined(view, "u_open", report) == "se_west"
     assert port_loads(view) == [("u_se_port_buf", "A")]
     check_enable_tree(view, report)
+
+
+def inverting_block(far, sync_enable=None):
+    """Elements near the dont-touch element hang one inverter below the port buffer, a true branch lies farther off"""
+    block = Block()
+    block.port_buffer()
+    block.cell("INVx1", "u_se_inv", 100.0, 45.0, A="se_root", Y="se_inv")
+    for index, x_um in enumerate((110.0, 120.0)):
+        block.element("u_inv_%d" % index, x_um, 50.0, "se_inv")
+    if far == "buffer":
+        far_net = block.branch("west", 15.0, 45.0)
+    else:
+        block.cell("INVx1", "u_se_pair_0", 12.0, 45.0, A="se_root", Y="se_pair_n")
+        block.cell("INVx1", "u_se_pair_1", 16.0, 45.0, A="se_pair_n", Y="se_pair")
+        far_net = "se_pair"
+    for index, x_um in enumerate((10.0, 20.0)):
+        block.element("u_west_%d" % index, x_um, 50.0, far_net)
+    block.element("u_open", 105.0, 60.0, None)
+    block.element("u_sync", 125.0, 85.0, sync_enable, dont_touch=True)
+    block.fresh_chain((0.0, 50.0), (130.0, 50.0))
+    return block, far_net
+
+
+def only_inverting_block():
+    """One branch through one inverter, another through three, and no other branch"""
+    block = Block()
+    block.port_buffer()
+    block.cell("INVx1", "u_se_inv", 100.0, 45.0, A="se_root", Y="se_inv")
+    net = "se_root"
+    for index in range(3):
+        block.cell("INVx1", "u_se_odd_%d" % index, 12.0 + 2.0 * index, 45.0, A=net, Y="se_odd_%d" % index)
+        net = "se_odd_%d" % index
+    for index, x_um in enumerate((110.0, 120.0)):
+        block.element("u_inv_%d" % index, x_um, 50.0, "se_inv")
+    for index, x_um in enumerate((10.0, 20.0)):
+        block.element("u_odd_%d" % index, x_um, 50.0, net)
+    block.element("u_open", 105.0, 60.0, None)
+    block.element("u_sync", 125.0, 85.0, None, dont_touch=True)
+    block.fresh_chain((0.0, 50.0), (130.0, 50.0))
+    return block
+
+
+@pytest.mark.parametrize("sync_enable", [None, "se_inv"], ids=["open", "on_inverted"])
+@pytest.mark.parametrize("far", ["buffer", "pair"])
+def test_new_loads_skip_a_nearer_inverting_branch(far, sync_enable, report):
+    # u_inv_* lie 10 to 25 um from u_open and u_sync, the far branch about
+    # 100 um, so only the count of inverters keeps the loads off se_inv.
+    block, far_net = inverting_block(far, sync_enable)
+    view = Stitched(block)
+    report("u_inv_* on se_inv %s, u_west_* on %s %s; u_sync SE on %s"
+           % (enable_source(view.before, "se_inv"), far_net, enable_source(view.before, far_net), sync_enable))
+    assert enable_source(view.before, "se_inv") == ("port", PORT, 1)
+    assert enable_source(view.before, far_net)[2] % 2 == 0
+    assert check_dont_touch_buffer(view, "u_sync", report) == far_net
+    assert check_joined(view, "u_open", report) == far_net
+    assert ("u_sync", "SE") not in view.after.loads.get("se_inv", [])
+    for index in range(2):
+        assert view.after.net("u_inv_%d" % index, "SE") == "se_inv"
+    assert port_loads(view) == [("u_se_port_buf", "A")]
+    check_enable_tree(view, report)
+
+
+@pytest.mark.parametrize("far", ["buffer", "pair"])
+def test_own_buffer_on_the_port_net_skips_a_nearer_inverting_branch(far, report):
+    block, far_net = inverting_block(far)
+    block.cell("BUFx2", "u_dt_se_buf", 125.0, 84.0, A=PORT, Y="se_dt")
+    block.instances["u_sync"].pins["SE"] = "se_dt"
+    view = Stitched(block)
+    net = view.after.net("u_sync", "SE")
+    buffer = view.after.drivers[net][0][0]
+    report("u_sync SE on %s from %s, whose input is on %s; loads of the port's net %s"
+           % (net, buffer, view.after.net(buffer, "A"), port_loads(view)))
+    assert buffer == "u_dt_se_buf" and net == "se_dt"
+    assert view.after.loads.get(net, []) == [("u_sync", "SE")]
+    assert view.after.net(buffer, "A") == far_net
+    assert port_loads(view) == [("u_se_port_buf", "A")]
+    check_enable_tree(view, report)
+
+
+@pytest.mark.parametrize("own_buffer", [False, True], ids=["new_buffer", "own_buffer"])
+def test_with_only_inverting_branches_new_loads_join_the_port_net(own_buffer, report):
+    block = only_inverting_block()
+    if own_buffer:
+        block.cell("BUFx2", "u_dt_se_buf", 125.0, 84.0, A=PORT, Y="se_dt")
+        block.instances["u_sync"].pins["SE"] = "se_dt"
+    view = Stitched(block)
+    report("u_inv_* one inverter below the port buffer, u_odd_* three; %s"
+           % ("u_sync has its own SE buffer on the port's net" if own_buffer else "u_sync has no SE net"))
+    assert enable_source(view.before, "se_odd_2") == ("port", PORT, 3)
+
+    # The own buffer's net se_dt feeds u_sync alone, so it is no branch for
+    # u_open, as in the test of a dont-touch buffer's net above.
+    report("u_open: SE now %s" % view.after.net("u_open", "SE"))
+    assert view.after.net("u_open", "SE") == PORT
+    if own_buffer:
+        assert view.after.drivers[view.after.net("u_sync", "SE")][0][0] == "u_dt_se_buf"
+        assert view.after.net("u_dt_se_buf", "A") == PORT
+    else:
+        assert check_dont_touch_buffer(view, "u_sync", report) == PORT
+    joined = sorted(load for load in port_loads(view) if load != ("u_se_port_buf", "A"))
+    report("loads of the port's net besides its buffer: %s" % joined)
+    assert ("u_open", "SE") in joined and len(joined) == 2
+    check_enable_tree(view, report)
+
+
+def test_branch_check_flags_a_buffer_on_an_inverting_branch(report):
+    # show that check_dont_touch_buffer fails when the SE buffer joins the nearer inverting branch
+    block, _ = inverting_block("buffer")
+    view = Stitched(block)
+    buffer = view.se_buffer("u_sync")
+    broken = copy.deepcopy(view.after_data)
+    broken["instances"][buffer]["pins"]["A"] = "se_inv"
+    view.after = scanview.Netlist(broken)
+    with pytest.raises(AssertionError, match="joins se_inv, the rule gives se_west"):
+        check_dont_touch_buffer(view, "u_sync", report)
+    report("an SE buffer on the inverting branch is caught")
 
 
 def decoy_block(kind):
