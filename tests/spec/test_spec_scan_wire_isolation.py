@@ -315,6 +315,18 @@ def pair_block(far_x=110.0, far_tree="a", dont_touch=False):
     return block
 
 
+def crossed_block(tail_functional):
+    """Two stock chains across the core; chain1's stock tail u_a0 lies in the west half with chain0's scan-in"""
+    block = Block()
+    block.element("u_a0", 10.0, 20.0, functional=tail_functional)
+    block.element("u_a1", 110.0, 20.0)
+    block.element("u_b0", 10.0, 80.0)
+    block.element("u_b1", 110.0, 80.0)
+    block.stock_chain(0, ["u_b1", "u_a1"], (2.0, 20.0), (120.0, 20.0), (0.0, 20.0), (122.0, 20.0))
+    block.stock_chain(1, ["u_b0", "u_a0"], (2.0, 80.0), (120.0, 80.0), (0.0, 80.0), (122.0, 80.0))
+    return block
+
+
 def last_hop(view, chain="chain0"):
     return view.traced[chain][1][-1]
 
@@ -508,3 +520,46 @@ def test_escaped_element_name(report):
     hop = next(hop for hop in view.traced["chain0"][1] if hop["driver"] == ("element", name))
     assert hop["cells"] == found
     check_edit_list(view, report)
+
+
+def check_old_tail_hop(view, report):
+    """The stock tail u_a0 of chain1 now drives a long hop of chain0, with chain1's port buffer still on QN"""
+    qn = view.data["instances"]["u_a0"]["pins"]["QN"]
+    before = scanview.Netlist(view.data)
+    report("before the stitch %s carries %s" % (qn, before.loads.get(qn, [])))
+    assert ("port_out1", "A") in before.loads.get(qn, [])
+    hop = next(hop for hop in view.hops() if hop["driver"] == "u_a0")
+    report("after: %s -> %s %s, %.1f um, cells %s" % (hop["chain"], hop["first"][0], hop["first"][1],
+                                                     view.length(hop), hop["cells"]))
+    assert hop["chain"] == "chain0" and hop["first"] != ("port buffer", "port_out1")
+    assert view.length(hop) > DEFAULT_UM + MEASURE_TOLERANCE_UM
+    return hop
+
+
+def test_old_tail_with_another_chains_port_buffer_is_not_isolated(report):
+    view = Stitched(crossed_block(tail_functional=False), remove_stock_chains=True)
+    hop = check_old_tail_hop(view, report)
+    assert view.functional_loads("u_a0") == []
+    assert [cell for cell in hop["cells"] if cell.startswith(PREFIX)] == []
+    assert PREFIX + "u_a0" not in view.added()
+    check_isolation(view, report)
+    check_edit_list(view, report)
+
+
+def test_old_tail_with_a_functional_load_is_isolated(report):
+    view = Stitched(crossed_block(tail_functional=True), remove_stock_chains=True)
+    hop = check_old_tail_hop(view, report)
+    assert view.functional_loads("u_a0") == [("u_a0_use", "A")]
+    assert hop["cells"][:1] == [PREFIX + "u_a0"]
+    buffered = check_isolation(view, report)
+    assert "u_a0" in [hop["driver"] for hop in buffered]
+    check_edit_list(view, report)
+
+
+def test_isolation_check_flags_a_buffer_on_the_old_tail(report):
+    # show that check_isolation fails on an isolating buffer where the tail has no functional load
+    view = Stitched(crossed_block(tail_functional=True), remove_stock_chains=True)
+    view.data["instances"].pop("u_a0_use")
+    with pytest.raises(AssertionError, match="u_a0 must not be isolated here"):
+        check_isolation(view, report)
+    report("a buffer on a tail whose QN carries only a port buffer is caught")
