@@ -262,3 +262,247 @@ def test_a_no_access_file_left_by_an_earlier_run_is_not_read(monkeypatch, inputs
         eco.run_round(db, edits, out, progress=say)
     assert str(error.value) == OTHER_ERROR
     assert fake.stale == [False] and len(fake.jobs) == 1
+
+
+# a stop on a pin whose nets the attempt rerouted already
+
+def test_a_stop_on_a_net_rerouted_already_ends_the_round_at_once(monkeypatch, inputs):
+    db, edits, out = inputs
+
+    # the step leaves out nets that its attempt rerouted, so the file lists none
+    fake = FakeOdb([("stop", []), "route"])
+    monkeypatch.setattr(launch, "run_odb", fake)
+    with pytest.raises(ScanError) as error:
+        eco.run_round(db, edits, out, reroute_nets=[NET], progress=say)
+    say("stopped with: %s after %d sessions" % (error.value, len(fake.jobs)))
+    match = RETRIED_ALREADY.match(str(error.value))
+    assert match and match.group(1) == PIN, str(error.value)
+    assert len(fake.jobs) == 1 and fake.extractions == 0
+    assert not os.path.exists(os.path.join(out, "eco.odb"))
+    assert os.path.isfile(os.path.join(out, "work", "openroad_eco_attempt1.log"))
+
+
+def test_a_stop_on_a_retried_net_after_a_new_one_ends_the_round(monkeypatch, inputs):
+    db, edits, out = inputs
+    fake = FakeOdb(["stop", ("stop", []), "route"])
+    monkeypatch.setattr(launch, "run_odb", fake)
+    with pytest.raises(ScanError) as error:
+        eco.run_round(db, edits, out, progress=say)
+    say("stopped with: %s after %d sessions" % (error.value, len(fake.jobs)))
+    assert RETRIED_ALREADY.match(str(error.value)), str(error.value)
+    assert [job["retried_nets"] for job in fake.jobs] == [[], [NET]]
+    assert fake.extractions == 0
+
+
+# attempt number in each job
+
+def test_each_session_carries_its_attempt_number(monkeypatch, inputs):
+    db, edits, out = inputs
+    fake = FakeOdb([("stop", ["n_1"]), ("stop", ["n_2"]), "route"])
+    monkeypatch.setattr(launch, "run_odb", fake)
+    eco.run_round(db, edits, out, progress=say)
+    numbers = [job.get("attempt") for job in fake.jobs]
+    say("attempt numbers %s" % numbers)
+    assert numbers == [1, 2, 3]
+
+
+def test_a_later_round_in_the_same_folder_counts_from_one(monkeypatch, inputs):
+    db, edits, out = inputs
+    monkeypatch.setattr(launch, "run_odb", FakeOdb(["stop", "route"]))
+    eco.run_round(db, edits, out, progress=say)
+    fake = FakeOdb(["route"])
+    monkeypatch.setattr(launch, "run_odb", fake)
+    eco.run_round(db, edits, out, progress=say)
+    assert [job.get("attempt") for job in fake.jobs] == [1]
+
+
+# logs of an earlier run
+
+class ListingOdb(FakeOdb):
+    """FakeOdb that also lists the work folder's attempt logs at each session's start"""
+
+    def __init__(self, outcomes):
+        FakeOdb.__init__(self, outcomes)
+        self.logs = []
+
+    def __call__(self, script, job, out_dir, threads=4, progress=print):
+        if script == "eco.py":
+            self.logs.append(sorted(name for name in os.listdir(out_dir) if name.startswith("openroad_eco_attempt")))
+        return FakeOdb.__call__(self, script, job, out_dir, threads, progress)
+
+
+def leave_old_logs(out):
+    work = os.path.join(out, "work")
+    os.makedirs(work, exist_ok=True)
+    for attempt in (1, 2, 3):
+        with open(os.path.join(work, "openroad_eco_attempt%d.log" % attempt), "w") as stream:
+            stream.write("earlier run, session %d\n" % attempt)
+    return work
+
+
+@pytest.mark.parametrize("outcomes", [["route"], ["stop", "route"]], ids=["routed", "one_stop"])
+def test_attempt_logs_of_an_earlier_run_are_removed(monkeypatch, inputs, outcomes):
+    db, edits, out = inputs
+    work = leave_old_logs(out)
+    fake = ListingOdb(outcomes)
+    monkeypatch.setattr(launch, "run_odb", fake)
+    eco.run_round(db, edits, out, progress=say)
+    left = sorted(name for name in os.listdir(work) if name.startswith("openroad_eco_attempt"))
+    say("attempt logs at each session's start %s, after the round %s" % (fake.logs, left))
+    assert fake.logs[0] == []
+    assert left == ["openroad_eco_attempt%d.log" % attempt for attempt in range(1, len(outcomes))]
+    for name in left:
+        with open(os.path.join(work, name)) as stream:
+            assert not stream.read().startswith("earlier run")
+
+
+
+# route_or_stop of the OpenROAD step, on a stand-in design
+
+class StoppedDesign:
+    """Answers the Tcl of one detailed_route that stops with DRT-1231 on the given pins"""
+
+    def __init__(self, pins):
+        self.text = "".join("[ERROR DRT-1231] Pin %s does not have access point\n" % pin for pin in pins)
+        self.commands = []
+
+    def evalTclString(self, command):
+        self.commands.append(command)
+        return {"set ::miskolc_rc": "1", "set ::miskolc_msg": "DRT-1231", "utl::teeStringEnd": self.text}.get(command, "")
+
+
+class Net:
+    def __init__(self, name, special=False):
+        self.name, self.special = name, special
+
+    def getName(self):
+        return self.name
+
+    def isSpecial(self):
+        return self.special
+
+
+class Term:
+    def __init__(self, net):
+        self.net = net
+
+    def getNet(self):
+        return self.net
+
+
+class Inst:
+    def __init__(self, pins):
+        self.pins = pins
+
+    def findITerm(self, name):
+        return Term(self.pins[name]) if name in self.pins else None
+
+
+class Block:
+    def __init__(self, pins):
+        self.insts = {}
+        for pin, net in pins.items():
+            inst, _, name = pin.rpartition("/")
+            self.insts.setdefault(inst, Inst({}))
+            self.insts[inst].pins[name] = net
+
+    def findInst(self, name):
+        return self.insts.get(name)
+
+    def findBTerm(self, name):
+        return None
+
+
+@pytest.fixture
+def odb_step(monkeypatch):
+    # The step imports odb at the top; a bare module stands in for it, and
+    # the modules bound to it are dropped again afterwards.
+    import types
+    import importlib
+    import miskolc_scan.odb as package
+    names = ("miskolc_scan.odb.eco", "miskolc_scan.odb.clockhold", "miskolc_scan.odb.apply")
+    monkeypatch.setitem(sys.modules, "odb", types.ModuleType("odb"))
+    for name in names:
+        monkeypatch.delitem(sys.modules, name, raising=False)
+        monkeypatch.delattr(package, name.rsplit(".", 1)[1], raising=False)
+    module = importlib.import_module("miskolc_scan.odb.eco")
+    yield module
+    for name in names:
+        sys.modules.pop(name, None)
+        if hasattr(package, name.rsplit(".", 1)[1]):
+            delattr(package, name.rsplit(".", 1)[1])
+
+
+@pytest.mark.parametrize("rerouted, listed", [([], [NET]), ([NET], []), (["n_other"], [NET])],
+                         ids=["new_net", "rerouted_net", "other_net_rerouted"])
+def test_the_step_lists_only_nets_that_its_attempt_did_not_reroute(odb_step, tmp_path, rerouted, listed):
+    no_access = str(tmp_path / "eco_no_access.json")
+    design = StoppedDesign([PIN])
+    block = Block({PIN: Net(NET)})
+    with pytest.raises(odb_step.StepError) as error:
+        odb_step.route_or_stop(design, block, str(tmp_path / "eco_drc.rpt"), no_access, rerouted=rerouted)
+    with open(no_access) as stream:
+        found = json.load(stream)
+    say("rerouted %s: %s, file %s" % (rerouted, error.value, found))
+    assert found == {"pins": [PIN], "nets": listed}
+    assert any(command.startswith("set ::miskolc_rc [catch {detailed_route") for command in design.commands)
+
+
+def test_the_step_keeps_the_new_net_of_two_pins(odb_step, tmp_path):
+    no_access = str(tmp_path / "eco_no_access.json")
+    pins = [PIN, "u_core/u_c_q1/SI"]
+    block = Block({PIN: Net(NET), pins[1]: Net("u_core/n_21"), "u_core/u_c_q1/VDD": Net("VDD", special=True)})
+    with pytest.raises(odb_step.StepError):
+        odb_step.route_or_stop(StoppedDesign(pins + ["u_core/u_c_q1/VDD"]), block, str(tmp_path / "eco_drc.rpt"),
+                               no_access, "while routing DRC nets again", rerouted=[NET])
+    with open(no_access) as stream:
+        found = json.load(stream)
+    say("file %s" % found)
+    assert found["nets"] == ["u_core/n_21"]
+    assert found["pins"] == pins + ["u_core/u_c_q1/VDD"]
+
+
+class StepOdb(FakeOdb):
+    """FakeOdb whose stops go through the step's own route_or_stop, with the nets of the job as rerouted"""
+
+    def __init__(self, step, outcomes, pins):
+        FakeOdb.__init__(self, outcomes)
+        self.step = step
+        self.block = Block(pins)
+        self.pins = list(pins)
+
+    def __call__(self, script, job, out_dir, threads=4, progress=print):
+        if script == "eco.py" and self.outcomes[0] == "stop":
+            self.outcomes.pop(0)
+            self.jobs.append(json.loads(json.dumps(job)))
+            rerouted = sorted(set(job["reroute_nets"]) | set(job["retried_nets"]))
+            try:
+                self.step.route_or_stop(StoppedDesign(self.pins), self.block, os.path.join(out_dir, "eco_drc.rpt"),
+                                        job["no_access"], rerouted=rerouted)
+            except self.step.StepError as error:
+                raise ScanError("eco failed: %s" % error)
+        return FakeOdb.__call__(self, script, job, out_dir, threads, progress)
+
+
+MIXED_STOP = pytest.mark.xfail(strict=True, reason="the step drops the rerouted net of one pin from the no_access "
+                                                   "file and keeps the other pin's new net, so the round starts a "
+                                                   "second attempt, while the ECO section ends the ECO at once on "
+                                                   "a pin whose nets the attempt had rerouted already")
+
+
+@pytest.mark.parametrize("pins", [{PIN: NET},
+                                  pytest.param({PIN: NET, "u_core/u_c_q1/SI": "u_core/n_21"}, marks=MIXED_STOP)],
+                         ids=["one_pin", "beside_a_new_net"])
+def test_a_pin_on_a_rerouted_net_ends_the_round_through_the_step(odb_step, monkeypatch, inputs, pins):
+    db, edits, out = inputs
+    fake = StepOdb(odb_step, ["stop", "route"], {pin: Net(net) for pin, net in pins.items()})
+    monkeypatch.setattr(launch, "run_odb", fake)
+    try:
+        eco.run_round(db, edits, out, reroute_nets=[NET], progress=say)
+        outcome = "routed"
+    except ScanError as error:
+        outcome = str(error)
+    say("pins %s with %s on the reroute list: %d sessions, %s" % (sorted(pins), NET, len(fake.jobs), outcome))
+    match = RETRIED_ALREADY.match(outcome)
+    assert match and match.group(1) == PIN, outcome
+    assert len(fake.jobs) == 1 and fake.extractions == 0
