@@ -5,6 +5,7 @@ import os
 import shutil
 import subprocess
 import sys
+import types
 from pathlib import Path
 
 import pytest
@@ -181,6 +182,7 @@ def test_missing_spef_of_an_eco_fails(tmp_path):
 
 WIRES = """
 import sys
+import types
 import odb
 
 database = odb.dbDatabase.create()
@@ -226,3 +228,104 @@ def test_wires_of_two_databases_show_the_moved_net(tmp_path):
     assert result["changed"] == 1
     assert result["disturbed"] == ["f1_qn"]
     assert result["shapes_changed"] == 1
+
+
+# retried nets through the whole step, with stand-in OpenROAD sessions
+
+CHANGED = {"e": "named by an edit", "r": "on the reroute list", "t": "retried after DRT-1231",
+           "u": "retried after DRC", "m": "moved by the router"}
+
+
+class Sessions:
+    """Stand-in for run_script: wires of the two states, and a slack at every driver pin asked for"""
+
+    def __init__(self, routed):
+        self.routed = str(routed)
+        self.asked = {}
+
+    def __call__(self, script, job, work, tag):
+        if script == "disturbance_wires.py":
+            after = job["db"] != self.routed
+            nets = {name: net(name + ("_new" if after else ""), driver=f"u_{name}/Y") for name in CHANGED}
+            nets["s"] = net("s", driver="u_s/Y")
+            return {"nets": nets, "instances": {}, "scan_pins": []}
+        assert script == "disturbance_slack.py"
+        self.asked[tag] = list(job["pins"])
+        shift = -3.0 if "eco1" in tag else 0.0
+        return {pin: {"setup": 50.0 + shift, "hold": 5.0} for pin in job["pins"]}
+
+
+def retried_close(tmp_path):
+    close = make_close(tmp_path, ["eco1"])
+    (close / "eco1" / "edits.json").write_text(json.dumps({"edits": [
+        {"op": "connect", "inst": "f", "pin": "SI", "from_net": None, "to_net": "e"}]}))
+    for corner in disturbance.CORNERS:
+        (close / "eco1" / f"{corner}.spef").write_text("spef")
+    (close / "eco1" / "work" / "job_eco.json").write_text(json.dumps({
+        "db": "/routed/6_final.odb", "edits": "/elsewhere/close/eco1/edits.json", "reroute_nets": ["r"],
+        "retried_nets": ["t"], "out": "/elsewhere/close/eco1/eco.odb"}))
+    (close / "eco1" / "work" / "eco_summary.json").write_text(json.dumps({"nets_retried": ["t"],
+                                                                          "nets_retried_drc": ["u"]}))
+    return close
+
+
+def measure_retried(tmp_path, monkeypatch):
+    close = retried_close(tmp_path)
+    routed = tmp_path / "routed.odb"
+    routed.write_text("db")
+    files = {}
+    for name in ("slow.lib", "fast.lib", "routed.spef", "func.sdc", "shift.sdc"):
+        files[name] = tmp_path / name
+        files[name].write_text(name)
+    sessions = Sessions(routed)
+    monkeypatch.setattr(disturbance, "run_script", sessions)
+    args = types.SimpleNamespace(close=str(close), routed=str(routed), lib=[f"slow={files['slow.lib']}",
+                                                                           f"fast={files['fast.lib']}"],
+                                 routed_spef=[f"slow={files['routed.spef']}", f"fast={files['routed.spef']}"],
+                                 func_sdc=str(files["func.sdc"]), shift_sdc=str(files["shift.sdc"]),
+                                 chain_spec=str(CASES / "chains.yaml"), cores=1, out=str(tmp_path / "out"))
+    result = disturbance.measure(args)
+    return result, sessions
+
+
+def test_retried_nets_are_disturbed_and_timed(tmp_path, monkeypatch):
+    result, sessions = measure_retried(tmp_path, monkeypatch)
+    nets = result["ecos"][0]["nets"]
+    print("groups: named %s, rerouted by the step %s, disturbed %s" % (nets["named"], nets["rerouted"],
+                                                                        nets["disturbed"]))
+    assert nets["named"] == ["e"]
+    assert nets["rerouted"] == ["r"]
+    assert nets["disturbed"] == ["m", "t", "u"]
+
+    # every disturbed net's driver is timed in each state, mode and corner, and no other
+    assert len(sessions.asked) == 8
+    for tag, pins in sessions.asked.items():
+        assert pins == ["u_m/Y", "u_t/Y", "u_u/Y"], (tag, pins)
+    for row in result["ecos"][0]["slack"]:
+        assert row["timed"] == 3
+        if row["check"] == "setup":
+            assert row["worst"]["change_ps"] == -3.0 and row["worse_by_1_ps"] == 3
+
+
+def test_record_counts_retried_nets_as_disturbed(tmp_path, monkeypatch):
+    result, _ = measure_retried(tmp_path, monkeypatch)
+    disturbance.write(tmp_path / "out", result)
+    record = json.loads((tmp_path / "out" / "disturbance.json").read_text())["ecos"][0]
+    print("record: rerouted by the step %d, disturbed %s" % (record["changed_rerouted_by_step"],
+                                                               record["disturbed"]))
+    assert record["changed_rerouted_by_step"] == 1
+    assert record["disturbed"] == ["m", "t", "u"] and record["disturbed_count"] == 3
+
+
+@pytest.mark.xfail(strict=True, reason="the text report still defines a disturbed net as one that the step did "
+                                       "not reroute on purpose, the DRT-1231 and DRC retries among them, while "
+                                       "the ECO disturbance section and the counts put retried nets in the "
+                                       "disturbed group")
+def test_text_report_defines_disturbed_as_the_record_counts_it(tmp_path, monkeypatch):
+    result, _ = measure_retried(tmp_path, monkeypatch)
+    disturbance.write(tmp_path / "out", result)
+    text = (tmp_path / "out" / "disturbance.txt").read_text()
+    definition = " ".join(text.split("\n\n")[1].split())
+    print("definition: %s" % definition)
+    assert "on purpose" in definition
+    assert "DRT-1231" not in definition and "DRC" not in definition
