@@ -6,6 +6,7 @@ import shutil
 import subprocess
 import sys
 import textwrap
+import types
 from pathlib import Path
 
 import pytest
@@ -380,3 +381,137 @@ def test_noise_takes_the_nets_of_every_eco_of_the_close(project, tmp_path):
     listed = (out / "reroute_nets.txt").read_text().splitlines()
     assert "eco1, eco2, repair1" in listed[0]
     assert sorted(line for line in listed if not line.startswith("#")) == sorted(summary["nets"])
+
+
+# retried nets of a tool ECO, on a stand-in database
+
+class Term:
+    def __init__(self, inst, pin, net, output):
+        self.inst, self.pin, self.net, self.output = inst, pin, net, output
+
+    def isOutputSignal(self):
+        return self.output
+
+    def getInst(self):
+        return self.inst
+
+    def getMTerm(self):
+        return types.SimpleNamespace(getName=lambda: self.pin)
+
+    def getNet(self):
+        return self.net
+
+
+class Inst:
+    def __init__(self, name):
+        self.name, self.terms = name, []
+
+    def getName(self):
+        return self.name
+
+    def getITerms(self):
+        return self.terms
+
+
+class Net:
+    def __init__(self, name):
+        self.name, self.terms = name, []
+
+    def getName(self):
+        return self.name
+
+    def getITerms(self):
+        return self.terms
+
+    def getBTerms(self):
+        return []
+
+    def isSpecial(self):
+        return False
+
+
+class StandInBlock:
+    """A chain f0 to f6, net n_fK from fK/QN to fK+1/SI, as in the case block above"""
+
+    def __init__(self):
+        self.insts = {"f%d" % index: Inst("f%d" % index) for index in range(7)}
+        self.nets = {}
+        for index in range(6):
+            net = self.nets["n_f%d" % index] = Net("n_f%d" % index)
+            for inst, pin, output in ((self.insts["f%d" % index], "QN", True),
+                                      (self.insts["f%d" % (index + 1)], "SI", False)):
+                term = Term(inst, pin, net, output)
+                inst.terms.append(term)
+                net.terms.append(term)
+
+    def findNet(self, name):
+        return self.nets.get(name)
+
+    def findInst(self, name):
+        return self.insts.get(name)
+
+    def getNets(self):
+        return list(self.nets.values())
+
+
+def stand_in_odb(blocks):
+    """An odb module whose read_db gives the stand-in block of each path"""
+    def read_db(database, path):
+        database.block = blocks[str(path)]
+
+    def create():
+        database = types.SimpleNamespace(block=None)
+        database.getChip = lambda: types.SimpleNamespace(getBlock=lambda: database.block)
+        return database
+
+    return types.SimpleNamespace(dbDatabase=types.SimpleNamespace(create=create), read_db=read_db)
+
+
+def noise_module():
+    sys.path.insert(0, str(REPO / "flow"))
+    try:
+        import noise
+    finally:
+        sys.path.remove(str(REPO / "flow"))
+    return noise
+
+
+def write_job(folder, db, edits, **lists):
+    (folder / "work").mkdir(parents=True, exist_ok=True)
+    (folder / "edits.json").write_text(json.dumps(edit_list(*edits)) + "\n")
+    job = dict({"db": str(db), "edits": str(folder / "edits.json"), "reroute_nets": [],
+                "out": str(folder / "eco.odb")}, **lists)
+    (folder / "work" / "job_eco.json").write_text(json.dumps(job, indent=1) + "\n")
+    return job
+
+
+def test_eco_nets_take_the_nets_retried_after_drt_1231(tmp_path):
+    noise = noise_module()
+    job = write_job(tmp_path, "routed.odb", [
+        {"op": "connect", "inst": "f2", "pin": "SI", "from_net": "n_f1", "to_net": "n_f0"},
+        {"op": "remove_net", "net": "n_f5"}],
+        reroute_nets=["n_f3"], retried_nets=["n_f4", "n_f3", "n_f5"])
+    nets = noise.eco_nets(stand_in_odb({"routed.odb": StandInBlock()}), job)
+    print("nets of the ECO: %s" % nets, flush=True)
+    assert sorted(nets) == ["n_f0", "n_f1", "n_f3", "n_f4"]
+    assert nets["n_f4"] == {"driver": "f4/QN", "scan_loads": ["f5"]}
+    assert nets["n_f0"]["scan_loads"] == ["f1", "f2"]
+
+
+def test_selection_reroutes_a_retried_net_of_the_baseline(tmp_path, monkeypatch):
+    noise = noise_module()
+    close = tmp_path / "close"
+    folder = close / "eco1"
+    write_job(folder, tmp_path / "routed.odb", [
+        {"op": "connect", "inst": "f2", "pin": "SI", "from_net": "n_f1", "to_net": "n_f0"}],
+        reroute_nets=[], retried_nets=["n_f4"], attempt=2)
+    (folder / "eco.odb").write_text("result of eco1\n")
+    shutil.copyfile(folder / "eco.odb", close / "final.odb")
+    baseline = tmp_path / "baseline.odb"
+    blocks = {str(tmp_path / "routed.odb"): StandInBlock(), str(baseline): StandInBlock()}
+    monkeypatch.setitem(sys.modules, "odb", stand_in_odb(blocks))
+    noise.select_nets(close, baseline, tmp_path / "selection")
+    summary = json.loads((tmp_path / "selection" / "reroute_nets.json").read_text())
+    print("selection: %s" % summary["nets"], flush=True)
+    assert summary["tool_nets"] == 3
+    assert summary["nets"] == {"n_f0": "name", "n_f1": "name", "n_f4": "name"}
