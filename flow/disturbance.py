@@ -322,7 +322,8 @@ def write(out, result):
     records = []
     lines = [f"ECO disturbance of {result['close']}", "",
              "A net is disturbed when its wire changed in the ECO although no edit named it and the ECO step "
-             "did not reroute it on purpose (reroute list, DRT-1231 and DRC retries).", "",
+             "did not reroute it on purpose (its reroute list). Nets that the router's retries rerouted count "
+             "as disturbed.", "",
              f"{'ECO':<9} {'edits':>6} {'compared':>9} {'changed':>8} {'named':>6} {'by step':>8} "
              f"{'disturbed':>10} {'clock':>6} {'new shapes':>11} {'wire (um)':>10}"]
     for eco in result["ecos"]:

@@ -356,6 +356,27 @@ def test_tie_goes_by_element_name(west_name, east_name, branch, report):
     check_enable_tree(view, report)
 
 
+@pytest.mark.parametrize("west_name, east_name, branch", [("u_tie_a", "u_tie_b", "se_west"),
+                                                          ("u_tie_b", "u_tie_a", "se_east")])
+def test_tie_goes_by_element_name(west_name, east_name, branch, report):
+    # The text does not say which way names are sorted. The lower name is
+    # taken to win, as in every other tie of the tool.
+    block = Block()
+    block.port_buffer()
+    west = block.branch("west", 45.0, 25.0)
+    east = block.branch("east", 75.0, 25.0)
+    block.element(west_name, 50.0, 20.0, west)
+    block.element(east_name, 70.0, 20.0, east)
+    block.element("u_far_w", 10.0, 80.0, west)
+    block.element("u_far_e", 110.0, 80.0, east)
+    block.element("u_open", 60.0, 20.0, None)
+    block.fresh_chain((0.0, 20.0), (130.0, 20.0))
+    view = Stitched(block)
+    report("u_open at (60, 20) lies 10 um from %s on se_west and from %s on se_east" % (west_name, east_name))
+    assert check_joined(view, "u_open", report) == branch
+    check_enable_tree(view, report)
+
+
 FLOAT_TIE = pytest.mark.xfail(strict=True, reason="stitch compares distances in floating-point um, so two "
                                                   "distances that are equal on the 1 nm grid differ in the last "
                                                   "bit and the nearer one by rounding wins over the lower name")

@@ -317,10 +317,6 @@ def test_record_counts_retried_nets_as_disturbed(tmp_path, monkeypatch):
     assert record["disturbed"] == ["m", "t", "u"] and record["disturbed_count"] == 3
 
 
-@pytest.mark.xfail(strict=True, reason="the text report still defines a disturbed net as one that the step did "
-                                       "not reroute on purpose, the DRT-1231 and DRC retries among them, while "
-                                       "the ECO disturbance section and the counts put retried nets in the "
-                                       "disturbed group")
 def test_text_report_defines_disturbed_as_the_record_counts_it(tmp_path, monkeypatch):
     result, _ = measure_retried(tmp_path, monkeypatch)
     disturbance.write(tmp_path / "out", result)

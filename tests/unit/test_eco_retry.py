@@ -448,7 +448,7 @@ def test_the_step_lists_only_nets_that_its_attempt_did_not_reroute(odb_step, tmp
     assert any(command.startswith("set ::miskolc_rc [catch {detailed_route") for command in design.commands)
 
 
-def test_the_step_keeps_the_new_net_of_two_pins(odb_step, tmp_path):
+def test_a_pin_on_a_rerouted_net_beside_a_new_one_ends_the_eco(odb_step, tmp_path):
     no_access = str(tmp_path / "eco_no_access.json")
     pins = [PIN, "u_core/u_c_q1/SI"]
     block = Block({PIN: Net(NET), pins[1]: Net("u_core/n_21"), "u_core/u_c_q1/VDD": Net("VDD", special=True)})
@@ -458,7 +458,7 @@ def test_the_step_keeps_the_new_net_of_two_pins(odb_step, tmp_path):
     with open(no_access) as stream:
         found = json.load(stream)
     say("file %s" % found)
-    assert found["nets"] == ["u_core/n_21"]
+    assert found["nets"] == []
     assert found["pins"] == pins + ["u_core/u_c_q1/VDD"]
 
 
@@ -484,14 +484,9 @@ class StepOdb(FakeOdb):
         return FakeOdb.__call__(self, script, job, out_dir, threads, progress)
 
 
-MIXED_STOP = pytest.mark.xfail(strict=True, reason="the step drops the rerouted net of one pin from the no_access "
-                                                   "file and keeps the other pin's new net, so the round starts a "
-                                                   "second attempt, while the ECO section ends the ECO at once on "
-                                                   "a pin whose nets the attempt had rerouted already")
-
 
 @pytest.mark.parametrize("pins", [{PIN: NET},
-                                  pytest.param({PIN: NET, "u_core/u_c_q1/SI": "u_core/n_21"}, marks=MIXED_STOP)],
+                                  {PIN: NET, "u_core/u_c_q1/SI": "u_core/n_21"}],
                          ids=["one_pin", "beside_a_new_net"])
 def test_a_pin_on_a_rerouted_net_ends_the_round_through_the_step(odb_step, monkeypatch, inputs, pins):
     db, edits, out = inputs

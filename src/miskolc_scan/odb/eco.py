@@ -249,7 +249,12 @@ def route_or_stop(design, block, drc_report, no_access, when="", rerouted=()):
         return
     pins = pins_without_access(text)
     if pins and no_access:
-        nets = [name for name in nets_of_pins(block, pins) if name not in set(rerouted)]
+        done = set(rerouted)
+        nets = [name for name in nets_of_pins(block, pins) if name not in done]
+
+        # one pin on rerouted nets alone would stop the next attempt again
+        if any(set(nets_of_pins(block, [pin])) <= done for pin in pins):
+            nets = []
         with open(no_access, "w") as stream:
             json.dump({"pins": pins, "nets": nets}, stream, indent=1)
     message = route_failure(text)
