@@ -550,3 +550,22 @@ on scan paths, 9 of them port buffers.
     a dont-touch element's own SE buffer that already hangs on the port's
     net stays there. This fix has not run at full size, and no engineer
     outside it has read its design.
+35. A reading of the enable branches, the isolation count and the ECO's
+    new session (design review rows 74 to 83) left these open. A block
+    whose every SE pin comes through a gate has no branch, so the stitch
+    moves every SE pin onto the port's own net and leaves the gate driving
+    nothing, where it should refuse. A dont-touch element's own SE buffer
+    that is itself dont-touch can move onto a branch, which flows then hold.
+    A load joins the nearest branch whatever that branch's load and slew.
+    The reroute of violation nets still runs a second `detailed_route` in
+    the same session, and the empty-edit ECO does not reroute the nets that
+    a tool ECO's violation retry rerouted. Each attempt after DRT-1231 is a
+    whole ECO with no cap against the round's time, and a third attempt
+    that stops on a net rerouted already names the attempts rather than the
+    net. The fixes of that reading (rows 74 and 78 to 81, 83) came after
+    commit 31cef77 and have not run at full size.
+36. The check that every corner mode holds the same constraints compared
+    `write_sdc`'s header too, so a time stamp one second apart stopped the
+    entropy coder's global route in the run of commit 31cef77. The check
+    now leaves comment lines out, and the three freeze manifests were
+    written again for that file alone.
