@@ -51,11 +51,12 @@ on the tool branch beside the planted faults and the comparison of both
 branches' trees, and last the ECO's tests (a new cell on a clock wire, and a
 net retried after DRT-1231) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit febb3e1 with an empty HOME passed in 18 min 40 s
-with no full-size flow beside it (923 tests passed and 6 expected
-failures, the flow, the close, the scan checks, sign-off's constraint
-checks, 4 of 4 planted faults caught, the tree comparison, the replay check
-and the ECO's clock test). On commit 37e9fa4 it took 31 min 45 s beside
+clean clone of commit c0ccacb with an empty HOME passed in 29 min 37 s
+beside the last stages of both full-size runs (966 tests passed and 2
+expected failures, the flow, the close, the scan checks, sign-off's
+constraint checks, 4 of 4 planted faults caught, the tree comparison, the
+replay check and the ECO's tests). On commit febb3e1, with no full-size
+flow beside it, it took 18 min 40 s. On commit 37e9fa4 it took 31 min 45 s beside
 three full-size flows on the same 15 cores.
 
 `make full BLOCK=image_pipeline` builds the full-size baseline, its sign-off
@@ -144,46 +145,83 @@ issue 21; both runs are recorded in `runs/entropy_coder/tool_first_run.md`.
 ### Second release
 
 The second release changes the flow around the tool and is judged again on
-both blocks at full size. `make full BLOCK=entropy_coder` ran with it in one
-piece from a clean clone of commit 968fe11 in 2 h 14 min, rebuilt E13 to its
-frozen figures, and met 15 of the 18 bars
-(`runs/entropy_coder/second_release.md`). Compare now judges shift hold on
-scan-path endpoints and on every other shift-mode endpoint in rows of their
-own, and gives WNS, TNS and violating endpoints for every timing bar.
+both blocks at full size. Compare judges shift hold on scan-path endpoints
+and on every other shift-mode endpoint in rows of their own, and gives WNS,
+TNS and violating endpoints for every timing bar. Both blocks ran with the
+tool at commit 31cef77, each from a clean clone with build/ empty, side by
+side on the machine's 15 cores. Every later commit changes tests, documents
+and records, or the tool after these runs (known issues 35 and 36).
+
+`make full BLOCK=image_pipeline` ran in one piece in 3 h 46 min, rebuilt F6
+to its figures, and met 14 of the 18 bars
+(`runs/image_pipeline/second_release_run2.md`). The three bars that release
+1.0 missed (functional hold at SS, functional setup at FF and shift hold at
+FF on scan paths) are met, and sign-off's routing, drc and electrical
+groups pass.
 
 | bar | tool result | pass when | met |
 |---|---|---|---|
-| shift hold on scan paths, SS (ps) | WNS 16.9, 0 violating | at least 0 | yes |
-| shift hold on scan paths, FF (ps) | WNS 4.0, 0 violating | at least 0 | yes |
-| shift hold, other shift-mode endpoints, SS (ps) | WNS 26.7, 0 violating | at least 27.7 | no |
-| shift hold, other shift-mode endpoints, FF (ps) | WNS -3.0, TNS -18.3, 12 violating | at least -1.9 (E13: TNS -5.2, 7 violating) | no |
-| hold cells on scan paths, every added scan-only cell | 55 against 107 | at most 74 | yes |
-| hold cells on scan paths, hold repair and tool cells | 15 against 43 | at most 30 | yes |
-| functional setup, SS (ps) | WNS -62.7, TNS -78,385, 2,170 violating | at least -66.4 (E13: TNS -76,599, 2,161 violating) | yes |
-| functional setup, FF (ps) | WNS 248.8, 0 violating | at least 234.4 | yes |
-| functional hold, SS (ps) | WNS 26.7, 0 violating | at least 27.7 | no |
-| functional hold, FF (ps) | WNS 4.8, 0 violating | at least 3.0 | yes |
-| shift setup, SS (ps) | WNS 278.7, 0 violating | at least 219.9 | yes |
-| shift setup, FF (ps) | WNS 441.9, 0 violating | at least 348.3 | yes |
+| shift hold on scan paths, SS (ps) | WNS 18.4, 0 violating | at least 0 | yes |
+| shift hold on scan paths, FF (ps) | WNS 2.0, 0 violating | at least 0 | yes |
+| shift hold, other shift-mode endpoints, SS (ps) | WNS 26.1, 0 violating | at least 26.5 | no |
+| shift hold, other shift-mode endpoints, FF (ps) | WNS -0.6, TNS -0.6, 1 violating | at least 0.7 (F6: 0 violating) | no |
+| hold cells on scan paths, every added scan-only cell | 113 against 585 | at most 409 | yes |
+| hold cells on scan paths, hold repair and tool cells | 45 against 190 | at most 133 | yes |
+| functional setup, SS (ps) | WNS -62.8, TNS -420.8, 12 violating | at least -59.1 (F6: TNS -371.1, 12 violating) | no |
+| functional setup, FF (ps) | WNS 219.6, 0 violating | at least 214.4 | yes |
+| functional hold, SS (ps) | WNS 25.3, 0 violating | at least 24.8 | yes |
+| functional hold, FF (ps) | WNS -0.6, TNS -0.6, 1 violating | at least 0.7 | no |
+| shift setup, SS (ps) | WNS 161.4, 0 violating | at least 140.8 | yes |
+| shift setup, FF (ps) | WNS 344.0, 0 violating | at least 323.9 | yes |
 | DRC violations | 0 | at most 0 | yes |
 | electrical violations (distinct pins) | 0 | at most 0 | yes |
-| total wirelength (um) | 96,690 | at most 98,162 | yes |
-| standard cell area (um2) | 3,203.0 | at most 3,269.8 | yes |
+| total wirelength (um) | 182,735 | at most 188,053 | yes |
+| standard cell area (um2) | 6,470.5 | at most 6,628.7 | yes |
+| chains trace, flush, length | 24 chains, largest length error 1 | all pass | yes |
+| logic equivalence | pass | pass | yes |
+
+`make full BLOCK=entropy_coder` of the same commit rebuilt E13 to its
+frozen figures and met 15 of the 18 bars
+(`runs/entropy_coder/second_release_run2.md`). It was resumed in its clone
+twice, after the corner modes' check stopped its tool branch's global route
+on a time stamp (known issue 36) and after its tool branch's detailed route
+was stopped by hand while four detailed routes shared the machine's memory.
+The three misses are 0.1 ps each (known issue 33).
+
+| bar | tool result | pass when | met |
+|---|---|---|---|
+| shift hold on scan paths, SS (ps) | WNS 18.2, 0 violating | at least 0 | yes |
+| shift hold on scan paths, FF (ps) | WNS 4.4, 0 violating | at least 0 | yes |
+| shift hold, other shift-mode endpoints, SS (ps) | WNS 27.6, 0 violating | at least 27.7 | no |
+| shift hold, other shift-mode endpoints, FF (ps) | WNS -2.0, TNS -8.5, 8 violating | at least -1.9 (E13: TNS -5.2, 7 violating) | no |
+| hold cells on scan paths, every added scan-only cell | 55 against 107 | at most 74 | yes |
+| hold cells on scan paths, hold repair and tool cells | 16 against 43 | at most 30 | yes |
+| functional setup, SS (ps) | WNS -54.7, TNS -70,312, 2,164 violating | at least -66.5 (E13: TNS -76,599, 2,161 violating) | yes |
+| functional setup, FF (ps) | WNS 257.0, 0 violating | at least 234.3 | yes |
+| functional hold, SS (ps) | WNS 27.6, 0 violating | at least 27.7 | no |
+| functional hold, FF (ps) | WNS 4.6, 0 violating | at least 3.0 | yes |
+| shift setup, SS (ps) | WNS 276.1, 0 violating | at least 220.0 | yes |
+| shift setup, FF (ps) | WNS 443.1, 0 violating | at least 348.3 | yes |
+| DRC violations | 0 | at most 0 | yes |
+| electrical violations (distinct pins) | 0 | at most 0 | yes |
+| total wirelength (um) | 96,587 | at most 98,166 | yes |
+| standard cell area (um2) | 3,205.8 | at most 3,269.8 | yes |
 | chains trace, flush, length | 18 chains, largest length error 1 | all pass | yes |
 | logic equivalence | pass | pass | yes |
 
-The three bars that the first run on this block missed for reasons of the
-flow (functional hold at FF, shift hold at FF on scan paths, wirelength)
-are met. The misses are about 1 ps each and are known issue 33. No functional
-sink changed its leaf buffer between the branches after the tree stage.
+On both blocks every close ECO ended with no router violation, met no
+DRT-1231 and held every clock net (563 and 396), and each baseline's
+empty-edit ECO ended with no router violation. After the tree stage, no
+functional sink of the entropy coder changed its leaf buffer; on the image
+pipeline one sink of 4,943 did, and 19 more hung on leaf buffers that
+legalization had moved by 0.5 and 1.8 um. No Vt swap was taken: the image
+pipeline's close tried one on 282 hops and none saved a cell, and none of
+the entropy coder's kept cells has a slower flavor.
 
-The image pipeline's run of the same commit did not finish (known issue 34):
-the out-of-memory killer stopped the baseline's detailed route while the
-test command ran beside both flows, and the tool's close ended its second ECO
-with 3,776 router violations, nearly all beside held clock nets, after the
-router's retry on a pin without access. Its record is
-`runs/image_pipeline/second_release_attempt.md`, so the image pipeline's
-judged bars are still those of release 1.0 above.
+The entropy coder's earlier run at commit 968fe11 met 15 of 18 bars with
+misses of about 1 ps (`runs/entropy_coder/second_release.md`), and the image
+pipeline's run of that commit did not finish
+(`runs/image_pipeline/second_release_attempt.md`).
 
 The parts of the second release:
 
@@ -197,6 +235,8 @@ The parts of the second release:
 | the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py`; its baseline D1 in `runs/image_pipeline/drop_baseline.md` |
 | long new scan wires on elements with functional loads buffered at stitch | yes | `tests/spec/test_spec_scan_wire_isolation.py`; both full-size stitches of commit 968fe11 |
 | the netlist drop's baseline D1 frozen in a manifest of its own, checked by `make test` | yes | `blocks/image_pipeline/freeze_image_pipeline_drop.json`, `tests/unit/test_freeze.py` |
+| new SE loads on the enable tree's branches | yes | `tests/spec/test_spec_enable_branch.py`; both full-size stitches of commit 31cef77 |
+| an ECO started again in a new session after DRT-1231 | yes | `tests/unit/test_eco_retry.py`, `tests/eco/test_retried_net.py`; met no DRT-1231 at full size |
 
 The entropy coder's baseline is now E13, E10's flow with each corner timed
 in a mode of its own, frozen at commit 37e9fa4
@@ -251,8 +291,9 @@ on scan paths, 9 of them port buffers.
    that branch set it, as in known issue 2. Every ECO now holds the clock
    nets through detailed routing, and close times the endpoints of both
    modes behind every changed route and gives a hold loss a hold cell.
-   This has run on the reduced block only
-   (`runs/image_pipeline_lite/eco_clock_hold.md`), not at full size.
+   In the run of commit 31cef77 every close ECO held all 563 clock nets, and
+   shift hold at FF on scan paths reads +2.0 ps and functional setup at FF
+   219.6 ps, both met.
 2. Functional hold at SS misses at full size: +13.8 ps against F6's +25.3
    ps in release 1.0 (+13.7 against F5's +24.7 before), on the input path from `in_data[0]` to `u_pixel.stage_pixel[0]` in
    both. The tool never edits that path; the loss comes from the stock clock
@@ -269,7 +310,9 @@ on scan paths, 9 of them port buffers.
    because it read the SDC before the SPEF and chose its reference pin from
    a tree without wire delay; it now reads them the other way round. No
    cell is added to a functional path to raise a positive slack, so the miss
-   stays.
+   stays. In the run of commit 31cef77, whose tool branch starts from the
+   baseline's placed database, functional hold at SS reads +25.3 ps,
+   F6's own figure, and the bar is met.
 3. F5, built with a 20% slew margin in the design repair after global
    route, had 15 scan-enable pins over the slew limit at FF. With 30% the
    baseline F6 of release 1.0 passed sign-off's electrical check.
@@ -435,11 +478,12 @@ on scan paths, 9 of them port buffers.
     no noise sample.
 26. The tool branch now starts from the baseline's placed database, and on
     the reduced block its tree matched the baseline's on every functional
-    sink (`runs/image_pipeline_lite/branch_point.md`). Neither full-size
-    block has been judged with it, so known issues 2 and 5 stay open; the
-    full-size trial in the status above changed the leaf of 8 of 4,943
-    sinks, because legalization of the tree moved one leaf buffer beside the
-    stitch's new cells. No design
+    sink (`runs/image_pipeline_lite/branch_point.md`). Both full-size blocks
+    have been judged with it at commit 31cef77. The entropy coder changed no
+    sink's leaf buffer. The image pipeline hung 1 of 4,943 sinks on another
+    leaf buffer, and `flow/branch_diff.py` also counts 19 sinks whose leaf
+    buffer legalization moved by 0.5 and 1.8 um beside the stitch's new
+    cells. Known issue 5 stays open. No design
     repair runs between the stitch and the tree stage's timing repair, so
     a long new scan hop is first repaired there. Stock chains with
     inverters are not handled. Replay at this branch point takes the stock
@@ -456,21 +500,20 @@ on scan paths, 9 of them port buffers.
     the second hold-cell count. The directed test's two-net ECO moves no
     clock net even without the hold, so the test shows the placement rule
     but not the hold itself.
-28. In the full-size trial of the new branch point, the image pipeline's
-    tool branch read functional setup at SS of -66.5 ps in the flow's report
-    before its close, against the baseline's -58.9 ps, and TNS of -2.52 ns
-    against -0.47 ns after the tree stage's repair. The stock repair works
-    on the loads of the restitched SI nets, which hang on the functional QN
-    outputs, so its outcome differs; the close only guards against a loss
-    from its own edits. Part of the cause was the chain tails: 24 of them
-    hung 11 to 231 um of wire on functional QN outputs, which the stitch
-    now puts behind a buffer (known issue 32); the stitched placed
-    database's setup WNS at SS then equals the baseline's. In the second
-    release's run the image pipeline's tree stage still ended at TNS -2.37
-    ns against -0.47 ns, its repair starting from 2,035 violating endpoints
-    against 1,832 and stopping after about half the baseline's passes, and
-    the global-route stage read -30.1 against -26.1 ps. On the entropy coder
-    the tool's branch read -63.0 ps before its close against E13's -66.4 ps.
+28. Functional setup at SS on the image pipeline misses after three
+    attempts on the tool's branch from the baseline's placed database: the
+    trial of commit c1dd17a read -66.5 ps before its close, the run of
+    commit 968fe11 -63.1 ps after it, and the run of commit 31cef77 -62.8
+    ps after it (the best figure), against F6's -58.9 ps and a bar of -59.1
+    ps. In the last run both branches read the same after the tree stage
+    (TNS -447 against -471 ps) and global route (-26.3 against -26.1 ps),
+    and the tool's branch lost 6.4 ps at detailed routing on the filter's
+    adder paths in `u_pixel.g_plane[1]`, which the close mended by 2.5 ps.
+    The stitched scan nets' routes change the extracted wires of those
+    paths, and the close only guards against a loss from its own edits. The
+    stitch's isolating buffers and the SE buffers on the enable branches
+    took the tree stage's repair back to the baseline's figures. On the
+    entropy coder the tool's branch reads -54.7 ps against E13's -66.4 ps.
 29. Both freeze manifests were written again for the second release: the
     entropy coder's for E13, the image pipeline's because the netlist drop's
     parameter, its configuration, the corner modes, the branch point and the
@@ -507,49 +550,38 @@ on scan paths, 9 of them port buffers.
     stock tail that still held another chain's port buffer, got a needless
     buffer), so the full-size runs of commit 31cef77 still count another
     chain's port buffer; their own tails no longer get one.
-33. The entropy coder's second-release run (commit 968fe11) misses three
-    bars by about 1 ps each. Functional hold at SS reads +26.7 ps against
-    E13's +27.7 ps, on `u_core.stage_extra[7]` to `u_core.extra_code[0]`,
-    whose launching QN carries 1.04 fF in the tool's result and 1.23 fF in
-    E13 because the tool's SI hop from it is shorter; the close read +26.4
-    ps there in its first snapshot, so the loss came with the stitch's
-    order, and the guard holds only slacks below 5 ps. The same endpoint
-    sets the shift-mode row at SS. Shift hold at FF on other shift-mode
-    endpoints reads -3.0 ps (12 endpoints) against -1.9 ps (7), on the D
-    paths of the status and command crossings in shift mode, which are the
-    same cells as in E13 and which no changed route reaches; the loss is
-    spread over the tree's and the nets' extraction. The empty-edit ECO
-    gives no allowance for either (0.0 ps), as known issue 5 says. This is
-    the first attempt at these bars with the second release.
-34. The image pipeline's second-release run (commit 968fe11) did not end.
-    The out-of-memory killer stopped the baseline's detailed route (14 GB)
-    while the test command and both blocks' flows shared the machine's 47
-    GB, so `make full` stopped after the tool's close; the remaining
-    targets except the noise run were run by hand afterwards
-    (`runs/image_pipeline/second_release_attempt.md`). The rebuilt baseline
-    gave F6's figures again. The tool's result reads functional setup at SS
-    of -63.1 ps against F6's -58.9 ps, 181,660 um of wire, 6,457.2 um2, 117
-    and 51 hold cells on scan paths against 585 and 190, and fails sign-off's
-    routing and drc groups and the slew limit on 55 SE pins.
-    The close's first ECO met DRT-1231 on one pin, and the retry in the
-    same OpenROAD session routed 31,903 nets again and ended with 17
-    router violations. The second ECO met DRT-1231 too, and its first
-    router pass already read 4,241 violations, 3,727 of the 3,776 left at
-    its end beside held clock nets, which two rounds of routing the signal
-    nets again left unchanged. The cause in the router is not found. The
-    retry is to be moved to a fresh OpenROAD session with the database
-    written after the wires are destroyed. The stitch also hung the SE
-    buffers of the dont-touch synchronizers on the scan-enable port's own
-    net (12 on the image pipeline, 18 on the entropy coder), 150 to 190 um
-    from the port buffer, where the baseline's port net had one load. The
-    stitch now joins every new SE load to the enable tree's branch of the
-    nearest element (`doc/spec.rst`, section Scan elements and clock
-    trees), tested in `tests/spec/test_spec_enable_branch.py`, which keeps
-    two known misses as expected failures: a tie on the database grid is
-    not broken by name, because distances are compared as floats in um, and
-    a dont-touch element's own SE buffer that already hangs on the port's
-    net stays there. This fix has not run at full size, and no engineer
-    outside it has read its design.
+33. The entropy coder misses three bars by 0.1 ps in the run of commit
+    31cef77, after about 1 ps in the run of commit 968fe11, both from the
+    branch point on. Functional hold at SS reads +27.6 ps against E13's
+    +27.7 ps. The tool's worst path is `u_core.stage_extra[7]` to
+    `u_core.extra_code[0]`, which reads +28.9 ps in E13: its launching QN
+    carries a lighter SI load because the tool's hop from it is shorter, so
+    its clock-to-output is faster. The guard holds only slacks below 5 ps,
+    and no cell is added to a functional path to raise a positive slack.
+    The same endpoint sets the shift-mode row at SS. Shift hold at FF on
+    other shift-mode endpoints reads -2.0 ps (8 endpoints) against -1.9 ps
+    (7), on the crossings' functional D paths in shift mode, which no
+    changed route of the close reaches. The empty-edit ECO gives no
+    allowance for either (0.0 ps), as known issue 5 says.
+34. The image pipeline misses functional hold at FF in the run of commit
+    31cef77: -0.6 ps on `u_pixel.g_plane[2].u_lines.g_line[3].ram_addr[4]`
+    to its SRAM's address pin, against F6's +0.7 ps, and the same endpoint
+    sets the shift-mode row at FF. The tool's branch read -0.3 ps there
+    before its close, and the close lost 0.3 ps more by the scan branch of
+    that driver. Its guard named the driver and had no order-keeping fix,
+    because an isolating buffer lowers the load and so the hold, and the
+    endpoint check behind changed routes did not take the SRAM pin as a
+    hold loss, for a reason not yet found. The shift-mode row at SS misses
+    too (+26.1 against +26.5 ps, no allowance). These are first attempts.
+    The run of commit 968fe11 did not end: the out-of-memory killer stopped
+    its baseline's detailed route while the test command shared the
+    machine, and every close ECO met DRT-1231, whose retry in the same
+    session rerouted most of the block
+    (`runs/image_pipeline/second_release_attempt.md`). An ECO now starts
+    again from its input database in a new session after DRT-1231
+    (`doc/spec.rst`, section ECO round), with unit tests and a test of the
+    real step with a retried net; no full-size ECO has met DRT-1231 since,
+    so that path has run at reduced size only.
 35. A reading of the enable branches, the isolation count and the ECO's
     new session (design review rows 74 to 83) left these open. A block
     whose every SE pin comes through a gate has no branch, so the stitch
