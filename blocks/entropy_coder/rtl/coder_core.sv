@@ -51,17 +51,18 @@ module coder_core #(
     assign counting = control[1];
 
     // Run-length stage. A pending command closes the input at the next block
-    // boundary.
+    // boundary, and a running command keeps it closed, inside a block too.
     logic                   engine_busy;
     logic                   run_open;
     logic                   run_idle;
+    logic                   run_ending;
     logic                   token_valid;
     logic                   token_take;
     logic                   token_end;
     logic [SYMBOL_BITS-1:0] token_symbol;
     logic [RUN_BITS-1:0]    token_repeats;
 
-    assign run_open = enable && !((command_pending || engine_busy) && run_idle);
+    assign run_open = enable && !engine_busy && !(command_pending && run_idle);
 
     run_length #(
         .SYMBOL_BITS (SYMBOL_BITS),
@@ -75,6 +76,7 @@ module coder_core #(
         .in_data       (in_data),
         .in_last       (in_last),
         .run_idle      (run_idle),
+        .run_ending    (run_ending),
         .token_valid   (token_valid),
         .token_take    (token_take),
         .token_end     (token_end),
@@ -103,11 +105,12 @@ module coder_core #(
     assign extra       = EXTRA_BITS'(token_repeats) & ~(EXTRA_BITS'(1) << run_class);
 
     // Issue a lookup only when the token FIFO has room for every token in
-    // flight, because the macro pipeline does not stall.
+    // flight, because the macro pipeline does not stall. The entry that the
+    // packer frees at this edge counts as room.
     logic [$clog2(TOKEN_DEPTH):0] in_flight;
     logic                         packer_take;
 
-    assign token_take = token_valid && 32'(in_flight) < TOKEN_DEPTH;
+    assign token_take = token_valid && (32'(in_flight) < TOKEN_DEPTH || packer_take);
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -126,7 +129,10 @@ module coder_core #(
     logic                   count_clear;
     logic [COUNT_BITS-1:0]  count_value;
 
-    assign command_allowed = run_idle && !token_valid && in_flight == '0 && packer_idle;
+    // A command runs between blocks once the packer is empty, or inside a
+    // block while ENABLE is 0, once every symbol taken has passed the lookup.
+    assign command_allowed = !token_valid && in_flight == '0
+                           && ((run_idle && packer_idle) || (!enable && !run_idle && !run_ending));
 
     code_tables #(
         .SYMBOL_BITS   (SYMBOL_BITS),

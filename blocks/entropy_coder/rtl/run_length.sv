@@ -14,6 +14,7 @@ module run_length #(
     input  logic                   in_last,
 
     output logic                   run_idle,
+    output logic                   run_ending,
     output logic                   token_valid,
     input  logic                   token_take,
     output logic                   token_end,
@@ -35,6 +36,7 @@ module run_length #(
     assign in_ready   = ~rst & in_open & ~ending & token_free;
     assign accept     = in_valid & in_ready;
     assign run_idle   = ~run_valid & ~ending;
+    assign run_ending = ending;
     assign extend     = run_valid && in_data == run_symbol && run_repeats != '1;
 
     // Collect the run
