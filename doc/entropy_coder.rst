@@ -64,9 +64,17 @@ and assembles the codes and extra bits of a run (at most
 ``2 * MAX_CODE_BITS + RUN_BITS - 1`` bits) three cycles later. The bit packer
 takes one run per cycle while it holds less than a word, and sends one word per
 cycle into an output FIFO of ``OUTPUT_DEPTH`` words. The output port sends at
-most one word every two ``coder_clk`` cycles, so a stream that averages more
-than 16 code bits per symbol is limited by the output port. ``in_ready``
-falls whenever a stage cannot take more, so no symbol or word is lost.
+most one word every two ``coder_clk`` cycles. ``in_ready`` falls whenever a
+stage cannot take more, so no symbol or word is lost.
+
+Each block end costs input cycles. The run-length stage keeps ``in_ready`` low
+for two cycles at the end of every block, one for the last run and one for the
+end code, so a block of ``k`` symbols takes ``k + 2`` cycles at the input. The
+packer takes no run while it sends the padded last words of a block to the
+FIFO, one a cycle. Short blocks therefore run slower than the output port
+allows. With 15-bit codes and ``out_ready`` high, blocks of one literal give
+0.333 words per coder cycle, blocks of two or three literals 0.400, and blocks
+of one run of two 0.500.
 
 Tables and commands
 -------------------
@@ -74,15 +82,18 @@ Tables and commands
 The tables live in the coder domain, and the bus domain reaches them through
 commands. You write ``INDEX`` and ``LENGTH`` and then the opcode to
 ``COMMAND``. The command word (opcode, index and length) is taken at that
-write and passed to the coder domain through a four-phase handshake. The
-coder runs a command only between blocks, with its pipeline empty, so a
-command written during a block waits for the block's end, and at that point
-``in_ready`` stays low until the command has finished. ``COMMAND`` reads 1
-while a command is on its way or running. Writing ``COMMAND`` in that time
-stalls the bus (``bus_ready`` low) until the earlier command completes.
-``RESULT`` holds the answer of the last completed command. Note that a
-command written while a block is open and ``ENABLE`` is 0 waits until you set
-``ENABLE`` again and the block ends.
+write and passed to the coder domain through a four-phase handshake. While
+``ENABLE`` is 1, the coder runs a command only between blocks, with its
+pipeline empty, so a command written during a block waits for the block's
+end, and at that point ``in_ready`` stays low until the command has finished.
+``COMMAND`` reads 1 while a command is on its way or running. Writing
+``COMMAND`` in that time stalls the bus (``bus_ready`` low) until the earlier
+command completes. ``RESULT`` holds the answer of the last completed command.
+
+A command written while a block is open and ``ENABLE`` is 0 runs inside the
+block, once every symbol already taken has passed the table lookup. When you
+set ``ENABLE`` again, the block goes on with the tables as the commands left
+them, and ``in_ready`` stays low until a running command has finished.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +124,9 @@ command written while a block is open and ``ENABLE`` is 0 waits until you set
      - 2
      - 0
 
-Other opcodes complete without effect. A build whose lengths oversubscribe
-the code space (their Kraft sum exceeds 1) sets ``STATUS`` bit 1, and the
-codes it writes are then unusable. A build with an incomplete code is
+Other opcodes complete without effect and give ``RESULT`` 0. A build whose
+lengths oversubscribe the code space (their Kraft sum exceeds 1) sets
+``STATUS`` bit 1, and the codes it writes are then unusable. A build with an incomplete code is
 accepted.
 
 While ``CONTROL`` bit 1 is set, the histogram counts every code that the
@@ -215,8 +226,9 @@ Ports
      - chain ends; ``scan_out`` is tied low until the chains are stitched
 
 The symbol stream transfers at the rising edge of ``coder_clk`` where
-``in_valid`` and ``in_ready`` are both high. The word stream runs on the
-half-rate clock, and ``out_phase`` carries its phase to the boundary, so that
+``in_valid`` and ``in_ready`` are both high. Outside a reset, ``out_valid``
+and the output word hold until they transfer, and ``in_valid`` may fall
+before a transfer. The word stream runs on the half-rate clock, and ``out_phase`` carries its phase to the boundary, so that
 a receiver on ``coder_clk`` can take it. A word transfers at the rising edge
 of ``coder_clk`` that ends a cycle in which ``out_phase``, ``out_valid`` and
 ``out_ready`` are all high, and ``out_ready`` is sampled only at those edges.
@@ -256,7 +268,8 @@ Registers
      - 8:0
      - RW
      - 0
-     - symbol index of the next command
+     - symbol index of the next command. An ``INDEX`` of ``SYMBOLS`` or more
+       changes no symbol, and the ``RESULT`` of a command there is free.
    * - 0x03
      - ``LENGTH``
      - 3:0
@@ -281,8 +294,8 @@ Registers
      - 15:0
      - R
      - 0
-     - blocks fully written to the output FIFO since the last coder domain
-       reset
+     - blocks whose word with ``out_last`` has been written to the output
+       FIFO since the last coder domain reset
    * - 0x07
      - ``INFO``
      - 31:0
@@ -362,9 +375,9 @@ it passes every clock edge in shift mode.
      - all three trees and the gated branch on ``test_clk``, at half the
        frequency of ``coder_clk``
 
-The design file gives ``coder_clk`` a period of 0.84 ns, ``bus_clk`` 2.0 ns
-and ``test_clk`` twice the coder period. The coder and bus clocks are
-unrelated, and every signal between them crosses through one of the two
+The design file gives ``coder_clk`` a period of 814 ps, ``bus_clk`` 2.0 ns
+and ``test_clk`` twice the coder period (1,628 ps). The coder and bus clocks
+are unrelated, and every signal between them crosses through one of the two
 handshakes or a control bit's two synchronizer stages. The half-rate clock is
 synchronous to the coder clock, and paths between the two are timed as
 ordinary single-cycle paths of the coder period, with no exception.
@@ -485,6 +498,7 @@ At power-up, hold both reset inputs low together. Hold any reset input low for
 at least 8 cycles of the slower of ``coder_clk`` and ``bus_clk``, so that a
 handshake in flight settles before the domain leaves reset. The synchronizer
 stages of the handshakes and the control bits keep running in reset.
+``STATUS`` bit 2 may be set after power-up.
 
 Coder domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,7 +511,8 @@ Coder domain reset alone
   with some codes of the new build.
 - A command that the bus domain has not yet seen complete runs again from
   its start after the reset, because its request is still raised. Every
-  command gives the same result when it runs twice.
+  command but ``READ_COUNT`` gives the same result when it runs twice. A
+  ``READ_COUNT`` that runs again reads the histogram that the reset cleared.
 - After the reset, the coder domain sends a status word with the restart
   flag, and the bus domain sets ``STATUS`` bit 2. ``BLOCK_COUNT`` restarts
   from 0.
@@ -514,8 +529,10 @@ Bus domain reset alone
   counting. A block in
   progress stays open, and it continues when you write ``ENABLE`` again.
 - A command in flight is withdrawn. If the coder has not started it, it is
-  dropped. If it is running, it finishes but is not acknowledged, and a new
-  command waits for it (``bus_ready`` low on the ``COMMAND`` write).
+  dropped. If it is running, it finishes but is not acknowledged. A new
+  ``COMMAND`` write completes at once, and its command runs in the coder
+  domain once the withdrawn one has finished. ``COMMAND`` reads 1 until the
+  new command completes, and ``RESULT`` then holds its own answer.
 - A status word in flight is dropped. The next one restores ``BLOCK_COUNT``
   within a few cycles. Event flags raised before the reset are lost.
 
@@ -554,7 +571,7 @@ The symbol is 8 bits wide, because each table SRAM (``fakeram7_256x32``)
 holds 256 entries. The histogram is the largest part of the block: it holds
 ``SYMBOLS * COUNT_BITS`` flops (2,120 of the 3,541), each with its write
 enable and a leaf of a 265-way read mux, which the increments and the bus
-share, because the bus reads only between blocks.
+share, because the bus reads only while no lookup runs.
 
 Size
 ----
@@ -591,8 +608,7 @@ cores into ``build/entropy_coder/common`` and prints the counts.
 Coder period
 ~~~~~~~~~~~~
 
-The period in the constraints is 814 ps. The baseline's period must put its
-functional setup WNS at the slow corner between 5% and 10% of the period below
+The baseline's period must put its functional setup WNS at the slow corner between 5% and 10% of the period below
 zero. The first estimate, 700 ps, is described below. The stock flow missed it
 by far more than the estimate allowed, and the period was moved to 840 ps
 from that reading and then, over the later attempts, to 814 ps, where E10

@@ -44,7 +44,7 @@ still processed by its counted position.
 
 The block accepts one pixel per ``pix_clk`` cycle while ``out_ready`` is high.
 The output FIFO holds 16 entries, and ``in_ready`` falls only when every entry
-is already promised to a pixel in flight, so a stall on the output side stops
+is already promised to the output of a pixel in flight, so a stall on the output side stops
 the input side without loss. ``in_ready`` is also low while ``ENABLE`` is 0,
 and at a frame start while a new configuration waits for the pipeline to
 drain.
@@ -154,7 +154,8 @@ Ports
      - chain ends; ``scan_out`` is tied low until the chains are stitched
 
 Both streams transfer a word at the rising edge where valid and ready are
-both high. A bus access completes at the rising edge of ``bus_clk`` where
+both high. Outside a reset, ``out_valid`` and the output word hold until they
+transfer, and ``in_valid`` may fall before a transfer. A bus access completes at the rising edge of ``bus_clk`` where
 ``bus_sel`` and ``bus_ready`` are both high. Write data is taken at that edge.
 Read data is launched on the falling edge inside the access, so ``bus_addr``
 must settle in the first half of the cycle and ``bus_rdata`` is valid at the
@@ -229,8 +230,8 @@ Registers
      - 0
      - coefficient n, reads back sign-extended to 32 bits
 
-Other addresses read 0 and ignore writes. The configuration registers have no
-effect until the next commit is taken.
+Other addresses read 0 and ignore writes. The configuration registers, ``CONTROL``
+included, have no effect until the next commit is taken.
 
 Clocks and modes
 ----------------
@@ -318,9 +319,11 @@ rises. In reset, ``in_ready`` and ``out_valid`` (pixel domain) or
 At power-up, hold both reset inputs low together. Hold any reset input low for
 at least 8 cycles of the slower of ``pix_clk`` and ``bus_clk``, so that a
 handshake in flight settles before the domain leaves reset. The synchronizer
-stages of both handshakes keep running in reset. A held word keeps its value
-through a reset of its own domain, apart from the status event flags, which
-are cleared, so the receiving side never reads a word while it changes.
+stages of both handshakes keep running in reset. ``STATUS`` bit 2 may be set
+after power-up. A held word keeps its value through a reset of its own domain,
+apart from the status event flags. Those are cleared even while their word is
+in flight, so the bus domain can read those bits while they change, and their
+events can be lost.
 
 Pixel domain reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -348,7 +351,8 @@ Bus domain reset alone
   record that a commit was written. ``bus_rdata`` reads 0.
 - Kept: the held configuration word of the last commit.
 - The pixel domain keeps filtering with its configuration. It can take the
-  held word once more, which changes nothing. A commit that was still waiting
+  held word once more, which changes nothing. Until it has taken or dropped
+  that word, ``COMMIT`` can read 1 and a ``COMMIT`` write waits. A commit that was still waiting
   for a frame start is either taken at that frame start or dropped, and the
   pixel domain never takes a partial word.
 - A status word in flight is dropped. The next one restores ``FRAME_COUNT``
