@@ -67,6 +67,7 @@ module coder_bench #(
     real   coder_skew;
     real   bus_skew;
     bit    stalls;
+    real   access_limit;
     int    failures;
 
     // Code table: lengths as written and the canonical codes of the model
@@ -85,6 +86,11 @@ module coder_bench #(
     int    first_input_cycle;
     int    last_output_cycle;
 
+    // Symbol transfers of the block in progress
+    int    block_symbols;
+    int    first_symbol_cycle;
+    int    last_symbol_cycle;
+
     // Symbol offered and word taken in the first cycle after a reset
     bit offer_now;
     bit ready_now;
@@ -92,6 +98,15 @@ module coder_bench #(
     task automatic fail(input string message);
         $display("FAIL at %0t: %s", $realtime, message);
         failures++;
+    endtask
+
+    // End the run on a stall, so that it fails instead of waiting for the
+    // watchdog
+    task automatic stop_run(input string message);
+        fail(message);
+        $display("%0d words checked, %0d blocks counted", words_seen, blocks_done);
+        $display("BENCH FAIL");
+        $finish;
     endtask
 
     // Clocks
@@ -130,12 +145,15 @@ module coder_bench #(
         bus_drive_time = $realtime;
     endtask
 
-    // Register bus access; gives up when the bus domain enters reset
+    // Register bus access; gives up when the bus domain enters reset and
+    // stops the run when bus_ready stays low for longer than access_limit
     task automatic bus_access(input bit write, input logic [7:0] addr, input logic [31:0] data,
                               output logic [31:0] value, output bit done);
-        bit ready;
-        bit in_reset;
+        bit  ready;
+        bit  in_reset;
+        real start;
         bus_align();
+        start = $realtime;
         bus_sel   = 1'b1;
         bus_write = write;
         bus_addr  = addr;
@@ -150,6 +168,9 @@ module coder_bench #(
             #(bus_skew);
             bus_drive_time = $realtime;
             done = ready && !in_reset;
+            if (!done && !in_reset && $realtime - start > access_limit)
+                stop_run($sformatf("bus stalled: %s of register %02h with bus_ready low for %0.1f ns",
+                                   write ? "write" : "read", addr, $realtime - start));
         end
         bus_sel = 1'b0;
     endtask
@@ -172,15 +193,25 @@ module coder_bench #(
             fail($sformatf("register %02h reads %08h, expected %08h under mask %08h", addr, value, want, mask));
     endtask
 
+    // Poll COMMAND until the command in flight has completed
+    task automatic wait_command(input int opcode);
+        logic [31:0] value;
+        real start;
+        start = $realtime;
+        value = 32'h1;
+        while (value[0] === 1'b1 && bus_rst_n) begin
+            if ($realtime - start > access_limit)
+                stop_run($sformatf("command %0d still running after %0.1f ns", opcode, $realtime - start));
+            bus_read_word(ADDR_COMMAND, value);
+        end
+    endtask
+
     // Run one command and wait for its result
     task automatic run_command(input int opcode, input int index, input int length, output logic [31:0] result);
-        logic [31:0] value;
         bus_write_word(ADDR_INDEX, index);
         bus_write_word(ADDR_LENGTH, length);
         bus_write_word(ADDR_COMMAND, opcode);
-        value = 32'h1;
-        while (value[0] === 1'b1 && bus_rst_n)
-            bus_read_word(ADDR_COMMAND, value);
+        wait_command(opcode);
         bus_read_word(ADDR_RESULT, result);
     endtask
 
@@ -258,8 +289,12 @@ module coder_bench #(
 
     // Load the lengths, build the table and check the build's result
     task automatic program_table();
-        logic [31:0] result;
         draw_lengths();
+        load_table();
+    endtask
+
+    task automatic load_table();
+        logic [31:0] result;
         model_codes();
         for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
             bus_write_word(ADDR_INDEX, symbol);
@@ -272,6 +307,10 @@ module coder_bench #(
         table_valid = 1'b1;
         $display("[%0t] table built, %0d literals coded", $realtime, used_literal.size());
     endtask
+
+    function automatic logic [31:0] table_entry(input int symbol);
+        return (32'(code_length[symbol]) << 16) | 32'(code_value[symbol]);
+    endfunction
 
     task automatic check_entries(input int samples);
         for (int count = 0; count < samples; count++) begin
@@ -333,9 +372,11 @@ module coder_bench #(
 
     // Draw a block with runs of every class
     task automatic draw_block();
-        int size;
+        draw_runs(($urandom_range(0, 7) == 0) ? $urandom_range(1, 3) : $urandom_range(10, 160));
+    endtask
+
+    task automatic draw_runs(input int size);
         symbols.delete();
-        size = ($urandom_range(0, 7) == 0) ? $urandom_range(1, 3) : $urandom_range(10, 160);
         while (symbols.size() < size) begin
             int symbol;
             int run;
@@ -353,11 +394,16 @@ module coder_bench #(
     // Send one block, closing it with in_last. Its words are expected from
     // the start, because the first ones leave before the block ends.
     task automatic send_block(output bit aborted);
-        int accepted_count;
         draw_block();
+        send_symbols(aborted);
+    endtask
+
+    task automatic send_symbols(output bit aborted);
+        int accepted_count;
         model_block();
         aborted = 1'b0;
         accepted_count = 0;
+        block_symbols = 0;
         coder_align();
         for (int index = 0; index < symbols.size() && !aborted; index++) begin
             bit accepted;
@@ -373,8 +419,13 @@ module coder_bench #(
                 #(coder_skew);
                 coder_drive_time = $realtime;
             end
-            if (accepted)
+            if (accepted) begin
                 accepted_count++;
+                block_symbols++;
+                if (block_symbols == 1)
+                    first_symbol_cycle = coder_cycle;
+                last_symbol_cycle = coder_cycle;
+            end
             if (accepted && first_input_cycle < 0)
                 first_input_cycle = coder_cycle;
         end
@@ -515,9 +566,13 @@ module coder_bench #(
 
     // Wait for every word to leave
     task automatic drain();
-        int idle;
+        int  idle;
+        real start;
         idle = 0;
+        start = $realtime;
         while (idle < 100) begin
+            if ($realtime - start > access_limit)
+                stop_run($sformatf("output stalled with %0d words expected", expected.size()));
             @(posedge coder_clk);
             idle = (expected.size() == 0 && !out_valid) ? idle + 1 : 0;
         end
@@ -542,6 +597,90 @@ module coder_bench #(
         if (result !== 0)
             fail($sformatf("end code count reads %0d after the clear", result));
         $display("[%0t] histogram checked and cleared", $realtime);
+    endtask
+
+    // Hold a block open with ENABLE 0, write two READ_ENTRY commands inside
+    // it, the second while the first is still in flight, then set ENABLE
+    // again
+    task automatic pause_block();
+        int  held;
+        int  first_symbol;
+        int  second_symbol;
+        real start;
+
+        // Clear ENABLE after the second symbol
+        wait (block_symbols >= 2);
+        bus_write_word(ADDR_CONTROL, 32'h0);
+        repeat (8) @(posedge coder_clk);
+        held = block_symbols;
+        $display("[%0t] ENABLE cleared after %0d of %0d symbols", $realtime, held, symbols.size());
+        if (held >= symbols.size())
+            fail("block closed before ENABLE fell");
+
+        // Write both commands, changing INDEX between them
+        first_symbol  = used_literal[$urandom_range(0, used_literal.size() - 1)];
+        second_symbol = $urandom_range(LITERALS, END_CODE);
+        bus_write_word(ADDR_INDEX, first_symbol);
+        bus_write_word(ADDR_COMMAND, OP_READ_ENTRY);
+        bus_expect(ADDR_COMMAND, 32'h1, 32'h1);
+        bus_write_word(ADDR_INDEX, second_symbol);
+        start = $realtime;
+        bus_write_word(ADDR_COMMAND, OP_READ_ENTRY);
+        $display("[%0t] second COMMAND write held for %0d bus cycles", $realtime,
+                 $rtoi(($realtime - start) / bus_period + 0.5) - 1);
+
+        // Check both answers, the first before the second command completes
+        bus_expect(ADDR_RESULT, 32'hffff_ffff, table_entry(first_symbol));
+        wait_command(OP_READ_ENTRY);
+        bus_expect(ADDR_RESULT, 32'hffff_ffff, table_entry(second_symbol));
+        if (block_symbols != held)
+            fail($sformatf("%0d symbols taken with ENABLE 0", block_symbols - held));
+        $display("[%0t] entries %0d and %0d read inside the block", $realtime, first_symbol, second_symbol);
+
+        // Resume the block and wait for its last symbol
+        bus_write_word(ADDR_CONTROL, 32'h1);
+        start = $realtime;
+        while (block_symbols < symbols.size()) begin
+            if ($realtime - start > access_limit)
+                stop_run($sformatf("block held at symbol %0d of %0d after ENABLE was set", block_symbols,
+                                   symbols.size()));
+            @(posedge coder_clk);
+        end
+        $display("[%0t] block resumed and closed", $realtime);
+    endtask
+
+    // Send a block of one-symbol runs of two literals coded with the given
+    // length, and check that it goes at one symbol a cycle
+    task automatic short_runs(input int bits);
+        int first_literal;
+        int second_literal;
+        int cycles;
+        bit aborted;
+
+        // Code the two literals and the end symbol alone
+        for (int symbol = 0; symbol < SYMBOLS; symbol++)
+            code_length[symbol] = 0;
+        first_literal  = $urandom_range(0, LITERALS - 1);
+        second_literal = (first_literal + $urandom_range(1, LITERALS - 1)) % LITERALS;
+        code_length[first_literal]  = bits;
+        code_length[second_literal] = bits;
+        code_length[END_CODE]       = bits;
+        used_literal.delete();
+        used_literal.push_back(first_literal);
+        used_literal.push_back(second_literal);
+        load_table();
+
+        // Alternate the literals, so that every run is one symbol long
+        symbols.delete();
+        for (int index = 0; index < 3000; index++)
+            symbols.push_back((index % 2 == 0) ? first_literal : second_literal);
+        send_symbols(aborted);
+        cycles = last_symbol_cycle - first_symbol_cycle + 1;
+        $display("FIGURE code length %0d: %0d symbols in %0d cycles, %0.3f symbols a cycle", bits,
+                 symbols.size(), cycles, real'(symbols.size()) / cycles);
+        if (cycles != symbols.size())
+            fail($sformatf("%0d symbols of %0d bits took %0d cycles", symbols.size(), bits, cycles));
+        drain();
     endtask
 
     // Watchdog
@@ -570,10 +709,16 @@ module coder_bench #(
         coder_skew = 0.2 * coder_period;
         bus_skew   = 0.2 * bus_period;
         slower     = (coder_period > bus_period) ? coder_period : bus_period;
+
+        // Stop a run after about 8 us without progress. A build takes about
+        // 1,300 coder cycles, and the longest wait of the runs, a command
+        // behind a build or a block, is near 1.1 us.
+        access_limit = 10000.0 * coder_period + 100.0 * bus_period;
+
         $display("test %s seed %0d coder period %0.3f ns bus period %0.3f ns", test_name, seed, coder_period, bus_period);
         draw_seed = seed;
         void'($urandom(draw_seed));
-        stalls = test_name != "workload";
+        stalls = test_name != "workload" && test_name != "short_runs";
 
         // Start the clocks once the periods are known
         fork
@@ -589,6 +734,9 @@ module coder_bench #(
         first_input_cycle  = -1;
         last_output_cycle  = 0;
         coder_cycle        = 0;
+        block_symbols      = 0;
+        first_symbol_cycle = 0;
+        last_symbol_cycle  = 0;
         offer_now          = 1'b0;
         ready_now          = 1'b0;
         table_valid        = 1'b0;
@@ -708,6 +856,23 @@ module coder_bench #(
                     send_block(aborted);
                 bus_reset();
             join
+        end else if (test_name == "paused_block") begin
+            bus_write_word(ADDR_CONTROL, 32'h1);
+            send_block(aborted);
+            draw_runs($urandom_range(100, 400));
+            block_symbols = 0;
+            fork
+                send_symbols(aborted);
+                pause_block();
+            join
+            send_block(aborted);
+        end else if (test_name == "short_runs") begin
+            bus_write_word(ADDR_CONTROL, 32'h1);
+            short_runs(2);
+            short_runs(4);
+            short_runs(8);
+            short_runs(12);
+            short_runs(MAX_CODE_BITS);
         end else begin
             fail({"unknown test ", test_name});
         end
