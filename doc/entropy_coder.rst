@@ -695,9 +695,18 @@ the canonical codes and the words of every block, and every word and
        it a bus write and reads and both stream ports in use, and a command
        whose result must be its own; with an odd seed the reset lands while a
        build runs in the coder domain
+   * - ``paused_block``
+     - ``ENABLE`` cleared inside a block, two ``COMMAND`` writes there, the
+       second while the first is still running, each ``RESULT`` its own,
+       no symbol taken until ``ENABLE`` is set again, and the block closed
+   * - ``short_runs``
+     - 3,000 one-symbol runs with ``in_valid`` and ``out_ready`` high, at
+       code lengths of 2, 4, 8, 12 and 15 bits, taking one cycle a symbol
 
 Throughout every run, the bench fails if ``in_ready`` or ``out_valid`` is not
 low at any ``coder_clk`` edge from the third after ``coder_rst_n`` falls,
 which is the first edge at which the coder domain is in reset, and likewise
-for ``bus_ready`` and ``bus_rst_n``. Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a
-watchdog fails any run that has not finished after 600 us of simulated time.
+for ``bus_ready`` and ``bus_rst_n``. A bus access or a wait for the coder
+that makes no progress for about 8 us fails the run and names what stalled.
+Every run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog fails any
+run that has not finished after 600 us of simulated time.
