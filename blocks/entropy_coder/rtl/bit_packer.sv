@@ -18,6 +18,8 @@ module bit_packer #(
 
     output logic                    word_push,
     input  logic                    word_room,
+    input  logic                    room_ahead,
+    output logic                    sure_take,
     output logic [WORD_BITS-1:0]    word_data,
     output logic                    word_last
 );
@@ -40,6 +42,11 @@ module bit_packer #(
     assign word_last  = closing && fill == FILL_BITS'(WORD_BITS);
     assign base       = word_push ? fill - FILL_BITS'(WORD_BITS) : fill;
     assign token_take = token_valid && !closing && base < FILL_BITS'(WORD_BITS);
+
+    // Take that is certain from registers alone: with the room ahead, a full
+    // word leaves at this edge whenever one is held.
+    assign sure_take = token_valid && !closing
+                     && (fill < FILL_BITS'(WORD_BITS) || (fill < FILL_BITS'(2 * WORD_BITS) && room_ahead));
 
     assign kept    = word_push ? accumulator << WORD_BITS : accumulator;
     assign shifted = {token_bits, (ACCUMULATOR_BITS-TOKEN_BITS)'(0)} >> base;

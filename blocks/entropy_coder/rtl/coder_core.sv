@@ -31,6 +31,7 @@ module coder_core #(
 
     output logic                    word_push,
     input  logic                    word_room,
+    input  logic                    room_ahead,
     output logic [WORD_BITS-1:0]    word_data,
     output logic                    word_last,
 
@@ -106,11 +107,14 @@ module coder_core #(
 
     // Issue a lookup only when the token FIFO has room for every token in
     // flight, because the macro pipeline does not stall. The entry that the
-    // packer frees at this edge counts as room.
+    // packer surely frees at this edge counts as room. The exact take waits
+    // on the output FIFO's half-rate read pointer, which is too late for the
+    // lookup and the histogram.
     logic [$clog2(TOKEN_DEPTH):0] in_flight;
     logic                         packer_take;
+    logic                         packer_sure_take;
 
-    assign token_take = token_valid && (32'(in_flight) < TOKEN_DEPTH || packer_take);
+    assign token_take = token_valid && (32'(in_flight) < TOKEN_DEPTH || packer_sure_take);
 
     always_ff @(posedge clk) begin
         if (rst)
@@ -281,6 +285,8 @@ module coder_core #(
         .idle         (packer_idle),
         .word_push    (word_push),
         .word_room    (word_room),
+        .room_ahead   (room_ahead),
+        .sure_take    (packer_sure_take),
         .word_data    (word_data),
         .word_last    (word_last)
     );

@@ -191,6 +191,7 @@ module entropy_coder #(
     // Coder
     logic                 word_push;
     logic                 word_room;
+    logic                 word_room_ahead;
     logic [WORD_BITS-1:0] word_data;
     logic                 word_last;
 
@@ -212,6 +213,7 @@ module entropy_coder #(
         .in_last          (in_last),
         .word_push        (word_push),
         .word_room        (word_room),
+        .room_ahead       (word_room_ahead),
         .word_data        (word_data),
         .word_last        (word_last),
         .command_pending  (command_pending),
@@ -228,16 +230,17 @@ module entropy_coder #(
         .WIDTH (WORD_BITS + 1),
         .DEPTH (OUTPUT_DEPTH)
     ) u_output (
-        .clk       (coder_gclk),
-        .rst       (coder_rst),
-        .phase     (~out_phase),
-        .push      (word_push),
-        .push_data ({word_last, word_data}),
-        .room      (word_room),
-        .half_clk  (half_gclk),
-        .out_valid (out_valid),
-        .out_ready (out_ready),
-        .out_data  ({out_last, out_data})
+        .clk        (coder_gclk),
+        .rst        (coder_rst),
+        .phase      (~out_phase),
+        .push       (word_push),
+        .push_data  ({word_last, word_data}),
+        .room       (word_room),
+        .room_ahead (word_room_ahead),
+        .half_clk   (half_gclk),
+        .out_valid  (out_valid),
+        .out_ready  (out_ready),
+        .out_data   ({out_last, out_data})
     );
 
 endmodule

@@ -12,6 +12,7 @@ module output_fifo #(
     input  logic             push,
     input  logic [WIDTH-1:0] push_data,
     output logic             room,
+    output logic             room_ahead,
 
     // half-rate side
     input  logic             half_clk,
@@ -45,6 +46,16 @@ module output_fifo #(
     end
 
     assign room = ~rst && (write_pointer - read_pointer) != (POINTER_BITS+1)'(DEPTH);
+
+    // Register a room that holds through the next cycle whatever this cycle
+    // pushes, so that the lookup's credit never waits on the half-rate read
+    // pointer in the same cycle.
+    always_ff @(posedge clk) begin
+        if (rst)
+            room_ahead <= 1'b0;
+        else
+            room_ahead <= (write_pointer - read_pointer) < (POINTER_BITS+1)'(DEPTH - 1);
+    end
 
     // Publish the write pointer and the reset only at coder edges where the
     // half-rate clock falls (phase high), so that the half-rate registers
