@@ -565,11 +565,11 @@ Parameters
      - words in the output FIFO, a power of two
    * - ``SCAN_CHAINS``
      - 18
-     - scan ports, 196 or 197 flops a chain
+     - scan ports, 196 or 197 flops a chain in the chain spec
 
 The symbol is 8 bits wide, because each table SRAM (``fakeram7_256x32``)
 holds 256 entries. The histogram is the largest part of the block: it holds
-``SYMBOLS * COUNT_BITS`` flops (2,120 of the 3,541), each with its write
+``SYMBOLS * COUNT_BITS`` flops (2,120 of the 3,542), each with its write
 enable and a leaf of a 265-way read mux, which the increments and the bus
 share, because the bus reads only while no lookup runs.
 
@@ -595,8 +595,8 @@ stage, which puts the entropy coder near 25,000 routed cells.
      - Clock gates
      - SRAMs
    * - ``entropy_coder``
-     - 22,783
-     - 3,509
+     - 23,328
+     - 3,510
      - 32
      - 1
      - 2

@@ -601,3 +601,15 @@ on scan paths, 9 of them port buffers.
     entropy coder's global route in the run of commit 31cef77. The check
     now leaves comment lines out, and the three freeze manifests were
     written again for that file alone.
+37. The entropy coder's baseline does not run the stock setup repair, so it
+    misses the requirement that a baseline be the best that the stock flow
+    gives with its own repair steps on, never weakened. Its flow sets
+    `TNS_END_PERCENT = 0`, so that `repair_timing` works on the worst
+    failing endpoint alone, and `SKIP_LAST_GASP = 1`, which skips the
+    repair's last-gasp phase; the stock values are 100 and 0. With the stock
+    values the tree stage's setup repair had not ended after 98 minutes
+    (E2, 840 ps), about three hours (E4, 822 ps) and an hour (E12, 814 ps),
+    each on more than 2,000 failing endpoints
+    (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
+    settings as the baseline, so both branches are judged alike, but the
+    bars are against a weaker baseline than the stock flow's own.
