@@ -608,13 +608,14 @@ cores into ``build/entropy_coder/common`` and prints the counts.
 Coder period
 ~~~~~~~~~~~~
 
-The baseline's period must put its functional setup WNS at the slow corner between 5% and 10% of the period below
-zero. The first estimate, 700 ps, is described below. The stock flow missed it
-by far more than the estimate allowed, and the period was moved to 840 ps
-from that reading and then, over the later attempts, to 814 ps, where E10
-read 6.0% and E13, the baseline with each corner timed in a mode of its own,
-reads 8.2%. The record "Entropy coder baseline attempts" gives every run and
-the arithmetic.
+The baseline's period must put its functional setup WNS at the slow corner
+between 5% and 10% of the period below zero. The first estimate, 700 ps, is
+described below. The stock flow missed it by far more than the estimate
+allowed, and the period was moved to 840 ps from that reading and then, over
+the later attempts, to 814 ps, where E10 read 6.0% and E13, with each corner
+timed in a mode of its own, 8.2%. E14, the same flow on the RTL after its
+last fixes, has no sign-off figure yet. The record "Entropy coder baseline
+attempts" gives every run and the arithmetic.
 
 The first estimate came from timing the synthesized netlist in OpenSTA with ideal
 clocks and no wires at the slow corner, in the functional mode of the block's

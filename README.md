@@ -51,11 +51,12 @@ on the tool branch beside the planted faults and the comparison of both
 branches' trees, and last the ECO's tests (a new cell on a clock wire, and a
 net retried after DRT-1231) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit c0ccacb with an empty HOME passed in 29 min 37 s
-beside the last stages of both full-size runs (966 tests passed and 2
-expected failures, the flow, the close, the scan checks, sign-off's
-constraint checks, 4 of 4 planted faults caught, the tree comparison, the
-replay check and the ECO's tests). On commit febb3e1, with no full-size
+clean clone of commit 39bdd53 with an empty HOME passed in 53 min 30 s
+beside the entropy coder's full-size run (both blocks' benches, 966 tests
+passed and 2 expected failures, the flow, the close, the scan checks,
+sign-off's constraint checks, 4 of 4 planted faults caught, the tree
+comparison, the replay check and the ECO's tests). On commit c0ccacb, beside
+the last stages of both full-size runs, it took 29 min 37 s. On commit febb3e1, with no full-size
 flow beside it, it took 18 min 40 s. On commit 37e9fa4 it took 31 min 45 s beside
 three full-size flows on the same 15 cores.
 
@@ -180,8 +181,9 @@ groups pass.
 | chains trace, flush, length | 24 chains, largest length error 1 | all pass | yes |
 | logic equivalence | pass | pass | yes |
 
-`make full BLOCK=entropy_coder` of the same commit rebuilt E13 to its
-frozen figures and met 15 of the 18 bars
+The entropy coder's figures below are of the RTL before its two fixes
+(known issue 38). `make full BLOCK=entropy_coder` of the same commit
+rebuilt E13 to its frozen figures and met 15 of the 18 bars
 (`runs/entropy_coder/second_release_run2.md`). It was resumed in its clone
 twice, after the corner modes' check stopped its tool branch's global route
 on a time stamp (known issue 36) and after its tool branch's detailed route
@@ -238,8 +240,17 @@ The parts of the second release:
 | new SE loads on the enable tree's branches | yes | `tests/spec/test_spec_enable_branch.py`; both full-size stitches of commit 31cef77 |
 | an ECO started again in a new session after DRT-1231 | yes | `tests/unit/test_eco_retry.py`, `tests/eco/test_retried_net.py`; met no DRT-1231 at full size |
 
-The entropy coder's baseline is now E13, E10's flow with each corner timed
-in a mode of its own, frozen at commit 37e9fa4
+The entropy coder's RTL changed after these runs. A command written inside
+a block while `ENABLE` is 0 now runs there, so a second `COMMAND` write no
+longer stalls the bus for good, and one-symbol runs go at one symbol a
+cycle, with one more flop in the output FIFO (3,542 scan flops). Its new
+baseline E14 is E13's flow on that RTL, frozen at commit bb45e72
+(`runs/entropy_coder/baseline_e14.md`). E14 and the tool's run on it have
+not ended (known issue 38), so the block's bars are not yet judged against
+it.
+
+The entropy coder's baseline before the RTL fixes was E13, E10's flow with
+each corner timed in a mode of its own, frozen at commit 37e9fa4
 (`runs/entropy_coder/baseline_e13.md`). Sign-off reads functional setup at SS
 of -66.4 ps (8.2% of 814 ps, TNS -76.6 ns on 2,161 endpoints), functional
 hold of +27.7, +16.8 and +3.0 ps at SS, TT and FF (E10: -3.4, -3.6, -8.0),
@@ -609,7 +620,21 @@ on scan paths, 9 of them port buffers.
     repair's last-gasp phase; the stock values are 100 and 0. With the stock
     values the tree stage's setup repair had not ended after 98 minutes
     (E2, 840 ps), about three hours (E4, 822 ps) and an hour (E12, 814 ps),
-    each on more than 2,000 failing endpoints
-    (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
+    each on more than 2,000 failing endpoints, and E15, on the netlist of
+    the fixed RTL, was stopped by hand after 62 minutes to give its cores to
+    E14's run (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
     settings as the baseline, so both branches are judged alike, but the
     bars are against a weaker baseline than the stock flow's own.
+38. The entropy coder's RTL fixes (a command inside a block while `ENABLE`
+    is 0, and the lookup's credit for one-symbol runs) change the layout,
+    so E13 and the tool's run of commit 31cef77 no longer describe the
+    block. The new baseline E14 is frozen at commit bb45e72, but its
+    `make full` had not ended at the last stop: the tree stage's setup
+    repair took 198 minutes on the baseline and 132 on the tool's branch,
+    against about 15 on E13, and the baseline was in global route while
+    the tool's close ran (`runs/entropy_coder/baseline_e14.md`). E14's
+    sign-off figures, its noise run and the tool's bars on it are open.
+    The first credit fix, which counted the packer's take in the same
+    cycle, put -263.3 ps on the histogram's enables before the tree
+    stage's repair, through the output FIFO's half-rate read pointer; the
+    fix that stays counts only a take that registers make certain.

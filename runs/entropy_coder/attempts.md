@@ -397,6 +397,23 @@ without the last-gasp phase. Its tree stage took 19.9 minutes, and the
 repair ended at -41.2 ps with 244 hold buffers. E13 is the baseline; its
 figures are in `baseline_e13.md`.
 
+## E14 and E15, 814 ps, the fixed RTL
+
+The coder's RTL changed after E13 in two places (record "Entropy coder
+baseline E14"), so the baseline was built again at 814 ps. E14 keeps E13's
+repair on the worst endpoint without the last-gasp phase. E15 ran beside it,
+at the lowest priority, from the same netlist and placed database with the
+stock repair on every endpoint and its last-gasp phase.
+
+Both tree stages started at a worst slack of -233.2 ps on 2,759 failing
+endpoints. E15 was paused for 15 minutes while a netlist variant was placed
+beside it, and it was stopped by hand after 62 minutes, at iteration 160 and
+-73.8 ps with every endpoint still on its list, to give its cores to E14's
+run. E14's repair was at iteration 260 and -62.4 ps at the same time.
+
+    [INFO RSZ-0099] Repairing 2759 out of 2759 (100.00%) violating endpoints...
+         160* |       0 |     132 |       22 |      2 |    12 |    +0.1% |  -73.772 |   -13091.2 |  -138023.2 |   2759 | u_core.u_histogram.literal_count\[638\]$_SDFFE_PP0P_/D
+
 ## Problems
 
 - E2 did not finish: the tree stage's setup repair ran for more than 98
