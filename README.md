@@ -631,7 +631,7 @@ on scan paths, 9 of them port buffers.
     block. The new baseline E14 is frozen at commit bb45e72, but its
     `make full` had not ended at the last stop: the tree stage's setup
     repair took 198 minutes on the baseline and 132 on the tool's branch,
-    against about 15 on E13, and the baseline was in global route while
+    against about 15 on E13, and the baseline was in detailed route while
     the tool's close ran (`runs/entropy_coder/baseline_e14.md`). E14's
     sign-off figures, its noise run and the tool's bars on it are open.
     The first credit fix, which counted the packer's take in the same

@@ -92,9 +92,9 @@ figures yet, and the tool's bars on it are not judged.
 | tree stage (minutes) | 198.0 | 132.0 |
 | tree stage's setup repair | 11,412 s, ended at -34.5 ps | 7,467 s, 519 iterations, ended at -39.4 ps |
 | hold buffers of the tree stage | 220 | 227 |
-| global route (minutes) | running at the stop | 40.7 |
-| detailed route (minutes) | | 44.1 |
-| close | | running at the stop (round 1: 1,268 edits, no unfixed hop) |
+| global route (minutes) | 64.3 | 40.7 |
+| detailed route (minutes) | running at the stop | 44.1 |
+| close | | in ECO 1's detailed route at the stop (round 1: 1,268 edits, no unfixed hop) |
 
 The tree stage's setup repair, on the worst endpoint alone, took 2 to 3
 hours here against about 15 minutes on E13, with both branches, the test
@@ -110,7 +110,7 @@ against 196 and 197), with two lockup latches.
 
 ## Not run
 
-The baseline's global and detailed route, its sign-off and scan checks, the
+The baseline's detailed route and the stages after it, its sign-off and scan checks, the
 tool's close, finish and sign-off, the empty-edit ECO and `make compare`.
 `make full BLOCK=entropy_coder` redoes only the stages whose inputs changed,
 so a build folder that kept these stages resumes from them.
