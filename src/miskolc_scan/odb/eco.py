@@ -85,6 +85,34 @@ def nets_of_pins(block, pins):
     return names
 
 
+def retry_nets(block, pins, clocks=()):
+    """Nets whose wires an ECO attempt after DRT-1231 on pins destroys as well.
+
+    These are the pins' own nets and, for a pin of a macro, the signal nets
+    of every other pin of that macro, apart from the nets in clocks, which
+    the ECO holds. The router stops on a macro pin whose old wire ends on
+    the pin's shape inside a routing window that holds none of the pin's
+    access points. With only that pin's net rerouted, the next attempt
+    stops on the next pin of the same macro edge, a whole session each,
+    while a net routed again in the session reaches its pins at the
+    session's own access points.
+    """
+    names = nets_of_pins(block, pins)
+    for pin in pins:
+        inst_name, _, _ = pin.rpartition("/")
+        inst = block.findInst(inst_name) if inst_name else None
+        if inst is None or not inst.getMaster().isBlock():
+            continue
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if (net is None or net.isSpecial() or net.getName() in clocks or net.getSigType() in SUPPLY
+                    or iterm.getMTerm().getSigType() in SUPPLY):
+                continue
+            if net.getName() not in names:
+                names.append(net.getName())
+    return names
+
+
 # new cells clear of clock wires
 
 def checked_layers(master):
@@ -235,14 +263,14 @@ def detailed_route(design, drc_report):
     return ok, design.evalTclString("utl::teeStringEnd")
 
 
-def route_or_stop(design, block, drc_report, no_access, when="", rerouted=()):
+def route_or_stop(design, block, drc_report, no_access, when="", rerouted=(), clocks=()):
     """Run detailed_route, or end the session with StepError when it stops.
 
-    On a stop with DRT-1231 the pins and those of their nets that this
-    attempt did not reroute already are written to the file no_access
-    first, for the caller that starts the ECO again. A net rerouted already
-    is left out, because a new attempt with the same inputs would stop on
-    the same pin.
+    On a stop with DRT-1231 the pins, and the nets of retry_nets for them
+    that this attempt did not reroute already, are written to the file
+    no_access first, for the caller that starts the ECO again. A net
+    rerouted already is left out, because a new attempt with the same
+    inputs would stop on the same pin.
     """
     ok, text = detailed_route(design, drc_report)
     if ok:
@@ -250,7 +278,7 @@ def route_or_stop(design, block, drc_report, no_access, when="", rerouted=()):
     pins = pins_without_access(text)
     if pins and no_access:
         done = set(rerouted)
-        nets = [name for name in nets_of_pins(block, pins) if name not in done]
+        nets = [name for name in retry_nets(block, pins, clocks) if name not in done]
 
         # one pin on rerouted nets alone would stop the next attempt again
         if any(set(nets_of_pins(block, [pin])) <= done for pin in pins):
@@ -415,7 +443,7 @@ def main(job):
     timer.start("detailed routing")
     if os.path.exists(drc_report):
         os.remove(drc_report)
-    route_or_stop(design, block, drc_report, job.get("no_access"), rerouted=reroute)
+    route_or_stop(design, block, drc_report, job.get("no_access"), rerouted=reroute, clocks=clocks)
 
     # Violations that the router leaves often sit on nets beside the touched
     # ones. Their wires are destroyed and routed again, except those of the
@@ -435,7 +463,8 @@ def main(job):
         if not destroyed_again:
             break
         drc_retried += destroyed_again
-        route_or_stop(design, block, drc_report, job.get("no_access"), "while routing DRC nets again", reroute)
+        route_or_stop(design, block, drc_report, job.get("no_access"), "while routing DRC nets again", reroute,
+                      clocks)
         progress("%d DRC violations after routing %d nets again" % (drc_count(drc_report), len(destroyed_again)))
 
     timer.start("giving %d fixed clock nets back their own wires" % len(held))
