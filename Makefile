@@ -64,8 +64,9 @@ tool-close:
 e2e-replay:
 	$(PYTHON) -m pytest -v tests/flow/test_replay_lite.py
 
-# ECO tests on the routed reduced block: a new cell on a clock wire, and a net
-# retried after DRT-1231
+# ECO tests: a new cell on a clock wire and a net retried after DRT-1231, on
+# the routed reduced block, and the nets that a retry takes, on a small macro
+# block
 eco-clock:
 	$(PYTHON) -m pytest -v -s tests/eco
 

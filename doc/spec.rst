@@ -1157,8 +1157,13 @@ route. The session in which the router stopped is not used again: a second
 violations beside the held clock nets. A stop with DRT-1231 while the
 violation nets are routed again starts the ECO again the same way. A pin
 whose nets the stopped attempt had rerouted already ends the ECO at once,
-because a new attempt with the same inputs would stop on the same pin. The
-nets of pins on new cells are looked up once the edits have made them. Violations that the router leaves are handled the same
+because a new attempt with the same inputs would stop on the same pin. A
+pin of a macro brings every signal net of that macro into the next attempt,
+apart from the clock nets that the ECO holds. The router stops on a macro
+pin whose old wire ends on the pin's shape in a routing window that holds
+none of its access points, and with one net rerouted per attempt it stopped
+on the next pin of the same macro edge each time. The nets of pins on new
+cells are looked up once the edits have made them. Violations that the router leaves are handled the same
 way: the wires of every signal net that the router's DRC report names as a
 source (``srcs: net:NAME``) are destroyed and routed again, up to two times,
 and the count that remains is reported. The block is then extracted with the

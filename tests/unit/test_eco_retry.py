@@ -390,12 +390,20 @@ class Term:
         return self.net
 
 
+class Master:
+    def isBlock(self):
+        return False
+
+
 class Inst:
     def __init__(self, pins):
         self.pins = pins
 
     def findITerm(self, name):
         return Term(self.pins[name]) if name in self.pins else None
+
+    def getMaster(self):
+        return Master()
 
 
 class Block:

@@ -48,8 +48,9 @@ reduced top and its netlist drop) beside the stock flow of the reduced image
 pipeline (its baseline through the tree stage and its tool branch to the
 end), and then runs `close`, the scan checks and sign-off's constraint checks
 on the tool branch beside the planted faults and the comparison of both
-branches' trees, and last the ECO's tests (a new cell on a clock wire, and a
-net retried after DRT-1231) beside the replay of the
+branches' trees, and last the ECO's tests (a new cell on a clock wire, a
+net retried after DRT-1231, and the nets that a retry takes after a stop on
+a macro pin) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
 clean clone of commit 39bdd53 with an empty HOME passed in 53 min 30 s
 beside the entropy coder's full-size run (both blocks' benches, 966 tests
