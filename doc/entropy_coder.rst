@@ -614,7 +614,7 @@ described below. The stock flow missed it by far more than the estimate
 allowed, and the period was moved to 840 ps from that reading and then, over
 the later attempts, to 814 ps, where E10 read 6.0% and E13, with each corner
 timed in a mode of its own, 8.2%. E14, the same flow on the RTL after its
-last fixes, has no sign-off figure yet. The record "Entropy coder baseline
+last fixes, read 6.1% (-49.9 ps). The record "Entropy coder baseline
 attempts" gives every run and the arithmetic.
 
 The first estimate came from timing the synthesized netlist in OpenSTA with ideal

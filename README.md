@@ -52,9 +52,9 @@ branches' trees, and last the ECO's tests (a new cell on a clock wire, a
 net retried after DRT-1231, and the nets that a retry takes after a stop on
 a macro pin) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit 39bdd53 with an empty HOME passed in 53 min 30 s
-beside the entropy coder's full-size run (both blocks' benches, 966 tests
-passed and 2 expected failures, the flow, the close, the scan checks,
+clean clone of commit 1c45edf with an empty HOME passed in 52 min 23 s
+beside the entropy coder's close on E14 (both blocks' benches, 966 tests
+passed and 2 expected failures, 16 ECO tests, the flow, the close, the scan checks,
 sign-off's constraint checks, 4 of 4 planted faults caught, the tree
 comparison, the replay check and the ECO's tests). On commit c0ccacb, beside
 the last stages of both full-size runs, it took 29 min 37 s. On commit febb3e1, with no full-size
@@ -239,16 +239,50 @@ The parts of the second release:
 | long new scan wires on elements with functional loads buffered at stitch | yes | `tests/spec/test_spec_scan_wire_isolation.py`; both full-size stitches of commit 968fe11 |
 | the netlist drop's baseline D1 frozen in a manifest of its own, checked by `make test` | yes | `blocks/image_pipeline/freeze_image_pipeline_drop.json`, `tests/unit/test_freeze.py` |
 | new SE loads on the enable tree's branches | yes | `tests/spec/test_spec_enable_branch.py`; both full-size stitches of commit 31cef77 |
-| an ECO started again in a new session after DRT-1231 | yes | `tests/unit/test_eco_retry.py`, `tests/eco/test_retried_net.py`; met no DRT-1231 at full size |
+| an ECO started again in a new session after DRT-1231, with every signal net of a macro after a stop on one of its pins | yes | `tests/unit/test_eco_retry.py`, `tests/eco/test_retried_net.py`, `tests/eco/test_retry_nets.py`; each ECO of the entropy coder's close on E14 (`runs/entropy_coder/e14_tool_run.md`) |
 
 The entropy coder's RTL changed after these runs. A command written inside
 a block while `ENABLE` is 0 now runs there, so a second `COMMAND` write no
 longer stalls the bus for good, and one-symbol runs go at one symbol a
 cycle, with one more flop in the output FIFO (3,542 scan flops). Its new
 baseline E14 is E13's flow on that RTL, frozen at commit bb45e72
-(`runs/entropy_coder/baseline_e14.md`). E14 and the tool's run on it have
-not ended (known issue 38), so the block's bars are not yet judged against
-it.
+(`runs/entropy_coder/baseline_e14.md`). Sign-off reads functional setup at
+SS of -49.9 ps (6.1% of 814 ps, TNS -62.3 ns on 2,305 endpoints),
+functional hold of +37.1 and +9.7 ps at SS and FF, 22,560 cells, 3,244.5
+um2, 97,419 um of wire, no DRC violation, the electrical check passed, and
+93 and 44 hold cells on scan paths, which sets the hold-cell bars at 65 and
+30.
+
+The tool's run on E14 met 14 of the 18 bars
+(`runs/entropy_coder/e14_tool_run.md`). Its baseline and its tool branch
+through detailed route ran at commit bb45e72, and the close, finish,
+sign-off, the empty-edit ECO and `make compare` at commit 93461fa, which
+changes only the ECO's retry after DRT-1231 (known issue 39). The block's
+current figures are these:
+
+| bar | tool result | pass when | met |
+|---|---|---|---|
+| shift hold on scan paths, SS (ps) | WNS 17.7, 0 violating | at least 0 | yes |
+| shift hold on scan paths, FF (ps) | WNS 4.8, 0 violating | at least 0 | yes |
+| shift hold, other shift-mode endpoints, SS (ps) | WNS 32.0, 0 violating | at least 32.9 | no |
+| shift hold, other shift-mode endpoints, FF (ps) | WNS 0.8, 0 violating | at least 0.5 | yes |
+| hold cells on scan paths, every added scan-only cell | 53 against 93 | at most 65 | yes |
+| hold cells on scan paths, hold repair and tool cells | 10 against 44 | at most 30 | yes |
+| functional setup, SS (ps) | WNS -63.2, TNS -92,406, 2,341 violating | at least -50.0 (E14: TNS -62,297, 2,305 violating) | no |
+| functional setup, FF (ps) | WNS 261.8, 0 violating | at least 269.5 | no |
+| functional hold, SS (ps) | WNS 40.4, 0 violating | at least 37.0 | yes |
+| functional hold, FF (ps) | WNS 9.4, 0 violating | at least 9.7 | no |
+| shift setup, SS (ps) | WNS 428.6, 0 violating | at least 223.2 | yes |
+| shift setup, FF (ps) | WNS 435.0, 0 violating | at least 353.7 | yes |
+| DRC violations | 0 | at most 0 | yes |
+| electrical violations (distinct pins) | 0 | at most 0 | yes |
+| total wirelength (um) | 95,789 | at most 97,426 | yes |
+| standard cell area (um2) | 3,237.4 | at most 3,309.3 | yes |
+| chains trace, flush, length | 18 chains, largest length error 1 | all pass | yes |
+| logic equivalence | pass | pass | yes |
+
+The hold cells on scan paths fell by 43% and 77%. The misses are known
+issue 38.
 
 The entropy coder's baseline before the RTL fixes was E13, E10's flow with
 each corner timed in a mode of its own, frozen at commit 37e9fa4
@@ -592,8 +626,8 @@ on scan paths, 9 of them port buffers.
     (`runs/image_pipeline/second_release_attempt.md`). An ECO now starts
     again from its input database in a new session after DRT-1231
     (`doc/spec.rst`, section ECO round), with unit tests and a test of the
-    real step with a retried net; no full-size ECO has met DRT-1231 since,
-    so that path has run at reduced size only.
+    real step with a retried net. The entropy coder's close on E14 met it
+    (known issue 39).
 35. A reading of the enable branches, the isolation count and the ECO's
     new session (design review rows 74 to 83) left these open. A block
     whose every SE pin comes through a gate has no branch, so the stitch
@@ -626,16 +660,24 @@ on scan paths, 9 of them port buffers.
     E14's run (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
     settings as the baseline, so both branches are judged alike, but the
     bars are against a weaker baseline than the stock flow's own.
-38. The entropy coder's RTL fixes (a command inside a block while `ENABLE`
-    is 0, and the lookup's credit for one-symbol runs) change the layout,
-    so E13 and the tool's run of commit 31cef77 no longer describe the
-    block. The new baseline E14 is frozen at commit bb45e72, but its
-    `make full` had not ended at the last stop: the tree stage's setup
-    repair took 198 minutes on the baseline and 132 on the tool's branch,
-    against about 15 on E13, and the baseline was in detailed route while
-    the tool's close ran (`runs/entropy_coder/baseline_e14.md`). E14's
-    sign-off figures, its noise run and the tool's bars on it are open.
-    The first credit fix, which counted the packer's take in the same
-    cycle, put -263.3 ps on the histogram's enables before the tree
-    stage's repair, through the output FIFO's half-rate read pointer; the
-    fix that stays counts only a take that registers make certain.
+38. The tool's run on E14 misses four bars
+    (`runs/entropy_coder/e14_tool_run.md`). Functional setup at SS reads
+    -63.2 ps against E14's -49.9 ps, on the same path from `u_core.u_tables.state[1]` into the histogram's
+    counters. It was set before the close: the tool's routed branch read
+    -63.0 ps in the flow's own report, and its tree stage's repair on the
+    worst endpoint ended at -39.4 ps against the baseline's -34.5 ps.
+    Functional setup at FF (261.8 against 269.5 ps), functional hold at FF
+    (9.4 against 9.7 ps) and shift hold on other shift-mode endpoints at SS
+    (32.0 against 32.9 ps) miss too, and were not traced to a stage. E13
+    and the tool's run of commit 31cef77 were laid out from the RTL before
+    its two fixes and no longer describe the block. The tree stage's setup
+    repair took 198 minutes on E14's baseline and 132 on the tool's branch,
+    against about 15 on E13, for a reason not yet found.
+39. Every ECO of the entropy coder's close on E14 stops once with DRT-1231
+    on the left-edge pins of `u_core.u_tables.u_aux_ram`, in the router's
+    first optimization iteration, and ends in a second session that
+    reroutes the macro's 74 signal nets. Before that rule, one net a session
+    was retried, and the first ECO stopped three times on successive pins
+    of the same edge. The nets that a session routes afresh stop the next
+    session on the same pins, so each ECO pays one more session (about 14
+    minutes here), and the cause inside the router is not fixed.

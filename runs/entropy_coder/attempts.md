@@ -411,6 +411,10 @@ beside it, and it was stopped by hand after 62 minutes, at iteration 160 and
 -73.8 ps with every endpoint still on its list, to give its cores to E14's
 run. E14's repair was at iteration 260 and -62.4 ps at the same time.
 
+E14's sign-off read functional setup at SS of -49.9 ps, 6.1% of 814 ps and
+inside the window, so the period stays (record "Entropy coder baseline
+E14").
+
     [INFO RSZ-0099] Repairing 2759 out of 2759 (100.00%) violating endpoints...
          160* |       0 |     132 |       22 |      2 |    12 |    +0.1% |  -73.772 |   -13091.2 |  -138023.2 |   2759 | u_core.u_histogram.literal_count\[638\]$_SDFFE_PP0P_/D
 

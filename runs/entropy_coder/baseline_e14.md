@@ -73,7 +73,7 @@ gives the count, and the driver's stock stitch check compares with it.
 any stage of E14 ran, and `make test` checks it. Later commits touch
 documents and records only.
 
-## Run so far
+## Run
 
 `make full BLOCK=entropy_coder` started from a clean clone of commit
 b34f3ff with build/ empty. After 14.6 minutes the driver's stock stitch
@@ -81,9 +81,10 @@ check stopped it (`the chain spec holds 3541 flops, the block 3542 scan
 flops`). The clone was brought to bb45e72, which gives the count in
 `block.yaml`, and `make full` started again there, keeping synthesis to
 detailed placement, whose inputs had not changed. It ran beside E15 for its
-first hour and beside the test command.
-It had not ended when the session had to stop, so E14 has no sign-off
-figures yet, and the tool's bars on it are not judged.
+first hour and beside the test command. The session stopped while the
+baseline was in detailed route, and the next one resumed the baseline in the
+same build folder with `make full-base`, which redid only the detailed route
+and the stages after it.
 
 | step | base | tool |
 |---|---|---|
@@ -93,24 +94,52 @@ figures yet, and the tool's bars on it are not judged.
 | tree stage's setup repair | 11,412 s, ended at -34.5 ps | 7,467 s, 519 iterations, ended at -39.4 ps |
 | hold buffers of the tree stage | 220 | 227 |
 | global route (minutes) | 64.3 | 40.7 |
-| detailed route (minutes) | running at the stop | 44.1 |
-| close | | in ECO 1's detailed route at the stop (round 1: 1,268 edits, no unfixed hop) |
+| detailed route (minutes) | 39.2 | 44.1 |
+| fill, final report, GDS and report (minutes) | 0.9, 8.3, 0.2, 2.8 | |
 
 The tree stage's setup repair, on the worst endpoint alone, took 2 to 3
 hours here against about 15 minutes on E13, with both branches, the test
 command and E15 sharing the 15 cores for most of it. Its per-iteration
 time, not its iteration count, grew; why is not known.
 
-The tool's routed branch, before its close, reads in the flow's own report
-(one corner a session): functional setup at SS -63.0 ps (7.7% of 814 ps,
-TNS -91.7 ns), functional hold +39.8 ps at SS and +9.5 ps at FF, shift hold
-+23.2 ps at SS, 22,550 standard cells, 3,242.6 um2, no router violation.
-The stitch ended every chain within one flop of its target (196 to 197
-against 196 and 197), with two lockup latches.
+## Figures
 
-## Not run
+Sign-off's figures (`make baseline-signoff`: timing, layout, crossings,
+structure and drc), read with `flow/baseline_figures.py`. Each cell gives
+WNS in ps, TNS in ns and the number of violating endpoints.
 
-The baseline's detailed route and the stages after it, its sign-off and scan checks, the
-tool's close, finish and sign-off, the empty-edit ECO and `make compare`.
-`make full BLOCK=entropy_coder` redoes only the stages whose inputs changed,
-so a build folder that kept these stages resumes from them.
+| figure | SS | TT | FF |
+|---|---|---|---|
+| functional setup | -49.9 / -62.30 / 2305 | +161.2 / 0.00 / 0 | +269.5 / 0.00 / 0 |
+| functional hold | +37.1 / 0.00 / 0 | +23.6 / 0.00 / 0 | +9.7 / 0.00 / 0 |
+| shift setup | +224.3 / 0.00 / 0 | +308.2 / 0.00 / 0 | +354.3 / 0.00 / 0 |
+| shift hold | +18.0 / 0.00 / 0 | +7.7 / 0.00 / 0 | +0.6 / 0.00 / 0 |
+
+| figure | E14 | E13 |
+|---|---|---|
+| functional setup at SS, WNS / TNS / violating | -49.9 ps / -62.3 ns / 2,305 | -66.4 ps / -76.6 ns / 2,161 |
+| functional hold, SS / TT / FF | +37.1 / +23.6 / +9.7 ps | +27.7 / +16.8 / +3.0 ps |
+| shift hold at FF, WNS / violating | +0.6 ps / 0 | -1.9 ps / 7 |
+| placed standard cells | 22,560 | 22,517 |
+| standard cell area (um2) | 3,244.5 | 3,205.7 |
+| total wirelength (um) | 97,419 | 98,146 |
+| DRC violations | 0 | 0 |
+| electrical check | 13 of 13 items passed | 13 of 13 items passed |
+| test clock port skew in shift mode at SS (limit 81.4 ps) | 77.3 ps | 83.9 ps |
+| scan checks' count, every added scan-only cell | 93 | 107 |
+| scan checks' second count, hold repair's own cells | 44 | 43 |
+
+The setup WNS at SS is 6.1% of 814 ps, inside the window of 5 to 10%, so the
+period stays. The hold-cell bars become at most 65 cells on the
+specification's count (53 buffers and 40 delay cells on scan paths) and at
+most 30 on the second.
+
+## What sign-off failed
+
+    fail setup/func/SS: -0.049881 ns (at least 0), u_core.u_tables.state[1]$_SDFFE_PN0P_/QN to u_core.u_histogram.literal_count[1927]$_SDFFE_PP0P_/D; 2305 of 7125 endpoints miss, by 62.3 ns in all
+
+The setup miss at SS is the intended one, from the table state into the
+histogram's counters as on E13. Every other group that ran passed, the port
+skew of the test clock among them. The scan checks' trace fails, as on
+every baseline, because the stock stitch keeps each tree and edge apart and
+leaves the dont-touch flops off its chains; the flush and the count pass.
