@@ -662,8 +662,8 @@ on scan paths, 9 of them port buffers.
     bars are against a weaker baseline than the stock flow's own.
 38. The tool's run on E14 misses four bars
     (`runs/entropy_coder/e14_tool_run.md`). Functional setup at SS reads
-    -63.2 ps against E14's -49.9 ps, on the same path from `u_core.u_tables.state[1]` into the histogram's
-    counters. It was set before the close: the tool's routed branch read
+    -63.2 ps against E14's -49.9 ps, on the same path from
+    `u_core.u_tables.state[1]` into the histogram's counters. It was set before the close: the tool's routed branch read
     -63.0 ps in the flow's own report, and its tree stage's repair on the
     worst endpoint ended at -39.4 ps against the baseline's -34.5 ps.
     Functional setup at FF (261.8 against 269.5 ps), functional hold at FF
