@@ -91,9 +91,20 @@ end, and at that point ``in_ready`` stays low until the command has finished.
 command completes. ``RESULT`` holds the answer of the last completed command.
 
 A command written while a block is open and ``ENABLE`` is 0 runs inside the
-block, once every symbol already taken has passed the table lookup. When you
-set ``ENABLE`` again, the block goes on with the tables as the commands left
-them, and ``in_ready`` stays low until a running command has finished.
+block, once every run closed before it has passed the table lookup and the
+bit packer has taken it. The run still open is looked up, and counted, when
+it closes, with the tables as the commands left them. The packer needs room in
+the output FIFO, so with the output stalled the command waits inside the block
+until ``out_ready`` lets words leave. From the command's arrival until it has
+finished, ``in_ready`` stays low, even if you set ``ENABLE`` again in that
+time, and the block then goes on with the tables as the commands left them.
+
+The coder keeps the order of the ``COMMAND`` write and a later ``CONTROL``
+write that sets ``ENABLE`` when the two writes are more than two ``coder_clk``
+periods apart, which any two bus writes are at the design file's clocks. If
+the coder sees ``ENABLE`` at 1 before the command arrives, the command waits
+for the block's end. With a faster ``bus_clk``, leave more than two
+``coder_clk`` periods between the two writes.
 
 .. list-table::
    :header-rows: 1
@@ -700,6 +711,12 @@ the canonical codes and the words of every block, and every word and
      - ``ENABLE`` cleared inside a block, two ``COMMAND`` writes there, the
        second while the first is still running, each ``RESULT`` its own,
        no symbol taken until ``ENABLE`` is set again, and the block closed
+   * - ``stalled_pause``
+     - ``ENABLE`` cleared inside a block while the output is stalled, a
+       ``WRITE_LENGTH`` that clears a literal's code, and ``ENABLE`` set again
+       0, 3 or 40 bus cycles later, before the output moves; the command must
+       complete inside the block, no symbol may be taken until it has, and
+       the words after the pause must use the new code
    * - ``short_runs``
      - 3,000 one-symbol runs with ``in_valid`` and ``out_ready`` high, at
        code lengths of 2, 4, 8, 12 and 15 bits, taking one cycle a symbol

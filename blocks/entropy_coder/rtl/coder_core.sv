@@ -52,7 +52,7 @@ module coder_core #(
     assign counting = control[1];
 
     // Run-length stage. A pending command closes the input at the next block
-    // boundary, and a running command keeps it closed, inside a block too.
+    // boundary, and a command inside a block keeps it closed until it has run.
     logic                   engine_busy;
     logic                   run_open;
     logic                   run_idle;
@@ -63,7 +63,9 @@ module coder_core #(
     logic [SYMBOL_BITS-1:0] token_symbol;
     logic [RUN_BITS-1:0]    token_repeats;
 
-    assign run_open = enable && !engine_busy && !(command_pending && run_idle);
+    logic paused_command;
+
+    assign run_open = enable && !engine_busy && !paused_command && !(command_pending && run_idle);
 
     run_length #(
         .SYMBOL_BITS (SYMBOL_BITS),
@@ -134,9 +136,19 @@ module coder_core #(
     logic [COUNT_BITS-1:0]  count_value;
 
     // A command runs between blocks once the packer is empty, or inside a
-    // block while ENABLE is 0, once every symbol taken has passed the lookup.
+    // block once the packer has taken every closed run.
     assign command_allowed = !token_valid && in_flight == '0
-                           && ((run_idle && packer_idle) || (!enable && !run_idle && !run_ending));
+                           && ((run_idle && packer_idle)
+                               || ((!enable || paused_command) && !run_idle && !run_ending));
+
+    // Hold a command seen inside a block with ENABLE at 0 until it starts.
+    // A stalled output keeps it waiting, and ENABLE may return meanwhile.
+    always_ff @(posedge clk) begin
+        if (rst || command_start || !command_pending)
+            paused_command <= 1'b0;
+        else if (!enable && !engine_busy && !run_idle && !run_ending)
+            paused_command <= 1'b1;
+    end
 
     code_tables #(
         .SYMBOL_BITS   (SYMBOL_BITS),

@@ -216,7 +216,7 @@ module coder_bench #(
     endtask
 
     // Draw code lengths that form a prefix code, with some literals unused
-    task automatic draw_lengths();
+    task automatic draw_lengths(input bit every_literal = 1'b0);
         int used;
         int start;
         int kraft;
@@ -226,6 +226,9 @@ module coder_bench #(
         used = $urandom_range(12, LITERALS);
         for (int count = 0; count < used; count++)
             code_length[$urandom_range(0, LITERALS - 1)] = 1;
+        if (every_literal)
+            for (int symbol = 0; symbol < LITERALS; symbol++)
+                code_length[symbol] = 1;
         for (int symbol = LITERALS; symbol < SYMBOLS; symbol++)
             code_length[symbol] = 1;
         used = 0;
@@ -288,8 +291,8 @@ module coder_bench #(
     endtask
 
     // Load the lengths, build the table and check the build's result
-    task automatic program_table();
-        draw_lengths();
+    task automatic program_table(input bit every_literal = 1'b0);
+        draw_lengths(every_literal);
         load_table();
     endtask
 
@@ -328,6 +331,12 @@ module coder_bench #(
     bit stream [$];
     int symbols [$];
 
+    // Runs closed before a paused command are coded with the tables saved
+    // here, the later ones with the tables that the command left
+    int pause_symbols;
+    int closed_length [SYMBOLS];
+    int closed_value  [SYMBOLS];
+
     task automatic model_block();
         int position;
         stream.delete();
@@ -335,11 +344,13 @@ module coder_bench #(
         while (position < symbols.size()) begin
             int run;
             int symbol;
+            bit closed;
             symbol = symbols[position];
             run = 1;
             while (position + run < symbols.size() && symbols[position + run] == symbol && run < MAX_RUN)
                 run++;
-            put_code(symbol);
+            closed = position + run < pause_symbols;
+            put_code(symbol, closed);
             if (run > 1) begin
                 int repeats;
                 int class_index;
@@ -347,7 +358,7 @@ module coder_bench #(
                 class_index = 0;
                 while ((2 << class_index) <= repeats)
                     class_index++;
-                put_code(LITERALS + class_index);
+                put_code(LITERALS + class_index, closed);
                 for (int bit_index = class_index - 1; bit_index >= 0; bit_index--)
                     stream.push_back(repeats[bit_index]);
             end
@@ -364,10 +375,14 @@ module coder_bench #(
         end
     endtask
 
-    task automatic put_code(input int symbol);
+    task automatic put_code(input int symbol, input bit closed = 1'b0);
+        int length;
+        int value;
+        length = closed ? closed_length[symbol] : code_length[symbol];
+        value  = closed ? closed_value[symbol] : code_value[symbol];
         expected_count[symbol]++;
-        for (int bit_index = code_length[symbol] - 1; bit_index >= 0; bit_index--)
-            stream.push_back(code_value[symbol][bit_index]);
+        for (int bit_index = length - 1; bit_index >= 0; bit_index--)
+            stream.push_back(value[bit_index]);
     endtask
 
     // Draw a block with runs of every class
@@ -391,6 +406,10 @@ module coder_bench #(
         end
     endtask
 
+    // Input and output held by the stalled pause
+    bit hold_input;
+    bit hold_output;
+
     // Send one block, closing it with in_last. Its words are expected from
     // the start, because the first ones leave before the block ends.
     task automatic send_block(output bit aborted);
@@ -398,9 +417,10 @@ module coder_bench #(
         send_symbols(aborted);
     endtask
 
-    task automatic send_symbols(output bit aborted);
+    task automatic send_symbols(output bit aborted, input bit model_later = 1'b0);
         int accepted_count;
-        model_block();
+        if (!model_later)
+            model_block();
         aborted = 1'b0;
         accepted_count = 0;
         block_symbols = 0;
@@ -411,7 +431,7 @@ module coder_bench #(
             in_last  = index == symbols.size() - 1;
             accepted = 1'b0;
             while (!accepted && !aborted) begin
-                in_valid  = !stalls || offer_now || $urandom_range(0, 3) != 0;
+                in_valid  = !hold_input && (!stalls || offer_now || $urandom_range(0, 3) != 0);
                 offer_now = 1'b0;
                 @(posedge coder_clk);
                 accepted = in_valid && in_ready;
@@ -454,7 +474,7 @@ module coder_bench #(
             last_output_cycle = coder_cycle;
         end
         #(coder_skew);
-        out_ready = !stalls || !coder_rst_n || ready_now || $urandom_range(0, 3) != 0;
+        out_ready = !hold_output && (!stalls || !coder_rst_n || ready_now || $urandom_range(0, 3) != 0);
         ready_now = 1'b0;
     end
 
@@ -649,6 +669,140 @@ module coder_bench #(
         $display("[%0t] block resumed and closed", $realtime);
     endtask
 
+    // Clear the code of one literal inside a block while the output is
+    // stalled, so that the command cannot start before ENABLE is set again
+    task automatic stalled_pause(input int delay);
+        int  literal;
+        bit  placed;
+        bit  aborted;
+        logic [31:0] result;
+
+        // Code every literal and pick one whose code is not all zeros
+        program_table(1'b1);
+        bus_write_word(ADDR_CONTROL, 32'h1);
+        do
+            literal = $urandom_range(0, LITERALS - 1);
+        while (code_value[literal] == 0);
+
+        // Draw 160 symbols with the literal from the 70th on
+        symbols.delete();
+        placed = 1'b0;
+        while (symbols.size() < 160) begin
+            int symbol;
+            int run;
+            do
+                symbol = $urandom_range(0, LITERALS - 1);
+            while (symbols.size() < 69 && symbol == literal);
+            if (symbols.size() >= 69 && (!placed || $urandom_range(0, 3) == 0)) begin
+                symbol = literal;
+                placed = 1'b1;
+            end
+            run = ($urandom_range(0, 4) == 0) ? $urandom_range(2, 5) : 1;
+            if (symbols.size() < 69 && symbols.size() + run > 69)
+                run = 69 - symbols.size();
+            repeat (run)
+                symbols.push_back(symbol);
+        end
+        while (symbols.size() > 160)
+            void'(symbols.pop_back());
+
+        // Hold the output from the start of the block
+        hold_output = 1'b1;
+        fork
+            send_symbols(aborted, 1'b1);
+            pause_stalled_block(literal, delay);
+        join
+        drain();
+
+        // Read back the cleared entry
+        run_command(OP_READ_ENTRY, literal, 0, result);
+        if (result !== table_entry(literal))
+            fail($sformatf("entry %0d reads %08h after the block, expected %08h", literal, result,
+                           table_entry(literal)));
+    endtask
+
+    task automatic pause_stalled_block(input int literal, input int delay);
+        int  quiet;
+        int  held;
+        int  early;
+        int  cycles;
+        real start;
+        logic [31:0] value;
+
+        // Wait until the full output FIFO has kept the input closed for 64 cycles
+        quiet = 0;
+        start = $realtime;
+        while (quiet < 64) begin
+            @(posedge coder_clk);
+            quiet = in_ready ? 0 : quiet + 1;
+            if (block_symbols >= symbols.size() || $realtime - start > access_limit)
+                stop_run($sformatf("input did not stall with out_ready low, %0d of %0d symbols taken",
+                                   block_symbols, symbols.size()));
+        end
+
+        // Stop offering
+        hold_input = 1'b1;
+        repeat (2) @(posedge coder_clk);
+        held = block_symbols;
+        $display("[%0t] input stalled after %0d of %0d symbols", $realtime, held, symbols.size());
+        early = 0;
+        for (int index = 0; index < held; index++)
+            early += symbols[index] == literal;
+        if (early != 0)
+            fail($sformatf("literal %0d taken %0d times before the pause", literal, early));
+
+        // Clear ENABLE and write the WRITE_LENGTH, which must not be held
+        bus_write_word(ADDR_CONTROL, 32'h0);
+        bus_write_word(ADDR_INDEX, literal);
+        bus_write_word(ADDR_LENGTH, code_length[literal]);
+        start = $realtime;
+        bus_write_word(ADDR_COMMAND, OP_WRITE_LENGTH);
+        cycles = $rtoi(($realtime - start) / bus_period + 0.5) - 1;
+        if (cycles != 0)
+            fail($sformatf("COMMAND write held for %0d bus cycles", cycles));
+
+        // Set ENABLE again while the output is still stalled
+        if (delay > 0)
+            bus_wait(delay);
+        bus_write_word(ADDR_CONTROL, 32'h1);
+        $display("[%0t] WRITE_LENGTH of literal %0d written with ENABLE 0, ENABLE set %0d bus cycles later",
+                 $realtime, literal, delay);
+
+        // Expect the old tables up to the last closed run and the cleared code after it
+        for (int symbol = 0; symbol < SYMBOLS; symbol++) begin
+            closed_length[symbol] = code_length[symbol];
+            closed_value[symbol]  = code_value[symbol];
+        end
+        code_value[literal] = 0;
+        pause_symbols = held;
+        model_block();
+        pause_symbols = 0;
+
+        // Free the output, then expect the command done
+        repeat (300) @(posedge coder_clk);
+        hold_output = 1'b0;
+        $display("[%0t] out_ready raised", $realtime);
+        repeat (200) @(posedge coder_clk);
+        bus_read_word(ADDR_COMMAND, value);
+        if (value[0] !== 1'b0)
+            fail("WRITE_LENGTH still pending 200 cycles after the output moved");
+        else
+            $display("[%0t] WRITE_LENGTH completed inside the block", $realtime);
+        if (block_symbols != held)
+            fail($sformatf("%0d symbols taken during the pause", block_symbols - held));
+
+        // Send the rest of the block
+        hold_input = 1'b0;
+        start = $realtime;
+        while (block_symbols < symbols.size()) begin
+            if ($realtime - start > access_limit)
+                stop_run($sformatf("block held at symbol %0d of %0d after the pause", block_symbols,
+                                   symbols.size()));
+            @(posedge coder_clk);
+        end
+        $display("[%0t] block resumed and closed", $realtime);
+    endtask
+
     // Send a block of one-symbol runs of two literals coded with the given
     // length, and check that it goes at one symbol a cycle
     task automatic short_runs(input int bits);
@@ -739,6 +893,9 @@ module coder_bench #(
         last_symbol_cycle  = 0;
         offer_now          = 1'b0;
         ready_now          = 1'b0;
+        hold_input         = 1'b0;
+        hold_output        = 1'b0;
+        pause_symbols      = 0;
         table_valid        = 1'b0;
         coder_drive_time   = -1.0;
         bus_drive_time     = -1.0;
@@ -866,6 +1023,10 @@ module coder_bench #(
                 pause_block();
             join
             send_block(aborted);
+        end else if (test_name == "stalled_pause") begin
+            stalled_pause(0);
+            stalled_pause(3);
+            stalled_pause(40);
         end else if (test_name == "short_runs") begin
             bus_write_word(ADDR_CONTROL, 32'h1);
             short_runs(2);
