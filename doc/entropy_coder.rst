@@ -580,7 +580,7 @@ Parameters
 
 The symbol is 8 bits wide, because each table SRAM (``fakeram7_256x32``)
 holds 256 entries. The histogram is the largest part of the block: it holds
-``SYMBOLS * COUNT_BITS`` flops (2,120 of the 3,542), each with its write
+``SYMBOLS * COUNT_BITS`` flops (2,120 of the 3,543), each with its write
 enable and a leaf of a 265-way read mux, which the increments and the bus
 share, because the bus reads only while no lookup runs.
 
@@ -594,7 +594,7 @@ coder period as the synthesis target, DFFHQx4 and DFFLQx4 not used),
 before scan insertion. Periods of 0.7 and 0.84 ns gave the same netlist. The
 standard cell count excludes the SRAMs. On the
 image pipeline, the routed baseline had 9.6% more standard cells than this
-stage, which puts the entropy coder near 25,000 routed cells.
+stage, which puts the entropy coder near 24,500 routed cells.
 
 .. list-table::
    :header-rows: 1
@@ -606,8 +606,8 @@ stage, which puts the entropy coder near 25,000 routed cells.
      - Clock gates
      - SRAMs
    * - ``entropy_coder``
-     - 23,328
-     - 3,510
+     - 22,339
+     - 3,511
      - 32
      - 1
      - 2

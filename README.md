@@ -52,11 +52,13 @@ branches' trees, and last the ECO's tests (a new cell on a clock wire, a
 net retried after DRT-1231, and the nets that a retry takes after a stop on
 a macro pin) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit 1c45edf with an empty HOME passed in 52 min 23 s
-beside the entropy coder's close on E14 (both blocks' benches, 966 tests
-passed and 2 expected failures, 16 ECO tests, the flow, the close, the scan checks,
-sign-off's constraint checks, 4 of 4 planted faults caught, the tree
-comparison, the replay check and the ECO's tests). On commit c0ccacb, beside
+clean clone of commit c5aa059 with an empty HOME passed in 52 min 58 s
+beside the start of the entropy coder's full-size run (both blocks' benches
+with the entropy coder's 15 runs in each simulator, 966 tests passed and 2
+expected failures, the flow, the close, the scan checks, sign-off's
+constraint checks, 4 of 4 planted faults caught, the tree comparison, the
+replay check and 16 ECO tests). On commit 1c45edf, beside the entropy
+coder's close on E14, it took 52 min 23 s. On commit c0ccacb, beside
 the last stages of both full-size runs, it took 29 min 37 s. On commit febb3e1, with no full-size
 flow beside it, it took 18 min 40 s. On commit 37e9fa4 it took 31 min 45 s beside
 three full-size flows on the same 15 cores.
@@ -241,24 +243,32 @@ The parts of the second release:
 | new SE loads on the enable tree's branches | yes | `tests/spec/test_spec_enable_branch.py`; both full-size stitches of commit 31cef77 |
 | an ECO started again in a new session after DRT-1231, with every signal net of a macro after a stop on one of its pins | yes | `tests/unit/test_eco_retry.py`, `tests/eco/test_retried_net.py`, `tests/eco/test_retry_nets.py`; each ECO of the entropy coder's close on E14 (`runs/entropy_coder/e14_tool_run.md`) |
 
-The entropy coder's RTL changed after these runs. A command written inside
-a block while `ENABLE` is 0 now runs there, so a second `COMMAND` write no
-longer stalls the bus for good, and one-symbol runs go at one symbol a
-cycle, with one more flop in the output FIFO (3,542 scan flops). Its new
-baseline E14 is E13's flow on that RTL, frozen at commit bb45e72
-(`runs/entropy_coder/baseline_e14.md`). Sign-off reads functional setup at
-SS of -49.9 ps (6.1% of 814 ps, TNS -62.3 ns on 2,305 endpoints),
-functional hold of +37.1 and +9.7 ps at SS and FF, 22,560 cells, 3,244.5
-um2, 97,419 um of wire, no DRC violation, the electrical check passed, and
-93 and 44 hold cells on scan paths, which sets the hold-cell bars at 65 and
-30.
+The entropy coder's RTL has had three fixes since these runs. A command
+written inside a block while `ENABLE` is 0 runs there, so a second
+`COMMAND` write no longer stalls the bus for good, and one-symbol runs go at
+one symbol a cycle (baseline E14). Such a command also runs inside the block
+when `ENABLE` returns while the output is still stalled, which adds one flop
+(3,543 scan flops).
 
-The tool's run on E14 met 14 of the 18 bars
-(`runs/entropy_coder/e14_tool_run.md`). Its baseline and its tool branch
-through detailed route ran at commit bb45e72, and the close, finish,
+The block's baseline is now E16, E14's flow on the current RTL, frozen at
+commit c5aa059 (`runs/entropy_coder/baseline_e16.md`). `make full
+BLOCK=entropy_coder` started from a clean clone of that commit with build/
+empty. Both branches' tree stages ended (160.6 and 143.6 minutes, with the
+repair at -54.9 and -55.9 ps), and both were in global route when this
+status was written, so no figure of E16 and no bar of the tool on it
+is judged yet (known issue 38).
+
+The last judged run of the tool on this block is the one on E14, frozen at
+commit bb45e72 (`runs/entropy_coder/baseline_e14.md`), laid out from the RTL
+before the last fix. E14's sign-off read functional setup at SS of -49.9 ps
+(6.1% of 814 ps, TNS -62.3 ns on 2,305 endpoints), functional hold of +37.1
+and +9.7 ps at SS and FF, 22,560 cells, 3,244.5 um2, 97,419 um of wire, no
+DRC violation, the electrical check passed, and 93 and 44 hold cells on scan
+paths, which set the hold-cell bars at 65 and 30. The tool met 14 of the 18
+bars (`runs/entropy_coder/e14_tool_run.md`). Its baseline and its tool
+branch through detailed route ran at commit bb45e72, and the close, finish,
 sign-off, the empty-edit ECO and `make compare` at commit 93461fa, which
-changes only the ECO's retry after DRT-1231 (known issue 39). The block's
-current figures are these:
+changes only the ECO's retry after DRT-1231 (known issue 39):
 
 | bar | tool result | pass when | met |
 |---|---|---|---|
@@ -501,12 +511,14 @@ on scan paths, 9 of them port buffers.
     estimator, a scene beside those of `define_corners` stops the hold
     repair, and the stock metrics report refuses several scenes, so those
     stages load without `define_corners` and skip the metrics report.
-24. The entropy coder's baseline E13 fails sign-off by more than its
-    setup miss: shift hold at FF (-1.9 ps on 7 D paths of the status
-    crossing in shift mode, against E10's -3.1 ps on 15) and the test
-    clock's port skew at SS (83.9 ps against a limit of 81.4 ps, E10 84.6).
-    The stock flow left them. Functional hold, which E10 failed at every
-    corner, passes on E13.
+24. The entropy coder's baselines E10 and E13 failed sign-off by more than
+    their setup miss: shift hold at FF (-3.1 and -1.9 ps, on D paths of the
+    status crossing in shift mode) and the test clock's port skew at SS
+    (84.6 and 83.9 ps against a limit of 81.4 ps). The stock flow left them.
+    On E14 both passed (+0.6 ps and 77.3 ps), and its sign-off failed only
+    the intended setup miss at SS and the trace of the stock chains.
+    E16's sign-off had not run when this status was written, so whether
+    they pass on the current RTL is open.
 25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
     violations on M1 to M3 (spacing and shorts), 50 of them between clock
     nets, which carry the tree's non-default rule, and a supply rail or
@@ -596,19 +608,16 @@ on scan paths, 9 of them port buffers.
     stock tail that still held another chain's port buffer, got a needless
     buffer), so the full-size runs of commit 31cef77 still count another
     chain's port buffer; their own tails no longer get one.
-33. The entropy coder misses three bars by 0.1 ps in the run of commit
-    31cef77, after about 1 ps in the run of commit 968fe11, both from the
-    branch point on. Functional hold at SS reads +27.6 ps against E13's
-    +27.7 ps. The tool's worst path is `u_core.stage_extra[7]` to
-    `u_core.extra_code[0]`, which reads +28.9 ps in E13: its launching QN
-    carries a lighter SI load because the tool's hop from it is shorter, so
-    its clock-to-output is faster. The guard holds only slacks below 5 ps,
-    and no cell is added to a functional path to raise a positive slack.
-    The same endpoint sets the shift-mode row at SS. Shift hold at FF on
-    other shift-mode endpoints reads -2.0 ps (8 endpoints) against -1.9 ps
-    (7), on the crossings' functional D paths in shift mode, which no
-    changed route of the close reaches. The empty-edit ECO gives no
-    allowance for either (0.0 ps), as known issue 5 says.
+33. The tool's runs on E13 (commits 968fe11 and 31cef77) missed three
+    bars by 0.1 to about 1 ps: functional hold at SS and shift hold on other
+    shift-mode endpoints at SS and FF. The worst functional hold path,
+    `u_core.stage_extra[7]` to `u_core.extra_code[0]`, lost slack because
+    the tool's hop from its launching flop is shorter, so the QN carries a
+    lighter SI load and switches sooner. The guard holds only slacks below
+    5 ps, and no cell is added to a functional path to raise a positive
+    slack. On E14 functional hold at SS was met (+40.4 against +37.1 ps),
+    but shift hold on other shift-mode endpoints at SS missed again, by
+    0.9 ps (known issue 38). E13 no longer describes the block.
 34. The image pipeline misses functional hold at FF in the run of commit
     31cef77: -0.6 ps on `u_pixel.g_plane[2].u_lines.g_line[3].ram_addr[4]`
     to its SRAM's address pin, against F6's +0.7 ps, and the same endpoint
@@ -647,9 +656,10 @@ on scan paths, 9 of them port buffers.
     entropy coder's global route in the run of commit 31cef77. The check
     now leaves comment lines out, and the three freeze manifests were
     written again for that file alone.
-37. The entropy coder's baseline does not run the stock setup repair, so it
-    misses the requirement that a baseline be the best that the stock flow
-    gives with its own repair steps on, never weakened. Its flow sets
+37. The entropy coder's baseline E16, like E13 and E14 before it, does not
+    run the stock setup repair, so it misses the requirement that a
+    baseline be the best that the stock flow gives with its own repair
+    steps on, never weakened. Its flow sets
     `TNS_END_PERCENT = 0`, so that `repair_timing` works on the worst
     failing endpoint alone, and `SKIP_LAST_GASP = 1`, which skips the
     repair's last-gasp phase; the stock values are 100 and 0. With the stock
@@ -660,7 +670,10 @@ on scan paths, 9 of them port buffers.
     E14's run (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
     settings as the baseline, so both branches are judged alike, but the
     bars are against a weaker baseline than the stock flow's own.
-38. The tool's run on E14 misses four bars
+38. The tool has not yet been judged on the current baseline E16: its
+    `make full` from commit c5aa059 had not reached the close when this
+    status was written. The last judged run, on E14, was laid out from the
+    RTL before the last fix and misses four bars
     (`runs/entropy_coder/e14_tool_run.md`). Functional setup at SS reads
     -63.2 ps against E14's -49.9 ps, on the same path from
     `u_core.u_tables.state[1]` into the histogram's counters. It was set before the close: the tool's routed branch read
@@ -672,7 +685,14 @@ on scan paths, 9 of them port buffers.
     and the tool's run of commit 31cef77 were laid out from the RTL before
     its two fixes and no longer describe the block. The tree stage's setup
     repair took 198 minutes on E14's baseline and 132 on the tool's branch,
-    against about 15 on E13, for a reason not yet found.
+    against about 15 on E13, and 153 and 136 minutes on E16 (781 and 774
+    iterations, about 12 s each), with only the test command beside them
+    for their first hour. The global-route stage's repair is as slow. A 25 s
+    perf sample of E16's baseline repair found most of its time in
+    OpenSTA's arrival search (tag matching, CRPR pruning and tag-group
+    building) and about 18% in worker threads yielding, so each iteration
+    is bound by a timing update over many clock tags. Why E13 needed so
+    much less was not found.
 39. Every ECO of the entropy coder's close on E14 stops once with DRT-1231
     on the left-edge pins of `u_core.u_tables.u_aux_ram`, in the router's
     first optimization iteration, and ends in a second session that
