@@ -624,9 +624,11 @@ between 5% and 10% of the period below zero. The first estimate, 700 ps, is
 described below. The stock flow missed it by far more than the estimate
 allowed, and the period was moved to 840 ps from that reading and then, over
 the later attempts, to 814 ps, where E10 read 6.0% and E13, with each corner
-timed in a mode of its own, 8.2%. E14, the same flow on the RTL after its
-last fixes, read 6.1% (-49.9 ps). The record "Entropy coder baseline
-attempts" gives every run and the arithmetic.
+timed in a mode of its own, 8.2%. E14, the same flow on the RTL after two
+fixes, read 6.1% (-49.9 ps), and E16, on the current RTL, 10.8% (-87.6 ps),
+which is outside the window, so the period has to move again. The records
+"Entropy coder baseline attempts" and "Entropy coder baseline E16" give
+every run and the arithmetic.
 
 The first estimate came from timing the synthesized netlist in OpenSTA with ideal
 clocks and no wires at the slow corner, in the functional mode of the block's

@@ -250,13 +250,18 @@ one symbol a cycle (baseline E14). Such a command also runs inside the block
 when `ENABLE` returns while the output is still stalled, which adds one flop
 (3,543 scan flops).
 
-The block's baseline is now E16, E14's flow on the current RTL, frozen at
-commit c5aa059 (`runs/entropy_coder/baseline_e16.md`). `make full
-BLOCK=entropy_coder` started from a clean clone of that commit with build/
-empty. Both branches' tree stages ended (160.6 and 143.6 minutes, with the
-repair at -54.9 and -55.9 ps), and both were in global route when this
-status was written, so no figure of E16 and no bar of the tool on it
-is judged yet (known issue 38).
+E16, E14's flow on the current RTL, was frozen at commit c5aa059 and built
+with `make full BLOCK=entropy_coder` from a clean clone of that commit with
+build/ empty (`runs/entropy_coder/baseline_e16.md`). Its sign-off reads
+functional setup at SS of -87.6 ps (TNS -141.3 ns on 2,544 endpoints),
+which is 10.8% of 814 ps and outside the 5 to 10% window that a baseline
+must meet, so E16 is not the block's baseline and the period has to move
+(known issue 40). Its other figures are functional hold of +30.6 and +4.2 ps
+at SS and FF, shift hold at FF of -0.1 ps on one endpoint, 22,949 cells,
+3,170.0 um2, 109,095 um of wire, no DRC violation, the electrical check
+passed, and 147 and 91 hold cells on scan paths. The run's tool branch was
+stopped by hand in global route, so no bar of the tool on the current RTL
+is judged (known issue 38).
 
 The last judged run of the tool on this block is the one on E14, frozen at
 commit bb45e72 (`runs/entropy_coder/baseline_e14.md`), laid out from the RTL
@@ -517,8 +522,8 @@ on scan paths, 9 of them port buffers.
     (84.6 and 83.9 ps against a limit of 81.4 ps). The stock flow left them.
     On E14 both passed (+0.6 ps and 77.3 ps), and its sign-off failed only
     the intended setup miss at SS and the trace of the stock chains.
-    E16's sign-off had not run when this status was written, so whether
-    they pass on the current RTL is open.
+    On E16 the port skew passed (70.6 ps), and shift hold at FF missed
+    again, by 0.1 ps on one D path of the status crossing in shift mode.
 25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
     violations on M1 to M3 (spacing and shorts), 50 of them between clock
     nets, which carry the tree's non-default rule, and a supply rail or
@@ -670,9 +675,10 @@ on scan paths, 9 of them port buffers.
     E14's run (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
     settings as the baseline, so both branches are judged alike, but the
     bars are against a weaker baseline than the stock flow's own.
-38. The tool has not yet been judged on the current baseline E16: its
-    `make full` from commit c5aa059 had not reached the close when this
-    status was written. The last judged run, on E14, was laid out from the
+38. The tool has not been judged on the current RTL: the `make full` of
+    commit c5aa059 built E16, whose period reading is outside the window
+    (known issue 40), and its tool branch was stopped in global route. The
+    last judged run, on E14, was laid out from the
     RTL before the last fix and misses four bars
     (`runs/entropy_coder/e14_tool_run.md`). Functional setup at SS reads
     -63.2 ps against E14's -49.9 ps, on the same path from
@@ -692,7 +698,10 @@ on scan paths, 9 of them port buffers.
     OpenSTA's arrival search (tag matching, CRPR pruning and tag-group
     building) and about 18% in worker threads yielding, so each iteration
     is bound by a timing update over many clock tags. Why E13 needed so
-    much less was not found.
+    much less was not found. The global-route repair of E16's tool branch
+    ran 152 minutes and 510 iterations before it was stopped, against 56
+    minutes and 159 iterations for the baseline's, so the tool branch of
+    one full-size run of this block takes more than seven hours here.
 39. Every ECO of the entropy coder's close on E14 stops once with DRT-1231
     on the left-edge pins of `u_core.u_tables.u_aux_ram`, in the router's
     first optimization iteration, and ends in a second session that
@@ -701,3 +710,9 @@ on scan paths, 9 of them port buffers.
     of the same edge. The nets that a session routes afresh stop the next
     session on the same pins, so each ECO pays one more session (about 14
     minutes here), and the cause inside the router is not fixed.
+40. The entropy coder has no baseline on its current RTL. E16 (commit
+    c5aa059, 814 ps) reads functional setup at SS of -87.6 ps, 10.8% of the
+    period, against the window of 5 to 10%. To first order 840 ps would put
+    that netlist near 7.3%, but E13, E14 and E16 read -66.4, -49.9 and
+    -87.6 ps at the same period, so a new period is frozen only with the
+    run that reads it (`runs/entropy_coder/baseline_e16.md`).
