@@ -386,8 +386,8 @@ it passes every clock edge in shift mode.
      - all three trees and the gated branch on ``test_clk``, at half the
        frequency of ``coder_clk``
 
-The design file gives ``coder_clk`` a period of 814 ps, ``bus_clk`` 2.0 ns
-and ``test_clk`` twice the coder period (1,628 ps). The coder and bus clocks
+The design file gives ``coder_clk`` a period of 830 ps, ``bus_clk`` 2.0 ns
+and ``test_clk`` twice the coder period (1,660 ps). The coder and bus clocks
 are unrelated, and every signal between them crosses through one of the two
 handshakes or a control bit's two synchronizer stages. The half-rate clock is
 synchronous to the coder clock, and paths between the two are timed as
@@ -625,8 +625,8 @@ described below. The stock flow missed it by far more than the estimate
 allowed, and the period was moved to 840 ps from that reading and then, over
 the later attempts, to 814 ps, where E10 read 6.0% and E13, with each corner
 timed in a mode of its own, 8.2%. E14, the same flow on the RTL after two
-fixes, read 6.1% (-49.9 ps), and E16, on the current RTL, 10.8% (-87.6 ps),
-which is outside the window, so the period has to move again. The records
+fixes, read 6.1% (-49.9 ps). E16, on the current RTL, read 10.8% (-87.6 ps),
+outside the window, so the period was moved to 830 ps for E17. The records
 "Entropy coder baseline attempts" and "Entropy coder baseline E16" give
 every run and the arithmetic.
 

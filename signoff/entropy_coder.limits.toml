@@ -12,11 +12,11 @@ uncertainty_ns = [0.01, 0.02]
 
 [[timing.clock]]
 name = "coder_clk"
-period_ns = 0.814
+period_ns = 0.83
 
 [[timing.clock]]
 name = "half_clk"
-period_ns = 1.628
+period_ns = 1.66
 
 [[timing.clock]]
 name = "bus_clk"
@@ -24,7 +24,7 @@ period_ns = 2.0
 
 [[timing.clock]]
 name = "test_clk"
-period_ns = 1.628
+period_ns = 1.66
 
 [[timing.port]]
 name = "*"

@@ -11,7 +11,7 @@ if { [info exists ::env(SIGNOFF_MODE)] } {
 
 # periods
 # The flow's synthesis reads the coder period of its top from these lines.
-set coder_period_entropy_coder 814
+set coder_period_entropy_coder 830
 set coder_period [set coder_period_[current_design]]
 if { [info exists ::env(CODER_PERIOD)] } {
   set coder_period $::env(CODER_PERIOD)
