@@ -250,18 +250,26 @@ one symbol a cycle (baseline E14). Such a command also runs inside the block
 when `ENABLE` returns while the output is still stalled, which adds one flop
 (3,543 scan flops).
 
-E16, E14's flow on the current RTL, was frozen at commit c5aa059 and built
-with `make full BLOCK=entropy_coder` from a clean clone of that commit with
-build/ empty (`runs/entropy_coder/baseline_e16.md`). Its sign-off reads
-functional setup at SS of -87.6 ps (TNS -141.3 ns on 2,544 endpoints),
-which is 10.8% of 814 ps and outside the 5 to 10% window that a baseline
-must meet, so E16 is not the block's baseline and the period has to move
-(known issue 40). Its other figures are functional hold of +30.6 and +4.2 ps
-at SS and FF, shift hold at FF of -0.1 ps on one endpoint, 22,949 cells,
-3,170.0 um2, 109,095 um of wire, no DRC violation, the electrical check
-passed, and 147 and 91 hold cells on scan paths. The run's tool branch was
-stopped by hand in global route, so no bar of the tool on the current RTL
-is judged (known issue 38).
+E16, E14's flow on the current RTL at 814 ps (commit c5aa059), read
+functional setup at SS of -87.6 ps, 10.8% of the period and outside the 5
+to 10% window that a baseline must meet (`runs/entropy_coder/baseline_e16.md`),
+so the coder period was moved to 830 ps. The block's baseline is now E17,
+the same flow and netlist at 830 ps, frozen at commit 7f21af4 and built with
+`make full BLOCK=entropy_coder` from a clean clone of that commit with
+build/ empty (`runs/entropy_coder/baseline_e17.md`). Its sign-off reads
+functional setup at SS of -54.1 ps (6.5% of 830 ps, TNS -74.5 ns on 2,107
+endpoints), functional hold of +25.1 and +7.9 ps at SS and FF, shift hold
+of +17.6 and +2.7 ps, 22,959 cells, 3,180.3 um2, 109,038 um of wire, no DRC
+violation, the electrical check passed, and 122 and 68 hold cells on scan
+paths, which set the hold-cell bars at 85 and 47. Setup at SS is the only
+failing slack item.
+
+The same run's tool result, signed off at commit 7f21af4, has 56 and 10
+hold cells on scan paths, 22,869 cells, 3,165.5 um2, 107,321 um of wire and
+no DRC violation. It reads functional setup at SS of -76.3 ps and fails the
+slew limit on up to 49 pins of one functional net, so it is not a clean
+result. Its empty-edit ECO, the ECO's sign-off and `make compare` had not
+ended, so no bar of the tool on E17 is judged yet (known issues 38 and 40).
 
 The last judged run of the tool on this block is the one on E14, frozen at
 commit bb45e72 (`runs/entropy_coder/baseline_e14.md`), laid out from the RTL
@@ -491,7 +499,11 @@ on scan paths, 9 of them port buffers.
     replay of the full top's close SCANDEF onto it, its close and their
     sign-off and D1's noise run have not been run. `make full
     BLOCK=image_pipeline_drop` runs them all, and its replay step has run
-    at reduced size only. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
+    at reduced size only. `make full BLOCK=image_pipeline_drop` from a
+    clean clone of commit 7f21af4 rebuilt D1 to its frozen setup reading
+    (-54.6 ps at SS, sign-off failing only the intended slack item) and
+    routed the full top's tool branch, and was stopped in that branch's
+    close. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
     blocks, so both manifests were written again (known issue 29). With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.
@@ -524,6 +536,7 @@ on scan paths, 9 of them port buffers.
     the intended setup miss at SS and the trace of the stock chains.
     On E16 the port skew passed (70.6 ps), and shift hold at FF missed
     again, by 0.1 ps on one D path of the status crossing in shift mode.
+    On the baseline E17 both pass (+2.7 ps and 69.1 ps against 83.0 ps).
 25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
     violations on M1 to M3 (spacing and shorts), 50 of them between clock
     nets, which carry the tree's non-default rule, and a supply rail or
@@ -661,7 +674,7 @@ on scan paths, 9 of them port buffers.
     entropy coder's global route in the run of commit 31cef77. The check
     now leaves comment lines out, and the three freeze manifests were
     written again for that file alone.
-37. The entropy coder's baseline E16, like E13 and E14 before it, does not
+37. The entropy coder's baseline E17, like E13, E14 and E16 before it, does not
     run the stock setup repair, so it misses the requirement that a
     baseline be the best that the stock flow gives with its own repair
     steps on, never weakened. Its flow sets
@@ -675,9 +688,13 @@ on scan paths, 9 of them port buffers.
     E14's run (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
     settings as the baseline, so both branches are judged alike, but the
     bars are against a weaker baseline than the stock flow's own.
-38. The tool has not been judged on the current RTL: the `make full` of
-    commit c5aa059 built E16, whose period reading is outside the window
-    (known issue 40), and its tool branch was stopped in global route. The
+38. The tool has not been judged on the current RTL. The `make full` of
+    commit 7f21af4 built the baseline E17 and the tool's closed and
+    finished result, and both were signed off, but its empty-edit ECO, that
+    ECO's sign-off and `make compare` had not ended when the run was
+    stopped, so the bars are open. On E17 the tree stage's setup repair
+    took 135 minutes on the baseline (844 iterations) and 65 on the tool
+    branch (495), and the global-route repair 73 and 78 minutes. The
     last judged run, on E14, was laid out from the
     RTL before the last fix and misses four bars
     (`runs/entropy_coder/e14_tool_run.md`). Functional setup at SS reads
@@ -700,8 +717,8 @@ on scan paths, 9 of them port buffers.
     is bound by a timing update over many clock tags. Why E13 needed so
     much less was not found. The global-route repair of E16's tool branch
     ran 152 minutes and 510 iterations before it was stopped, against 56
-    minutes and 159 iterations for the baseline's, so the tool branch of
-    one full-size run of this block takes more than seven hours here.
+    minutes and 159 iterations for the baseline's. On E17 the whole run up
+    to the finished tool result took about five hours.
 39. Every ECO of the entropy coder's close on E14 stops once with DRT-1231
     on the left-edge pins of `u_core.u_tables.u_aux_ram`, in the router's
     first optimization iteration, and ends in a second session that
@@ -710,9 +727,15 @@ on scan paths, 9 of them port buffers.
     of the same edge. The nets that a session routes afresh stop the next
     session on the same pins, so each ECO pays one more session (about 14
     minutes here), and the cause inside the router is not fixed.
-40. The entropy coder has no baseline on its current RTL. E16 (commit
-    c5aa059, 814 ps) reads functional setup at SS of -87.6 ps, 10.8% of the
-    period, against the window of 5 to 10%. To first order 840 ps would put
-    that netlist near 7.3%, but E13, E14 and E16 read -66.4, -49.9 and
-    -87.6 ps at the same period, so a new period is frozen only with the
-    run that reads it (`runs/entropy_coder/baseline_e16.md`).
+    Neither ECO of the close on E17 stopped (1,277 and 34 nets, none
+    retried).
+40. The tool's result on E17 (commit 7f21af4) fails sign-off's slew limit
+    on 32 pins at SS and 49 at FF, all loads of `net4119`, which the
+    placement's `BUFx24` buffer `place4120` drives into 114 loads. Neither
+    reorder ECO touched that net, and sign-off's electrical check of the
+    routed tool branch before its close fails on the same pins (0.383 ns
+    at FF against 0.384 ns after it), so the tool branch's own stock stages
+    left the violation, which the baseline's did not. Its functional setup at SS, -76.3 ps against E17's -54.1
+    ps, was set before the close: the tree stage's repair on the worst
+    endpoint ended at -61.5 ps on the tool branch against -27.2 ps on the
+    baseline (`runs/entropy_coder/baseline_e17.md`).
