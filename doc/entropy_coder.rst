@@ -626,9 +626,10 @@ allowed, and the period was moved to 840 ps from that reading and then, over
 the later attempts, to 814 ps, where E10 read 6.0% and E13, with each corner
 timed in a mode of its own, 8.2%. E14, the same flow on the RTL after two
 fixes, read 6.1% (-49.9 ps). E16, on the current RTL, read 10.8% (-87.6 ps),
-outside the window, so the period was moved to 830 ps for E17. The records
-"Entropy coder baseline attempts" and "Entropy coder baseline E16" give
-every run and the arithmetic.
+outside the window, so the period was moved to 830 ps, where E17, the
+baseline, read 6.5% (-54.1 ps). The records "Entropy coder baseline
+attempts", "Entropy coder baseline E16" and "Entropy coder baseline E17"
+give every run and the arithmetic.
 
 The first estimate came from timing the synthesized netlist in OpenSTA with ideal
 clocks and no wires at the slow corner, in the functional mode of the block's
