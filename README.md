@@ -502,8 +502,16 @@ on scan paths, 9 of them port buffers.
     at reduced size only. `make full BLOCK=image_pipeline_drop` from a
     clean clone of commit 7f21af4 rebuilt D1 to its frozen setup reading
     (-54.6 ps at SS, sign-off failing only the intended slack item) and
-    routed the full top's tool branch, and was stopped in that branch's
-    close. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
+    closed the full top's tool branch (89.5 min, 3 ECOs, no hop left
+    missing shift hold). The replay of that close's SCANDEF onto the drop
+    then refused: "dont-touch segment of
+    u_config_handshake.dst_data\[125\]$_DFFE_PP_ to
+    u_bus.frame_count\[13\]$_SDFFE_PN0P_ (8 members) has lost member
+    u_config_handshake.dst_data\[125\]$_DFFE_PP_, which no dont-touch
+    element of the new drop holds". The flop is still in the drop, but the
+    drop's own grouping no longer joins it to the segment's dont-touch
+    element, and the replay has no rule for that case, so the drop's tool
+    branch, close and bars have not run. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
     blocks, so both manifests were written again (known issue 29). With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.
