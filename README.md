@@ -268,8 +268,8 @@ The same run's tool result, signed off at commit 7f21af4, has 56 and 10
 hold cells on scan paths, 22,869 cells, 3,165.5 um2, 107,321 um of wire and
 no DRC violation. It reads functional setup at SS of -76.3 ps and fails the
 slew limit on up to 49 pins of one functional net, so it is not a clean
-result. Its empty-edit ECO, the ECO's sign-off and `make compare` had not
-ended, so no bar of the tool on E17 is judged yet (known issues 38 and 40).
+result. The baseline's empty-edit ECO ended with no router violation, but
+its finish, its sign-off and `make compare` had not ended, so no bar of the tool on E17 is judged yet (known issues 38 and 40).
 
 The last judged run of the tool on this block is the one on E14, frozen at
 commit bb45e72 (`runs/entropy_coder/baseline_e14.md`), laid out from the RTL

@@ -129,7 +129,9 @@ stock repair before the close.
 
 ## Not run
 
-The empty-edit ECO on the close's nets, its sign-off and `make compare` had
-not ended when the run was stopped, so no bar is judged here. The tool
+The baseline's empty-edit ECO on the close's nets ended with no router
+violation and no clock net rerouted, with 918 nets whose routing changed.
+Its finish, its sign-off and `make compare` had not ended when the run was
+stopped, so no bar is judged here. The tool
 result's placement is in `e17_tool_placement.png` (`flow/placement_picture.py`, scan flops, the 56
 hold cells on scan paths and the two lockup latches marked).
