@@ -698,9 +698,9 @@ on scan paths, 9 of them port buffers.
     bars are against a weaker baseline than the stock flow's own.
 38. The tool has not been judged on the current RTL. The `make full` of
     commit 7f21af4 built the baseline E17 and the tool's closed and
-    finished result, and both were signed off, but its empty-edit ECO, that
-    ECO's sign-off and `make compare` had not ended when the run was
-    stopped, so the bars are open. On E17 the tree stage's setup repair
+    finished result, and both were signed off, and the baseline's
+    empty-edit ECO ended, but that ECO's finish and sign-off and `make
+    compare` had not ended when the run was stopped, so the bars are open. On E17 the tree stage's setup repair
     took 135 minutes on the baseline (844 iterations) and 65 on the tool
     branch (495), and the global-route repair 73 and 78 minutes. The
     last judged run, on E14, was laid out from the
