@@ -184,8 +184,8 @@ groups pass.
 | chains trace, flush, length | 24 chains, largest length error 1 | all pass | yes |
 | logic equivalence | pass | pass | yes |
 
-The entropy coder's figures below are of the RTL before its two fixes
-(known issue 38). `make full BLOCK=entropy_coder` of the same commit
+The entropy coder's figures below are of the RTL before its fixes, and
+its current result is the run on E17 further down. `make full BLOCK=entropy_coder` of the same commit
 rebuilt E13 to its frozen figures and met 15 of the 18 bars
 (`runs/entropy_coder/second_release_run2.md`). It was resumed in its clone
 twice, after the corner modes' check stopped its tool branch's global route
@@ -264,48 +264,41 @@ violation, the electrical check passed, and 122 and 68 hold cells on scan
 paths, which set the hold-cell bars at 85 and 47. Setup at SS is the only
 failing slack item.
 
-The same run's tool result, signed off at commit 7f21af4, has 56 and 10
-hold cells on scan paths, 22,869 cells, 3,165.5 um2, 107,321 um of wire and
-no DRC violation. It reads functional setup at SS of -76.3 ps and fails the
-slew limit on up to 49 pins of one functional net, so it is not a clean
-result. The baseline's empty-edit ECO ended with no router violation, but
-its finish, its sign-off and `make compare` had not ended, so no bar of the tool on E17 is judged yet (known issues 38 and 40).
-
-The last judged run of the tool on this block is the one on E14, frozen at
-commit bb45e72 (`runs/entropy_coder/baseline_e14.md`), laid out from the RTL
-before the last fix. E14's sign-off read functional setup at SS of -49.9 ps
-(6.1% of 814 ps, TNS -62.3 ns on 2,305 endpoints), functional hold of +37.1
-and +9.7 ps at SS and FF, 22,560 cells, 3,244.5 um2, 97,419 um of wire, no
-DRC violation, the electrical check passed, and 93 and 44 hold cells on scan
-paths, which set the hold-cell bars at 65 and 30. The tool met 14 of the 18
-bars (`runs/entropy_coder/e14_tool_run.md`). Its baseline and its tool
-branch through detailed route ran at commit bb45e72, and the close, finish,
-sign-off, the empty-edit ECO and `make compare` at commit 93461fa, which
-changes only the ECO's retry after DRT-1231 (known issue 39):
+The tool's branch of the same run met 12 of the 18 bars
+(`runs/entropy_coder/e17_tool_run.md`). The run was stopped while the
+baseline's empty-edit ECO was being finished. That finish, the sign-off of
+the baseline and of the ECO, and `make compare` then ran by their own make
+targets in the same clone at the same commit.
 
 | bar | tool result | pass when | met |
 |---|---|---|---|
-| shift hold on scan paths, SS (ps) | WNS 17.7, 0 violating | at least 0 | yes |
-| shift hold on scan paths, FF (ps) | WNS 4.8, 0 violating | at least 0 | yes |
-| shift hold, other shift-mode endpoints, SS (ps) | WNS 32.0, 0 violating | at least 32.9 | no |
-| shift hold, other shift-mode endpoints, FF (ps) | WNS 0.8, 0 violating | at least 0.5 | yes |
-| hold cells on scan paths, every added scan-only cell | 53 against 93 | at most 65 | yes |
-| hold cells on scan paths, hold repair and tool cells | 10 against 44 | at most 30 | yes |
-| functional setup, SS (ps) | WNS -63.2, TNS -92,406, 2,341 violating | at least -50.0 (E14: TNS -62,297, 2,305 violating) | no |
-| functional setup, FF (ps) | WNS 261.8, 0 violating | at least 269.5 | no |
-| functional hold, SS (ps) | WNS 40.4, 0 violating | at least 37.0 | yes |
-| functional hold, FF (ps) | WNS 9.4, 0 violating | at least 9.7 | no |
-| shift setup, SS (ps) | WNS 428.6, 0 violating | at least 223.2 | yes |
-| shift setup, FF (ps) | WNS 435.0, 0 violating | at least 353.7 | yes |
+| shift hold on scan paths, SS (ps) | WNS 16.7, 0 violating | at least 0 | yes |
+| shift hold on scan paths, FF (ps) | WNS 4.4, 0 violating | at least 0 | yes |
+| shift hold, other shift-mode endpoints, SS (ps) | WNS 30.2, 0 violating | at least 34.2 | no |
+| shift hold, other shift-mode endpoints, FF (ps) | WNS 1.5, 0 violating | at least 2.7 | no |
+| hold cells on scan paths, every added scan-only cell | 56 against 122 | at most 85 | yes |
+| hold cells on scan paths, hold repair and tool cells | 10 against 68 | at most 47 | yes |
+| functional setup, SS (ps) | WNS -76.3, TNS -125,260, 2,407 violating | at least -54.3 (E17: TNS -74,468, 2,107 violating) | no |
+| functional setup, FF (ps) | WNS 247.5, 0 violating | at least 250.7 | no |
+| functional hold, SS (ps) | WNS 30.2, 0 violating | at least 23.9 | yes |
+| functional hold, FF (ps) | WNS 6.7, 0 violating | at least 7.6 | no |
+| shift setup, SS (ps) | WNS 306.7, 0 violating | at least 227.3 | yes |
+| shift setup, FF (ps) | WNS 440.7, 0 violating | at least 359.2 | yes |
 | DRC violations | 0 | at most 0 | yes |
-| electrical violations (distinct pins) | 0 | at most 0 | yes |
-| total wirelength (um) | 95,789 | at most 97,426 | yes |
-| standard cell area (um2) | 3,237.4 | at most 3,309.3 | yes |
+| electrical violations (distinct pins) | 49 | at most 0 | no |
+| total wirelength (um) | 107,321 | at most 109,042 | yes |
+| standard cell area (um2) | 3,165.5 | at most 3,243.9 | yes |
 | chains trace, flush, length | 18 chains, largest length error 1 | all pass | yes |
 | logic equivalence | pass | pass | yes |
 
-The hold cells on scan paths fell by 43% and 77%. The misses are known
-issue 38.
+The hold cells on scan paths fell by 54% and 85%. Each of the six misses
+was already a miss on the routed tool branch before its close, in a
+sign-off run of its own, so the branch's stock stages after the stitch set
+them (known issues 33, 38 and 40). The close moved each of them slightly
+toward the baseline.
+
+The tool's earlier run on E14 (commit bb45e72, with the RTL before the last
+fix) met 14 of the 18 bars (`runs/entropy_coder/e14_tool_run.md`).
 
 The entropy coder's baseline before the RTL fixes was E13, E10's flow with
 each corner timed in a mode of its own, frozen at commit 37e9fa4
@@ -544,7 +537,8 @@ on scan paths, 9 of them port buffers.
     the intended setup miss at SS and the trace of the stock chains.
     On E16 the port skew passed (70.6 ps), and shift hold at FF missed
     again, by 0.1 ps on one D path of the status crossing in shift mode.
-    On the baseline E17 both pass (+2.7 ps and 69.1 ps against 83.0 ps).
+    On the baseline E17 both pass (+2.7 ps and 69.1 ps against 83.0 ps),
+    and so they do on the tool's result on E17 (+1.5 ps and 69.4 ps).
 25. The empty-edit ECO of the entropy coder's baseline ended with 81 router
     violations on M1 to M3 (spacing and shorts), 50 of them between clock
     nets, which carry the tree's non-default rule, and a supply rail or
@@ -634,16 +628,18 @@ on scan paths, 9 of them port buffers.
     stock tail that still held another chain's port buffer, got a needless
     buffer), so the full-size runs of commit 31cef77 still count another
     chain's port buffer; their own tails no longer get one.
-33. The tool's runs on E13 (commits 968fe11 and 31cef77) missed three
-    bars by 0.1 to about 1 ps: functional hold at SS and shift hold on other
-    shift-mode endpoints at SS and FF. The worst functional hold path,
-    `u_core.stage_extra[7]` to `u_core.extra_code[0]`, lost slack because
-    the tool's hop from its launching flop is shorter, so the QN carries a
+33. Shift hold on shift-mode endpoints off the scan paths misses on the
+    tool's result on E17: +30.2 against +34.2 ps at SS and +1.5 against
+    +2.7 ps at FF. These endpoints are functional D paths timed in shift
+    mode, which the close does not edit, and the routed tool branch read
+    +29.7 and +1.1 ps there before its close (`runs/entropy_coder/e17_tool_run.md`),
+    so the stock tree and hold repair of the tool branch set them. The
+    tool's runs on E13 and E14 missed the row at SS too, by 0.1 and 0.9
+    ps. On E13 the worst functional hold path lost slack because the
+    tool's hop from its launching flop is shorter, so the QN carries a
     lighter SI load and switches sooner. The guard holds only slacks below
     5 ps, and no cell is added to a functional path to raise a positive
-    slack. On E14 functional hold at SS was met (+40.4 against +37.1 ps),
-    but shift hold on other shift-mode endpoints at SS missed again, by
-    0.9 ps (known issue 38). E13 no longer describes the block.
+    slack.
 34. The image pipeline misses functional hold at FF in the run of commit
     31cef77: -0.6 ps on `u_pixel.g_plane[2].u_lines.g_line[3].ram_addr[4]`
     to its SRAM's address pin, against F6's +0.7 ps, and the same endpoint
@@ -696,37 +692,29 @@ on scan paths, 9 of them port buffers.
     E14's run (`runs/entropy_coder/attempts.md`). The tool's branch runs the same
     settings as the baseline, so both branches are judged alike, but the
     bars are against a weaker baseline than the stock flow's own.
-38. The tool has not been judged on the current RTL. The `make full` of
-    commit 7f21af4 built the baseline E17 and the tool's closed and
-    finished result, and both were signed off, and the baseline's
-    empty-edit ECO ended, but that ECO's finish and sign-off and `make
-    compare` had not ended when the run was stopped, so the bars are open. On E17 the tree stage's setup repair
-    took 135 minutes on the baseline (844 iterations) and 65 on the tool
-    branch (495), and the global-route repair 73 and 78 minutes. The
-    last judged run, on E14, was laid out from the
-    RTL before the last fix and misses four bars
-    (`runs/entropy_coder/e14_tool_run.md`). Functional setup at SS reads
-    -63.2 ps against E14's -49.9 ps, on the same path from
-    `u_core.u_tables.state[1]` into the histogram's counters. It was set before the close: the tool's routed branch read
-    -63.0 ps in the flow's own report, and its tree stage's repair on the
-    worst endpoint ended at -39.4 ps against the baseline's -34.5 ps.
-    Functional setup at FF (261.8 against 269.5 ps), functional hold at FF
-    (9.4 against 9.7 ps) and shift hold on other shift-mode endpoints at SS
-    (32.0 against 32.9 ps) miss too, and were not traced to a stage. E13
-    and the tool's run of commit 31cef77 were laid out from the RTL before
-    its two fixes and no longer describe the block. The tree stage's setup
-    repair took 198 minutes on E14's baseline and 132 on the tool's branch,
-    against about 15 on E13, and 153 and 136 minutes on E16 (781 and 774
-    iterations, about 12 s each), with only the test command beside them
-    for their first hour. The global-route stage's repair is as slow. A 25 s
-    perf sample of E16's baseline repair found most of its time in
-    OpenSTA's arrival search (tag matching, CRPR pruning and tag-group
-    building) and about 18% in worker threads yielding, so each iteration
-    is bound by a timing update over many clock tags. Why E13 needed so
-    much less was not found. The global-route repair of E16's tool branch
-    ran 152 minutes and 510 iterations before it was stopped, against 56
-    minutes and 159 iterations for the baseline's. On E17 the whole run up
-    to the finished tool result took about five hours.
+38. The tool's result on E17 (commit 7f21af4) misses functional setup at
+    SS (-76.3 against -54.3 ps) and at FF (247.5 against 250.7 ps) and
+    functional hold at FF (6.7 against 7.6 ps). Sign-off's timing group on
+    the routed tool branch before its close read -77.7, 246.9 and 6.6 ps,
+    so the branch's stock stages after the stitch set all three, and the
+    close moved each toward the baseline. The setup gap at SS follows the
+    tree stage's repair on the worst endpoint, which ended at -27.2 ps on
+    the baseline and at -61.5 ps on the tool branch, from 2,893 and 2,896
+    failing endpoints, after 844 iterations in 135 minutes and 495 in 65
+    minutes. The global-route repair took 73 and 78 minutes and ended at
+    -40.7 and -60.0 ps. The worst path runs from
+    `u_core.u_tables.state[3]` into the histogram's counters on both
+    branches. The close repairs no functional path that its edits did not
+    disturb. Functional setup at SS missed on E14 in the same way (-63.2
+    against -50.0 ps, set before the close) and was met on E13. What in the
+    stitch moves the stock repair's end point by this much was not found.
+    The tree stage's setup repair took 198 minutes on E14's baseline and
+    132 on its tool branch, against about 15 on E13. A 25 s perf sample of
+    E16's baseline repair found most of its time in OpenSTA's arrival
+    search (tag matching, CRPR pruning and tag-group building) and about
+    18% in worker threads yielding, so each iteration is bound by a timing
+    update over many clock tags. On E17 the whole run up to the finished
+    tool result took about five hours.
 39. Every ECO of the entropy coder's close on E14 stops once with DRT-1231
     on the left-edge pins of `u_core.u_tables.u_aux_ram`, in the router's
     first optimization iteration, and ends in a second session that
@@ -743,7 +731,5 @@ on scan paths, 9 of them port buffers.
     reorder ECO touched that net, and sign-off's electrical check of the
     routed tool branch before its close fails on the same pins (0.383 ns
     at FF against 0.384 ns after it), so the tool branch's own stock stages
-    left the violation, which the baseline's did not. Its functional setup at SS, -76.3 ps against E17's -54.1
-    ps, was set before the close: the tree stage's repair on the worst
-    endpoint ended at -61.5 ps on the tool branch against -27.2 ps on the
-    baseline (`runs/entropy_coder/baseline_e17.md`).
+    left the violation, which the baseline's did not. It is the
+    electrical bar's miss in `runs/entropy_coder/e17_tool_run.md`.

@@ -127,11 +127,11 @@ and the routed branches read -54.1 and -77.7 ps in the flow's report. The
 close then moved the tool branch to -76.3 ps. The setup gap was set by the
 stock repair before the close.
 
-## Not run
+## Comparison
 
 The baseline's empty-edit ECO on the close's nets ended with no router
 violation and no clock net rerouted, with 918 nets whose routing changed.
-Its finish, its sign-off and `make compare` had not ended when the run was
-stopped, so no bar is judged here. The tool
-result's placement is in `e17_tool_placement.png` (`flow/placement_picture.py`, scan flops, the 56
+Its finish and sign-off and `make compare` are in the record "Entropy
+coder, tool's run on E17". The tool result's placement is in
+`e17_tool_placement.png` (`flow/placement_picture.py`, scan flops, the 56
 hold cells on scan paths and the two lockup latches marked).
