@@ -272,7 +272,25 @@ def _neighbour(order, members, elements, step):
     return None
 
 
-def check_segment(kind, members, piece, elements, sync_of):
+def _plain_ends(members, anchor, elements, sync_of, starts):
+    """Whether the members outside a dont-touch segment's anchor node are plain runs at its ends.
+
+    A macro-adjacent run that the segment took at stitch leaves this shape
+    when the new placement moves part of the run away from its macro. Neither
+    the runs nor the anchor's element beside each may be dont-touch, a
+    synchronizer stage or a first stage.
+    """
+    start = members.index(anchor[0])
+    stop = start + len(anchor)
+    ends = []
+    if start > 0:
+        ends.extend(members[:start + 1])
+    if stop < len(members):
+        ends.extend(members[stop - 1:])
+    return all(not elements[name].dont_touch and name not in sync_of and name not in starts for name in ends)
+
+
+def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
     """Refuse a synchronizer or dont-touch segment whose members the new drop changes."""
     label = "dont-touch" if kind == "dont_touch" else "synchronizer"
     lost = [name for name in members if name not in elements]
@@ -308,7 +326,8 @@ def check_segment(kind, members, piece, elements, sync_of):
 
     # Group the members as a stitch of the new drop would, with its
     # synchronizers whole and its macro-adjacent runs, and join the
-    # neighbours of each dont-touch node.
+    # neighbours of each dont-touch node. Plain members that a split macro
+    # run leaves outside the anchor stay in the segment, in their old order.
     nodes = []
     for index, name in enumerate(members):
         segment = sync_of.get(name)
@@ -324,9 +343,10 @@ def check_segment(kind, members, piece, elements, sync_of):
     if len(joined) > 1:
         first = next(name for name in members if elements[name].dont_touch)
         anchor = next(node for node in joined if first in node.members)
-        lost = [name for name in members if name not in anchor.members]
-        raise ScanError("dont-touch segment of %s has lost member %s, which no dont-touch element of the new "
-                        "drop holds" % (_listed(members), lost[0]))
+        if not _plain_ends(members, anchor.members, elements, sync_of, starts):
+            lost = [name for name in members if name not in anchor.members]
+            raise ScanError("dont-touch segment of %s has lost member %s, which no dont-touch element of the "
+                            "new drop holds" % (_listed(members), lost[0]))
 
     # A stitch joins the neighbours of a dont-touch node to its segment, so
     # a dont-touch member in the node at either end, with a neighbour in the
@@ -392,7 +412,7 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
                 if kind == "macro":
                     log.old_macro_segments += 1
                     continue
-                check_segment(kind, members, piece, elements, sync_of)
+                check_segment(kind, members, piece, elements, sync_of, starts)
                 node = segment_node(members, elements)
                 for name in members:
                     kept[name] = node

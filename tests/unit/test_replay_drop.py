@@ -12,7 +12,7 @@ from miskolc_scan.settings import Settings
 from miskolc_scan.stitch import stitch
 
 from test_dev_replay import base_block, quiet
-from test_replay_segments import interior_block, listed
+from test_replay_segments import interior_block, listed, macro_block
 
 
 def synchronizer_beside_dont_touch():
@@ -57,12 +57,7 @@ def test_kindless_segment_whose_dont_touch_flag_was_dropped_is_refused():
 
 
 def test_kindless_segment_beside_one_macro_is_rebuilt():
-    builder, spec = base_block()
-    builder.macro("u_ram", (50.0, 50.0, 58.0, 92.0))
-    near = [name for name in builder.instances if name.startswith("ar_")][:4]
-    for index, name in enumerate(near):
-        builder.instances[name].x_um = 48.5
-        builder.instances[name].y_um = 55.0 + index
+    builder, spec, near = macro_block()
     result = stitch(builder.netlist(), spec, Settings(), progress=quiet)
     text = format_scandef(result.scandef())
     bare = parse_scandef(re.sub(r" # segment \w+", "", text))

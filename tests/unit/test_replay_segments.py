@@ -6,7 +6,7 @@ import re
 import pytest
 
 from miskolc_scan.errors import ScanError
-from miskolc_scan.replay import replay
+from miskolc_scan.replay import _listed, replay
 from miskolc_scan.scandef import format_scandef, parse_scandef
 from miskolc_scan.settings import Settings
 from miskolc_scan.stitch import stitch
@@ -51,6 +51,17 @@ def refused(drop, old, spec, pattern):
         replay(drop.netlist(), old, spec, Settings(), progress=quiet)
     print("refused: %s" % caught.value)
     assert re.search(pattern, str(caught.value)), str(caught.value)
+
+
+def macro_block():
+    """Block with four elements in a column beside an SRAM."""
+    builder, spec = base_block()
+    builder.macro("u_ram", (50.0, 50.0, 58.0, 92.0))
+    near = [name for name in builder.instances if name.startswith("ar_")][:4]
+    for index, name in enumerate(near):
+        builder.instances[name].x_um = 48.5
+        builder.instances[name].y_um = 55.0 + index
+    return builder, spec, near
 
 
 def interior_block():
@@ -152,6 +163,51 @@ def test_added_dont_touch_element_is_kept_apart_from_the_kept_segment():
     assert all(abs(chain.length - chain.target) <= 1 for chain in result.chains)
 
 
+# dont-touch segments that took a macro-adjacent run
+
+def macro_run_block():
+    """Block whose dont-touch segment holds a run of four elements beside an SRAM."""
+    builder, spec, near = macro_block()
+    builder.flop("keep_reg", x=46.5, y=59.0, dont_touch=True)
+    old, first, text = stitched(builder, spec)
+    members = segment_of(first, "keep_reg", "dont_touch")
+    run = [name for name in members if name in near]
+    assert len(run) == 4 and members[-4:] == run, "the run must close the segment"
+    return builder, spec, old, members, run
+
+
+def test_dont_touch_segment_whose_macro_run_splits_is_kept_whole():
+    builder, spec, old, members, run = macro_run_block()
+
+    # move the run's first element just past the macro distance
+    drop = copy.deepcopy(builder)
+    drop.instances[run[0]].x_um = 50.0 - Settings().macro_distance_um - 0.1
+    result, log = replay(drop.netlist(), old, spec, Settings(), progress=quiet)
+    print("kept", log.kept_segments, "rebuilt", log.rebuilt_segments)
+    assert ("dont_touch", members) in log.kept_segments
+    assert [(s.kind, s.members) for s in result.segments if set(s.members) & set(members)] \
+        == [("dont_touch", members)]
+
+    # every element sits in one chain and at most one segment
+    placed = [name for chain in result.chains for name in chain.elements]
+    assert sorted(placed) == sorted(result.elements)
+    held = [name for segment in result.segments for name in segment.members]
+    assert len(held) == len(set(held))
+    assert all(abs(chain.length - chain.target) <= 1 for chain in result.chains)
+
+
+def test_dont_touch_member_split_off_past_a_broken_macro_run_is_refused():
+    builder, spec, old, members, run = macro_run_block()
+
+    # move the whole run away from the macro and make its last element dont-touch
+    drop = copy.deepcopy(builder)
+    for name in run:
+        drop.instances[name].x_um = 50.0 - Settings().macro_distance_um - 0.1
+    drop.instances[run[-1]].dont_touch = True
+    refused(drop, old, spec, r"dont-touch segment of %s has lost member %s, which no dont-touch element of the "
+                             r"new drop holds" % (re.escape(_listed(members)), re.escape(run[1])))
+
+
 # synchronizer segments
 
 def synchronizer_block(stages):
@@ -189,12 +245,7 @@ def test_synchronizer_stage_that_is_no_longer_one_is_refused():
 # macro-adjacent segments
 
 def test_macro_segment_losing_a_member_is_rebuilt():
-    builder, spec = base_block()
-    builder.macro("u_ram", (50.0, 50.0, 58.0, 92.0))
-    near = [name for name in builder.instances if name.startswith("ar_")][:4]
-    for index, name in enumerate(near):
-        builder.instances[name].x_um = 48.5
-        builder.instances[name].y_um = 55.0 + index
+    builder, spec, near = macro_block()
     old, first, text = stitched(builder, spec)
     members = [s.members for s in first.segments if s.kind == "macro" and near[0] in s.members][0]
     print("macro segment", members)
