@@ -246,6 +246,7 @@ STITCHES = {
     "sync": ("sync", "sync_chains.yaml"),
     "dont_touch": ("dont_touch", "dont_touch_chains.yaml"),
     "macro": ("macro", "macro_chains.yaml"),
+    "macro_sync": ("macro_sync", "macro_sync_chains.yaml"),
     "refuse_count": ("two_trees", "too_long_chains.yaml"),
     "refuse_port": ("two_trees", "missing_port_chains.yaml"),
     "refuse_non_scan": ("non_scan", "small_chains.yaml"),
@@ -274,7 +275,8 @@ def stitch(jobs, name):
         db = jobs.get("place:" + netlist)
         chains = case(chains)
     out = os.path.join(BUILD, "stitch", label)
-    return jobs.run(name, stitch_command(db, chains, out, label == "macro"), out, watched=[db, chains])
+    macros = label.startswith("macro")
+    return jobs.run(name, stitch_command(db, chains, out, macros), out, watched=[db, chains])
 
 
 @JOBS.recipe("stitched_netlist:*")
@@ -473,6 +475,8 @@ REPLAYS = {
     "dont_touch_gained": ("dont_touch_gain", "dont_touch_chains.yaml", "dont_touch"),
     "count": ("sync_surplus", "sync_chains.yaml", "sync"),
     "macro": ("macro_drop", "macro_chains.yaml", "macro"),
+    "macro_sync_moved": ("macro_sync_moved", "macro_sync_chains.yaml", "macro_sync"),
+    "macro_sync_lost": ("macro_sync_lost", "macro_sync_chains.yaml", "macro_sync"),
 }
 
 
@@ -707,3 +711,8 @@ def reordered():
 @pytest.fixture(scope="session")
 def case_file():
     return case
+
+
+@pytest.fixture(scope="session")
+def dont_touch_of():
+    return dont_touch_segment
