@@ -1304,7 +1304,8 @@ members and the member lost or gained.
    * - dont-touch
      - a member is removed or has moved to another partition, no member is
        dont-touch any more, a member is no longer held by a dont-touch node
-       (for example a stage that stopped being one), it splits a synchronizer
+       and is not what is left of a split macro run (for example a stage that
+       stopped being one), it splits a synchronizer
        of the new drop, a dont-touch element in the node at either end has a
        neighbour in its piece (also when that element sits inside a
        synchronizer), or an element next to the segment is dont-touch in the
@@ -1322,11 +1323,19 @@ A dont-touch segment is checked as a stitch of the new drop would build it.
 Its members are grouped into nodes, each synchronizer of the new drop whole
 and each run of members beside one macro in the new placement joined, and the
 neighbours of every node that holds a dont-touch element are joined to it.
-The segment is kept only if this gives one node of exactly its members, and
+The segment is kept when this gives one node of exactly its members, and
 no node at either end holds a dont-touch element that has a neighbour in the
-piece. A segment that took a macro-adjacent run at stitch is therefore
-refused when the new placement moves a member of that run away from the
-macro and no dont-touch node holds it otherwise.
+piece.
+
+A segment that took a macro-adjacent run at stitch can come out of this
+grouping in more than one node when the new placement moves part of that run
+away from its macro (the adjacency limit is ``macro_distance_um``). Such a
+segment is kept whole, in its old order, when the members outside the
+dont-touch node form a run at one or both ends of the segment, no one of them
+or of the dont-touch node's elements beside them is dont-touch or a
+synchronizer stage, and every end run that holds a first stage still lies
+beside one macro. A first stage away from every macro is taken as a
+synchronizer stage that the drop broke, and the segment is refused.
 
 Refusals
 --------

@@ -272,22 +272,27 @@ def _neighbour(order, members, elements, step):
     return None
 
 
-def _plain_ends(members, anchor, elements, sync_of, starts):
-    """Whether the members outside a dont-touch segment's anchor node are plain runs at its ends.
+def _split_macro_ends(members, anchor, elements, sync_of, starts):
+    """Whether the members outside a dont-touch segment's anchor node are what is left of its macro runs.
 
     A macro-adjacent run that the segment took at stitch leaves this shape
-    when the new placement moves part of the run away from its macro. Neither
-    the runs nor the anchor's element beside each may be dont-touch, a
-    synchronizer stage or a first stage.
+    when the new placement moves part of the run away from its macro. No end
+    outside the anchor, nor the anchor's element beside it, may be dont-touch
+    or a synchronizer stage. An end that holds a first stage must still lie
+    beside one macro, because a first stage away from any macro was more
+    likely a synchronizer stage at stitch than a macro's pin register.
     """
     start = members.index(anchor[0])
     stop = start + len(anchor)
-    ends = []
-    if start > 0:
-        ends.extend(members[:start + 1])
-    if stop < len(members):
-        ends.extend(members[stop - 1:])
-    return all(not elements[name].dont_touch and name not in sync_of and name not in starts for name in ends)
+    for run, edge in ((members[:start], members[start]), (members[stop:], members[stop - 1])):
+        if not run:
+            continue
+        if any(elements[name].dont_touch or name in sync_of for name in run + [edge]):
+            return False
+        macros = {elements[name].macro_adjacent for name in run}
+        if any(name in starts for name in run) and (len(macros) != 1 or None in macros):
+            return False
+    return True
 
 
 def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
@@ -326,8 +331,8 @@ def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
 
     # Group the members as a stitch of the new drop would, with its
     # synchronizers whole and its macro-adjacent runs, and join the
-    # neighbours of each dont-touch node. Plain members that a split macro
-    # run leaves outside the anchor stay in the segment, in their old order.
+    # neighbours of each dont-touch node. What a split macro run leaves
+    # outside the anchor stays in the segment, in its old order.
     nodes = []
     for index, name in enumerate(members):
         segment = sync_of.get(name)
@@ -343,7 +348,7 @@ def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
     if len(joined) > 1:
         first = next(name for name in members if elements[name].dont_touch)
         anchor = next(node for node in joined if first in node.members)
-        if not _plain_ends(members, anchor.members, elements, sync_of, starts):
+        if not _split_macro_ends(members, anchor.members, elements, sync_of, starts):
             lost = [name for name in members if name not in anchor.members]
             raise ScanError("dont-touch segment of %s has lost member %s, which no dont-touch element of the "
                             "new drop holds" % (_listed(members), lost[0]))

@@ -501,10 +501,21 @@ on scan paths, 9 of them port buffers.
     u_config_handshake.dst_data\[125\]$_DFFE_PP_ to
     u_bus.frame_count\[13\]$_SDFFE_PN0P_ (8 members) has lost member
     u_config_handshake.dst_data\[125\]$_DFFE_PP_, which no dont-touch
-    element of the new drop holds". The flop is still in the drop, but the
-    drop's own grouping no longer joins it to the segment's dont-touch
-    element, and the replay has no rule for that case, so the drop's tool
-    branch, close and bars have not run. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
+    element of the new drop holds". That refusal was false. Every member
+    survives with its dont-touch flag and its synchronizer, and only
+    `dst_data[145]` moved from 2.37 to 3.12 um from its SRAM, past the
+    3.0 um adjacency limit, so the macro run that the segment took at
+    stitch split. The replay now keeps such a segment whole (`doc/spec.rst`,
+    section Replay). With that rule the replay of the same SCANDEF refuses
+    on a genuine case, in a probe outside the flow: the segment of
+    `u_bus.frame_count[31]`, the bus reset synchronizer and
+    `u_bus.frame_count[28]` has lost `frame_count[31]`, because the drop
+    narrows the frame counters from 32 to 24 bits. The replay's rules
+    refuse such a drop, so the frozen drop cannot give the full-size replay
+    that the second release judges. The drop must remove no flop that the full
+    top's close puts into a dont-touch or synchronizer segment, and a
+    change to its RTL makes D1 stale. The drop's tool branch, close and
+    bars have not run. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
     blocks, so both manifests were written again (known issue 29). With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.

@@ -38,9 +38,39 @@ holds it in one dont-touch segment with seven flops up to
 `u_bus.frame_count[13]`, and the drop's own grouping of dont-touch nodes no
 longer joins it to that segment's dont-touch element. The drop narrows
 `FRAME_COUNT` from 32 to 24 bits, which changes the bus flops around the
-segment. The replay has no rule for a member that the new drop groups apart,
-so it refuses, as it is written to. Whether it should split the segment or
-keep the old grouping has not been decided.
+segment. The replay had no rule for a member that the new drop groups apart,
+so it refused.
+
+## Cause of the refusal
+
+A probe outside the flow read the close's SCANDEF, the full top's and the
+drop's stitch-point netlists, and both placements. All eight members are in
+the drop, with the same dont-touch flags (`*sync_stage*`) and the same
+synchronizer (`req_sync_stage[0]`, `req_sync_stage[1]`, `acknowledge`).
+
+| member | dont-touch | beside the SRAM, full top | beside the SRAM, drop |
+|---|---|---|---|
+| `dst_data[125]`, `[149]`, `[146]` | no | yes | yes |
+| `dst_data[145]` | no | yes, 2.37 um | no, 3.12 um |
+| `req_sync_stage[0]`, `[1]` | yes | no | no |
+| `acknowledge`, `frame_count[13]` | no | no | no |
+
+The drop's placement moved `dst_data[145]` past the 3.0 um adjacency limit,
+so the four-flop macro run that the segment took at stitch split, and the
+stitch's grouping joins only the node beside the synchronizer. Nothing was
+lost, so the refusal was false. The replay now keeps such a segment whole in
+its old order (`doc/spec.rst`, section Replay), with unit and specification
+tests. The same probe, with that rule, replays the full top's SCANDEF onto
+the full top's own netlist (30 kept segments, none removed or added), and
+on the drop refuses on a genuine case:
+
+    dont-touch segment of u_bus.frame_count\[31\]$_SDFFE_PN0P_, u_bus_reset.sync_stage\[0\]$_DFF_P_, u_bus_reset.sync_stage\[1\]$_DFF_P_ and u_bus.frame_count\[28\]$_SDFFE_PN0P_ has lost member u_bus.frame_count\[31\]$_SDFFE_PN0P_
+
+The drop narrows the frame counters from 32 to 24 bits, which removes
+`frame_count[24]` to `[31]`, and the close put two of them beside the bus
+reset synchronizer. The replay's rules refuse a drop that removes a member
+of a dont-touch segment, so the frozen drop cannot replay at full size. A drop that the replay can take must leave every member
+of the close's dont-touch and synchronizer segments in place.
 
 ## Not run
 
