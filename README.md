@@ -297,8 +297,10 @@ sign-off run of its own, so the branch's stock stages after the stitch set
 them (known issues 33, 38 and 40). The close moved each of them slightly
 toward the baseline.
 
-The tool's earlier run on E14 (commit bb45e72, with the RTL before the last
-fix) met 14 of the 18 bars (`runs/entropy_coder/e14_tool_run.md`).
+The commits after 7f21af4 change the replay, which the entropy coder's flow
+does not run, its tests and the documents. The tool's earlier run on E14
+(commit bb45e72, with the RTL before the last fix) met 14 of the 18 bars
+(`runs/entropy_coder/e14_tool_run.md`).
 
 The entropy coder's baseline before the RTL fixes was E13, E10's flow with
 each corner timed in a mode of its own, frozen at commit 37e9fa4
