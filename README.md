@@ -237,7 +237,7 @@ The parts of the second release:
 | shift hold read on scan-path endpoints, with every other shift-mode endpoint in a row of its own | yes | `tests/unit/test_compare.py`, `tests/spec/test_spec_compare_rows.py` |
 | clock nets held through every ECO, endpoints behind changed routes timed and repaired | yes | `tests/unit/test_eco_clock.py`, `make eco-clock`, `runs/image_pipeline_lite/eco_clock_hold.md` |
 | Vt swaps taken where they save a cell, and recorded | yes | `tests/unit/test_vt_swaps.py`, `tests/spec/test_spec_vt_swaps.py` |
-| the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py`; its baseline D1 in `runs/image_pipeline/drop_baseline.md` |
+| the image pipeline's netlist drop (`DROP=1`), its replay at the branch point and `make full BLOCK=image_pipeline_drop` | yes | `runs/image_pipeline/drop_synthesis.md`, `make e2e-replay`, `tests/spec/test_spec_replay_drop.py`, `tests/spec/test_spec_replay_macro_dont_touch.py`; its baseline D1 in `runs/image_pipeline/drop_baseline.md` |
 | long new scan wires on elements with functional loads buffered at stitch | yes | `tests/spec/test_spec_scan_wire_isolation.py`; both full-size stitches of commit 968fe11 |
 | the netlist drop's baseline D1 frozen in a manifest of its own, checked by `make test` | yes | `blocks/image_pipeline/freeze_image_pipeline_drop.json`, `tests/unit/test_freeze.py` |
 | new SE loads on the enable tree's branches | yes | `tests/spec/test_spec_enable_branch.py`; both full-size stitches of commit 31cef77 |
@@ -740,9 +740,19 @@ on scan paths, 9 of them port buffers.
     retried).
 40. The tool's result on E17 (commit 7f21af4) fails sign-off's slew limit
     on 32 pins at SS and 49 at FF, all loads of `net4119`, which the
-    placement's `BUFx24` buffer `place4120` drives into 114 loads. Neither
-    reorder ECO touched that net, and sign-off's electrical check of the
-    routed tool branch before its close fails on the same pins (0.383 ns
-    at FF against 0.384 ns after it), so the tool branch's own stock stages
-    left the violation, which the baseline's did not. It is the
+    placement's `BUFx24` buffer `place4120` drives into 113 loads. Sign-off's
+    electrical check of the routed tool branch before its close fails on
+    the same pins, and neither reorder ECO touched the net. The stitch made
+    no edit on it and moved none of its loads. A probe outside the flow ran
+    each branch's global route and design repair again from its tree-stage
+    database. The net's slew estimated from global routing was 0.234 ns on
+    the baseline and 0.214 ns on the tool branch, on either side of the
+    0.224 ns target of the second design repair in `flow/post_grt.tcl`, so
+    that repair buffered it on the baseline alone. The global routes in that
+    window differ, most likely because the stitch rewired 622 SI pins
+    nearby. After detailed routing the tool branch's net reaches the loads
+    near the driver through 3.35 kOhm against about 1.15 kOhm in the
+    estimate, which gives 0.383 ns at FF against 0.32 ns. The probe timed
+    both corners in one session, not in the flow's corner modes. The close
+    repairs no functional net that its edits did not disturb. This is the
     electrical bar's miss in `runs/entropy_coder/e17_tool_run.md`.

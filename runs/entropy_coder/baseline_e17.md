@@ -106,7 +106,7 @@ The tool result fails the same setup item, at -76.3 ps, and the slew limit:
     fail slew/func/FF: 49 pins over; worst _38438_/A1 0.3839 ns (at most 0.32), _38434_/B 0.3839 ns (at most 0.32)
 
 Both worst pins hang on `net4119`, which the placement's `BUFx24` buffer
-`place4120` drives into 114 loads. Neither reorder ECO touched that net,
+`place4120` drives into 113 loads. Neither reorder ECO touched that net,
 so it was routed by the tool branch's own stock stages after the tree.
 Sign-off's electrical check of the routed tool branch before its close
 (`signoff run signoff/entropy_coder_tool.toml --only electrical -D

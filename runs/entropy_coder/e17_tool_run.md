@@ -69,7 +69,13 @@ misses. The largest, functional setup at SS, follows the tree stage's
 repair on the worst endpoint, which ended at -27.2 ps on the baseline and at
 -61.5 ps on the tool branch, from 2,893 and 2,896 failing endpoints. The
 slew violations hang on `net4119`, the placement's `BUFx24` buffer
-`place4120` with 114 loads, which neither reorder ECO touched. The close
+`place4120` with 113 loads, which neither reorder ECO touched. A probe that
+ran each branch's global route and design repair again from its tree-stage
+database estimated the net's slew at 0.234 ns on the baseline and 0.214 ns
+on the tool branch, on either side of the 0.224 ns target of the second
+design repair in `flow/post_grt.tcl`, so only the baseline's net was
+buffered. The routed net then reaches the loads near its driver through
+3.35 kOhm against about 1.15 kOhm in the global-route estimate. The close
 does not repair functional paths that its edits did not disturb, so it
 leaves these figures where the stock stages put them.
 
