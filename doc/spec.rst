@@ -335,6 +335,16 @@ comment on the line of the segment's ``ORDERED`` statement, for example
 refuses a ``segment`` comment that names any other kind, and ``reorder``
 writes the kinds of its input SCANDEF into its own.
 
+A dont-touch segment that took a macro-adjacent run as the neighbour at one
+or both of its ends carries the lengths of those runs after its kind, first
+end first, for example ``+ ORDERED # segment dont_touch macro_ends 4 0`` for
+a segment whose first four members were a run beside one macro and whose
+last neighbour was not. A segment with no such run carries no
+``macro_ends``. The reader refuses ``macro_ends`` on any other kind, and
+lengths that are not two whole numbers or that add up to more than the
+segment's members. ``reorder`` and ``replay`` write the record of every
+segment that they keep.
+
 Fixed segments
 --------------
 
@@ -1304,8 +1314,8 @@ members and the member lost or gained.
    * - dont-touch
      - a member is removed or has moved to another partition, no member is
        dont-touch any more, a member is no longer held by a dont-touch node
-       and is not what is left of a split macro run (for example a stage that
-       stopped being one), it splits a synchronizer
+       and lies outside the segment's ``macro_ends`` runs (for example a stage
+       that stopped being one), it splits a synchronizer
        of the new drop, a dont-touch element in the node at either end has a
        neighbour in its piece (also when that element sits inside a
        synchronizer), or an element next to the segment is dont-touch in the
@@ -1330,12 +1340,11 @@ piece.
 A segment that took a macro-adjacent run at stitch can come out of this
 grouping in more than one node when the new placement moves part of that run
 away from its macro (the adjacency limit is ``macro_distance_um``). Such a
-segment is kept whole, in its old order, when the members outside the
-dont-touch node form a run at one or both ends of the segment, no one of them
-or of the dont-touch node's elements beside them is dont-touch or a
-synchronizer stage, and every end run that holds a first stage still lies
-beside one macro. A first stage away from every macro is taken as a
-synchronizer stage that the drop broke, and the segment is refused.
+segment is kept whole, in its old order, when its ``macro_ends`` record
+holds every member outside the dont-touch node, and no member of the
+recorded runs is dont-touch or a synchronizer stage in the new drop. Without
+the record, or with a member outside the recorded runs, the segment is
+refused.
 
 Refusals
 --------

@@ -2086,8 +2086,8 @@ for the first of them.
        element of the new drop holds``
      - Y sits beside no dont-touch node any more, for example because the
        synchronizer that joined it to one lost a stage. A macro run that the
-       new placement split does not give this refusal, unless the part left
-       outside holds a first stage that no longer lies beside a macro
+       new placement split does not give this refusal when the SCANDEF
+       records it in the segment's ``macro_ends``
      - stitch afresh
    * - ``dont-touch segment of X splits synchronizer Z of the new drop``
      - the drop made a synchronizer of elements that the segment keeps apart

@@ -1,7 +1,7 @@
 """Scan data model"""
 
 from dataclasses import dataclass, field
-from typing import List, Optional
+from typing import List, Optional, Tuple
 
 RISE = "rise"
 FALL = "fall"
@@ -53,6 +53,7 @@ class Element:
 class Segment:
     kind: str
     members: List[str] = field(default_factory=list)
+    macro_ends: Tuple[int, int] = (0, 0)
 
     def __post_init__(self):
         if self.kind not in SEGMENT_KINDS:

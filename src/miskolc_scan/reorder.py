@@ -1435,7 +1435,7 @@ def final_scandef(scandef, chains, outcome):
                     continue
                 groups.append(Group(kind, [member]))
             pieces.append(Piece(piece.name, piece.partition, state.count + slack, piece.start, piece.stop, groups))
-    return ScanDef(scandef.design, pieces, dict(scandef.kinds)), lengths
+    return ScanDef(scandef.design, pieces, dict(scandef.kinds), dict(scandef.macro_ends)), lengths
 
 
 # unfixed hops

@@ -272,30 +272,18 @@ def _neighbour(order, members, elements, step):
     return None
 
 
-def _split_macro_ends(members, anchor, elements, sync_of, starts):
-    """Whether the members outside a dont-touch segment's anchor node are what is left of its macro runs.
-
-    A macro-adjacent run that the segment took at stitch leaves this shape
-    when the new placement moves part of the run away from its macro. No end
-    outside the anchor, nor the anchor's element beside it, may be dont-touch
-    or a synchronizer stage. An end that holds a first stage must still lie
-    beside one macro, because a first stage away from any macro was more
-    likely a synchronizer stage at stitch than a macro's pin register.
-    """
+def _split_macro_ends(members, anchor, elements, sync_of, macro_ends):
+    """Whether the members outside a dont-touch segment's anchor node lie in the macro runs it took at stitch."""
+    lead, trail = macro_ends
     start = members.index(anchor[0])
-    stop = start + len(anchor)
-    for run, edge in ((members[:start], members[start]), (members[stop:], members[stop - 1])):
-        if not run:
-            continue
-        if any(elements[name].dont_touch or name in sync_of for name in run + [edge]):
-            return False
-        macros = {elements[name].macro_adjacent for name in run}
-        if any(name in starts for name in run) and (len(macros) != 1 or None in macros):
-            return False
-    return True
+    outside = len(members) - start - len(anchor)
+    if start > lead or outside > trail:
+        return False
+    runs = members[:lead] + members[len(members) - trail:]
+    return not any(elements[name].dont_touch or name in sync_of for name in runs)
 
 
-def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
+def check_segment(kind, members, piece, elements, sync_of, macro_ends=(0, 0)):
     """Refuse a synchronizer or dont-touch segment whose members the new drop changes."""
     label = "dont-touch" if kind == "dont_touch" else "synchronizer"
     lost = [name for name in members if name not in elements]
@@ -331,8 +319,9 @@ def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
 
     # Group the members as a stitch of the new drop would, with its
     # synchronizers whole and its macro-adjacent runs, and join the
-    # neighbours of each dont-touch node. What a split macro run leaves
-    # outside the anchor stays in the segment, in its old order.
+    # neighbours of each dont-touch node. A macro run that the segment took
+    # at stitch and that the new placement splits stays in the segment, in
+    # its old order, when the SCANDEF records it.
     nodes = []
     for index, name in enumerate(members):
         segment = sync_of.get(name)
@@ -348,7 +337,7 @@ def check_segment(kind, members, piece, elements, sync_of, starts=frozenset()):
     if len(joined) > 1:
         first = next(name for name in members if elements[name].dont_touch)
         anchor = next(node for node in joined if first in node.members)
-        if not _split_macro_ends(members, anchor.members, elements, sync_of, starts):
+        if not _split_macro_ends(members, anchor.members, elements, sync_of, macro_ends):
             lost = [name for name in members if name not in anchor.members]
             raise ScanError("dont-touch segment of %s has lost member %s, which no dont-touch element of the "
                             "new drop holds" % (_listed(members), lost[0]))
@@ -417,7 +406,8 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
                 if kind == "macro":
                     log.old_macro_segments += 1
                     continue
-                check_segment(kind, members, piece, elements, sync_of, starts)
+                check_segment(kind, members, piece, elements, sync_of,
+                              old_scandef.macro_ends.get(members[0], (0, 0)))
                 node = segment_node(members, elements)
                 for name in members:
                     kept[name] = node
@@ -540,6 +530,10 @@ def replay(netlist, old_scandef, chain_spec, settings, clock_ports=(), liberty_c
         chains.append(chain)
         segments.extend(chain_segments)
     check_kept(log.kept_segments, segments)
+    for segment in segments:
+        if segment.kind == "dont_touch" and segment.members[0] in old_scandef.macro_ends \
+                and (segment.kind, segment.members) in log.kept_segments:
+            segment.macro_ends = old_scandef.macro_ends[segment.members[0]]
     order_index = {target.name: i for i, target in enumerate(chain_spec.chains)}
     chains.sort(key=lambda chain: order_index[chain.name])
     for chain in chains:

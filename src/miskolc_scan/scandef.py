@@ -2,7 +2,7 @@
 
 import re
 from dataclasses import dataclass, field
-from typing import Dict, List
+from typing import Dict, List, Tuple
 
 from . import kit
 from .errors import ScanError
@@ -18,6 +18,7 @@ _PIECE_NAME = re.compile(r"^(?P<chain>.+)_p(?P<index>\d+)$")
 # DEF has no field for the kind of an ORDERED segment, so it goes in a
 # comment on the statement's own line, which other DEF readers skip.
 _KIND_COMMENT = "segment"
+_MACRO_ENDS = "macro_ends"
 
 
 def escape(name):
@@ -65,6 +66,7 @@ class ScanDef:
     design: str
     pieces: List[Piece] = field(default_factory=list)
     kinds: Dict[str, str] = field(default_factory=dict)
+    macro_ends: Dict[str, Tuple[int, int]] = field(default_factory=dict)
 
     def piece(self, name):
         for piece in self.pieces:
@@ -126,6 +128,7 @@ class _Reader:
         self.source = source
         self.comments = comments or {}
         self.kinds = {}
+        self.macro_ends = {}
 
     def peek(self):
         if self.position < len(self.tokens):
@@ -189,14 +192,21 @@ def _group_members(reader, common):
 
 
 def _segment_kind(reader):
-    """Kind of the ORDERED statement just taken, from a comment on its line."""
+    """Kind and macro run lengths of the ORDERED statement just taken, from a comment on its line."""
     line = reader.tokens[reader.position - 1][1]
     words = reader.comments.get(line, "").split()
     if not words or words[0] != _KIND_COMMENT:
-        return None
-    if len(words) != 2 or words[1] not in SEGMENT_KINDS:
+        return None, None
+    if len(words) < 2 or words[1] not in SEGMENT_KINDS:
         reader.fail("segment comment '%s' must name one of %s" % (" ".join(words), ", ".join(SEGMENT_KINDS)))
-    return words[1]
+    if len(words) == 2:
+        return words[1], None
+    if words[2] != _MACRO_ENDS or words[1] != "dont_touch":
+        reader.fail("segment comment '%s' may follow its kind only with %s, and only on a dont_touch segment"
+                    % (" ".join(words), _MACRO_ENDS))
+    if len(words) != 5 or not all(word.isdigit() for word in words[3:]):
+        reader.fail("segment comment '%s' must give %s two whole numbers" % (" ".join(words), _MACRO_ENDS))
+    return words[1], (int(words[3]), int(words[4]))
 
 
 def _piece(reader):
@@ -217,10 +227,17 @@ def _piece(reader):
         elif keyword == "STOP":
             stop = _endpoint(reader)
         elif keyword in ("FLOATING", "ORDERED"):
-            kind = _segment_kind(reader) if keyword == "ORDERED" else None
+            kind, ends = _segment_kind(reader) if keyword == "ORDERED" else (None, None)
             groups.append(Group(keyword.lower(), _group_members(reader, common)))
-            if kind is not None and groups[-1].members:
-                reader.kinds[groups[-1].members[0]] = kind
+            members = groups[-1].members
+            if kind is not None and members:
+                reader.kinds[members[0]] = kind
+            if ends is not None and members:
+                if sum(ends) > len(members):
+                    reader.fail("%s %d %d of the segment from %s add up to more than its %d members"
+                                % (_MACRO_ENDS, ends[0], ends[1], members[0], len(members)))
+                if any(ends):
+                    reader.macro_ends[members[0]] = ends
         elif keyword == "COMMONSCANPINS":
             while reader.peek() == "(":
                 reader.take("(")
@@ -278,7 +295,7 @@ def parse_scandef(text, source="SCANDEF"):
         if piece.name in names:
             raise ScanError("%s: chain %s appears twice" % (source, piece.name))
         names.add(piece.name)
-    return ScanDef(design, pieces, reader.kinds)
+    return ScanDef(design, pieces, reader.kinds, reader.macro_ends)
 
 
 def read_scandef(path):
@@ -316,7 +333,11 @@ def format_scandef(scandef):
         lines.append("  + START %s" % _endpoint_text(piece.start))
         for group in piece.groups:
             kind = scandef.kinds.get(group.members[0]) if group.kind == "ordered" and group.members else None
-            lines.append("  + %s" % group.kind.upper() + (" # %s %s" % (_KIND_COMMENT, kind) if kind else ""))
+            comment = " # %s %s" % (_KIND_COMMENT, kind) if kind else ""
+            ends = scandef.macro_ends.get(group.members[0]) if kind == "dont_touch" else None
+            if ends:
+                comment += " %s %d %d" % (_MACRO_ENDS, ends[0], ends[1])
+            lines.append("  + %s" % group.kind.upper() + comment)
             for member in group.members:
                 lines.append("      %s ( IN %s ) ( OUT %s )" % (escape(member), kit.SCAN_IN_PIN, kit.SCAN_OUT_PIN))
         lines.append("  + STOP %s ;" % _endpoint_text(piece.stop))

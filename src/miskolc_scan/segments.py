@@ -45,11 +45,19 @@ def add_macro_runs(nodes, elements, kinds):
     return result
 
 
-def add_dont_touch(nodes, elements, kinds, settled=()):
+def _macro_length(node, elements, kinds):
+    """Members of a neighbour node that is a run beside a macro, else 0."""
+    if _kind_of(node, kinds) != "macro" or any(elements[name].dont_touch for name in node.members):
+        return 0
+    return len(node.members)
+
+
+def add_dont_touch(nodes, elements, kinds, settled=(), macro_ends=None):
     """Join each dont-touch element's node with its neighbours in the piece.
 
     Elements in settled belong to a dont-touch segment kept from before,
-    which already holds its neighbours.
+    which already holds its neighbours. macro_ends, where given, takes the
+    lengths of the macro runs that each new segment took at its two ends.
     """
     marked = [any(elements[name].dont_touch and name not in settled for name in node.members)
               for node in nodes]
@@ -70,8 +78,11 @@ def add_dont_touch(nodes, elements, kinds, settled=()):
                 result.append(run[0])
             else:
                 members = [name for item in run for name in item.members]
+                ends = (_macro_length(run[0], elements, kinds), _macro_length(run[-1], elements, kinds))
                 for name in members:
                     kinds[name] = "dont_touch"
+                if macro_ends is not None and any(ends):
+                    macro_ends[members[0]] = ends
                 result.append(segment_node(members, elements))
             run = []
         if node is not None:
@@ -92,6 +103,8 @@ def groups_of(nodes):
     return groups
 
 
-def segments_of(nodes, kinds):
-    return [Segment(kinds.get(node.members[0], "dont_touch"), list(node.members))
+def segments_of(nodes, kinds, macro_ends=None):
+    macro_ends = macro_ends or {}
+    return [Segment(kinds.get(node.members[0], "dont_touch"), list(node.members),
+                    macro_ends.get(node.members[0], (0, 0)))
             for node in nodes if node.fixed]

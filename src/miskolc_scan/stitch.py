@@ -30,7 +30,9 @@ class StitchResult:
 
     def scandef(self):
         kinds = {segment.members[0]: segment.kind for segment in self.segments}
-        return ScanDef(self.design, [piece for chain in self.chains for piece in chain.pieces], kinds)
+        macro_ends = {segment.members[0]: tuple(segment.macro_ends) for segment in self.segments
+                      if any(segment.macro_ends)}
+        return ScanDef(self.design, [piece for chain in self.chains for piece in chain.pieces], kinds, macro_ends)
 
 
 # checks and element extraction
@@ -199,6 +201,7 @@ def assemble_chain(target, ordered_pieces, elements, kinds, lone_first_stages, s
 
     pieces_nodes = []
     boundaries = []
+    macro_ends = {}
     previous = None
     for partition, nodes in ordered_pieces:
         if previous is not None:
@@ -213,7 +216,7 @@ def assemble_chain(target, ordered_pieces, elements, kinds, lone_first_stages, s
             else:
                 boundaries.append(Boundary.latch(None))
         nodes = add_macro_runs(nodes, elements, kinds)
-        nodes = add_dont_touch(nodes, elements, kinds, settled)
+        nodes = add_dont_touch(nodes, elements, kinds, settled, macro_ends)
         pieces_nodes.append((partition, nodes))
         previous = partition
 
@@ -231,7 +234,7 @@ def assemble_chain(target, ordered_pieces, elements, kinds, lone_first_stages, s
     chain = Chain(target.name, target.scan_in, target.scan_out, target.length, pieces, boundaries)
     segments = []
     for _, nodes in pieces_nodes:
-        segments.extend(segments_of(nodes, kinds))
+        segments.extend(segments_of(nodes, kinds, macro_ends))
     return chain, segments
 
 

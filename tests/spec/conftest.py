@@ -484,7 +484,8 @@ def dont_touch_segment(scandef):
     """Members of the one dont-touch segment of a SCANDEF, and the order of its piece"""
     with open(scandef) as handle:
         lines = handle.read().splitlines()
-    marked = [index for index, line in enumerate(lines) if line.strip() == "+ ORDERED # segment dont_touch"]
+    marked = [index for index, line in enumerate(lines)
+              if line.split()[:5] == ["+", "ORDERED", "#", "segment", "dont_touch"]]
     if len(marked) != 1:
         raise RuntimeError("%s holds %d dont-touch segments, not one" % (scandef, len(marked)))
     members = []

@@ -298,7 +298,9 @@ them (known issues 33, 38 and 40). The close moved each of them slightly
 toward the baseline.
 
 The commits after 7f21af4 change the replay, which the entropy coder's flow
-does not run, its tests and the documents. The tool's earlier run on E14
+does not run, add a record of macro runs to the dont-touch segments of the
+SCANDEF that the stitch and reorder write, which changes no edit, and change
+tests and documents. The tool's earlier run on E14
 (commit bb45e72, with the RTL before the last fix) met 14 of the 18 bars
 (`runs/entropy_coder/e14_tool_run.md`).
 
@@ -507,9 +509,13 @@ on scan paths, 9 of them port buffers.
     survives with its dont-touch flag and its synchronizer, and only
     `dst_data[145]` moved from 2.37 to 3.12 um from its SRAM, past the
     3.0 um adjacency limit, so the macro run that the segment took at
-    stitch split. The replay now keeps such a segment whole (`doc/spec.rst`,
-    section Replay). With that rule the replay of the same SCANDEF refuses
-    on a genuine case, in a probe outside the flow: the segment of
+    stitch split. The stitch and reorder now record such a run in the
+    SCANDEF (`macro_ends`), and the replay keeps a segment whole when its
+    record holds what the new grouping leaves out (`doc/spec.rst`, sections
+    SCANDEF and Replay). The close of commit 7f21af4 wrote no record, so its
+    SCANDEF still gives this refusal. With the record added by hand to that
+    segment, the replay refuses on a genuine case, in a probe outside the
+    flow: the segment of
     `u_bus.frame_count[31]`, the bus reset synchronizer and
     `u_bus.frame_count[28]` has lost `frame_count[31]`, because the drop
     narrows the frame counters from 32 to 24 bits. The replay's rules
@@ -756,3 +762,11 @@ on scan paths, 9 of them port buffers.
     both corners in one session, not in the flow's corner modes. The close
     repairs no functional net that its edits did not disturb. This is the
     electrical bar's miss in `runs/entropy_coder/e17_tool_run.md`.
+41. `flow/post_route.py` keeps no stamp of the close, the disturbance
+    report or the scan checks, so `make full` in a kept build folder runs
+    the tool's close again even when its inputs are unchanged, and the close
+    removes its earlier results before its first round. This happened once
+    in E17's run. The close was stopped within two minutes, and its
+    `final.odb` and `scan.def` were restored from the last ECO and round
+    (`runs/entropy_coder/e17_tool_run.md`). To finish a kept run, call the
+    remaining make targets by name.

@@ -58,11 +58,15 @@ synchronizer (`req_sync_stage[0]`, `req_sync_stage[1]`, `acknowledge`).
 The drop's placement moved `dst_data[145]` past the 3.0 um adjacency limit,
 so the four-flop macro run that the segment took at stitch split, and the
 stitch's grouping joins only the node beside the synchronizer. Nothing was
-lost, so the refusal was false. The replay now keeps such a segment whole in
-its old order (`doc/spec.rst`, section Replay), with unit and specification
-tests. The same probe, with that rule, replays the full top's SCANDEF onto
-the full top's own netlist (30 kept segments, none removed or added), and
-on the drop refuses on a genuine case:
+lost, so the refusal was false. The stitch and reorder now record the macro
+runs that a dont-touch segment takes (`macro_ends` in the SCANDEF), and the
+replay keeps such a segment whole in its old order when the record holds
+what the new grouping leaves out (`doc/spec.rst`, sections SCANDEF and
+Replay), with unit and specification tests. The SCANDEF of this run has no
+record, so it still refuses. The same probe, with the record
+`macro_ends 4 0` added by hand to that segment, replays the full top's
+SCANDEF onto the full top's own netlist (30 kept segments, none removed or
+added), and on the drop refuses on a genuine case:
 
     dont-touch segment of u_bus.frame_count\[31\]$_SDFFE_PN0P_, u_bus_reset.sync_stage\[0\]$_DFF_P_, u_bus_reset.sync_stage\[1\]$_DFF_P_ and u_bus.frame_count\[28\]$_SDFFE_PN0P_ has lost member u_bus.frame_count\[31\]$_SDFFE_PN0P_
 
