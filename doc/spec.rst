@@ -1341,8 +1341,9 @@ A segment that took a macro-adjacent run at stitch can come out of this
 grouping in more than one node when the new placement moves part of that run
 away from its macro (the adjacency limit is ``macro_distance_um``). Such a
 segment is kept whole, in its old order, when its ``macro_ends`` record
-holds every member outside the dont-touch node, and no member of the
-recorded runs is dont-touch or a synchronizer stage in the new drop. Without
+holds every member outside the dont-touch node, the dont-touch node still
+holds the rest of each run that it split, and no member of the recorded
+runs is dont-touch or a synchronizer stage in the new drop. Without
 the record, or with a member outside the recorded runs, the segment is
 refused.
 

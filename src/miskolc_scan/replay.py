@@ -273,11 +273,15 @@ def _neighbour(order, members, elements, step):
 
 
 def _split_macro_ends(members, anchor, elements, sync_of, macro_ends):
-    """Whether the members outside a dont-touch segment's anchor node lie in the macro runs it took at stitch."""
+    """Whether the members outside a dont-touch segment's anchor node are part of a macro run it took at stitch.
+
+    The anchor must keep the rest of each such run, since a whole run left
+    outside means that the element beside it is no longer dont-touch.
+    """
     lead, trail = macro_ends
     start = members.index(anchor[0])
     outside = len(members) - start - len(anchor)
-    if start > lead or outside > trail:
+    if (start and start >= lead) or (outside and outside >= trail):
         return False
     runs = members[:lead] + members[len(members) - trail:]
     return not any(elements[name].dont_touch or name in sync_of for name in runs)

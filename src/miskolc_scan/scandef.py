@@ -204,7 +204,7 @@ def _segment_kind(reader):
     if words[2] != _MACRO_ENDS or words[1] != "dont_touch":
         reader.fail("segment comment '%s' may follow its kind only with %s, and only on a dont_touch segment"
                     % (" ".join(words), _MACRO_ENDS))
-    if len(words) != 5 or not all(word.isdigit() for word in words[3:]):
+    if len(words) != 5 or not all(re.fullmatch(r"[0-9]+", word) for word in words[3:]):
         reader.fail("segment comment '%s' must give %s two whole numbers" % (" ".join(words), _MACRO_ENDS))
     return words[1], (int(words[3]), int(words[4]))
 
