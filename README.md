@@ -52,12 +52,13 @@ branches' trees, and last the ECO's tests (a new cell on a clock wire, a
 net retried after DRT-1231, and the nets that a retry takes after a stop on
 a macro pin) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit c5aa059 with an empty HOME passed in 52 min 58 s
-beside the start of the entropy coder's full-size run (both blocks' benches
-with the entropy coder's 15 runs in each simulator, 966 tests passed and 2
-expected failures, the flow, the close, the scan checks, sign-off's
-constraint checks, 4 of 4 planted faults caught, the tree comparison, the
-replay check and 16 ECO tests). On commit 1c45edf, beside the entropy
+clean clone of commit de70b28 with an empty HOME, with no full-size flow
+beside it, passed in 47 min 26 s (both blocks' benches with the entropy
+coder's 15 runs in each simulator, 998 tests passed and 2 expected
+failures, the flow, the close, the scan checks, sign-off's constraint
+checks, 4 of 4 planted faults caught, the tree comparison, the replay check
+and 16 ECO tests). On commit c5aa059, beside the start of the entropy
+coder's full-size run, it took 52 min 58 s. On commit 1c45edf, beside the entropy
 coder's close on E14, it took 52 min 23 s. On commit c0ccacb, beside
 the last stages of both full-size runs, it took 29 min 37 s. On commit febb3e1, with no full-size
 flow beside it, it took 18 min 40 s. On commit 37e9fa4 it took 31 min 45 s beside
@@ -523,7 +524,10 @@ on scan paths, 9 of them port buffers.
     that the second release judges. The drop must remove no flop that the full
     top's close puts into a dont-touch or synchronizer segment, and a
     change to its RTL makes D1 stale. The drop's tool branch, close and
-    bars have not run. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
+    bars have not run. The record covers only the runs at a segment's two
+    ends, so a drop that splits a macro run between two dont-touch
+    elements is still refused, and the reader takes run lengths that add
+    up to every member of the segment, which no stitch writes. D1 is frozen in its own manifest (known issue 29). Its RTL and flow changes are frozen files of both
     blocks, so both manifests were written again (known issue 29). With
     `DROP` at 0 the flow's synthesis gives release 1.0's netlist line for
     line, as `runs/image_pipeline/drop_synthesis.md` records.
