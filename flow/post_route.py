@@ -2,6 +2,8 @@
 """Post-route steps of a branch: the tool's close and the scan checks"""
 
 import argparse
+import hashlib
+import json
 import os
 import shutil
 import subprocess
@@ -31,6 +33,30 @@ def run(command, log, env):
     for line in tail:
         say("  | " + line.rstrip())
     return code
+
+
+# A close removes its earlier results first and takes about an hour at full
+# size, so it is run again only when the content of what it reads changes.
+CLOSE_RESULTS = ("final.odb", "scan.def", "close_report.txt")
+
+
+def close_digest(inputs, libs):
+    """Digest of the files that the close reads and of the tool's own source."""
+    tool = sorted(path for path in (PROJECT / "src" / "miskolc_scan").rglob("*")
+                  if path.is_file() and path.suffix in (".py", ".tcl"))
+    record = {"inputs": {name: driver.file_digest(path) for name, path in sorted(inputs.items())},
+              "libs": [driver.file_digest(path) for path in libs],
+              "tool": {str(path.relative_to(PROJECT)): driver.file_digest(path) for path in tool}}
+    return hashlib.sha256(json.dumps(record, sort_keys=True).encode()).hexdigest()
+
+
+def close_is_current(stamp, digest, folder):
+    """Whether the stamp holds this digest and the close's results are all there."""
+    try:
+        saved = json.loads(stamp.read_text()).get("digest")
+    except (OSError, json.JSONDecodeError):
+        return False
+    return saved == digest and all((Path(folder) / name).is_file() for name in CLOSE_RESULTS)
 
 
 def main():
@@ -89,12 +115,25 @@ def main():
                    "--spef", f"slow={corner_spef['slow']}", "--spef", f"fast={corner_spef['fast']}",
                    "--settings", settings,
                    "--threads", args.cores, "--out", out / "close"]
+        libs = values["SLOW_LIB_FILES"].split() + values["FAST_LIB_FILES"].split()
         for lib in values["SLOW_LIB_FILES"].split():
             command += ["--lib", f"slow={lib}"]
         for lib in values["FAST_LIB_FILES"].split():
             command += ["--lib", f"fast={lib}"]
-        if run(command, out / "close.log", env) != 0:
-            return 1
+
+        # skip a close whose inputs have not changed
+        inputs = {"routed": routed, "spef": spef, "scandef": scandef, "chains": chains, "settings": settings,
+                  "func_sdc": block_flow / "func.sdc", "shift_sdc": block_flow / "shift.sdc"}
+        digest = close_digest(inputs, libs)
+        stamp = out / "stamps" / "close.json"
+        if close_is_current(stamp, digest, out / "close"):
+            say("close: up to date")
+        else:
+            stamp.unlink(missing_ok=True)
+            if run(command, out / "close.log", env) != 0:
+                return 1
+            stamp.parent.mkdir(parents=True, exist_ok=True)
+            stamp.write_text(json.dumps({"digest": digest, "finished": time.strftime("%Y-%m-%d %H:%M:%S")}) + "\n")
         final = out / "close" / "final.odb"
         final_scandef = out / "close" / "scan.def"
 

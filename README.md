@@ -766,11 +766,13 @@ on scan paths, 9 of them port buffers.
     both corners in one session, not in the flow's corner modes. The close
     repairs no functional net that its edits did not disturb. This is the
     electrical bar's miss in `runs/entropy_coder/e17_tool_run.md`.
-41. `flow/post_route.py` keeps no stamp of the close, the disturbance
-    report or the scan checks, so `make full` in a kept build folder runs
-    the tool's close again even when its inputs are unchanged, and the close
-    removes its earlier results before its first round. This happened once
-    in E17's run. The close was stopped within two minutes, and its
-    `final.odb` and `scan.def` were restored from the last ECO and round
-    (`runs/entropy_coder/e17_tool_run.md`). To finish a kept run, call the
-    remaining make targets by name.
+41. The tool's close is now skipped when the content of what it reads is
+    unchanged (a stamp in the branch's `stamps/close.json`), but the
+    disturbance report and the scan checks still run again on every call.
+    Before that stamp, `make full` in E17's kept build folder ran the close
+    again, and the close removes its earlier results before its first
+    round. It was stopped within two minutes, and its `final.odb` and
+    `scan.def` were restored from the last ECO and round
+    (`runs/entropy_coder/e17_tool_run.md`). `make test` closes the reduced
+    block once, so the stamp's skip has run only in its unit tests and by
+    hand on that block, not at full size.
