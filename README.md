@@ -52,13 +52,13 @@ branches' trees, and last the ECO's tests (a new cell on a clock wire, a
 net retried after DRT-1231, and the nets that a retry takes after a stop on
 a macro pin) beside the replay of the
 tool branch's close onto the baseline's placed database. `.ci/run` on a
-clean clone of commit de70b28 with an empty HOME, with no full-size flow
-beside it, passed in 47 min 26 s (both blocks' benches with the entropy
-coder's 15 runs in each simulator, 998 tests passed and 2 expected
+clean clone of commit c110bca with an empty HOME, with no full-size flow
+beside it, passed in 52 min 51 s (both blocks' benches with the entropy
+coder's 15 runs in each simulator, 1,001 tests passed and 2 expected
 failures, the flow, the close, the scan checks, sign-off's constraint
 checks, 4 of 4 planted faults caught, the tree comparison, the replay check
-and 16 ECO tests). On commit c5aa059, beside the start of the entropy
-coder's full-size run, it took 52 min 58 s. On commit 1c45edf, beside the entropy
+and 16 ECO tests). On commit de70b28 it took 47 min 26 s, and on commit
+c5aa059, beside the start of the entropy coder's full-size run, 52 min 58 s. On commit 1c45edf, beside the entropy
 coder's close on E14, it took 52 min 23 s. On commit c0ccacb, beside
 the last stages of both full-size runs, it took 29 min 37 s. On commit febb3e1, with no full-size
 flow beside it, it took 18 min 40 s. On commit 37e9fa4 it took 31 min 45 s beside
@@ -774,5 +774,6 @@ on scan paths, 9 of them port buffers.
     round. It was stopped within two minutes, and its `final.odb` and
     `scan.def` were restored from the last ECO and round
     (`runs/entropy_coder/e17_tool_run.md`). `make test` closes the reduced
-    block once, so the stamp's skip has run only in its unit tests and by
-    hand on that block, not at full size.
+    block once. After CI's run of commit c110bca, `flow/post_route.py
+    --steps close` called again on that block reported the close up to
+    date. The skip has not run at full size.
